@@ -1,0 +1,562 @@
+.. ---------------------------------------------------------------------------
+.. specification.rst  Benxi-EPD block specification
+.. ---------------------------------------------------------------------------
+
+===============================
+Benxi-EPD block specification
+===============================
+
+1 Design
+========
+
+Benxi-EPD is one slice of a massive-MIMO uplink detector for a 64-antenna
+baseband SoC that carries sixteen slices. For each subcarrier the slice
+receives the 8x8 Hermitian Gram matrix G, the matched-filter vector y and the
+noise variance N0 of eight spatial layers, runs three expectation-propagation
+(EP) iterations and returns eight log-likelihood ratios (LLRs) per bit position
+for each layer. The block is built in ASAP7 at 1.06 GHz on the restricted cell
+list, with about 50,000 placed standard cells and ten SRAM macros.
+
+The design is one level, ``benxi_epd``, implemented flat. The RTL keeps its
+module hierarchy. Ports, message formats, registers and the outcome of
+conflicting requests are given in the interface specification
+(*Benxi-EPD interface specification*). The unit boundaries used inside the RTL
+are listed in *Benxi-EPD unit interfaces*.
+
+2 Algorithm
+===========
+
+2.1 EP iteration
+----------------
+
+Each iteration forms A = G + N0 diag(lambda) and b = y + N0 gamma from the
+priors (gamma, lambda), factors A = L D L^H and derives the filter diagonal
+P_ii = [A^-1]_ii and mean mu = A^-1 b. The filter variance of layer i is
+Sigma_ii = N0 P_ii.
+
+The cavity unit forms, for each layer, the cavity mean t and the cavity
+variance h2::
+
+    u   = 1 - P_ii (N0 lambda_i)
+    t   = (mu_i - P_ii (N0 gamma_i)) / u
+    h2  = N0 P_ii / u,   so  N0 / h2 = 1/P_ii - N0 lambda_i
+
+The moment unit computes the posterior of the layer's symbol over its QPSK,
+16-QAM or 64-QAM constellation under the Gaussian likelihood
+exp(-|s - t|^2 / h2). The constellation is separable, so the weights of each
+real dimension are computed alone and combined. With Z, S1 and S2 the sums of
+the weights, of weight times symbol and of weight times squared symbol
+magnitude over the two-dimensional grid, the posterior mean is m = S1/Z and
+the variance is v = (Z S2 - |S1|^2) / Z^2. One reciprocal q of
+(Z S2 - |S1|^2) / N0 gives both N0/v = Z^2 q and N0 m/v = Z S1 q.
+
+The damping unit forms the new priors N0 lambda' = N0/v - N0/h2 and
+N0 gamma' = N0 m/v - t N0/h2, damps them with the factor beta against the old
+priors, keeps the old prior of a layer whose new precision is not positive,
+bounds the precision and writes the result back scaled by N0, so that the
+array forms A and b without a multiply.
+
+Iteration 1 uses the constant priors gamma = 0 and lambda = 1/Es = 1 (every
+constellation is normalized to unit energy) and reads no store. Damping of
+iteration 1 writes prior half 0, which iteration 2 reads, and damping of
+iteration 2 writes half 1, which iteration 3 reads. Iteration 3 runs the array
+and the cavity unit only, and the LLR unit forms max-log LLRs from its cavity
+values.
+
+2.2 Numeric limits
+------------------
+
+The following table lists every numeric limit. Each one is part of the function
+and is reproduced exactly by the reference model.
+
+=============================  =====================================  ===========================
+Limit                          Rule                                   Flag
+=============================  =====================================  ===========================
+N0 floor                       N0 code below 2,048 (2^-13) is raised  no
+Pivot clamp                    pivot d_j below 2^-8 is raised         yes
+Reciprocal saturation          input code below 16 is raised to 16    yes
+Reciprocal of a huge value     a result shifted past its width is 0   no
+Cavity factor floor            u below 2^-8 is raised                 yes
+Cavity precision range         N0/h2 kept within [2^-8, 128)          yes
+Prior precision cap            N0 lambda at most max(15 G_ii, N0)     no
+Positivity guard               new precision not positive keeps old   no
+LLR saturation                 LLR codes within [-127, +127]          no
+=============================  =====================================  ===========================
+
+The flag is carried with each layer through the stores and reported in the LLR
+beat of that layer (interface specification, section 3.2). It tells that some
+clamp or saturation acted on the subcarrier's factorization or on the layer in
+any iteration.
+
+The prior precision cap keeps 1 - P_ii N0 lambda_i at or above about 1/16 on
+a diagonal channel, so that the cavity factor u keeps at least nine
+significant bits at 13 fraction bits. Without it a confident layer on an
+ordinary channel (G = I, N0 = 0.1, QPSK) drives N0 lambda to about 52,000 and
+u to one rounding step. When the cap acts, the precision and the mean term are
+shifted right together, so the prior mean gamma/lambda is kept.
+
+2.3 Number formats
+------------------
+
+Values are two's complement integers with an implied binary point. The table
+gives every format on a unit boundary. ``Qm.f`` is signed with m integer and f
+fraction bits, ``UQm.f`` unsigned.
+
+================  ==========  ===========================================
+Quantity          Format      Notes
+================  ==========  ===========================================
+G entry           Q3.12       16-bit real and imaginary parts
+y entry           Q11.20      32-bit real and imaginary parts
+N0                UQ8.24      32 bits
+Lane values       Q4.13       18 bits (A, b, L, M, w, mu)
+P_ii              UQ5.13      18 bits
+N0 lambda         UQ4.13      17 bits used, 18-bit field
+N0 gamma          Q4.13       18 bits per part
+t                 Q4.13       18 bits per part
+N0/h2 (ih)        UQ7.13      20 bits
+1/h2 (g)          UQ16.8      24 bits
+g log2(e) (gl)    UQ16.8      24 bits
+Weights           UQ1.15      16 bits plus the value 32,768
+K1 = N0 m/v       Q7.13       20 bits per part
+K2 = N0/v         UQ7.13      20 bits
+LLR               Q6.1        8 bits, within [-127, +127]
+beta              UQ1.7       8 bits, 128 is 1.0, codes above 128 act as 128
+================  ==========  ===========================================
+
+2.4 Arithmetic
+--------------
+
+The reference model (``model/epd_model.py``) and the RTL compute exactly the
+following integer procedure. ``rnd(x, n)`` adds 2^(n-1) and shifts right
+arithmetically by n for n > 0, returns x for n = 0 and shifts left by -n for
+n < 0. ``sat(x, w)`` clamps to the signed w-bit range and ``usat(x, w)`` to
+[0, 2^w - 1]. Operations on complex values apply to both parts. A product is
+always exact before its rounding. ``cmul(a, b)`` is a b and ``cmulc(a, b)`` is
+a conj(b).
+
+Reciprocal. The unit returns a 16-bit mantissa r and a shift n with
+1/x = r 2^-(16+n)::
+
+    recip(x):                               # 0 <= x < 2^32
+        flag = x < 16
+        if flag: x = 16
+        n   = bit_length(x) - 1             # 4 .. 31
+        xm  = (x << (31 - n)) >> 16         # 2^15 <= xm < 2^16
+        y0  = SEED[(xm >> 9) & 63]          # SEED[i] = round(2^24 / (2^15 + 512 i + 256))
+        e   = 2^24 - xm * y0
+        r   = min((y0 << 7) + ((y0 * e) >> 17), 65535)
+        return r, n, flag
+
+Job set-up in the array. The Gram matrix is read as its lower triangle
+g[i][k], i >= k::
+
+    n0  = max(N0, 2048)                     # at ingress
+    lp1 = usat(rnd(n0, 11), 17)             # N0 lambda of iteration 1
+    iteration 1:   lp[i] = lp1,  gp[i] = 0,  flag_in[i] = 0
+    iterations 2, 3: lp, gp, flag_in read from the prior stores
+    A[i][i] = sat(2 g[i][i].re + lp[i], 18)      # imaginary part 0
+    A[i][k] = 2 g[i][k]                          # i > k
+    b[i]    = sat(rnd(y[i], 7) + gp[i], 18)
+    gd[i]   = 2 g[i][i].re
+    r0, n0s, _ = recip(n0)
+    r0l = rnd(r0 * 23637, 14)                    # log2(e) in Q1.14
+    flag = OR of flag_in
+
+Factorization, forward elimination of b and of the identity (M = L^-1)::
+
+    for j in 0 .. 7:
+        d = A[j][j].re
+        if d < 32: d = 32; flag = 1
+        r, n, _ = recip(d)
+        q[j] = usat(rnd(8192 r, n + 3), 18)             # 1/d_j
+        rr[j], nn[j] = r, n
+        w[j] = sat(rnd(b[j] r, n + 3), 18)              # z_j / d_j
+        for i in j+1 .. 7:
+            L[i] = sat(rnd(A[i][j] r, n + 3), 18)
+        for i in j+1 .. 7:
+            for k in j+1 .. i-1:
+                A[i][k] = sat(rnd(8192 A[i][k] - cmulc(L[i], A[k][j]), 13), 18)
+            A[i][i].re = sat(rnd(8192 A[i][i].re - cmulc(L[i], A[i][j]).re, 13), 18)
+            b[i] = sat(rnd(8192 b[i] - cmul(L[i], b[j]), 13), 18)
+            M[i][j] = sat(-L[i], 18)
+            for c in 0 .. j-1:
+                M[i][c] = sat(rnd(8192 M[i][c] - cmul(L[i], M[j][c]), 13), 18)
+
+Every update of step j reads column j of A, b[j] and row j of M, which step j
+does not write, so the order of the updates within a step is free.
+
+Filter diagonal and mean::
+
+    for i in 0 .. 7:
+        sp = 8192 q[i]
+        sm = 8192 w[i]
+        for k in i+1 .. 7:
+            N  = sat(rnd(M[k][i] rr[k], nn[k] + 3), 18)
+            sp = sp + M[k][i].re N.re + M[k][i].im N.im
+            sm = sm + cmulc(w[k], M[k][i])
+        P[i]  = usat(rnd(sp, 13), 18)
+        mu[i] = sat(rnd(sm, 13), 18)
+
+Cavity, per layer::
+
+    e  = P lp
+    u  = rnd(2^26 - e, 13)
+    if u < 32: u = 32; flag = 1
+    if P < 32: pc = 32; flag = 1  else pc = P
+    rp, np, _ = recip(pc)
+    ru, nu, _ = recip(u)
+    ip = usat(rnd(8192 rp, np + 3), 20)                 # 1/P
+    ih = ip - lp
+    if ih < 32: ih = 32; flag = 1
+    nm = sat(rnd(8192 mu - P gp, 13), 18)
+    t  = sat(rnd(nm ru, nu + 3), 18)
+    g  = usat(rnd(ih r0, n0s - 3), 24)
+    gl = usat(rnd(ih r0l, n0s - 3), 24)
+
+Moment, per layer of iterations 1 and 2. LEVELS and SQUARES are given in
+section 2.5::
+
+    for each dimension D in (re, im):
+        for each level k:
+            delta = t.D - LEVELS[k]
+            dist  = usat(rnd(delta * delta, 13), 18)
+            x[k]  = min(rnd(dist gl, 15), 65535)
+        e[k] = x[k] - min(x)
+        w[k] = 0 if (e[k] >> 6) >= 16 else EXP2[e[k] & 63] >> (e[k] >> 6)
+                                        # EXP2[f] = round(32768 * 2^(-f/64))
+        Z[D]  = rnd(sum(w), 3)                               # UQ.12
+        S1[D] = rnd(rnd(sum(w[k] LEVELS[k]), 13), 3)         # Q.12
+        S2[D] = rnd(rnd(sum(w[k] SQUARES[k]), 13), 3)        # UQ.12
+        V[D]  = max(Z[D] S2[D] - S1[D] S1[D], 0)             # Q.24
+        V[D]  = rnd(V[D], 12)                                # Q.12
+    Y[re] = rnd(rnd(Z[im] Z[im], 12) r0, 16)
+    Y[im] = rnd(rnd(Z[re] Z[re], 12) r0, 16)
+    X  = usat(rnd(Y[re] V[re] + Y[im] V[im], n0s - 22), 32)  # (Z S2 - |S1|^2)/N0, UQ.22
+    rq, nq, sq = recip(X)
+    flag = flag or sq
+    ZZ = rnd(Z[re] Z[im], 12)
+    Z2 = rnd(ZZ ZZ, 12)
+    J  = (rnd(S1[re] Z[im], 12), rnd(S1[im] Z[re], 12))
+    ZJ = rnd(ZZ J, 12)
+    K2 = usat(rnd(Z2 rq, nq - 7), 20)
+    K1 = sat(rnd(ZJ rq, nq - 7), 20)
+
+Damping, per layer of iterations 1 and 2::
+
+    TI   = sat(rnd(t ih, 13), 20)
+    Ln   = K2 - ih
+    Gn   = K1 - TI
+    bet  = min(beta, 128)
+    if Ln <= 0:  Ld = lp;  Gd = gp
+    else:
+        Ld = rnd(bet Ln + (128 - bet) lp, 7)
+        Gd = rnd(bet Gn + (128 - bet) gp, 7)
+    cap = min(max(15 max(gd, 0), lp1), 131071)
+    s = 0
+    while (Ld >> s) > cap: s = s + 1
+    Ld = Ld >> s
+    Gd = sat(Gd >> s, 18)
+
+LLR, per layer of iteration 3, from the cavity store. BITS[mod][k][p] is bit p
+of the level k of one dimension (section 2.5)::
+
+    for each dimension D:
+        for each level k: dist[k] = usat(rnd((t.D - LEVELS[k])^2, 13), 18)
+        for each bit p of the dimension:
+            diff = min(dist[k], bit p of k is 1) - min(dist[k], bit p of k is 0)
+            llr  = max(min(rnd(diff g, 20), 127), -127)
+
+LLR b_(2p) belongs to the real dimension and b_(2p+1) to the imaginary one,
+which is the bit order of 3GPP TS 38.211, section 5.1. A positive LLR favours
+the bit value 0.
+
+2.5 Constellations
+------------------
+
+The table gives the levels of one dimension as Q4.13 codes, ordered from the
+most negative, with their squares (``rnd(level^2, 13)``) and their bits. The
+bit string lists b_0, b_2, b_4 of the real dimension (b_1, b_3, b_5 of the
+imaginary one).
+
+==========  ====  ==================================================================
+Modulation  Code  Levels, squares and bits (k = 0 .. K-1)
+==========  ====  ==================================================================
+QPSK        0     -5793 (4097, 1), 5793 (4097, 0)
+16-QAM      1     -7772 (7374, 11), -2591 (819, 10), 2591 (819, 00), 7772 (7374, 01)
+64-QAM      2, 3  -8848 (9557, 111), -6320 (4876, 110), -3792 (1755, 100),
+                  -1264 (195, 101), 1264 (195, 001), 3792 (1755, 000),
+                  6320 (4876, 010), 8848 (9557, 011)
+==========  ====  ==================================================================
+
+Code 3 is reserved and detects as 64-QAM. The levels are round(a 8192 / sqrt(Es))
+with Es of 2, 10 and 42.
+
+2.6 Accuracy against floating point
+-----------------------------------
+
+The reference model also holds a floating-point EP detector with the same
+damping, guard and cap. The comparison of the fixed-point LLRs with it on
+random channels is given in section 9, with the command that produced it.
+
+3 Clocks, resets and modes
+==========================
+
+The design has two clocks. Setup uncertainty is 28 ps and hold uncertainty
+8 ps on both in both modes, with 5% on-chip variation on cells and nets.
+Setup is signed off at SS 0.63 V 100 C and hold at SS and FF.
+
+The following table lists the clocks.
+
+==========  ===========  ===========  ============  ==============================
+Clock       Source port  func period  shift period  Relation
+==========  ===========  ===========  ============  ==============================
+clk         clk          0.943 ns     10 ns         main clock
+ring_clk    ring_clk     8 ns         10 ns         asynchronous to clk
+==========  ===========  ===========  ============  ==============================
+
+The modes are ``func`` (scan_en held at 0) and ``shift`` (scan_en held at 1).
+
+3.1 Resets
+----------
+
+``rst_n`` resets the clk domain and ``ring_rst_n`` the ring_clk domain. Both
+are asynchronous and active low, and each enters through a two-flop
+synchronizer (``epd_sync``). Every other register is a plain flip-flop that
+takes the synchronized reset synchronously. Every clock-gate enable is ORed
+with its domain's synchronized reset, so a reset reaches gated registers.
+
+The stream handshake outputs ``gram_tready`` and ``llr_tvalid`` are the AND of
+a register and the inverted synchronized reset, so they fall in the same cycle
+as the synchronized reset asserts. No transfer completes on either stream while
+the logic behind it is in reset.
+
+The following table gives the minimum reset lengths. A shorter pulse is not
+supported.
+
+============  ===========================  ========================================
+Reset         Minimum length               Covers
+============  ===========================  ========================================
+rst_n         8 clk cycles                 synchronizer (2), clock-gate latch (1),
+                                           deepest reset fan-out register (2), margin
+ring_rst_n    8 ring_clk cycles            synchronizer (2), ring stage and frame
+                                           state (2), margin
+============  ===========================  ========================================
+
+The configuration handshake needs no longer reset, because each side restarts
+it on its own (section 3.2).
+
+3.2 Reset of one domain alone
+-----------------------------
+
+A reset of the clk domain alone empties every unit, the reorder store
+bookkeeping and the skid buffers. Subcarriers in flight are lost and their LLR
+packets are cut. A packet cut by the reset is recognized downstream by the
+layer index starting again at 0. After the reset the clk side raises its
+configuration request. The ring side answers with its current registers, and
+``gram_tready`` stays low until that configuration has arrived.
+
+A reset of the ring_clk domain alone returns the ring registers to their
+defaults (every layer QPSK, beta 64) and clears the ring stage. Ring words that
+pass through the slice during the reset are dropped. This also drops words
+bound for the slices after it, because the ring has no flow control. After the
+reset the ring side sends its default registers to the clk domain. Frames
+already accepted keep the configuration that they sampled.
+
+A reset of either domain during a configuration transfer leaves the clk domain
+with the old or the new configuration complete, never a mix.
+
+4 Units and schedule
+====================
+
+4.1 Units
+---------
+
+The following table lists the units. The lane count is the package parameter
+``LANES`` in ``epd_pkg``.
+
+=================  =====================  =====================================================
+Unit               Module                 Function
+=================  =====================  =====================================================
+Ingress            epd_ingress            Gram stream skid buffer, message parsing, framing,
+                                          Hermitian expansion into the Gram bank,
+                                          matched-filter writes, N0 floor
+Scheduler          epd_scheduler          frames and slots, job issue, per-slot scoreboard
+Inversion array    epd_inv_array          job dispatch to lanes, store reads, result output
+MAC lane           epd_cmac_lane          one job at a time, LDL^H factorization, diagonal
+                                          and mean
+Reciprocal         epd_recip              pipelined 1/x for the array, cavity and moment
+Cavity             epd_cavity             cavity mean and variance per layer
+Moment             epd_moment             posterior moments per layer and modulation
+Damping            epd_damping            new priors, damping, guard, cap, write-back
+LLR                epd_llr                max-log LLRs, reorder store, LLR stream skid buffer
+Ring node          epd_ring_node          ring stage and configuration registers (ring_clk)
+Crossing           epd_cfg_sync           moves one complete configuration into clk
+Wrappers           epd_sram_sp,           macros, clock gates and synchronizers
+                   epd_sram_2p,
+                   epd_clock_gate,
+                   epd_sync
+=================  =====================  =====================================================
+
+4.2 Frames, slots and jobs
+--------------------------
+
+A frame is up to eight subcarriers, one in each slot, in the order of arrival.
+A job is one EP iteration of one slot. Jobs issue in the order iteration 1 of
+slots 0 to n-1, iteration 2 of the same slots, iteration 3 of the same slots,
+and the next frame follows without a gap. A frame closes when:
+
+- its eighth subcarrier is accepted,
+- a subcarrier with the last-of-burst flag is accepted,
+- a message with the first-of-burst flag arrives while the frame is open (the
+  frame closes before the new subcarrier is placed in a new frame),
+- a message is dropped by the ingress,
+- no Gram beat has been accepted for 1,024 clk cycles while the frame is open.
+
+The configuration (modulation per layer and beta) is sampled when a frame's
+first subcarrier is accepted and travels with the frame, so a ring write never
+changes a frame in flight.
+
+4.3 Lanes and throughput
+------------------------
+
+Each lane runs one job from its loads to its eight layer results. The array
+gives a job to any lane whose load buffers are free. A lane frees its A and b
+storage when it starts the diagonal and mean sums, so the loads of its next
+job overlap the end of the current one. Several jobs overlap in the array, one
+per lane, because the eight pivots of one factorization form a serial chain
+through the reciprocal unit.
+
+A job has 800/3 = 267 lane-cycles at any lane count, since with ``LANES``
+lanes a job issues every 800/(3 LANES) cycles. The following table lists the
+operations of one job. A lane-cycle retires one complex multiply-accumulate,
+or in packed mode two complex-by-real products or two real parts of complex
+products.
+
+=============================================  ==========  ======  ===========
+Operation                                      Count       Mode    Lane-cycles
+=============================================  ==========  ======  ===========
+Trailing update, off-diagonal                  56          full    56
+Trailing update, diagonal (real part)          28          packed  14
+Scaling of L by 1/d_j                          28          packed  14
+Scaling of b by 1/d_j (w)                      8           packed  4
+Forward elimination of b                       28          full    28
+Forward elimination of the identity (M)        56          full    56
+Negated copies M[i][j] = -L[i][j]              28          none    0
+Scaling of M by 1/d_k (N)                      28          packed  14
+Diagonal sums (real part)                      28          packed  14
+Mean sums                                      28          full    28
+Total                                                              228
+=============================================  ==========  ======  ===========
+
+The total is 85% of 267, which leaves 39 lane-cycles (15%) for the pivot
+waits of the last steps and for reciprocal contention.
+
+4.4 Cavity-to-write-back path
+-----------------------------
+
+The path from a layer's result in the array's output register to the write of
+its priors holds two reciprocals in series. The following table gives the
+stages at the planned reciprocal latency of 5 cycles (request accepted to
+result in the consumer's return register). The reciprocal unit returns each
+result through one register stage per consumer.
+
+=========  =========================================================  ======
+Unit       Stages                                                     Cycles
+=========  =========================================================  ======
+Cavity     input and request of 1/P (1), P lp (2), u and request      11
+           of 1/u (1), reciprocal (5), t = nm/u (2)
+Moment     distances (2), exponent argument (1), weights (1),         16
+           sums (2), V (2), X (2), reciprocal (5), K1 and K2 (1)
+Damping    post store read (2), damping (1), cap and shift (1),       5
+           write (1)
+Total                                                                 32
+=========  =========================================================  ======
+
+The requirement is 40
+cycles, because a slot's next job issues eight job intervals after its
+previous one and the array's job latency must leave that many. An assertion in
+``epd_damping`` checks the uncontended latency against 40 cycles in every
+bench run. The scheduler does not rely on it for correctness (section 4.5).
+
+4.5 Scoreboard
+--------------
+
+A job issues only when its inputs are complete: the slot's Gram and
+matched-filter words for iteration 1, the eight priors of the previous
+iteration for iterations 2 and 3, and eight reserved words of the LLR store for
+iteration 3. A slot is reused by the next frame only after its LLRs are written
+to the LLR store. Contention therefore costs throughput and never reads a stale
+value. Backpressure on ``llr_tready`` fills the LLR store, stops iteration 3,
+holds the slots and the Gram banks, and reaches ``gram_tready``.
+
+4.6 Reciprocal unit
+-------------------
+
+The reciprocal unit accepts one request a cycle. It grants the array first,
+because its pivots lie on the factorization's serial chain, and then the
+older of the cavity and moment requests, the cavity on a tie. Results return
+a fixed number of cycles after the grant, and every client accepts them
+without backpressure.
+
+5 Memories
+==========
+
+The ten macros are the kit's fakeram and fakeregfile models. Each sits behind
+its wrapper and is clocked by ``clk``. The kit ships no model for
+fakeram7_128x64 and wrong ports in the fakeregfile models, so the project has
+its own model of each macro type (``rtl/macros/``). The fakeram Liberty is a
+typical view, so each macro carries a 10% derate and every figure that rests
+on it is an estimate.
+
+The following table lists the macros and their contents.
+
+==========================  ===================  ===================================================
+Instance                    Macro                Content and word layout
+==========================  ===================  ===================================================
+u_gram_bank0, u_gram_bank1  fakeram_256x64       Gram matrices by frame parity. Slot s, row r, word
+                                                 c: address 32 s + 4 r + c holds entries (r, 2c) in
+                                                 bits 31:0 and (r, 2c+1) in bits 63:32, each with the
+                                                 real part in the low 16 bits.
+u_llr_store                 fakeram_256x64       32 reorder entries of eight LLR beats, address
+                                                 8 entry + layer, the beat's llr_tdata
+u_mf_store                  fakeram7_128x64      matched filter, address 64 parity + 8 slot + layer,
+                                                 real part in bits 31:0
+u_prior_mean                fakeregfile_128x64   N0 gamma, address 64 half + 8 slot + layer, real
+                                                 part in bits 17:0, imaginary in 35:18
+u_prior_prec                fakeregfile_128x64   N0 lambda in bits 17:0, flag in bit 18
+u_post_mean                 fakeregfile_64x64    K1, address 8 slot + layer, real in 19:0,
+                                                 imaginary in 39:20
+u_post_var                  fakeregfile_64x64    K2 in bits 19:0
+u_cavity_mean               fakeregfile_64x64    t, real in 17:0, imaginary in 35:18
+u_cavity_var                fakeregfile_64x64    g in 23:0, ih in 43:24, flag in 44
+==========================  ===================  ===================================================
+
+Unused bits are written as 0. A two-port read and write of one word in the
+same cycle returns the old word. A single-port macro does one access a cycle.
+
+6 Floorplan
+===========
+
+To be derived from the trial synthesis. See *Benxi-EPD floorplan and
+clocking*.
+
+7 Test
+======
+
+Every flip-flop except the synchronizers' first stages is scanned. There are
+eight chains on clk and one on ring_clk, so no chain crosses clocks and no
+lockup latch is needed. Scan flip-flops are swapped after the floorplan, and
+chains are stitched by location after global placement. The scan ports stand
+in the RTL with ``scan_out`` tied low until stitching.
+
+8 Sign-off
+==========
+
+The sign-off command is configured in ``signoff/benxi_epd.toml`` with the
+modes ``func`` and ``shift``. The project's own scripts cover what it does
+not measure. They are listed in the README.
+
+9 Measured figures
+==================
+
+To be filled from measured runs.

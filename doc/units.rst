@@ -1,0 +1,222 @@
+.. ---------------------------------------------------------------------------
+.. units.rst  Benxi-EPD unit boundaries inside the RTL
+.. ---------------------------------------------------------------------------
+
+==========================
+Benxi-EPD unit interfaces
+==========================
+
+1 Conventions
+=============
+
+Every unit runs on ``clk`` and takes the synchronized reset ``reset``, active
+high and synchronous, except the ring node and the ring side of the crossing,
+which run on ``ring_clk`` with ``ring_reset``. A ``valid``/``ready`` pair
+transfers on a rising edge with both high. A ``valid`` without ``ready`` is a
+single-cycle event that the receiver always takes. Numbers are in the formats
+of the block specification, section 2.3. Widths are given in brackets.
+
+Macros are instantiated in ``benxi_epd`` through their wrappers, with the
+instance names of the block specification, section 5. Each wrapper holds its
+macro as ``u_macro``. Units reach the macros through the ports below. A
+synchronous single-port or two-port read issued at an edge returns its word
+after that edge.
+
+2 Job path
+==========
+
+2.1 Ingress to scheduler
+------------------------
+
+============================  ===  ===================================================
+Signal                        Dir  Meaning
+============================  ===  ===================================================
+bank_free[1:0]                in   Gram bank and matched-filter half p are free
+sc_valid                      out  a subcarrier's Gram and matched-filter writes are done
+sc_parity, sc_slot[2:0]       out  its frame parity and slot
+sc_tag[15:0], sc_n0[31:0]     out  its tag and floored N0
+frame_start_valid             out  a frame's first subcarrier is accepted
+frame_start_parity            out  the frame's parity
+frame_start_modulation[15:0]  out  configuration sampled for the frame
+frame_start_beta[7:0]         out
+frame_close_valid             out  the frame is closed
+frame_close_parity            out
+frame_close_count[3:0]        out  its number of subcarriers, 1 to 8
+============================  ===  ===================================================
+
+``frame_start_valid`` comes with or before the ``sc_valid`` of slot 0. Frames
+alternate between parity 0 and 1. The ingress writes a new frame only into a
+free bank.
+
+2.2 Scheduler to array
+----------------------
+
+======================  ===  =====================================================
+Signal                  Dir  Meaning
+======================  ===  =====================================================
+job_valid, job_ready    out  a job issues on the handshake
+job_parity              out  frame parity (Gram bank and matched-filter half)
+job_slot[2:0]           out
+job_iter[1:0]           out  1, 2 or 3
+job_n0[31:0]            out  floored N0 of the slot's subcarrier
+job_modulation[15:0]    out  frame configuration
+job_beta[7:0]           out
+load_done_valid         in   a job has read all its Gram and matched-filter words
+load_done_parity        in   that job's parity
+======================  ===  =====================================================
+
+2.3 Scheduler, damping and LLR
+------------------------------
+
+=========================  =====  ===============================================
+Signal                     From   Meaning
+=========================  =====  ===============================================
+prior_done_valid           damp.  one prior word written
+prior_done_slot[2:0]       damp.
+prior_done_half            damp.  0 for iteration 1, 1 for iteration 2
+reserve_valid              sched  an iteration-3 job issues and reserves an entry
+reserve_ready              LLR    fewer than 32 entries are reserved
+reserve_slot[2:0]          sched
+reserve_tag[15:0]          sched
+reserve_modulation[15:0]   sched
+slot_done_valid            LLR    the eight LLR beats of a slot are in the store
+slot_done_slot[2:0]        LLR
+=========================  =====  ===============================================
+
+``reserve_valid`` is high exactly when an iteration-3 job transfers, and such
+a job is offered only while ``reserve_ready`` is high.
+
+3 Array
+=======
+
+3.1 Store reads
+---------------
+
+===============================  ===  ============================================
+Signal                           Dir  Meaning
+===============================  ===  ============================================
+gram_re0, gram_raddr0[7:0]       out  read of u_gram_bank0
+gram_rdata0[63:0]                in
+gram_re1, gram_raddr1[7:0]       out  read of u_gram_bank1
+gram_rdata1[63:0]                in
+mf_re, mf_raddr[6:0]             out  read of u_mf_store, has priority
+mf_rdata[63:0]                   in
+prior_re, prior_raddr[6:0]       out  read of u_prior_mean and u_prior_prec
+prior_mean_rdata[63:0]           in
+prior_prec_rdata[63:0]           in
+===============================  ===  ============================================
+
+3.2 Layer results
+-----------------
+
+The array emits the eight layer results of a job in layer order on one
+``valid``/``ready`` interface, ``res_*``.
+
+==========================  ==========================================================
+Signal                      Meaning
+==========================  ==========================================================
+res_valid, res_ready        one layer result
+res_parity, res_slot[2:0]   frame parity and slot
+res_layer[2:0]
+res_iter[1:0]
+res_p[17:0]                 P_ii, UQ5.13
+res_mu_re[17:0]             mu_i
+res_mu_im[17:0]
+res_lp[17:0]                N0 lambda used for the job
+res_gp_re[17:0]             N0 gamma used for the job
+res_gp_im[17:0]
+res_gd[17:0]                2 G_ii real part, signed
+res_lp1[16:0]               N0 lambda of iteration 1
+res_r0[15:0], res_n0s[4:0]  recip(N0)
+res_r0l[16:0]               rnd(r0 * 23637, 14)
+res_modulation[1:0]         the layer's modulation code
+res_beta[7:0]
+res_flag                    numeric flag of the layer so far
+==========================  ==========================================================
+
+4 Reciprocal unit
+=================
+
+The reciprocal unit has three identical client ports, ``a_`` for the array,
+``c_`` for the cavity and ``m_`` for the moment unit.
+
+=====================  ===  ==================================================
+Signal                 Dir  Meaning
+=====================  ===  ==================================================
+x_req_valid            in   request
+x_req_ready            out  grant
+x_req_x[31:0]          in   operand
+x_req_tag[3:0]         in   client's tag, returned with the result
+x_rsp_valid            out  result, from a register of this port
+x_rsp_r[15:0]          out  mantissa
+x_rsp_n[4:0]           out  shift
+x_rsp_flag             out  the operand was below 16
+x_rsp_tag[3:0]         out
+=====================  ===  ==================================================
+
+A request that transfers on edge k has its result on the ``rsp`` outputs from
+edge k+5 to edge k+6. The client always takes it.
+
+5 Cavity, moment and damping
+============================
+
+5.1 Cavity to moment
+--------------------
+
+The cavity forwards layers of iterations 1 and 2 on ``cm_valid``/``cm_ready``
+with the fields ``cm_slot[2:0]``, ``cm_layer[2:0]``, ``cm_iter[1:0]``,
+``cm_t_re[17:0]``, ``cm_t_im[17:0]``, ``cm_ih[19:0]``, ``cm_gl[23:0]``,
+``cm_lp[17:0]``, ``cm_gp_re[17:0]``, ``cm_gp_im[17:0]``, ``cm_gd[17:0]``,
+``cm_lp1[16:0]``, ``cm_r0[15:0]``, ``cm_n0s[4:0]``, ``cm_modulation[1:0]``,
+``cm_beta[7:0]`` and ``cm_flag``.
+
+For every layer of every iteration the cavity writes its stores with
+``cav_we``, ``cav_waddr[5:0]`` (8 slot + layer), ``cav_mean_wdata[63:0]`` and
+``cav_var_wdata[63:0]``. For a layer of iteration 3 it then signals the LLR
+unit on ``cl_valid``/``cl_ready`` with ``cl_slot[2:0]`` and ``cl_layer[2:0]``,
+no earlier than the cycle after the store write.
+
+5.2 Moment to damping
+---------------------
+
+The moment unit writes K1 and K2 with ``post_we``, ``post_waddr[5:0]``,
+``post_mean_wdata[63:0]`` and ``post_var_wdata[63:0]``, and in the cycle after
+that write raises ``md_valid`` for one cycle with ``md_slot[2:0]``,
+``md_layer[2:0]``, ``md_iter[1:0]``, ``md_t_re[17:0]``, ``md_t_im[17:0]``,
+``md_ih[19:0]``, ``md_lp[17:0]``, ``md_gp_re[17:0]``, ``md_gp_im[17:0]``,
+``md_gd[17:0]``, ``md_lp1[16:0]``, ``md_beta[7:0]`` and ``md_flag``. The
+damping unit takes one layer a cycle without backpressure.
+
+5.3 Damping
+-----------
+
+The damping unit reads K1 and K2 with ``post_re``, ``post_raddr[5:0]``,
+``post_mean_rdata[63:0]`` and ``post_var_rdata[63:0]``, and writes the priors
+with ``prior_we``, ``prior_waddr[6:0]``, ``prior_mean_wdata[63:0]`` and
+``prior_prec_wdata[63:0]``. Each write also raises ``prior_done_valid``.
+
+6 LLR unit
+==========
+
+The LLR unit reads the cavity stores with ``cav_re``, ``cav_raddr[5:0]``,
+``cav_mean_rdata[63:0]`` and ``cav_var_rdata[63:0]``. It reaches
+``u_llr_store`` with ``llrs_ce``, ``llrs_we``, ``llrs_addr[7:0]``,
+``llrs_wdata[63:0]`` and ``llrs_rdata[63:0]``, and drives the LLR stream
+ports through its skid buffer.
+
+7 Configuration
+===============
+
+The ring node drives ``ring_modulation[15:0]``, ``ring_beta[7:0]`` and the
+one-cycle ``ring_update`` when a taken frame completes. The crossing
+``epd_cfg_sync`` delivers ``cfg_valid``, ``cfg_modulation[15:0]`` and
+``cfg_beta[7:0]`` in the clk domain. ``cfg_valid`` is low after a clk reset
+until the first configuration arrives.
+
+8 Clock gates
+=============
+
+Each lane, the cavity, the moment unit and the damping unit has one clock
+gate ``epd_clock_gate`` with ports ``clk``, ``enable``, ``test_enable`` and
+``gated_clk``. Its enable is the unit's activity ORed with ``reset``, and its
+test enable is ``scan_en``.
