@@ -10,7 +10,9 @@ Benxi-EPD interface specification
 =======
 
 Every port is driven by or captured in a register next to its pin, and no
-combinational path runs from an input port to an output port. Each stream has
+combinational path runs from an input port to an output port. The two
+handshake outputs ``gram_tready`` and ``llr_tvalid`` pass one AND gate after
+their register, which forces them low with the synchronized reset. Each stream has
 a two-entry skid buffer, so that its ready output comes from a register. The
 following table lists the ports.
 
@@ -54,16 +56,16 @@ tvalid and holds its beat until it transfers.
 
 A subcarrier is one message of 14 beats. The following table gives the beats.
 
-====  =========  ===================================================================
-Beat  Markers    Contents of gram_tdata
-====  =========  ===================================================================
-0     tuser = 1  bits 15:0 tag, bit 16 last-of-burst, bit 17 first-of-burst,
-                 bits 63:32 N0 (UQ8.24), other bits ignored
-1-9   none       four upper-triangle entries of G in row order, entry e of the beat
-                 in bits 32 e + 31 : 32 e, real part (Q3.12) in the low 16 bits
-10-13 tlast on   two entries of y, entry e of the beat in bits 64 e + 63 : 64 e,
-      beat 13    real part (Q11.20) in the low 32 bits
-====  =========  ===================================================================
+=======  =========  ===================================================================
+Beat     Markers    Contents of gram_tdata
+=======  =========  ===================================================================
+0        tuser = 1  bits 15:0 tag, bit 16 last-of-burst, bit 17 first-of-burst,
+                    bits 63:32 N0 (UQ8.24), other bits ignored
+1 to 9   none       four upper-triangle entries of G in row order, entry e of the beat
+                    in bits 32 e + 31 : 32 e, real part (Q3.12) in the low 16 bits
+10 to    tlast on   two entries of y, entry e of the beat in bits 64 e + 63 : 64 e,
+13       beat 13    real part (Q11.20) in the low 32 bits
+=======  =========  ===================================================================
 
 The upper triangle in row order is (0,0), (0,1) ... (0,7), (1,1) ... (7,7),
 36 entries. The imaginary part of a diagonal entry is ignored. Beats 10 to 13
@@ -81,7 +83,11 @@ after an upstream block was reset without the slice.
 
 ``gram_tready`` is low while the clk domain is in reset, after a reset until
 the first configuration has arrived from the ring side, and while no Gram bank
-is free for the next frame.
+is free for the next frame. It also falls while the ingress writes a finished
+message into the stores, because the 36 entries of G become 32 full words of
+the Gram bank and the single-port stores yield to array reads. A message
+therefore takes about 50 cycles at the port, well within the subcarrier
+interval.
 
 3 LLR stream
 ============
@@ -124,7 +130,7 @@ starting again at 0.
 
 Every ring word passes from ``ring_in_*`` to ``ring_out_*`` through one
 register stage. The slice changes only the hop count of a frame's first word
-(section 4.2). The ring has no flow control. Words of one frame may come with
+(section 4.2). ``ring_out_valid`` is low while the ring domain is in reset. The ring has no flow control. Words of one frame may come with
 gaps of any length between them.
 
 4.2 Ring frame
@@ -167,7 +173,10 @@ The registers are written only by the ring. There is no read-back.
 --------------------------
 
 The ring side sends both registers to the clk domain after a taken frame,
-after its own reset, and when the clk side requests them. The transfer is a
+after its own reset, and when the clk side requests them. With no transfer in
+progress, a new configuration is active in the clk domain at most 6 ring_clk
+cycles plus 4 clk cycles after word 2 of its frame arrives. A transfer in
+progress finishes first, which at most doubles that time. The transfer is a
 four-phase request and acknowledge handshake, and the data register stays
 stable from request to acknowledge. The clk side requests the configuration
 after its reset and holds the request until a configuration arrives. The
@@ -186,8 +195,9 @@ Resource and requests               Outcome
 Reciprocal unit, several clients    The array is granted first, then the older of the cavity and
 in one cycle                        moment requests, the cavity on equal age. One grant a cycle.
 Reciprocal unit, several lanes      The array grants its lanes in round-robin order.
-Gram bank, ingress write and        Cannot meet. The ingress writes only a free bank, and the array
-array read                          reads only the bank of a frame in flight.
+Gram bank, ingress write and        The array read goes first. The ingress write waits a cycle. Both
+array read                          meet when iteration 1 of a slot runs while later slots of the
+                                    same frame arrive.
 Gram bank, several lanes            One read a cycle per bank, lanes in round-robin order.
 Matched-filter store, ingress       The array read goes first. The ingress write waits a cycle.
 write and array read
@@ -200,6 +210,6 @@ one word in one cycle
 LLR store, write and stream read    The write goes first. The stream read waits a cycle.
 Ring write during a frame           The frame keeps the configuration sampled at its first
                                     subcarrier. A later frame takes the new one.
-Ring frame during a ring reset      The cut frame is lost. Registers keep their last complete value
-                                    or return to the defaults if the reset completes.
+Ring frame during a ring reset      The cut frame is lost, and the registers return to their
+                                    defaults.
 ==================================  ==============================================================

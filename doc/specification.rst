@@ -13,8 +13,8 @@ Benxi-EPD is one slice of a massive-MIMO uplink detector for a 64-antenna
 baseband SoC that carries sixteen slices. For each subcarrier the slice
 receives the 8x8 Hermitian Gram matrix G, the matched-filter vector y and the
 noise variance N0 of eight spatial layers, runs three expectation-propagation
-(EP) iterations and returns eight log-likelihood ratios (LLRs) per bit position
-for each layer. The block is built in ASAP7 at 1.06 GHz on the restricted cell
+(EP) iterations and returns the log-likelihood ratios (LLRs) of every bit of each
+layer's symbol. The block is built in ASAP7 at 1.06 GHz on the restricted cell
 list, with about 50,000 placed standard cells and ten SRAM macros.
 
 The design is one level, ``benxi_epd``, implemented flat. The RTL keeps its
@@ -43,12 +43,12 @@ variance h2::
 
 The moment unit computes the posterior of the layer's symbol over its QPSK,
 16-QAM or 64-QAM constellation under the Gaussian likelihood
-exp(-|s - t|^2 / h2). The constellation is separable, so the weights of each
+``exp(-|s - t|^2 / h2)``. The constellation is separable, so the weights of each
 real dimension are computed alone and combined. With Z, S1 and S2 the sums of
 the weights, of weight times symbol and of weight times squared symbol
 magnitude over the two-dimensional grid, the posterior mean is m = S1/Z and
-the variance is v = (Z S2 - |S1|^2) / Z^2. One reciprocal q of
-(Z S2 - |S1|^2) / N0 gives both N0/v = Z^2 q and N0 m/v = Z S1 q.
+the variance is v = (Z S2 - ``|S1|^2``) / Z^2. One reciprocal q of
+(Z S2 - ``|S1|^2``) / N0 gives both N0/v = Z^2 q and N0 m/v = Z S1 q.
 
 The damping unit forms the new priors N0 lambda' = N0/v - N0/h2 and
 N0 gamma' = N0 m/v - t N0/h2, damps them with the factor beta against the old
@@ -66,8 +66,10 @@ values.
 2.2 Numeric limits
 ------------------
 
-The following table lists every numeric limit. Each one is part of the function
-and is reproduced exactly by the reference model.
+The following table lists the numeric limits that bound the detector's
+results. Each one is part of the function and is reproduced exactly by the
+reference model. Every other intermediate value saturates at its format's
+range without a flag (section 2.4).
 
 =============================  =====================================  ===========================
 Limit                          Rule                                   Flag
@@ -77,7 +79,8 @@ Pivot clamp                    pivot d_j below 2^-8 is raised         yes
 Reciprocal saturation          input code below 16 is raised to 16    yes
 Reciprocal of a huge value     a result shifted past its width is 0   no
 Cavity factor floor            u below 2^-8 is raised                 yes
-Cavity precision range         N0/h2 kept within [2^-8, 128)          yes
+N0/h2 floor                    N0/h2 below 2^-8 is raised             yes
+N0/h2 ceiling                  N0/h2 saturates below 128              no
 Prior precision cap            N0 lambda at most max(15 G_ii, N0)     no
 Positivity guard               new precision not positive keeps old   no
 LLR saturation                 LLR codes within [-127, +127]          no
@@ -91,7 +94,7 @@ any iteration.
 The prior precision cap keeps 1 - P_ii N0 lambda_i at or above about 1/16 on
 a diagonal channel, so that the cavity factor u keeps at least nine
 significant bits at 13 fraction bits. Without it a confident layer on an
-ordinary channel (G = I, N0 = 0.1, QPSK) drives N0 lambda to about 52,000 and
+ordinary channel (G = I, N0 = 0.1, QPSK) drives N0 lambda in floating point to about 52,000 and
 u to one rounding step. When the cap acts, the precision and the mean term are
 shifted right together, so the prior mean gamma/lambda is kept.
 

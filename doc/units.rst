@@ -44,6 +44,13 @@ frame_close_parity            out
 frame_close_count[3:0]        out  its number of subcarriers, 1 to 8
 ============================  ===  ===================================================
 
+The ingress writes the Gram banks with ``gram_we[1:0]``, ``gram_waddr[7:0]``
+and ``gram_wdata[63:0]``, and may write bank p only while ``gram_wready[p]``
+is high. ``gram_wready[p]`` is low in a cycle in which the array reads bank p.
+It writes ``u_mf_store`` with ``mf_we``, ``mf_waddr[6:0]`` and
+``mf_wdata[63:0]`` while ``mf_wready`` is high, which is low in a cycle in
+which the array reads that store.
+
 ``frame_start_valid`` comes with or before the ``sc_valid`` of slot 0. Frames
 alternate between parity 0 and 1. The ingress writes a new frame only into a
 free bank.

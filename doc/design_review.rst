@@ -1,0 +1,241 @@
+.. ---------------------------------------------------------------------------
+.. design_review.rst  Review findings, fixes and covering tests
+.. ---------------------------------------------------------------------------
+
+=========================
+Benxi-EPD design review
+=========================
+
+1 Review of the architecture
+============================
+
+The architecture of the block was reviewed against the requirements before
+design work began, by working concrete cases through it and recomputing its
+budgets for area, pins, timing across boundaries and corners, clock, power and
+the design's own hazards. Only faults shown by a failing case were kept. A
+serious fault gives wrong results, a hang or a missed target, and a moderate
+one a budget or format error that would have shown later. The following table
+lists the findings, the fix now in the specification and the test or run that
+covers each. Section numbers refer to the block specification unless another
+document is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - At 800/LANES cycles a subcarrier a job gets 267 lane-cycles, while it
+       needs about 268 complex operations (factor 112, mean 64, inverse factor
+       56, diagonal 36) before any pivot waits for a reciprocal.
+     - Serious
+     - Packed lane mode for the real-valued steps, priors stored already
+       scaled by N0, and the array granted first by the reciprocal unit. The
+       operation table needs 228 of the 267 lane-cycles (section 4.3).
+     - ``+test=workload``, whose subcarrier interval the sign-off ``goals``
+       check holds to 800 lane-cycles.
+   * - R2
+     - With three reciprocals in series (cavity, moment, damping) of at least
+       5 cycles each and hand-off through the stores, the path from a layer's
+       array result to its prior write-back takes 43 to 50 cycles, against
+       the 40 that the schedule reserves.
+     - Serious
+     - Two reciprocals in series, the cavity's pair and one of
+       (Z S2 - abs(S1)^2)/N0 from which the new priors follow. Units pass
+       values in registers. The stage table totals 32 cycles (section 4.4).
+     - Latency assertion in ``epd_damping``, active in every bench run.
+   * - R3
+     - With ``llr_tready`` held low, ``u_llr_store`` fills after 32
+       subcarriers (about 6,400 cycles). The next iteration-1 job then
+       overwrites the cavity stores, and a subcarrier leaves with another's
+       LLRs.
+     - Serious
+     - An iteration-3 job issues only with eight LLR store words reserved, a
+       slot is reused only after its LLRs are written, and the stall reaches
+       ``gram_tready`` through the Gram banks (section 4.5).
+     - ``+test=backpressure`` (``llr_tready`` low for 100,000 cycles at full
+       input rate) and the scoreboard assertions in ``epd_scheduler``.
+   * - R4
+     - With prior halves chosen by iteration parity, iteration 1 of a new
+       frame read the previous frame's iteration-2 priors, and after reset the
+       prior stores hold unknown data.
+     - Serious
+     - Iteration 1 uses constant priors and reads no store, damping of
+       iterations 1 and 2 writes halves 0 and 1, and iteration 3 runs neither
+       moment nor damping (section 2.1).
+     - Back-to-back frames in ``+test=workload``, and sign-off ``gatesim``
+       from random and all-ones starts.
+   * - R5
+     - After a reset of the clk domain alone, the clk copy of the
+       configuration returned to its defaults while the ring registers kept
+       64-QAM, and nothing sent them again.
+     - Serious
+     - The clk side requests the configuration after its reset, the ring side
+       sends it after either reset, and ``gram_tready`` stays low until it
+       has arrived (section 3.2).
+     - ``+test=reset_clk`` in each handshake phase and while idle,
+       ``+test=reset_ring``, ``+test=reset_both``, each checking the
+       modulation of the first frame.
+   * - R6
+     - In a reset in mid-traffic ``gram_tready`` stayed high for a cycle after
+       the synchronized reset, and an upstream block that was not reset went
+       on mid-message, so the ingress took Gram data for a header.
+     - Serious
+     - Stream handshake outputs fall with the synchronized reset.
+       ``gram_tuser`` marks beat 0, and the ingress drops beats up to a marked
+       beat and drops a message with a misplaced ``gram_tlast``. A cut LLR
+       packet shows by its layer index restarting at 0 (section 3.1,
+       interface specification, sections 2.2 and 3.2).
+     - ``+test=reset_clk`` at each beat of a message with the upstream model
+       not reset and an access in the first cycle after reset, and
+       ``+test=framing``.
+   * - R7
+     - From a random power-up state a lane's clock-gate enable could be 0, so
+       its flip-flops never saw the synchronous reset, and a stale valid
+       corrupted the first job.
+     - Serious
+     - Every gate enable is ORed with the synchronized reset, the skid buffers
+       run on the ungated clock, and the minimum reset length covers the
+       synchronizer, the gate latch and one more edge (section 3.1).
+     - Sign-off ``gatesim`` from random starts, the four-state reset
+       simulation, and ``+test=reset_clk``, ``+test=reset_ring`` and
+       ``+test=reset_both`` at the minimum reset length.
+   * - R8
+     - N0 = 0 makes every filter variance 0, whose reciprocal has no code, and
+       a singular Gram matrix or one with duplicate columns gives zero or
+       negative pivots.
+     - Serious
+     - N0 floor, pivot clamp, saturating reciprocal with a sticky flag, flush
+       of the reciprocal of a huge value, cavity floors and saturated LLRs, in
+       the specification and the model (section 2.2).
+     - ``+test=numeric`` (N0 = 0, N0 at its maximum, a zero column, duplicate
+       columns, saturating LLRs).
+   * - R9
+     - The two-port macros have all their pins on one M4 edge, so they cannot
+       face logic between a north and a south row, and three to a row with
+       10 um channels need 45 um of a 40 um band.
+     - Serious
+     - Two stacked columns of three, in MY and R0, with both pin edges facing
+       a channel of 25 um for the cavity, moment and damping logic
+       (floorplan and clocking, section 4).
+     - CI floorplan check (pin sides, orientation, keep-outs) and the first
+       placement run record.
+   * - R10
+     - The middle band started near 57% density and would reach 62 to 71%
+       after scan and repair, while the edge bands stayed under 30%.
+     - Serious
+     - West band of about 22 um, array control west of the Gram banks, and
+       bands resized from the trial synthesis to at most 55% starting density
+       (floorplan and clocking, section 4.5).
+     - Placement density and global-route overflow in the first placement
+       run record.
+   * - R11
+     - The macros alone give 1.2 W/mm2 and the block about 2 W/mm2. On this
+       kit 1.6 W/mm2 with one feed point for each bump on a 50 um pitch read
+       2.7% of static drop, so 2 W/mm2 fed that way exceeds 3%.
+     - Serious
+     - Feed points on the M9 straps under each 16 um pad, stated in the
+       integration notes, and a grid sized from the measured power
+       (floorplan and clocking, section 6).
+     - Sign-off ``ir`` check in every full run.
+   * - R12
+     - Two to three jobs overlap in the array, each holding about 3,600 bits
+       of factors and partial results, more than the cell budget of array
+       control allowed.
+     - Moderate
+     - 10,000 cells for array control and factor storage.
+     - Per-unit cell count in the trial synthesis record.
+   * - R13
+     - The macros have 1,151 data inputs that need about 25 ps of hold at FF.
+       With the HB cells banned each takes two to five BUFx2, and neither
+       these nor the clock tree were in the cell budget.
+     - Moderate
+     - Both lines added to the budget, ``LANES`` chosen on the placed count,
+       and an optional designed clock offset for the SRAMs.
+     - Placed-cell count with hold repair, recorded with the ``LANES``
+       decision.
+   * - R14
+     - Sign-off holds registers on port paths near the mean clock arrival (5%
+       of the period on this kit), while only the global skew of 80 ps was
+       bounded, and the port registers are the sinks farthest from the tap.
+     - Moderate
+     - The port registers form one group balanced within 25 ps of the mean
+       after the tree (floorplan and clocking, section 5.1).
+     - Sign-off ``clocks`` check and the project's clock check.
+   * - R15
+     - Six 8-bit LLRs, the layer index, the modulation and a 16-bit tag need
+       69 bits of a 64-bit beat.
+     - Moderate
+     - The tag moved to ``llr_tuser[15:0]`` (interface specification,
+       section 3).
+     - Every bench run, ``+test=random`` among them, checks the tag of each
+       LLR beat.
+   * - R16
+     - An outline of 186 by 116 um with 7,000 um2 of cells gives 50.8%
+       utilization, not 52%.
+     - Moderate
+     - The outline is computed from the cell area of the trial synthesis
+       (floorplan and clocking, section 3).
+     - CI floorplan check.
+   * - R17
+     - The locked limit of 100,000 cells lets synthesis produce up to 150,000.
+     - Serious as reported
+     - No change. The limit bounds synthesis settings, which alone move the
+       count by half, while the size of the design is set by ``LANES`` from
+       the placed count, and no logic is added to reach a size.
+     - Placed-cell count in every run record and the ``LANES`` decision.
+   * - R18
+     - The ring has no flow control, so a ring reset of one slice drops the
+       ring words bound for the slices after it.
+     - Moderate
+     - Stated in section 3.2. The frame marker of S2 limits the loss to the
+       frame that is cut.
+     - ``+test=reset_ring`` with a ring reset during a ring frame, and
+       ``+test=ring``.
+
+2 Later findings
+================
+
+Three further faults were found in the architecture after the review. They
+were fixed in the specification in the same way, and the following table
+lists them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - On a confident layer of an ordinary channel (G = I, N0 = 0.1, QPSK)
+       the prior precision has no bound. N0 lambda reaches about 52,000 in
+       floating point, and the cavity factor u falls to one rounding step.
+     - Serious
+     - Prior precision capped at max(15 G_ii, N0), with the mean term shifted
+       together with it, so the prior mean is kept (section 2.2).
+     - The ``confident`` vector set in ``+test=numeric``, and the comparison
+       with floating point in section 9.
+   * - S2
+     - A reset of one slice's ring domain in mid-frame cuts the frame, and
+       the slices after it then take payload words for headers.
+     - Serious
+     - ``ring_in_first`` and ``ring_out_first`` mark word 0, and the
+       registers change only when a whole taken frame has arrived (interface
+       specification, section 4.2).
+     - ``+test=reset_ring`` and ``+test=ring``.
+   * - S3
+     - A lost last-of-burst flag leaves a frame open, so its subcarriers wait,
+       and the next burst's subcarriers join that frame with the old
+       configuration.
+     - Serious
+     - A first-of-burst flag in beat 0 closes an open frame, and a dropped
+       message or 1,024 idle cycles also close it (section 4.2, interface
+       specification, section 2.1).
+     - ``+test=bursts`` and ``+test=framing``.

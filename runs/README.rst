@@ -1,0 +1,32 @@
+.. ---------------------------------------------------------------------------
+.. README.rst  Benxi-EPD run table
+.. ---------------------------------------------------------------------------
+
+================
+Benxi-EPD runs
+================
+
+1 Records
+=========
+
+Every run that decided something, failed ones too, has a record of its own in
+this folder, one ``.rst`` file a run. A record gives the failing paths or the
+sign-off report's lines, the diagnosis, the fix that followed and the figures
+before and after, and it says what failed or went unchecked.
+
+2 Run table
+===========
+
+The following table lists the runs. Times are in ps, Overflow is the
+global-route overflow, DRC the count of router and deck violations, Area the
+standard-cell area in um2 and Cells the placed standard cells, both without
+fill, tap and decap cells. Commit is the commit that the run was built from.
+
+=================  =============  ===  ===  ====  ========  ===  ====  =====  ======
+Run                Stage reached  WNS  TNS  Hold  Overflow  DRC  Area  Cells  Commit
+=================  =============  ===  ===  ====  ========  ===  ====  =====  ======
+Trial synthesis    not run yet
+First placement    not run yet
+First route        not run yet
+First sign-off     not run yet
+=================  =============  ===  ===  ====  ========  ===  ====  =====  ======
