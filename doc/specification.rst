@@ -77,11 +77,14 @@ Limit                          Rule                                   Flag
 N0 floor                       N0 code below 2,048 (2^-13) is raised  no
 Pivot clamp                    pivot d_j below 2^-8 is raised         yes
 Reciprocal saturation          input code below 16 is raised to 16    yes
+Posterior collapse             X below 16 is raised to 16             no
+Posterior scale                K1 and K2 shifted together to fit      no
 Reciprocal of a huge value     a result shifted past its width is 0   no
 Cavity factor floor            u below 2^-8 is raised                 yes
 N0/h2 floor                    N0/h2 below 2^-8 is raised             yes
 N0/h2 ceiling                  N0/h2 saturates below 128              no
-Prior precision cap            N0 lambda at most max(15 G_ii, N0)     no
+Prior precision cap            N0 lambda at most max(15 G_ii, N0),    no
+                               and G_ii + N0 lambda below 16
 Positivity guard               new precision not positive keeps old   no
 LLR saturation                 LLR codes within [-127, +127]          no
 =============================  =====================================  ===========================
@@ -96,7 +99,13 @@ a diagonal channel, so that the cavity factor u keeps at least nine
 significant bits at 13 fraction bits. Without it a confident layer on an
 ordinary channel (G = I, N0 = 0.1, QPSK) drives N0 lambda in floating point to about 52,000 and
 u to one rounding step. When the cap acts, the precision and the mean term are
-shifted right together, so the prior mean gamma/lambda is kept.
+shifted right together, so the prior mean gamma/lambda is kept. The cap also
+keeps G_ii + N0 lambda below the range limit of A.
+
+A posterior that collapses onto one constellation point is an ordinary
+outcome at high SNR, so its raised X and the common shift of K1 and K2 set no
+flag. The common shift keeps the posterior mean K1/K2, and the prior cap then
+bounds the precision.
 
 2.3 Number formats
 ------------------
@@ -151,25 +160,27 @@ Reciprocal. The unit returns a 16-bit mantissa r and a shift n with
         return r, n, flag
 
 Job set-up in the array. The Gram matrix is read as its lower triangle
-g[i][k], i >= k::
+g[i][k], i >= k. The ingress writes each lower entry as the conjugate of the
+upper entry that it received, with the imaginary part saturated to 16 bits
+(-(-32768) is written as 32767)::
 
     n0  = max(N0, 2048)                     # at ingress
     lp1 = usat(rnd(n0, 11), 17)             # N0 lambda of iteration 1
     iteration 1:   lp[i] = lp1,  gp[i] = 0,  flag_in[i] = 0
     iterations 2, 3: lp, gp, flag_in read from the prior stores
     A[i][i] = sat(2 g[i][i].re + lp[i], 18)      # imaginary part 0
-    A[i][k] = 2 g[i][k]                          # i > k
+    A[i][k] = 2 g[i][k]                          # i > k, g[i][k] = conj(g[k][i])
     b[i]    = sat(rnd(y[i], 7) + gp[i], 18)
     gd[i]   = 2 g[i][i].re
     r0, n0s, _ = recip(n0)
     r0l = rnd(r0 * 23637, 14)                    # log2(e) in Q1.14
-    flag = OR of flag_in
+    flag[i] = flag_in[i]
 
 Factorization, forward elimination of b and of the identity (M = L^-1)::
 
     for j in 0 .. 7:
         d = A[j][j].re
-        if d < 32: d = 32; flag = 1
+        if d < 32: d = 32; pclamp = 1            # pclamp starts at 0
         r, n, _ = recip(d)
         q[j] = usat(rnd(8192 r, n + 3), 18)             # 1/d_j
         rr[j], nn[j] = r, n
@@ -199,6 +210,7 @@ Filter diagonal and mean::
             sm = sm + cmulc(w[k], M[k][i])
         P[i]  = usat(rnd(sp, 13), 18)
         mu[i] = sat(rnd(sm, 13), 18)
+        flag[i] = flag[i] or pclamp
 
 Cavity, per layer::
 
@@ -235,14 +247,18 @@ section 2.5::
     Y[re] = rnd(rnd(Z[im] Z[im], 12) r0, 16)
     Y[im] = rnd(rnd(Z[re] Z[re], 12) r0, 16)
     X  = usat(rnd(Y[re] V[re] + Y[im] V[im], n0s - 22), 32)  # (Z S2 - |S1|^2)/N0, UQ.22
-    rq, nq, sq = recip(X)
-    flag = flag or sq
+    X  = max(X, 16)
+    rq, nq, _ = recip(X)
     ZZ = rnd(Z[re] Z[im], 12)
     Z2 = rnd(ZZ ZZ, 12)
     J  = (rnd(S1[re] Z[im], 12), rnd(S1[im] Z[re], 12))
     ZJ = rnd(ZZ J, 12)
-    K2 = usat(rnd(Z2 rq, nq - 7), 20)
-    K1 = sat(rnd(ZJ rq, nq - 7), 20)
+    K2w = rnd(Z2 rq, nq - 7)                                 # unbounded
+    K1w = rnd(ZJ rq, nq - 7)
+    s = 0
+    while (K2w >> s) > 2^20 - 1: s = s + 1
+    K2 = K2w >> s
+    K1 = sat(K1w >> s, 20)
 
 Damping, per layer of iterations 1 and 2::
 
@@ -254,7 +270,7 @@ Damping, per layer of iterations 1 and 2::
     else:
         Ld = rnd(bet Ln + (128 - bet) lp, 7)
         Gd = rnd(bet Gn + (128 - bet) gp, 7)
-    cap = min(max(15 max(gd, 0), lp1), 131071)
+    cap = min(max(15 max(gd, 0), lp1), 131071 - max(gd, 0))
     s = 0
     while (Ld >> s) > cap: s = s + 1
     Ld = Ld >> s
@@ -264,7 +280,7 @@ LLR, per layer of iteration 3, from the cavity store. BITS[mod][k][p] is bit p
 of the level k of one dimension (section 2.5)::
 
     for each dimension D:
-        for each level k: dist[k] = usat(rnd((t.D - LEVELS[k])^2, 13), 18)
+        for each level k: dist[k] = usat(rnd((t.D - LEVELS[k])^2, 13), 22)
         for each bit p of the dimension:
             diff = min(dist[k], bit p of k is 1) - min(dist[k], bit p of k is 0)
             llr  = max(min(rnd(diff g, 20), 127), -127)
