@@ -84,7 +84,7 @@ Cavity factor floor            u below 2^-8 is raised                 yes
 N0/h2 floor                    N0/h2 below 2^-8 is raised             yes
 N0/h2 ceiling                  N0/h2 saturates below 128              no
 Prior precision cap            N0 lambda at most max(15 G_ii, N0),    no
-                               and G_ii + N0 lambda below 16
+                               and G_ii + N0 lambda below 8
 Positivity guard               new precision not positive keeps old   no
 LLR saturation                 LLR codes within [-127, +127]          no
 =============================  =====================================  ===========================
@@ -100,12 +100,13 @@ significant bits at 13 fraction bits. Without it a confident layer on an
 ordinary channel (G = I, N0 = 0.1, QPSK) drives N0 lambda in floating point to about 52,000 and
 u to one rounding step. When the cap acts, the precision and the mean term are
 shifted right together, so the prior mean gamma/lambda is kept. The cap also
-keeps G_ii + N0 lambda below the range limit of A.
+keeps G_ii + N0 lambda below half the range of A, so that b = y + N0 gamma
+stays within range for a prior mean on any constellation level.
 
 A posterior that collapses onto one constellation point is an ordinary
 outcome at high SNR, so its raised X and the common shift of K1 and K2 set no
-flag. The common shift keeps the posterior mean K1/K2, and the prior cap then
-bounds the precision.
+flag. The common shift makes K2 and both parts of K1 fit their formats, so it
+keeps the posterior mean K1/K2, and the prior cap then bounds the precision.
 
 2.3 Number formats
 ------------------
@@ -256,9 +257,9 @@ section 2.5::
     K2w = rnd(Z2 rq, nq - 7)                                 # unbounded
     K1w = rnd(ZJ rq, nq - 7)
     s = 0
-    while (K2w >> s) > 2^20 - 1: s = s + 1
+    while (K2w >> s) > 2^20 - 1 or sat(K1w >> s, 20) != (K1w >> s): s = s + 1   # either part
     K2 = K2w >> s
-    K1 = sat(K1w >> s, 20)
+    K1 = K1w >> s
 
 Damping, per layer of iterations 1 and 2::
 
@@ -270,7 +271,7 @@ Damping, per layer of iterations 1 and 2::
     else:
         Ld = rnd(bet Ln + (128 - bet) lp, 7)
         Gd = rnd(bet Gn + (128 - bet) gp, 7)
-    cap = min(max(15 max(gd, 0), lp1), 131071 - max(gd, 0))
+    cap = min(max(15 max(gd, 0), lp1), 65535 - max(gd, 0))
     s = 0
     while (Ld >> s) > cap: s = s + 1
     Ld = Ld >> s

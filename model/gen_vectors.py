@@ -1,0 +1,184 @@
+#!/usr/bin/env python3
+# ---------------------------------------------------------------------------
+# gen_vectors.py  Stream-level test vector sets from the model
+# ---------------------------------------------------------------------------
+
+import argparse
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import numpy
+
+import channel
+import epd_model
+
+SETS = ("workload", "random", "numeric", "confident")
+
+SEEDS = {
+    "workload":  101,
+    "random":    202,
+    "numeric":   303,
+    "confident": 404,
+}
+
+MAX_SUBCARRIERS = 64
+
+# ---------------------------------------------------------------------------
+# Set contents
+# ---------------------------------------------------------------------------
+
+def burst(modulation16, beta, cases):
+    return dict(modulation=modulation16, beta=beta, cases=cases)
+
+
+def random_modulation(generator):
+    return int(generator.integers(0, 1 << 16))
+
+
+def workload_set(generator):
+    bursts = []
+    for size in (16, 16, 13, 3):
+        modulation16 = random_modulation(generator)
+        beta = int(generator.choice([64, 64, 96, 128]))
+        cases = [channel.channel_subcarrier(generator, 20.0, modulation16) for _ in range(size)]
+        bursts.append(burst(modulation16, beta, cases))
+    return bursts
+
+
+def random_set(generator):
+    bursts = []
+    total = 0
+    while total < MAX_SUBCARRIERS - 12:
+        size = int(generator.integers(1, 13))
+        modulation16 = random_modulation(generator)
+        beta = int(generator.integers(0, 256))
+        cases = [channel.channel_subcarrier(generator, float(generator.uniform(0.0, 30.0)), modulation16)
+                 for _ in range(size)]
+        bursts.append(burst(modulation16, beta, cases))
+        total += size
+    return bursts
+
+
+def numeric_set(generator):
+    kinds = ["n0_zero", "n0_max", "zero_column", "duplicate_columns", "high_snr", "full_scale"]
+    bursts = []
+    for modulation16, beta in ((0x0000, 64), (0xE4E4, 128), (0xAAAA, 200)):
+        cases = [channel.edge_channel(generator, kind, modulation16) for kind in kinds]
+        bursts.append(burst(modulation16, beta, cases))
+    cases = []
+    for _ in range(4):
+        gram_upper, y, n0 = channel.random_code_case(generator)
+        cases.append(dict(gram_upper=gram_upper, y_codes=y, n0_code=n0))
+
+    # conjugate of an imaginary part of -32768 saturates at the ingress
+    first = cases[0]["gram_upper"]
+    first[1] = (first[1][0], -32768)
+    bursts.append(burst(0x1B1B, 255, cases))
+    return bursts
+
+
+def confident_set(generator):
+    G = numpy.eye(epd_model.LAYERS, dtype=complex)
+    cases = []
+    for _ in range(16):
+        bits, symbols = channel.random_symbols(generator, 0)
+        noise = numpy.sqrt(0.1 / 2.0) * (generator.standard_normal(epd_model.LAYERS) +
+                                         1j * generator.standard_normal(epd_model.LAYERS))
+        y = symbols + noise
+        cases.append(dict(G=G, y=y, n0=0.1, bits=bits, gram_upper=channel.gram_codes(G),
+                          y_codes=channel.y_codes(y), n0_code=channel.n0_code(0.1)))
+    return [burst(0x0000, 64, cases[:8]), burst(0x0000, 64, cases[8:])]
+
+
+BUILDERS = {
+    "workload":  workload_set,
+    "random":    random_set,
+    "numeric":   numeric_set,
+    "confident": confident_set,
+}
+
+# ---------------------------------------------------------------------------
+# Stream encoding
+# ---------------------------------------------------------------------------
+
+def encode(bursts, tag_start, corrupt=None):
+    gram_lines = []
+    llr_lines = []
+    burst_lines = []
+    tag = tag_start
+    for entry in bursts:
+        cases = entry["cases"]
+        burst_lines.append("%08x" % (len(cases) << 24 | (entry["beta"] & 0xFF) << 16 | entry["modulation"]))
+        for index, case in enumerate(cases):
+            first = 1 if index == 0 else 0
+            last = 1 if index == len(cases) - 1 else 0
+            beats = epd_model.message_beats(tag, case["n0_code"], case["gram_upper"], case["y_codes"],
+                                            first, last)
+            for number, data in enumerate(beats):
+                user = 1 if number == 0 else 0
+                final = 1 if number == len(beats) - 1 else 0
+                gram_lines.append("%033x" % (user << 129 | final << 128 | data))
+            result = epd_model.subcarrier(case["gram_upper"], case["y_codes"], case["n0_code"],
+                                          entry["modulation"], entry["beta"])
+            for layer, data in enumerate(result["beats"]):
+                final = 1 if layer == epd_model.LAYERS - 1 else 0
+                if corrupt == len(llr_lines):
+                    data ^= 1
+                llr_lines.append("%021x" % (final << 80 | tag << 64 | data))
+            tag = (tag + 1) & 0xFFFF
+    return gram_lines, llr_lines, burst_lines
+
+
+def write_set(name, seed, folder, corrupt=None):
+    generator = numpy.random.default_rng(seed)
+    bursts = BUILDERS[name](generator)
+    total = sum(len(entry["cases"]) for entry in bursts)
+    if total > MAX_SUBCARRIERS:
+        raise ValueError("set %s holds %d subcarriers" % (name, total))
+    tag_start = int(generator.integers(0, 1 << 16))
+    gram_lines, llr_lines, burst_lines = encode(bursts, tag_start, corrupt)
+
+    os.makedirs(folder, exist_ok=True)
+    header = "// generated by model/gen_vectors.py --set %s --seed %d" % (name, seed)
+    if corrupt is not None:
+        header += " --corrupt-llr %d" % corrupt
+    files = {
+        "gram.hex":   gram_lines,
+        "llr.hex":    llr_lines,
+        "bursts.hex": burst_lines,
+        "count.hex":  ["%08x%08x" % (len(gram_lines), len(llr_lines))],
+    }
+    for filename, lines in files.items():
+        with open(os.path.join(folder, filename), "w") as handle:
+            handle.write(header + "\n")
+            for line in lines:
+                handle.write(line + "\n")
+    return total, len(bursts)
+
+
+# ---------------------------------------------------------------------------
+# Command line
+# ---------------------------------------------------------------------------
+
+def main(argv):
+    root = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases", "vectors")
+    parser = argparse.ArgumentParser(prog="gen_vectors.py")
+    parser.add_argument("--set", choices=SETS, action="append", help="set to write, default all")
+    parser.add_argument("--seed", type=int, help="seed, default the set's own")
+    parser.add_argument("--out", default=root, help="folder that receives one folder per set")
+    parser.add_argument("--corrupt-llr", type=int, metavar="LINE",
+                        help="flip bit 0 of one expected LLR beat, for a failing check")
+    arguments = parser.parse_args(argv)
+
+    for name in arguments.set or SETS:
+        seed = SEEDS[name] if arguments.seed is None else arguments.seed
+        folder = name if arguments.corrupt_llr is None else name + "_corrupt_llr"
+        total, count = write_set(name, seed, os.path.join(arguments.out, folder), arguments.corrupt_llr)
+        print("%-10s %3d subcarriers in %d bursts, seed %d" % (name, total, count, seed))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))
