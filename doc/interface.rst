@@ -77,8 +77,10 @@ carry y_0 to y_7.
 The ingress drops beats until a beat with ``gram_tuser`` high. It drops the
 whole message when ``gram_tlast`` is high on a beat other than beat 13, when it
 is low on beat 13, or when ``gram_tuser`` is high on a beat other than beat 0.
-In the last case the marked beat starts a new message. A dropped message also
-closes the open frame (specification, section 4.2). Framing therefore recovers
+In the last case the marked beat starts a new message. A beat 0 that also
+carries ``gram_tlast`` is dropped. A dropped message also closes the open
+frame when that frame already holds a subcarrier (specification, section
+4.2). Framing therefore recovers
 after an upstream block was reset without the slice.
 
 ``gram_tready`` is low while the clk domain is in reset, after a reset until
@@ -86,8 +88,8 @@ the first configuration has arrived from the ring side, and while no Gram bank
 is free for the next frame. It also falls while the ingress writes a finished
 message into the stores, because the 36 entries of G become 32 full words of
 the Gram bank and the single-port stores yield to array reads. A message
-therefore takes about 50 cycles at the port, well within the subcarrier
-interval.
+therefore takes 46 to 50 cycles at the port, well within the subcarrier
+interval. A subcarrier is accepted when the ingress has checked its beat 13.
 
 3 LLR stream
 ============
@@ -195,9 +197,8 @@ Resource and requests               Outcome
 Reciprocal unit, several clients    The array is granted first, then the older of the cavity and
 in one cycle                        moment requests, the cavity on equal age. One grant a cycle.
 Reciprocal unit, several lanes      The array grants its lanes in round-robin order.
-Gram bank, ingress write and        The array read goes first. The ingress write waits a cycle. Both
-array read                          meet when iteration 1 of a slot runs while later slots of the
-                                    same frame arrive.
+Gram bank, ingress write and        Cannot meet. A frame's jobs issue only after the frame closes,
+array read                          and the ingress writes a new frame only into a free bank.
 Gram bank, several lanes            One read a cycle per bank, lanes in round-robin order.
 Matched-filter store, ingress       The array read goes first. The ingress write waits a cycle.
 write and array read

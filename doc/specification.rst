@@ -430,11 +430,16 @@ and the next frame follows without a gap. A frame closes when:
 - a message with the first-of-burst flag arrives while the frame is open (the
   frame closes before the new subcarrier is placed in a new frame),
 - a message is dropped by the ingress,
-- no Gram beat has been accepted for 1,024 clk cycles while the frame is open.
+- no Gram beat has been accepted for 1,024 clk cycles while the frame is open
+  and no message is partly received.
 
-The configuration (modulation per layer and beta) is sampled when a frame's
-first subcarrier is accepted and travels with the frame, so a ring write never
-changes a frame in flight.
+A subcarrier is accepted when the ingress has checked its last beat. A
+dropped message closes the frame only if the frame holds a subcarrier. The
+configuration (modulation per layer and beta) is sampled when a frame's first
+subcarrier is accepted and travels with the frame, so a ring write never
+changes a frame in flight. A frame's jobs issue only after the frame closes,
+because the Gram bank of the frame has one port and the ingress writes it
+until then.
 
 4.3 Lanes and throughput
 ------------------------
@@ -501,7 +506,7 @@ bench run. The scheduler does not rely on it for correctness (section 4.5).
 4.5 Scoreboard
 --------------
 
-A job issues only when its inputs are complete: the slot's Gram and
+A job issues only when its inputs are complete: the closed frame's Gram and
 matched-filter words for iteration 1, the eight priors of the previous
 iteration for iterations 2 and 3, and eight reserved words of the LLR store for
 iteration 3. A slot is reused by the next frame only after its LLRs are written

@@ -45,9 +45,8 @@ frame_close_count[3:0]        out  its number of subcarriers, 1 to 8
 ============================  ===  ===================================================
 
 The ingress writes the Gram banks with ``gram_we[1:0]``, ``gram_waddr[7:0]``
-and ``gram_wdata[63:0]``, and may write bank p only while ``gram_wready[p]``
-is high. ``gram_wready[p]`` is low in a cycle in which the array reads bank p.
-It writes ``u_mf_store`` with ``mf_we``, ``mf_waddr[6:0]`` and
+and ``gram_wdata[63:0]``, only into a bank that ``bank_free`` shows free. It
+writes ``u_mf_store`` with ``mf_we``, ``mf_waddr[6:0]`` and
 ``mf_wdata[63:0]`` while ``mf_wready`` is high, which is low in a cycle in
 which the array reads that store.
 
