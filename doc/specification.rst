@@ -584,4 +584,32 @@ not measure. They are listed in the README.
 9 Measured figures
 ==================
 
-To be filled from measured runs.
+9.1 Accuracy against floating point
+-----------------------------------
+
+The fixed-point procedure of section 2.4 was compared with the floating-point
+EP detector of the reference model on 1,000 random subcarriers a point (64x8
+Rayleigh channels, G = H^H H / 64, beta 64) by
+``python3 model/compare_float.py --count 1000 --threads 4 --check``. The
+following table gives the bit error rates against the sent bits and the share
+of fixed-point LLRs that saturate.
+
+==========  =====  ==============  ========  ========  ==========
+Modulation  SNR    Sign agreement  BER       BER       Saturated
+            (dB)                   fixed     float     LLRs
+==========  =====  ==============  ========  ========  ==========
+QPSK        0      96.92%          1.71e-1   1.69e-1   0.00%
+QPSK        10     99.98%          1.00e-3   8.75e-4   0.00%
+QPSK        20     100.00%         0         0         100.00%
+16-QAM      10     98.83%          6.80e-2   6.83e-2   0.00%
+16-QAM      15     99.91%          6.41e-3   6.28e-3   2.71%
+16-QAM      20     100.00%         0         0         25.96%
+64-QAM      15     98.76%          7.28e-2   7.21e-2   0.37%
+64-QAM      20     99.84%          1.12e-2   1.11e-2   15.64%
+64-QAM      25     100.00%         2.08e-5   2.08e-5   41.48%
+==========  =====  ==============  ========  ========  ==========
+
+Every one of the 21 points of the run (0 to 30 dB in 5 dB steps for each
+modulation) meets the model's limit of a fixed-point BER at most 1.5 times the
+float BER plus 2e-3. On the confident diagonal case (G = I, N0 = 0.1, QPSK)
+no LLR has the wrong sign, and the mean LLR size is 20.01 against 19.99 exact.
