@@ -132,7 +132,8 @@ starting again at 0.
 
 Every ring word passes from ``ring_in_*`` to ``ring_out_*`` through one
 register stage. The slice changes only the hop count of a frame's first word
-(section 4.2). ``ring_out_valid`` is low while the ring domain is in reset. The ring has no flow control. Words of one frame may come with
+(section 4.2). ``ring_out_valid`` is low from the first ring_clk edge after the synchronized
+ring reset asserts until the reset ends. The ring has no flow control. Words of one frame may come with
 gaps of any length between them.
 
 4.2 Ring frame

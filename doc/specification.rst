@@ -363,7 +363,10 @@ ring_rst_n    8 ring_clk cycles            synchronizer (2), ring stage and fram
 ============  ===========================  ========================================
 
 The configuration handshake needs no longer reset, because each side restarts
-it on its own (section 3.2).
+it on its own (section 3.2). This holds while the clk period is at most three
+times the ring_clk period, so that a ring reset of minimum length outlasts
+the clk side's capture of a request. Both modes meet it (a ratio of 0.12 in
+func and 1.0 in shift).
 
 3.2 Reset of one domain alone
 -----------------------------
