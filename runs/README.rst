@@ -22,11 +22,11 @@ global-route overflow, DRC the count of router and deck violations, Area the
 standard-cell area in um2 and Cells the placed standard cells, both without
 fill, tap and decap cells. Commit is the commit that the run was built from.
 
-=================  =============  ===  ===  ====  ========  ===  ====  =====  ======
-Run                Stage reached  WNS  TNS  Hold  Overflow  DRC  Area  Cells  Commit
-=================  =============  ===  ===  ====  ========  ===  ====  =====  ======
-Trial synthesis    not run yet
-First placement    not run yet
+=================  =============  ====  =======  ====  ========  ===  ======  =======  ===========
+Run                Stage reached  WNS   TNS      Hold  Overflow  DRC  Area    Cells    Commit
+=================  =============  ====  =======  ====  ========  ===  ======  =======  ===========
+Trial synthesis    synthesis      -121  -49,714                       23,876  165,962  uncommitted
+First placement    placement      +21   0        +3                   26,705  175,636  uncommitted
 First route        not run yet
 First sign-off     not run yet
-=================  =============  ===  ===  ====  ========  ===  ====  =====  ======
+=================  =============  ====  =======  ====  ========  ===  ======  =======  ===========

@@ -1,0 +1,118 @@
+# ---------------------------------------------------------------------------
+# Makefile  Synthesis, layout and checks of benxi_epd
+# ---------------------------------------------------------------------------
+
+include tools/tools.mk
+
+DESIGN      := benxi_epd
+PYTHON      ?= python3
+THREADS     ?= 8
+FLOW_HOME   ?= /opt/orfs/flow
+SIGNOFF     ?= signoff
+
+LIB_OUT     := build/lib
+FLOW_OUT    := build/flow
+SYNTH_OUT   := $(FLOW_OUT)/synth
+NETLIST     := $(SYNTH_OUT)/$(DESIGN).v
+RESULTS     := $(FLOW_OUT)/results/asap7/$(DESIGN)/base
+REPORTS     := $(FLOW_OUT)/reports/asap7/$(DESIGN)/base
+FLOORPLAN   := $(RESULTS)/2_floorplan.odb
+PLACED      := $(RESULTS)/3_6_place_repair_timing.odb
+PLACED_DEF  := $(RESULTS)/3_place.def
+KIT         := $(FLOW_HOME)/platforms/asap7
+
+RTL_FILES   := $(shell $(PYTHON) scripts/rtl_files.py)
+MACRO_NAMES := fakeram_256x64 fakeram7_128x64 fakeregfile_128x64 fakeregfile_64x64
+CELL_LEFS   := $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+               $(foreach macro,$(MACRO_NAMES),$(KIT)/lef/$(macro).lef)
+
+.PHONY: all lib synth floorplan place early compliance check-floorplan power-sources check-bench test-checks ci clean
+
+all: place
+
+# ---------------------------------------------------------------------------
+# Restricted library
+# ---------------------------------------------------------------------------
+
+lib: $(LIB_OUT)/dont_use.txt
+
+$(LIB_OUT)/dont_use.txt: scripts/restrict_library.py scripts/cell_rules.py
+	$(PYTHON) scripts/restrict_library.py --out $(LIB_OUT)
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+
+synth: tools $(NETLIST)
+
+$(NETLIST): $(RTL_FILES) constraints/benxi_epd_func.sdc tools/synth.tcl $(LIB_OUT)/dont_use.txt
+	mkdir -p $(SYNTH_OUT)
+	SYNTH_TOP=$(DESIGN) SYNTH_OUT=$@ SYNTH_REPORTS=$(SYNTH_OUT)/reports SYNTH_THREADS=$(THREADS) \
+	SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_RTL="$(RTL_FILES)" SYNTH_INCLUDE="rtl" \
+	SYNTH_SDC=constraints/benxi_epd_func.sdc DONT_USE_FILE=$(LIB_OUT)/dont_use.txt \
+	SYNTH_LIBS="$(wildcard $(LIB_OUT)/NLDM/*_LVT_SS_*) $(wildcard $(LIB_OUT)/NLDM/*_SLVT_SS_*)" \
+	SYNTH_MACRO_LIBS="$(foreach macro,$(MACRO_NAMES),$(KIT)/lib/NLDM/$(macro).lib)" \
+	$(SYNTH_RUN) > $(SYNTH_OUT)/synth.log 2>&1 || (tail -30 $(SYNTH_OUT)/synth.log; exit 1)
+	grep -E "^(cells|registers|area|worst slack|total negative slack)" $(SYNTH_OUT)/synth.log
+	$(PYTHON) scripts/count_cells.py $@ --lef $(CELL_LEFS) | tee $(SYNTH_OUT)/cells_by_unit.txt
+	$(PYTHON) scripts/check_compliance.py $@
+
+# ---------------------------------------------------------------------------
+# Layout through placement
+# ---------------------------------------------------------------------------
+
+DONT_USE_CELLS = $(shell cat $(LIB_OUT)/dont_use.txt 2>/dev/null)
+LAYOUT_MAKE    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+                 WORK_HOME=$(FLOW_OUT) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE_CELLS)" $(LAYOUT_VARIABLES) \
+                 -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+
+$(RESULTS)/1_2_yosys.v: $(NETLIST)
+	mkdir -p $(RESULTS)
+	cp $< $@
+
+$(RESULTS)/1_2_yosys.sdc: flow/benxi_epd.sdc constraints/benxi_epd_func.sdc
+	mkdir -p $(RESULTS)
+	cp $< $@
+
+floorplan: tools $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc
+	$(LAYOUT_MAKE) floorplan
+
+place: floorplan
+	$(LAYOUT_MAKE) place place_repair_timing
+	cat $(REPORTS)/3_6_slack.rpt
+	$(PYTHON) scripts/count_cells.py $(PLACED_DEF) --lef $(CELL_LEFS) | tee $(REPORTS)/3_6_cells_by_unit.txt
+	$(PYTHON) scripts/check_compliance.py $(PLACED_DEF)
+
+# ---------------------------------------------------------------------------
+# Checks
+# ---------------------------------------------------------------------------
+
+early:
+	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(PLACED_DEF)
+
+compliance:
+	$(PYTHON) scripts/check_compliance.py $(NETLIST)
+	$(PYTHON) scripts/check_compliance.py $(PLACED_DEF)
+
+check-floorplan:
+	$(PYTHON) scripts/check_floorplan.py --config flow/config.mk --floorplan $(RESULTS)/2_floorplan.def \
+	    --placed $(PLACED_DEF) --lef $(CELL_LEFS)
+
+# Feed points for the [power] table of the sign-off configuration
+power-sources:
+	$(PYTHON) scripts/power_sources.py $(PLACED_DEF)
+
+check-bench:
+	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench
+
+# Each own check is seen failing on its bad case and passing on its good one
+test-checks:
+	! $(PYTHON) scripts/check_compliance.py tests/cases/compliance_bad.v
+	$(PYTHON) scripts/check_compliance.py tests/cases/compliance_good.v
+	! $(PYTHON) scripts/check_floorplan.py --config tests/cases/floorplan_bad.mk \
+	    --floorplan tests/cases/floorplan_bad.def --placed tests/cases/floorplan_bad.def --lef $(CELL_LEFS)
+
+ci: check-bench test-checks place early compliance check-floorplan
+
+clean:
+	rm -rf $(FLOW_OUT) $(LIB_OUT)
