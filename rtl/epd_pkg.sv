@@ -5,7 +5,7 @@
 package epd_pkg;
 
   // Array size
-  parameter int LANES         = 4;
+  parameter int LANES         = 3;
   parameter int RECIP_LATENCY = 5;
 
   // Frame geometry
