@@ -103,7 +103,7 @@ power-sources:
 	$(PYTHON) scripts/power_sources.py $(PLACED_DEF)
 
 check-bench:
-	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench
+	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
 
 # Each own check is seen failing on its bad case and passing on its good one
 test-checks:
