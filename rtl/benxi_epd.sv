@@ -386,24 +386,40 @@ module benxi_epd
 
   logic        cm_valid;
   logic        cm_ready;
-  logic [2:0]  cm_slot;
-  logic [2:0]  cm_layer;
-  logic [1:0]  cm_iter;
+  logic [2:0]  cm_tag;
   logic [17:0] cm_t_re;
   logic [17:0] cm_t_im;
-  logic [19:0] cm_ih;
   logic [23:0] cm_gl;
-  logic [17:0] cm_lp;
-  logic [17:0] cm_gp_re;
-  logic [17:0] cm_gp_im;
-  logic [15:0] cm_cap;
-  logic [15:0] cm_r0;
-  logic [4:0]  cm_n0s;
   logic [1:0]  cm_modulation;
-  logic [7:0]  cm_beta;
-  logic        cm_flag;
-  logic [7:0]  cm_stamp;
-  logic        cm_stalled;
+
+  logic [2:0]  mc_tag;
+  logic [15:0] mc_r0;
+  logic [4:0]  mc_n0s;
+  logic [2:0]  mp_tag;
+  logic [2:0]  mp_slot;
+  logic [2:0]  mp_layer;
+
+  logic        cd_valid;
+  logic        cd_part;
+  logic [19:0] cd_ih;
+  logic        cd_flag;
+  logic [19:0] cd_ti;
+  logic        cd_ready;
+
+  logic [2:0]  dc_tag;
+  logic [2:0]  dc_slot;
+  logic [2:0]  dc_layer;
+  logic        dc_half;
+  logic [7:0]  dc_beta;
+  logic [16:0] dc_lp;
+  logic [17:0] dc_gp_re;
+  logic [17:0] dc_gp_im;
+  logic [15:0] dc_cap;
+  logic [7:0]  dc_stamp;
+  logic        dc_stalled;
+
+  logic        tag_free_valid;
+  logic [2:0]  tag_free_tag;
 
   logic        cav_we;
   logic [5:0]  cav_waddr;
@@ -450,30 +466,42 @@ module benxi_epd
     .c_rsp_r        (c_rsp_r),
     .c_rsp_n        (c_rsp_n),
     .c_rsp_tag      (c_rsp_tag),
-    .cm_valid       (cm_valid),
-    .cm_ready       (cm_ready),
-    .cm_slot        (cm_slot),
-    .cm_layer       (cm_layer),
-    .cm_iter        (cm_iter),
-    .cm_t_re        (cm_t_re),
-    .cm_t_im        (cm_t_im),
-    .cm_ih          (cm_ih),
-    .cm_gl          (cm_gl),
-    .cm_lp          (cm_lp),
-    .cm_gp_re       (cm_gp_re),
-    .cm_gp_im       (cm_gp_im),
-    .cm_cap         (cm_cap),
-    .cm_r0          (cm_r0),
-    .cm_n0s         (cm_n0s),
-    .cm_modulation  (cm_modulation),
-    .cm_beta        (cm_beta),
-    .cm_flag        (cm_flag),
-    .cm_stamp       (cm_stamp),
-    .cm_stalled     (cm_stalled),
     .cav_we         (cav_we),
     .cav_waddr      (cav_waddr),
     .cav_mean_wdata (cav_mean_wdata),
     .cav_var_wdata  (cav_var_wdata),
+    .cm_valid       (cm_valid),
+    .cm_ready       (cm_ready),
+    .cm_tag         (cm_tag),
+    .cm_t_re        (cm_t_re),
+    .cm_t_im        (cm_t_im),
+    .cm_gl          (cm_gl),
+    .cm_modulation  (cm_modulation),
+    .mc_tag         (mc_tag),
+    .mc_r0          (mc_r0),
+    .mc_n0s         (mc_n0s),
+    .mp_tag         (mp_tag),
+    .mp_slot        (mp_slot),
+    .mp_layer       (mp_layer),
+    .cd_valid       (cd_valid),
+    .cd_part        (cd_part),
+    .cd_ih          (cd_ih),
+    .cd_flag        (cd_flag),
+    .cd_ti          (cd_ti),
+    .cd_ready       (cd_ready),
+    .dc_tag         (dc_tag),
+    .dc_slot        (dc_slot),
+    .dc_layer       (dc_layer),
+    .dc_half        (dc_half),
+    .dc_beta        (dc_beta),
+    .dc_lp          (dc_lp),
+    .dc_gp_re       (dc_gp_re),
+    .dc_gp_im       (dc_gp_im),
+    .dc_cap         (dc_cap),
+    .dc_stamp       (dc_stamp),
+    .dc_stalled     (dc_stalled),
+    .tag_free_valid (tag_free_valid),
+    .tag_free_tag   (tag_free_tag),
     .cl_valid       (cl_valid),
     .cl_ready       (cl_ready),
     .cl_slot        (cl_slot),
@@ -494,19 +522,7 @@ module benxi_epd
   logic [63:0] post_var_rdata;
 
   logic        md_valid;
-  logic [2:0]  md_slot;
-  logic [2:0]  md_layer;
-  logic [1:0]  md_iter;
-  logic [19:0] md_ti_re;
-  logic [19:0] md_ti_im;
-  logic [19:0] md_ih;
-  logic [17:0] md_lp;
-  logic [17:0] md_gp_re;
-  logic [17:0] md_gp_im;
-  logic [15:0] md_cap;
-  logic [7:0]  md_beta;
-  logic        md_flag;
-  logic [7:0]  md_stamp;
+  logic [2:0]  md_tag;
   logic        md_stalled;
 
   epd_moment u_moment (
@@ -515,24 +531,17 @@ module benxi_epd
     .scan_en         (scan_en),
     .cm_valid        (cm_valid),
     .cm_ready        (cm_ready),
-    .cm_slot         (cm_slot),
-    .cm_layer        (cm_layer),
-    .cm_iter         (cm_iter),
+    .cm_tag          (cm_tag),
     .cm_t_re         (cm_t_re),
     .cm_t_im         (cm_t_im),
-    .cm_ih           (cm_ih),
     .cm_gl           (cm_gl),
-    .cm_lp           (cm_lp),
-    .cm_gp_re        (cm_gp_re),
-    .cm_gp_im        (cm_gp_im),
-    .cm_cap          (cm_cap),
-    .cm_r0           (cm_r0),
-    .cm_n0s          (cm_n0s),
     .cm_modulation   (cm_modulation),
-    .cm_beta         (cm_beta),
-    .cm_flag         (cm_flag),
-    .cm_stamp        (cm_stamp),
-    .cm_stalled      (cm_stalled),
+    .mc_tag          (mc_tag),
+    .mc_r0           (mc_r0),
+    .mc_n0s          (mc_n0s),
+    .mp_tag          (mp_tag),
+    .mp_slot         (mp_slot),
+    .mp_layer        (mp_layer),
     .m_req_valid     (m_req_valid),
     .m_req_ready     (m_req_ready),
     .m_req_x         (m_req_x),
@@ -546,19 +555,7 @@ module benxi_epd
     .post_mean_wdata (post_mean_wdata),
     .post_var_wdata  (post_var_wdata),
     .md_valid        (md_valid),
-    .md_slot         (md_slot),
-    .md_layer        (md_layer),
-    .md_iter         (md_iter),
-    .md_ti_re        (md_ti_re),
-    .md_ti_im        (md_ti_im),
-    .md_ih           (md_ih),
-    .md_lp           (md_lp),
-    .md_gp_re        (md_gp_re),
-    .md_gp_im        (md_gp_im),
-    .md_cap          (md_cap),
-    .md_beta         (md_beta),
-    .md_flag         (md_flag),
-    .md_stamp        (md_stamp),
+    .md_tag          (md_tag),
     .md_stalled      (md_stalled)
   );
 
@@ -575,21 +572,28 @@ module benxi_epd
     .clk              (clk),
     .reset            (reset),
     .scan_en          (scan_en),
+    .cd_valid         (cd_valid),
+    .cd_part          (cd_part),
+    .cd_ih            (cd_ih),
+    .cd_flag          (cd_flag),
+    .cd_ti            (cd_ti),
+    .cd_ready         (cd_ready),
     .md_valid         (md_valid),
-    .md_slot          (md_slot),
-    .md_layer         (md_layer),
-    .md_iter          (md_iter),
-    .md_ti_re         (md_ti_re),
-    .md_ti_im         (md_ti_im),
-    .md_ih            (md_ih),
-    .md_lp            (md_lp),
-    .md_gp_re         (md_gp_re),
-    .md_gp_im         (md_gp_im),
-    .md_cap           (md_cap),
-    .md_beta          (md_beta),
-    .md_flag          (md_flag),
-    .md_stamp         (md_stamp),
+    .md_tag           (md_tag),
     .md_stalled       (md_stalled),
+    .dc_tag           (dc_tag),
+    .dc_slot          (dc_slot),
+    .dc_layer         (dc_layer),
+    .dc_half          (dc_half),
+    .dc_beta          (dc_beta),
+    .dc_lp            (dc_lp),
+    .dc_gp_re         (dc_gp_re),
+    .dc_gp_im         (dc_gp_im),
+    .dc_cap           (dc_cap),
+    .dc_stamp         (dc_stamp),
+    .dc_stalled       (dc_stalled),
+    .tag_free_valid   (tag_free_valid),
+    .tag_free_tag     (tag_free_tag),
     .post_re          (post_re),
     .post_raddr       (post_raddr),
     .post_mean_rdata  (post_mean_rdata),

@@ -43,24 +43,40 @@ module epd_cavity (
 
   output logic        cm_valid,
   input  logic        cm_ready,
-  output logic [2:0]  cm_slot,
-  output logic [2:0]  cm_layer,
-  output logic [1:0]  cm_iter,
+  output logic [2:0]  cm_tag,
   output logic [17:0] cm_t_re,
   output logic [17:0] cm_t_im,
-  output logic [19:0] cm_ih,
   output logic [23:0] cm_gl,
-  output logic [17:0] cm_lp,
-  output logic [17:0] cm_gp_re,
-  output logic [17:0] cm_gp_im,
-  output logic [15:0] cm_cap,
-  output logic [15:0] cm_r0,
-  output logic [4:0]  cm_n0s,
   output logic [1:0]  cm_modulation,
-  output logic [7:0]  cm_beta,
-  output logic        cm_flag,
-  output logic [7:0]  cm_stamp,
-  output logic        cm_stalled,
+
+  input  logic [2:0]  mc_tag,
+  output logic [15:0] mc_r0,
+  output logic [4:0]  mc_n0s,
+  input  logic [2:0]  mp_tag,
+  output logic [2:0]  mp_slot,
+  output logic [2:0]  mp_layer,
+
+  output logic        cd_valid,
+  output logic        cd_part,
+  output logic [19:0] cd_ih,
+  output logic        cd_flag,
+  output logic [19:0] cd_ti,
+  input  logic        cd_ready,
+
+  input  logic [2:0]  dc_tag,
+  output logic [2:0]  dc_slot,
+  output logic [2:0]  dc_layer,
+  output logic        dc_half,
+  output logic [7:0]  dc_beta,
+  output logic [16:0] dc_lp,
+  output logic [17:0] dc_gp_re,
+  output logic [17:0] dc_gp_im,
+  output logic [15:0] dc_cap,
+  output logic [7:0]  dc_stamp,
+  output logic        dc_stalled,
+
+  input  logic        tag_free_valid,
+  input  logic [2:0]  tag_free_tag,
 
   output logic        cl_valid,
   input  logic        cl_ready,
@@ -68,20 +84,27 @@ module epd_cavity (
   output logic [2:0]  cl_layer
 );
 
-  localparam int DEPTH = 6;
+  // Six tags cover a layer from its entry to its prior write at one layer
+  // every six cycles.
+  localparam int TAGS = 6;
 
-  typedef logic [2:0] entry_t;
+  typedef logic [2:0] tag_t;
 
-  function automatic entry_t next_entry(entry_t index);
-    return index == entry_t'(DEPTH - 1) ? entry_t'(0) : index + entry_t'(1);
+  // Tags never pass TAGS - 1; the clamp keeps every read in range for
+  // synthesis, which cannot see that.
+  function automatic tag_t row(tag_t index);
+    return index > tag_t'(TAGS - 1) ? tag_t'(0) : index;
   endfunction
 
-  // Entry pointers never pass DEPTH - 1; the clamp keeps every read in range
-  // for synthesis, which cannot see that.
-  function automatic entry_t row(entry_t index);
-    return index > entry_t'(DEPTH - 1) ? entry_t'(0) : index;
+  function automatic logic [17:0] saturate_18(logic signed [38:0] value);
+    if (value > 39'sd131071) begin
+      return 18'h1ffff;
+    end else if (value < -39'sd131072) begin
+      return 18'h20000;
+    end else begin
+      return value[17:0];
+    end
   endfunction
-
 
   // ---------------------------------------------------------------------------
   // Clock gate
@@ -98,91 +121,43 @@ module epd_cavity (
   );
 
   // ---------------------------------------------------------------------------
-  // Cycle stamp
+  // Tags
   // ---------------------------------------------------------------------------
 
-  // Free-running on the ungated clock, so that it counts alike in the damping
-  // unit. Only the latency assertion reads it.
-  logic [7:0] cycle_count;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      cycle_count <= 8'd0;
-    end else begin
-      cycle_count <= cycle_count + 8'd1;
-    end
-  end
-
-  // ---------------------------------------------------------------------------
-  // Entry bookkeeping
-  // ---------------------------------------------------------------------------
-
-  entry_t      alloc_entry;
-  entry_t      head_entry;
-  logic [2:0]  entry_count;
-  logic [DEPTH-1:0] entry_busy;
-  logic [DEPTH-1:0] p_done;
-  logic [DEPTH-1:0] u_done;
-  logic [DEPTH-1:0] entry_stalled;
-
-  logic        accept;
-  logic        pop;
-  logic [DEPTH-1:0] stall_mask;
-
-  logic        front1_valid;
-
-  assign res_ready = !front1_valid && entry_count != 3'(DEPTH);
-  assign accept    = res_valid && res_ready;
+  // Tags are taken in turn, so that consecutive layers alternate in parity
+  // and the response registers below need two entries only.
+  logic [TAGS-1:0] tag_busy;
+  tag_t            new_tag;
+  logic            accept;
+  logic            final_free;
+  tag_t            final_tag;
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin
-      alloc_entry <= '0;
-      head_entry  <= '0;
-      entry_count <= '0;
+      tag_busy <= '0;
+      new_tag  <= '0;
     end else begin
       if (accept) begin
-        alloc_entry <= next_entry(alloc_entry);
+        new_tag <= new_tag == tag_t'(TAGS - 1) ? tag_t'(0) : new_tag + tag_t'(1);
       end
-      if (pop) begin
-        head_entry <= next_entry(head_entry);
+      for (int index = 0; index < TAGS; index++) begin
+        if (accept && new_tag == tag_t'(index)) begin
+          tag_busy[index] <= 1'b1;
+        end else if ((tag_free_valid && tag_free_tag == tag_t'(index)) ||
+                     (final_free && final_tag == tag_t'(index))) begin
+          tag_busy[index] <= 1'b0;
+        end
       end
-      entry_count <= entry_count + 3'(accept) - 3'(pop);
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Entry storage
+  // Context table
   // ---------------------------------------------------------------------------
-
-  logic [2:0]  entry_slot       [DEPTH];
-  logic [2:0]  entry_layer      [DEPTH];
-  logic [1:0]  entry_iter       [DEPTH];
-  logic [17:0] entry_lp         [DEPTH];
-  logic [17:0] entry_gp_re      [DEPTH];
-  logic [17:0] entry_gp_im      [DEPTH];
-  logic [15:0] entry_cap        [DEPTH];
-  logic [15:0] entry_r0         [DEPTH];
-  logic [4:0]  entry_n0s        [DEPTH];
-  logic [16:0] entry_r0l        [DEPTH];
-  logic [1:0]  entry_modulation [DEPTH];
-  logic [7:0]  entry_beta       [DEPTH];
-  logic [7:0]  entry_stamp      [DEPTH];
-  logic        entry_flag_in    [DEPTH];
-  logic [17:0] entry_nm_re      [DEPTH];
-  logic [17:0] entry_nm_im      [DEPTH];
-  logic        entry_flag_u     [DEPTH];
-  logic [19:0] entry_ih         [DEPTH];
-  logic [23:0] entry_g          [DEPTH];
-  logic [23:0] entry_gl         [DEPTH];
-  logic        entry_flag_ih    [DEPTH];
-  logic [17:0] entry_t_re       [DEPTH];
-  logic [17:0] entry_t_im       [DEPTH];
 
   // Prior precision cap, min(max(15 max(gd, 0), lp1), 65535 - max(gd, 0)).
   // gd = 2 G_ii of a 16-bit Gram entry stays below 65535, so the second term
   // is never negative.
-  localparam logic [16:0] PRECISION_LIMIT = 17'd65535;
-
   logic [16:0] gd_positive;
   logic [20:0] gd_times_15;
   logic [20:0] cap_low;
@@ -192,514 +167,592 @@ module epd_cavity (
   assign gd_positive = res_gd[17] ? 17'd0 : res_gd[16:0];
   assign gd_times_15 = ({4'd0, gd_positive} << 4) - {4'd0, gd_positive};
   assign cap_low     = gd_times_15 > {4'd0, res_lp1} ? gd_times_15 : {4'd0, res_lp1};
-  assign cap_high    = PRECISION_LIMIT - gd_positive;
+  assign cap_high    = 17'd65535 - gd_positive;
   assign cap         = 16'(cap_low > {4'd0, cap_high} ? {4'd0, cap_high} : cap_low);
 
-  // Layer fields
+  // Written at entry and read by tag here, in the moment unit (r0, n0s and
+  // the post address) and in the damping unit. N0 lambda is a 17-bit value
+  // in an 18-bit field.
+  logic [2:0]  ctx_slot       [TAGS];
+  logic [2:0]  ctx_layer      [TAGS];
+  logic [1:0]  ctx_iter       [TAGS];
+  logic [7:0]  ctx_beta       [TAGS];
+  logic [16:0] ctx_lp         [TAGS];
+  logic [17:0] ctx_gp_re      [TAGS];
+  logic [17:0] ctx_gp_im      [TAGS];
+  logic [15:0] ctx_cap        [TAGS];
+  logic        ctx_flag       [TAGS];
+  logic [15:0] ctx_r0         [TAGS];
+  logic [16:0] ctx_r0l        [TAGS];
+  logic [4:0]  ctx_n0s        [TAGS];
+  logic [1:0]  ctx_modulation [TAGS];
+
   always_ff @(posedge gated_clk) begin
-    for (int index = 0; index < DEPTH; index++) begin
-      if (accept && alloc_entry == entry_t'(index)) begin
-        entry_slot[index]       <= res_slot;
-        entry_layer[index]      <= res_layer;
-        entry_iter[index]       <= res_iter;
-        entry_lp[index]         <= res_lp;
-        entry_gp_re[index]      <= res_gp_re;
-        entry_gp_im[index]      <= res_gp_im;
-        entry_cap[index]        <= cap;
-        entry_r0[index]         <= res_r0;
-        entry_n0s[index]        <= res_n0s;
-        entry_r0l[index]        <= res_r0l;
-        entry_modulation[index] <= res_modulation;
-        entry_beta[index]       <= res_beta;
-        entry_stamp[index]      <= cycle_count;
-        entry_flag_in[index]    <= res_flag || res_p < 18'd32;
+    for (int index = 0; index < TAGS; index++) begin
+      if (accept && new_tag == tag_t'(index)) begin
+        ctx_slot[index]       <= res_slot;
+        ctx_layer[index]      <= res_layer;
+        ctx_iter[index]       <= res_iter;
+        ctx_beta[index]       <= res_beta > 8'd128 ? 8'd128 : res_beta;
+        ctx_lp[index]         <= res_lp[16:0];
+        ctx_gp_re[index]      <= res_gp_re;
+        ctx_gp_im[index]      <= res_gp_im;
+        ctx_cap[index]        <= cap;
+        ctx_flag[index]       <= res_flag || res_p < 18'd32;
+        ctx_r0[index]         <= res_r0;
+        ctx_r0l[index]        <= res_r0l;
+        ctx_n0s[index]        <= res_n0s;
+        ctx_modulation[index] <= res_modulation;
       end
     end
   end
 
-  // Entry state
-  logic        front2_valid;
-  logic        front3_valid;
-  entry_t      front2_entry;
-  logic        front2_advance;
-  logic        p_write;
-  entry_t      p_write_entry;
-  logic        u_write;
-  entry_t      u_write_entry;
+  assign mc_r0  = ctx_r0[row(mc_tag)];
+  assign mc_n0s = ctx_n0s[row(mc_tag)];
+
+  assign mp_slot  = ctx_slot[row(mp_tag)];
+  assign mp_layer = ctx_layer[row(mp_tag)];
+
+  assign dc_slot  = ctx_slot[row(dc_tag)];
+  assign dc_layer = ctx_layer[row(dc_tag)];
+  assign dc_half  = ctx_iter[row(dc_tag)] == 2'd2;
+  assign dc_beta  = ctx_beta[row(dc_tag)];
+  assign dc_lp    = ctx_lp[row(dc_tag)];
+  assign dc_gp_re = ctx_gp_re[row(dc_tag)];
+  assign dc_gp_im = ctx_gp_im[row(dc_tag)];
+  assign dc_cap   = ctx_cap[row(dc_tag)];
+
+  // ---------------------------------------------------------------------------
+  // Admission
+  // ---------------------------------------------------------------------------
+
+  // A layer waits from its 1/P grant until its back stage starts. At most
+  // two wait, so a response lands in a register of the layer's tag parity
+  // once the layer before the last one has started, which then reads it for
+  // five more cycles while the response comes six cycles after its grant.
+  // Entry waits for that condition and six cycles after the last entry, so
+  // that an uncontended layer never waits after entry.
+  logic       front_valid;
+  logic [1:0] flight_count;
+  logic [2:0] since_accept;
+  logic       p_grant;
+  logic       u_grant;
+  logic       next_valid;
+  logic       back_start;
+  logic       back_running;
+  logic [2:0] back_step;
+
+  assign res_ready = !front_valid && !tag_busy[row(new_tag)] && flight_count != 2'd2 && since_accept == 3'd6;
+  assign accept    = res_valid && res_ready;
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin
-      entry_busy    <= '0;
-      p_done        <= '0;
-      u_done        <= '0;
-      entry_stalled <= '0;
+      flight_count <= '0;
+      since_accept <= 3'd6;
     end else begin
-      for (int index = 0; index < DEPTH; index++) begin
-        if (accept && alloc_entry == entry_t'(index)) begin
-          entry_busy[index]    <= 1'b1;
-          p_done[index]        <= 1'b0;
-          u_done[index]        <= 1'b0;
-          entry_stalled[index] <= 1'b0;
-        end else begin
-          if (pop && head_entry == entry_t'(index)) begin
-            entry_busy[index] <= 1'b0;
-          end
-          if (p_write && p_write_entry == entry_t'(index)) begin
-            p_done[index] <= 1'b1;
-          end
-          if (u_write && u_write_entry == entry_t'(index)) begin
-            u_done[index] <= 1'b1;
-          end
-          if (stall_mask[index]) begin
-            entry_stalled[index] <= 1'b1;
-          end
-        end
+      flight_count <= flight_count + 2'(p_grant) - 2'(back_start);
+      if (accept) begin
+        since_accept <= 3'd1;
+      end else if (since_accept != 3'd6) begin
+        since_accept <= since_accept + 3'd1;
       end
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Front stage 1: products of P
+  // Front: P lp, u, nm and both requests
   // ---------------------------------------------------------------------------
 
-  entry_t      front1_entry;
-  logic [17:0] front1_p;
-  logic [17:0] front1_lp;
-  logic [17:0] front1_mu_re;
-  logic [17:0] front1_mu_im;
-  logic [17:0] front1_gp_re;
-  logic [17:0] front1_gp_im;
-  logic        front1_advance;
+  tag_t               front_tag;
+  logic [17:0]        front_p;
+  logic [17:0]        front_mu_re;
+  logic [17:0]        front_mu_im;
+  logic [2:0]         front_step;
+  logic               front_p_granted;
+  logic               front_u_granted;
+  logic signed [36:0] front_product;
+  logic [13:0]        front_u;
+  logic               front_u_small;
+  logic               front_done;
+  logic               front_advance;
+
+  // Steps 1 to 3 use the multiplier and steps 3 and 4 write nm into the
+  // back stage's input registers, which the last layer reads at its start
+  // (nm_re) and two cycles later (nm_im).
+  assign front_advance = front_valid && front_step != 3'd5 &&
+                         !(front_step == 3'd3 && next_valid && !back_start) &&
+                         !(front_step == 3'd4 && (next_valid || back_running && back_step == 3'd0));
+  assign front_done    = front_valid && front_step == 3'd5 && front_u_granted;
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin
-      front1_valid <= 1'b0;
+      front_valid <= 1'b0;
     end else if (accept) begin
-      front1_valid <= 1'b1;
-    end else if (front1_advance) begin
-      front1_valid <= 1'b0;
+      front_valid <= 1'b1;
+    end else if (front_done) begin
+      front_valid <= 1'b0;
     end
   end
 
   always_ff @(posedge gated_clk) begin
     if (accept) begin
-      front1_entry <= alloc_entry;
-      front1_p     <= res_p;
-      front1_lp    <= res_lp;
-      front1_mu_re <= res_mu_re;
-      front1_mu_im <= res_mu_im;
-      front1_gp_re <= res_gp_re;
-      front1_gp_im <= res_gp_im;
+      front_tag   <= new_tag;
+      front_p     <= res_p;
+      front_mu_re <= res_mu_re;
+      front_mu_im <= res_mu_im;
+      front_step  <= 3'd1;
+    end else if (front_advance) begin
+      front_step <= front_step + 3'd1;
     end
   end
 
-  // ---------------------------------------------------------------------------
-  // Front stage 2: u, nm and the request of 1/P
-  // ---------------------------------------------------------------------------
+  // Multiplier A: P lp, P gp_re, P gp_im
+  logic signed [18:0] multiplier_a_b;
 
-  logic [26:0]        front2_plp_low;
-  logic [26:0]        front2_plp_high;
-  logic signed [27:0] front2_pgp_re_low;
-  logic signed [27:0] front2_pgp_re_high;
-  logic signed [27:0] front2_pgp_im_low;
-  logic signed [27:0] front2_pgp_im_high;
-  logic [17:0]        front2_mu_re;
-  logic [17:0]        front2_mu_im;
-  logic [17:0]        front2_pc;
-
-  assign front1_advance = front1_valid && (!front2_valid || front2_advance);
-
-  always_ff @(posedge gated_clk) begin
-    if (reset) begin
-      front2_valid <= 1'b0;
-    end else if (front1_advance) begin
-      front2_valid <= 1'b1;
-    end else if (front2_advance) begin
-      front2_valid <= 1'b0;
-    end
+  always_comb begin
+    case (front_step)
+      3'd1:    multiplier_a_b = {2'b00, ctx_lp[row(front_tag)]};
+      3'd2:    multiplier_a_b = 19'($signed(ctx_gp_re[row(front_tag)]));
+      default: multiplier_a_b = 19'($signed(ctx_gp_im[row(front_tag)]));
+    endcase
   end
 
   always_ff @(posedge gated_clk) begin
-    if (front1_advance) begin
-      front2_entry       <= front1_entry;
-      front2_plp_low     <= front1_p * front1_lp[8:0];
-      front2_plp_high    <= front1_p * front1_lp[17:9];
-      front2_pgp_re_low  <= $signed(front1_gp_re) * $signed({1'b0, front1_p[8:0]});
-      front2_pgp_re_high <= $signed(front1_gp_re) * $signed({1'b0, front1_p[17:9]});
-      front2_pgp_im_low  <= $signed(front1_gp_im) * $signed({1'b0, front1_p[8:0]});
-      front2_pgp_im_high <= $signed(front1_gp_im) * $signed({1'b0, front1_p[17:9]});
-      front2_mu_re       <= front1_mu_re;
-      front2_mu_im       <= front1_mu_im;
-      front2_pc          <= front1_p < 18'd32 ? 18'd32 : front1_p;
+    if (front_advance && front_step <= 3'd3) begin
+      front_product <= $signed({1'b0, front_p}) * multiplier_a_b;
     end
   end
 
-  // u = rnd(2^26 - P lp, 13)
-  logic [35:0]        plp;
+  // u = rnd(2^26 - P lp, 13), raised to 32
   logic signed [37:0] u_difference;
   logic signed [24:0] u_raw;
   logic               u_small;
   logic [13:0]        u_value;
 
-  assign plp          = {9'd0, front2_plp_low} + {front2_plp_high, 9'd0};
-  assign u_difference = 38'sd67112960 - $signed({2'b00, plp});
+  assign u_difference = 38'sd67112960 - 38'(front_product);
   assign u_raw        = 25'(u_difference >>> 13);
   assign u_small      = u_raw < 25'sd32;
   assign u_value      = u_small ? 14'd32 : u_raw[13:0];
 
+  always_ff @(posedge gated_clk) begin
+    if (front_advance && front_step == 3'd2) begin
+      front_u       <= u_value;
+      front_u_small <= u_small;
+    end
+  end
+
   // nm = sat(rnd(8192 mu - P gp, 13), 18)
-  logic signed [36:0] pgp_re;
-  logic signed [36:0] pgp_im;
-  logic signed [37:0] nm_re_sum;
-  logic signed [37:0] nm_im_sum;
-  logic signed [24:0] nm_re_wide;
-  logic signed [24:0] nm_im_wide;
-  logic [17:0]        nm_re;
-  logic [17:0]        nm_im;
+  logic signed [37:0] nm_sum;
+  logic [17:0]        nm_value;
 
-  assign pgp_re     = 37'(front2_pgp_re_low) + (37'(front2_pgp_re_high) <<< 9);
-  assign pgp_im     = 37'(front2_pgp_im_low) + (37'(front2_pgp_im_high) <<< 9);
-  assign nm_re_sum  = (38'($signed(front2_mu_re)) <<< 13) + 38'sd4096 - 38'(pgp_re);
-  assign nm_im_sum  = (38'($signed(front2_mu_im)) <<< 13) + 38'sd4096 - 38'(pgp_im);
-  assign nm_re_wide = 25'(nm_re_sum >>> 13);
-  assign nm_im_wide = 25'(nm_im_sum >>> 13);
-  assign nm_re      = saturate_18(35'(nm_re_wide));
-  assign nm_im      = saturate_18(35'(nm_im_wide));
+  assign nm_sum   = (38'($signed(front_step == 3'd3 ? front_mu_re : front_mu_im)) <<< 13) + 38'sd4096 -
+                    38'(front_product);
+  assign nm_value = saturate_18(39'(nm_sum >>> 13));
 
-  function automatic logic [17:0] saturate_18(logic signed [34:0] value);
-    if (value > 35'sd131071) begin
-      return 18'h1ffff;
-    end else if (value < -35'sd131072) begin
-      return 18'h20000;
-    end else begin
-      return value[17:0];
-    end
-  endfunction
-
-  // ---------------------------------------------------------------------------
-  // Front stage 3: request of 1/u
-  // ---------------------------------------------------------------------------
-
-  entry_t      front3_entry;
-  logic [13:0] front3_u;
-  logic        front3_leave;
-  logic        u_request;
+  // Requests, 1/P first. 1/u follows its grant, so that ih is ready before t.
   logic        p_request;
+  logic        u_request;
+  logic [17:0] p_clamped;
 
-  // The request of 1/u is older and goes first. A stage that asks leaves when
-  // it is granted, so a request stays unchanged until its grant.
-  assign u_request      = front3_valid;
-  assign p_request      = front2_valid && !front3_valid;
-  assign front3_leave   = front3_valid && c_req_ready;
-  assign front2_advance = front2_valid && !front3_valid && c_req_ready;
+  assign p_clamped = front_p < 18'd32 ? 18'd32 : front_p;
+  assign p_request = front_valid && !front_p_granted && flight_count != 2'd2;
+  assign u_request = front_valid && front_p_granted && !front_u_granted && front_step >= 3'd2;
 
-  assign c_req_valid = u_request || p_request;
-  assign c_req_x     = u_request ? {18'd0, front3_u} : {14'd0, front2_pc};
-  assign c_req_tag   = u_request ? {1'b1, front3_entry} : {1'b0, front2_entry};
-
-  always_ff @(posedge gated_clk) begin
-    if (reset) begin
-      front3_valid <= 1'b0;
-    end else if (front2_advance) begin
-      front3_valid <= 1'b1;
-    end else if (front3_leave) begin
-      front3_valid <= 1'b0;
-    end
-  end
+  assign c_req_valid = p_request || u_request;
+  assign c_req_x     = u_request ? {18'd0, front_step == 3'd2 ? u_value : front_u} : {14'd0, p_clamped};
+  assign c_req_tag   = {u_request, front_tag};
+  assign p_grant     = p_request && c_req_ready;
+  assign u_grant     = u_request && c_req_ready;
 
   always_ff @(posedge gated_clk) begin
-    if (front2_advance) begin
-      front3_entry <= front2_entry;
-      front3_u     <= u_value;
-    end
-  end
-
-  always_ff @(posedge gated_clk) begin
-    for (int index = 0; index < DEPTH; index++) begin
-      if (front2_advance && front2_entry == entry_t'(index)) begin
-        entry_nm_re[index]  <= nm_re;
-        entry_nm_im[index]  <= nm_im;
-        entry_flag_u[index] <= u_small;
+    if (accept) begin
+      front_p_granted <= 1'b0;
+      front_u_granted <= 1'b0;
+    end else begin
+      if (p_grant) begin
+        front_p_granted <= 1'b1;
+      end
+      if (u_grant) begin
+        front_u_granted <= 1'b1;
       end
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Precision chain: ip, ih, g and gl from 1/P
+  // Back stage inputs: nm, 1/u and ih
   // ---------------------------------------------------------------------------
 
-  logic   p_return;
-  logic   u_return;
-  entry_t return_entry;
+  logic [17:0] next_nm_re;
+  logic [17:0] next_nm_im;
+  tag_t        next_tag;
+  logic        next_u_small;
 
-  assign p_return     = c_rsp_valid && !c_rsp_tag[3];
-  assign u_return     = c_rsp_valid && c_rsp_tag[3];
-  assign return_entry = c_rsp_tag[2:0];
+  always_ff @(posedge gated_clk) begin
+    if (front_advance && front_step == 3'd3) begin
+      next_nm_re <= nm_value;
+    end
+    if (front_advance && front_step == 3'd4) begin
+      next_nm_im <= nm_value;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (reset) begin
+      next_valid <= 1'b0;
+    end else if (front_done) begin
+      next_valid <= 1'b1;
+    end else if (back_start) begin
+      next_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (front_done) begin
+      next_tag     <= front_tag;
+      next_u_small <= front_u_small;
+    end
+  end
+
+  // Responses, in registers of the layer's tag parity
+  logic        u_return;
+  logic        p_return;
+  logic        return_parity;
+  logic [1:0]  u_held;
+  logic [15:0] held_ru      [2];
+  logic [4:0]  held_nu      [2];
+  logic [19:0] held_ih      [2];
+  logic        held_ih_small[2];
+
+  assign u_return      = c_rsp_valid && c_rsp_tag[3];
+  assign p_return      = c_rsp_valid && !c_rsp_tag[3];
+  assign return_parity = c_rsp_tag[0];
 
   // ip = usat(rnd(8192 rp, np + 3), 20), a left shift for np <= 10
-  logic [21:0] ip_left;
-  logic [4:0]  ip_right_amount;
-  logic [16:0] ip_right;
-  logic [19:0] ip;
+  logic [21:0]        ip_left;
+  logic [4:0]         ip_right_amount;
+  logic [16:0]        ip_right;
+  logic [19:0]        ip;
   logic signed [20:0] ih_raw;
+  logic               ih_small;
 
   assign ip_left         = {6'd0, c_rsp_r} << (5'd10 - c_rsp_n);
   assign ip_right_amount = c_rsp_n - 5'd10;
   assign ip_right        = 17'(({1'b0, c_rsp_r} + (17'd1 << (ip_right_amount - 5'd1))) >> ip_right_amount);
   assign ip              = c_rsp_n <= 5'd10 ? (ip_left[21:20] != 2'd0 ? 20'hfffff : ip_left[19:0])
                                             : {3'd0, ip_right};
-  assign ih_raw          = $signed({1'b0, ip}) - $signed({3'b000, entry_lp[row(return_entry)]});
-
-  logic               precision_a_valid;
-  entry_t             precision_a_entry;
-  logic signed [20:0] precision_a_ih_raw;
+  assign ih_raw          = $signed({1'b0, ip}) - $signed({4'b0000, ctx_lp[row(c_rsp_tag[2:0])]});
+  assign ih_small        = ih_raw < 21'sd32;
 
   always_ff @(posedge gated_clk) begin
-    if (reset) begin
-      precision_a_valid <= 1'b0;
-    end else begin
-      precision_a_valid <= p_return;
+    for (int parity = 0; parity < 2; parity++) begin
+      if (u_return && return_parity == parity[0]) begin
+        held_ru[parity] <= c_rsp_r;
+        held_nu[parity] <= c_rsp_n;
+      end
+      if (p_return && return_parity == parity[0]) begin
+        held_ih[parity]       <= ih_small ? 20'd32 : ih_raw[19:0];
+        held_ih_small[parity] <= ih_small;
+      end
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    precision_a_entry  <= return_entry;
-    precision_a_ih_raw <= ih_raw;
-  end
-
-  // ih floor and products with r0 and r0l
-  logic        ih_small;
-  logic [19:0] ih;
-  logic [15:0] ih_r0;
-  logic [16:0] ih_r0l;
-
-  assign ih_small = precision_a_ih_raw < 21'sd32;
-  assign ih       = ih_small ? 20'd32 : precision_a_ih_raw[19:0];
-  assign ih_r0    = entry_r0[row(precision_a_entry)];
-  assign ih_r0l   = entry_r0l[row(precision_a_entry)];
-
-  logic        precision_b_valid;
-  entry_t      precision_b_entry;
-  logic [19:0] precision_b_ih;
-  logic        precision_b_small;
-  logic [4:0]  precision_b_n0s;
-  logic [27:0] precision_b_g_low;
-  logic [27:0] precision_b_g_high;
-  logic [28:0] precision_b_gl_low;
-  logic [27:0] precision_b_gl_high;
-
-  always_ff @(posedge gated_clk) begin
     if (reset) begin
-      precision_b_valid <= 1'b0;
+      u_held <= '0;
     end else begin
-      precision_b_valid <= precision_a_valid;
-    end
-  end
-
-  always_ff @(posedge gated_clk) begin
-    precision_b_entry   <= precision_a_entry;
-    precision_b_ih      <= ih;
-    precision_b_small   <= ih_small;
-    precision_b_n0s     <= entry_n0s[row(precision_a_entry)];
-    precision_b_g_low   <= ih * ih_r0[7:0];
-    precision_b_g_high  <= ih * ih_r0[15:8];
-    precision_b_gl_low  <= ih * ih_r0l[8:0];
-    precision_b_gl_high <= ih * ih_r0l[16:9];
-  end
-
-  // g and gl, rounded by n0s - 3, which is at least 1
-  logic [35:0] g_product;
-  logic [36:0] gl_product;
-  logic [4:0]  g_amount;
-  logic [36:0] g_rounded;
-  logic [37:0] gl_rounded;
-  logic [23:0] g_value;
-  logic [23:0] gl_value;
-
-  assign g_product  = {8'd0, precision_b_g_low} + {precision_b_g_high, 8'd0};
-  assign gl_product = {8'd0, precision_b_gl_low} + {precision_b_gl_high, 9'd0};
-  assign g_amount   = precision_b_n0s - 5'd3;
-  assign g_rounded  = ({1'b0, g_product} + (37'd1 << (g_amount - 5'd1))) >> g_amount;
-  assign gl_rounded = ({1'b0, gl_product} + (38'd1 << (g_amount - 5'd1))) >> g_amount;
-  assign g_value    = g_rounded[36:24] != 13'd0 ? 24'hffffff : g_rounded[23:0];
-  assign gl_value   = gl_rounded[37:24] != 14'd0 ? 24'hffffff : gl_rounded[23:0];
-
-  assign p_write       = precision_b_valid;
-  assign p_write_entry = precision_b_entry;
-
-  always_ff @(posedge gated_clk) begin
-    for (int index = 0; index < DEPTH; index++) begin
-      if (p_write && p_write_entry == entry_t'(index)) begin
-        entry_ih[index]      <= precision_b_ih;
-        entry_g[index]       <= g_value;
-        entry_gl[index]      <= gl_value;
-        entry_flag_ih[index] <= precision_b_small;
+      for (int parity = 0; parity < 2; parity++) begin
+        if (back_start && next_tag[0] == parity[0]) begin
+          u_held[parity] <= 1'b0;
+        end else if (u_return && return_parity == parity[0]) begin
+          u_held[parity] <= 1'b1;
+        end
       end
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Mean chain: t from 1/u
+  // Back stage: t, gl, g and TI on multiplier B
   // ---------------------------------------------------------------------------
 
-  logic [17:0] return_nm_re;
-  logic [17:0] return_nm_im;
+  // Steps 0 to 5 issue t_re, gl, t_im, g, TI_re and TI_im. A layer starts
+  // six cycles after the last one at the earliest, once the last layer's
+  // outputs are taken, since its results are overwritten, and while the
+  // damping unit's queue has room.
+  tag_t       back_tag;
+  logic       back_u_small;
+  logic [2:0] since_start;
+  logic       handoff_pending;
+  logic [1:0] final_count;
+  logic       outputs_free;
+  logic       start_final;
+  logic       u_now;
 
-  assign return_nm_re = entry_nm_re[row(return_entry)];
-  assign return_nm_im = entry_nm_im[row(return_entry)];
-
-  logic               mean_valid;
-  entry_t             mean_entry;
-  logic [4:0]         mean_nu;
-  logic signed [26:0] mean_re_low;
-  logic signed [26:0] mean_re_high;
-  logic signed [26:0] mean_im_low;
-  logic signed [26:0] mean_im_high;
+  assign u_now        = u_return && c_rsp_tag[2:0] == next_tag;
+  assign start_final  = ctx_iter[row(next_tag)] == 2'd3;
+  assign outputs_free = (!handoff_pending || cm_ready) && !(start_final && final_count == 2'd2);
+  assign back_start   = next_valid && (u_held[next_tag[0]] || u_now) && outputs_free && since_start == 3'd6 &&
+                        (cd_ready || start_final);
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin
-      mean_valid <= 1'b0;
+      back_running <= 1'b0;
+      since_start  <= 3'd6;
     end else begin
-      mean_valid <= u_return;
-    end
-  end
-
-  always_ff @(posedge gated_clk) begin
-    mean_entry   <= return_entry;
-    mean_nu      <= c_rsp_n;
-    mean_re_low  <= $signed(return_nm_re) * $signed({1'b0, c_rsp_r[7:0]});
-    mean_re_high <= $signed(return_nm_re) * $signed({1'b0, c_rsp_r[15:8]});
-    mean_im_low  <= $signed(return_nm_im) * $signed({1'b0, c_rsp_r[7:0]});
-    mean_im_high <= $signed(return_nm_im) * $signed({1'b0, c_rsp_r[15:8]});
-  end
-
-  // t = sat(rnd(nm ru, nu + 3), 18); nu is at most 13, since u is at most 8192
-  logic signed [34:0] t_re_product;
-  logic signed [34:0] t_im_product;
-  logic [4:0]         t_amount;
-  logic signed [34:0] t_bias;
-  logic signed [34:0] t_re_wide;
-  logic signed [34:0] t_im_wide;
-
-  assign t_re_product = 35'(mean_re_low) + (35'(mean_re_high) <<< 8);
-  assign t_im_product = 35'(mean_im_low) + (35'(mean_im_high) <<< 8);
-  assign t_amount     = mean_nu + 5'd3;
-  assign t_bias       = 35'sd1 <<< (t_amount - 5'd1);
-  assign t_re_wide    = (t_re_product + t_bias) >>> t_amount;
-  assign t_im_wide    = (t_im_product + t_bias) >>> t_amount;
-
-  assign u_write       = mean_valid;
-  assign u_write_entry = mean_entry;
-
-  always_ff @(posedge gated_clk) begin
-    for (int index = 0; index < DEPTH; index++) begin
-      if (u_write && u_write_entry == entry_t'(index)) begin
-        entry_t_re[index] <= saturate_18(t_re_wide);
-        entry_t_im[index] <= saturate_18(t_im_wide);
+      if (back_start) begin
+        back_running <= 1'b1;
+      end else if (back_step == 3'd4) begin
+        back_running <= 1'b0;
+      end
+      if (back_start) begin
+        since_start <= 3'd1;
+      end else if (since_start != 3'd6) begin
+        since_start <= since_start + 3'd1;
       end
     end
   end
 
+  always_ff @(posedge gated_clk) begin
+    if (back_start) begin
+      back_step    <= 3'd0;
+      back_tag     <= next_tag;
+      back_u_small <= next_u_small;
+    end else if (back_running) begin
+      back_step <= back_step + 3'd1;
+    end
+  end
+
+  logic               back_parity;
+  logic [15:0]        ru;
+  logic [4:0]         nu;
+  logic [19:0]        back_ih;
+  logic [17:0]        t_re;
+  logic [17:0]        t_im;
+  logic signed [20:0] multiplier_b_a;
+  logic signed [17:0] multiplier_b_b;
+  logic [2:0]         issue_step;
+  logic               issue_valid;
+  logic [4:0]         issue_amount;
+
+  assign back_parity = back_tag[0];
+  assign ru          = u_now ? c_rsp_r : held_ru[next_tag[0]];
+  assign nu          = u_now ? c_rsp_n : held_nu[next_tag[0]];
+  assign back_ih     = held_ih[back_parity];
+  assign issue_valid = back_start || back_running;
+  assign issue_step  = back_start ? 3'd0 : back_step + 3'd1;
+
+  always_comb begin
+    case (issue_step)
+      3'd0: begin
+        multiplier_b_a = 21'($signed(next_nm_re));
+        multiplier_b_b = {2'b00, ru};
+        issue_amount   = nu + 5'd3;
+      end
+      3'd1: begin
+        multiplier_b_a = {1'b0, back_ih};
+        multiplier_b_b = {1'b0, ctx_r0l[row(back_tag)]};
+        issue_amount   = ctx_n0s[row(back_tag)] - 5'd3;
+      end
+      3'd2: begin
+        multiplier_b_a = 21'($signed(next_nm_im));
+        multiplier_b_b = {2'b00, held_ru[back_parity]};
+        issue_amount   = held_nu[back_parity] + 5'd3;
+      end
+      3'd3: begin
+        multiplier_b_a = {1'b0, back_ih};
+        multiplier_b_b = {2'b00, ctx_r0[row(back_tag)]};
+        issue_amount   = ctx_n0s[row(back_tag)] - 5'd3;
+      end
+      3'd4: begin
+        multiplier_b_a = {1'b0, back_ih};
+        multiplier_b_b = $signed(t_re);
+        issue_amount   = 5'd13;
+      end
+      default: begin
+        multiplier_b_a = {1'b0, back_ih};
+        multiplier_b_b = $signed(t_im);
+        issue_amount   = 5'd13;
+      end
+    endcase
+  end
+
+  // Rounding shift of each product: nu + 3 for t, n0s - 3 for g and gl
+  // (8 to 28), 13 for TI
+  logic signed [38:0] product_b;
+  logic [2:0]         product_step;
+  logic               product_valid;
+  logic [4:0]         product_amount;
+
+  always_ff @(posedge gated_clk) begin
+    if (reset) begin
+      product_valid <= 1'b0;
+    end else begin
+      product_valid <= issue_valid;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (issue_valid) begin
+      product_b      <= multiplier_b_a * multiplier_b_b;
+      product_step   <= issue_step;
+      product_amount <= issue_amount;
+    end
+  end
+
+  logic signed [38:0] rounded;
+  logic [17:0]        t_value;
+  logic [23:0]        wide_value;
+  logic [19:0]        ti_value;
+
+  assign rounded    = (product_b + (39'sd1 <<< (product_amount - 5'd1))) >>> product_amount;
+  assign t_value    = saturate_18(rounded);
+  assign wide_value = rounded[38:24] != 15'd0 ? 24'hffffff : rounded[23:0];
+  assign ti_value   = rounded > 39'sd524287 ? 20'h7ffff : rounded < -39'sd524288 ? 20'h80000 : rounded[19:0];
+
+  logic [23:0] gl;
+  logic [23:0] g;
+
+  always_ff @(posedge gated_clk) begin
+    if (product_valid && product_step == 3'd0) begin
+      t_re <= t_value;
+    end
+    if (product_valid && product_step == 3'd1) begin
+      gl <= wide_value;
+    end
+    if (product_valid && product_step == 3'd2) begin
+      t_im <= t_value;
+    end
+    if (product_valid && product_step == 3'd3) begin
+      g <= wide_value;
+    end
+  end
+
   // ---------------------------------------------------------------------------
-  // Output and store write
+  // Outputs: hand-off, store write, damping fields and iteration 3
   // ---------------------------------------------------------------------------
 
-  logic head_ready;
-  logic head_final;
-  logic head_flag;
-  logic cl_wait;
-  logic cl_space;
-  logic pop_final;
+  logic back_flag;
+  logic back_final;
 
-  assign head_ready = entry_count != 3'd0 && p_done[row(head_entry)] && u_done[row(head_entry)];
-  assign head_final = entry_iter[row(head_entry)] == 2'd3;
-  assign head_flag  = entry_flag_in[row(head_entry)] || entry_flag_u[row(head_entry)] ||
-                      entry_flag_ih[row(head_entry)];
-  assign cl_space   = !cl_wait || !cl_valid || cl_ready;
-  assign pop_final  = head_ready && head_final && cl_space;
-  assign pop        = (cm_valid && cm_ready) || pop_final;
+  assign back_flag  = ctx_flag[row(back_tag)] || back_u_small || held_ih_small[back_parity];
+  assign back_final = ctx_iter[row(back_tag)] == 2'd3;
 
-  assign cm_valid      = head_ready && !head_final;
-  assign cm_slot       = entry_slot[row(head_entry)];
-  assign cm_layer      = entry_layer[row(head_entry)];
-  assign cm_iter       = entry_iter[row(head_entry)];
-  assign cm_t_re       = entry_t_re[row(head_entry)];
-  assign cm_t_im       = entry_t_im[row(head_entry)];
-  assign cm_ih         = entry_ih[row(head_entry)];
-  assign cm_gl         = entry_gl[row(head_entry)];
-  assign cm_lp         = entry_lp[row(head_entry)];
-  assign cm_gp_re      = entry_gp_re[row(head_entry)];
-  assign cm_gp_im      = entry_gp_im[row(head_entry)];
-  assign cm_cap        = entry_cap[row(head_entry)];
-  assign cm_r0         = entry_r0[row(head_entry)];
-  assign cm_n0s        = entry_n0s[row(head_entry)];
-  assign cm_modulation = entry_modulation[row(head_entry)];
-  assign cm_beta       = entry_beta[row(head_entry)];
-  assign cm_flag       = head_flag;
-  assign cm_stamp      = entry_stamp[row(head_entry)];
-  assign cm_stalled    = entry_stalled[row(head_entry)];
+  // The hand-off waits from the cycle after gl is written. t_im follows one
+  // cycle later, and the moment unit takes it one cycle after the hand-off.
+  always_ff @(posedge gated_clk) begin
+    if (reset) begin
+      handoff_pending <= 1'b0;
+    end else if (product_valid && product_step == 3'd1 && !back_final) begin
+      handoff_pending <= 1'b1;
+    end else if (cm_ready) begin
+      handoff_pending <= 1'b0;
+    end
+  end
+
+  assign cm_valid      = handoff_pending;
+  assign cm_tag        = back_tag;
+  assign cm_t_re       = t_re;
+  assign cm_t_im       = t_im;
+  assign cm_gl         = gl;
+  assign cm_modulation = ctx_modulation[row(back_tag)];
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin
       cav_we <= 1'b0;
     end else begin
-      cav_we <= pop;
+      cav_we <= product_valid && product_step == 3'd3;
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    cav_waddr      <= {entry_slot[row(head_entry)], entry_layer[row(head_entry)]};
-    cav_mean_wdata <= {28'd0, entry_t_im[row(head_entry)], entry_t_re[row(head_entry)]};
-    cav_var_wdata  <= {19'd0, head_flag, entry_ih[row(head_entry)], entry_g[row(head_entry)]};
-  end
+  assign cav_waddr      = {ctx_slot[row(back_tag)], ctx_layer[row(back_tag)]};
+  assign cav_mean_wdata = {28'd0, t_im, t_re};
+  assign cav_var_wdata  = {19'd0, back_flag, back_ih, g};
 
-  // Iteration 3 reaches the LLR unit one cycle after its store write
+  assign cd_valid = product_valid && product_step >= 3'd4 && !back_final;
+  assign cd_part  = product_step == 3'd5;
+  assign cd_ih    = back_ih;
+  assign cd_flag  = back_flag;
+  assign cd_ti    = ti_value;
+
+  // Iteration 3 frees its tag with its store write and reaches the LLR unit
+  // from the next cycle, through a queue of two.
+  logic       cl_transfer;
+  logic       final_write;
+  logic       final_read;
+  logic [2:0] final_slot  [2];
+  logic [2:0] final_layer [2];
+
+  assign final_free  = cav_we && back_final;
+  assign final_tag   = back_tag;
+  assign cl_transfer = cl_valid && cl_ready;
+  assign cl_valid    = final_count != 2'd0;
+  assign cl_slot     = final_slot[final_read];
+  assign cl_layer    = final_layer[final_read];
+
   always_ff @(posedge gated_clk) begin
     if (reset) begin
-      cl_wait  <= 1'b0;
-      cl_valid <= 1'b0;
+      final_count <= '0;
+      final_write <= 1'b0;
+      final_read  <= 1'b0;
     end else begin
-      if (pop_final) begin
-        cl_wait <= 1'b1;
-      end else if (!cl_valid || cl_ready) begin
-        cl_wait <= 1'b0;
+      final_count <= final_count + 2'(final_free) - 2'(cl_transfer);
+      if (final_free) begin
+        final_write <= !final_write;
       end
-      if (!cl_valid || cl_ready) begin
-        cl_valid <= cl_wait;
+      if (cl_transfer) begin
+        final_read <= !final_read;
       end
     end
   end
-
-  logic [2:0] cl_wait_slot;
-  logic [2:0] cl_wait_layer;
 
   always_ff @(posedge gated_clk) begin
-    if (pop_final) begin
-      cl_wait_slot  <= entry_slot[row(head_entry)];
-      cl_wait_layer <= entry_layer[row(head_entry)];
-    end
-    if (cl_wait && (!cl_valid || cl_ready)) begin
-      cl_slot  <= cl_wait_slot;
-      cl_layer <= cl_wait_layer;
+    if (final_free) begin
+      final_slot[final_write]  <= ctx_slot[row(back_tag)];
+      final_layer[final_write] <= ctx_layer[row(back_tag)];
     end
   end
 
+  assign active = res_valid || front_valid || next_valid || back_running || product_valid || handoff_pending ||
+                  cav_we || cl_valid || c_rsp_valid || tag_free_valid || flight_count != 2'd0 ||
+                  since_accept != 3'd6 || since_start != 3'd6;
+
   // ---------------------------------------------------------------------------
-  // Stalls and activity
+  // Latency bookkeeping for the damping unit's check
   // ---------------------------------------------------------------------------
 
-  // A layer that waits in any cycle is exempt from the latency check. Without
-  // a wait each layer leaves the front and the output in fixed time.
-  always_comb begin
-    for (int index = 0; index < DEPTH; index++) begin
-      stall_mask[index] = (front1_valid && front1_entry == entry_t'(index) && !front1_advance) ||
-                          (front2_valid && front2_entry == entry_t'(index) && !front2_advance) ||
-                          (front3_valid && front3_entry == entry_t'(index) && !front3_leave) ||
-                          (entry_busy[index] && p_done[index] && u_done[index] &&
-                           !(pop && head_entry == entry_t'(index)));
+  // A layer that waits after entry is exempt from the latency check.
+  logic [7:0] cycle_count;
+  logic [7:0] ctx_stamp   [TAGS];
+  logic       ctx_stalled [TAGS];
+  logic       front_wait;
+  logic       next_wait;
+  logic       handoff_wait;
+
+  assign front_wait   = front_valid && (p_request && !c_req_ready || u_request && !c_req_ready ||
+                                        front_step != 3'd5 && !front_advance);
+  assign next_wait    = next_valid && !back_start && (u_held[next_tag[0]] || u_now);
+  assign handoff_wait = handoff_pending && !cm_ready;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      cycle_count <= '0;
+    end else begin
+      cycle_count <= cycle_count + 8'd1;
     end
   end
 
-  assign active = res_valid || entry_count != 3'd0 || cav_we || cl_wait || cl_valid;
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < TAGS; index++) begin
+      if (accept && new_tag == tag_t'(index)) begin
+        ctx_stamp[index]   <= cycle_count;
+        ctx_stalled[index] <= 1'b0;
+      end else if ((front_wait && front_tag == tag_t'(index)) || (next_wait && next_tag == tag_t'(index)) ||
+                   (handoff_wait && back_tag == tag_t'(index))) begin
+        ctx_stalled[index] <= 1'b1;
+      end
+    end
+  end
+
+  assign dc_stamp   = ctx_stamp[row(dc_tag)];
+  assign dc_stalled = ctx_stalled[row(dc_tag)];
 
 endmodule

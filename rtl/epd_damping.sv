@@ -7,21 +7,31 @@ module epd_damping (
   input  logic        reset,
   input  logic        scan_en,
 
+  input  logic        cd_valid,
+  input  logic        cd_part,
+  input  logic [19:0] cd_ih,
+  input  logic        cd_flag,
+  input  logic [19:0] cd_ti,
+  output logic        cd_ready,
+
   input  logic        md_valid,
-  input  logic [2:0]  md_slot,
-  input  logic [2:0]  md_layer,
-  input  logic [1:0]  md_iter,
-  input  logic [19:0] md_ti_re,
-  input  logic [19:0] md_ti_im,
-  input  logic [19:0] md_ih,
-  input  logic [17:0] md_lp,
-  input  logic [17:0] md_gp_re,
-  input  logic [17:0] md_gp_im,
-  input  logic [15:0] md_cap,
-  input  logic [7:0]  md_beta,
-  input  logic        md_flag,
-  input  logic [7:0]  md_stamp,
+  input  logic [2:0]  md_tag,
   input  logic        md_stalled,
+
+  output logic [2:0]  dc_tag,
+  input  logic [2:0]  dc_slot,
+  input  logic [2:0]  dc_layer,
+  input  logic        dc_half,
+  input  logic [7:0]  dc_beta,
+  input  logic [16:0] dc_lp,
+  input  logic [17:0] dc_gp_re,
+  input  logic [17:0] dc_gp_im,
+  input  logic [15:0] dc_cap,
+  input  logic [7:0]  dc_stamp,
+  input  logic        dc_stalled,
+
+  output logic        tag_free_valid,
+  output logic [2:0]  tag_free_tag,
 
   output logic        post_re,
   output logic [5:0]  post_raddr,
@@ -40,6 +50,18 @@ module epd_damping (
 
   localparam int LATENCY_LIMIT = 40;
 
+  typedef logic [2:0] tag_t;
+
+  function automatic logic [17:0] saturate_18(logic signed [22:0] value);
+    if (value > 23'sd131071) begin
+      return 18'h1ffff;
+    end else if (value < -23'sd131072) begin
+      return 18'h20000;
+    end else begin
+      return value[17:0];
+    end
+  endfunction
+
   // ---------------------------------------------------------------------------
   // Clock gate
   // ---------------------------------------------------------------------------
@@ -55,195 +77,256 @@ module epd_damping (
   );
 
   // ---------------------------------------------------------------------------
-  // Stage 1: post store read and the terms without K
+  // Cavity fields in layer order
   // ---------------------------------------------------------------------------
 
-  assign post_re    = md_valid;
-  assign post_raddr = {md_slot, md_layer};
+  // The cavity writes ih, the flag and TI of each layer of iterations 1 and
+  // 2 in the order in which the layers reach this unit, 22 cycles before
+  // their use here when nothing waits. It starts a layer six cycles before
+  // that layer's write, when the last layer's write may still be under way,
+  // so it needs room for two at its start.
+  localparam int DEPTH = 5;
 
-  // Ld = (bet K2 + (128 - bet) lp - bet ih + 64) >> 7 and the same for Gd
-  logic [7:0]         bet;
-  logic [7:0]         bet_rest;
-  logic signed [29:0] lp_term;
-  logic signed [29:0] gp_re_term;
-  logic signed [29:0] gp_im_term;
+  typedef logic [2:0] entry_t;
 
-  assign bet         = md_beta > 8'd128 ? 8'd128 : md_beta;
-  assign bet_rest    = 8'd128 - bet;
-  assign lp_term     = $signed({1'b0, bet_rest}) * $signed({1'b0, md_lp}) -
-                       $signed({1'b0, bet}) * $signed({1'b0, md_ih}) + 30'sd64;
-  assign gp_re_term  = $signed({1'b0, bet_rest}) * $signed(md_gp_re) -
-                       $signed({1'b0, bet}) * $signed(md_ti_re) + 30'sd64;
-  assign gp_im_term  = $signed({1'b0, bet_rest}) * $signed(md_gp_im) -
-                       $signed({1'b0, bet}) * $signed(md_ti_im) + 30'sd64;
+  function automatic entry_t next_entry(entry_t index);
+    return index == entry_t'(DEPTH - 1) ? entry_t'(0) : index + entry_t'(1);
+  endfunction
 
-  logic               d1_valid;
-  logic [7:0]         d1_bet;
-  logic signed [29:0] d1_lp_term;
-  logic signed [29:0] d1_gp_re_term;
-  logic signed [29:0] d1_gp_im_term;
-  logic [19:0]        d1_ih;
-  logic [17:0]        d1_lp;
-  logic [17:0]        d1_gp_re;
-  logic [17:0]        d1_gp_im;
-  logic [15:0]        d1_cap;
-  logic [2:0]         d1_slot;
-  logic [2:0]         d1_layer;
-  logic               d1_half;
-  logic               d1_flag;
-  logic [7:0]         d1_stamp;
-  logic               d1_stalled;
+  function automatic entry_t row(entry_t index);
+    return index > entry_t'(DEPTH - 1) ? entry_t'(0) : index;
+  endfunction
+
+  logic [19:0] late_ih    [DEPTH];
+  logic        late_flag  [DEPTH];
+  logic [19:0] late_ti_re [DEPTH];
+  logic [19:0] late_ti_im [DEPTH];
+  entry_t      late_write;
+  entry_t      late_read;
+  logic [2:0]  late_count;
+  logic        late_pop;
+
+  assign cd_ready = late_count <= 3'(DEPTH - 2);
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin
-      d1_valid <= 1'b0;
+      late_write <= '0;
+      late_read  <= '0;
+      late_count <= '0;
     end else begin
-      d1_valid <= md_valid;
+      if (cd_valid && cd_part) begin
+        late_write <= next_entry(late_write);
+      end
+      if (late_pop) begin
+        late_read <= next_entry(late_read);
+      end
+      late_count <= late_count + 3'(cd_valid && cd_part) - 3'(late_pop);
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    d1_bet        <= bet;
-    d1_lp_term    <= lp_term;
-    d1_gp_re_term <= gp_re_term;
-    d1_gp_im_term <= gp_im_term;
-    d1_ih         <= md_ih;
-    d1_lp         <= md_lp;
-    d1_gp_re      <= md_gp_re;
-    d1_gp_im      <= md_gp_im;
-    d1_cap        <= md_cap;
-    d1_slot       <= md_slot;
-    d1_layer      <= md_layer;
-    d1_half       <= md_iter == 2'd2;
-    d1_flag       <= md_flag;
-    d1_stamp      <= md_stamp;
-    d1_stalled    <= md_stalled;
-  end
-
-  // ---------------------------------------------------------------------------
-  // Stage 2: damping and positivity guard
-  // ---------------------------------------------------------------------------
-
-  logic [19:0]        k2;
-  logic signed [19:0] k1_re;
-  logic signed [19:0] k1_im;
-  logic               guard;
-  logic signed [29:0] ld_sum;
-  logic signed [29:0] gd_re_sum;
-  logic signed [29:0] gd_im_sum;
-  logic [20:0]        ld;
-  logic signed [22:0] gd_re;
-  logic signed [22:0] gd_im;
-
-  assign k2        = post_var_rdata[19:0];
-  assign k1_re     = post_mean_rdata[19:0];
-  assign k1_im     = post_mean_rdata[39:20];
-  assign guard     = k2 <= d1_ih;
-  assign ld_sum    = $signed({1'b0, d1_bet}) * $signed({1'b0, k2}) + d1_lp_term;
-  assign gd_re_sum = $signed({1'b0, d1_bet}) * k1_re + d1_gp_re_term;
-  assign gd_im_sum = $signed({1'b0, d1_bet}) * k1_im + d1_gp_im_term;
-  assign ld        = guard ? {3'd0, d1_lp} : 21'(ld_sum >>> 7);
-  assign gd_re     = guard ? 23'($signed(d1_gp_re)) : 23'(gd_re_sum >>> 7);
-  assign gd_im     = guard ? 23'($signed(d1_gp_im)) : 23'(gd_im_sum >>> 7);
-
-  logic               d2_valid;
-  logic [20:0]        d2_ld;
-  logic signed [22:0] d2_gd_re;
-  logic signed [22:0] d2_gd_im;
-  logic [15:0]        d2_cap;
-  logic [2:0]         d2_slot;
-  logic [2:0]         d2_layer;
-  logic               d2_half;
-  logic               d2_flag;
-  logic [7:0]         d2_stamp;
-  logic               d2_stalled;
-
-  always_ff @(posedge gated_clk) begin
-    if (reset) begin
-      d2_valid <= 1'b0;
-    end else begin
-      d2_valid <= d1_valid;
-    end
-  end
-
-  always_ff @(posedge gated_clk) begin
-    d2_ld      <= ld;
-    d2_gd_re   <= gd_re;
-    d2_gd_im   <= gd_im;
-    d2_cap     <= d1_cap;
-    d2_slot    <= d1_slot;
-    d2_layer   <= d1_layer;
-    d2_half    <= d1_half;
-    d2_flag    <= d1_flag;
-    d2_stamp   <= d1_stamp;
-    d2_stalled <= d1_stalled;
-  end
-
-  // ---------------------------------------------------------------------------
-  // Stage 3: cap by the least right shift
-  // ---------------------------------------------------------------------------
-
-  // Ld is below 2^21, so a shift of 21 always fits.
-  logic [4:0]         shift;
-  logic [20:0]        ld_capped;
-  logic signed [22:0] gd_re_shifted;
-  logic signed [22:0] gd_im_shifted;
-
-  always_comb begin
-    shift = 5'd21;
-    for (int amount = 20; amount >= 0; amount--) begin
-      if ((d2_ld >> amount) <= {5'd0, d2_cap}) begin
-        shift = 5'(amount);
+    for (int index = 0; index < DEPTH; index++) begin
+      if (cd_valid && !cd_part && late_write == entry_t'(index)) begin
+        late_ih[index]    <= cd_ih;
+        late_flag[index]  <= cd_flag;
+        late_ti_re[index] <= cd_ti;
+      end
+      if (cd_valid && cd_part && late_write == entry_t'(index)) begin
+        late_ti_im[index] <= cd_ti;
       end
     end
   end
 
-  assign ld_capped     = d2_ld >> shift;
-  assign gd_re_shifted = d2_gd_re >>> shift;
-  assign gd_im_shifted = d2_gd_im >>> shift;
+  // ---------------------------------------------------------------------------
+  // Steps
+  // ---------------------------------------------------------------------------
 
-  function automatic logic [17:0] saturate_18(logic signed [22:0] value);
-    if (value > 23'sd131071) begin
-      return 18'h1ffff;
-    end else if (value < -23'sd131072) begin
-      return 18'h20000;
+  // Layers come six cycles apart at least, so one at a time is in here:
+  //   0  read of K1 and K2, repeated in step 1
+  //   1  Ld = lp + rnd(bet (K2 - ih - lp), 7), or lp under the guard, TI + gp
+  //   2  cap shift, Gd = gp + rnd(bet (K1 - TI - gp), 7) on two multipliers
+  //   3  shift of Gd and write
+  // which is rnd(bet Ln + (128 - bet) lp, 7) and the same for Gd. The tag is
+  // free from step 1, and its fields are rewritten no earlier than the end
+  // of step 2, which keeps the write address.
+  logic [3:1] step;
+  tag_t       tag;
+
+  always_ff @(posedge gated_clk) begin
+    if (reset) begin
+      step <= '0;
     end else begin
-      return value[17:0];
+      step <= {step[2:1], md_valid};
     end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (md_valid) begin
+      tag <= md_tag;
+    end
+  end
+
+  assign dc_tag   = md_valid ? md_tag : tag;
+  assign late_pop = step[3];
+
+  assign post_re    = md_valid || step[1];
+  assign post_raddr = {dc_slot, dc_layer};
+
+  assign tag_free_valid = step[1];
+  assign tag_free_tag   = tag;
+
+  logic [19:0]        k2;
+  logic signed [19:0] k1_re;
+  logic signed [19:0] k1_im;
+  logic [19:0]        ih;
+  logic               guard;
+  logic               held_guard;
+
+  assign k2    = post_var_rdata[19:0];
+  assign k1_re = post_mean_rdata[19:0];
+  assign k1_im = post_mean_rdata[39:20];
+  // ih is taken in step 0, so that the queue's read is off the multiplier path
+  logic [19:0] held_ih;
+
+  always_ff @(posedge gated_clk) begin
+    if (md_valid) begin
+      held_ih <= late_ih[row(late_read)];
+    end
+  end
+
+  assign ih    = held_ih;
+  assign guard = k2 <= ih;
+
+  // Multiplier A takes Ld in step 1 and Gd_re in step 2, multiplier B Gd_im
+  // in step 2.
+  logic signed [21:0] difference_a;
+  logic signed [21:0] difference_b;
+  logic signed [30:0] product_a;
+  logic signed [30:0] product_b;
+  logic signed [23:0] rounded_a;
+  logic signed [23:0] rounded_b;
+
+  // TI + gp, taken in step 1 for step 2
+  logic signed [20:0] offset_re;
+  logic signed [20:0] offset_im;
+
+  always_ff @(posedge gated_clk) begin
+    if (step[1]) begin
+      offset_re <= 21'($signed(late_ti_re[row(late_read)])) + 21'($signed(dc_gp_re));
+      offset_im <= 21'($signed(late_ti_im[row(late_read)])) + 21'($signed(dc_gp_im));
+    end
+  end
+
+  assign difference_a = step[1] ? $signed({2'b00, k2}) - $signed({2'b00, ih}) - $signed({5'd0, dc_lp}) :
+                                  22'(k1_re) - 22'(offset_re);
+  assign difference_b = 22'(k1_im) - 22'(offset_im);
+  assign product_a    = $signed({1'b0, dc_beta}) * difference_a;
+  assign product_b    = $signed({1'b0, dc_beta}) * difference_b;
+  assign rounded_a    = 24'((product_a + 31'sd64) >>> 7);
+  assign rounded_b    = 24'((product_b + 31'sd64) >>> 7);
+
+  // Ld
+  logic [20:0] ld;
+  logic [20:0] held_ld;
+
+  assign ld = guard ? {4'd0, dc_lp} : 21'(rounded_a + 24'(dc_lp));
+
+  always_ff @(posedge gated_clk) begin
+    if (step[1]) begin
+      held_ld    <= ld;
+      held_guard <= guard;
+    end
+  end
+
+  // Cap shift, the least s with (Ld >> s) <= cap. Ld >> (length(Ld) -
+  // length(cap)) has as many bits as cap and one more shift always fits.
+  function automatic logic [4:0] bit_length(logic [20:0] value);
+    logic [4:0] length;
+    length = 5'd0;
+    for (int bit_index = 0; bit_index < 21; bit_index++) begin
+      if (value[bit_index]) begin
+        length = 5'(bit_index + 1);
+      end
+    end
+    return length;
   endfunction
 
-  logic [7:0] d3_stamp;
-  logic       d3_stalled;
+  logic [4:0]  ld_length;
+  logic [4:0]  cap_length;
+  logic [4:0]  first_shift;
+  logic [4:0]  shift;
+  logic [4:0]  held_shift;
+
+  assign ld_length   = bit_length(held_ld);
+  assign cap_length  = bit_length({5'd0, dc_cap});
+  assign first_shift = ld_length > cap_length ? ld_length - cap_length : 5'd0;
+  assign shift       = (held_ld >> first_shift) <= {5'd0, dc_cap} ? first_shift : first_shift + 5'd1;
+
+  // Gd
+  logic signed [22:0] gd_re;
+  logic signed [22:0] gd_im;
+  logic signed [22:0] held_gd_re;
+  logic signed [22:0] held_gd_im;
+
+  assign gd_re = held_guard ? 23'($signed(dc_gp_re)) : 23'(rounded_a + 24'($signed(dc_gp_re)));
+  assign gd_im = held_guard ? 23'($signed(dc_gp_im)) : 23'(rounded_b + 24'($signed(dc_gp_im)));
+
+  logic [6:0] held_address;
+
+  always_ff @(posedge gated_clk) begin
+    if (step[2]) begin
+      held_shift   <= shift;
+      held_gd_re   <= gd_re;
+      held_gd_im   <= gd_im;
+      held_address <= {dc_half, dc_slot, dc_layer};
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Write
+  // ---------------------------------------------------------------------------
+
+  logic [17:0] mean_re;
+  logic [17:0] mean_im;
+  logic [17:0] precision;
+  logic        write_flag;
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin
       prior_we <= 1'b0;
     end else begin
-      prior_we <= d2_valid;
+      prior_we <= step[3];
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    prior_waddr      <= {d2_half, d2_slot, d2_layer};
-    prior_mean_wdata <= {28'd0, saturate_18(gd_im_shifted), saturate_18(gd_re_shifted)};
-    prior_prec_wdata <= {45'd0, d2_flag, ld_capped[17:0]};
-    prior_done_slot  <= d2_slot;
-    prior_done_half  <= d2_half;
-    d3_stamp         <= d2_stamp;
-    d3_stalled       <= d2_stalled;
+    if (step[3]) begin
+      prior_waddr <= held_address;
+      mean_re     <= saturate_18(held_gd_re >>> held_shift);
+      mean_im     <= saturate_18(held_gd_im >>> held_shift);
+      precision   <= 18'(held_ld >> held_shift);
+      write_flag  <= late_flag[row(late_read)];
+    end
   end
 
+  assign prior_mean_wdata = {28'd0, mean_im, mean_re};
+  assign prior_prec_wdata = {45'd0, write_flag, precision};
   assign prior_done_valid = prior_we;
+  assign prior_done_slot  = prior_waddr[5:3];
+  assign prior_done_half  = prior_waddr[6];
 
-  assign active = md_valid || d1_valid || d2_valid || prior_we;
+  assign active = md_valid || step != '0 || prior_we || cd_valid;
 
   // ---------------------------------------------------------------------------
   // Latency from the array to the prior write
   // ---------------------------------------------------------------------------
 
-  // The count runs on the ungated clock like the cavity's, which stamped the
-  // layer when it left the array. Synthesis drops it with the assertion.
+  // The cavity stamps each layer when it leaves the array, on a count that
+  // runs on the ungated clock as this one does, and marks a layer that waits
+  // in the cavity; the moment unit marks its own waits.
   logic [7:0] cycle_count;
+  logic [7:0] write_stamp;
+  logic       write_stalled;
   logic [7:0] latency;
 
   always_ff @(posedge clk) begin
@@ -254,10 +337,20 @@ module epd_damping (
     end
   end
 
-  assign latency = cycle_count - d3_stamp;
+  always_ff @(posedge clk) begin
+    if (md_valid) begin
+      write_stalled <= md_stalled;
+    end
+    if (step[1]) begin
+      write_stamp   <= dc_stamp;
+      write_stalled <= write_stalled || dc_stalled;
+    end
+  end
+
+  assign latency = cycle_count - write_stamp;
 
   always_ff @(posedge clk) begin
-    if (!reset && prior_we && !d3_stalled) begin
+    if (!reset && prior_we && !write_stalled) begin
       latency_limit : assert (latency <= 8'(LATENCY_LIMIT));
     end
   end

@@ -9,24 +9,18 @@ module epd_moment (
 
   input  logic        cm_valid,
   output logic        cm_ready,
-  input  logic [2:0]  cm_slot,
-  input  logic [2:0]  cm_layer,
-  input  logic [1:0]  cm_iter,
+  input  logic [2:0]  cm_tag,
   input  logic [17:0] cm_t_re,
   input  logic [17:0] cm_t_im,
-  input  logic [19:0] cm_ih,
   input  logic [23:0] cm_gl,
-  input  logic [17:0] cm_lp,
-  input  logic [17:0] cm_gp_re,
-  input  logic [17:0] cm_gp_im,
-  input  logic [15:0] cm_cap,
-  input  logic [15:0] cm_r0,
-  input  logic [4:0]  cm_n0s,
   input  logic [1:0]  cm_modulation,
-  input  logic [7:0]  cm_beta,
-  input  logic        cm_flag,
-  input  logic [7:0]  cm_stamp,
-  input  logic        cm_stalled,
+
+  output logic [2:0]  mc_tag,
+  input  logic [15:0] mc_r0,
+  input  logic [4:0]  mc_n0s,
+  output logic [2:0]  mp_tag,
+  input  logic [2:0]  mp_slot,
+  input  logic [2:0]  mp_layer,
 
   output logic        m_req_valid,
   input  logic        m_req_ready,
@@ -43,104 +37,70 @@ module epd_moment (
   output logic [63:0] post_var_wdata,
 
   output logic        md_valid,
-  output logic [2:0]  md_slot,
-  output logic [2:0]  md_layer,
-  output logic [1:0]  md_iter,
-  output logic [19:0] md_ti_re,
-  output logic [19:0] md_ti_im,
-  output logic [19:0] md_ih,
-  output logic [17:0] md_lp,
-  output logic [17:0] md_gp_re,
-  output logic [17:0] md_gp_im,
-  output logic [15:0] md_cap,
-  output logic [7:0]  md_beta,
-  output logic        md_flag,
-  output logic [7:0]  md_stamp,
+  output logic [2:0]  md_tag,
   output logic        md_stalled
 );
 
-  localparam int DEPTH = 8;
+  typedef logic [2:0] tag_t;
 
-  typedef logic [2:0] entry_t;
-
-  function automatic entry_t next_entry(entry_t index);
-    return index + entry_t'(1);
-  endfunction
-
-  // Signed saturation to 20 bits
-  function automatic logic [19:0] saturate_20(logic signed [47:0] value);
-    if (value > 48'sd524287) begin
-      return 20'h7ffff;
-    end else if (value < -48'sd524288) begin
-      return 20'h80000;
-    end else begin
-      return value[19:0];
-    end
-  endfunction
-
-  // rnd(x, a) for a shift a of -18 to 31, on a product of at most 42 bits
-  function automatic logic signed [63:0] round_shift(logic signed [47:0] value, logic signed [6:0] amount);
-    logic signed [63:0] wide;
-    wide = 64'(value);
-    if (amount > 7'sd0) begin
-      return (wide + (64'sd1 <<< (amount - 7'sd1))) >>> amount;
-    end else begin
-      return wide <<< (-amount);
-    end
-  endfunction
+  localparam logic [1:0] MOD_QPSK  = 2'd0;
+  localparam logic [1:0] MOD_QAM16 = 2'd1;
 
   // ---------------------------------------------------------------------------
   // Constellation constants
   // ---------------------------------------------------------------------------
 
-  // Engine 4 + j holds level +L_j and engine 3 - j level -L_j, so QPSK uses
-  // engines 3 and 4, 16-QAM engines 2 to 5 and 64-QAM all eight.
-  localparam logic [1:0] MOD_QPSK  = 2'd0;
-  localparam logic [1:0] MOD_QAM16 = 2'd1;
-
-  function automatic logic [7:0] engines_used(logic [1:0] modulation);
+  // Each engine holds one level magnitude M and works on the level of the
+  // sign of t (near) or of the other sign (far). 64-QAM runs the near and
+  // the far levels of a dimension in two slots; 16-QAM and QPSK run all
+  // levels of a dimension in one slot and leave the second idle.
+  //
+  // The sums are built from small multiples: for 64-QAM M = 1264 (2j + 1)
+  // and M^2 / 8192 = 195 (2j + 1)^2 + (0, 0, 1, 2); for 16-QAM 7772 =
+  // 3 x 2591 - 1 and 7374 = 9 x 819 + 3; QPSK has 5793 and 4097.
+  function automatic logic [13:0] level_magnitude(logic [1:0] modulation, int engine);
     case (modulation)
-      MOD_QPSK:  return 8'b0001_1000;
-      MOD_QAM16: return 8'b0011_1100;
-      default:   return 8'b1111_1111;
+      MOD_QPSK:  return 14'd5793;
+      MOD_QAM16: return engine % 2 == 1 ? 14'd7772 : 14'd2591;
+      default:   return 14'(1264 * (2 * engine + 1));
     endcase
   endfunction
 
-  // Exact squares of the level magnitudes
-  function automatic logic [26:0] level_square(int pair, logic [1:0] modulation);
+  function automatic logic level_far(logic [1:0] modulation, int engine, logic slot_odd);
     case (modulation)
-      MOD_QPSK:  return pair == 0 ? 27'd33558849 : 27'd0;
-      MOD_QAM16: return pair == 0 ? 27'd6713281 : (pair == 1 ? 27'd60403984 : 27'd0);
-      default: begin
-        case (pair)
-          0:       return 27'd1597696;
-          1:       return 27'd14379264;
-          2:       return 27'd39942400;
-          default: return 27'd78287104;
-        endcase
-      end
+      MOD_QPSK:  return engine == 1;
+      MOD_QAM16: return engine >= 2;
+      default:   return slot_odd;
     endcase
   endfunction
 
-  // Nearest used level of a component t: engine index
-  function automatic logic [2:0] nearest_engine(logic signed [17:0] t, logic [1:0] modulation);
-    logic signed [18:0] twice;
-    logic [2:0]         count;
-    twice = {t, 1'b0};
+  function automatic logic level_used(logic [1:0] modulation, int engine, logic slot_odd);
     case (modulation)
-      MOD_QPSK: begin
-        count = 3'd3 + 3'(twice > 19'sd0);
-      end
-      MOD_QAM16: begin
-        count = 3'd2 + 3'(twice > -19'sd10363) + 3'(twice > 19'sd0) + 3'(twice > 19'sd10363);
-      end
-      default: begin
-        count = 3'(twice > -19'sd15168) + 3'(twice > -19'sd10112) + 3'(twice > -19'sd5056) +
-                3'(twice > 19'sd0) + 3'(twice > 19'sd5056) + 3'(twice > 19'sd10112) +
-                3'(twice > 19'sd15168);
-      end
+      MOD_QPSK:  return !slot_odd && engine < 2;
+      MOD_QAM16: return !slot_odd;
+      default:   return 1'b1;
     endcase
-    return count;
+  endfunction
+
+  // Nearest level among the near ones, from the distance of t to 0
+  function automatic logic [1:0] nearest_engine(logic signed [17:0] t, logic [1:0] modulation);
+    case (modulation)
+      MOD_QPSK:  return 2'd0;
+      MOD_QAM16: return 2'(t > 18'sd5181 || t < -18'sd5181);
+      default:   return 2'(t > 18'sd2528 || t < -18'sd2528) + 2'(t > 18'sd5056 || t < -18'sd5056) +
+                        2'(t > 18'sd7584 || t < -18'sd7584);
+    endcase
+  endfunction
+
+  // rnd(x, a) for a shift a of -11 to 9
+  function automatic logic [50:0] round_shift(logic [38:0] value, logic signed [5:0] amount);
+    logic [50:0] wide;
+    wide = 51'(value);
+    if (amount > 6'sd0) begin
+      return (wide + (51'd1 << (amount - 6'sd1))) >> amount;
+    end else begin
+      return wide << (-amount);
+    end
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -158,911 +118,684 @@ module epd_moment (
   );
 
   // ---------------------------------------------------------------------------
-  // Entry bookkeeping
+  // Admission
   // ---------------------------------------------------------------------------
 
-  entry_t           alloc_entry;
-  entry_t           request_entry;
-  entry_t           head_entry;
-  logic [3:0]       entry_count;
-  logic [DEPTH-1:0] x_ready;
-  logic [DEPTH-1:0] entry_stalled;
+  // The engines and the sum stage run a fixed schedule from the accepting
+  // cycle s, so layers enter six cycles apart at least. The sum stage waits
+  // in its last step while an older X holds the queue. A layer enters behind
+  // one still before its last step only once the queued X is granted, in
+  // this cycle at the latest, since the queue is then free within five
+  // cycles and the sum stage in time.
+  logic       accept;
+  logic [2:0] since_accept;
+  logic       queue_valid;
+  logic       queue_granted;
+  logic       sum_pending;
+  logic       grant;
 
-  logic accept;
-  logic pop;
-  logic request_sent;
-  logic [DEPTH-1:0] stall_mask;
-  logic first_phase;
-  logic second_phase;
-  logic x_write;
-  entry_t x_write_entry;
-
-  assign cm_ready = !first_phase && entry_count != 4'(DEPTH);
+  assign cm_ready = !reset && since_accept == 3'd6 && (!queue_valid || queue_granted || grant || !sum_pending);
   assign accept   = cm_valid && cm_ready;
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin
-      alloc_entry   <= '0;
-      request_entry <= '0;
-      head_entry    <= '0;
-      entry_count   <= '0;
-    end else begin
-      if (accept) begin
-        alloc_entry <= next_entry(alloc_entry);
-      end
-      if (request_sent) begin
-        request_entry <= next_entry(request_entry);
-      end
-      if (pop) begin
-        head_entry <= next_entry(head_entry);
-      end
-      entry_count <= entry_count + 4'(accept) - 4'(pop);
+      since_accept <= 3'd6;
+    end else if (accept) begin
+      since_accept <= 3'd1;
+    end else if (since_accept != 3'd6) begin
+      since_accept <= since_accept + 3'd1;
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // Layer inputs
+  // ---------------------------------------------------------------------------
+
+  // t_im is valid from the cycle after the hand-off and is taken then.
+  logic [17:0] input_t_re;
+  logic [17:0] input_t_im;
+  logic [23:0] input_gl;
+  logic [1:0]  input_modulation;
+  tag_t        input_tag;
+  logic        accepted;
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin
-      x_ready       <= '0;
-      entry_stalled <= '0;
+      accepted <= 1'b0;
     end else begin
-      for (int index = 0; index < DEPTH; index++) begin
-        if (accept && alloc_entry == entry_t'(index)) begin
-          entry_stalled[index] <= cm_stalled;
-        end else if (stall_mask[index]) begin
-          entry_stalled[index] <= 1'b1;
-        end
-        if (x_write && x_write_entry == entry_t'(index)) begin
-          x_ready[index] <= 1'b1;
-        end else if (request_sent && request_entry == entry_t'(index)) begin
-          x_ready[index] <= 1'b0;
-        end
-      end
-    end
-  end
-
-  // ---------------------------------------------------------------------------
-  // Entry storage
-  // ---------------------------------------------------------------------------
-
-  logic [2:0]  entry_slot  [DEPTH];
-  logic [2:0]  entry_layer [DEPTH];
-  logic [1:0]  entry_iter  [DEPTH];
-  logic [19:0] entry_ih    [DEPTH];
-  logic [17:0] entry_lp    [DEPTH];
-  logic [17:0] entry_gp_re [DEPTH];
-  logic [17:0] entry_gp_im [DEPTH];
-  logic [15:0] entry_cap   [DEPTH];
-  logic [15:0] entry_r0    [DEPTH];
-  logic [4:0]  entry_n0s   [DEPTH];
-  logic [7:0]  entry_beta  [DEPTH];
-  logic        entry_flag  [DEPTH];
-  logic [7:0]  entry_stamp [DEPTH];
-  logic [19:0] entry_ti_re [DEPTH];
-  logic [19:0] entry_ti_im [DEPTH];
-  logic [31:0] entry_x     [DEPTH];
-  logic [24:0] entry_z2    [DEPTH];
-  logic [25:0] entry_zj_re [DEPTH];
-  logic [25:0] entry_zj_im [DEPTH];
-
-  always_ff @(posedge gated_clk) begin
-    for (int index = 0; index < DEPTH; index++) begin
-      if (accept && alloc_entry == entry_t'(index)) begin
-        entry_slot[index]  <= cm_slot;
-        entry_layer[index] <= cm_layer;
-        entry_iter[index]  <= cm_iter;
-        entry_ih[index]    <= cm_ih;
-        entry_lp[index]    <= cm_lp;
-        entry_gp_re[index] <= cm_gp_re;
-        entry_gp_im[index] <= cm_gp_im;
-        entry_cap[index]   <= cm_cap;
-        entry_r0[index]    <= cm_r0;
-        entry_n0s[index]   <= cm_n0s;
-        entry_beta[index]  <= cm_beta;
-        entry_flag[index]  <= cm_flag;
-        entry_stamp[index] <= cm_stamp;
-      end
-    end
-  end
-
-  // ---------------------------------------------------------------------------
-  // Input register, held for the real and the imaginary dimension
-  // ---------------------------------------------------------------------------
-
-  entry_t             input_entry;
-  logic signed [17:0] input_t_re;
-  logic signed [17:0] input_t_im;
-  logic [19:0]        input_ih;
-  logic [23:0]        input_gl;
-  logic [1:0]         input_modulation;
-
-  always_ff @(posedge gated_clk) begin
-    if (reset) begin
-      first_phase  <= 1'b0;
-      second_phase <= 1'b0;
-    end else begin
-      first_phase  <= accept;
-      second_phase <= first_phase;
+      accepted <= accept;
     end
   end
 
   always_ff @(posedge gated_clk) begin
     if (accept) begin
-      input_entry      <= alloc_entry;
       input_t_re       <= cm_t_re;
-      input_t_im       <= cm_t_im;
-      input_ih         <= cm_ih;
       input_gl         <= cm_gl;
       input_modulation <= cm_modulation;
+      input_tag        <= cm_tag;
+    end
+    if (accepted) begin
+      input_t_im <= cm_t_im;
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Dimension stage 1: square of t, nearest level, products of t ih
+  // Engine slots
   // ---------------------------------------------------------------------------
 
-  logic               dim_valid;
-  logic signed [17:0] dim_t;
-
-  assign dim_valid = first_phase || second_phase;
-  assign dim_t     = second_phase ? input_t_im : input_t_re;
-
-  logic               s1_valid;
-  logic               s1_phase;
-  entry_t             s1_entry;
-  logic [1:0]         s1_modulation;
-  logic [23:0]        s1_gl;
-  logic signed [27:0] s1_square_low;
-  logic signed [26:0] s1_square_high;
-  logic signed [17:0] s1_t;
-  logic [2:0]         s1_nearest;
-  logic signed [28:0] s1_ti_low;
-  logic signed [28:0] s1_ti_high;
+  // Slot k runs in cycle s + k: real near, real far, imaginary near,
+  // imaginary far.
+  logic       slot_valid;
+  logic [1:0] slot;
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin
-      s1_valid <= 1'b0;
-    end else begin
-      s1_valid <= dim_valid;
+      slot_valid <= 1'b0;
+    end else if (accept) begin
+      slot_valid <= 1'b1;
+    end else if (slot == 2'd3) begin
+      slot_valid <= 1'b0;
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    s1_phase         <= second_phase;
-    s1_entry         <= input_entry;
-    s1_modulation    <= input_modulation;
-    s1_gl            <= input_gl;
-    s1_square_low    <= dim_t * $signed({1'b0, dim_t[8:0]});
-    s1_square_high   <= dim_t * $signed(dim_t[17:9]);
-    s1_t             <= dim_t;
-    s1_nearest       <= nearest_engine(dim_t, input_modulation);
-    s1_ti_low        <= dim_t * $signed({1'b0, input_ih[9:0]});
-    s1_ti_high       <= dim_t * $signed({1'b0, input_ih[19:10]});
-  end
-
-  // ---------------------------------------------------------------------------
-  // Dimension stage 2: level products, distances and TI
-  // ---------------------------------------------------------------------------
-
-  // (t - L)^2 = t^2 - 2 t L + L^2, exact
-  logic signed [31:0] level_product [4];
-  logic signed [36:0] t_square;
-  logic [17:0]        distance [8];
-
-  always_comb begin
-    case (s1_modulation)
-      MOD_QPSK: begin
-        level_product[0] = s1_t * 32'sd5793;
-        level_product[1] = '0;
-      end
-      MOD_QAM16: begin
-        level_product[0] = s1_t * 32'sd2591;
-        level_product[1] = s1_t * 32'sd7772;
-      end
-      default: begin
-        level_product[0] = s1_t * 32'sd1264;
-        level_product[1] = s1_t * 32'sd3792;
-      end
-    endcase
-    level_product[2] = s1_t * 32'sd6320;
-    level_product[3] = s1_t * 32'sd8848;
-  end
-
-  assign t_square = 37'(s1_square_low) + (37'(s1_square_high) <<< 9);
-
-  always_comb begin
-    for (int pair = 0; pair < 4; pair++) begin
-      logic signed [37:0] upper;
-      logic signed [37:0] lower;
-      logic signed [37:0] square;
-      square = 38'(level_square(pair, s1_modulation));
-      upper  = 38'(t_square) - (38'(level_product[pair]) <<< 1) + square + 38'sd4096;
-      lower  = 38'(t_square) + (38'(level_product[pair]) <<< 1) + square + 38'sd4096;
-      distance[4 + pair] = upper[37:13] > 25'd262143 ? 18'h3ffff : upper[30:13];
-      distance[3 - pair] = lower[37:13] > 25'd262143 ? 18'h3ffff : lower[30:13];
+    if (accept) begin
+      slot <= 2'd1;
+    end else if (slot_valid) begin
+      slot <= slot + 2'd1;
     end
   end
 
-  logic signed [38:0] ti_product;
-  logic signed [38:0] ti_sum;
-  logic signed [47:0] ti_rounded;
-  logic [19:0]        ti_value;
+  logic               engine_valid;
+  logic [1:0]         engine_slot;
+  logic [1:0]         engine_modulation;
+  logic signed [17:0] engine_t;
 
-  assign ti_product = 39'(s1_ti_low) + (39'(s1_ti_high) <<< 10);
-  assign ti_sum     = ti_product + 39'sd4096;
-  assign ti_rounded = 48'(ti_sum >>> 13);
-  assign ti_value   = saturate_20(ti_rounded);
+  // Between layers the engines work on the offered layer, so that the
+  // accepting cycle is slot 0 without waiting for the accept decision.
+  assign engine_valid      = accept || slot_valid;
+  assign engine_slot       = slot_valid ? slot : 2'd0;
+  assign engine_modulation = slot_valid ? input_modulation : cm_modulation;
+  assign engine_t          = !slot_valid ? cm_t_re : engine_slot[1] ? input_t_im : input_t_re;
 
-  always_ff @(posedge gated_clk) begin
-    for (int index = 0; index < DEPTH; index++) begin
-      if (s1_valid && s1_entry == entry_t'(index)) begin
-        if (s1_phase) begin
-          entry_ti_im[index] <= ti_value;
-        end else begin
-          entry_ti_re[index] <= ti_value;
-        end
-      end
-    end
+  // ---------------------------------------------------------------------------
+  // Engine stage 1: distances
+  // ---------------------------------------------------------------------------
+
+  // dist = usat(rnd(d^2, 13), 18) with d = t - L, which saturates for |d|
+  // of 46341 or more. The near level has the sign of t, the far one the
+  // other sign.
+  logic [17:0] distance [4];
+
+  for (genvar engine = 0; engine < 4; engine++) begin : g_distance
+    logic [13:0]        level;
+    logic               below;
+    logic signed [18:0] difference;
+    logic signed [33:0] square;
+
+    assign level      = level_magnitude(engine_modulation, engine);
+    assign below      = engine_t[17] ^ level_far(engine_modulation, engine, engine_slot[0]);
+    assign difference = below ? 19'(engine_t) + 19'(level) : 19'(engine_t) - 19'(level);
+    assign square     = $signed(difference[16:0]) * $signed(difference[16:0]) + 34'sd4096;
+    assign distance[engine] = difference > 19'sd46340 || difference < -19'sd46340 ? 18'h3ffff : square[30:13];
   end
 
-  logic        s2_valid;
-  logic        s2_phase;
-  entry_t      s2_entry;
-  logic [1:0]  s2_modulation;
-  logic [23:0] s2_gl;
-  logic [2:0]  s2_nearest;
-  logic [17:0] s2_distance [8];
+  logic        stage1_valid;
+  logic [1:0]  stage1_slot;
+  logic [1:0]  stage1_modulation;
+  logic        stage1_negative;
+  logic [1:0]  stage1_nearest;
+  logic [17:0] stage1_distance [4];
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin
-      s2_valid <= 1'b0;
+      stage1_valid <= 1'b0;
     end else begin
-      s2_valid <= s1_valid;
+      stage1_valid <= engine_valid;
     end
   end
 
+  // The stage registers load every cycle; their valid bits qualify them.
   always_ff @(posedge gated_clk) begin
-    s2_phase      <= s1_phase;
-    s2_entry      <= s1_entry;
-    s2_modulation <= s1_modulation;
-    s2_gl         <= s1_gl;
-    s2_nearest    <= s1_nearest;
-    s2_distance   <= distance;
+    stage1_slot       <= engine_slot;
+    stage1_modulation <= engine_modulation;
+    stage1_negative   <= engine_t[17];
+    stage1_nearest    <= nearest_engine(engine_t, engine_modulation);
+    stage1_distance   <= distance;
   end
 
   // ---------------------------------------------------------------------------
-  // Dimension stages 3 and 4: exponent argument x = min(rnd(dist gl, 15), 65535)
+  // Engine stage 2: rnd(dist gl, 15)
   // ---------------------------------------------------------------------------
 
-  logic        s3_valid;
-  logic        s3_phase;
-  entry_t      s3_entry;
-  logic [1:0]  s3_modulation;
-  logic [2:0]  s3_nearest;
-  logic [29:0] s3_x_low  [8];
-  logic [29:0] s3_x_high [8];
+  // The clamp at 65535 follows in stage 3.
+  logic [26:0] rounded_product [4];
+
+  for (genvar engine = 0; engine < 4; engine++) begin : g_argument
+    logic [42:0] product;
+
+    assign product = stage1_distance[engine] * input_gl + 43'd16384;
+    assign rounded_product[engine] = product[41:15];
+  end
+
+  logic        stage2_valid;
+  logic [1:0]  stage2_slot;
+  logic [1:0]  stage2_modulation;
+  logic        stage2_negative;
+  logic [1:0]  stage2_nearest;
+  logic [26:0] stage2_product [4];
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin
-      s3_valid <= 1'b0;
+      stage2_valid <= 1'b0;
     end else begin
-      s3_valid <= s2_valid;
+      stage2_valid <= stage1_valid;
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    s3_phase      <= s2_phase;
-    s3_entry      <= s2_entry;
-    s3_modulation <= s2_modulation;
-    s3_nearest    <= s2_nearest;
-    for (int engine = 0; engine < 8; engine++) begin
-      s3_x_low[engine]  <= s2_distance[engine] * s2_gl[11:0];
-      s3_x_high[engine] <= s2_distance[engine] * s2_gl[23:12];
-    end
+    stage2_slot       <= stage1_slot;
+    stage2_modulation <= stage1_modulation;
+    stage2_negative   <= stage1_negative;
+    stage2_nearest    <= stage1_nearest;
+    stage2_product    <= rounded_product;
   end
 
-  logic [15:0] argument [8];
+  // x = min(rnd(dist gl, 15), 65535)
+  logic [15:0] stage2_argument [4];
 
-  always_comb begin
-    for (int engine = 0; engine < 8; engine++) begin
-      logic [42:0] sum;
-      sum = {13'd0, s3_x_low[engine]} + {1'b0, s3_x_high[engine], 12'd0} + 43'd16384;
-      argument[engine] = sum[42:31] != 12'd0 ? 16'hffff : sum[30:15];
-    end
-  end
-
-  logic        s4_valid;
-  logic        s4_phase;
-  entry_t      s4_entry;
-  logic [1:0]  s4_modulation;
-  logic [2:0]  s4_nearest;
-  logic [15:0] s4_argument [8];
-
-  always_ff @(posedge gated_clk) begin
-    if (reset) begin
-      s4_valid <= 1'b0;
-    end else begin
-      s4_valid <= s3_valid;
-    end
-  end
-
-  always_ff @(posedge gated_clk) begin
-    s4_phase      <= s3_phase;
-    s4_entry      <= s3_entry;
-    s4_modulation <= s3_modulation;
-    s4_nearest    <= s3_nearest;
-    s4_argument   <= argument;
+  for (genvar engine = 0; engine < 4; engine++) begin : g_clamp
+    assign stage2_argument[engine] = stage2_product[engine][26:16] != 11'd0 ? 16'hffff :
+                                     stage2_product[engine][15:0];
   end
 
   // ---------------------------------------------------------------------------
-  // Dimension stage 5: weights
+  // Engine stage 3: weights
   // ---------------------------------------------------------------------------
 
-  // The nearest level has the least x, because x grows with the distance.
+  // x grows with the distance, so the nearest level of a dimension, which
+  // its near slot holds, has the least x. The far slot keeps that least x.
   logic [15:0] least_argument;
-  logic [7:0]  used;
-  logic [15:0] excess   [8];
-  logic [15:0] fraction [8];
-  logic [15:0] weight   [8];
+  logic [15:0] held_least;
+  logic [15:0] weight [4];
 
-  assign least_argument = s4_argument[s4_nearest];
-  assign used           = engines_used(s4_modulation);
+  assign least_argument = stage2_slot[0] ? held_least : stage2_argument[stage2_nearest];
 
-  for (genvar engine = 0; engine < 8; engine++) begin : g_weight
-    assign excess[engine] = s4_argument[engine] - least_argument;
+  always_ff @(posedge gated_clk) begin
+    if (stage2_valid && !stage2_slot[0]) begin
+      held_least <= least_argument;
+    end
+  end
+
+  for (genvar engine = 0; engine < 4; engine++) begin : g_weight
+    logic [15:0] excess;
+    logic [15:0] fraction;
+
+    assign excess = stage2_argument[engine] - least_argument;
 
     epd_exp2_table u_exp2 (
-      .fraction (excess[engine][5:0]),
-      .value    (fraction[engine])
+      .fraction (excess[5:0]),
+      .value    (fraction)
     );
 
-    assign weight[engine] = used[engine] && excess[engine][15:10] == 6'd0 ?
-                            fraction[engine] >> excess[engine][9:6] : 16'd0;
+    assign weight[engine] = level_used(stage2_modulation, engine, stage2_slot[0]) && excess[15:10] == 6'd0 ?
+                            fraction >> excess[9:6] : 16'd0;
   end
 
-  logic        s5_valid;
-  logic        s5_phase;
-  entry_t      s5_entry;
-  logic [1:0]  s5_modulation;
-  logic [15:0] s5_weight [8];
+  logic        stage3_valid;
+  logic [1:0]  stage3_slot;
+  logic [1:0]  stage3_modulation;
+  logic        stage3_negative;
+  logic [15:0] stage3_weight [4];
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin
-      s5_valid <= 1'b0;
+      stage3_valid <= 1'b0;
     end else begin
-      s5_valid <= s4_valid;
+      stage3_valid <= stage2_valid;
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    s5_phase      <= s4_phase;
-    s5_entry      <= s4_entry;
-    s5_modulation <= s4_modulation;
-    s5_weight     <= weight;
+    stage3_slot       <= stage2_slot;
+    stage3_modulation <= stage2_modulation;
+    stage3_negative   <= stage2_negative;
+    stage3_weight     <= weight;
   end
 
   // ---------------------------------------------------------------------------
-  // Dimension stage 6: Z and the pair sums of the weights
+  // Engine stages 4 and 5: terms of a slot and sums of a dimension
   // ---------------------------------------------------------------------------
 
-  // Engines 4 + j and 3 - j hold opposite levels of the same square
-  logic [18:0]        weight_sum;
-  logic [15:0]        z_value;
-  logic signed [16:0] difference [4];
-  logic [16:0]        pair_sum   [4];
+  // Per dimension: W = 4 + sum w, so that Z = rnd(sum w, 3) = W >> 3, A1 = sum +-w m, C1 = sum +-w c1, A2 = sum w n,
+  // C2 = sum w c2, with sum w L = K1 A1 + C1 and sum w L^2 / 8192 rounded =
+  // K2 A2 + C2 for the constants K1, K2 of the modulation. The sign is that
+  // of the level.
+  logic [18:0]        term_w;
+  logic signed [21:0] term_a1;
+  logic signed [17:0] term_c1;
+  logic [23:0]        term_a2;
+  logic [19:0]        term_c2;
 
   always_comb begin
-    weight_sum = '0;
-    for (int engine = 0; engine < 8; engine++) begin
-      weight_sum = weight_sum + 19'(s5_weight[engine]);
-    end
-    for (int pair = 0; pair < 4; pair++) begin
-      difference[pair] = $signed({1'b0, s5_weight[4 + pair]}) - $signed({1'b0, s5_weight[3 - pair]});
-      pair_sum[pair]   = {1'b0, s5_weight[4 + pair]} + {1'b0, s5_weight[3 - pair]};
+    term_w  = '0;
+    term_a1 = '0;
+    term_c1 = '0;
+    term_a2 = '0;
+    term_c2 = '0;
+    for (int engine = 0; engine < 4; engine++) begin
+      logic [18:0]        w;
+      logic [21:0]        w_m;
+      logic [23:0]        w_n;
+      logic [19:0]        w_c2;
+      logic signed [17:0] w_c1;
+      logic               negative;
+
+      w        = 19'(stage3_weight[engine]);
+      negative = stage3_negative ^ level_far(stage3_modulation, engine, stage3_slot[0]);
+      case (stage3_modulation)
+        MOD_QPSK: begin
+          w_m  = 22'(w);
+          w_n  = 24'(w);
+          w_c1 = '0;
+          w_c2 = '0;
+        end
+        MOD_QAM16: begin
+          w_m  = engine % 2 == 1 ? 22'(w) * 22'd3 : 22'(w);
+          w_n  = engine % 2 == 1 ? 24'(w) * 24'd9 : 24'(w);
+          w_c1 = engine % 2 == 1 ? -18'($signed({1'b0, w[16:0]})) : 18'sd0;
+          w_c2 = engine % 2 == 1 ? 20'(w) * 20'd3 : 20'd0;
+        end
+        default: begin
+          w_m  = 22'(w) * 22'(2 * engine + 1);
+          w_n  = 24'(w) * 24'((2 * engine + 1) * (2 * engine + 1));
+          w_c1 = '0;
+          w_c2 = engine == 2 ? 20'(w) : engine == 3 ? 20'(w) << 1 : 20'd0;
+        end
+      endcase
+      term_w  = term_w + w;
+      term_a1 = negative ? term_a1 - $signed(w_m) : term_a1 + $signed(w_m);
+      term_c1 = negative ? term_c1 - w_c1 : term_c1 + w_c1;
+      term_a2 = term_a2 + w_n;
+      term_c2 = term_c2 + w_c2;
     end
   end
 
-  assign z_value = 16'((weight_sum + 19'd4) >> 3);
-
-  logic               s6_valid;
-  logic               s6_phase;
-  entry_t             s6_entry;
-  logic [1:0]         s6_modulation;
-  logic [15:0]        s6_z;
-  logic signed [16:0] s6_difference [4];
-  logic [16:0]        s6_pair_sum   [4];
+  logic        stage4_valid;
+  logic        stage4_odd;
+  logic [18:0] stage4_w;
+  logic [21:0] stage4_a1;
+  logic [17:0] stage4_c1;
+  logic [23:0] stage4_a2;
+  logic [19:0] stage4_c2;
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin
-      s6_valid <= 1'b0;
+      stage4_valid <= 1'b0;
     end else begin
-      s6_valid <= s5_valid;
+      stage4_valid <= stage3_valid;
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    s6_phase      <= s5_phase;
-    s6_entry      <= s5_entry;
-    s6_modulation <= s5_modulation;
-    s6_z          <= z_value;
-    s6_difference <= difference;
-    s6_pair_sum   <= pair_sum;
+    stage4_odd <= stage3_slot[0];
+    stage4_w   <= term_w;
+    stage4_a1  <= term_a1;
+    stage4_c1  <= term_c1;
+    stage4_a2  <= term_a2;
+    stage4_c2  <= term_c2;
+  end
+
+  logic [18:0]        sum_w;
+  logic signed [21:0] sum_a1;
+  logic signed [17:0] sum_c1;
+  logic [23:0]        sum_a2;
+  logic [19:0]        sum_c2;
+
+  always_ff @(posedge gated_clk) begin
+    if (stage4_valid) begin
+      sum_w  <= (stage4_odd ? sum_w : 19'd4) + stage4_w;
+      sum_a1 <= (stage4_odd ? sum_a1 : 22'sd0) + $signed(stage4_a1);
+      sum_c1 <= (stage4_odd ? sum_c1 : 18'sd0) + $signed(stage4_c1);
+      sum_a2 <= (stage4_odd ? sum_a2 : 24'd0) + stage4_a2;
+      sum_c2 <= (stage4_odd ? sum_c2 : 20'd0) + stage4_c2;
+    end
   end
 
   // ---------------------------------------------------------------------------
-  // Dimension stage 7: S1 and S2, square of Z
+  // Sum stage: S1, S2, V, Y, X, ZZ and J on three multipliers
   // ---------------------------------------------------------------------------
 
-  logic signed [31:0] mean_term  [4];
-  logic [30:0]        power_term [4];
+  // Steps 0 to 5 run in cycles s + 6 to s + 11:
+  //   0  S1 and S2 of the real dimension, Z_re^2
+  //   1  Z_re S2_re and S1_re^2 (V_re), Y_im = Zsq_re r0
+  //   2  S1 and S2 of the imaginary dimension, Z_im^2
+  //   3  Z_im S2_im and S1_im^2 (V_im), Y_re = Zsq_im r0
+  //   4  Y_re V_re and Y_im V_im, ZZ
+  //   5  J_re, J_im and X, held while an older X holds the queue
+  logic       sum_valid;
+  logic [5:0] sum_step;
+  logic [2:0] sum_delay;
+  tag_t       sum_tag;
+  logic [1:0] sum_modulation;
+  logic       sum_advance;
+  logic       sum_hold;
+
+  assign sum_advance = sum_valid && !sum_hold;
+  assign sum_pending = slot_valid || stage1_valid || stage2_valid || stage3_valid || stage4_valid || sum_delay != 3'd0 ||
+                       sum_valid;
+
+  always_ff @(posedge gated_clk) begin
+    if (reset) begin
+      sum_delay <= '0;
+    end else if (accept) begin
+      sum_delay <= 3'd1;
+    end else if (sum_delay != 3'd0) begin
+      sum_delay <= sum_delay == 3'd5 ? 3'd0 : sum_delay + 3'd1;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (reset) begin
+      sum_valid <= 1'b0;
+    end else if (sum_delay == 3'd5) begin
+      sum_valid <= 1'b1;
+    end else if (sum_advance && sum_step[5]) begin
+      sum_valid <= 1'b0;
+    end
+  end
+
+  // One-hot step
+  always_ff @(posedge gated_clk) begin
+    if (sum_delay == 3'd5) begin
+      sum_step       <= 6'b000001;
+      sum_tag        <= input_tag;
+      sum_modulation <= input_modulation;
+    end else if (sum_advance) begin
+      sum_step <= sum_step << 1;
+    end
+  end
+
+  assign mc_tag = sum_tag;
+
+  // Finishing constants of the modulation
+  logic [12:0] k1_constant;
+  logic [12:0] k2_constant;
 
   always_comb begin
-    case (s6_modulation)
+    case (sum_modulation)
       MOD_QPSK: begin
-        mean_term[0]  = s6_difference[0] * 32'sd5793;
-        mean_term[1]  = '0;
-        power_term[0] = s6_pair_sum[0] * 31'd4097;
-        power_term[1] = '0;
+        k1_constant = 13'd5793;
+        k2_constant = 13'd4097;
       end
       MOD_QAM16: begin
-        mean_term[0]  = s6_difference[0] * 32'sd2591;
-        mean_term[1]  = s6_difference[1] * 32'sd7772;
-        power_term[0] = s6_pair_sum[0] * 31'd819;
-        power_term[1] = s6_pair_sum[1] * 31'd7374;
+        k1_constant = 13'd2591;
+        k2_constant = 13'd819;
       end
       default: begin
-        mean_term[0]  = s6_difference[0] * 32'sd1264;
-        mean_term[1]  = s6_difference[1] * 32'sd3792;
-        power_term[0] = s6_pair_sum[0] * 31'd195;
-        power_term[1] = s6_pair_sum[1] * 31'd1755;
+        k1_constant = 13'd1264;
+        k2_constant = 13'd195;
       end
     endcase
-    mean_term[2]  = s6_difference[2] * 32'sd6320;
-    mean_term[3]  = s6_difference[3] * 32'sd8848;
-    power_term[2] = s6_pair_sum[2] * 31'd4876;
-    power_term[3] = s6_pair_sum[3] * 31'd9557;
   end
 
-  logic signed [33:0] mean_sum;
-  logic [32:0]        power_sum;
-  logic signed [20:0] mean_13;
-  logic [19:0]        power_13;
+  // Held values
+  logic [15:0]        z_re;
+  logic [15:0]        z_im;
+  logic signed [16:0] s1_re;
+  logic signed [16:0] s1_im;
+  logic [15:0]        s2;
+  logic [18:0]        z_square;
+  logic [18:0]        v_re;
+  logic [18:0]        v_im;
+  logic [18:0]        y_re;
+  logic [18:0]        y_im;
+  logic [37:0]        xy_re;
+  logic [37:0]        xy_im;
+  logic [18:0]        zz;
+  logic [4:0]         n0s;
+
+  logic [15:0] z_now;
+
+  assign z_now = sum_w[18:3];
+
+  // Multiplier operands
+  logic signed [24:0] multiplier_a_x;
+  logic signed [19:0] multiplier_a_y;
+  logic signed [19:0] multiplier_b_x;
+  logic signed [19:0] multiplier_b_y;
+  logic signed [21:0] multiplier_c_x;
+  logic signed [16:0] multiplier_c_y;
+  logic signed [16:0] s1_square_input;
+
+  always_comb begin
+    multiplier_a_x = ({25{sum_step[0] || sum_step[2]}} & 25'(sum_a2)) |
+                     ({25{sum_step[1]}} & 25'(z_re)) |
+                     ({25{sum_step[3]}} & 25'(z_im)) |
+                     ({25{sum_step[4]}} & 25'(y_re)) |
+                     ({25{sum_step[5]}} & 25'(s1_re));
+    multiplier_a_y = ({20{sum_step[0] || sum_step[2]}} & 20'(k2_constant)) |
+                     ({20{sum_step[1] || sum_step[3]}} & 20'(s2)) |
+                     ({20{sum_step[4]}} & 20'(v_re)) |
+                     ({20{sum_step[5]}} & 20'(z_im));
+    multiplier_b_x = ({20{sum_step[0] || sum_step[2]}} & 20'(z_now)) |
+                     ({20{sum_step[1] || sum_step[3]}} & 20'(s1_square_input)) |
+                     ({20{sum_step[4]}} & 20'(y_im));
+    multiplier_b_y = ({20{sum_step[0] || sum_step[2]}} & 20'(z_now)) |
+                     ({20{sum_step[1] || sum_step[3]}} & 20'(s1_square_input)) |
+                     ({20{sum_step[4]}} & 20'(v_im));
+    multiplier_c_x = ({22{sum_step[0] || sum_step[2]}} & 22'(sum_a1)) |
+                     ({22{sum_step[1] || sum_step[3]}} & 22'(z_square)) |
+                     ({22{sum_step[4]}} & 22'(z_re)) |
+                     ({22{sum_step[5]}} & 22'(s1_im));
+    multiplier_c_y = ({17{sum_step[0] || sum_step[2]}} & 17'(k1_constant)) |
+                     ({17{sum_step[1] || sum_step[3]}} & 17'(mc_r0)) |
+                     ({17{sum_step[4]}} & 17'(z_im)) |
+                     ({17{sum_step[5]}} & 17'(z_re));
+  end
+
+  logic signed [44:0] product_a;
+  logic signed [39:0] product_b;
+  logic signed [38:0] product_c;
+
+  assign product_a = multiplier_a_x * multiplier_a_y;
+  assign product_b = multiplier_b_x * multiplier_b_y;
+  assign product_c = multiplier_c_x * multiplier_c_y;
+
+  // S1 = rnd(rnd(K1 A1 + C1, 13), 3), S2 = rnd(rnd(K2 A2 + C2, 13), 3)
   logic signed [16:0] s1_value;
   logic [15:0]        s2_value;
+  logic signed [38:0] s1_wide;
+  logic [44:0]        s2_wide;
 
-  assign mean_sum  = 34'(mean_term[0]) + 34'(mean_term[1]) + 34'(mean_term[2]) + 34'(mean_term[3]) +
-                     34'sd4096;
-  assign power_sum = 33'(power_term[0]) + 33'(power_term[1]) + 33'(power_term[2]) + 33'(power_term[3]) +
-                     33'd4096;
-  assign mean_13   = 21'(mean_sum >>> 13);
-  assign power_13  = 20'(power_sum >> 13);
-  assign s1_value  = 17'((mean_13 + 21'sd4) >>> 3);
-  assign s2_value  = 16'((power_13 + 20'd4) >> 3);
+  assign s1_wide  = ((product_c + 39'(sum_c1) + 39'sd4096) >>> 13) + 39'sd4;
+  assign s1_value = 17'(s1_wide >>> 3);
+  assign s2_wide  = ((45'(product_a) + 45'(sum_c2) + 45'd4096) >> 13) + 45'd4;
+  assign s2_value = 16'(s2_wide >> 3);
 
-  logic               s7_valid;
-  logic               s7_phase;
-  entry_t             s7_entry;
-  logic [15:0]        s7_z;
-  logic signed [16:0] s7_s1;
-  logic [15:0]        s7_s2;
-  logic [23:0]        s7_zz_low;
-  logic [23:0]        s7_zz_high;
+  // V = rnd(max(Z S2 - S1^2, 0), 12), rnd(Z^2, 12), Y = rnd(Zsq r0, 16)
+  logic signed [45:0] v_difference;
+  logic [18:0]        v_value;
+  logic [18:0]        z_square_value;
+  logic [18:0]        y_value;
 
-  always_ff @(posedge gated_clk) begin
-    if (reset) begin
-      s7_valid <= 1'b0;
-    end else begin
-      s7_valid <= s6_valid;
-    end
-  end
+  assign v_difference   = 46'(product_a) - 46'(product_b);
+  assign v_value        = v_difference < 46'sd0 ? 19'd0 : 19'((v_difference + 46'sd2048) >>> 12);
+  assign z_square_value = 19'((product_b + 40'sd2048) >>> 12);
+  assign y_value        = 19'((product_c + 39'sd32768) >>> 16);
 
-  always_ff @(posedge gated_clk) begin
-    s7_phase   <= s6_phase;
-    s7_entry   <= s6_entry;
-    s7_z       <= s6_z;
-    s7_s1      <= s1_value;
-    s7_s2      <= s2_value;
-    s7_zz_low  <= s6_z * s6_z[7:0];
-    s7_zz_high <= s6_z * s6_z[15:8];
-  end
-
-  // ---------------------------------------------------------------------------
-  // Dimension stage 8: products of V and rnd(Z^2, 12)
-  // ---------------------------------------------------------------------------
-
-  logic [30:0] z_square;
-  logic [18:0] z_square_12;
-
-  assign z_square    = 31'({8'd0, s7_zz_low} + {s7_zz_high, 8'd0});
-  assign z_square_12 = 19'((z_square + 31'd2048) >> 12);
-
-  logic               s8_valid;
-  logic               s8_phase;
-  entry_t             s8_entry;
-  logic [15:0]        s8_z;
-  logic [23:0]        s8_zs2_low;
-  logic [23:0]        s8_zs2_high;
-  logic signed [26:0] s8_s1s1_low;
-  logic signed [25:0] s8_s1s1_high;
-  logic [18:0]        s8_z_square;
-
-  always_ff @(posedge gated_clk) begin
-    if (reset) begin
-      s8_valid <= 1'b0;
-    end else begin
-      s8_valid <= s7_valid;
-    end
-  end
-
-  always_ff @(posedge gated_clk) begin
-    s8_phase     <= s7_phase;
-    s8_entry     <= s7_entry;
-    s8_z         <= s7_z;
-    s8_zs2_low   <= s7_z * s7_s2[7:0];
-    s8_zs2_high  <= s7_z * s7_s2[15:8];
-    s8_s1s1_low  <= s7_s1 * $signed({1'b0, s7_s1[8:0]});
-    s8_s1s1_high <= s7_s1 * $signed(s7_s1[16:9]);
-    s8_z_square  <= z_square_12;
-  end
-
-  // ---------------------------------------------------------------------------
-  // Dimension stage 9: V and the products of Y
-  // ---------------------------------------------------------------------------
-
-  logic [31:0]        zs2;
-  logic signed [34:0] s1_square;
-  logic signed [34:0] variance_difference;
-  logic [19:0]        variance;
-  logic [15:0]        layer_r0;
-
-  assign zs2                 = {8'd0, s8_zs2_low} + {s8_zs2_high, 8'd0};
-  assign s1_square           = 35'(s8_s1s1_low) + (35'(s8_s1s1_high) <<< 9);
-  assign variance_difference = $signed({3'b000, zs2}) - s1_square;
-  assign variance            = variance_difference < 35'sd0 ? 20'd0 :
-                               20'((variance_difference + 35'sd2048) >>> 12);
-  assign layer_r0            = entry_r0[s8_entry];
-
-  logic        s9_valid;
-  logic        s9_phase;
-  entry_t      s9_entry;
-  logic [19:0] s9_variance;
-  logic [26:0] s9_y_low;
-  logic [26:0] s9_y_high;
-
-  always_ff @(posedge gated_clk) begin
-    if (reset) begin
-      s9_valid <= 1'b0;
-    end else begin
-      s9_valid <= s8_valid;
-    end
-  end
-
-  always_ff @(posedge gated_clk) begin
-    s9_phase    <= s8_phase;
-    s9_entry    <= s8_entry;
-    s9_variance <= variance;
-    s9_y_low    <= s8_z_square * layer_r0[7:0];
-    s9_y_high   <= s8_z_square * layer_r0[15:8];
-  end
-
-  // ---------------------------------------------------------------------------
-  // Dimension stage 10: rnd(rnd(Z^2, 12) r0, 16), Y of the other dimension
-  // ---------------------------------------------------------------------------
-
-  logic [34:0] y_product;
-  logic [19:0] y_value;
-
-  assign y_product = {8'd0, s9_y_low} + {s9_y_high, 8'd0};
-  assign y_value   = 20'((y_product + 35'd32768) >> 16);
-
-  logic        s10_valid;
-  logic        s10_phase;
-  entry_t      s10_entry;
-  logic [19:0] s10_variance;
-  logic [19:0] s10_y;
-
-  always_ff @(posedge gated_clk) begin
-    if (reset) begin
-      s10_valid <= 1'b0;
-    end else begin
-      s10_valid <= s9_valid;
-    end
-  end
-
-  always_ff @(posedge gated_clk) begin
-    s10_phase    <= s9_phase;
-    s10_entry    <= s9_entry;
-    s10_variance <= s9_variance;
-    s10_y        <= y_value;
-  end
-
-  logic [19:0] s11_variance;
-
-  always_ff @(posedge gated_clk) begin
-    s11_variance <= s10_variance;
-  end
-
-  // ---------------------------------------------------------------------------
-  // Layer: X = usat(rnd(Y_re V_re + Y_im V_im, n0s - 22), 32)
-  // ---------------------------------------------------------------------------
-
-  // In the cycle in which stage 10 holds the real dimension it carries Y_im,
-  // and stage 9 holds V_im. One cycle later stage 10 carries Y_re and
-  // stage 11 holds V_re.
-  logic [19:0] xy_variance;
-
-  assign xy_variance = s10_phase ? s11_variance : s9_variance;
-
-  logic        xy_valid;
-  logic        xy_phase;
-  entry_t      xy_entry;
-  logic [29:0] xy_low;
-  logic [29:0] xy_high;
-
-  always_ff @(posedge gated_clk) begin
-    if (reset) begin
-      xy_valid <= 1'b0;
-    end else begin
-      xy_valid <= s10_valid;
-    end
-  end
-
-  always_ff @(posedge gated_clk) begin
-    xy_phase <= s10_phase;
-    xy_entry <= s10_entry;
-    xy_low   <= s10_y * xy_variance[9:0];
-    xy_high  <= s10_y * xy_variance[19:10];
-  end
-
-  logic [39:0] xy_product;
-  logic [39:0] xy_first;
-  logic [40:0] xy_total;
-
-  assign xy_product = {10'd0, xy_low} + {xy_high, 10'd0};
-  assign xy_total   = {1'b0, xy_product} + {1'b0, xy_first};
-
-  // Product of the real dimension, one cycle ahead of the imaginary one
-  always_ff @(posedge gated_clk) begin
-    xy_first <= xy_product;
-  end
-
-  logic signed [6:0]  x_amount;
-  logic signed [63:0] x_rounded;
-  logic [31:0]        x_value;
-
-  assign x_amount  = $signed({2'b00, entry_n0s[xy_entry]}) - 7'sd22;
-  assign x_rounded = round_shift($signed({7'd0, xy_total}), x_amount);
-  assign x_value   = x_rounded[63:32] != 32'd0 ? 32'hffffffff : x_rounded[31:0];
-
-  assign x_write       = xy_valid && xy_phase;
-  assign x_write_entry = xy_entry;
-
-  always_ff @(posedge gated_clk) begin
-    for (int index = 0; index < DEPTH; index++) begin
-      if (x_write && x_write_entry == entry_t'(index)) begin
-        entry_x[index] <= x_value;
-      end
-    end
-  end
-
-  // ---------------------------------------------------------------------------
-  // Layer: ZZ, Z2 = rnd(ZZ^2, 12), J and ZJ
-  // ---------------------------------------------------------------------------
-
-  // Stage 6 holds Z_im while stage 7 holds Z_re and S1_re. One cycle later
-  // stage 7 holds S1_im and stage 8 Z_re.
-  logic        pair_first;
-  logic        pair_second;
-  logic [15:0] j_z;
-
-  assign pair_first  = s6_valid && s6_phase;
-  assign pair_second = s7_valid && s7_phase;
-  assign j_z         = pair_first ? s6_z : s8_z;
-
-  logic               zz_valid;
-  entry_t             zz_entry;
-  logic [23:0]        zz_low;
-  logic [23:0]        zz_high;
-  logic               j_valid;
-  logic               j_phase;
-  logic signed [24:0] j_low;
-  logic signed [24:0] j_high;
-
-  always_ff @(posedge gated_clk) begin
-    if (reset) begin
-      zz_valid <= 1'b0;
-      j_valid  <= 1'b0;
-    end else begin
-      zz_valid <= pair_first;
-      j_valid  <= pair_first || pair_second;
-    end
-  end
-
-  always_ff @(posedge gated_clk) begin
-    if (pair_first) begin
-      zz_entry <= s6_entry;
-      zz_low   <= s6_z * s7_z[7:0];
-      zz_high  <= s6_z * s7_z[15:8];
-    end
-    j_phase <= pair_second;
-    j_low   <= s7_s1 * $signed({1'b0, j_z[7:0]});
-    j_high  <= s7_s1 * $signed({1'b0, j_z[15:8]});
-  end
-
-  logic [31:0]        zz_product;
+  // ZZ = rnd(Z_re Z_im, 12), J = rnd(S1 Z, 12)
   logic [18:0]        zz_value;
-  logic signed [33:0] j_product;
-  logic signed [19:0] j_value;
+  logic signed [19:0] j_re_value;
+  logic signed [19:0] j_im_value;
 
-  assign zz_product = {8'd0, zz_low} + {zz_high, 8'd0};
-  assign zz_value   = 19'((zz_product + 32'd2048) >> 12);
-  assign j_product  = 34'(j_low) + (34'(j_high) <<< 8);
-  assign j_value    = 20'((j_product + 34'sd2048) >>> 12);
+  assign zz_value   = 19'((product_c + 39'sd2048) >>> 12);
+  assign j_re_value = 20'((product_a + 45'sd2048) >>> 12);
+  assign j_im_value = 20'((product_c + 39'sd2048) >>> 12);
 
-  logic               zz_ready;
-  entry_t             zz_ready_entry;
-  logic [18:0]        zz_held;
-  logic               j_ready;
-  logic               j_ready_phase;
-  logic signed [19:0] j_held;
+  always_ff @(posedge gated_clk) begin
+    if (sum_advance && (sum_step[0] || sum_step[2])) begin
+      s2           <= s2_value;
+      z_square     <= z_square_value;
+      s1_square_input <= s1_value;
+    end
+    if (sum_advance && sum_step[0]) begin
+      z_re  <= z_now;
+      s1_re <= s1_value;
+    end
+    if (sum_advance && sum_step[2]) begin
+      z_im  <= z_now;
+      s1_im <= s1_value;
+    end
+    if (sum_advance && sum_step[1]) begin
+      v_re <= v_value;
+      y_im <= y_value;
+      n0s  <= mc_n0s;
+    end
+    if (sum_advance && sum_step[3]) begin
+      v_im <= v_value;
+      y_re <= y_value;
+    end
+    if (sum_advance && sum_step[4]) begin
+      xy_re  <= 38'(product_a);
+      xy_im  <= 38'(product_b);
+      zz     <= zz_value;
+    end
+  end
+
+  // X = max(usat(rnd(Y_re V_re + Y_im V_im, n0s - 22), 32), 16)
+  logic [50:0] x_rounded;
+  logic [31:0] x_value;
+
+  assign x_rounded = round_shift(39'(xy_re) + 39'(xy_im), 6'($signed({1'b0, n0s})) - 6'sd22);
+  assign x_value   = x_rounded[50:32] != 19'd0 ? 32'hffffffff :
+                     x_rounded[31:0] < 32'd16 ? 32'd16 : x_rounded[31:0];
+
+  // ---------------------------------------------------------------------------
+  // X queue and reciprocal request
+  // ---------------------------------------------------------------------------
+
+  // One entry holds X with ZZ and J from step 5 until the K stage has read
+  // ZZ and J, five cycles after the grant; step 5 of the next layer may
+  // write it in that last cycle.
+  logic [31:0]        queue_x;
+  logic [18:0]        queue_zz;
+  logic signed [19:0] queue_j_re;
+  logic signed [19:0] queue_j_im;
+  tag_t               queue_tag;
+  logic               queue_release;
+  logic               queue_write;
+  logic               step5;
+
+  assign step5       = sum_valid && sum_step[5];
+  assign sum_hold    = step5 && queue_valid && !queue_release;
+  assign queue_write = step5 && !sum_hold;
+
+  assign m_req_valid = queue_valid && !queue_granted;
+  assign m_req_x     = queue_x;
+  assign m_req_tag   = {1'b0, queue_tag};
+  assign grant       = m_req_valid && m_req_ready;
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin
-      zz_ready <= 1'b0;
-      j_ready  <= 1'b0;
-    end else begin
-      zz_ready <= zz_valid;
-      j_ready  <= j_valid;
+      queue_valid   <= 1'b0;
+      queue_granted <= 1'b0;
+    end else if (queue_write) begin
+      queue_valid   <= 1'b1;
+      queue_granted <= 1'b0;
+    end else if (queue_release) begin
+      queue_valid   <= 1'b0;
+      queue_granted <= 1'b0;
+    end else if (grant) begin
+      queue_granted <= 1'b1;
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    if (zz_valid) begin
-      zz_ready_entry <= zz_entry;
-      zz_held        <= zz_value;
+    if (queue_write) begin
+      queue_x    <= x_value;
+      queue_zz   <= zz;
+      queue_j_re <= j_re_value;
+      queue_j_im <= j_im_value;
+      queue_tag  <= sum_tag;
     end
-    j_ready_phase <= j_phase;
-    j_held        <= j_value;
   end
 
-  // Z2 and ZJ_re start when ZZ and J_re are ready, ZJ_im one cycle later
-  logic               zj_valid;
-  logic               zj_phase;
-  entry_t             zj_entry;
-  logic signed [28:0] zj_low;
-  logic signed [28:0] zj_high;
-  logic               z2_valid;
-  logic [27:0]        z2_low;
-  logic [27:0]        z2_high;
+  // ---------------------------------------------------------------------------
+  // K stage: Z2, ZJ and K1, K2 on multiplier D
+  // ---------------------------------------------------------------------------
+
+  // Cycles after the grant edge G: G+3 Z2 = rnd(ZZ^2, 12), G+4 and G+5
+  // ZJ = rnd(ZZ J, 12), G+6 to G+8 the products with rq, which arrives in
+  // cycle G+6, and G+9 the common shift. The queue entry is released at
+  // G+5, so grants are six cycles apart and two layers can overlap here.
+  logic [9:1]         k_at;
+  tag_t               k_tag;
+  tag_t               k_late_tag;
+  logic signed [42:0] k_product [3];
+  logic [15:0]        k_rq;
+  logic [4:0]         k_nq;
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin
-      zj_valid <= 1'b0;
-      z2_valid <= 1'b0;
+      k_at <= '0;
     end else begin
-      zj_valid <= j_ready;
-      z2_valid <= zz_ready;
-    end
-  end
-
-  // ZZ stays in zz_held for both parts of J, since the next layer's ZZ comes
-  // at least two cycles later.
-  always_ff @(posedge gated_clk) begin
-    if (zz_ready) begin
-      zj_entry <= zz_ready_entry;
-    end
-    zj_phase <= j_ready_phase;
-    zj_low   <= j_held * $signed({1'b0, zz_held[9:0]});
-    zj_high  <= j_held * $signed({1'b0, zz_held[18:10]});
-    z2_low   <= zz_held * zz_held[9:0];
-    z2_high  <= zz_held * zz_held[18:10];
-  end
-
-  logic signed [39:0] zj_product;
-  logic [25:0]        zj_value;
-  logic [37:0]        z2_product;
-  logic [24:0]        z2_value;
-
-  assign zj_product = 40'(zj_low) + (40'(zj_high) <<< 10);
-  assign zj_value   = 26'((zj_product + 40'sd2048) >>> 12);
-  assign z2_product = {10'd0, z2_low} + {z2_high, 10'd0};
-  assign z2_value   = 25'((z2_product + 38'd2048) >> 12);
-
-  always_ff @(posedge gated_clk) begin
-    for (int index = 0; index < DEPTH; index++) begin
-      if (z2_valid && zj_entry == entry_t'(index)) begin
-        entry_z2[index] <= z2_value;
-      end
-      if (zj_valid && zj_entry == entry_t'(index)) begin
-        if (zj_phase) begin
-          entry_zj_im[index] <= zj_value;
-        end else begin
-          entry_zj_re[index] <= zj_value;
-        end
-      end
-    end
-  end
-
-  // ---------------------------------------------------------------------------
-  // Reciprocal of X
-  // ---------------------------------------------------------------------------
-
-  assign m_req_valid  = x_ready[request_entry];
-  assign m_req_x      = entry_x[request_entry];
-  assign m_req_tag    = {1'b0, request_entry};
-  assign request_sent = m_req_valid && m_req_ready;
-
-  // ---------------------------------------------------------------------------
-  // K1 and K2 from rq, shifted together so that K2 fits in 20 bits
-  // ---------------------------------------------------------------------------
-
-  // X below 16 is raised to 16 before its reciprocal, which the reciprocal
-  // unit does by itself, so its flag is not used.
-  entry_t             k_return_entry;
-  logic               k_valid;
-  entry_t             k_entry;
-  logic [4:0]         k_shift;
-  logic [32:0]        k2_low;
-  logic [32:0]        k2_high;
-  logic signed [34:0] k1_re_low;
-  logic signed [34:0] k1_re_high;
-  logic signed [34:0] k1_im_low;
-  logic signed [34:0] k1_im_high;
-
-  assign k_return_entry = m_rsp_tag[2:0];
-
-  always_ff @(posedge gated_clk) begin
-    if (reset) begin
-      k_valid <= 1'b0;
-    end else begin
-      k_valid <= m_rsp_valid;
+      k_at <= {k_at[8:1], grant};
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    k_entry    <= k_return_entry;
-    k_shift    <= m_rsp_n;
-    k2_low     <= entry_z2[k_return_entry] * m_rsp_r[7:0];
-    k2_high    <= entry_z2[k_return_entry] * m_rsp_r[15:8];
-    k1_re_low  <= $signed(entry_zj_re[k_return_entry]) * $signed({1'b0, m_rsp_r[7:0]});
-    k1_re_high <= $signed(entry_zj_re[k_return_entry]) * $signed({1'b0, m_rsp_r[15:8]});
-    k1_im_low  <= $signed(entry_zj_im[k_return_entry]) * $signed({1'b0, m_rsp_r[7:0]});
-    k1_im_high <= $signed(entry_zj_im[k_return_entry]) * $signed({1'b0, m_rsp_r[15:8]});
+    if (grant) begin
+      k_tag <= queue_tag;
+    end
+    if (k_at[6]) begin
+      k_late_tag <= k_tag;
+    end
   end
 
-  // Products with the rounding bias of rnd(., nq - 7)
+  assign queue_release = k_at[5];
+
+  always_ff @(posedge gated_clk) begin
+    if (m_rsp_valid) begin
+      k_rq <= m_rsp_r;
+      k_nq <= m_rsp_n;
+    end
+  end
+
+  logic [4:0]         nq;
+  logic signed [26:0] multiplier_d_x;
+  logic signed [19:0] multiplier_d_y;
+  logic signed [46:0] product_d;
   logic signed [6:0]  k_amount;
-  logic [41:0]        k_bias;
-  logic [41:0]        k2_biased;
-  logic signed [42:0] k1_re_biased;
-  logic signed [42:0] k1_im_biased;
+  logic [23:0]        k_bias;
 
-  assign k_amount     = $signed({2'b00, k_shift}) - 7'sd7;
-  assign k_bias       = k_amount > 7'sd0 ? 42'd1 << (k_amount - 7'sd1) : 42'd0;
-  assign k2_biased    = {9'd0, k2_low} + {1'b0, k2_high, 8'd0} + k_bias;
-  assign k1_re_biased = 43'(k1_re_low) + (43'(k1_re_high) <<< 8) + $signed({1'b0, k_bias});
-  assign k1_im_biased = 43'(k1_im_low) + (43'(k1_im_high) <<< 8) + $signed({1'b0, k_bias});
+  assign nq       = ({5{k_at[6]}} & m_rsp_n) | ({5{!k_at[6]}} & k_nq);
+  assign k_amount = $signed({2'b00, nq}) - 7'sd7;
+  assign k_bias   = k_amount > 7'sd0 ? 24'd1 << (k_amount - 7'sd1) : 24'd0;
 
-  logic               kb_valid;
-  entry_t             kb_entry;
-  logic signed [6:0]  kb_amount;
-  logic [41:0]        kb_k2;
-  logic signed [42:0] kb_k1_re;
-  logic signed [42:0] kb_k1_im;
-
-  always_ff @(posedge gated_clk) begin
-    if (reset) begin
-      kb_valid <= 1'b0;
-    end else begin
-      kb_valid <= k_valid;
-    end
+  // One step at most of 3 to 8 is active, so the operands are an AND-OR.
+  always_comb begin
+    multiplier_d_x = ({27{k_at[3] || k_at[4] || k_at[5]}} & 27'(queue_zz)) |
+                     ({27{k_at[6]}} & 27'(k_product[0])) |
+                     ({27{k_at[7]}} & 27'(k_product[1])) |
+                     ({27{k_at[8]}} & 27'(k_product[2]));
+    multiplier_d_y = ({20{k_at[3]}} & 20'(queue_zz)) |
+                     ({20{k_at[4]}} & queue_j_re) |
+                     ({20{k_at[5]}} & queue_j_im) |
+                     ({20{k_at[6]}} & 20'(m_rsp_r)) |
+                     ({20{k_at[7] || k_at[8]}} & 20'(k_rq));
   end
 
+  assign product_d = multiplier_d_x * multiplier_d_y;
+
   always_ff @(posedge gated_clk) begin
-    kb_entry  <= k_entry;
-    kb_amount <= k_amount;
-    kb_k2     <= k2_biased;
-    kb_k1_re  <= k1_re_biased;
-    kb_k1_im  <= k1_im_biased;
+    for (int index = 0; index < 3; index++) begin
+      if (k_at[3 + index]) begin
+        k_product[index] <= 43'((product_d + 47'sd2048) >>> 12);
+      end else if (k_at[6 + index]) begin
+        k_product[index] <= 43'(product_d + 47'(k_bias));
+      end
+    end
   end
 
   // rnd(v, a) >> s, with s the least shift that fits K2 and both parts of K1,
@@ -1094,75 +827,79 @@ module epd_moment (
   logic signed [47:0] k1_re_shifted;
   logic signed [47:0] k1_im_shifted;
 
-  assign k2_need       = $signed({1'b0, unsigned_length({1'b0, kb_k2})}) - 7'sd20;
-  assign k1_re_need    = $signed({1'b0, unsigned_length(kb_k1_re[42] ? ~kb_k1_re : kb_k1_re)}) - 7'sd19;
-  assign k1_im_need    = $signed({1'b0, unsigned_length(kb_k1_im[42] ? ~kb_k1_im : kb_k1_im)}) - 7'sd19;
-  assign k_total       = larger(larger(kb_amount, k2_need), larger(k1_re_need, k1_im_need));
+  assign k2_need       = $signed({1'b0, unsigned_length(k_product[0])}) - 7'sd20;
+  assign k1_re_need    = $signed({1'b0, unsigned_length(k_product[1][42] ? ~k_product[1] : k_product[1])}) - 7'sd19;
+  assign k1_im_need    = $signed({1'b0, unsigned_length(k_product[2][42] ? ~k_product[2] : k_product[2])}) - 7'sd19;
+  assign k_total       = larger(larger(k_amount, k2_need), larger(k1_re_need, k1_im_need));
   assign k_right       = k_total[6] ? 6'd0 : k_total[5:0];
   assign k_left        = k_total[6] ? 2'(-k_total) : 2'd0;
-  assign k2_value      = 20'((kb_k2 >> k_right) << k_left);
-  assign k1_re_shifted = (48'(kb_k1_re) >>> k_right) <<< k_left;
-  assign k1_im_shifted = (48'(kb_k1_im) >>> k_right) <<< k_left;
+  assign k2_value      = 20'((k_product[0] >> k_right) << k_left);
+  assign k1_re_shifted = (48'(k_product[1]) >>> k_right) <<< k_left;
+  assign k1_im_shifted = (48'(k_product[2]) >>> k_right) <<< k_left;
 
-  entry_t post_entry;
+  // ---------------------------------------------------------------------------
+  // Post store write and hand-off to the damping unit
+  // ---------------------------------------------------------------------------
+
+  logic [19:0] post_k2;
+  logic [19:0] post_k1_re;
+  logic [19:0] post_k1_im;
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin
-      post_we <= 1'b0;
-    end else begin
-      post_we <= kb_valid;
-    end
-  end
-
-  always_ff @(posedge gated_clk) begin
-    post_entry      <= kb_entry;
-    post_waddr      <= {entry_slot[kb_entry], entry_layer[kb_entry]};
-    post_mean_wdata <= {24'd0, k1_im_shifted[19:0], k1_re_shifted[19:0]};
-    post_var_wdata  <= {44'd0, k2_value};
-  end
-
-  // ---------------------------------------------------------------------------
-  // Hand-off to the damping unit, one cycle after the post write
-  // ---------------------------------------------------------------------------
-
-  assign pop = post_we;
-
-  always_ff @(posedge gated_clk) begin
-    if (reset) begin
+      post_we  <= 1'b0;
       md_valid <= 1'b0;
     end else begin
+      post_we  <= k_at[9];
       md_valid <= post_we;
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    md_slot    <= entry_slot[post_entry];
-    md_layer   <= entry_layer[post_entry];
-    md_iter    <= entry_iter[post_entry];
-    md_ti_re   <= entry_ti_re[post_entry];
-    md_ti_im   <= entry_ti_im[post_entry];
-    md_ih      <= entry_ih[post_entry];
-    md_lp      <= entry_lp[post_entry];
-    md_gp_re   <= entry_gp_re[post_entry];
-    md_gp_im   <= entry_gp_im[post_entry];
-    md_cap     <= entry_cap[post_entry];
-    md_beta    <= entry_beta[post_entry];
-    md_flag    <= entry_flag[post_entry];
-    md_stamp   <= entry_stamp[post_entry];
-    md_stalled <= entry_stalled[post_entry];
-  end
-
-  // ---------------------------------------------------------------------------
-  // Stalls and activity
-  // ---------------------------------------------------------------------------
-
-  // A layer whose X waits for its request is exempt from the latency check
-  always_comb begin
-    for (int index = 0; index < DEPTH; index++) begin
-      stall_mask[index] = x_ready[index] && !(request_sent && request_entry == entry_t'(index));
+    if (k_at[9]) begin
+      post_waddr <= {mp_slot, mp_layer};
+      post_k2    <= k2_value;
+      post_k1_re <= k1_re_shifted[19:0];
+      post_k1_im <= k1_im_shifted[19:0];
     end
   end
 
-  assign active = cm_valid || entry_count != 4'd0 || md_valid;
+  assign mp_tag          = k_late_tag;
+  assign post_mean_wdata = {24'd0, post_k1_im, post_k1_re};
+  assign post_var_wdata  = {44'd0, post_k2};
+  assign md_tag          = k_late_tag;
+
+  assign active = cm_valid || since_accept != 3'd6 || sum_pending || queue_valid || k_at != '0 || post_we || md_valid;
+
+  // ---------------------------------------------------------------------------
+  // Waits, for the damping unit's latency check
+  // ---------------------------------------------------------------------------
+
+  // A layer waits if the sum stage holds it or its X is not granted at once.
+  logic sum_waited;
+  logic queue_waited;
+  logic k_stalled;
+  logic k_late_stalled;
+
+  always_ff @(posedge clk) begin
+    if (sum_delay == 3'd5) begin
+      sum_waited <= 1'b0;
+    end else if (sum_hold) begin
+      sum_waited <= 1'b1;
+    end
+    if (queue_write) begin
+      queue_waited <= sum_waited || sum_hold;
+    end else if (m_req_valid && !m_req_ready) begin
+      queue_waited <= 1'b1;
+    end
+    if (grant) begin
+      k_stalled <= queue_waited || !m_req_ready;
+    end
+    if (k_at[6]) begin
+      k_late_stalled <= k_stalled;
+    end
+  end
+
+  assign md_stalled = k_late_stalled;
 
 endmodule

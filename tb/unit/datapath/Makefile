@@ -23,9 +23,9 @@ CHAIN_RTL := $(ROOT)/rtl/epd_clock_gate.sv $(ROOT)/rtl/epd_recip.sv $(ROOT)/rtl/
 
 all: recip chain
 
-# Fixed spacing of 3 (no contention), full rate, array contention with LLR
+# Fixed spacing of 6 (no contention), full rate, array contention with LLR
 # backpressure, random gaps, and resets in mid-traffic
-REGRESS_RUNS := +spacing=3 +input=100 "+input=100 +array=30 +final=60" "+input=40 +array=10 +final=90" \
+REGRESS_RUNS := +spacing=6 +input=100 "+input=100 +array=30 +final=60" "+input=40 +array=10 +final=90" \
                 "+input=70 +array=20 +final=70 +reset_at=997"
 
 # ---------------------------------------------------------------------------
@@ -73,7 +73,7 @@ regress: cells
 	  seed=$$((seed + 1)); \
 	  log=$(BUILD)/logs/chain_$$seed.log; \
 	  $(MAKE) --no-print-directory chain SEED=$$seed CHAIN_ARGS="$$args" > $$log 2>&1; \
-	  echo "$$args: $$(grep -E '^latency' $$log)"; \
+	  echo "$$args: $$(grep -E '^latency' $$log); $$(grep -E '^FIGURE interval' $$log | sed 's/FIGURE //')"; \
 	  grep -q '^BENCH PASS' $$log && ! grep -qE 'BENCH FAIL|%Error' $$log || { echo "FAIL $$log"; exit 1; }; \
 	done
 

@@ -74,24 +74,40 @@ module epd_chain_tb;
 
   logic        cm_valid;
   logic        cm_ready;
-  logic [2:0]  cm_slot;
-  logic [2:0]  cm_layer;
-  logic [1:0]  cm_iter;
+  logic [2:0]  cm_tag;
   logic [17:0] cm_t_re;
   logic [17:0] cm_t_im;
-  logic [19:0] cm_ih;
   logic [23:0] cm_gl;
-  logic [17:0] cm_lp;
-  logic [17:0] cm_gp_re;
-  logic [17:0] cm_gp_im;
-  logic [15:0] cm_cap;
-  logic [15:0] cm_r0;
-  logic [4:0]  cm_n0s;
   logic [1:0]  cm_modulation;
-  logic [7:0]  cm_beta;
-  logic        cm_flag;
-  logic [7:0]  cm_stamp;
-  logic        cm_stalled;
+
+  logic [2:0]  mc_tag;
+  logic [15:0] mc_r0;
+  logic [4:0]  mc_n0s;
+  logic [2:0]  mp_tag;
+  logic [2:0]  mp_slot;
+  logic [2:0]  mp_layer;
+
+  logic        cd_valid;
+  logic        cd_part;
+  logic [19:0] cd_ih;
+  logic        cd_flag;
+  logic [19:0] cd_ti;
+  logic        cd_ready;
+
+  logic [2:0]  dc_tag;
+  logic [2:0]  dc_slot;
+  logic [2:0]  dc_layer;
+  logic        dc_half;
+  logic [7:0]  dc_beta;
+  logic [16:0] dc_lp;
+  logic [17:0] dc_gp_re;
+  logic [17:0] dc_gp_im;
+  logic [15:0] dc_cap;
+  logic [7:0]  dc_stamp;
+  logic        dc_stalled;
+
+  logic        tag_free_valid;
+  logic [2:0]  tag_free_tag;
 
   logic        cl_valid;
   logic        cl_ready;
@@ -108,19 +124,7 @@ module epd_chain_tb;
   logic [63:0] post_var_rdata;
 
   logic        md_valid;
-  logic [2:0]  md_slot;
-  logic [2:0]  md_layer;
-  logic [1:0]  md_iter;
-  logic [19:0] md_ti_re;
-  logic [19:0] md_ti_im;
-  logic [19:0] md_ih;
-  logic [17:0] md_lp;
-  logic [17:0] md_gp_re;
-  logic [17:0] md_gp_im;
-  logic [15:0] md_cap;
-  logic [7:0]  md_beta;
-  logic        md_flag;
-  logic [7:0]  md_stamp;
+  logic [2:0]  md_tag;
   logic        md_stalled;
 
   logic        prior_we;
@@ -200,24 +204,36 @@ module epd_chain_tb;
     .cav_var_wdata  (cav_var_wdata),
     .cm_valid       (cm_valid),
     .cm_ready       (cm_ready),
-    .cm_slot        (cm_slot),
-    .cm_layer       (cm_layer),
-    .cm_iter        (cm_iter),
+    .cm_tag         (cm_tag),
     .cm_t_re        (cm_t_re),
     .cm_t_im        (cm_t_im),
-    .cm_ih          (cm_ih),
     .cm_gl          (cm_gl),
-    .cm_lp          (cm_lp),
-    .cm_gp_re       (cm_gp_re),
-    .cm_gp_im       (cm_gp_im),
-    .cm_cap         (cm_cap),
-    .cm_r0          (cm_r0),
-    .cm_n0s         (cm_n0s),
     .cm_modulation  (cm_modulation),
-    .cm_beta        (cm_beta),
-    .cm_flag        (cm_flag),
-    .cm_stamp       (cm_stamp),
-    .cm_stalled     (cm_stalled),
+    .mc_tag         (mc_tag),
+    .mc_r0          (mc_r0),
+    .mc_n0s         (mc_n0s),
+    .mp_tag         (mp_tag),
+    .mp_slot        (mp_slot),
+    .mp_layer       (mp_layer),
+    .cd_valid       (cd_valid),
+    .cd_part        (cd_part),
+    .cd_ih          (cd_ih),
+    .cd_flag        (cd_flag),
+    .cd_ti          (cd_ti),
+    .cd_ready       (cd_ready),
+    .dc_tag         (dc_tag),
+    .dc_slot        (dc_slot),
+    .dc_layer       (dc_layer),
+    .dc_half        (dc_half),
+    .dc_beta        (dc_beta),
+    .dc_lp          (dc_lp),
+    .dc_gp_re       (dc_gp_re),
+    .dc_gp_im       (dc_gp_im),
+    .dc_cap         (dc_cap),
+    .dc_stamp       (dc_stamp),
+    .dc_stalled     (dc_stalled),
+    .tag_free_valid (tag_free_valid),
+    .tag_free_tag   (tag_free_tag),
     .cl_valid       (cl_valid),
     .cl_ready       (cl_ready),
     .cl_slot        (cl_slot),
@@ -230,24 +246,17 @@ module epd_chain_tb;
     .scan_en         (scan_en),
     .cm_valid        (cm_valid),
     .cm_ready        (cm_ready),
-    .cm_slot         (cm_slot),
-    .cm_layer        (cm_layer),
-    .cm_iter         (cm_iter),
+    .cm_tag          (cm_tag),
     .cm_t_re         (cm_t_re),
     .cm_t_im         (cm_t_im),
-    .cm_ih           (cm_ih),
     .cm_gl           (cm_gl),
-    .cm_lp           (cm_lp),
-    .cm_gp_re        (cm_gp_re),
-    .cm_gp_im        (cm_gp_im),
-    .cm_cap          (cm_cap),
-    .cm_r0           (cm_r0),
-    .cm_n0s          (cm_n0s),
     .cm_modulation   (cm_modulation),
-    .cm_beta         (cm_beta),
-    .cm_flag         (cm_flag),
-    .cm_stamp        (cm_stamp),
-    .cm_stalled      (cm_stalled),
+    .mc_tag          (mc_tag),
+    .mc_r0           (mc_r0),
+    .mc_n0s          (mc_n0s),
+    .mp_tag          (mp_tag),
+    .mp_slot         (mp_slot),
+    .mp_layer        (mp_layer),
     .m_req_valid     (m_req_valid),
     .m_req_ready     (m_req_ready),
     .m_req_x         (m_req_x),
@@ -261,19 +270,7 @@ module epd_chain_tb;
     .post_mean_wdata (post_mean_wdata),
     .post_var_wdata  (post_var_wdata),
     .md_valid        (md_valid),
-    .md_slot         (md_slot),
-    .md_layer        (md_layer),
-    .md_iter         (md_iter),
-    .md_ti_re        (md_ti_re),
-    .md_ti_im        (md_ti_im),
-    .md_ih           (md_ih),
-    .md_lp           (md_lp),
-    .md_gp_re        (md_gp_re),
-    .md_gp_im        (md_gp_im),
-    .md_cap          (md_cap),
-    .md_beta         (md_beta),
-    .md_flag         (md_flag),
-    .md_stamp        (md_stamp),
+    .md_tag          (md_tag),
     .md_stalled      (md_stalled)
   );
 
@@ -281,21 +278,28 @@ module epd_chain_tb;
     .clk              (clk),
     .reset            (reset),
     .scan_en          (scan_en),
+    .cd_valid         (cd_valid),
+    .cd_part          (cd_part),
+    .cd_ih            (cd_ih),
+    .cd_flag          (cd_flag),
+    .cd_ti            (cd_ti),
+    .cd_ready         (cd_ready),
     .md_valid         (md_valid),
-    .md_slot          (md_slot),
-    .md_layer         (md_layer),
-    .md_iter          (md_iter),
-    .md_ti_re         (md_ti_re),
-    .md_ti_im         (md_ti_im),
-    .md_ih            (md_ih),
-    .md_lp            (md_lp),
-    .md_gp_re         (md_gp_re),
-    .md_gp_im         (md_gp_im),
-    .md_cap           (md_cap),
-    .md_beta          (md_beta),
-    .md_flag          (md_flag),
-    .md_stamp         (md_stamp),
+    .md_tag           (md_tag),
     .md_stalled       (md_stalled),
+    .dc_tag           (dc_tag),
+    .dc_slot          (dc_slot),
+    .dc_layer         (dc_layer),
+    .dc_half          (dc_half),
+    .dc_beta          (dc_beta),
+    .dc_lp            (dc_lp),
+    .dc_gp_re         (dc_gp_re),
+    .dc_gp_im         (dc_gp_im),
+    .dc_cap           (dc_cap),
+    .dc_stamp         (dc_stamp),
+    .dc_stalled       (dc_stalled),
+    .tag_free_valid   (tag_free_valid),
+    .tag_free_tag     (tag_free_tag),
     .post_re          (post_re),
     .post_raddr       (post_raddr),
     .post_mean_rdata  (post_mean_rdata),
@@ -376,6 +380,7 @@ module epd_chain_tb;
   int free_most;
   int free_count;
   int stalled_count;
+  int first_sent;
 
   function automatic void complain(string text);
     errors++;
@@ -438,7 +443,7 @@ module epd_chain_tb;
         latency = cycle - sent_cycle[index];
         latency_least = latency < latency_least ? latency : latency_least;
         latency_most  = latency > latency_most ? latency : latency_most;
-        if (u_damping.d3_stalled) begin
+        if (u_damping.write_stalled) begin
           stalled_count++;
         end else begin
           free_count++;
@@ -547,6 +552,7 @@ module epd_chain_tb;
     free_most     = 0;
     free_count    = 0;
     stalled_count = 0;
+    first_sent    = -1;
     res_valid     = 1'b0;
     a_req_valid   = 1'b0;
     a_req_x       = '0;
@@ -597,6 +603,9 @@ module epd_chain_tb;
       if (res_valid && res_ready) begin
         sent_cycle[next_input] = cycle;
         last_sent              = cycle;
+        if (first_sent < 0) begin
+          first_sent = cycle;
+        end
         cav_cycle[next_input]  = -1;
         cav_queue.push_back(next_input);
         if (vector_iter(next_input) == 2'd3) begin
@@ -637,6 +646,9 @@ module epd_chain_tb;
                latency_most, stalled_count);
     end
     $display("FIGURE cycles %0d", cycle);
+    if (next_input > 1) begin
+      $display("FIGURE interval %0.2f cycles a layer at the array side", real'(last_sent - first_sent) / (next_input - 1));
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
