@@ -448,11 +448,15 @@ until then.
 ------------------------
 
 Each lane runs one job from its loads to its eight layer results. The array
-gives a job to any lane whose load buffers are free. A lane frees its A and b
-storage when it starts the diagonal and mean sums, so the loads of its next
-job overlap the end of the current one. Several jobs overlap in the array, one
-per lane, because the eight pivots of one factorization form a serial chain
-through the reciprocal unit.
+gives jobs to the lanes strictly in turn, so that lanes finish in order. A
+lane runs a fixed program of 244 issue cycles, which its generator
+(``scripts/epd_lane_program.py``) proves free of read-after-write and
+write-after-read hazards under any stall. M replaces the columns of A as the
+factorization passes them, w replaces b, and the next job's Gram, matched
+filter and prior words are loaded word by word into the storage that the
+running job's results free. Several jobs overlap in the array, one per lane,
+because the eight pivots of one factorization form a serial chain through the
+reciprocal unit.
 
 A job has 800/3 = 267 lane-cycles at any lane count, since with ``LANES``
 lanes a job issues every 800/(3 LANES) cycles. The following table lists the
@@ -476,35 +480,42 @@ Mean sums                                      28          full    28
 Total                                                              228
 =============================================  ==========  ======  ===========
 
-The total is 85% of 267, which leaves 39 lane-cycles (15%) for the pivot
-waits of the last steps and for reciprocal contention.
+The operations need 228 lane-cycles, but pairing losses in packed mode and the
+set-up operations (w, r0l and the last layer's sums) give a program of 244
+issue cycles. With the reload of the last words the lane period is 256 to 258
+cycles, so a job leaves 9 to 11 of its 267 lane-cycles (about 4%) spare, not
+the 10% that the plan asked for. The bench measures 256.1 cycles a subcarrier
+at three lanes, which is 768 lane-cycles against the limit of 800.
 
 4.4 Cavity-to-write-back path
 -----------------------------
 
 The path from a layer's result in the array's output register to the write of
-its priors holds two reciprocals in series. The following table gives the
-stages at the planned reciprocal latency of 5 cycles (request accepted to
-result in the consumer's return register). The reciprocal unit returns each
-result through one register stage per consumer.
+its priors holds two reciprocals in series. The reciprocal returns a result 5
+edges after the grant, so a result can be used 6 cycles after its request.
+The following table gives the stages as built.
 
 =========  =========================================================  ======
 Unit       Stages                                                     Cycles
 =========  =========================================================  ======
-Cavity     input and request of 1/P (1), P lp (2), u and request      11
-           of 1/u (1), reciprocal (5), t = nm/u (2)
-Moment     distances (2), exponent argument (1), weights (1),         16
-           sums (2), V (2), X (2), reciprocal (5), K1 and K2 (1)
-Damping    post store read (2), damping (1), cap and shift (1),       5
-           write (1)
-Total                                                                 32
+Cavity     entry and request of 1/P, P lp, u and request of 1/u,      11
+           reciprocal, t = nm/u, g, gl and t ih
+Moment     four level engines over four slots a layer, sums, V, X,    22
+           request, reciprocal, Z2, ZJ, K2, K1 and common shift,
+           post-store write
+Damping    post-store read, damping, guard, cap and shift, write      5
+Total                                                                 38
 =========  =========================================================  ======
 
-The requirement is 40
-cycles, because a slot's next job issues eight job intervals after its
-previous one and the array's job latency must leave that many. An assertion in
-``epd_damping`` checks the uncontended latency against 40 cycles in every
-bench run. The scheduler does not rely on it for correctness (section 4.5).
+The plan's table totalled 32 cycles. The moment unit shares one multiplier
+over four slots a layer to stay within its area, which costs 6 cycles. The
+requirement is 40 cycles, because a slot's next job issues eight job
+intervals after its previous one and the array's job latency must leave that
+many. An assertion in ``epd_damping`` checks the uncontended latency against
+40 cycles in every bench run. The scheduler does not rely on it for
+correctness (section 4.5). The three units sustain one layer every 6 cycles,
+and the array delivers at most one every 10.7 cycles on average at three
+lanes.
 
 4.5 Scoreboard
 --------------

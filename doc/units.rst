@@ -166,40 +166,53 @@ edge k+5 to edge k+6. The client always takes it.
 5 Cavity, moment and damping
 ============================
 
-5.1 Cavity to moment
---------------------
+5.1 Layer context
+-----------------
 
-The cavity forwards layers of iterations 1 and 2 on ``cm_valid``/``cm_ready``
-with the fields ``cm_slot[2:0]``, ``cm_layer[2:0]``, ``cm_iter[1:0]``,
-``cm_t_re[17:0]``, ``cm_t_im[17:0]``, ``cm_ih[19:0]``, ``cm_gl[23:0]``,
-``cm_lp[17:0]``, ``cm_gp_re[17:0]``, ``cm_gp_im[17:0]``, ``cm_gd[17:0]``,
-``cm_lp1[16:0]``, ``cm_r0[15:0]``, ``cm_n0s[4:0]``, ``cm_modulation[1:0]``,
-``cm_beta[7:0]`` and ``cm_flag``.
+The cavity takes each layer from the array into one of six entries of a
+context table and keeps there the fields that later stages read only once:
+slot, layer, iteration, beta, N0 lambda, N0 gamma, the cap of the prior
+precision, recip(N0) and the flag. A 3-bit tag names the entry on every later
+interface, and the damping unit frees it with ``tag_free_valid`` and
+``tag_free_tag`` after the prior write. The cavity refuses a new layer while
+no entry is free.
+
+5.2 Signals
+-----------
+
+The following table lists the interfaces between the three units.
+
+=============  =========  ================================================================
+Interface      Direction  Fields
+=============  =========  ================================================================
+``cm_``        cavity to  ``valid``/``ready``, tag, t (two parts), gl, modulation, for
+               moment     layers of iterations 1 and 2
+``mc_ mp_``    moment     tag, returning recip(N0) (``mc_r0``, ``mc_n0s``) and the
+               reads      store address (``mp_slot``, ``mp_layer``) of the entry
+``cd_``        cavity to  ``valid``/``ready``, ih, t ih (``cd_ti``) and the flag of each
+               damping    layer of iterations 1 and 2, in cavity order
+``md_``        moment to  ``md_valid`` and tag, in the cycle after the post-store write
+               damping
+``dc_``        damping    tag, returning slot, layer, prior half, beta, N0 lambda,
+               reads      N0 gamma and the cap
+``cl_``        cavity to  ``valid``/``ready``, slot and layer of a layer of iteration 3,
+               LLR        after its cavity-store write
+=============  =========  ================================================================
 
 For every layer of every iteration the cavity writes its stores with
 ``cav_we``, ``cav_waddr[5:0]`` (8 slot + layer), ``cav_mean_wdata[63:0]`` and
-``cav_var_wdata[63:0]``. For a layer of iteration 3 it then signals the LLR
-unit on ``cl_valid``/``cl_ready`` with ``cl_slot[2:0]`` and ``cl_layer[2:0]``,
-no earlier than the cycle after the store write.
-
-5.2 Moment to damping
----------------------
-
-The moment unit writes K1 and K2 with ``post_we``, ``post_waddr[5:0]``,
-``post_mean_wdata[63:0]`` and ``post_var_wdata[63:0]``, and in the cycle after
-that write raises ``md_valid`` for one cycle with ``md_slot[2:0]``,
-``md_layer[2:0]``, ``md_iter[1:0]``, ``md_t_re[17:0]``, ``md_t_im[17:0]``,
-``md_ih[19:0]``, ``md_lp[17:0]``, ``md_gp_re[17:0]``, ``md_gp_im[17:0]``,
-``md_gd[17:0]``, ``md_lp1[16:0]``, ``md_beta[7:0]`` and ``md_flag``. The
-damping unit takes one layer a cycle without backpressure.
-
-5.3 Damping
------------
-
-The damping unit reads K1 and K2 with ``post_re``, ``post_raddr[5:0]``,
+``cav_var_wdata[63:0]``. The moment unit writes K1 and K2 with ``post_we``,
+``post_waddr[5:0]``, ``post_mean_wdata[63:0]`` and ``post_var_wdata[63:0]``.
+The damping unit reads them back with ``post_re``, ``post_raddr[5:0]``,
 ``post_mean_rdata[63:0]`` and ``post_var_rdata[63:0]``, and writes the priors
 with ``prior_we``, ``prior_waddr[6:0]``, ``prior_mean_wdata[63:0]`` and
-``prior_prec_wdata[63:0]``. Each write also raises ``prior_done_valid``.
+``prior_prec_wdata[63:0]``. Each prior write also raises
+``prior_done_valid``.
+
+The cavity stamps each layer with a cycle count when it leaves the array and
+marks it when it waits. The moment unit marks its own waits on
+``md_stalled``. The damping unit's assertion holds every layer that did not
+wait to at most 40 cycles from the array to its prior write.
 
 6 LLR unit
 ==========
