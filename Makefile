@@ -26,7 +26,7 @@ MACRO_NAMES := fakeram_256x64 fakeram7_128x64 fakeregfile_128x64 fakeregfile_64x
 CELL_LEFS   := $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
                $(foreach macro,$(MACRO_NAMES),$(KIT)/lef/$(macro).lef)
 
-.PHONY: all lib synth floorplan place early compliance check-floorplan power-sources check-bench test-checks ci clean
+.PHONY: all lib synth floorplan place early compliance check-floorplan power-sources image check-bench test-checks ci clean
 
 all: place
 
@@ -102,6 +102,12 @@ check-floorplan:
 power-sources:
 	$(PYTHON) scripts/power_sources.py $(PLACED_DEF)
 
+# Small picture of the placed design for the README (generated, committed)
+image:
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(PLACED_DEF) IMAGE_PNG=$(FLOW_OUT)/layout.png \
+	    openroad -no_init -exit scripts/layout_image.tcl
+	magick $(FLOW_OUT)/layout.png -resize 560x -colors 32 doc/images/layout.png
+
 check-bench:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
 
@@ -112,7 +118,68 @@ test-checks:
 	! $(PYTHON) scripts/check_floorplan.py --config tests/cases/floorplan_bad.mk \
 	    --floorplan tests/cases/floorplan_bad.def --placed tests/cases/floorplan_bad.def --lef $(CELL_LEFS)
 
-ci: check-bench test-checks place early compliance check-floorplan
+ci: check-bench test-checks place equiv early compliance check-floorplan
+
+# ---------------------------------------------------------------------------
+# Equivalence and gate simulation
+# ---------------------------------------------------------------------------
+
+.PHONY: equiv equiv-bad scan-sim reset-sim
+
+EQUIV_OUT           := build/equiv
+SCAN_SIM_OUT        := build/scan_sim
+RESET_SIM_OUT       := build/reset_sim
+PLACED_NETLIST      := $(RESULTS)/3_place.v
+MACRO_MODELS        := $(foreach macro,$(MACRO_NAMES),rtl/macros/$(macro).sv)
+SLOW_LIBS            = $(wildcard $(LIB_OUT)/NLDM/*_LVT_SS_*) $(wildcard $(LIB_OUT)/NLDM/*_SLVT_SS_*)
+SCAN_CHAINS         := $(shell sed -n 's/^export SCAN_CHAINS *= *//p' flow/config.mk)
+CONTROL_OUTPUTS     := gram_tready llr_tvalid llr_tlast ring_out_valid ring_out_first scan_out
+EQUIV_BUDGET        ?= 900
+EQUIV_ARGUMENTS      = --top $(DESIGN) --rtl "$(RTL_FILES) $(MACRO_MODELS)" --macros "$(MACRO_NAMES)" \
+                       --libs "$(SLOW_LIBS)" --threads $(THREADS) --budget $(EQUIV_BUDGET)
+SCAN_SIM_ARGUMENTS   = --chains "$(SCAN_CHAINS)" --models $(SCAN_SIM_OUT)/asap7_cells.v $(MACRO_MODELS) \
+                       --simulator "$(SIM_COMMAND)"
+RESET_SIM_ARGUMENTS  = --outputs $(CONTROL_OUTPUTS) --models $(RESET_SIM_OUT)/asap7_cells.v $(MACRO_MODELS) \
+                       --simulator "$(SIM_COMMAND)"
+
+# Only a proof passes: a difference, no answer or a refused input fails.
+equiv: tools-equiv
+	$(EQUIV_RUN) --odb $(PLACED) --out $(EQUIV_OUT)/placed $(EQUIV_ARGUMENTS)
+
+# A copy of the netlist that equiv wrote, with one gate of another function, must end as a difference (exit 1)
+equiv-bad: tools-equiv
+	mkdir -p $(EQUIV_OUT)/swapped_gate
+	$(PYTHON) scripts/gate_netlist.py $(EQUIV_OUT)/placed/in/$(DESIGN).v --edits tests/cases/equiv_swapped_gate.edit \
+	    --out $(EQUIV_OUT)/swapped_gate/$(DESIGN).v
+	$(EQUIV_RUN) --netlist $(EQUIV_OUT)/swapped_gate/$(DESIGN).v --out $(EQUIV_OUT)/swapped_gate $(EQUIV_ARGUMENTS); \
+	    status=$$?; test $$status -eq 1 || (echo "error: the bad case ended with exit $$status, not 1"; exit 1)
+
+# The kit's cell models are for its RVT cells; the LVT and SLVT cells have the same functions.
+build/%/asap7_cells.v: $(wildcard $(KIT)/verilog/stdcell/asap7sc7p5t_*.v)
+	mkdir -p $(@D)
+	for flavour in L SL; do \
+	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $(KIT)/verilog/stdcell/asap7sc7p5t_*.v $(KIT)/verilog/stdcell/empty.v; \
+	done > $@
+
+scan-sim: tools-sim $(SCAN_SIM_OUT)/asap7_cells.v
+	mkdir -p $(SCAN_SIM_OUT)/swapped_inputs
+	$(PYTHON) scripts/gate_netlist.py $(PLACED_NETLIST) --edits tests/cases/scan_swapped_inputs.edit \
+	    --out $(SCAN_SIM_OUT)/swapped_inputs/$(DESIGN).v
+	$(PYTHON) scripts/scan_sim.py $(SCAN_SIM_OUT)/swapped_inputs/$(DESIGN).v --out $(SCAN_SIM_OUT)/swapped_inputs \
+	    $(SCAN_SIM_ARGUMENTS) --expect fail
+	$(PYTHON) scripts/scan_sim.py $(PLACED_NETLIST) --out $(SCAN_SIM_OUT)/placed $(SCAN_SIM_ARGUMENTS)
+
+# Both netlists run, whatever the first one gives
+reset-sim: tools-sim $(RESET_SIM_OUT)/asap7_cells.v
+	mkdir -p $(RESET_SIM_OUT)/reset_removed
+	$(PYTHON) scripts/gate_netlist.py $(NETLIST) --edits tests/cases/reset_removed.edit \
+	    --out $(RESET_SIM_OUT)/reset_removed/$(DESIGN).v
+	$(PYTHON) scripts/reset_sim.py $(RESET_SIM_OUT)/reset_removed/$(DESIGN).v --out $(RESET_SIM_OUT)/reset_removed \
+	    $(RESET_SIM_ARGUMENTS) --expect fail
+	status=0; \
+	$(PYTHON) scripts/reset_sim.py $(NETLIST) --out $(RESET_SIM_OUT)/synth $(RESET_SIM_ARGUMENTS) || status=1; \
+	$(PYTHON) scripts/reset_sim.py $(PLACED_NETLIST) --out $(RESET_SIM_OUT)/placed $(RESET_SIM_ARGUMENTS) || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(FLOW_OUT) $(LIB_OUT)

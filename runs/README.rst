@@ -27,6 +27,7 @@ Run                Stage reached  WNS   TNS      Hold  Overflow  DRC  Area    Ce
 =================  =============  ====  =======  ====  ========  ===  ======  =======  ===========
 Trial synthesis    synthesis      -121  -49,714                       23,876  165,962  uncommitted
 First placement    placement      +21   0        +3                   26,705  175,636  uncommitted
+Three lanes        placement      -48   -933     +2                   18,646  124,072  af04630
 First route        not run yet
 First sign-off     not run yet
 =================  =============  ====  =======  ====  ========  ===  ======  =======  ===========

@@ -61,9 +61,15 @@ The latest path runs from the reciprocal's response tag register
 ``u_moment.k1_re_high``, about 30 cells in one cycle. Layout repair closed it
 (see *First placement*), but it is the first to miss once wires are real.
 
-4 Open
-======
+4 Decision
+==========
 
-The cell count fails the sign-off size check until the RTL shrinks or
-``LANES`` falls. Equivalence of the netlist with the RTL and its gate-level
-simulation were not run.
+A lane holds a whole job in about 3,500 flip-flops, so it cannot come near
+the 6,500 cells planned, and four lanes alone exceed the 50,000 planned for the
+block. Each lane runs its own job, so the lane-cycles per subcarrier do not
+depend on the lane count, and ``LANES`` was set to 3, the count nearest the
+planned size. The cavity, moment and damping units were rebuilt for the
+array's real layer rate. *Three-lane placement* gives the result.
+
+Equivalence of this netlist with the RTL and its gate-level simulation were
+not run.
