@@ -35,7 +35,9 @@ document is named.
      - Serious
      - Packed lane mode for the real-valued steps, priors stored already
        scaled by N0, and the array granted first by the reciprocal unit. The
-       operation table needs 228 of the 267 lane-cycles (section 4.3).
+       operations need 228 of the 267 lane-cycles, and the lane program as
+       built 244, which with the reload gives a lane period of 256 to 258
+       (section 4.3). The 10% spare is not met and stands as an open item.
      - ``+test=workload``, whose subcarrier interval the sign-off ``goals``
        check holds to 800 lane-cycles.
    * - R2
@@ -46,7 +48,8 @@ document is named.
      - Serious
      - Two reciprocals in series, the cavity's pair and one of
        (Z S2 - abs(S1)^2)/N0 from which the new priors follow. Units pass
-       values in registers. The stage table totals 32 cycles (section 4.4).
+       values in registers. The path as built takes 38 cycles, against the
+       planned 32 (section 4.4).
      - Latency assertion in ``epd_damping``, active in every bench run.
    * - R3
      - With ``llr_tready`` held low, ``u_llr_store`` fills after 32
@@ -147,8 +150,12 @@ document is named.
        of factors and partial results, more than the cell budget of array
        control allowed.
      - Moderate
-     - 10,000 cells for array control and factor storage.
-     - Per-unit cell count in the trial synthesis record.
+     - 10,000 cells for array control and factor storage. As built each lane
+       runs one job and holds it in 3,524 flip-flops, so a lane is about
+       20,000 cells and the budget is not met. ``LANES`` was set to 3 and the
+       placed count stands as an open item.
+     - Per-unit cell counts in the trial synthesis and three-lane placement
+       records.
    * - R13
      - The macros have 1,151 data inputs that need about 25 ps of hold at FF.
        With the HB cells banned each takes two to five BUFx2, and neither
