@@ -131,19 +131,30 @@ SCAN_SIM_OUT        := build/scan_sim
 RESET_SIM_OUT       := build/reset_sim
 PLACED_NETLIST      := $(RESULTS)/3_place.v
 MACRO_MODELS        := $(foreach macro,$(MACRO_NAMES),rtl/macros/$(macro).sv)
+MACRO_LIBS          := $(foreach macro,$(MACRO_NAMES),$(KIT)/lib/NLDM/$(macro).lib)
+EQUIV_STAGES        := $(EQUIV_OUT)/synth/stages
 SLOW_LIBS            = $(wildcard $(LIB_OUT)/NLDM/*_LVT_SS_*) $(wildcard $(LIB_OUT)/NLDM/*_SLVT_SS_*)
 SCAN_CHAINS         := $(shell sed -n 's/^export SCAN_CHAINS *= *//p' flow/config.mk)
 CONTROL_OUTPUTS     := gram_tready llr_tvalid llr_tlast ring_out_valid ring_out_first scan_out
 EQUIV_BUDGET        ?= 900
-EQUIV_ARGUMENTS      = --top $(DESIGN) --rtl "$(RTL_FILES) $(MACRO_MODELS)" --macros "$(MACRO_NAMES)" \
-                       --libs "$(SLOW_LIBS)" --threads $(THREADS) --budget $(EQUIV_BUDGET)
+EQUIV_ARGUMENTS      = --top $(DESIGN) --rtl "$(RTL_FILES)" --libs "$(SLOW_LIBS)" --macro-libs "$(MACRO_LIBS)" \
+                       --stages $(EQUIV_STAGES) --threads $(THREADS) --budget $(EQUIV_BUDGET)
 SCAN_SIM_ARGUMENTS   = --chains "$(SCAN_CHAINS)" --models $(SCAN_SIM_OUT)/asap7_cells.v $(MACRO_MODELS) \
                        --simulator "$(SIM_COMMAND)"
 RESET_SIM_ARGUMENTS  = --outputs $(CONTROL_OUTPUTS) --models $(RESET_SIM_OUT)/asap7_cells.v $(MACRO_MODELS) \
                        --simulator "$(SIM_COMMAND)"
 
-# Only a proof passes: a difference, no answer or a refused input fails.
+# Synthesis runs again for its inner stages, which guide the proof; the same
+# inputs give the same netlist. Only a proof passes: a difference, no answer
+# or a refused input fails.
 equiv: tools-equiv
+	rm -rf $(EQUIV_OUT)/synth
+	mkdir -p $(EQUIV_OUT)
+	$(MAKE) --no-print-directory $(EQUIV_OUT)/synth/$(DESIGN).v SYNTH_OUT=$(EQUIV_OUT)/synth \
+	    NETLIST=$(EQUIV_OUT)/synth/$(DESIGN).v SYNTH_STAGES=$(EQUIV_STAGES) > $(EQUIV_OUT)/synth.log 2>&1 \
+	    || (tail -20 $(EQUIV_OUT)/synth.log; exit 1)
+	cmp -s $(EQUIV_OUT)/synth/$(DESIGN).v $(NETLIST) \
+	    || echo "note: the stages belong to a netlist other than $(NETLIST)"
 	$(EQUIV_RUN) --odb $(PLACED) --out $(EQUIV_OUT)/placed $(EQUIV_ARGUMENTS)
 
 # A copy of the netlist that equiv wrote, with one gate of another function, must end as a difference (exit 1)

@@ -1,0 +1,315 @@
+#!/usr/bin/env python3
+# ---------------------------------------------------------------------------
+# gate_netlist.py  Gate netlist reader, scan chains, edits and bench runs
+# ---------------------------------------------------------------------------
+
+import argparse
+import os
+import re
+import shlex
+import subprocess
+import sys
+import time
+
+INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$\[\]]*)\s*\((.*?)\);", re.M | re.S)
+PIN      = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]*)\s*\)")
+PORT     = re.compile(r"^\s*(input|output|inout)\s+(?:wire\s+)?(?:\[(\d+):(\d+)\]\s+)?([\w$]+)\s*;", re.M)
+
+BUFFER   = re.compile(r"^(BUFx|HB\d+x)")
+INVERTER = re.compile(r"^(INVx|CKINVDCx)")
+GATE     = re.compile(r"^ICGx")
+OUTPUTS  = {"Y", "Q", "QN", "GCLK", "H", "L", "CON", "SN", "rd_out", "rdata_out"}
+
+
+class Instance:
+    def __init__(self, cell, name, pins, span, cell_start):
+        self.cell = cell
+        self.name = name
+        self.pins = pins
+        self.span = span
+        self.cell_start = cell_start
+
+    @property
+    def base(self):
+        return self.cell.split("_ASAP7_")[0]
+
+
+class Netlist:
+    def __init__(self, path):
+        self.path = path
+        self.text = open(path).read()
+        module = re.search(r"^\s*module\s+(\w+)", self.text, re.M)
+        if not module:
+            raise SystemExit(f"error: {path} holds no module")
+        self.top = module.group(1)
+        if len(re.findall(r"^\s*module\s", self.text, re.M)) != 1:
+            raise SystemExit(f"error: {path} is not a flat netlist of one module")
+
+        self.ports = {}
+        for direction, high, low, name in PORT.findall(self.text):
+            width = abs(int(high) - int(low)) + 1 if high else 0
+            self.ports[name] = (direction, width)
+
+        self.instances = []
+        self.loads = {}
+        self.drivers = {}
+        for match in INSTANCE.finditer(self.text):
+            cell, name, body = match.groups()
+            if cell in ("module", "input", "output", "inout", "wire", "assign"):
+                continue
+            pins = {pin: net.strip() for pin, net in PIN.findall(body)}
+            instance = Instance(cell, name.strip(), pins, match.span(), match.start(1))
+            self.instances.append(instance)
+            for pin, net in pins.items():
+                if not net:
+                    continue
+                if pin in OUTPUTS:
+                    self.drivers[net] = (instance, pin)
+                else:
+                    self.loads.setdefault(net, []).append((instance, pin))
+
+    def port_bits(self, name):
+        direction, width = self.ports[name]
+        return [f"{name}[{bit}]" for bit in range(width)] if width else [name]
+
+    def scan_flops(self):
+        return [instance for instance in self.instances if "SI" in instance.pins]
+
+    # Scan path from a net to the next scan input or scan output, through buffers and inverters
+    def scan_successor(self, net, outputs):
+        found = []
+        inversions = {net: 0}
+        pending = [net]
+        while pending:
+            current = pending.pop()
+            if current in outputs:
+                found.append(("port", current, inversions[current]))
+            for instance, pin in self.loads.get(current, []):
+                if pin == "SI":
+                    found.append(("flop", instance, inversions[current]))
+                elif pin == "A" and (BUFFER.match(instance.base) or INVERTER.match(instance.base)):
+                    following = instance.pins.get("Y", "")
+                    if following and following not in inversions:
+                        inversions[following] = inversions[current] + (1 if INVERTER.match(instance.base) else 0)
+                        pending.append(following)
+        return found
+
+    # Clock port behind a pin, through buffers, inverters and clock gates
+    def clock_root(self, net):
+        inversions = 0
+        for _ in range(64):
+            if net in self.ports:
+                return net, inversions
+            if net not in self.drivers:
+                return None, inversions
+            instance, _pin = self.drivers[net]
+            if BUFFER.match(instance.base):
+                net = instance.pins["A"]
+            elif INVERTER.match(instance.base):
+                net = instance.pins["A"]
+                inversions += 1
+            elif GATE.match(instance.base):
+                net = instance.pins["CLK"]
+            else:
+                return None, inversions
+        return None, inversions
+
+    def trace_chains(self, inputs="scan_in", outputs="scan_out"):
+        out_bits = set(self.port_bits(outputs))
+        chains = []
+        problems = []
+        for index, start in enumerate(self.port_bits(inputs)):
+            flops = []
+            inversions = 0
+            net = start
+            seen = set()
+            while True:
+                found = self.scan_successor(net, out_bits)
+                if len(found) != 1:
+                    where = f"after {flops[-1].name}" if flops else f"at {start}"
+                    what = "nothing" if not found else ", ".join(
+                        item[1] if item[0] == "port" else item[1].name for item in found)
+                    problems.append(f"chain {index}: the scan path {where} reaches {what}")
+                    break
+                kind, target, path_inversions = found[0]
+                inversions += path_inversions
+                if kind == "port":
+                    if target != f"{outputs}[{index}]":
+                        problems.append(f"chain {index}: ends at {target}")
+                    break
+                if target.name in seen:
+                    problems.append(f"chain {index}: loops at {target.name}")
+                    break
+                seen.add(target.name)
+                flops.append(target)
+                inversions += 1
+                net = target.pins.get("QN", "")
+
+            roots = set()
+            for flop in flops:
+                root, clock_inversions = self.clock_root(flop.pins.get("CLK", ""))
+                roots.add((root, clock_inversions % 2))
+            if len(roots) > 1:
+                problems.append(f"chain {index}: flops on several clocks {sorted(map(str, roots))}")
+            root = next(iter(roots))[0] if len(roots) == 1 else None
+            if flops and root is None:
+                problems.append(f"chain {index}: no clock port found for {flops[0].name}")
+            chains.append({"index": index, "flops": flops, "invert": inversions % 2, "clock": root})
+
+        on_chains = {flop.name for chain in chains for flop in chain["flops"]}
+        stranded = [flop.name for flop in self.scan_flops() if flop.name not in on_chains]
+        return chains, stranded, problems
+
+
+# ---------------------------------------------------------------------------
+# Bench runs
+# ---------------------------------------------------------------------------
+
+def write_file_list(folder, bench, models, netlist):
+    path = os.path.join(folder, "files.f")
+    with open(path, "w") as out:
+        for name in [bench, *models, netlist]:
+            out.write(os.path.abspath(name) + "\n")
+    return path
+
+
+# A pass needs exit 0 and the pass line; an expected failure needs the bench's own failure line.
+def run_bench(command, top, files, folder, pass_line, fail_line, expect, show):
+    words = [word.format(top=top, files=files) for word in shlex.split(command)]
+    log = os.path.join(folder, "sim.log")
+    start = time.time()
+    with open(log, "w") as out:
+        status = subprocess.run(words, stdout=out, stderr=subprocess.STDOUT).returncode
+    seconds = time.time() - start
+    lines = open(log, errors="replace").read().splitlines()
+    for line in lines:
+        if any(line.startswith(prefix) for prefix in show):
+            print(line)
+    passed = status == 0 and any(line.startswith(pass_line) for line in lines)
+    failed = status != 0 and any(fail_line in line for line in lines)
+    print(f"simulation  exit {status}  {seconds:.1f} s  {log}")
+    if expect == "pass" and passed:
+        return 0
+    if expect == "fail" and failed:
+        print(f"failed as expected: {next(line for line in lines if fail_line in line).strip()}")
+        return 0
+    if not passed and not failed:
+        print("error: the simulation ended without a verdict")
+        print("\n".join(lines[-20:]))
+    elif expect == "fail":
+        print("error: the bad case passed")
+    return 1
+
+
+# ---------------------------------------------------------------------------
+# Edits for bad cases
+# ---------------------------------------------------------------------------
+
+def set_pin(body, name, pin, net):
+    pattern = re.compile(r"(\.%s\s*\()\s*(\\\S+\s|[^()\s]*)\s*(\))" % re.escape(pin))
+    if not pattern.search(body):
+        raise SystemExit(f"error: {name} has no pin {pin}")
+    net = f"{net} " if net.startswith("\\") else net
+    return pattern.sub(lambda match: match.group(1) + net + match.group(3), body, count=1)
+
+
+def declare_wire(text, name):
+    return re.sub(r"(^\s*module\s+\w+\s*\(.*?\);)", lambda match: match.group(1) + f"\n wire {name};",
+                  text, count=1, flags=re.S)
+
+
+def apply_edits(netlist, lines):
+    changes = []
+    notes = []
+    for number, line in enumerate(lines, 1):
+        words = line.split("#")[0].split()
+        if not words:
+            continue
+        action, arguments = words[0], words[1:]
+
+        if action == "swap_cell" and len(arguments) == 2:
+            old, new = arguments
+            match = next((item for item in netlist.instances if item.base == old), None)
+            if match is None:
+                raise SystemExit(f"error: line {number}: no instance of {old}")
+            new_cell = match.cell.replace(old, new, 1)
+            changes.append((match.cell_start, match.cell_start + len(match.cell), new_cell))
+            notes.append(f"{match.name}: {match.cell} -> {new_cell}")
+
+        elif action == "swap_scan_inputs" and len(arguments) == 3:
+            chain, first, second = (int(value) for value in arguments)
+            chains, _stranded, problems = netlist.trace_chains()
+            if problems:
+                raise SystemExit(f"error: line {number}: the chains are already broken: {problems[0]}")
+            flops = chains[chain]["flops"]
+            one, other = flops[first], flops[second]
+            for instance, net in ((one, other.pins["SI"]), (other, one.pins["SI"])):
+                start, end = instance.span
+                changes.append((start, end, set_pin(netlist.text[start:end], instance.name, "SI", net)))
+            notes.append(f"chain {chain}: scan inputs of {one.name} and {other.name} swapped")
+
+        elif action == "disconnect_port" and len(arguments) == 1:
+            port = arguments[0]
+            loads = netlist.loads.get(port, [])
+            if not loads:
+                raise SystemExit(f"error: line {number}: nothing reads {port}")
+            floating = f"{port}_removed"
+            for instance, pin in loads:
+                start, end = instance.span
+                changes.append((start, end, set_pin(netlist.text[start:end], instance.name, pin, floating)))
+            changes.append((None, None, floating))
+            notes.append(f"{port}: {len(loads)} pins left floating")
+
+        else:
+            raise SystemExit(f"error: line {number}: cannot read '{line.strip()}'")
+
+    # Later spans first, so that earlier spans stay valid
+    text = netlist.text
+    wires = [change[2] for change in changes if change[0] is None]
+    spans = sorted((change for change in changes if change[0] is not None), key=lambda change: change[0],
+                   reverse=True)
+    for start, end, replacement in spans:
+        text = text[:start] + replacement + text[end:]
+    for wire in wires:
+        text = declare_wire(text, wire)
+    return text, notes
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Reads a flat gate netlist, lists scan chains or applies edits.")
+    parser.add_argument("netlist")
+    parser.add_argument("--chains", action="store_true", help="list the scan chains")
+    parser.add_argument("--edits", help="file of edits for a bad case")
+    parser.add_argument("--out", help="edited netlist")
+    arguments = parser.parse_args()
+
+    netlist = Netlist(arguments.netlist)
+
+    if arguments.chains:
+        chains, stranded, problems = netlist.trace_chains()
+        for chain in chains:
+            flops = chain["flops"]
+            print(f"chain {chain['index']}  {chain['clock'] or '-':8s} {len(flops):6d} flops  "
+                  f"{'inverting' if chain['invert'] else 'same polarity'}")
+        for problem in problems:
+            print(f"error: {problem}")
+        if stranded:
+            print(f"error: {len(stranded)} scan flops on no chain, such as {stranded[0]}")
+        return 1 if problems or stranded else 0
+
+    if arguments.edits:
+        if not arguments.out:
+            parser.error("--edits needs --out")
+        text, notes = apply_edits(netlist, open(arguments.edits).readlines())
+        with open(arguments.out, "w") as out:
+            out.write(f"// Generated by scripts/gate_netlist.py from {arguments.netlist} with {arguments.edits}\n")
+            out.write(text)
+        for note in notes:
+            print(f"edit  {note}")
+        return 0
+
+    parser.error("give --chains or --edits")
+
+
+if __name__ == "__main__":
+    sys.exit(main())
