@@ -135,7 +135,8 @@ MACRO_LIBS          := $(foreach macro,$(MACRO_NAMES),$(KIT)/lib/NLDM/$(macro).l
 EQUIV_STAGES        := $(EQUIV_OUT)/synth/stages
 SLOW_LIBS            = $(wildcard $(LIB_OUT)/NLDM/*_LVT_SS_*) $(wildcard $(LIB_OUT)/NLDM/*_SLVT_SS_*)
 SCAN_CHAINS         := $(shell sed -n 's/^export SCAN_CHAINS *= *//p' flow/config.mk)
-CONTROL_OUTPUTS     := gram_tready llr_tvalid llr_tlast ring_out_valid ring_out_first scan_out
+# scan_out shows the last flip-flop of each chain, test data and not control, so it is not judged
+CONTROL_OUTPUTS     := gram_tready llr_tvalid llr_tlast ring_out_valid ring_out_first
 EQUIV_BUDGET        ?= 900
 EQUIV_ARGUMENTS      = --top $(DESIGN) --rtl "$(RTL_FILES)" --libs "$(SLOW_LIBS)" --macro-libs "$(MACRO_LIBS)" \
                        --stages $(EQUIV_STAGES) --threads $(THREADS) --budget $(EQUIV_BUDGET)

@@ -56,9 +56,12 @@ specification, section 3.1.
 ============  ======================  ================
 Reset         Minimum length          At the func clock
 ============  ======================  ================
-rst_n         8 clk cycles            7.55 ns
+rst_n         32 clk cycles           30.2 ns
 ring_rst_n    8 ring_clk cycles       64 ns
 ============  ======================  ================
+
+At power-up both resets must be asserted together, so that the ring side's
+configuration request is reset before the clk side leaves reset.
 
 ``gram_tready`` and ``llr_tvalid`` fall in the cycle in which the synchronized
 reset asserts, at the second or third clk edge after ``rst_n`` falls. A Gram

@@ -356,11 +356,19 @@ supported.
 ============  ===========================  ========================================
 Reset         Minimum length               Covers
 ============  ===========================  ========================================
-rst_n         8 clk cycles                 synchronizer (2), clock-gate latch (1),
-                                           deepest reset fan-out register (2), margin
+rst_n         32 clk cycles                synchronizer (2), clock-gate latch (1),
+                                           deepest reset fan-out register (2), and
+                                           at power-up the ring side's reset of its
+                                           request (3 ring_clk cycles)
 ring_rst_n    8 ring_clk cycles            synchronizer (2), ring stage and frame
                                            state (2), margin
 ============  ===========================  ========================================
+
+At power-up both resets are asserted together. The clk side must not leave
+reset before the ring side has reset its configuration request, because until
+then the request is unknown and the clk side could take a configuration that
+was never sent. The four-state reset simulation found this with a clk reset of
+8 cycles, and 32 cycles cover it.
 
 The configuration handshake needs no longer reset, because each side restarts
 it on its own (section 3.2). This holds while the clk period is at most three

@@ -17,7 +17,8 @@ module reset_tb;
   localparam real RING_PERIOD  = {ring_period};
   localparam int  CHECK_CYCLES = {check_cycles};
 
-  int reset_cycles = {reset_cycles};
+  int clk_reset_cycles  = {clk_reset_cycles};
+  int ring_reset_cycles = {ring_reset_cycles};
 
   logic clk        = 1'b0;
   logic ring_clk   = 1'b0;
@@ -34,17 +35,16 @@ module reset_tb;
 
   // Both resets from power-up, each for its own count of cycles of its clock
   initial begin
-    if ($value$plusargs("reset_cycles=%d", reset_cycles)) begin
-      $display("resets held for %0d cycles of each clock", reset_cycles);
-    end
+    $display("rst_n held for %0d clk cycles, ring_rst_n for %0d ring_clk cycles",
+             clk_reset_cycles, ring_reset_cycles);
     fork
       begin
-        repeat (reset_cycles) @(posedge clk);
+        repeat (clk_reset_cycles) @(posedge clk);
         @(negedge clk);
         rst_n = 1'b1;
       end
       begin
-        repeat (reset_cycles) @(posedge ring_clk);
+        repeat (ring_reset_cycles) @(posedge ring_clk);
         @(negedge ring_clk);
         ring_rst_n = 1'b1;
       end
@@ -94,7 +94,8 @@ def main():
     parser.add_argument("--outputs", nargs="+", required=True, help="control outputs that must be known")
     parser.add_argument("--clk-period", type=float, default=943.0, help="ps")
     parser.add_argument("--ring-period", type=float, default=8000.0, help="ps")
-    parser.add_argument("--reset-cycles", type=int, default=8)
+    parser.add_argument("--clk-reset-cycles", type=int, default=32)
+    parser.add_argument("--ring-reset-cycles", type=int, default=8)
     parser.add_argument("--check-cycles", type=int, default=512)
     parser.add_argument("--simulator", required=True, help="command with {top} and {files}")
     parser.add_argument("--expect", choices=("pass", "fail"), default="pass")
@@ -124,7 +125,8 @@ def main():
         top=netlist.top,
         clk_period=arguments.clk_period,
         ring_period=arguments.ring_period,
-        reset_cycles=arguments.reset_cycles,
+        clk_reset_cycles=arguments.clk_reset_cycles,
+        ring_reset_cycles=arguments.ring_reset_cycles,
         check_cycles=arguments.check_cycles,
         wires="\n".join(wires),
         connections=",\n".join(connections),

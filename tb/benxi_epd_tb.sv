@@ -31,7 +31,7 @@ module benxi_epd_tb;
   localparam real RING_DRIVE_NS      = 1.0;
   localparam real SETTLE_NS          = 40.0 * RING_PERIOD_NS;
   localparam real NEVER_NS           = 1.0e12;
-  localparam int  MIN_CLK_RESET      = 8;
+  localparam int  MIN_CLK_RESET      = 32;
   localparam int  MIN_RING_RESET     = 8;
   localparam int  IDLE_CLOSE_CYCLES  = 1024;
   localparam int  IDLE_MARGIN        = 16;
