@@ -9,8 +9,9 @@ LAYOUT_TOOL  := $(shell command -v laypnr)
 SYNTH_RUN     = $(SYNTH_TOOL) tools/synth.tcl
 SYNTH_EFFORT ?= medium
 
-# The layout flow runs on the stock flow's scripts with this tool in place of OpenROAD
-LAYOUT_VARIABLES = OPENROAD_EXE=$(LAYOUT_TOOL)
+# The layout flow runs on the stock flow's scripts with this tool in place of OpenROAD.
+# Its tree builder spends skew on setup paths unless -max_skew (ps) bounds it.
+LAYOUT_VARIABLES = OPENROAD_EXE=$(LAYOUT_TOOL) CTS_TOOL_ARGS="-max_skew 40"
 LAYOUT_RUN       = $(LAYOUT_TOOL) -exit
 
 .PHONY: tools
