@@ -34,10 +34,14 @@ all: place
 # Restricted library
 # ---------------------------------------------------------------------------
 
-lib: $(LIB_OUT)/dont_use.txt
+lib: $(LIB_OUT)/dont_use.txt $(LIB_OUT)/lef/fakeregfile_128x64.lef
 
 $(LIB_OUT)/dont_use.txt: scripts/restrict_library.py scripts/cell_rules.py
 	$(PYTHON) scripts/restrict_library.py --out $(LIB_OUT)
+
+# Supply stripes of this macro's abstract moved clear of its pins
+$(LIB_OUT)/lef/fakeregfile_128x64.lef: scripts/macro_lef.py $(KIT)/lef/fakeregfile_128x64.lef
+	$(PYTHON) scripts/macro_lef.py $(KIT)/lef/fakeregfile_128x64.lef --out $@
 
 # ---------------------------------------------------------------------------
 # Synthesis
@@ -74,7 +78,7 @@ $(RESULTS)/1_2_yosys.sdc: flow/benxi_epd.sdc constraints/benxi_epd_func.sdc
 	mkdir -p $(RESULTS)
 	cp $< $@
 
-floorplan: tools $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc
+floorplan: tools $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(LIB_OUT)/lef/fakeregfile_128x64.lef
 	$(LAYOUT_MAKE) floorplan
 
 place: floorplan
@@ -82,6 +86,41 @@ place: floorplan
 	cat $(REPORTS)/3_6_slack.rpt
 	$(PYTHON) scripts/count_cells.py $(PLACED_DEF) --lef $(CELL_LEFS) | tee $(REPORTS)/3_6_cells_by_unit.txt
 	$(PYTHON) scripts/check_compliance.py $(PLACED_DEF)
+
+# ---------------------------------------------------------------------------
+# Clock tree, routing and GDS
+# ---------------------------------------------------------------------------
+
+.PHONY: cts grt route final gds signoff-partial
+
+FINAL_DEF   := $(RESULTS)/6_final.def
+FINAL_GDS   := $(RESULTS)/6_final.gds
+
+# The stock tree step reads 3_place.odb, which is the placement before timing repair.
+$(RESULTS)/3_place.odb: $(RESULTS)/3_6_place_repair_timing.odb
+	cp $< $@
+
+cts: place $(RESULTS)/3_place.odb
+	$(LAYOUT_MAKE) cts
+	cat $(REPORTS)/4_2_repaired_timing.rpt
+
+grt: cts
+	$(LAYOUT_MAKE) grt
+	cat $(REPORTS)/5_1_grt_timing.rpt
+
+route: grt
+	$(LAYOUT_MAKE) route
+
+final: route
+	$(LAYOUT_MAKE) $(FINAL_DEF) $(RESULTS)/6_final.v $(RESULTS)/6_final.sdc
+	cat $(REPORTS)/6_final_timing.rpt
+	$(PYTHON) scripts/check_compliance.py $(FINAL_DEF)
+
+gds: final
+	$(LAYOUT_MAKE) $(FINAL_GDS)
+
+signoff-partial:
+	$(SIGNOFF) run signoff/$(DESIGN).toml --only slack,electrical,clocks --out build/signoff_partial
 
 # ---------------------------------------------------------------------------
 # Checks

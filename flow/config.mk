@@ -17,7 +17,9 @@ export CORNERS               = slow fast
 export LAYER_PARASITICS_FILE = flow/scripts/layer_rc.tcl
 
 MACRO_NAMES                  = fakeram_256x64 fakeram7_128x64 fakeregfile_128x64 fakeregfile_64x64
-export ADDITIONAL_LEFS       = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+# fakeregfile_128x64's abstract is the build's copy, whose supply stripes leave its pins room
+export ADDITIONAL_LEFS       = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef \
+                               $(abspath build/lib/lef/fakeregfile_128x64.lef) $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 export ADDITIONAL_LIBS       = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 export SLOW_LIB_FILES        = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES        = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
@@ -74,8 +76,54 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL  = flow/scripts/dont_use.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = flow/scripts/placed.tcl
 
 # ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+
+# Macro clock pins leave the clock net before the tree and join the register tree after it
+export PRE_CTS_TCL            = flow/scripts/cts.tcl
+export POST_CTS_TCL           = flow/scripts/post_cts.tcl
+export TREE_CLOCK             = clk
+export CLOCK_WIRE_LAYER       = M5
+export CLOCK_BUFFERS          = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
+                                BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -buf_list {$(CLOCK_BUFFERS)} \
+                                $(CTS_TOOL_ARGS)
+
+# Macros are clocked ahead of the registers' mean by the lead (ps), which spares
+# hold buffers at their inputs and gives their read paths time. Each macro's
+# own buffer is first fed this many levels above the registers, then from the
+# level that comes nearest the lead.
+export MACRO_CLOCK_BUFFER     = BUFx16f_ASAP7_75t_L
+export MACRO_CLOCK_BUFFER_GAP = 1.0
+export MACRO_CLOCK_LEVELS     = 2
+export MACRO_CLOCK_LEAD       = 30
+
+# Repair after the tree runs in the post-tree script, once the port delays
+# follow the tree. The flow clears SDC_FILE before that step, so the script
+# reads the constraints under a name of its own.
+export SKIP_CTS_REPAIR_TIMING = 1
+export LAYOUT_SDC_FILE        = $(SDC_FILE)
+
+# Hold margin in ps at both corners
+export HOLD_SLACK_MARGIN      = 5
+
+# ---------------------------------------------------------------------------
 # Routing
 # ---------------------------------------------------------------------------
 
-export MIN_ROUTING_LAYER     = M2
-export MAX_ROUTING_LAYER     = M7
+# Signals and clocks route on M2 to M7, and M8 and M9 carry the grid alone.
+export MIN_ROUTING_LAYER      = M2
+export MAX_ROUTING_LAYER      = M7
+
+# Repair on the global routes runs in the hook, where hold gets the smallest buffer alone
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL   = flow/scripts/global_route.tcl
+
+# ---------------------------------------------------------------------------
+# Final report and GDS
+# ---------------------------------------------------------------------------
+
+export POST_FINAL_REPORT_TCL  = flow/scripts/final.tcl
+
+# The fakeram and fakeregfile macros have no layout, so their GDS cells stay empty.
+export GDS_ALLOW_EMPTY        = fake.*

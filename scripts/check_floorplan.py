@@ -226,8 +226,11 @@ def overlap(low1, high1, low2, high2):
     return min(high1, high2) - max(low1, low2) > 1e-3
 
 
-def legal_gap(gap):
-    return abs(gap) < 5e-3 or gap >= KEEP_OUT - 5e-3
+# A gap under one row height holds no row, so above and below a macro it counts
+# as abutted: macro origins stand on the M4 track grid, and the macro heights
+# are no multiples of its pitch.
+def legal_gap(gap, abutted=5e-3):
+    return -5e-3 < gap < abutted or gap >= KEEP_OUT - 5e-3
 
 
 def check_macros(report, design):
@@ -239,8 +242,9 @@ def check_macros(report, design):
         orientation = design.components[name]["place"][2]
         if box[0] < left - 5e-3 or box[1] < bottom - 5e-3 or box[2] > right + 5e-3 or box[3] > top + 5e-3:
             edge_faults.append(f"{name} outside the core")
-        for gap, edge in ((box[0] - left, "west"), (right - box[2], "east"), (box[1] - bottom, "south"), (top - box[3], "north")):
-            if not legal_gap(gap):
+        for gap, edge, abutted in ((box[0] - left, "west", 5e-3), (right - box[2], "east", 5e-3),
+                                   (box[1] - bottom, "south", ROW_HEIGHT), (top - box[3], "north", ROW_HEIGHT)):
+            if not legal_gap(gap, abutted):
                 edge_faults.append(f"{name} {gap:.2f} um from the {edge} edge")
         if orientation not in MACRO_ORIENTATIONS:
             orientation_faults.append(f"{name} {orientation}")
@@ -267,7 +271,7 @@ def check_macros(report, design):
                     pair_faults.append(f"{first} {gap:.2f} um beside {second}")
             elif overlap(a[0], a[2], b[0], b[2]):
                 gap = max(b[1] - a[3], a[1] - b[3])
-                if not legal_gap(gap):
+                if not legal_gap(gap, ROW_HEIGHT):
                     pair_faults.append(f"{first} {gap:.2f} um above or below {second}")
 
     # Pairs whose pin edges face each other across a channel: west one MY, east one R0

@@ -49,6 +49,15 @@ proc snap {value grid} {
     expr {round($value / $grid) * $grid}
 }
 
+# The macros' M4 pins lie on the M4 track pitch from the macro's origin, so an
+# origin off the M4 track grid leaves the router no way into them. Origins go
+# down onto that grid, which is not a multiple of the macro heights.
+set track_step [lindex [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridPatternY 0] 2]
+proc on_tracks {y core_y micron step} {
+    set absolute [expr {int(floor(($core_y + $y) * $micron + 0.5))}]
+    expr {($absolute / $step) * $step / double($micron) - $core_y}
+}
+
 # ---------------------------------------------------------------------------
 # Positions in core coordinates: {wrapper x y orientation}
 # ---------------------------------------------------------------------------
@@ -59,15 +68,21 @@ lassign [macro_size [dict get $macros u_mf_store] $micron] mf_width mf_height
 
 # East band: LLR store flush with the northeast corner, pins facing west
 set llr_x [expr {$core_width - $bank_width}]
-set plan [list [list u_llr_store $llr_x [expr {$core_height - $bank_height}] R0]]
+set llr_y [on_tracks [expr {$core_height - $bank_height}] $core_y $micron $track_step]
+set plan [list [list u_llr_store $llr_x $llr_y R0]]
 
 # East-middle band: two stacked columns whose pin edges face one channel
 set east_column_x [snap [expr {$llr_x - $spacing - $store_width}] $site_width]
 set west_column_x [snap [expr {$east_column_x - $store_channel - $store_width}] $site_width]
+
+# Stacked macros that no longer abut keep the 72 nm that wide M4 needs
+# between their obstructions.
 set top $core_height
+set stack_gap 0.0
 foreach {west east} {u_cavity_mean u_cavity_var u_post_mean u_post_var u_prior_mean u_prior_prec} {
     set height [lindex [macro_size [dict get $macros $west] $micron] 1]
-    set top [expr {$top - $height}]
+    set top [on_tracks [expr {$top - $height - $stack_gap}] $core_y $micron $track_step]
+    set stack_gap 0.072
     lappend plan [list $west $west_column_x $top MY] [list $east $east_column_x $top R0]
 }
 set column_bottom $top
@@ -75,13 +90,14 @@ set column_bottom $top
 # Middle band: Gram banks at mid-height with pins facing across their channel,
 # which keeps its share of the core width unless the store columns come closer
 set bank_y      [snap [expr {($core_height - $bank_height) / 2.0}] $row_height]
+set bank_y      [on_tracks $bank_y $core_y $micron $track_step]
 set bank0_x     [expr {min($gram_centre * $core_width + $gram_channel / 2.0, $west_column_x - $spacing - $bank_width)}]
 set bank0_x     [expr {floor($bank0_x / $site_width) * $site_width}]
 set bank1_x     [snap [expr {$bank0_x - $gram_channel - $bank_width}] $site_width]
 lappend plan [list u_gram_bank0 $bank0_x $bank_y R0] [list u_gram_bank1 $bank1_x $bank_y MY]
 
 # West band: matched-filter store flush with the northwest corner, pins facing east
-lappend plan [list u_mf_store 0.0 [expr {$core_height - $mf_height}] MY]
+lappend plan [list u_mf_store 0.0 [on_tracks [expr {$core_height - $mf_height}] $core_y $micron $track_step] MY]
 
 # ---------------------------------------------------------------------------
 # Placement
