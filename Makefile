@@ -141,11 +141,13 @@ check-floorplan:
 power-sources:
 	$(PYTHON) scripts/power_sources.py $(PLACED_DEF)
 
-# Small picture of the placed design for the README (generated, committed)
+# Small picture of the routed design for the README (generated, committed)
+IMAGE_DEF ?= $(RESULTS)/6_final.def
+IMAGE_PNG ?= doc/images/layout.png
 image:
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(PLACED_DEF) IMAGE_PNG=$(FLOW_OUT)/layout.png \
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(IMAGE_DEF) IMAGE_PNG=$(FLOW_OUT)/layout.png \
 	    openroad -no_init -exit scripts/layout_image.tcl
-	magick $(FLOW_OUT)/layout.png -resize 560x -colors 32 doc/images/layout.png
+	magick $(FLOW_OUT)/layout.png -resize 560x -colors 32 $(IMAGE_PNG)
 
 check-bench:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants

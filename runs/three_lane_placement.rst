@@ -83,4 +83,4 @@ sit at mid-height west of centre with their channel between them, the six
 two-port macros stand in two columns towards the east, the matched-filter
 store is at the north-west corner and the LLR store at the north-east.
 
-.. image:: ../doc/images/layout.png
+.. image:: images/three_lane_placement.png
