@@ -77,6 +77,16 @@ from   = ["u_cfg_sync.send_data"]
 reason = "configuration word, stable from request to acknowledge, taken on the synchronized request"
 
 # ---------------------------------------------------------------------------
+# Structure
+# ---------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["llr_tdata[54]", "llr_tdata[55]", "llr_tdata[56]", "llr_tdata[57]", "llr_tdata[58]",
+          "llr_tdata[59]", "llr_tdata[60]", "llr_tdata[61]", "llr_tdata[62]", "llr_tdata[63]"]
+reason = "reserved bits of the LLR beat, specified as 0 in the interface specification"
+
+# ---------------------------------------------------------------------------
 # Inserted logic
 # ---------------------------------------------------------------------------
 
@@ -104,9 +114,6 @@ sources.VDD = [
     ["M9", 6.160, 121.151],
     ["M9", 6.160, 127.151],
     ["M9", 6.160, 133.151],
-    ["M9", 6.160, 171.151],
-    ["M9", 6.160, 177.151],
-    ["M9", 6.160, 183.151],
     ["M9", 56.160, 21.151],
     ["M9", 56.160, 27.151],
     ["M9", 56.160, 33.151],
@@ -116,9 +123,6 @@ sources.VDD = [
     ["M9", 56.160, 121.151],
     ["M9", 56.160, 127.151],
     ["M9", 56.160, 133.151],
-    ["M9", 56.160, 171.151],
-    ["M9", 56.160, 177.151],
-    ["M9", 56.160, 183.151],
     ["M9", 106.160, 21.151],
     ["M9", 106.160, 27.151],
     ["M9", 106.160, 33.151],
@@ -128,9 +132,6 @@ sources.VDD = [
     ["M9", 106.160, 121.151],
     ["M9", 106.160, 127.151],
     ["M9", 106.160, 133.151],
-    ["M9", 106.160, 171.151],
-    ["M9", 106.160, 177.151],
-    ["M9", 106.160, 183.151],
     ["M9", 156.160, 21.151],
     ["M9", 156.160, 27.151],
     ["M9", 156.160, 33.151],
@@ -140,9 +141,6 @@ sources.VDD = [
     ["M9", 156.160, 121.151],
     ["M9", 156.160, 127.151],
     ["M9", 156.160, 133.151],
-    ["M9", 156.160, 171.151],
-    ["M9", 156.160, 177.151],
-    ["M9", 156.160, 183.151],
     ["M9", 206.160, 21.151],
     ["M9", 206.160, 27.151],
     ["M9", 206.160, 33.151],
@@ -152,9 +150,6 @@ sources.VDD = [
     ["M9", 206.160, 121.151],
     ["M9", 206.160, 127.151],
     ["M9", 206.160, 133.151],
-    ["M9", 206.160, 171.151],
-    ["M9", 206.160, 177.151],
-    ["M9", 206.160, 183.151],
     ["M9", 256.160, 21.151],
     ["M9", 256.160, 27.151],
     ["M9", 256.160, 33.151],
@@ -164,9 +159,6 @@ sources.VDD = [
     ["M9", 256.160, 121.151],
     ["M9", 256.160, 127.151],
     ["M9", 256.160, 133.151],
-    ["M9", 256.160, 171.151],
-    ["M9", 256.160, 177.151],
-    ["M9", 256.160, 183.151],
 ]
 sources.VSS = [
     ["M9", 43.660, 46.151],
@@ -214,13 +206,4 @@ sources.VSS = [
     ["M9", 243.660, 146.151],
     ["M9", 243.660, 152.151],
     ["M9", 243.660, 158.151],
-    ["M9", 293.660, 46.151],
-    ["M9", 293.660, 52.151],
-    ["M9", 293.660, 58.151],
-    ["M9", 293.660, 96.151],
-    ["M9", 293.660, 102.151],
-    ["M9", 293.660, 108.151],
-    ["M9", 293.660, 146.151],
-    ["M9", 293.660, 152.151],
-    ["M9", 293.660, 158.151],
 ]
