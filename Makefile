@@ -26,7 +26,7 @@ MACRO_NAMES := fakeram_256x64 fakeram7_128x64 fakeregfile_128x64 fakeregfile_64x
 CELL_LEFS   := $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
                $(foreach macro,$(MACRO_NAMES),$(KIT)/lef/$(macro).lef)
 
-.PHONY: all lib synth floorplan place early compliance check-floorplan power-sources image check-bench test-checks ci clean
+.PHONY: all lib synth floorplan place early compliance check-floorplan power-sources image check-clock signoff check-bench test-checks ci clean
 
 all: place
 
@@ -119,6 +119,13 @@ final: route
 gds: final
 	$(LAYOUT_MAKE) $(FINAL_GDS)
 
+check-clock:
+	$(PYTHON) scripts/check_clock.py $(REPORTS)/6_final_timing.rpt
+
+# Clean checkout to GDS, the sign-off command, and the project's own checks
+signoff: gds compliance check-floorplan check-clock scan-sim reset-sim
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS)
+
 signoff-partial:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only slack,electrical,clocks --out build/signoff_partial
 
@@ -154,6 +161,7 @@ check-bench:
 
 # Each own check is seen failing on its bad case and passing on its good one
 test-checks:
+	! $(PYTHON) scripts/check_clock.py tests/cases/clock_report_bad.rpt
 	! $(PYTHON) scripts/check_compliance.py tests/cases/compliance_bad.v
 	$(PYTHON) scripts/check_compliance.py tests/cases/compliance_good.v
 	! $(PYTHON) scripts/check_floorplan.py --config tests/cases/floorplan_bad.mk \
