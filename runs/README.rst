@@ -28,6 +28,6 @@ Run                Stage reached  WNS   TNS      Hold  Overflow  DRC  Area    Ce
 Trial synthesis    synthesis      -121  -49,714                       23,876  165,962  uncommitted
 First placement    placement      +21   0        +3                   26,705  175,636  uncommitted
 Three lanes        placement      -48   -933     +2                   18,646  124,072  af04630
-First route        not run yet
-First sign-off     not run yet
+First route        GDS            +0.4  0        +1.0  17        0    19,289  130,106  e857a85
+First sign-off     sign-off       +4.3  0        +1.7  17        0    19,289  130,106  ed325e4
 =================  =============  ====  =======  ====  ========  ===  ======  =======  ===========
