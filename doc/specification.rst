@@ -584,8 +584,11 @@ same cycle returns the old word. A single-port macro does one access a cycle.
 6 Floorplan
 ===========
 
-To be derived from the trial synthesis. See *Benxi-EPD floorplan and
-clocking*.
+The RTL is frozen at commit af04630. At 52% starting utilization its netlist
+gives a core of 259.902 by 162.540 um (42,244 um2, aspect 1.599) and a die of
+264.222 by 166.860 um (44,088 um2). The bands, macro places and clock plan
+are given in *Benxi-EPD floorplan and clocking*. After the freeze an RTL
+change needs a reason from a report, a review or a failing test.
 
 7 Test
 ======
