@@ -511,7 +511,8 @@ Cavity     entry and request of 1/P, P lp, u and request of 1/u,      11
 Moment     four level engines over four slots a layer, sums, V, X,    22
            request, reciprocal, Z2, ZJ, K2, K1 and common shift,
            post-store write
-Damping    post-store read, damping, guard, cap and shift, write      5
+Damping    post-store read, operand registers, damping, guard, cap    5
+           and shift, write
 Total                                                                 38
 =========  =========================================================  ======
 
@@ -589,6 +590,20 @@ gives a core of 259.902 by 162.540 um (42,244 um2, aspect 1.599) and a die of
 264.222 by 166.860 um (44,088 um2). The bands, macro places and clock plan
 are given in *Benxi-EPD floorplan and clocking*. After the freeze an RTL
 change needs a reason from a report, a review or a failing test.
+
+The following table lists the changes made after the freeze.
+
+=========================================  ====================================================
+Change                                     Reason
+=========================================  ====================================================
+Post-store read data registered in the     The worst setup path of every stage ran from the
+damping unit, cap shift moved one step     read data of ``u_post_var`` through about 27 logic
+later; the modulation travels with the     levels into ``u_damping.held_gd_re``, and the next
+layer through the cavity; the moment       from ``u_moment.stage3_weight`` into
+unit's fourth stage decodes its operand    ``u_moment.stage4_a1``. Placed setup slack went from
+signs one stage early and leaves A1 and    -49 ps to +17 ps (run Timing margin). The
+A2 as two part sums                        array-to-prior-write latency stays at 38 cycles.
+=========================================  ====================================================
 
 7 Test
 ======

@@ -185,7 +185,6 @@ module epd_cavity (
   logic [15:0] ctx_r0         [TAGS];
   logic [16:0] ctx_r0l        [TAGS];
   logic [4:0]  ctx_n0s        [TAGS];
-  logic [1:0]  ctx_modulation [TAGS];
 
   always_ff @(posedge gated_clk) begin
     for (int index = 0; index < TAGS; index++) begin
@@ -202,7 +201,6 @@ module epd_cavity (
         ctx_r0[index]         <= res_r0;
         ctx_r0l[index]        <= res_r0l;
         ctx_n0s[index]        <= res_n0s;
-        ctx_modulation[index] <= res_modulation;
       end
     end
   end
@@ -264,6 +262,7 @@ module epd_cavity (
   // ---------------------------------------------------------------------------
 
   tag_t               front_tag;
+  logic [1:0]         front_modulation;
   logic [17:0]        front_p;
   logic [17:0]        front_mu_re;
   logic [17:0]        front_mu_im;
@@ -296,11 +295,12 @@ module epd_cavity (
 
   always_ff @(posedge gated_clk) begin
     if (accept) begin
-      front_tag   <= new_tag;
-      front_p     <= res_p;
-      front_mu_re <= res_mu_re;
-      front_mu_im <= res_mu_im;
-      front_step  <= 3'd1;
+      front_tag        <= new_tag;
+      front_modulation <= res_modulation;
+      front_p          <= res_p;
+      front_mu_re      <= res_mu_re;
+      front_mu_im      <= res_mu_im;
+      front_step       <= 3'd1;
     end else if (front_advance) begin
       front_step <= front_step + 3'd1;
     end
@@ -385,6 +385,7 @@ module epd_cavity (
   logic [17:0] next_nm_re;
   logic [17:0] next_nm_im;
   tag_t        next_tag;
+  logic [1:0]  next_modulation;
   logic        next_u_small;
 
   always_ff @(posedge gated_clk) begin
@@ -408,8 +409,9 @@ module epd_cavity (
 
   always_ff @(posedge gated_clk) begin
     if (front_done) begin
-      next_tag     <= front_tag;
-      next_u_small <= front_u_small;
+      next_tag        <= front_tag;
+      next_modulation <= front_modulation;
+      next_u_small    <= front_u_small;
     end
   end
 
@@ -479,6 +481,7 @@ module epd_cavity (
   // outputs are taken, since its results are overwritten, and while the
   // damping unit's queue has room.
   tag_t       back_tag;
+  logic [1:0] back_modulation;
   logic       back_u_small;
   logic [2:0] since_start;
   logic       handoff_pending;
@@ -513,9 +516,10 @@ module epd_cavity (
 
   always_ff @(posedge gated_clk) begin
     if (back_start) begin
-      back_step    <= 3'd0;
-      back_tag     <= next_tag;
-      back_u_small <= next_u_small;
+      back_step       <= 3'd0;
+      back_tag        <= next_tag;
+      back_modulation <= next_modulation;
+      back_u_small    <= next_u_small;
     end else if (back_running) begin
       back_step <= back_step + 3'd1;
     end
@@ -648,12 +652,15 @@ module epd_cavity (
     end
   end
 
+  // The modulation travels with the layer through the front, next and back
+  // registers, because the moment unit's engines start on it in the hand-off
+  // cycle.
   assign cm_valid      = handoff_pending;
   assign cm_tag        = back_tag;
   assign cm_t_re       = t_re;
   assign cm_t_im       = t_im;
   assign cm_gl         = gl;
-  assign cm_modulation = ctx_modulation[row(back_tag)];
+  assign cm_modulation = back_modulation;
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin

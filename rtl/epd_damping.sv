@@ -142,13 +142,14 @@ module epd_damping (
   // ---------------------------------------------------------------------------
 
   // Layers come six cycles apart at least, so one at a time is in here:
-  //   0  read of K1 and K2, repeated in step 1
-  //   1  Ld = lp + rnd(bet (K2 - ih - lp), 7), or lp under the guard, TI + gp
-  //   2  cap shift, Gd = gp + rnd(bet (K1 - TI - gp), 7) on two multipliers
-  //   3  shift of Gd and write
-  // which is rnd(bet Ln + (128 - bet) lp, 7) and the same for Gd. The tag is
-  // free from step 1, and its fields are rewritten no earlier than the end
-  // of step 2, which keeps the write address.
+  //   0  read of K1 and K2, context fields held
+  //   1  K1 and K2 into registers, ih + lp and TI + gp
+  //   2  Ld on multiplier A, K1 - TI - gp
+  //   3  Gd on multipliers A and B, cap shift
+  //   4  shift of Ld and Gd and write
+  // with Ld = lp + rnd(bet (K2 - ih - lp), 7), or lp under the guard, which
+  // is rnd(bet Ln + (128 - bet) lp, 7), and the same for Gd. The tag is free
+  // from step 1.
   logic [3:1] step;
   tag_t       tag;
 
@@ -160,79 +161,92 @@ module epd_damping (
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (md_valid) begin
-      tag <= md_tag;
-    end
-  end
-
   assign dc_tag   = md_valid ? md_tag : tag;
   assign late_pop = step[3];
 
-  assign post_re    = md_valid || step[1];
+  assign post_re    = md_valid;
   assign post_raddr = {dc_slot, dc_layer};
 
   assign tag_free_valid = step[1];
   assign tag_free_tag   = tag;
 
-  logic [19:0]        k2;
-  logic signed [19:0] k1_re;
-  logic signed [19:0] k1_im;
-  logic [19:0]        ih;
-  logic               guard;
-  logic               held_guard;
-
-  assign k2    = post_var_rdata[19:0];
-  assign k1_re = post_mean_rdata[19:0];
-  assign k1_im = post_mean_rdata[39:20];
-  // ih is taken in step 0, so that the queue's read is off the multiplier path
-  logic [19:0] held_ih;
+  // The fields are taken in step 0, so that the arithmetic starts from
+  // registers and not from the context table behind the tag multiplexer.
+  logic [19:0]        held_ih;
+  logic [7:0]         held_beta;
+  logic [16:0]        held_lp;
+  logic signed [17:0] held_gp_re;
+  logic signed [17:0] held_gp_im;
+  logic [15:0]        held_cap;
+  logic [6:0]         held_address;
 
   always_ff @(posedge gated_clk) begin
     if (md_valid) begin
-      held_ih <= late_ih[row(late_read)];
+      tag          <= md_tag;
+      held_ih      <= late_ih[row(late_read)];
+      held_beta    <= dc_beta;
+      held_lp      <= dc_lp;
+      held_gp_re   <= dc_gp_re;
+      held_gp_im   <= dc_gp_im;
+      held_cap     <= dc_cap;
+      held_address <= {dc_half, dc_slot, dc_layer};
     end
   end
 
-  assign ih    = held_ih;
-  assign guard = k2 <= ih;
-
-  // Multiplier A takes Ld in step 1 and Gd_re in step 2, multiplier B Gd_im
-  // in step 2.
-  logic signed [21:0] difference_a;
-  logic signed [21:0] difference_b;
-  logic signed [30:0] product_a;
-  logic signed [30:0] product_b;
-  logic signed [23:0] rounded_a;
-  logic signed [23:0] rounded_b;
-
-  // TI + gp, taken in step 1 for step 2
+  // The store's read data go straight into registers, because the macro's
+  // clock-to-output time leaves too little of the cycle for a multiplier.
+  // The K1 registers take K1 - TI - gp in step 2.
+  logic [19:0]        k2;
+  logic signed [21:0] operand_re;
+  logic signed [21:0] operand_im;
+  logic [20:0]        ld_offset;
   logic signed [20:0] offset_re;
   logic signed [20:0] offset_im;
 
   always_ff @(posedge gated_clk) begin
     if (step[1]) begin
-      offset_re <= 21'($signed(late_ti_re[row(late_read)])) + 21'($signed(dc_gp_re));
-      offset_im <= 21'($signed(late_ti_im[row(late_read)])) + 21'($signed(dc_gp_im));
+      k2         <= post_var_rdata[19:0];
+      operand_re <= 22'($signed(post_mean_rdata[19:0]));
+      operand_im <= 22'($signed(post_mean_rdata[39:20]));
+      ld_offset  <= 21'(held_ih) + 21'(held_lp);
+      offset_re  <= 21'($signed(late_ti_re[row(late_read)])) + 21'(held_gp_re);
+      offset_im  <= 21'($signed(late_ti_im[row(late_read)])) + 21'(held_gp_im);
+    end else if (step[2]) begin
+      operand_re <= operand_re - 22'(offset_re);
+      operand_im <= operand_im - 22'(offset_im);
     end
   end
 
-  assign difference_a = step[1] ? $signed({2'b00, k2}) - $signed({2'b00, ih}) - $signed({5'd0, dc_lp}) :
-                                  22'(k1_re) - 22'(offset_re);
-  assign difference_b = 22'(k1_im) - 22'(offset_im);
-  assign product_a    = $signed({1'b0, dc_beta}) * difference_a;
-  assign product_b    = $signed({1'b0, dc_beta}) * difference_b;
-  assign rounded_a    = 24'((product_a + 31'sd64) >>> 7);
-  assign rounded_b    = 24'((product_b + 31'sd64) >>> 7);
+  // Multiplier A takes Ld in step 2 and Gd_re in step 3, multiplier B Gd_im
+  // in step 3. Each adds 128 lp or 128 gp with the rounding constant, since
+  // rnd(x, 7) + y = (x + 64 + 128 y) >> 7.
+  logic signed [21:0] difference_a;
+  logic signed [30:0] bias_a;
+  logic signed [30:0] bias_b;
+  logic signed [30:0] sum_a;
+  logic signed [30:0] sum_b;
+  logic signed [22:0] shifted_a;
+  logic signed [22:0] shifted_b;
+
+  assign difference_a = step[2] ? $signed({2'b00, k2}) - $signed({1'b0, ld_offset}) : operand_re;
+  assign bias_a       = (step[2] ? $signed(31'(held_lp)) : 31'(held_gp_re)) * 31'sd128 + 31'sd64;
+  assign bias_b       = 31'(held_gp_im) * 31'sd128 + 31'sd64;
+  assign sum_a        = $signed({1'b0, held_beta}) * difference_a + bias_a;
+  assign sum_b        = $signed({1'b0, held_beta}) * operand_im + bias_b;
+  assign shifted_a    = 23'(sum_a >>> 7);
+  assign shifted_b    = 23'(sum_b >>> 7);
 
   // Ld
+  logic        guard;
+  logic        held_guard;
   logic [20:0] ld;
   logic [20:0] held_ld;
 
-  assign ld = guard ? {4'd0, dc_lp} : 21'(rounded_a + 24'(dc_lp));
+  assign guard = k2 <= held_ih;
+  assign ld    = guard ? {4'd0, held_lp} : 21'(shifted_a);
 
   always_ff @(posedge gated_clk) begin
-    if (step[1]) begin
+    if (step[2]) begin
       held_ld    <= ld;
       held_guard <= guard;
     end
@@ -258,27 +272,26 @@ module epd_damping (
   logic [4:0]  held_shift;
 
   assign ld_length   = bit_length(held_ld);
-  assign cap_length  = bit_length({5'd0, dc_cap});
+  assign cap_length  = bit_length({5'd0, held_cap});
   assign first_shift = ld_length > cap_length ? ld_length - cap_length : 5'd0;
-  assign shift       = (held_ld >> first_shift) <= {5'd0, dc_cap} ? first_shift : first_shift + 5'd1;
+  assign shift       = (held_ld >> first_shift) <= {5'd0, held_cap} ? first_shift : first_shift + 5'd1;
 
   // Gd
   logic signed [22:0] gd_re;
   logic signed [22:0] gd_im;
   logic signed [22:0] held_gd_re;
   logic signed [22:0] held_gd_im;
+  logic               write_flag;
 
-  assign gd_re = held_guard ? 23'($signed(dc_gp_re)) : 23'(rounded_a + 24'($signed(dc_gp_re)));
-  assign gd_im = held_guard ? 23'($signed(dc_gp_im)) : 23'(rounded_b + 24'($signed(dc_gp_im)));
-
-  logic [6:0] held_address;
+  assign gd_re = held_guard ? 23'(held_gp_re) : 23'(shifted_a);
+  assign gd_im = held_guard ? 23'(held_gp_im) : 23'(shifted_b);
 
   always_ff @(posedge gated_clk) begin
-    if (step[2]) begin
-      held_shift   <= shift;
-      held_gd_re   <= gd_re;
-      held_gd_im   <= gd_im;
-      held_address <= {dc_half, dc_slot, dc_layer};
+    if (step[3]) begin
+      held_shift <= shift;
+      held_gd_re <= gd_re;
+      held_gd_im <= gd_im;
+      write_flag <= late_flag[row(late_read)];
     end
   end
 
@@ -286,10 +299,11 @@ module epd_damping (
   // Write
   // ---------------------------------------------------------------------------
 
+  // The shifts run in the write cycle, from registers into the store's
+  // inputs, so that the read registers add no cycle to the path.
   logic [17:0] mean_re;
   logic [17:0] mean_im;
   logic [17:0] precision;
-  logic        write_flag;
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin
@@ -299,16 +313,11 @@ module epd_damping (
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (step[3]) begin
-      prior_waddr <= held_address;
-      mean_re     <= saturate_18(held_gd_re >>> held_shift);
-      mean_im     <= saturate_18(held_gd_im >>> held_shift);
-      precision   <= 18'(held_ld >> held_shift);
-      write_flag  <= late_flag[row(late_read)];
-    end
-  end
+  assign mean_re   = saturate_18(held_gd_re >>> held_shift);
+  assign mean_im   = saturate_18(held_gd_im >>> held_shift);
+  assign precision = 18'(held_ld >> held_shift);
 
+  assign prior_waddr      = held_address;
   assign prior_mean_wdata = {28'd0, mean_im, mean_re};
   assign prior_prec_wdata = {45'd0, write_flag, precision};
   assign prior_done_valid = prior_we;

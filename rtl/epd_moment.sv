@@ -342,10 +342,27 @@ module epd_moment (
                             fraction >> excess[9:6] : 16'd0;
   end
 
+  // The operand signs and the modulation class of stage 4 are decoded here,
+  // with a copy of the class, 64-QAM and 16-QAM, for each sum that uses it,
+  // so that stage 4 starts from registers of small fan-out.
+  logic [3:0] sign;
+  logic [1:0] class_next;
+
+  for (genvar engine = 0; engine < 4; engine++) begin : g_sign
+    assign sign[engine] = stage2_negative ^ level_far(stage2_modulation, engine, stage2_slot[0]);
+  end
+
+  assign class_next[1] = stage2_modulation != MOD_QPSK && stage2_modulation != MOD_QAM16;
+  assign class_next[0] = stage2_modulation == MOD_QAM16;
+
   logic        stage3_valid;
   logic [1:0]  stage3_slot;
-  logic [1:0]  stage3_modulation;
-  logic        stage3_negative;
+  logic [1:0]  stage3_a1_class;
+  logic        stage3_c1_qam16;
+  logic [1:0]  stage3_a2_class;
+  logic [1:0]  stage3_c2_class;
+  logic [6:0]  stage3_a1_negate;
+  logic [1:0]  stage3_c1_negate;
   logic [15:0] stage3_weight [4];
 
   always_ff @(posedge gated_clk) begin
@@ -357,10 +374,14 @@ module epd_moment (
   end
 
   always_ff @(posedge gated_clk) begin
-    stage3_slot       <= stage2_slot;
-    stage3_modulation <= stage2_modulation;
-    stage3_negative   <= stage2_negative;
-    stage3_weight     <= weight;
+    stage3_slot      <= stage2_slot;
+    stage3_a1_class  <= class_next;
+    stage3_c1_qam16  <= class_next[0];
+    stage3_a2_class  <= class_next;
+    stage3_c2_class  <= class_next;
+    stage3_a1_negate <= {sign[3], sign[3] ^ class_next[1], sign[2], sign[2], sign[1], sign[1], sign[0]};
+    stage3_c1_negate <= {!sign[3], !sign[1]};
+    stage3_weight    <= weight;
   end
 
   // ---------------------------------------------------------------------------
@@ -371,62 +392,105 @@ module epd_moment (
   // C2 = sum w c2, with sum w L = K1 A1 + C1 and sum w L^2 / 8192 rounded =
   // K2 A2 + C2 for the constants K1, K2 of the modulation. The sign is that
   // of the level.
-  logic [18:0]        term_w;
-  logic signed [21:0] term_a1;
-  logic signed [17:0] term_c1;
-  logic [23:0]        term_a2;
-  logic [19:0]        term_c2;
+  //
+  // The multiples are sums of shifted weights (m = 3 = 1 + 2, 5 = 1 + 4,
+  // 7 = 8 - 1, n = 9 = 1 + 8, 25 = 1 + 8 + 16, 49 = 1 + 16 + 32), and an
+  // operand of negative sign enters as its complement plus one, so that each
+  // sum is one adder tree without an add-or-subtract choice inside it. A1 and
+  // A2 leave stage 4 as two part sums, which stage 5 adds into its sums.
+  logic [18:0] w          [4];
+  logic [18:0] a1_operand [7];
+  logic [17:0] c1_operand [2];
+  logic [22:0] a2_operand [9];
+  logic [19:0] c2_operand [5];
+
+  for (genvar engine = 0; engine < 4; engine++) begin : g_term
+    assign w[engine] = 19'(stage3_weight[engine]);
+  end
+
+  // A1, m = 1, 3, 5, 7 by engine in 64-QAM and 1, 3 in 16-QAM
+  assign a1_operand[0] = w[0];
+  assign a1_operand[1] = w[1];
+  assign a1_operand[2] = stage3_a1_class != 2'd0 ? w[1] << 1 : 19'd0;
+  assign a1_operand[3] = w[2];
+  assign a1_operand[4] = stage3_a1_class[1] ? w[2] << 2 : 19'd0;
+  assign a1_operand[5] = w[3];
+  assign a1_operand[6] = stage3_a1_class[1] ? w[3] << 3 : stage3_a1_class[0] ? w[3] << 1 : 19'd0;
+
+  // C1, -w on the outer levels of 16-QAM
+  assign c1_operand[0] = stage3_c1_qam16 ? 18'(w[1]) : 18'd0;
+  assign c1_operand[1] = stage3_c1_qam16 ? 18'(w[3]) : 18'd0;
+
+  // A2, n = 1, 9, 25, 49 by engine in 64-QAM and 1, 9 in 16-QAM
+  assign a2_operand[0] = 23'(w[0]);
+  assign a2_operand[1] = 23'(w[1]);
+  assign a2_operand[2] = stage3_a2_class != 2'd0 ? 23'(w[1]) << 3 : 23'd0;
+  assign a2_operand[3] = 23'(w[2]);
+  assign a2_operand[4] = stage3_a2_class[1] ? 23'(w[2]) << 3 : 23'd0;
+  assign a2_operand[5] = stage3_a2_class[1] ? 23'(w[2]) << 4 : 23'd0;
+  assign a2_operand[6] = 23'(w[3]);
+  assign a2_operand[7] = stage3_a2_class[1] ? 23'(w[3]) << 4 : stage3_a2_class[0] ? 23'(w[3]) << 3 : 23'd0;
+  assign a2_operand[8] = stage3_a2_class[1] ? 23'(w[3]) << 5 : 23'd0;
+
+  // C2, 3 w on the outer levels of 16-QAM, w and 2 w on the outer two of 64-QAM
+  assign c2_operand[0] = stage3_c2_class[0] ? 20'(w[1]) : 20'd0;
+  assign c2_operand[1] = stage3_c2_class[0] ? 20'(w[1]) << 1 : 20'd0;
+  assign c2_operand[2] = stage3_c2_class[1] ? 20'(w[2]) : 20'd0;
+  assign c2_operand[3] = stage3_c2_class[0] ? 20'(w[3]) : 20'd0;
+  assign c2_operand[4] = stage3_c2_class != 2'd0 ? 20'(w[3]) << 1 : 20'd0;
+
+  // The low part of A1 holds engines 0 and 1 and stays below 4 x 65536 in
+  // magnitude, the high part below 14 x 65536. The low part of A2 holds its
+  // first four operands and stays below 11 x 65536, the high part below
+  // 73 x 65536. The parts are therefore narrower than the sums.
+  logic [18:0] term_w;
+  logic [18:0] term_a1_low;
+  logic [20:0] term_a1_high;
+  logic [17:0] term_c1;
+  logic [19:0] term_a2_low;
+  logic [22:0] term_a2_high;
+  logic [19:0] term_c2;
 
   always_comb begin
-    term_w  = '0;
-    term_a1 = '0;
+    term_w       = w[0] + w[1] + w[2] + w[3];
+    term_a1_low  = '0;
+    term_a1_high = '0;
+    for (int index = 0; index < 7; index++) begin
+      if (index < 3) begin
+        term_a1_low = term_a1_low + (a1_operand[index] ^ {19{stage3_a1_negate[index]}}) +
+                      19'(stage3_a1_negate[index]);
+      end else begin
+        term_a1_high = term_a1_high + (21'(a1_operand[index]) ^ {21{stage3_a1_negate[index]}}) +
+                       21'(stage3_a1_negate[index]);
+      end
+    end
     term_c1 = '0;
-    term_a2 = '0;
+    for (int index = 0; index < 2; index++) begin
+      term_c1 = term_c1 + (c1_operand[index] ^ {18{stage3_c1_negate[index]}}) + 18'(stage3_c1_negate[index]);
+    end
+    term_a2_low  = '0;
+    term_a2_high = '0;
+    for (int index = 0; index < 9; index++) begin
+      if (index < 4) begin
+        term_a2_low = term_a2_low + 20'(a2_operand[index]);
+      end else begin
+        term_a2_high = term_a2_high + a2_operand[index];
+      end
+    end
     term_c2 = '0;
-    for (int engine = 0; engine < 4; engine++) begin
-      logic [18:0]        w;
-      logic [21:0]        w_m;
-      logic [23:0]        w_n;
-      logic [19:0]        w_c2;
-      logic signed [17:0] w_c1;
-      logic               negative;
-
-      w        = 19'(stage3_weight[engine]);
-      negative = stage3_negative ^ level_far(stage3_modulation, engine, stage3_slot[0]);
-      case (stage3_modulation)
-        MOD_QPSK: begin
-          w_m  = 22'(w);
-          w_n  = 24'(w);
-          w_c1 = '0;
-          w_c2 = '0;
-        end
-        MOD_QAM16: begin
-          w_m  = engine % 2 == 1 ? 22'(w) * 22'd3 : 22'(w);
-          w_n  = engine % 2 == 1 ? 24'(w) * 24'd9 : 24'(w);
-          w_c1 = engine % 2 == 1 ? -18'($signed({1'b0, w[16:0]})) : 18'sd0;
-          w_c2 = engine % 2 == 1 ? 20'(w) * 20'd3 : 20'd0;
-        end
-        default: begin
-          w_m  = 22'(w) * 22'(2 * engine + 1);
-          w_n  = 24'(w) * 24'((2 * engine + 1) * (2 * engine + 1));
-          w_c1 = '0;
-          w_c2 = engine == 2 ? 20'(w) : engine == 3 ? 20'(w) << 1 : 20'd0;
-        end
-      endcase
-      term_w  = term_w + w;
-      term_a1 = negative ? term_a1 - $signed(w_m) : term_a1 + $signed(w_m);
-      term_c1 = negative ? term_c1 - w_c1 : term_c1 + w_c1;
-      term_a2 = term_a2 + w_n;
-      term_c2 = term_c2 + w_c2;
+    for (int index = 0; index < 5; index++) begin
+      term_c2 = term_c2 + c2_operand[index];
     end
   end
 
   logic        stage4_valid;
   logic        stage4_odd;
   logic [18:0] stage4_w;
-  logic [21:0] stage4_a1;
+  logic [18:0] stage4_a1_low;
+  logic [20:0] stage4_a1_high;
   logic [17:0] stage4_c1;
-  logic [23:0] stage4_a2;
+  logic [19:0] stage4_a2_low;
+  logic [22:0] stage4_a2_high;
   logic [19:0] stage4_c2;
 
   always_ff @(posedge gated_clk) begin
@@ -438,12 +502,14 @@ module epd_moment (
   end
 
   always_ff @(posedge gated_clk) begin
-    stage4_odd <= stage3_slot[0];
-    stage4_w   <= term_w;
-    stage4_a1  <= term_a1;
-    stage4_c1  <= term_c1;
-    stage4_a2  <= term_a2;
-    stage4_c2  <= term_c2;
+    stage4_odd     <= stage3_slot[0];
+    stage4_w       <= term_w;
+    stage4_a1_low  <= term_a1_low;
+    stage4_a1_high <= term_a1_high;
+    stage4_c1      <= term_c1;
+    stage4_a2_low  <= term_a2_low;
+    stage4_a2_high <= term_a2_high;
+    stage4_c2      <= term_c2;
   end
 
   logic [18:0]        sum_w;
@@ -455,9 +521,9 @@ module epd_moment (
   always_ff @(posedge gated_clk) begin
     if (stage4_valid) begin
       sum_w  <= (stage4_odd ? sum_w : 19'd4) + stage4_w;
-      sum_a1 <= (stage4_odd ? sum_a1 : 22'sd0) + $signed(stage4_a1);
+      sum_a1 <= (stage4_odd ? sum_a1 : 22'sd0) + 22'($signed(stage4_a1_low)) + 22'($signed(stage4_a1_high));
       sum_c1 <= (stage4_odd ? sum_c1 : 18'sd0) + $signed(stage4_c1);
-      sum_a2 <= (stage4_odd ? sum_a2 : 24'd0) + stage4_a2;
+      sum_a2 <= (stage4_odd ? sum_a2 : 24'd0) + 24'(stage4_a2_low) + 24'(stage4_a2_high);
       sum_c2 <= (stage4_odd ? sum_c2 : 20'd0) + stage4_c2;
     end
   end
@@ -820,6 +886,7 @@ module epd_moment (
   logic signed [6:0]  k2_need;
   logic signed [6:0]  k1_re_need;
   logic signed [6:0]  k1_im_need;
+  logic signed [6:0]  k_early_need;
   logic signed [6:0]  k_total;
   logic [5:0]         k_right;
   logic [1:0]         k_left;
@@ -830,12 +897,19 @@ module epd_moment (
   assign k2_need       = $signed({1'b0, unsigned_length(k_product[0])}) - 7'sd20;
   assign k1_re_need    = $signed({1'b0, unsigned_length(k_product[1][42] ? ~k_product[1] : k_product[1])}) - 7'sd19;
   assign k1_im_need    = $signed({1'b0, unsigned_length(k_product[2][42] ? ~k_product[2] : k_product[2])}) - 7'sd19;
-  assign k_total       = larger(larger(k_amount, k2_need), larger(k1_re_need, k1_im_need));
+  assign k_total       = larger(k_early_need, k1_im_need);
   assign k_right       = k_total[6] ? 6'd0 : k_total[5:0];
   assign k_left        = k_total[6] ? 2'(-k_total) : 2'd0;
   assign k2_value      = 20'((k_product[0] >> k_right) << k_left);
   assign k1_re_shifted = (48'(k_product[1]) >>> k_right) <<< k_left;
   assign k1_im_shifted = (48'(k_product[2]) >>> k_right) <<< k_left;
+
+  // K2 and K1_re are final in G+8, so their part of T is taken then.
+  always_ff @(posedge gated_clk) begin
+    if (k_at[8]) begin
+      k_early_need <= larger(k_amount, larger(k2_need, k1_re_need));
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Post store write and hand-off to the damping unit

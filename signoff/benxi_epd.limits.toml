@@ -70,3 +70,8 @@ load_ff = 5.0
 figure = "lane_cycles_per_subcarrier"
 value = "bench_subcarrier_interval_cycles * bench_lanes"
 max = 800
+
+# Outline, frozen at RTL freeze: 264.222 x 166.860 um die from 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 44090
