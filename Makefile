@@ -26,7 +26,7 @@ MACRO_NAMES := fakeram_256x64 fakeram7_128x64 fakeregfile_128x64 fakeregfile_64x
 CELL_LEFS   := $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
                $(foreach macro,$(MACRO_NAMES),$(KIT)/lef/$(macro).lef)
 
-.PHONY: all lib synth floorplan place early compliance check-floorplan power-sources image check-clock signoff check-bench test-checks ci clean
+.PHONY: all lib synth floorplan place early compliance check-floorplan power-sources ir-alignments drop-maps image check-clock signoff check-bench test-checks ci clean
 
 all: place
 
@@ -144,9 +144,39 @@ check-floorplan:
 	$(PYTHON) scripts/check_floorplan.py --config flow/config.mk --floorplan $(RESULTS)/2_floorplan.def \
 	    --placed $(PLACED_DEF) --lef $(CELL_LEFS)
 
-# Feed points for the [power] table of the sign-off configuration
+# Feed points for the [power] table of the sign-off configuration, at each
+# rail's worst alignment of the bump array (generated, committed)
+MACRO_LEFS    := $(foreach macro,$(MACRO_NAMES),$(KIT)/lef/$(macro).lef)
+POWER_SOURCES  = $(PYTHON) scripts/power_sources.py $(FINAL_DEF) --lef $(MACRO_LEFS)
+IR_OUT        := build/ir
+DIE_SIZE      := 264.222 166.860
 power-sources:
-	$(PYTHON) scripts/power_sources.py $(PLACED_DEF)
+	mkdir -p $(IR_OUT)
+	$(POWER_SOURCES) > $(IR_OUT)/worst.toml
+	$(PYTHON) scripts/signoff_variant.py signoff/$(DESIGN).toml --power $(IR_OUT)/worst.toml \
+	    --out signoff/$(DESIGN).toml
+
+# Static drop at other alignments of the bump array: offsets of the VDD array
+# in um, each with the sign-off's power and drop checks in a folder of its own
+IR_ALIGNMENTS ?= 14,4 0,0 25,25
+ir-alignments:
+	mkdir -p $(IR_OUT)
+	for alignment in $(IR_ALIGNMENTS); do \
+	    name=offset_$$(echo $$alignment | tr , _); \
+	    $(POWER_SOURCES) --offset $$(echo $$alignment | tr , ' ') > $(IR_OUT)/$$name.power.toml || exit 1; \
+	    $(PYTHON) scripts/signoff_variant.py signoff/$(DESIGN).toml --power $(IR_OUT)/$$name.power.toml \
+	        --out $(IR_OUT)/$$name.toml || exit 1; \
+	    $(SIGNOFF) run $(IR_OUT)/$$name.toml --only power,ir -j $(THREADS) --out $(IR_OUT)/$$name || status=1; \
+	done; exit $${status:-0}
+
+# Pictures of the static drop of each rail from a sign-off run (generated, committed)
+DROP_RUN  ?= build/signoff/$(DESIGN)
+DROP_NAME ?= power_grid
+drop-maps:
+	$(PYTHON) scripts/drop_map.py $(DROP_RUN)/ir/VDD.voltage.csv --supply 0.7 --scale-mv 21 \
+	    --die $(DIE_SIZE) --bin 1.08 --out runs/images/$(DROP_NAME)_vdd_drop.png
+	$(PYTHON) scripts/drop_map.py $(DROP_RUN)/ir/VSS.voltage.csv --supply 0 --scale-mv 21 \
+	    --die $(DIE_SIZE) --bin 1.08 --out runs/images/$(DROP_NAME)_vss_drop.png
 
 # Small picture of the routed design for the README (generated, committed)
 IMAGE_DEF ?= $(RESULTS)/6_final.def

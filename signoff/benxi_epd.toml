@@ -101,109 +101,588 @@ reason = "scan flops are swapped after the floorplan and stitched after global p
 # ---------------------------------------------------------------------------
 
 # Sign-off feeds each rail at the points on its M9 straps under the assumed bump pads.
-# Feed points written by scripts/power_sources.py: 16 um pads, 50 um apart for each rail
+# Feed points written by scripts/power_sources.py: 16 um pads, 50 um apart for each rail, points every 2 um on the M9 straps under each pad
 [power]
 mode = "func"
+# VDD: array offset 49 18 um, 15 pads, farthest macro 53.0 um from a pad
 sources.VDD = [
-    ["M9", 6.160, 21.151],
-    ["M9", 6.160, 27.151],
-    ["M9", 6.160, 33.151],
-    ["M9", 6.160, 71.151],
-    ["M9", 6.160, 77.151],
-    ["M9", 6.160, 83.151],
-    ["M9", 6.160, 121.151],
-    ["M9", 6.160, 127.151],
-    ["M9", 6.160, 133.151],
-    ["M9", 56.160, 21.151],
-    ["M9", 56.160, 27.151],
-    ["M9", 56.160, 33.151],
-    ["M9", 56.160, 71.151],
-    ["M9", 56.160, 77.151],
-    ["M9", 56.160, 83.151],
-    ["M9", 56.160, 121.151],
-    ["M9", 56.160, 127.151],
-    ["M9", 56.160, 133.151],
-    ["M9", 106.160, 21.151],
-    ["M9", 106.160, 27.151],
-    ["M9", 106.160, 33.151],
-    ["M9", 106.160, 71.151],
-    ["M9", 106.160, 77.151],
-    ["M9", 106.160, 83.151],
-    ["M9", 106.160, 121.151],
-    ["M9", 106.160, 127.151],
-    ["M9", 106.160, 133.151],
-    ["M9", 156.160, 21.151],
-    ["M9", 156.160, 27.151],
-    ["M9", 156.160, 33.151],
-    ["M9", 156.160, 71.151],
-    ["M9", 156.160, 77.151],
-    ["M9", 156.160, 83.151],
-    ["M9", 156.160, 121.151],
-    ["M9", 156.160, 127.151],
-    ["M9", 156.160, 133.151],
-    ["M9", 206.160, 21.151],
-    ["M9", 206.160, 27.151],
-    ["M9", 206.160, 33.151],
-    ["M9", 206.160, 71.151],
-    ["M9", 206.160, 77.151],
-    ["M9", 206.160, 83.151],
-    ["M9", 206.160, 121.151],
-    ["M9", 206.160, 127.151],
-    ["M9", 206.160, 133.151],
-    ["M9", 256.160, 21.151],
-    ["M9", 256.160, 27.151],
-    ["M9", 256.160, 33.151],
-    ["M9", 256.160, 71.151],
-    ["M9", 256.160, 77.151],
-    ["M9", 256.160, 83.151],
-    ["M9", 256.160, 121.151],
-    ["M9", 256.160, 127.151],
-    ["M9", 256.160, 133.151],
+    ["M9", 51.160, 11.000],
+    ["M9", 51.160, 13.000],
+    ["M9", 51.160, 15.000],
+    ["M9", 51.160, 17.000],
+    ["M9", 51.160, 19.000],
+    ["M9", 51.160, 21.000],
+    ["M9", 51.160, 23.000],
+    ["M9", 51.160, 25.000],
+    ["M9", 45.160, 11.000],
+    ["M9", 45.160, 13.000],
+    ["M9", 45.160, 15.000],
+    ["M9", 45.160, 17.000],
+    ["M9", 45.160, 19.000],
+    ["M9", 45.160, 21.000],
+    ["M9", 45.160, 23.000],
+    ["M9", 45.160, 25.000],
+    ["M9", 51.160, 61.000],
+    ["M9", 51.160, 63.000],
+    ["M9", 51.160, 65.000],
+    ["M9", 51.160, 67.000],
+    ["M9", 51.160, 69.000],
+    ["M9", 51.160, 71.000],
+    ["M9", 51.160, 73.000],
+    ["M9", 51.160, 75.000],
+    ["M9", 45.160, 61.000],
+    ["M9", 45.160, 63.000],
+    ["M9", 45.160, 65.000],
+    ["M9", 45.160, 67.000],
+    ["M9", 45.160, 69.000],
+    ["M9", 45.160, 71.000],
+    ["M9", 45.160, 73.000],
+    ["M9", 45.160, 75.000],
+    ["M9", 51.160, 111.000],
+    ["M9", 51.160, 113.000],
+    ["M9", 51.160, 115.000],
+    ["M9", 51.160, 117.000],
+    ["M9", 51.160, 119.000],
+    ["M9", 51.160, 121.000],
+    ["M9", 51.160, 123.000],
+    ["M9", 51.160, 125.000],
+    ["M9", 45.160, 111.000],
+    ["M9", 45.160, 113.000],
+    ["M9", 45.160, 115.000],
+    ["M9", 45.160, 117.000],
+    ["M9", 45.160, 119.000],
+    ["M9", 45.160, 121.000],
+    ["M9", 45.160, 123.000],
+    ["M9", 45.160, 125.000],
+    ["M9", 105.160, 11.000],
+    ["M9", 105.160, 13.000],
+    ["M9", 105.160, 15.000],
+    ["M9", 105.160, 17.000],
+    ["M9", 105.160, 19.000],
+    ["M9", 105.160, 21.000],
+    ["M9", 105.160, 23.000],
+    ["M9", 105.160, 25.000],
+    ["M9", 99.160, 11.000],
+    ["M9", 99.160, 13.000],
+    ["M9", 99.160, 15.000],
+    ["M9", 99.160, 17.000],
+    ["M9", 99.160, 19.000],
+    ["M9", 99.160, 21.000],
+    ["M9", 99.160, 23.000],
+    ["M9", 99.160, 25.000],
+    ["M9", 93.160, 11.000],
+    ["M9", 93.160, 13.000],
+    ["M9", 93.160, 15.000],
+    ["M9", 93.160, 17.000],
+    ["M9", 93.160, 19.000],
+    ["M9", 93.160, 21.000],
+    ["M9", 93.160, 23.000],
+    ["M9", 93.160, 25.000],
+    ["M9", 105.160, 61.000],
+    ["M9", 105.160, 63.000],
+    ["M9", 105.160, 65.000],
+    ["M9", 105.160, 67.000],
+    ["M9", 105.160, 69.000],
+    ["M9", 105.160, 71.000],
+    ["M9", 105.160, 73.000],
+    ["M9", 105.160, 75.000],
+    ["M9", 99.160, 61.000],
+    ["M9", 99.160, 63.000],
+    ["M9", 99.160, 65.000],
+    ["M9", 99.160, 67.000],
+    ["M9", 99.160, 69.000],
+    ["M9", 99.160, 71.000],
+    ["M9", 99.160, 73.000],
+    ["M9", 99.160, 75.000],
+    ["M9", 93.160, 61.000],
+    ["M9", 93.160, 63.000],
+    ["M9", 93.160, 65.000],
+    ["M9", 93.160, 67.000],
+    ["M9", 93.160, 69.000],
+    ["M9", 93.160, 71.000],
+    ["M9", 93.160, 73.000],
+    ["M9", 93.160, 75.000],
+    ["M9", 105.160, 111.000],
+    ["M9", 105.160, 113.000],
+    ["M9", 105.160, 115.000],
+    ["M9", 105.160, 117.000],
+    ["M9", 105.160, 119.000],
+    ["M9", 105.160, 121.000],
+    ["M9", 105.160, 123.000],
+    ["M9", 105.160, 125.000],
+    ["M9", 99.160, 111.000],
+    ["M9", 99.160, 113.000],
+    ["M9", 99.160, 115.000],
+    ["M9", 99.160, 117.000],
+    ["M9", 99.160, 119.000],
+    ["M9", 99.160, 121.000],
+    ["M9", 99.160, 123.000],
+    ["M9", 99.160, 125.000],
+    ["M9", 93.160, 111.000],
+    ["M9", 93.160, 113.000],
+    ["M9", 93.160, 115.000],
+    ["M9", 93.160, 117.000],
+    ["M9", 93.160, 119.000],
+    ["M9", 93.160, 121.000],
+    ["M9", 93.160, 123.000],
+    ["M9", 93.160, 125.000],
+    ["M9", 153.160, 11.000],
+    ["M9", 153.160, 13.000],
+    ["M9", 153.160, 15.000],
+    ["M9", 153.160, 17.000],
+    ["M9", 153.160, 19.000],
+    ["M9", 153.160, 21.000],
+    ["M9", 153.160, 23.000],
+    ["M9", 153.160, 25.000],
+    ["M9", 147.160, 11.000],
+    ["M9", 147.160, 13.000],
+    ["M9", 147.160, 15.000],
+    ["M9", 147.160, 17.000],
+    ["M9", 147.160, 19.000],
+    ["M9", 147.160, 21.000],
+    ["M9", 147.160, 23.000],
+    ["M9", 147.160, 25.000],
+    ["M9", 153.160, 61.000],
+    ["M9", 153.160, 63.000],
+    ["M9", 153.160, 65.000],
+    ["M9", 153.160, 67.000],
+    ["M9", 153.160, 69.000],
+    ["M9", 153.160, 71.000],
+    ["M9", 153.160, 73.000],
+    ["M9", 153.160, 75.000],
+    ["M9", 147.160, 61.000],
+    ["M9", 147.160, 63.000],
+    ["M9", 147.160, 65.000],
+    ["M9", 147.160, 67.000],
+    ["M9", 147.160, 69.000],
+    ["M9", 147.160, 71.000],
+    ["M9", 147.160, 73.000],
+    ["M9", 147.160, 75.000],
+    ["M9", 153.160, 111.000],
+    ["M9", 153.160, 113.000],
+    ["M9", 153.160, 115.000],
+    ["M9", 153.160, 117.000],
+    ["M9", 153.160, 119.000],
+    ["M9", 153.160, 121.000],
+    ["M9", 153.160, 123.000],
+    ["M9", 153.160, 125.000],
+    ["M9", 147.160, 111.000],
+    ["M9", 147.160, 113.000],
+    ["M9", 147.160, 115.000],
+    ["M9", 147.160, 117.000],
+    ["M9", 147.160, 119.000],
+    ["M9", 147.160, 121.000],
+    ["M9", 147.160, 123.000],
+    ["M9", 147.160, 125.000],
+    ["M9", 201.160, 11.000],
+    ["M9", 201.160, 13.000],
+    ["M9", 201.160, 15.000],
+    ["M9", 201.160, 17.000],
+    ["M9", 201.160, 19.000],
+    ["M9", 201.160, 21.000],
+    ["M9", 201.160, 23.000],
+    ["M9", 201.160, 25.000],
+    ["M9", 195.160, 11.000],
+    ["M9", 195.160, 13.000],
+    ["M9", 195.160, 15.000],
+    ["M9", 195.160, 17.000],
+    ["M9", 195.160, 19.000],
+    ["M9", 195.160, 21.000],
+    ["M9", 195.160, 23.000],
+    ["M9", 195.160, 25.000],
+    ["M9", 201.160, 61.000],
+    ["M9", 201.160, 63.000],
+    ["M9", 201.160, 65.000],
+    ["M9", 201.160, 67.000],
+    ["M9", 201.160, 69.000],
+    ["M9", 201.160, 71.000],
+    ["M9", 201.160, 73.000],
+    ["M9", 201.160, 75.000],
+    ["M9", 195.160, 61.000],
+    ["M9", 195.160, 63.000],
+    ["M9", 195.160, 65.000],
+    ["M9", 195.160, 67.000],
+    ["M9", 195.160, 69.000],
+    ["M9", 195.160, 71.000],
+    ["M9", 195.160, 73.000],
+    ["M9", 195.160, 75.000],
+    ["M9", 201.160, 111.000],
+    ["M9", 201.160, 113.000],
+    ["M9", 201.160, 115.000],
+    ["M9", 201.160, 117.000],
+    ["M9", 201.160, 119.000],
+    ["M9", 201.160, 121.000],
+    ["M9", 201.160, 123.000],
+    ["M9", 201.160, 125.000],
+    ["M9", 195.160, 111.000],
+    ["M9", 195.160, 113.000],
+    ["M9", 195.160, 115.000],
+    ["M9", 195.160, 117.000],
+    ["M9", 195.160, 119.000],
+    ["M9", 195.160, 121.000],
+    ["M9", 195.160, 123.000],
+    ["M9", 195.160, 125.000],
+    ["M9", 255.160, 11.000],
+    ["M9", 255.160, 13.000],
+    ["M9", 255.160, 15.000],
+    ["M9", 255.160, 17.000],
+    ["M9", 255.160, 19.000],
+    ["M9", 255.160, 21.000],
+    ["M9", 255.160, 23.000],
+    ["M9", 255.160, 25.000],
+    ["M9", 249.160, 11.000],
+    ["M9", 249.160, 13.000],
+    ["M9", 249.160, 15.000],
+    ["M9", 249.160, 17.000],
+    ["M9", 249.160, 19.000],
+    ["M9", 249.160, 21.000],
+    ["M9", 249.160, 23.000],
+    ["M9", 249.160, 25.000],
+    ["M9", 243.160, 11.000],
+    ["M9", 243.160, 13.000],
+    ["M9", 243.160, 15.000],
+    ["M9", 243.160, 17.000],
+    ["M9", 243.160, 19.000],
+    ["M9", 243.160, 21.000],
+    ["M9", 243.160, 23.000],
+    ["M9", 243.160, 25.000],
+    ["M9", 255.160, 61.000],
+    ["M9", 255.160, 63.000],
+    ["M9", 255.160, 65.000],
+    ["M9", 255.160, 67.000],
+    ["M9", 255.160, 69.000],
+    ["M9", 255.160, 71.000],
+    ["M9", 255.160, 73.000],
+    ["M9", 255.160, 75.000],
+    ["M9", 249.160, 61.000],
+    ["M9", 249.160, 63.000],
+    ["M9", 249.160, 65.000],
+    ["M9", 249.160, 67.000],
+    ["M9", 249.160, 69.000],
+    ["M9", 249.160, 71.000],
+    ["M9", 249.160, 73.000],
+    ["M9", 249.160, 75.000],
+    ["M9", 243.160, 61.000],
+    ["M9", 243.160, 63.000],
+    ["M9", 243.160, 65.000],
+    ["M9", 243.160, 67.000],
+    ["M9", 243.160, 69.000],
+    ["M9", 243.160, 71.000],
+    ["M9", 243.160, 73.000],
+    ["M9", 243.160, 75.000],
+    ["M9", 255.160, 111.000],
+    ["M9", 255.160, 113.000],
+    ["M9", 255.160, 115.000],
+    ["M9", 255.160, 117.000],
+    ["M9", 255.160, 119.000],
+    ["M9", 255.160, 121.000],
+    ["M9", 255.160, 123.000],
+    ["M9", 255.160, 125.000],
+    ["M9", 249.160, 111.000],
+    ["M9", 249.160, 113.000],
+    ["M9", 249.160, 115.000],
+    ["M9", 249.160, 117.000],
+    ["M9", 249.160, 119.000],
+    ["M9", 249.160, 121.000],
+    ["M9", 249.160, 123.000],
+    ["M9", 249.160, 125.000],
+    ["M9", 243.160, 111.000],
+    ["M9", 243.160, 113.000],
+    ["M9", 243.160, 115.000],
+    ["M9", 243.160, 117.000],
+    ["M9", 243.160, 119.000],
+    ["M9", 243.160, 121.000],
+    ["M9", 243.160, 123.000],
+    ["M9", 243.160, 125.000],
 ]
+# VSS: array offset 24 43 um, 15 pads, farthest macro 53.0 um from a pad
 sources.VSS = [
-    ["M9", 43.660, 46.151],
-    ["M9", 43.660, 52.151],
-    ["M9", 43.660, 58.151],
-    ["M9", 43.660, 96.151],
-    ["M9", 43.660, 102.151],
-    ["M9", 43.660, 108.151],
-    ["M9", 43.660, 146.151],
-    ["M9", 43.660, 152.151],
-    ["M9", 43.660, 158.151],
-    ["M9", 93.660, 46.151],
-    ["M9", 93.660, 52.151],
-    ["M9", 93.660, 58.151],
-    ["M9", 93.660, 96.151],
-    ["M9", 93.660, 102.151],
-    ["M9", 93.660, 108.151],
-    ["M9", 93.660, 146.151],
-    ["M9", 93.660, 152.151],
-    ["M9", 93.660, 158.151],
-    ["M9", 143.660, 46.151],
-    ["M9", 143.660, 52.151],
-    ["M9", 143.660, 58.151],
-    ["M9", 143.660, 96.151],
-    ["M9", 143.660, 102.151],
-    ["M9", 143.660, 108.151],
-    ["M9", 143.660, 146.151],
-    ["M9", 143.660, 152.151],
-    ["M9", 143.660, 158.151],
-    ["M9", 193.660, 46.151],
-    ["M9", 193.660, 52.151],
-    ["M9", 193.660, 58.151],
-    ["M9", 193.660, 96.151],
-    ["M9", 193.660, 102.151],
-    ["M9", 193.660, 108.151],
-    ["M9", 193.660, 146.151],
-    ["M9", 193.660, 152.151],
-    ["M9", 193.660, 158.151],
-    ["M9", 243.660, 46.151],
-    ["M9", 243.660, 52.151],
-    ["M9", 243.660, 58.151],
-    ["M9", 243.660, 96.151],
-    ["M9", 243.660, 102.151],
-    ["M9", 243.660, 108.151],
-    ["M9", 243.660, 146.151],
-    ["M9", 243.660, 152.151],
-    ["M9", 243.660, 158.151],
+    ["M9", 54.160, 11.000],
+    ["M9", 54.160, 13.000],
+    ["M9", 54.160, 15.000],
+    ["M9", 54.160, 17.000],
+    ["M9", 54.160, 19.000],
+    ["M9", 54.160, 21.000],
+    ["M9", 54.160, 23.000],
+    ["M9", 54.160, 25.000],
+    ["M9", 48.160, 11.000],
+    ["M9", 48.160, 13.000],
+    ["M9", 48.160, 15.000],
+    ["M9", 48.160, 17.000],
+    ["M9", 48.160, 19.000],
+    ["M9", 48.160, 21.000],
+    ["M9", 48.160, 23.000],
+    ["M9", 48.160, 25.000],
+    ["M9", 42.160, 11.000],
+    ["M9", 42.160, 13.000],
+    ["M9", 42.160, 15.000],
+    ["M9", 42.160, 17.000],
+    ["M9", 42.160, 19.000],
+    ["M9", 42.160, 21.000],
+    ["M9", 42.160, 23.000],
+    ["M9", 42.160, 25.000],
+    ["M9", 54.160, 61.000],
+    ["M9", 54.160, 63.000],
+    ["M9", 54.160, 65.000],
+    ["M9", 54.160, 67.000],
+    ["M9", 54.160, 69.000],
+    ["M9", 54.160, 71.000],
+    ["M9", 54.160, 73.000],
+    ["M9", 54.160, 75.000],
+    ["M9", 48.160, 61.000],
+    ["M9", 48.160, 63.000],
+    ["M9", 48.160, 65.000],
+    ["M9", 48.160, 67.000],
+    ["M9", 48.160, 69.000],
+    ["M9", 48.160, 71.000],
+    ["M9", 48.160, 73.000],
+    ["M9", 48.160, 75.000],
+    ["M9", 42.160, 61.000],
+    ["M9", 42.160, 63.000],
+    ["M9", 42.160, 65.000],
+    ["M9", 42.160, 67.000],
+    ["M9", 42.160, 69.000],
+    ["M9", 42.160, 71.000],
+    ["M9", 42.160, 73.000],
+    ["M9", 42.160, 75.000],
+    ["M9", 54.160, 111.000],
+    ["M9", 54.160, 113.000],
+    ["M9", 54.160, 115.000],
+    ["M9", 54.160, 117.000],
+    ["M9", 54.160, 119.000],
+    ["M9", 54.160, 121.000],
+    ["M9", 54.160, 123.000],
+    ["M9", 54.160, 125.000],
+    ["M9", 48.160, 111.000],
+    ["M9", 48.160, 113.000],
+    ["M9", 48.160, 115.000],
+    ["M9", 48.160, 117.000],
+    ["M9", 48.160, 119.000],
+    ["M9", 48.160, 121.000],
+    ["M9", 48.160, 123.000],
+    ["M9", 48.160, 125.000],
+    ["M9", 42.160, 111.000],
+    ["M9", 42.160, 113.000],
+    ["M9", 42.160, 115.000],
+    ["M9", 42.160, 117.000],
+    ["M9", 42.160, 119.000],
+    ["M9", 42.160, 121.000],
+    ["M9", 42.160, 123.000],
+    ["M9", 42.160, 125.000],
+    ["M9", 102.160, 11.000],
+    ["M9", 102.160, 13.000],
+    ["M9", 102.160, 15.000],
+    ["M9", 102.160, 17.000],
+    ["M9", 102.160, 19.000],
+    ["M9", 102.160, 21.000],
+    ["M9", 102.160, 23.000],
+    ["M9", 102.160, 25.000],
+    ["M9", 96.160, 11.000],
+    ["M9", 96.160, 13.000],
+    ["M9", 96.160, 15.000],
+    ["M9", 96.160, 17.000],
+    ["M9", 96.160, 19.000],
+    ["M9", 96.160, 21.000],
+    ["M9", 96.160, 23.000],
+    ["M9", 96.160, 25.000],
+    ["M9", 102.160, 61.000],
+    ["M9", 102.160, 63.000],
+    ["M9", 102.160, 65.000],
+    ["M9", 102.160, 67.000],
+    ["M9", 102.160, 69.000],
+    ["M9", 102.160, 71.000],
+    ["M9", 102.160, 73.000],
+    ["M9", 102.160, 75.000],
+    ["M9", 96.160, 61.000],
+    ["M9", 96.160, 63.000],
+    ["M9", 96.160, 65.000],
+    ["M9", 96.160, 67.000],
+    ["M9", 96.160, 69.000],
+    ["M9", 96.160, 71.000],
+    ["M9", 96.160, 73.000],
+    ["M9", 96.160, 75.000],
+    ["M9", 102.160, 111.000],
+    ["M9", 102.160, 113.000],
+    ["M9", 102.160, 115.000],
+    ["M9", 102.160, 117.000],
+    ["M9", 102.160, 119.000],
+    ["M9", 102.160, 121.000],
+    ["M9", 102.160, 123.000],
+    ["M9", 102.160, 125.000],
+    ["M9", 96.160, 111.000],
+    ["M9", 96.160, 113.000],
+    ["M9", 96.160, 115.000],
+    ["M9", 96.160, 117.000],
+    ["M9", 96.160, 119.000],
+    ["M9", 96.160, 121.000],
+    ["M9", 96.160, 123.000],
+    ["M9", 96.160, 125.000],
+    ["M9", 150.160, 11.000],
+    ["M9", 150.160, 13.000],
+    ["M9", 150.160, 15.000],
+    ["M9", 150.160, 17.000],
+    ["M9", 150.160, 19.000],
+    ["M9", 150.160, 21.000],
+    ["M9", 150.160, 23.000],
+    ["M9", 150.160, 25.000],
+    ["M9", 144.160, 11.000],
+    ["M9", 144.160, 13.000],
+    ["M9", 144.160, 15.000],
+    ["M9", 144.160, 17.000],
+    ["M9", 144.160, 19.000],
+    ["M9", 144.160, 21.000],
+    ["M9", 144.160, 23.000],
+    ["M9", 144.160, 25.000],
+    ["M9", 150.160, 61.000],
+    ["M9", 150.160, 63.000],
+    ["M9", 150.160, 65.000],
+    ["M9", 150.160, 67.000],
+    ["M9", 150.160, 69.000],
+    ["M9", 150.160, 71.000],
+    ["M9", 150.160, 73.000],
+    ["M9", 150.160, 75.000],
+    ["M9", 144.160, 61.000],
+    ["M9", 144.160, 63.000],
+    ["M9", 144.160, 65.000],
+    ["M9", 144.160, 67.000],
+    ["M9", 144.160, 69.000],
+    ["M9", 144.160, 71.000],
+    ["M9", 144.160, 73.000],
+    ["M9", 144.160, 75.000],
+    ["M9", 150.160, 111.000],
+    ["M9", 150.160, 113.000],
+    ["M9", 150.160, 115.000],
+    ["M9", 150.160, 117.000],
+    ["M9", 150.160, 119.000],
+    ["M9", 150.160, 121.000],
+    ["M9", 150.160, 123.000],
+    ["M9", 150.160, 125.000],
+    ["M9", 144.160, 111.000],
+    ["M9", 144.160, 113.000],
+    ["M9", 144.160, 115.000],
+    ["M9", 144.160, 117.000],
+    ["M9", 144.160, 119.000],
+    ["M9", 144.160, 121.000],
+    ["M9", 144.160, 123.000],
+    ["M9", 144.160, 125.000],
+    ["M9", 204.160, 11.000],
+    ["M9", 204.160, 13.000],
+    ["M9", 204.160, 15.000],
+    ["M9", 204.160, 17.000],
+    ["M9", 204.160, 19.000],
+    ["M9", 204.160, 21.000],
+    ["M9", 204.160, 23.000],
+    ["M9", 204.160, 25.000],
+    ["M9", 198.160, 11.000],
+    ["M9", 198.160, 13.000],
+    ["M9", 198.160, 15.000],
+    ["M9", 198.160, 17.000],
+    ["M9", 198.160, 19.000],
+    ["M9", 198.160, 21.000],
+    ["M9", 198.160, 23.000],
+    ["M9", 198.160, 25.000],
+    ["M9", 192.160, 11.000],
+    ["M9", 192.160, 13.000],
+    ["M9", 192.160, 15.000],
+    ["M9", 192.160, 17.000],
+    ["M9", 192.160, 19.000],
+    ["M9", 192.160, 21.000],
+    ["M9", 192.160, 23.000],
+    ["M9", 192.160, 25.000],
+    ["M9", 204.160, 61.000],
+    ["M9", 204.160, 63.000],
+    ["M9", 204.160, 65.000],
+    ["M9", 204.160, 67.000],
+    ["M9", 204.160, 69.000],
+    ["M9", 204.160, 71.000],
+    ["M9", 204.160, 73.000],
+    ["M9", 204.160, 75.000],
+    ["M9", 198.160, 61.000],
+    ["M9", 198.160, 63.000],
+    ["M9", 198.160, 65.000],
+    ["M9", 198.160, 67.000],
+    ["M9", 198.160, 69.000],
+    ["M9", 198.160, 71.000],
+    ["M9", 198.160, 73.000],
+    ["M9", 198.160, 75.000],
+    ["M9", 192.160, 61.000],
+    ["M9", 192.160, 63.000],
+    ["M9", 192.160, 65.000],
+    ["M9", 192.160, 67.000],
+    ["M9", 192.160, 69.000],
+    ["M9", 192.160, 71.000],
+    ["M9", 192.160, 73.000],
+    ["M9", 192.160, 75.000],
+    ["M9", 204.160, 111.000],
+    ["M9", 204.160, 113.000],
+    ["M9", 204.160, 115.000],
+    ["M9", 204.160, 117.000],
+    ["M9", 204.160, 119.000],
+    ["M9", 204.160, 121.000],
+    ["M9", 204.160, 123.000],
+    ["M9", 204.160, 125.000],
+    ["M9", 198.160, 111.000],
+    ["M9", 198.160, 113.000],
+    ["M9", 198.160, 115.000],
+    ["M9", 198.160, 117.000],
+    ["M9", 198.160, 119.000],
+    ["M9", 198.160, 121.000],
+    ["M9", 198.160, 123.000],
+    ["M9", 198.160, 125.000],
+    ["M9", 192.160, 111.000],
+    ["M9", 192.160, 113.000],
+    ["M9", 192.160, 115.000],
+    ["M9", 192.160, 117.000],
+    ["M9", 192.160, 119.000],
+    ["M9", 192.160, 121.000],
+    ["M9", 192.160, 123.000],
+    ["M9", 192.160, 125.000],
+    ["M9", 252.160, 11.000],
+    ["M9", 252.160, 13.000],
+    ["M9", 252.160, 15.000],
+    ["M9", 252.160, 17.000],
+    ["M9", 252.160, 19.000],
+    ["M9", 252.160, 21.000],
+    ["M9", 252.160, 23.000],
+    ["M9", 252.160, 25.000],
+    ["M9", 246.160, 11.000],
+    ["M9", 246.160, 13.000],
+    ["M9", 246.160, 15.000],
+    ["M9", 246.160, 17.000],
+    ["M9", 246.160, 19.000],
+    ["M9", 246.160, 21.000],
+    ["M9", 246.160, 23.000],
+    ["M9", 246.160, 25.000],
+    ["M9", 252.160, 61.000],
+    ["M9", 252.160, 63.000],
+    ["M9", 252.160, 65.000],
+    ["M9", 252.160, 67.000],
+    ["M9", 252.160, 69.000],
+    ["M9", 252.160, 71.000],
+    ["M9", 252.160, 73.000],
+    ["M9", 252.160, 75.000],
+    ["M9", 246.160, 61.000],
+    ["M9", 246.160, 63.000],
+    ["M9", 246.160, 65.000],
+    ["M9", 246.160, 67.000],
+    ["M9", 246.160, 69.000],
+    ["M9", 246.160, 71.000],
+    ["M9", 246.160, 73.000],
+    ["M9", 246.160, 75.000],
+    ["M9", 252.160, 111.000],
+    ["M9", 252.160, 113.000],
+    ["M9", 252.160, 115.000],
+    ["M9", 252.160, 117.000],
+    ["M9", 252.160, 119.000],
+    ["M9", 252.160, 121.000],
+    ["M9", 252.160, 123.000],
+    ["M9", 252.160, 125.000],
+    ["M9", 246.160, 111.000],
+    ["M9", 246.160, 113.000],
+    ["M9", 246.160, 115.000],
+    ["M9", 246.160, 117.000],
+    ["M9", 246.160, 119.000],
+    ["M9", 246.160, 121.000],
+    ["M9", 246.160, 123.000],
+    ["M9", 246.160, 125.000],
 ]

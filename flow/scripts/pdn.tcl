@@ -21,9 +21,9 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 # Straps              layer     width           spacing           pitch          offset
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072  -pitch 5.40  -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096  -pitch 5.40  -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.352  -pitch 10.80 -offset 1.000
-add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 10.900 -pitch 25.00 -offset 4.000
-add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 10.900 -pitch 25.00 -offset 4.000
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156  -pitch 5.40  -offset 1.000
+add_pdn_stripe -grid core -layer M8 -width 1.800 -spacing 1.200  -pitch 6.00  -offset 1.000
+add_pdn_stripe -grid core -layer M9 -width 1.800 -spacing 1.200  -pitch 6.00  -offset 1.000
 
 # Vias
 add_pdn_connect -grid core -layers {M1 M2}
@@ -39,9 +39,15 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Macro grid
 # ---------------------------------------------------------------------------
 
-# M5 straps over each macro reach its M4 supply pins, which run across the macro.
+# Each macro draws 3 to 11 mA through its M4 supply pins, so M5, M6 and M7
+# straps over it run at half the core pitch or closer, and every crossing
+# down from M8 carries a via array.
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeram.* fakeregfile.*} \
     -halo {1.0 1.0 1.0 1.0}
-add_pdn_stripe -grid macros -layer M5 -width 0.120 -spacing 0.072 -pitch 2.70 -offset 0.600
+add_pdn_stripe -grid macros -layer M5 -width 0.120 -spacing 0.555 -pitch 1.35 -offset 0.300
+add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 1.062 -pitch 2.70 -offset 0.513
+add_pdn_stripe -grid macros -layer M7 -width 0.544 -spacing 0.806 -pitch 2.70 -offset 0.600
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid macros -layers {M7 M8}
