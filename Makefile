@@ -26,7 +26,7 @@ MACRO_NAMES := fakeram_256x64 fakeram7_128x64 fakeregfile_128x64 fakeregfile_64x
 CELL_LEFS   := $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
                $(foreach macro,$(MACRO_NAMES),$(KIT)/lef/$(macro).lef)
 
-.PHONY: all lib synth floorplan place early compliance check-floorplan power-sources image check-clock signoff check-bench test-checks ci clean
+.PHONY: all lib synth floorplan place early compliance check-floorplan power-sources image check-clock signoff check-bench test-checks ci clean integration-tables
 
 all: place
 
@@ -155,6 +155,23 @@ image:
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(IMAGE_DEF) IMAGE_PNG=$(FLOW_OUT)/layout.png \
 	    openroad -no_init -exit scripts/layout_image.tcl
 	magick $(FLOW_OUT)/layout.png -resize 560x -colors 32 $(IMAGE_PNG)
+
+# Datasheet tables of the final database for the integration notes and the
+# floorplan (generated, committed); TABLE_RUN names the run in the run table.
+INTEGRATION_OUT := build/integration
+TABLE_RUN       ?= First sign-off
+STA             ?= sta
+integration-tables:
+	mkdir -p $(INTEGRATION_OUT)
+	rm -f $(INTEGRATION_OUT)/clock_arrivals.tsv
+	RESULTS=$(RESULTS) KIT=$(KIT) LIB_DIR=$(LIB_OUT)/NLDM MACRO_NAMES="$(MACRO_NAMES)" \
+	    CLOCK_ARRIVALS=$(INTEGRATION_OUT)/clock_arrivals.tsv \
+	    $(STA) -no_init -exit scripts/clock_arrivals.tcl > $(INTEGRATION_OUT)/clock_arrivals.log 2>&1 \
+	    || (tail -20 $(INTEGRATION_OUT)/clock_arrivals.log; exit 1)
+	$(PYTHON) scripts/integration_tables.py --def $(FINAL_DEF) --netlist $(RESULTS)/6_final.v \
+	    --sdc $(RESULTS)/6_final.sdc --limits signoff/$(DESIGN).limits.toml \
+	    --arrivals $(INTEGRATION_OUT)/clock_arrivals.tsv --lef $(CELL_LEFS) --macros $(MACRO_NAMES) \
+	    --run "$(TABLE_RUN)" --out doc/tables
 
 check-bench:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
