@@ -1,225 +1,390 @@
 .. ---------------------------------------------------------------------------
-.. integration.rst  Notes for integrating the slice into the SoC
+.. integration.rst  Datasheet of the slice for chip integration
 .. ---------------------------------------------------------------------------
 
 ==============================
 Benxi-EPD integration notes
 ==============================
 
-1 Block
-=======
-
 Benxi-EPD is one slice of the uplink detector, and the SoC carries sixteen of
-them. Each slice is a flat hard block, ``benxi_epd``, with two clocks, two
-resets, two AXI4-Stream ports, a daisy-chained register ring and nine scan
-chains. Its function, ports and registers are given in the *Benxi-EPD block
-specification* and the *Benxi-EPD interface specification*, and its outline,
-pin placement, clock tree and power grid in *Benxi-EPD floorplan and
-clocking*.
+them side by side. Each slice is a flat hard block, ``benxi_epd``, with a die
+of 264.222 by 166.860 um, two clocks, two resets, two AXI4-Stream ports, a
+daisy-chained register ring and nine scan chains. Its function, ports and
+registers are given in the *Benxi-EPD block specification* and the *Benxi-EPD
+interface specification*, and its outline, macro places and clock plan in
+*Benxi-EPD floorplan and clocking*.
 
-The block has not been synthesized, placed or signed off yet. Every figure
-below is a limit or a plan, and those still to be measured are marked so.
+The figures below are those of the routed database of run First sign-off,
+built from commit ed325e4 with the RTL of commit af04630. The block is not
+signed off, because its static IR drop is above the limit (section 5). The
+tables of pins, port budgets, clock arrivals, supply pins and scan chains are
+included from ``doc/tables/``. ``make integration-tables`` writes them from
+the final DEF, netlist, SPEF and SDC with ``scripts/clock_arrivals.tcl`` and
+``scripts/integration_tables.py``, and is rerun on every new final database
+with ``TABLE_RUN`` set to the run's name.
+
+1 Pins and port budgets
+=======================
+
+1.1 Pins
+--------
+
+Every signal pin sits on the die edge, on M4 on the west and east edges and
+on M5 on the south edge, and the stream and ring pins are on a 0.48 um pitch.
+The north edge carries no pin. Positions are measured along the edge from the south-west
+corner for the west and east edges and from the west end for the south edge.
+The following table lists the pins by edge.
+
+.. include:: tables/pins_by_edge.rst
+
+The clock pin is the southernmost pin of the west edge, followed northwards
+by the resets, the ring ports and the Gram stream. The LLR pins lie on the
+east edge below ``u_llr_store``. The scan pins take the west half of the south edge. The
+supply pins are given in section 5.
+
+1.2 Port budgets
+----------------
+
+Every port is driven by or captured in a register next to its pin, and no
+combinational path runs from an input to an output. Each budget is the part of
+the clock period left to the outside, counted from the mean clock arrival at
+the block's registers. An input delay is the time after the clock edge at
+which the outside delivers the input at the pin, and an output delay is the
+time that the outside needs from the pin to its own register. The limits are
+those of the block specification's targets: 380 ps for the Gram stream,
+because the channel-estimation block abuts, 470 ps for the LLR stream, whose
+consumer sits across the cluster, 3.2 ns for the ring, and 30% of the period
+for every other port. The following table gives the budgets that the final
+database was closed to, from the SDC that the flow wrote, beside each limit.
+
+.. include:: tables/port_budgets.rst
+
+In the shift mode every port has 3 ns, 30% of the 10 ns shift period. The
+resets are asynchronous and have no budget. Their wires inside the block are
+bounded to one clk period.
 
 2 Clocks
 ========
 
+2.1 Clocks and modes
+--------------------
+
 The block has two clocks, which are asynchronous to each other in both modes.
 The following table lists them.
 
-==========  ==========  ===========  ============  =====================================
-Clock       Port        func period  shift period  Relation
-==========  ==========  ===========  ============  =====================================
-clk         clk         0.943 ns     10 ns         main clock, at the southwest corner
-ring_clk    ring_clk    8 ns         10 ns         asynchronous to clk
-==========  ==========  ===========  ============  =====================================
+==========  ===========================  ===========  ============  ========================
+Clock       Entry                        func period  shift period  Sinks
+==========  ===========================  ===========  ============  ========================
+clk         southernmost pin of the      0.943 ns     10 ns         flops and the ten macros
+            west edge, M4
+ring_clk    third pin of the west        8 ns         10 ns         ring node and the ring
+            edge, M4                                                side of the crossing
+==========  ===========================  ===========  ============  ========================
 
 The block is timed with 28 ps of setup and 8 ps of hold uncertainty on both
 clocks and 5% on-chip variation, setup at SS 0.63 V 100 C and hold at SS and
-FF. The insertion delay of clk from its port to every flip-flop and macro
-clock pin is at most 350 ps, with at most 80 ps of skew, so that the slices
-can be balanced with each other on the SoC's clock spine. The measured
-insertion delay of each corner will be given with the hand-off views. The
-ring clock has no insertion limit.
+FF. The modes are ``func``, with ``scan_en`` held at 0, and ``shift``, with
+``scan_en`` held at 1. Scan shift runs at 100 MHz on both clock pins through
+the same trees, and ``scan_en`` at 1 opens every clock gate.
 
-The modes are ``func``, with ``scan_en`` held at 0, and ``shift``, with
-``scan_en`` held at 1.
+2.2 Insertion delay
+-------------------
+
+The clk tree is built inside the block from the clk pin. The SoC balances
+the slices on its shared spine against the arrival at the sinks, which is
+measured from the clk pin. The following table
+gives the arrival of the rising edge at every flop and every macro clock pin,
+from the final netlist, SPEF and SDC at both corners. Min, mean, max and
+spread are taken midway between the early and the late derate, and the last
+two columns give the earliest arrival with the early derate and the latest
+with the late derate.
+
+.. include:: tables/clock_arrivals.rst
+
+In run First sign-off the mean arrival at the clk flops is 285.1 ps at SS and
+172.7 ps at FF, and the spread over all sinks is 73.9 ps at SS and 40.9 ps at
+FF, against the 80 ps limit. The latest arrival with the late derate is
+328.6 ps at SS, against the insertion limit of 350 ps. The macro clock pins
+are fed on purpose about 30 ps ahead of the flops' mean, which spares hold
+buffers at the macro inputs and gives the macro read paths time. This lead is
+part of the spread. The registers on port paths lie within 18.0 ps of the
+mean arrival at SS, which sign-off holds to 5% of the period, 47.2 ps
+(``clocks`` check, run First sign-off).
+
+2.3 Ring and scan clocks
+------------------------
+
+``ring_clk`` drives 94 flops in the west band and has no insertion limit. Its
+arrival at the ring registers is about 112 ps at SS and 68 ps at FF, with less
+than 2 ps of spread (table above). Because the ring ports are registered next
+to their pins, the ring clock skew between two neighbouring slices is what the
+hold check of the chained ring path sees (section 4.3). In the shift mode the
+scan chains on clk and on ring_clk shift on these same trees.
 
 3 Resets
 ========
 
+3.1 Reset of each domain
+------------------------
+
 ``rst_n`` resets the clk domain and ``ring_rst_n`` the ring_clk domain. Both
 are active low and may change at any time. Each passes a two-flop synchronizer
 and then resets every register synchronously, so its clock must run while the
-reset is held. The following table gives the minimum lengths of the block
-specification, section 3.1.
+reset is held. The synchronized reset follows the pin at the second or third
+rising clock edge, when the pin falls and again when it rises. The following
+table gives the minimum lengths and what a reset of one domain alone does
+(*Benxi-EPD block specification*, sections 3.1 and 3.2).
 
-============  ======================  ================
-Reset         Minimum length          At the func clock
-============  ======================  ================
-rst_n         32 clk cycles           30.2 ns
-ring_rst_n    8 ring_clk cycles       64 ns
-============  ======================  ================
+============  ==================  =========  ==================================================
+Reset         Minimum length      func time  Reset of this domain alone
+============  ==================  =========  ==================================================
+rst_n         32 clk cycles       30.2 ns    Every unit, the reorder store bookkeeping and the
+                                             skid buffers are emptied. Subcarriers in flight
+                                             are lost, and an LLR packet being sent is cut.
+                                             The configuration is requested again from the
+                                             ring side.
+ring_rst_n    8 ring_clk cycles   64 ns      The modulation and damping registers return to
+                                             every layer QPSK and beta 64, the ring stage is
+                                             cleared, and ring words passing through are
+                                             dropped (section 4.2). Frames already accepted
+                                             keep the configuration that they sampled.
+============  ==================  =========  ==================================================
 
-At power-up both resets must be asserted together, so that the ring side's
-configuration request is reset before the clk side leaves reset.
+At power-up both resets must be asserted together, because the clk side must
+not leave reset before the ring side has reset its configuration request. A
+reset of either domain in the middle of a configuration transfer leaves the
+clk domain with the old or the new configuration complete, never a mix.
 
 ``gram_tready`` and ``llr_tvalid`` fall in the cycle in which the synchronized
-reset asserts, at the second or third clk edge after ``rst_n`` falls. A Gram
-beat that transfers before then is lost with the rest of its subcarrier, and
-an LLR packet cut there is recognized by its layer index starting again at 0.
+clk reset asserts. No transfer completes on either stream while the logic
+behind it is in reset. A Gram beat that transfers before then is lost with
+the rest of its subcarrier, and an LLR packet cut there is recognized by its
+layer index starting again at 0 (*Benxi-EPD interface specification*,
+section 3.2).
 
-After a clk reset, ``gram_tready`` stays low until the configuration has come
-from the ring side. The ring clock must therefore run, and ``ring_rst_n`` must
-be released, before a slice accepts Gram messages. A reset of the ring domain
-alone returns the slice's modulation and damping registers to their defaults
-(every layer QPSK, beta 64), and frames already accepted keep the
-configuration that they sampled. A reset of either domain in the middle of a
-configuration transfer leaves the clk domain with the old or the new
-configuration complete.
+3.2 Configuration after reset
+-----------------------------
 
-4 Ports and budgets
-===================
+After a clk reset the clk side requests the configuration and holds the
+request until a configuration arrives. The ring side answers with its current
+registers, and after a ring reset it sends its default registers on its own.
+The transfer is a four-phase request and acknowledge handshake
+(*Benxi-EPD interface specification*, section 4.4). The ring clock must
+therefore run, and ``ring_rst_n`` must be released, before a slice accepts
+Gram messages.
 
-Every port is registered next to its pin. The budgets below are the part of
-the clock period left to the outside, counted from the mean clock arrival at
-the block's registers. An input delay is the time after the clock edge at
-which the outside delivers the input at the pin, and an output delay is the
-time that the outside needs from the pin to its own register. Every minimum
-delay is 0. Every input is assumed to be driven by BUFx4_ASAP7_75t_L and every
-output to drive 5 fF. The following table gives the budgets and the pin sides.
+3.3 First access after reset
+----------------------------
 
-==================  =============================================  =========  =============  ==========================
-Interface           Ports                                          Clock      Budget         Edge
-==================  =============================================  =========  =============  ==========================
-Gram stream, slave  gram_tvalid, gram_tdata[127:0], gram_tlast,    clk        380 ps in      west
-                    gram_tuser, gram_tready                                   and out
-LLR stream, master  llr_tvalid, llr_tdata[63:0], llr_tlast,        clk        470 ps in      east, below u_llr_store
-                    llr_tuser[15:0], llr_tready                               and out
-Register ring       ring_in_valid, ring_in_first,                  ring_clk   3.2 ns in      west
-                    ring_in_data[15:0], ring_out_valid,                       and out
-                    ring_out_first, ring_out_data[15:0]
-Clocks and resets   clk, rst_n, ring_clk, ring_rst_n                          resets are     west, clk southernmost
-                                                                              asynchronous
-Scan                scan_en, scan_in[8:0], scan_out[8:0]           clk,       3 ns in and    south, west half
-                                                                   ring_clk   out (30% of
-                                                                              10 ns)
-==================  =============================================  =========  =============  ==========================
+The following table gives the first transfer that each port takes after its
+domain leaves reset.
 
-The Gram budget allows for the channel-estimation block, which abuts the west
-edge, and the LLR budget for a consumer across the cluster. The block's own
-share of each path will be given with the hand-off views.
+==============  =============================================================
+Port            First access after reset
+==============  =============================================================
+Gram stream     ``gram_tready`` stays low until the configuration has arrived
+                from the ring side. The first beat transferred after that is
+                taken, and the ingress drops beats until one with
+                ``gram_tuser`` high, so an upstream block that was not reset
+                may go on mid-message (*Benxi-EPD interface specification*,
+                section 2.2).
+LLR stream      ``llr_tvalid`` stays low until a subcarrier's LLRs are ready.
+                The first beat is layer 0 of a new packet.
+Register ring   The ring stage forwards and reads words from the first
+                ring_clk edge after the synchronized reset falls. A word
+                offered earlier is dropped, so the controller waits at least
+                three ring_clk cycles after releasing ``ring_rst_n`` and starts
+                with a word that has ``ring_in_first`` high.
+==============  =============================================================
 
-The upstream block marks the first and the last subcarrier of a burst with the
-first-of-burst and last-of-burst flags of beat 0 (interface specification,
-section 2.1). A frame otherwise closes only after its eighth subcarrier, at a
-dropped message or after 1,024 clk cycles without a Gram beat, so the last
-subcarriers of a burst without the flag wait that long before they are
-processed.
-
-5 Register ring
+4 Register ring
 ===============
 
+4.1 Chaining
+------------
+
 The slices are chained from ``ring_out_*`` of one slice to ``ring_in_*`` of
-the next. Every ring word passes a slice through one register stage, so it
+the next, and the first slice's ``ring_in_*`` is driven by the ring
+controller. Every ring word passes a slice through one register stage, so it
 reaches slice k, counted from 0 at the first slice after the controller, k
-ring_clk cycles after it leaves the controller. A controller addresses slice k
-with hop count k in word 0 of a ring frame. Each slice decrements the hop
-count, and the slice that receives 0 takes the frame, so sixteen slices take
-hop counts 0 to 15. The last slice's output may be left open or returned to
-the controller, where word 0 comes back with its hop count less the number of
-slices, modulo 256.
+ring_clk cycles after it leaves the controller. A ring frame is three words,
+and ``ring_in_first`` marks word 0, which carries a hop count in bits 7:0
+(*Benxi-EPD interface specification*, section 4.2). Each slice forwards word 0
+with the hop count less one, modulo 256, and the slice that receives a hop
+count of 0 takes the frame. Sixteen slices therefore take the hop counts 0 to
+15 in chaining order. The last slice's output may be left open or returned to
+the controller, where word 0 comes back with its hop count less 16, modulo
+256.
 
-The ring has no flow control and no read-back. A reset of one slice's ring
-domain drops every word that passes through that slice during the reset,
-including frames bound for the slices after it, and returns that slice's
-registers to their defaults. Because ``ring_in_first`` marks word 0, only the
-frame that is cut is lost, and later frames are read correctly. After a ring
-reset of any slice the controller must write that slice's configuration again
-and resend every frame that it sent to later slices during the reset.
+The ring has no flow control and no read-back, and the words of one frame may
+come with gaps of any length. A new configuration takes effect from the first
+frame whose first subcarrier is accepted after the configuration has crossed
+into the clk domain, at most 6 ring_clk cycles and 4 clk cycles after word 2
+of its frame arrives when no transfer is in progress (*Benxi-EPD interface
+specification*, section 4.4).
 
-A new configuration takes effect from the first frame whose first subcarrier
-is accepted after the configuration has crossed into the clk domain. The
-interface specification does not bound the crossing time yet, so a
-configuration that must apply to a burst is written before the burst starts,
-with time to cross.
+4.2 Ring reset of one slice
+---------------------------
 
-Between two slices the ring budgets do not add up by themselves, because each
-slice may use up to 4.8 ns of the 8 ns period on its own ring paths. Both ring
-ports are registered next to their pins, so the real paths are far shorter.
-The chip team checks the chained path from the timing views of the two slices.
-The minimum input delay of 0 assumes that a ring word changes no earlier than
-the clock edge at the receiving slice's registers, so the ring_clk skew
-between neighbouring slices must stay below the sending slice's minimum clock
-to output delay plus the wire delay.
+A reset of one slice's ring domain drops every word that passes through that
+slice during the reset, including words of frames bound for the slices after
+it, and ``ring_out_valid`` of that slice stays low until the reset ends. The
+cut frame is lost alone. A word with ``ring_in_first`` high always starts a
+new frame, so the frames after it are read correctly by every slice. After a
+ring reset of any slice the controller must write that slice's configuration
+again, and resend every frame that it sent to later slices during the reset.
 
-6 Power
+4.3 Timing between slices
+-------------------------
+
+Each slice was closed with 3.2 ns of the 8 ns period left to the outside at
+each ring port, so the budgets do not add up by themselves between two
+slices. Both ring ports are registered next to their pins, so the real
+paths are far shorter, and the chip team checks the chained path from the
+timing views of the two slices. The minimum input delay of 0 assumes that a
+ring word changes no earlier than the clock edge at the receiving slice's
+registers, so the ring_clk skew between neighbouring slices must stay below
+the sending slice's minimum clock-to-output delay plus the wire delay.
+
+5 Power
 =======
 
-The block has the supply net VDD and the ground net VSS, with their pins on
-M9. Signals are routed on M1 to M7, and M8 and M9 carry power only. The block
-is assumed to be fed from the SoC's bumps, with 16 um pads on a 50 um pitch
-for each rail. The M9 straps of each rail are placed under the assumed pads of
-that rail, and sign-off's power sources are points on those straps under each
-pad. The SoC's bump map must therefore put the pads of each rail over the M9
-straps of that rail. The chip team confirms the real pad positions, and the
-sign-off feed points are moved to them.
+5.1 Supply pins and bumps
+-------------------------
 
-The static IR drop inside the block is at most 3% of the supply on each rail
-(21 mV at the typical 0.7 V), counted from those feed points. The drop in the bumps, the package and the
-SoC's own grid adds to it and must be budgeted by the chip team. The
-following table gives the power assumed for the macros.
+The block has the supply net VDD and the ground net VSS, with their pins on M9
+as straps over the height of the core. Signals are routed on M2 to M7, and M8 and M9 carry
+power only. The following table gives the supply pins.
 
-==========================  =====  ===============
-Macro                       Count  Power each
-==========================  =====  ===============
-fakeram_256x64              3      3 mW
-fakeram7_128x64             1      3 mW
-fakeregfile_128x64          2      3 mW
-fakeregfile_64x64           4      2 mW
-==========================  =====  ===============
+.. include:: tables/supply_pins.rst
 
-The macros draw 26 mW together, and the whole block is estimated at about
-2 W/mm2. The measured power of the workload run will be given with the
-hand-off views.
+The block is assumed to be fed from the SoC's bumps through 16 um pads on a
+50 um pitch for each rail. The pads of each rail stand over every other M9
+strap of that rail, and the two rails alternate, so that the pads form a
+checkerboard with 25 um between a VDD and a VSS pad. Sign-off feeds each rail
+at three points on the strap under each pad, at the pad centre and 6 um to
+either side of it.
 
-7 Scan
+5.2 Static IR drop
+------------------
+
+The static IR drop inside the block is limited to 3% of the supply on each
+rail, 21 mV at the 0.7 V at which sign-off computes power, counted from the
+feed points. The drop in the bumps, the package and the SoC's own grid adds
+to it and must be budgeted by the chip team. Only the pad alignment that the
+sign-off configuration holds has been analysed. Any other alignment of the
+SoC's bump map against the block has no figure. The following table gives the
+drop at each analysed alignment, with the run that measured it.
+
+=========================================  =============  =============  ===============
+Alignment of the pad centres (die um)      Drop, VDD      Drop, VSS      Run
+=========================================  =============  =============  ===============
+VDD at x = 6.16 + 50 i, y = 27.15 + 50 j,  7.41%          12.2%          First sign-off
+VSS at x = 43.66 + 50 i, y = 52.15 + 50 j  (51.9 mV)      (85.4 mV)
+Any other alignment                        not analysed   not analysed
+=========================================  =============  =============  ===============
+
+Both rails fail the 3% limit on the grid of run First sign-off. The worst pins
+lie in the north-east, beside ``u_cavity_var`` at the top of the east
+two-port column (*First sign-off*, section 4). The power grid is being
+resized, and the figures of this section that rest on the grid will be
+replaced by those of the new grid's run.
+
+5.3 Power
+---------
+
+The whole block draws 122.7 mW on the sustained workload of the testbench at
+the typical corner (run First sign-off), 2.8 W/mm2 over the die. The macro
+models have no power view, so sign-off takes the macro power from the
+specification's assumption. The following table gives the power assumed for
+the macros.
+
+==========================  =====  ==========  =====
+Macro                       Count  Power each  Total
+==========================  =====  ==========  =====
+fakeram_256x64              3      3 mW        9 mW
+fakeram7_128x64             1      3 mW        3 mW
+fakeregfile_128x64          2      3 mW        6 mW
+fakeregfile_64x64           4      2 mW        8 mW
+Total                       10                 26 mW
+==========================  =====  ==========  =====
+
+6 Scan
 ======
 
-The block has nine scan chains, chains 0 to 7 on clk and chain 8 on ring_clk,
-so that no chain crosses clocks and no lockup latch is needed. Every
-flip-flop is scanned except the first stages of the synchronizers. Shift runs
-at 100 MHz on both clocks with ``scan_en`` at 1, which also opens every clock
-gate. Capture runs with ``scan_en`` at 0 under the func constraints. The
-chains are stitched by location after placement, and their lengths and order
-will be given with the hand-off views.
+The block has nine scan chains, chains 0 to 7 on clk and chain 8 on
+ring_clk, so that no chain crosses clocks and no lockup latch is needed. The
+ports are ``scan_en``, ``scan_in[8:0]`` and ``scan_out[8:0]``. Shift runs at
+100 MHz on both clocks with ``scan_en`` at 1, and capture runs with
+``scan_en`` at 0 under the func constraints. The chains are stitched by
+location after placement. The following table gives each chain as traced
+through the final netlist. Buffers counts the buffers and inverters on the
+chain's scan path, most of them hold buffers.
 
-8 Hand-off views
-================
+.. include:: tables/scan_chains.rst
 
-The views are built by ``make handoff`` from the routed database. None has been
-built yet. The following table lists them.
+Every flip-flop is scanned except the first stages of the synchronizers,
+which the last table lists. The scan shift simulation passed all nine chains
+on the placed netlist of run First sign-off. It has not been run on the
+final netlist, whose hold buffers it would also cover.
 
-==========  ================================================================
-View        Contents
-==========  ================================================================
-GDS         the block's layout. The kit's fakeram and fakeregfile macros
-            have no layout, so the GDS holds no geometry for them, and the
-            SoC's memories of the same footprint and pins take their place.
-LEF         the abstract, with the signal pins, the supply pins on M9 and
-            the obstructions of every layer that the block uses
-Liberty     timing models of the block at the slow and the fast corner, one
-            file for each corner
-Netlist     the final Verilog netlist, with the scan chains stitched
-SPEF        parasitics extracted from the final layout
-SDC         the block's constraints for the modes func and shift
-==========  ================================================================
+7 Restricted cell list
+======================
 
-9 Estimates
-===========
+The block uses only the restricted cell list of the yield council, which the
+restricted library is derived from by script at build time. The following
+table gives its rules and the cells of the kit's LVT and SLVT libraries that
+each rule removes (run First sign-off).
 
-The kit's fakeram and fakeregfile models have only a typical Liberty view,
-which is used at every corner with a 10% derate. Every figure that rests on
-it, among them the timing of paths into and out of the macros and the hold
-buffers at the macro inputs, is an estimate until the SoC's memories replace
-these models. The macro powers of section 6 are assumed figures, not taken
-from the models.
+==========================================================  =============
+Rule                                                        Cells removed
+==========================================================  =============
+No fractional-drive (below x1) cells except tie cells       122
+No AOI or OAI cells with three-input legs                   38
+No SLVT flops, latches or clock gates                       33
+SLVT at most 25% of instances                               share checked
+==========================================================  =============
+
+The compliance check reports no banned instance on the synthesized, placed
+and final netlists. The final netlist of run First sign-off holds 130,106
+standard cells without fill, tap and decap cells, 22,742 of them SLVT, a
+share of 17.48%. The figures of every stage are given in the *Benxi-EPD
+cell-list compliance report*.
+
+8 Deviations and unchecked items
+================================
+
+The following table lists every deviation from the kit and every item that
+was not checked, with what it means for integration.
+
+=============================  ================================================================
+Item                           Deviation or gap
+=============================  ================================================================
+fakeregfile_128x64 abstract    The kit's abstract puts its M4 supply stripes 24 nm from the
+                               signal pins, inside the end-of-line rule. The layout reads a
+                               run-time copy with the stripes moved 72 nm in
+                               (``scripts/macro_lef.py``). The macro's owner must confirm that
+                               the real macro has its stripes at least that far from its pins,
+                               or the routing at ``u_prior_mean`` and ``u_prior_prec`` must be
+                               checked against the real abstract.
+Macro timing views             The macros have a typical Liberty view only, which is used at
+                               SS and FF with a 10% derate on their own arcs. Every figure that
+                               rests on it is an estimate: setup and hold of the paths into and
+                               out of the macros (among them the block's worst setup path, from
+                               the read data of ``u_post_var``), the hold buffers at the macro
+                               inputs, and the macro clock lead.
+Macro models and layout        The kit ships no simulation model of fakeram7_128x64 and models
+                               with other ports for the fakeregfile macros, so the project has
+                               its own models (``rtl/macros/``). The macros have no layout,
+                               so their GDS cells are empty and the SoC's memories of the same
+                               footprint and pins take their place.
+Macro power                    Assumed, 26 mW in all (section 5.3), not taken from the models.
+Antenna                        Not checked, because ASAP7 has no antenna rules.
+LVS                            The kit has no LVS deck, so LVS traced the metal to the cells'
+                               pins without device extraction.
+Static IR drop                 Fails at the one alignment analysed (section 5.2), and no other
+                               alignment has been analysed.
+Scan shift                     Simulated on the placed netlist only (section 6).
+Hand-off views                 The GDS, the final netlist, the SPEF and the SDC are written by
+                               the flow. The block's LEF and Liberty views have not been built.
+=============================  ================================================================
