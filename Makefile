@@ -26,7 +26,7 @@ MACRO_NAMES := fakeram_256x64 fakeram7_128x64 fakeregfile_128x64 fakeregfile_64x
 CELL_LEFS   := $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
                $(foreach macro,$(MACRO_NAMES),$(KIT)/lef/$(macro).lef)
 
-.PHONY: all lib synth floorplan place early compliance check-floorplan power-sources image check-clock signoff check-bench test-checks ci clean integration-tables
+.PHONY: all lib synth floorplan place early compliance check-floorplan power-sources image check-clock signoff check-bench test-checks ci clean tables
 
 all: place
 
@@ -161,7 +161,7 @@ image:
 INTEGRATION_OUT := build/integration
 TABLE_RUN       ?= First sign-off
 STA             ?= sta
-integration-tables:
+tables:
 	mkdir -p $(INTEGRATION_OUT)
 	rm -f $(INTEGRATION_OUT)/clock_arrivals.tsv
 	RESULTS=$(RESULTS) KIT=$(KIT) LIB_DIR=$(LIB_OUT)/NLDM MACRO_NAMES="$(MACRO_NAMES)" \

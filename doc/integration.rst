@@ -18,7 +18,7 @@ The figures below are those of the routed database of run First sign-off,
 built from commit ed325e4 with the RTL of commit af04630. The block is not
 signed off, because its static IR drop is above the limit (section 5). The
 tables of pins, port budgets, clock arrivals, supply pins and scan chains are
-included from ``doc/tables/``. ``make integration-tables`` writes them from
+included from ``doc/tables/``. ``make tables`` writes them from
 the final DEF, netlist, SPEF and SDC with ``scripts/clock_arrivals.tcl`` and
 ``scripts/integration_tables.py``, and is rerun on every new final database
 with ``TABLE_RUN`` set to the run's name.
