@@ -15,7 +15,9 @@ receives the 8x8 Hermitian Gram matrix G, the matched-filter vector y and the
 noise variance N0 of eight spatial layers, runs three expectation-propagation
 (EP) iterations and returns the log-likelihood ratios (LLRs) of every bit of each
 layer's symbol. The block is built in ASAP7 at 1.06 GHz on the restricted cell
-list, with about 50,000 placed standard cells and ten SRAM macros.
+list, with ten SRAM macros and 130,106 placed standard cells (run First
+route), against the estimate of about 50,000 in the requirements. The cell
+budget by unit is given in section 4.7.
 
 The design is one level, ``benxi_epd``, implemented flat. The RTL keeps its
 module hierarchy. Ports, message formats, registers and the outcome of
@@ -491,8 +493,8 @@ Total                                                              228
 The operations need 228 lane-cycles, but pairing losses in packed mode and the
 set-up operations (w, r0l and the last layer's sums) give a program of 244
 issue cycles. With the reload of the last words the lane period is 256 to 258
-cycles, so a job leaves 9 to 11 of its 267 lane-cycles (about 4%) spare, not
-the 10% that the plan asked for. The bench measures 256.1 cycles a subcarrier
+cycles, so a job leaves 9 to 11 of its 267 lane-cycles (about 4%) spare
+(section 9.2). The bench measures 256.1 cycles a subcarrier
 at three lanes, which is 768 lane-cycles against the limit of 800.
 
 4.4 Cavity-to-write-back path
@@ -516,7 +518,8 @@ Damping    post-store read, operand registers, damping, guard, cap    5
 Total                                                                 38
 =========  =========================================================  ======
 
-The plan's table totalled 32 cycles. The moment unit shares one multiplier
+The plan allowed the stage table 34 cycles, and the path as built takes 38
+(section 9.2). The moment unit shares one multiplier
 over four slots a layer to stay within its area, which costs 6 cycles. The
 requirement is 40 cycles, because a slot's next job issues eight job
 intervals after its previous one and the array's job latency must leave that
@@ -545,6 +548,40 @@ because its pivots lie on the factorization's serial chain, and then the
 older of the cavity and moment requests, the cavity on a tie. Results return
 a fixed number of cycles after the grant, and every client accepts them
 without backpressure.
+
+4.7 Cell budget
+---------------
+
+The requirements estimate about 50,000 placed standard cells. The first
+synthesis measured 166,000 cells at four lanes, so ``LANES`` is 3, the lowest
+accepted count. Each lane holds one whole job in 3,524 flip-flops, so the
+three lanes alone take about 60,000 cells. The planned size of the block is
+therefore the count measured at three lanes. The following table gives it by
+unit, rounded to 100, from the placed design of run Three lanes and the routed
+design of run First route. Fill, tap and decap cells are not counted.
+
+====================================  ============  ==================
+Unit                                  Cells         Run
+====================================  ============  ==================
+Three lanes                           60,100        Three lanes
+Moment                                19,200        Three lanes
+LLR                                   7,500         Three lanes
+Ingress                               6,800         Three lanes
+Cavity                                6,100         Three lanes
+Damping                               4,700         Three lanes
+Scheduler                             3,500         Three lanes
+Array control                         2,400         Three lanes
+Reciprocal                            1,500         Three lanes
+Ring node and crossing                300           Three lanes
+Top level and buffers                 11,300        Three lanes
+Macro wrappers and synchronizers      700           Three lanes
+Placed total                          124,072       Three lanes
+Hold and clock buffers after routing  about 6,000   First route
+Routed total                          130,106       First route
+====================================  ============  ==================
+
+The count is an estimate in the requirements, so the design is neither padded
+nor cut to meet it, and the placed count is not a sign-off item.
 
 5 Memories
 ==========
@@ -653,3 +690,24 @@ Every one of the 21 points of the run (0 to 30 dB in 5 dB steps for each
 modulation) meets the model's limit of a fixed-point BER at most 1.5 times the
 float BER plus 2e-3. On the confident diagonal case (G = I, N0 = 0.1, QPSK)
 no LLR has the wrong sign, and the mean LLR size is 20.01 against 19.99 exact.
+
+9.2 Margins of the plan
+-----------------------
+
+The plan set three margins of its own beyond the requirements. They are not
+requirements, and the built design misses each of them. The following table
+records each margin with its measured value and the requirement that holds.
+
+==============================  =================  ==========================  ====================  ===============
+Margin                          Planned            Measured                    Requirement           Run
+==============================  =================  ==========================  ====================  ===============
+Lane-cycle spare of a job       10% of 267         about 4% (lane period 256   at most 800           First sign-off
+                                                   to 258 cycles, 768          lane-cycles a
+                                                   lane-cycles a subcarrier)   subcarrier
+Stage table, array to prior     at most 34 cycles  38 cycles in the RTL        at most 40 cycles     First sign-off,
+write, uncontended                                 (section 4.4), held to 40                         bench
+                                                   by an assertion
+Clock trunk to a single tap     pre-placed trunk,  left out: 304 to 322 ps of  insertion at most     First route
+at the Gram channel             120 ps budget      insertion with the trunk,   350 ps, skew at most
+                                                   296 to 310 ps without       80 ps
+==============================  =================  ==========================  ====================  ===============
