@@ -11,17 +11,18 @@ Benxi-EPD floorplan and clocking
 
 The block is one flat level, ``benxi_epd``, and its data flow runs from west
 to east. Gram messages and ring words enter on the west edge, the Gram banks
-and the inversion array sit in the middle, the two-port stores with the
+and the inversion array sit west of the middle, the two-port stores with the
 cavity, moment and damping logic lie east of them, and the LLR unit with its
 reorder store sits at the east edge, where the LLR stream leaves. The clock
-enters at the southwest corner.
+enters at the south-west corner.
 
-The outline, the band widths and the clock trunk length follow from the cell
-area of the trial synthesis. This document gives each of them as a formula
-and, where a number helps to judge a margin, its value at the planning outline
-of section 3. Every value that the trial synthesis replaces is marked "set
-from the trial synthesis". No synthesis or placement has been run for this
-document yet.
+The core is 259.902 by 162.540 um inside a die of 264.222 by 166.860 um
+(44,088 um2). The outline was computed from the synthesized cell area and
+frozen at RTL freeze, and the macro places follow from the outline and the
+macro sizes by the rules of section 4. Every figure below is that of the
+routed database of run First sign-off (commit ed325e4, RTL of commit
+af04630). The tables that give macro places and densities are generated from
+its final DEF by ``make tables``.
 
 2 Macros
 ========
@@ -43,40 +44,45 @@ u_cavity_mean, u_cavity_var   fakeregfile_64x64    2       8.36 x 28.00       23
 ============================  ===================  =====  ==============  ==========  ===========
 
 The macros cover 3 x 702.24 + 361.15 + 2 x 280.90 + 4 x 234.08 = 3,966 um2.
-Their 1,151 data inputs (address, data, enables and write masks) each need
-hold buffers at the fast corner (section 4.6).
+Their 1,151 data inputs (address, data, enables and write masks) need hold
+buffers at the fast corner (section 4.6). The layout reads a run-time copy of
+the fakeregfile_128x64 abstract whose M4 supply stripes are moved clear of the
+signal pins. The outline is the same as the kit's.
 
 3 Outline
 =========
 
 The core is a rectangle 1.6 times as wide as it is tall, at 52% starting
-utilization. The utilization counts the standard cells at the start of
-placement, that is the synthesized cells with every flip-flop at the area of
-the scan flip-flop that replaces it, together with the tap cells and the
-macros::
+utilization. The utilization counts the synthesized cells, with every
+flip-flop at the area of the scan flip-flop that replaces it, together with
+the macros. The core height is a whole number of 0.270 um rows and the width
+a whole number of 0.054 um sites::
 
-    core area    A = (cell area + 3,966 um2) / 0.52
-    core height  H = sqrt(A / 1.6)
-    core width   W = 1.6 H
+    core area    A = (cell area + scan increase + 3,966 um2) / 0.52
+    core height  H = 0.270 round(sqrt(A / 1.6) / 0.270)
+    core width   W = 0.054 round(A / H / 0.054)
 
-At one tap every 25 um of row the tap cells add about 120 um2 at the
-planning outline, so they are counted with the cells and not left to
-round-off. The following table gives the outline from the trial synthesis
-beside the planning outline, which rests on an estimate of 7,400 um2 of cells
-made before any synthesis.
+The following table gives the outline from the synthesized netlist of run
+First sign-off.
 
-==========================  ==============================  ================
-Quantity                    Trial synthesis                 Planning outline
-==========================  ==============================  ================
-Cell area with scan, taps   set from the trial synthesis    7,400 um2
-Core area A                 set from the trial synthesis    21,858 um2
-Core height H               set from the trial synthesis    116.9 um
-Core width W                set from the trial synthesis    187.0 um
-Row area (A less macros)    set from the trial synthesis    17,892 um2
-==========================  ==============================  ================
+==========================  ================  ===============================
+Quantity                    Value             Derivation
+==========================  ================  ===============================
+Synthesized cell area       16,633.7 um2      116,445 cells
+Scan flip-flop increase     1,368.0 um2       flip-flops at scan area
+Macros                      3,966.0 um2       section 2
+Core area A                 42,245 um2        21,967.7 um2 / 0.52
+Core height H               162.540 um        602 rows, sqrt(A / 1.6) = 162.49
+Core width W                259.902 um        4,813 sites, aspect 1.599
+Die                         264.222 x         2.160 um (8 rows) of margin on
+                            166.860 um        every side
+Die area                    44,088 um2        limit 44,090 um2
+==========================  ================  ===============================
 
-The outline is frozen at RTL freeze. The floorplan check in CI holds the
-placed design to the aspect ratio and the starting utilization.
+The outline is frozen at RTL freeze, and the sign-off limits hold the die area
+to it. The floorplan check in CI holds the placed design to the aspect ratio
+and the starting utilization. At the end of routing the standard cells cover
+19,289 um2, 50.4% of the core area less the macros (section 4.5).
 
 4 Bands and macro placement
 ===========================
@@ -92,122 +98,118 @@ Band            Contents
 ==============  ==============================================================
 West            Gram and ring pins, stream skid buffers, ingress, ring node,
                 configuration crossing, u_mf_store (MY, pins facing east)
-Middle          array control and factor storage west of the Gram banks,
-                u_gram_bank1 (MY) and u_gram_bank0 (R0) at mid-height with
+                flush with the north-west corner, array control
+Middle          u_gram_bank1 (MY) and u_gram_bank0 (R0) at mid-height with
                 their pins facing each other across the Gram channel, which
-                holds the bank mux and the lane operand registers, two lanes
-                north and two south of the banks, the reciprocal unit beside
-                the channel
-East-middle     two columns of three two-port macros, the west column in MY
-                and the east column in R0, with both pin edges facing a
-                channel that holds the cavity, moment and damping logic
-East            LLR unit, u_llr_store (R0) flush with the northeast corner,
+                holds the bank mux and the lane operand registers, the lanes
+                north and south of the banks, and the reciprocal unit east of
+                u_gram_bank0
+East-middle     two columns of three two-port macros flush with the north
+                edge, the west column in MY and the east column in R0, with
+                both pin edges facing a channel that holds the cavity, moment
+                and damping logic, which also spreads into the rows south of
+                the columns
+East            LLR unit, u_llr_store (R0) flush with the north-east corner,
                 LLR pins on the east edge below it
 ==============  ==============================================================
 
-No band may start above 55% cell density. The band boundaries are moved from
-the per-unit cell area of the trial synthesis until this holds (section 4.5).
+The bands are not fenced. Global placement spreads the cells at a target
+density of 60% between the macros.
 
 4.2 Spacing rule
 ----------------
 
 A macro sits flush with the core edge or at least 14 um from it and from every
 other macro, because tap insertion leaves shorter row segments without a tap.
-A narrower gap is covered by a hard placement blockage. Two macros may abut,
-which leaves no rows between them.
+Macros of one column are stacked with at least 72 nm between their
+obstructions, which wide M4 needs, and each macro origin is moved down onto
+the M4 track grid, because the macros' M4 pins lie on the track pitch from
+the origin. Rows are cut back 1 um around every macro.
 
-4.3 Horizontal positions
-------------------------
+4.3 Macro places
+----------------
 
-The core from the east edge to the west side of u_gram_bank1 is set by the
-macro sizes, the two channels and the 14 um rule, so it is measured from the
-east core edge and does not change with the outline. The two-port columns (section 4.4) rise 89.6 um from the south
-edge, so the east column overlaps u_llr_store in height while H is below
-131.6 um, and the west column overlaps the Gram banks. Both gaps are therefore
-held at 14 um. The following table gives the positions.
+The following table gives the macro places of the final DEF, in core
+coordinates.
 
-==========================  =======================  ===================  ======================
-Object                      Width (um)               From the east edge   At the planning outline
-==========================  =======================  ===================  ======================
-u_llr_store (R0)            16.72                      0.00 to  16.72     170.28 to 187.00
-gap                         14.00                     16.72 to  30.72     156.28 to 170.28
-east column (R0)             8.36                     30.72 to  39.08     147.92 to 156.28
-east-middle channel         25.00                     39.08 to  64.08     122.92 to 147.92
-west column (MY)             8.36                     64.08 to  72.44     114.56 to 122.92
-gap                         14.00                     72.44 to  86.44     100.56 to 114.56
-u_gram_bank0 (R0)           16.72                     86.44 to 103.16      83.84 to 100.56
-Gram channel                24.00                    103.16 to 127.16      59.84 to  83.84
-u_gram_bank1 (MY)           16.72                    127.16 to 143.88      43.12 to  59.84
-array control               W - 165.88                143.88 to W - 22     22.00 to  43.12
-west band                   22.00                    W - 22 to W            0.00 to  22.00
-==========================  =======================  ===================  ======================
+.. include:: tables/macro_places.rst
 
-The macros, channels and gaps take 143.88 um, so the core must be wider than
-165.88 um plus the width that array control needs at 55% density. At the
-planning outline array control gets a strip of 21.1 um over the full height.
-Each channel keeps a strip of 5 um along each pin edge for hold buffers
-(section 4.6), which leaves 14 um for the bank mux and operand registers in
-the Gram channel and 15 um for logic in the east-middle channel.
+The positions east of the Gram banks are set from the east edge by the macro
+sizes, the store channel and the 14 um rule, and do not change with the
+outline. The following table derives them, with W = 259.902 um.
 
-u_mf_store sits flush with the west and north core edges, with its pins
-facing east. It ends 5.28 um short of the array control strip, which holds its
-5 um hold-buffer strip, and it does not overlap the Gram banks in height.
+==========================  ==========  ======================================  =======================
+Object                      Width (um)  Derivation                              Built x (um)
+==========================  ==========  ======================================  =======================
+u_llr_store (R0)            16.720      flush with the east edge, W - 16.720    243.182 to 259.902
+gap                         14.016      14 um rule                              229.166 to 243.182
+east column (R0)            8.360       243.182 - 14 - 8.360, to the site       220.806 to 229.166
+store channel               25.012      25 um                                   195.794 to 220.806
+west column (MY)            8.360       220.806 - 25 - 8.360, to the site       187.434 to 195.794
+reciprocal and lanes        58.664      what remains                            128.770 to 187.434
+u_gram_bank0 (R0)           16.720      channel centre 0.385 W + 12, to the     112.050 to 128.770
+                                        site
+Gram channel                23.996      24 um                                   88.054 to 112.050
+u_gram_bank1 (MY)           16.720      112.050 - 24 - 16.720, to the site      71.334 to 88.054
+west band                   71.334      what remains                            0.000 to 71.334
+==========================  ==========  ======================================  =======================
+
+The Gram channel is centred at 0.385 W, 100.06 um from the west core edge,
+which leaves the west band 71.3 um for the ingress, the ring node and array
+control, and 58.7 um between u_gram_bank0 and the store columns. u_gram_bank0
+could move east by up to 58.664 - 14 = 44.7 um before it reaches the 14 um
+rule. u_mf_store sits flush with the west and north core edges, with its pins
+facing east into the west band.
 
 4.4 Vertical positions
 ----------------------
 
-The Gram banks are centred on the core height, so each lane pair gets
-(H - 42) / 2 um above or below them, 37.4 um at the planning outline.
+The Gram banks are centred on the core height, (H - 42) / 2 = 60.270 um, which
+the row and track grids move to 60.192 um. Each lane half therefore gets
+60.2 um south of the banks and 60.3 um north of them.
 
 Each two-port column holds one fakeregfile_128x64 and two fakeregfile_64x64,
 33.6 + 28.0 + 28.0 = 89.6 um in height. Three macros with two gaps of 14 um
-would need 117.6 um, more than the planning height, so the three macros of a
-column abut. The columns sit flush with the south core edge and hold, from
-south to north, the prior, post and cavity stores, with the mean stores in
-the west column and the precision and variance stores in the east one. The
-cavity stores are thereby the nearest to the LLR unit, which reads them. Rows
-above the columns span H - 89.6 um, 27.3 um at the planning outline, which
-is within the 14 um rule as long as H is at least 103.6 um.
+would need 117.6 um, so the three macros of a column are stacked with the
+72 nm gaps of section 4.2, which the track grid widens to 80 and 96 nm. The
+columns are flush with the north edge, 162.496 um after the move onto the
+track grid, and hold from north to south the cavity, post and prior stores,
+with the mean stores in the west column and the precision and variance stores
+in the east one. The cavity stores are thereby the nearest to the LLR store,
+whose unit reads them. The columns end at 72.720 um, which leaves 72.7 um of
+full-width rows south of them.
 
-u_llr_store sits flush with the north and east core edges. The east edge below
-it, H - 42 um long, holds the LLR pins.
+u_llr_store sits flush with the north and east core edges, from 120.528 um
+up, and the east edge below it holds the LLR pins. u_mf_store takes the top
+21.6 um of the west side of the core, and the west edge below it holds the
+clock, reset, ring and Gram pins.
 
-4.5 Regions and density
------------------------
+4.5 Density
+-----------
 
-The following table gives the row area of each region at the planning outline,
-which is what the trial synthesis's per-unit cell area is compared with. A
-region passes at a cell density of at most 55%.
+The following table gives the standard-cell density of the routed design in
+the vertical strips between the macro edges, counted over the core area less
+the macros.
 
-===================================  ===========================  ==========  ============================
-Region                               Units                        Row area    Cell area
-===================================  ===========================  ==========  ============================
-West band, less u_mf_store           ingress, ring node,           2,210 um2  set from the trial synthesis
-                                     crossing, skid buffer
-Array control strip                  array control, factor         2,470 um2  set from the trial synthesis
-                                     storage
-North and south of the Gram banks    lanes (four planned)          4,301 um2  set from the trial synthesis
-Gram channel                         bank mux, operand             1,008 um2  set from the trial synthesis
-                                     registers, hold buffers
-Gap east of u_gram_bank0             reciprocal, lanes             1,636 um2  set from the trial synthesis
-East-middle channel and rows above   cavity, moment, damping       3,378 um2  set from the trial synthesis
-East strip and LLR area              LLR unit, LLR skid buffer     2,888 um2  set from the trial synthesis
-Total                                                             17,892 um2
-===================================  ===========================  ==========  ============================
+.. include:: tables/macro_strips.rst
+
+Every strip stays at or below 58% at the end of routing, with the hold and
+clock buffers placed. The densest are the strips of the east column and of
+u_gram_bank0, where the hold buffers of the macro inputs gather, and the strip
+of u_llr_store has room to spare. The starting density of each strip was not
+measured.
 
 4.6 Halos and blockages
 -----------------------
 
 The macro inputs need hold buffers at the fast corner. The fractional-drive
-delay cells are banned, so the hold buffer is BUFx2 (0.0729 um2), two to five
-for each input. At five buffers an input, a fakeregfile_64x64 needs 51.8 um2
-along its 28 um pin edge, which is a strip 3.7 um deep at 50% density, and the
-other macros need less. Each pin edge therefore keeps a strip 5 um deep as a
-partial placement blockage in which global placement fills at most 30%. This
-leaves 98 um2 of the 140 um2 strip of a fakeregfile_64x64 for hold repair,
-next to the pins. The
-ends of the Gram channel and of the east-middle channel carry soft blockages,
-so that the channels stay open for the wires that enter them.
+delay cells are banned, so the hold buffer is BUFx2 (0.0729 um2). Each pin
+edge keeps a soft blockage 3 um deep, which global placement leaves free for
+the hold buffers that repair adds next to the pins later. The Gram channel
+has a soft blockage 4 um deep at its north and south mouths, and the store
+channel one at its south mouth, so that the channels stay open for the wires
+that enter them. The final netlist of run First route holds 5,671 BUFx2, most
+of them on scan shift paths.
 
 Macro placement, pins, halos and blockages are written as scripts that find
 the macros and ports by query.
@@ -215,24 +217,25 @@ the macros and ports by query.
 4.7 Pins
 --------
 
-The following table gives the pins on each edge and the edge length available
-to them. Pins on the west and east edges are on M4, and those on the south
-edge on M5, both at a 48 nm pitch.
+The following table gives the pins on each edge and the edge length that they
+use, in die coordinates from the south-west corner. Pins on the west and east
+edges are on M4, and those on the south edge on M5. The stream and ring pins
+are on a 0.48 um pitch. The position of every pin is given in the
+*Benxi-EPD integration notes*, section 1.1.
 
-======  =====================================  ====  =========================  ==========
-Edge    Ports                                  Pins  Length available           Tracks
-======  =====================================  ====  =========================  ==========
-West    clk, rst_n, ring_clk, ring_rst_n,      172   H - 21.6, 95.3 um at the   1,985
-        ring_in_*, ring_out_*, gram_*                planning outline
-East    llr_*                                  83    H - 42, 74.9 um at the     1,560
-                                                     planning outline
-South   scan_en, scan_in, scan_out             19    W / 2, west half           1,948
+======  =====================================  ====  =========================  ==================
+Edge    Ports                                  Pins  Used                       Free edge
+======  =====================================  ====  =========================  ==================
+West    clk, rst_n, ring_clk, ring_rst_n,      172   2.988 to 85.068 um         up to 143.088 um,
+        ring_in_*, ring_out_*, gram_*                                           below u_mf_store
+East    llr_*                                  83    2.988 to 42.348 um         up to 122.688 um,
+                                                                                below u_llr_store
+South   scan_en, scan_in, scan_out             19    28.140 to 114.348 um       west half
 North   none                                   0
-======  =====================================  ====  =========================  ==========
+======  =====================================  ====  =========================  ==================
 
 On the west edge clk is the southernmost pin, followed by the resets, the
-ring clock and ring ports, and the Gram ports, which are centred on the
-height of the Gram banks.
+ring clock and ring ports, and the Gram ports.
 
 5 Clock
 =======
@@ -240,39 +243,35 @@ height of the Gram banks.
 5.1 Main clock tree
 -------------------
 
-``clk`` enters at the southwest corner, while the lanes and most flip-flops
-sit around the Gram banks. A trunk of pre-placed LVT buffers on M6 and M7,
-with double width and spacing, runs from the clk pin to a tap point in the
-Gram channel at mid-height. The tree builder drives every sink below the tap.
-The following table gives the budget.
+``clk`` enters at the south-west corner, while the lanes and most flip-flops
+sit around the Gram banks. The tree builder drives every register from the
+clk pin with LVT buffers of x4 to x24, with its skew bounded to 40 ps and the
+clock wires estimated on M5. The following table gives the budget against the
+figures of run First sign-off.
 
-================================  ==========  ======================================
-Part                              Budget      Length
-================================  ==========  ======================================
-Trunk, clk pin to tap             120 ps      x + H/2, with x = W - 115.16 um the
-                                              channel centre, 130 um at the
-                                              planning outline
-Tree, tap to sinks                230 ps      up to (W - x) + H/2 to the east port
-                                              registers, 174 um at the planning
-                                              outline
-Insertion delay                   350 ps
-Skew, every flip-flop and macro   80 ps
+================================  ==========  ==========================================
+Part                              Budget      Built
+================================  ==========  ==========================================
+Insertion delay                   350 ps      328.6 ps, latest flop with the late
+                                              derate at SS
+Skew, every flip-flop and macro   80 ps       73.9 ps at SS, 40.9 ps at FF
 clock pin
-Port registers against the mean   25 ps
-arrival
-================================  ==========  ======================================
+Registers on port paths against   25 ps       18.0 ps
+the mean arrival
+================================  ==========  ==========================================
 
-The port registers of the Gram, ring and LLR streams sit at the west and east
-edges, which are the sinks farthest from the tap. Sign-off holds registers on
-port paths near the mean clock arrival (5% of the period on this kit), so the
-port registers form one group that is balanced within 25 ps of the mean after
-the tree is built.
+The plan had a trunk of pre-placed LVT buffers on M6 and M7 from the clk pin
+to a tap in the Gram channel, with 120 ps of the budget. It was built and
+measured in run First route and then left out. Three BUFx24 reached the tap in
+114 ps, but the tree below then needed 190 to 208 ps, for 304 to 322 ps in all
+against 296 to 310 ps without the trunk.
 
-The SRAM clock pins are disconnected before the tree is built and hung on the
-register tree afterwards, because the tree builder otherwise puts them on a
-tree of their own. They may be clocked ahead of the flip-flops by a designed
-offset within the 80 ps skew budget, which reduces the hold buffers at their
-inputs. The offset is set from the first clock tree run.
+The SRAM clock pins are taken off the clock net before the tree is built.
+Each macro then gets its own BUFx16f beside its pins, fed from the tree level
+that puts it about 30 ps ahead of the registers' mean arrival, which cuts the
+hold buffers at the macro inputs and gives the macro read paths time. The
+arrival at every sink is given in the *Benxi-EPD integration notes*, section
+2.2.
 
 Clock gates are coarse, one for each lane and one each for the cavity, moment
 and damping units, behind ``epd_clock_gate``. Their test enable is
@@ -282,76 +281,15 @@ and damping units, behind ``epd_clock_gate``. Their test enable is
 --------------
 
 ``ring_clk`` enters on the west edge and drives only the ring node, the ring
-side of the configuration crossing and scan chain 8, all in the west band. Its
-tree is small and has no insertion limit of its own, and its port budgets
+side of the configuration crossing and scan chain 8, 94 flip-flops in the
+west band. Its tree has no insertion limit of its own, and its port budgets
 count from the mean arrival at its registers like those of clk.
 
 6 Power
 =======
 
-6.1 Grid
---------
-
-Signals route on M1 to M7, and M8 and M9 carry power only. The following table
-gives the grid.
-
-=======  ===============  =================================================
-Layer    Direction        Use
-=======  ===============  =================================================
-M1, M2   along the rows   standard-cell rails
-M5       vertical         straps, and the straps over each macro's M4
-                          supply pins
-M6       horizontal       straps
-M7       vertical         straps
-M8       horizontal       wide straps
-M9       vertical         wide straps under the supply pads, supply pins
-=======  ===============  =================================================
-
-The block is fed from the SoC's bumps, assumed to be 16 um pads on a 50 um
-pitch for each rail. The M9 straps of each rail run under each column of that
-rail's pads, and sign-off's power sources are points on those straps under
-each pad. The strap widths and the pitches of M5 to M8 are set from the
-measured power. The straps on M5 to M7 share those layers with signal routing,
-so their share is checked against global-route overflow in the first placement
-run.
-
-6.2 Static IR estimate
-----------------------
-
-The limit is 3% of the supply on each rail, which is 21 mV at the typical
-0.7 V at which sign-off computes power. The following table gives the power
-at the planning outline.
-
-===================================  =================================  =====================
-Item                                 Power                              Density over the core
-===================================  =================================  =====================
-Macros, 3 mW for each 256x64 or      26 mW                              1.2 W/mm2
-128x64 and 2 mW for each 64x64
-Whole block, estimate                about 44 mW                        about 2 W/mm2
-Whole block, measured                set from sign-off's power check
-===================================  =================================  =====================
-
-At 0.7 V the estimate draws about 63 mA on each rail. A measurement on this
-kit at 1.6 W/mm2, with each rail's bumps 50 um apart, read 2.7% of static drop
-with one feed point for each bump and 1.3% with points on the straps under a
-16 um pad. Scaled to 2 W/mm2 these become about 3.4%, above the limit, and
-1.6%, so the grid is fed at points under each pad. The power is not spread
-evenly. The two-port columns and their channel draw 14 mW of macro power
-alone in about 42 by 90 um, which is 3.7 W/mm2 and nearly twice the block
-average. The M8 and M9 straps over the east-middle band are therefore the
-first to be widened if the measured drop comes near the limit.
-
-Every figure in this section that rests on the macro powers or on the fakeram
-typical view is an estimate.
-
-7 Values set later
-==================
-
-The following values are set from the trial synthesis or from later runs and
-replace the planning figures above:
-
-- the cell area with scan flip-flops and taps, and from it the core area,
-  height and width (section 3),
-- the band boundaries and the per-region cell density (sections 4.3 and 4.5),
-- the clock trunk length and the SRAM clock offset (section 5.1),
-- the strap widths and pitches, from the measured power (section 6).
+The supply pins are M9 straps of VDD and VSS, and the block is fed from the
+SoC's bumps through 16 um pads on a 50 um pitch for each rail (*Benxi-EPD
+integration notes*, section 5). The power grid is being resized for the
+measured power, and this section will give its layers, widths and pitches
+with the run that measures it.

@@ -16,6 +16,7 @@ from pathlib import Path
 MICRONS = 1000.0
 ORIENTATIONS = {"N": ("R0", "west"), "FN": ("MY", "east"), "S": ("R180", "east"), "FS": ("MX", "west")}
 CORNERS = (("slow", "SS"), ("fast", "FF"))
+PHYSICAL_PREFIXES = ("TAPCELL", "FILLER", "DECAP")
 
 
 def fail(message):
@@ -295,6 +296,46 @@ def macro_table(components, macros, core, run):
     return rst_table(title, header, [row for _, _, row in sorted(rows)])
 
 
+def strip_table(components, lefs, macro_names, core, run):
+    """Standard-cell density in the vertical strips between macro edges."""
+    pattern = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s+.*\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+    macros, cells = [], []
+    for line in components:
+        match = pattern.match(line)
+        if not match:
+            continue
+        if match[2] not in lefs or lefs[match[2]]["size"] is None:
+            fail(f"cell {match[2]} of {match[1]} is in no LEF")
+        width, height = lefs[match[2]]["size"]
+        x, y = int(match[3]) / MICRONS - core[0], int(match[4]) / MICRONS - core[1]
+        if match[2] in macro_names:
+            name = match[1].replace("\\", "").removesuffix(".g_macro.u_macro")
+            macros.append((name, x, x + width, y, y + height))
+        elif not match[2].startswith(PHYSICAL_PREFIXES):
+            cells.append((x + width / 2, width * height))
+    if not cells:
+        fail("no placed standard cell in the DEF")
+
+    width, height = core[2] - core[0], core[3] - core[1]
+    edges = sorted({0.0, width} | {round(edge, 3) for macro in macros for edge in macro[1:3]})
+    rows = []
+    for left, right in zip(edges, edges[1:]):
+        inside = [macro for macro in macros if min(right, macro[2]) > max(left, macro[1])]
+        blocked = sum((min(right, x1) - max(left, x0)) * (y1 - y0) for _, x0, x1, y0, y1 in inside)
+        free = (right - left) * height - blocked
+        area = sum(size for centre, size in cells if left <= centre < right)
+        rows.append([f"{left:.3f}", f"{right:.3f}", f"{right - left:.3f}",
+                     ", ".join(macro[0] for macro in inside) or "none",
+                     f"{free:,.0f}", f"{area:,.0f}", f"{100.0 * area / free:.1f}%" if free > 1 else ""])
+    total = sum(size for _, size in cells)
+    free = width * height - sum((x1 - x0) * (y1 - y0) for _, x0, x1, y0, y1 in macros)
+    rows.append(["0.000", f"{width:.3f}", f"{width:.3f}", "whole core", f"{free:,.0f}", f"{total:,.0f}",
+                 f"{100.0 * total / free:.1f}%"])
+    header = ["x from", "x to", "Width", "Macros in the strip", "Free area (um2)", "Cells (um2)", "Density"]
+    return rst_table(f"Standard-cell density by strip between macro edges, core coordinates (um), "
+                     f"without fill, tap and decap cells, run {run}", header, rows)
+
+
 # ---------------------------------------------------------------------------
 # Port budgets
 # ---------------------------------------------------------------------------
@@ -567,6 +608,8 @@ def main():
     write(arguments.out / "pins_by_edge.rst", pins_table(pins, die, run), [final_def], run)
     write(arguments.out / "supply_pins.rst", supply_table(pins, die, run), [final_def], run)
     write(arguments.out / "macro_places.rst", macro_table(components, macros, core, run), [final_def], run)
+    write(arguments.out / "macro_strips.rst", strip_table(components, lefs, arguments.macros, core, run),
+          [final_def], run)
     write(arguments.out / "port_budgets.rst", budget_table(arguments.sdc, arguments.limits, run),
           [Path(arguments.sdc).name, Path(arguments.limits).name], run)
     write(arguments.out / "scan_chains.rst", chain_tables(arguments.netlist, lefs, arguments.macros, run),
