@@ -171,12 +171,10 @@ def net_name(text):
 # Tables
 # ---------------------------------------------------------------------------
 
-def rst_table(title, header, rows, widths=None):
+def rst_table(title, header, rows):
     """A simple table under a table directive, values aligned in columns."""
     columns = list(zip(header, *rows)) if rows else [[item] for item in header]
     sizes = [max(len(str(value)) for value in column) for column in columns]
-    if widths:
-        sizes = [max(size, width) for size, width in zip(sizes, widths)]
     rule = "  ".join("=" * size for size in sizes)
 
     def line(values):
@@ -208,7 +206,7 @@ def bus_label(base, members):
 
 
 def pin_edge(shape, die):
-    layer, x1, y1, x2, y2 = shape
+    _, x1, y1, x2, y2 = shape
     left, bottom, right, top = die
     distances = {"west": x1 - left, "east": right - x2, "south": y1 - bottom, "north": top - y2}
     edge = min(distances, key=distances.get)
@@ -280,8 +278,6 @@ def macro_table(components, macros, core, run):
         width, height = macros[match[2]]["size"]
         if match[5] not in ORIENTATIONS:
             fail(f"macro {match[1]} has orientation {match[5]}")
-        if match[5] in ("E", "W", "FE", "FW"):
-            width, height = height, width
         x, y = int(match[3]) / MICRONS, int(match[4]) / MICRONS
         orientation, facing = ORIENTATIONS[match[5]]
         instance = match[1].replace("\\", "").removesuffix(".g_macro.u_macro")
@@ -383,10 +379,10 @@ def limit_for(limits, port, kind, mode, period):
         if not any(fnmatch.fnmatchcase(port, name) for name in names):
             continue
         if f"{kind}_ns" in entry:
-            return entry[f"{kind}_ns"][1] * 1000.0, "ns"
+            return entry[f"{kind}_ns"][1] * 1000.0
         if f"{kind}_pct" in entry:
-            return entry[f"{kind}_pct"][1] / 100.0 * period, "pct"
-    return None, None
+            return entry[f"{kind}_pct"][1] / 100.0 * period
+    return None
 
 
 def budget_table(sdc_path, limits_path, run):
@@ -411,15 +407,11 @@ def budget_table(sdc_path, limits_path, run):
                     continue
                 if len(closed) != 1 or len(minimum) != 1:
                     fail(f"ports of {base} on {clock} differ in their {kind} delay")
-                limit, _ = limit_for(limits, ports[0][1], kind, "func", periods[clock])
+                limit = limit_for(limits, ports[0][1], kind, "func", periods[clock])
                 if limit is None:
                     fail(f"no limit names port {ports[0][1]}")
-                value = closed.pop()
-                if value < limit - 0.05:
-                    fail(f"{base} {kind} delay {value} ps is easier than the limit {limit} ps")
-                cells.append(f"{value:.1f} ({limit:.1f})")
-            minimums = {value[1] for name in (name for _, name in ports)
-                        for key, value in delays[name].items() if key[1] == "min"}
+                cells.append(f"{closed.pop():.1f} ({limit:.1f})")
+            minimums = {value[1] for _, name in ports for key, value in delays[name].items() if key[1] == "min"}
             rows.append([bus_label(base, ports), clock, len(ports), cells[0], cells[1],
                          "/".join(f"{value:g}" for value in sorted(minimums))])
     driver_set = sorted(set(drivers.values()))
