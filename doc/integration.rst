@@ -18,8 +18,8 @@ The figures below are those of the routed database of run First sign-off,
 built from commit ed325e4 with the RTL of commit af04630. The block is not
 signed off, because its static IR drop is above the limit (section 5). The
 tables of pins, port budgets, clock arrivals, supply pins and scan chains are
-included from ``doc/tables/``. ``make tables`` writes them from
-the final DEF, netlist, SPEF and SDC with ``scripts/clock_arrivals.tcl`` and
+included from ``doc/tables/``. ``make tables`` writes them from the final
+DEF, netlist, SPEF and SDC with ``scripts/clock_arrivals.tcl`` and
 ``scripts/integration_tables.py``, and is rerun on every new final database
 with ``TABLE_RUN`` set to the run's name.
 
@@ -31,16 +31,16 @@ with ``TABLE_RUN`` set to the run's name.
 
 Every signal pin sits on the die edge, on M4 on the west and east edges and
 on M5 on the south edge, and the stream and ring pins are on a 0.48 um pitch.
-The north edge carries no pin. Positions are measured along the edge from the south-west
-corner for the west and east edges and from the west end for the south edge.
-The following table lists the pins by edge.
+The north edge carries no pin. Positions are measured along the edge from
+the south-west corner of the die for the west and east edges and from the
+west end for the south edge. The following table lists the pins by edge.
 
 .. include:: tables/pins_by_edge.rst
 
 The clock pin is the southernmost pin of the west edge, followed northwards
-by the resets, the ring ports and the Gram stream. The LLR pins lie on the
-east edge below ``u_llr_store``. The scan pins take the west half of the south edge. The
-supply pins are given in section 5.
+by the resets and the ring clock, the ring ports and the Gram stream. The LLR
+pins lie on the east edge below ``u_llr_store``, and the scan pins take the
+west half of the south edge. The supply pins are given in section 5.
 
 1.2 Port budgets
 ----------------
@@ -92,9 +92,9 @@ the same trees, and ``scan_en`` at 1 opens every clock gate.
 
 The clk tree is built inside the block from the clk pin. The SoC balances
 the slices on its shared spine against the arrival at the sinks, which is
-measured from the clk pin. The following table
-gives the arrival of the rising edge at every flop and every macro clock pin,
-from the final netlist, SPEF and SDC at both corners. Min, mean, max and
+measured from the clk pin. The following table gives the arrival of the
+rising edge at every flop and every macro clock pin, from the final netlist,
+SPEF and SDC at both corners. Min, mean, max and
 spread are taken midway between the early and the late derate, and the last
 two columns give the earliest arrival with the early derate and the latest
 with the late derate.
@@ -108,8 +108,8 @@ FF, against the 80 ps limit. The latest arrival with the late derate is
 are fed on purpose about 30 ps ahead of the flops' mean, which spares hold
 buffers at the macro inputs and gives the macro read paths time. This lead is
 part of the spread. The registers on port paths lie within 18.0 ps of the
-mean arrival at SS, which sign-off holds to 5% of the period, 47.2 ps
-(``clocks`` check, run First sign-off).
+mean arrival, which sign-off holds to 5% of the period, 47.2 ps (``clocks``
+check, run First sign-off).
 
 2.3 Ring and scan clocks
 ------------------------

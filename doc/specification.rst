@@ -494,8 +494,8 @@ The operations need 228 lane-cycles, but pairing losses in packed mode and the
 set-up operations (w, r0l and the last layer's sums) give a program of 244
 issue cycles. With the reload of the last words the lane period is 256 to 258
 cycles, so a job leaves 9 to 11 of its 267 lane-cycles (about 4%) spare
-(section 9.2). The bench measures 256.1 cycles a subcarrier
-at three lanes, which is 768 lane-cycles against the limit of 800.
+(section 9.2). The bench measures 256.1 cycles a subcarrier at three lanes,
+which is 768 lane-cycles against the limit of 800.
 
 4.4 Cavity-to-write-back path
 -----------------------------
@@ -519,8 +519,7 @@ Total                                                                 38
 =========  =========================================================  ======
 
 The plan allowed the stage table 34 cycles, and the path as built takes 38
-(section 9.2). The moment unit shares one multiplier
-over four slots a layer to stay within its area, which costs 6 cycles. The
+(section 9.2). The moment unit shares one multiplier over four slots a layer to stay within its area, which costs 6 cycles. The
 requirement is 40 cycles, because a slot's next job issues eight job
 intervals after its previous one and the array's job latency must leave that
 many. An assertion in ``epd_damping`` checks the uncontended latency against
@@ -553,8 +552,8 @@ without backpressure.
 ---------------
 
 The requirements estimate about 50,000 placed standard cells. The first
-synthesis measured 166,000 cells at four lanes, so ``LANES`` is 3, the lowest
-accepted count. Each lane holds one whole job in 3,524 flip-flops, so the
+synthesis measured 166,000 cells at four lanes (run Trial synthesis), so
+``LANES`` is 3, the lowest accepted count. Each lane holds one whole job in 3,524 flip-flops, so the
 three lanes alone take about 60,000 cells. The planned size of the block is
 therefore the count measured at three lanes. The following table gives it by
 unit, rounded to 100, from the placed design of run Three lanes and the routed
