@@ -157,14 +157,14 @@ image:
 	magick $(FLOW_OUT)/layout.png -resize 560x -colors 32 $(IMAGE_PNG)
 
 # Datasheet tables of the final database for the integration notes and the
-# floorplan (generated, committed); TABLE_RUN names the run in the run table.
+# floorplan (generated, committed). TABLE_RUN is the run's name in the run table.
 INTEGRATION_OUT := build/integration
 TABLE_RUN       ?= First sign-off
 STA             ?= sta
 tables:
 	mkdir -p $(INTEGRATION_OUT)
 	rm -f $(INTEGRATION_OUT)/clock_arrivals.tsv
-	RESULTS=$(RESULTS) KIT=$(KIT) LIB_DIR=$(LIB_OUT)/NLDM MACRO_NAMES="$(MACRO_NAMES)" \
+	DESIGN=$(DESIGN) RESULTS=$(RESULTS) KIT=$(KIT) LIB_DIR=$(LIB_OUT)/NLDM MACRO_NAMES="$(MACRO_NAMES)" \
 	    CLOCK_ARRIVALS=$(INTEGRATION_OUT)/clock_arrivals.tsv \
 	    $(STA) -no_init -exit scripts/clock_arrivals.tcl > $(INTEGRATION_OUT)/clock_arrivals.log 2>&1 \
 	    || (tail -20 $(INTEGRATION_OUT)/clock_arrivals.log; exit 1)

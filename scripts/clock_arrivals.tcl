@@ -19,7 +19,7 @@ foreach {corner key} {slow SS fast FF} {
 
 # Final database
 read_verilog $results/6_final.v
-link_design benxi_epd
+link_design $::env(DESIGN)
 foreach corner {slow fast} {
     read_spef -corner $corner $results/6_final.spef
 }
@@ -36,13 +36,16 @@ proc rise_arrival {pin corner clock} {
 }
 
 # Sinks by clock and kind
-set macro_cells [get_cells -hierarchical -filter "ref_name =~ fake*"]
+set macro_cells {}
+foreach macro $macros {
+    lappend macro_cells {*}[get_cells -hierarchical -filter "ref_name == $macro"]
+}
+if {![llength $macro_cells]} {
+    error "no instance of the macros $macros"
+}
 set macro_names [lmap cell $macro_cells { get_full_name $cell }]
 set macro_pins {}
 foreach cell $macro_cells {
-    if {[get_property $cell ref_name] ni $macros} {
-        error "macro [get_full_name $cell] of type [get_property $cell ref_name] is not in MACRO_NAMES"
-    }
     foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
         if {[get_property $pin is_clock]} {
             lappend macro_pins $pin
