@@ -91,7 +91,7 @@ the same trees, and ``scan_en`` at 1 opens every clock gate.
 -------------------
 
 The clk tree is built inside the block from the clk pin. The SoC balances
-the slices on its shared spine against the arrival at the sinks, which is
+the slices on its clock spine against the arrival at the sinks, which is
 measured from the clk pin. The following table gives the arrival of the
 rising edge at every flop and every macro clock pin, from the final netlist,
 SPEF and SDC at both corners. Min, mean, max and
