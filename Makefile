@@ -226,6 +226,7 @@ EQUIV_OUT           := build/equiv
 SCAN_SIM_OUT        := build/scan_sim
 RESET_SIM_OUT       := build/reset_sim
 PLACED_NETLIST      := $(RESULTS)/3_place.v
+FINAL_NETLIST       := $(RESULTS)/6_final.v
 MACRO_MODELS        := $(foreach macro,$(MACRO_NAMES),rtl/macros/$(macro).sv)
 MACRO_LIBS          := $(foreach macro,$(MACRO_NAMES),$(KIT)/lib/NLDM/$(macro).lib)
 EQUIV_STAGES        := $(EQUIV_OUT)/synth/stages
@@ -269,13 +270,18 @@ build/%/asap7_cells.v: $(wildcard $(KIT)/verilog/stdcell/asap7sc7p5t_*.v)
 	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $(KIT)/verilog/stdcell/asap7sc7p5t_*.v $(KIT)/verilog/stdcell/empty.v; \
 	done > $@
 
+# The final netlist holds the hold buffers on the shift paths, and the bad
+# case is cut from it. Both netlists run, whatever the first one gives.
 scan-sim: tools-sim $(SCAN_SIM_OUT)/asap7_cells.v
 	mkdir -p $(SCAN_SIM_OUT)/swapped_inputs
-	$(PYTHON) scripts/gate_netlist.py $(PLACED_NETLIST) --edits tests/cases/scan_swapped_inputs.edit \
+	$(PYTHON) scripts/gate_netlist.py $(FINAL_NETLIST) --edits tests/cases/scan_swapped_inputs.edit \
 	    --out $(SCAN_SIM_OUT)/swapped_inputs/$(DESIGN).v
 	$(PYTHON) scripts/scan_sim.py $(SCAN_SIM_OUT)/swapped_inputs/$(DESIGN).v --out $(SCAN_SIM_OUT)/swapped_inputs \
 	    $(SCAN_SIM_ARGUMENTS) --expect fail
-	$(PYTHON) scripts/scan_sim.py $(PLACED_NETLIST) --out $(SCAN_SIM_OUT)/placed $(SCAN_SIM_ARGUMENTS)
+	status=0; \
+	$(PYTHON) scripts/scan_sim.py $(FINAL_NETLIST) --out $(SCAN_SIM_OUT)/final $(SCAN_SIM_ARGUMENTS) || status=1; \
+	$(PYTHON) scripts/scan_sim.py $(PLACED_NETLIST) --out $(SCAN_SIM_OUT)/placed $(SCAN_SIM_ARGUMENTS) || status=1; \
+	exit $$status
 
 # Both netlists run, whatever the first one gives
 reset-sim: tools-sim $(RESET_SIM_OUT)/asap7_cells.v

@@ -149,6 +149,9 @@ def main():
     parser.add_argument("--expect", choices=("pass", "fail"), default="pass")
     arguments = parser.parse_args()
 
+    if not os.path.isfile(arguments.netlist):
+        print(f"error: no netlist {arguments.netlist}")
+        return 1
     netlist = Netlist(arguments.netlist)
     chains, stranded, problems = netlist.trace_chains()
 
