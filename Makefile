@@ -26,7 +26,7 @@ MACRO_NAMES := fakeram_256x64 fakeram7_128x64 fakeregfile_128x64 fakeregfile_64x
 CELL_LEFS   := $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
                $(foreach macro,$(MACRO_NAMES),$(KIT)/lef/$(macro).lef)
 
-.PHONY: all lib synth floorplan place early compliance check-floorplan power-sources ir-alignments drop-maps image check-clock signoff check-bench test-checks ci clean tables
+.PHONY: all lib synth floorplan place early compliance check-floorplan power-sources ir-alignments drop-maps image check-clock signoff compliance-report check-bench test-checks ci clean tables
 
 all: place
 
@@ -123,7 +123,7 @@ check-clock:
 	$(PYTHON) scripts/check_clock.py $(REPORTS)/6_final_timing.rpt
 
 # Clean checkout to GDS, the sign-off command, and the project's own checks
-signoff: gds compliance check-floorplan check-clock scan-sim reset-sim
+signoff: gds compliance compliance-report check-floorplan check-clock scan-sim reset-sim
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS)
 
 signoff-partial:
@@ -143,6 +143,25 @@ compliance:
 check-floorplan:
 	$(PYTHON) scripts/check_floorplan.py --config flow/config.mk --floorplan $(RESULTS)/2_floorplan.def \
 	    --placed $(PLACED_DEF) --lef $(CELL_LEFS)
+
+# ---------------------------------------------------------------------------
+# Compliance of every stage
+# ---------------------------------------------------------------------------
+
+# The eco stage writes its database between route and final. Its row is read
+# where the database exists, and ECO=1 makes a missing one fail.
+COMPLIANCE_OUT    := build/compliance
+COMPLIANCE_TABLE  ?= doc/compliance.rst
+COMPLIANCE_RUN    ?= the build of commit $(shell git rev-parse --short HEAD)
+ECO_DATABASE      ?= $(RESULTS)/5_4_eco.odb
+COMPLIANCE_STAGES  = --stage synthesis=$(NETLIST) --stage floorplan=$(RESULTS)/2_floorplan.odb \
+                     --stage placement=$(RESULTS)/3_place.odb --stage cts=$(RESULTS)/4_cts.odb \
+                     --stage grt=$(RESULTS)/5_1_grt.odb --stage route=$(RESULTS)/5_route.odb \
+                     $(if $(ECO),--stage,--optional) eco=$(ECO_DATABASE) --stage final=$(RESULTS)/6_final.odb
+
+compliance-report: tools
+	$(PYTHON) scripts/compliance_table.py $(COMPLIANCE_STAGES) --layout "$(LAYOUT_RUN)" \
+	    --work $(COMPLIANCE_OUT) --run "$(COMPLIANCE_RUN)" --out $(COMPLIANCE_TABLE)
 
 # Feed points for the [power] table of the sign-off configuration, at each
 # rail's worst alignment of the bump array (generated, committed)
@@ -213,6 +232,22 @@ test-checks:
 	$(PYTHON) scripts/check_compliance.py tests/cases/compliance_good.v
 	! $(PYTHON) scripts/check_floorplan.py --config tests/cases/floorplan_bad.mk \
 	    --floorplan tests/cases/floorplan_bad.def --placed tests/cases/floorplan_bad.def --lef $(CELL_LEFS)
+	rm -rf $(COMPLIANCE_OUT)/cases && mkdir -p $(COMPLIANCE_OUT)/cases
+	$(PYTHON) scripts/compliance_table.py --stage synthesis=tests/cases/compliance_good.v \
+	    --stage placement=tests/cases/compliance_unparsed.v --work $(COMPLIANCE_OUT)/cases \
+	    --out $(COMPLIANCE_OUT)/cases/unparsed.rst > $(COMPLIANCE_OUT)/cases/unparsed.log; \
+	    status=$$?; cat $(COMPLIANCE_OUT)/cases/unparsed.log; test $$status -eq 1
+	grep -q "placement: error: .*unparsed statement" $(COMPLIANCE_OUT)/cases/unparsed.log
+	test ! -f $(COMPLIANCE_OUT)/cases/unparsed.rst
+	$(PYTHON) scripts/compliance_table.py --stage synthesis=tests/cases/compliance_good.v \
+	    --stage eco=tests/cases/missing_eco.odb --work $(COMPLIANCE_OUT)/cases \
+	    --out $(COMPLIANCE_OUT)/cases/missing.rst > $(COMPLIANCE_OUT)/cases/missing.log; \
+	    status=$$?; cat $(COMPLIANCE_OUT)/cases/missing.log; test $$status -eq 1
+	grep -q "eco: no file tests/cases/missing_eco.odb" $(COMPLIANCE_OUT)/cases/missing.log
+	! $(PYTHON) scripts/compliance_table.py --stage synthesis=tests/cases/compliance_bad.v \
+	    --work $(COMPLIANCE_OUT)/cases --out $(COMPLIANCE_OUT)/cases/banned.rst
+	$(PYTHON) scripts/compliance_table.py --stage synthesis=tests/cases/compliance_good.v \
+	    --optional eco=tests/cases/missing_eco.odb --work $(COMPLIANCE_OUT)/cases --out $(COMPLIANCE_OUT)/cases/good.rst
 
 ci: check-bench test-checks place equiv early compliance check-floorplan
 

@@ -118,6 +118,53 @@ def read_def(path):
 # Report
 # ---------------------------------------------------------------------------
 
+def tally(leaves, macros="fakeram*,fakeregfile*"):
+    """Flavour counts, banned masters and failures of a set of leaf cell counts."""
+    macro_patterns = [re.compile(pattern.replace("*", ".*") + "$") for pattern in macros.split(",")]
+    result = {"flavours": collections.Counter(), "banned": {}, "unknown": {}, "physical": 0, "macros": 0}
+    for master, count in sorted(leaves.items()):
+        if any(pattern.match(master) for pattern in macro_patterns):
+            result["macros"] += count
+            continue
+        if is_physical(master):
+            result["physical"] += count
+            continue
+        parts = split_name(master)
+        if parts is None:
+            result["unknown"][master] = count
+            continue
+        result["flavours"][parts[1]] += count
+        reason = ban_reason(master)
+        if reason:
+            result["banned"][master] = (count, reason)
+
+    cells = sum(result["flavours"].values())
+    result["cells"] = cells
+    result["share"] = result["flavours"]["SLVT"] / cells if cells else 0.0
+    result["banned_count"] = sum(count for count, _ in result["banned"].values())
+
+    failures = []
+    if cells == 0:
+        failures.append("no standard cell found")
+    if result["unknown"]:
+        unknown = result["unknown"]
+        failures.append(f"{sum(unknown.values())} instances of masters outside the kit: {', '.join(sorted(unknown)[:5])}")
+    if result["banned_count"]:
+        failures.append(f"{result['banned_count']} banned instances")
+    if result["share"] > SLVT_LIMIT:
+        failures.append(f"SLVT share {100.0 * result['share']:.2f} % over {100.0 * SLVT_LIMIT:.0f} %")
+    result["failures"] = failures
+    return result
+
+
+def read_design(path, top=None):
+    if not os.path.isfile(path):
+        raise SystemExit(f"error: no file {path}")
+    if path.endswith(".def"):
+        return read_def(path)
+    return read_verilog(path, top)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Report banned instances and the SLVT share.")
     parser.add_argument("design", help="Verilog netlist (.v) or DEF (.def)")
@@ -125,61 +172,26 @@ def main():
     parser.add_argument("--macros", default="fakeram*,fakeregfile*", help="masters counted as macros")
     arguments = parser.parse_args()
 
-    if not os.path.isfile(arguments.design):
-        raise SystemExit(f"error: no file {arguments.design}")
-    if arguments.design.endswith(".def"):
-        leaves = read_def(arguments.design)
-    else:
-        leaves = read_verilog(arguments.design, arguments.top)
-
-    macro_patterns = [re.compile(pattern.replace("*", ".*") + "$") for pattern in arguments.macros.split(",")]
-    flavours = collections.Counter()
-    banned = {}
-    physical = macros = 0
-    unknown = {}
-    for master, count in sorted(leaves.items()):
-        if any(pattern.match(master) for pattern in macro_patterns):
-            macros += count
-            continue
-        if is_physical(master):
-            physical += count
-            continue
-        parts = split_name(master)
-        if parts is None:
-            unknown[master] = count
-            continue
-        flavours[parts[1]] += count
-        reason = ban_reason(master)
-        if reason:
-            banned[master] = (count, reason)
-
-    cells = sum(flavours.values())
-    if cells == 0:
+    result = tally(read_design(arguments.design, arguments.top), arguments.macros)
+    if result["cells"] == 0:
         raise SystemExit(f"error: {arguments.design}: no standard cell found")
-    share = flavours["SLVT"] / cells
-    banned_count = sum(count for count, _ in banned.values())
+    cells = result["cells"]
+    flavours = result["flavours"]
 
     print(f"design            {arguments.design}")
-    print(f"standard cells    {cells}  (fill, tap and decap {physical}, macros {macros} not counted)")
+    print(f"standard cells    {cells}  (fill, tap and decap {result['physical']}, macros {result['macros']} not counted)")
     for flavour in ("LVT", "SLVT", "RVT", "SRAM"):
         if flavours[flavour]:
             print(f"  {flavour:<15s} {flavours[flavour]:7d}  {100.0 * flavours[flavour] / cells:6.2f} %")
-    print(f"SLVT share        {100.0 * share:.2f} %  (limit {100.0 * SLVT_LIMIT:.0f} %)")
-    print(f"banned instances  {banned_count}")
-    for master, (count, reason) in sorted(banned.items()):
+    print(f"SLVT share        {100.0 * result['share']:.2f} %  (limit {100.0 * SLVT_LIMIT:.0f} %)")
+    print(f"banned instances  {result['banned_count']}")
+    for master, (count, reason) in sorted(result["banned"].items()):
         print(f"  {master:<32s} {count:6d}  {reason}")
 
-    failures = []
-    if unknown:
-        failures.append(f"{sum(unknown.values())} instances of masters outside the kit: {', '.join(sorted(unknown)[:5])}")
-    if banned_count:
-        failures.append(f"{banned_count} banned instances")
-    if share > SLVT_LIMIT:
-        failures.append(f"SLVT share {100.0 * share:.2f} % over {100.0 * SLVT_LIMIT:.0f} %")
-    for failure in failures:
+    for failure in result["failures"]:
         print(f"FAIL: {failure}")
-    print("COMPLIANCE " + ("FAIL" if failures else "PASS"))
-    sys.exit(1 if failures else 0)
+    print("COMPLIANCE " + ("FAIL" if result["failures"] else "PASS"))
+    sys.exit(1 if result["failures"] else 0)
 
 
 if __name__ == "__main__":
