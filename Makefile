@@ -26,7 +26,7 @@ MACRO_NAMES := fakeram_256x64 fakeram7_128x64 fakeregfile_128x64 fakeregfile_64x
 CELL_LEFS   := $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
                $(foreach macro,$(MACRO_NAMES),$(KIT)/lef/$(macro).lef)
 
-.PHONY: all lib synth floorplan place early compliance check-floorplan power-sources ir-alignments drop-maps image check-clock signoff compliance-report check-bench test-checks ci clean tables
+.PHONY: all lib synth floorplan place early compliance check-floorplan power-sources ir-alignments drop-maps image check-clock signoff compliance-report check-bench test-checks ci clean tables hold-buffers
 
 all: place
 
@@ -221,6 +221,18 @@ tables:
 	    --sdc $(RESULTS)/6_final.sdc --limits signoff/$(DESIGN).limits.toml \
 	    --arrivals $(INTEGRATION_OUT)/clock_arrivals.tsv --lef $(CELL_LEFS) --macros $(MACRO_NAMES) \
 	    --run "$(TABLE_RUN)" --out doc/tables
+
+# Hold buffers of the placed, tree and global-route databases by load class and chain
+HOLD_OUT    := build/hold_buffers
+HOLD_STAGES := 3_place 4_cts 5_1_grt
+hold-buffers: tools
+	mkdir -p $(HOLD_OUT)
+	for stage in $(HOLD_STAGES); do \
+	    HOLD_DATABASE=$(RESULTS)/$$stage.odb HOLD_LIST=$(HOLD_OUT)/$$stage.txt \
+	        $(LAYOUT_RUN) scripts/hold_buffers.tcl > $(HOLD_OUT)/$$stage.log 2>&1 \
+	        || (tail -5 $(HOLD_OUT)/$$stage.log; exit 1) || exit 1; \
+	done
+	$(PYTHON) scripts/hold_buffers.py $(foreach stage,$(HOLD_STAGES),$(HOLD_OUT)/$(stage).txt) | tee $(HOLD_OUT)/summary.txt
 
 check-bench:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants

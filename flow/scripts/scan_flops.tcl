@@ -81,3 +81,51 @@ proc classify_flops {block asynchronous_ports} {
     }
     return $flops
 }
+
+# Flops of one chain in shift order, and every buffer or inverter on its shift path
+proc chain_members {block index} {
+    set port [$block findBTerm "scan_in\[$index\]"]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+        utl::error FLW 930 "no net on scan_in\[$index\]"
+    }
+    set net [$port getNet]
+    set flops {}
+    set buffers {}
+    set seen {}
+    while 1 {
+        set reached {}
+        set pending [list $net]
+        while {[llength $pending]} {
+            set pending [lassign $pending current]
+            foreach iterm [$current getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set pin [[$iterm getMTerm] getName]
+                if {$pin eq "SI"} {
+                    lappend reached $inst
+                } elseif {$pin eq "A" && [regexp {^(BUFx|HB|INVx|CKINVDCx)} [[$inst getMaster] getName]]} {
+                    lappend buffers $inst
+                    set following [[$inst findITerm Y] getNet]
+                    if {$following ne "NULL"} {
+                        lappend pending $following
+                    }
+                }
+            }
+        }
+        if {[llength $reached] == 0} break
+        if {[llength $reached] > 1} {
+            utl::error FLW 931 "chain $index branches after [llength $flops] flops"
+        }
+        set flop [lindex $reached 0]
+        if {[dict exists $seen $flop]} {
+            utl::error FLW 932 "chain $index loops at [$flop getName]"
+        }
+        dict set seen $flop 1
+        lappend flops $flop
+        set net [[$flop findITerm QN] getNet]
+        if {$net eq "NULL"} {
+            utl::error FLW 933 "chain $index stops at [$flop getName]"
+        }
+    }
+    list $flops $buffers
+}
