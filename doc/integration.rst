@@ -317,7 +317,8 @@ ring_clk, so that no chain crosses clocks and no lockup latch is needed. The
 ports are ``scan_en``, ``scan_in[8:0]`` and ``scan_out[8:0]``. Shift runs at
 100 MHz on both clocks with ``scan_en`` at 1, and capture runs with
 ``scan_en`` at 0 under the func constraints. The chains are stitched by
-location after placement. The following table gives each chain as traced
+location after placement and again in the order of the clock leaf nets after
+the clock tree. The following table gives each chain as traced
 through the final netlist. Buffers counts the buffers and inverters on the
 chain's scan path, most of them hold buffers.
 

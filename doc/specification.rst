@@ -650,6 +650,12 @@ lockup latch is needed. Scan flip-flops are swapped after the floorplan, and
 chains are stitched by location after global placement. The scan ports stand
 in the RTL with ``scan_out`` tied low until stitching.
 
+Once the clock tree is built, each chain is stitched again in the order of
+the leaf nets of its clock, keeping its flip-flops and its first and last
+flip-flop. Shift paths between flip-flops of one leaf net see almost no skew
+and need no hold buffer, so the hold repair that follows has far fewer shift
+paths to mend (flow variable ``SCAN_ORDER``).
+
 8 Sign-off
 ==========
 

@@ -98,6 +98,11 @@ export MACRO_CLOCK_BUFFER_GAP = 1.0
 export MACRO_CLOCK_LEVELS     = 2
 export MACRO_CLOCK_LEAD       = 30
 
+# Chains are stitched again once the tree stands, each keeping its flops and
+# end flops, so that flops of one leaf net follow each other and few shift
+# paths cross leaves. location keeps the placement order.
+export SCAN_ORDER             ?= leaf
+
 # Repair after the tree runs in the post-tree script, once the port delays
 # follow the tree. The flow clears SDC_FILE before that step, so the script
 # reads the constraints under a name of its own.

@@ -179,6 +179,21 @@ dict for {macro entry} $buffers {
 stage_report 4_1_tree $::env(TREE_CLOCK)
 
 # ---------------------------------------------------------------------------
+# Scan order
+# ---------------------------------------------------------------------------
+
+switch -- $::env(SCAN_ORDER) {
+    leaf {
+        source [file join [file dirname [info script]] scan_order.tcl]
+        estimate_parasitics -placement
+    }
+    location {}
+    default {
+        utl::error FLW 941 "SCAN_ORDER is $::env(SCAN_ORDER), not leaf or location"
+    }
+}
+
+# ---------------------------------------------------------------------------
 # Timing repair
 # ---------------------------------------------------------------------------
 

@@ -82,6 +82,11 @@ proc classify_flops {block asynchronous_ports} {
     return $flops
 }
 
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
 # Flops of one chain in shift order, and every buffer or inverter on its shift path
 proc chain_members {block index} {
     set port [$block findBTerm "scan_in\[$index\]"]

@@ -45,11 +45,6 @@ proc output_net {block inst} {
     return $net
 }
 
-proc centre {inst} {
-    set box [$inst getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
 # Serpentine order inside a strip: north through the west half, back south through the east half
 proc strip_order {flops} {
     set sorted [lsort -integer -index 1 [lmap inst $flops { list $inst {*}[centre $inst] }]]
