@@ -22,12 +22,14 @@ global-route overflow, DRC the count of router and deck violations, Area the
 standard-cell area in um2 and Cells the placed standard cells, both without
 fill, tap and decap cells. Commit is the commit that the run was built from.
 
-=================  =============  ====  =======  ====  ========  ===  ======  =======  ===========
-Run                Stage reached  WNS   TNS      Hold  Overflow  DRC  Area    Cells    Commit
-=================  =============  ====  =======  ====  ========  ===  ======  =======  ===========
-Trial synthesis    synthesis      -121  -49,714                       23,876  165,962  uncommitted
-First placement    placement      +21   0        +3                   26,705  175,636  uncommitted
-Three lanes        placement      -48   -933     +2                   18,646  124,072  af04630
-First route        GDS            +0.4  0        +1.0  17        0    19,289  130,106  e857a85
-First sign-off     sign-off       +4.3  0        +1.7  17        0    19,289  130,106  ed325e4
-=================  =============  ====  =======  ====  ========  ===  ======  =======  ===========
+=================  =============  =====  =======  ====  ========  ===  ======  =======  ===========
+Run                Stage reached  WNS    TNS      Hold  Overflow  DRC  Area    Cells    Commit
+=================  =============  =====  =======  ====  ========  ===  ======  =======  ===========
+Trial synthesis    synthesis      -121   -49,714                       23,876  165,962  uncommitted
+First placement    placement      +21    0        +3                   26,705  175,636  uncommitted
+Three lanes        placement      -48    -933     +2                   18,646  124,072  af04630
+First route        GDS            +0.4   0        +1.0  17        0    19,289  130,106  e857a85
+First sign-off     sign-off       +4.3   0        +1.7  17        0    19,289  130,106  ed325e4
+Hold, location     final          +20.4  0        +2.2  4         0    19,304  130,069  024f0e1
+Hold, leaf order   final          +17.5  0        +6.3  9         0    19,107  127,133  4aca1e6
+=================  =============  =====  =======  ====  ========  ===  ======  =======  ===========
