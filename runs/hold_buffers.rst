@@ -106,9 +106,11 @@ first stages are not scan flip-flops, so they are on no chain.
 ===========
 
 The hold buffers at flip-flop D pins and macro inputs rose from 558 to 845,
-all in the global-route repair, and the cause was not found. Neither database
-was judged by the sign-off command, so the slacks are those of the flow's
-reports, and the final figures rest on the macros' abstract timing. The scan
-shift simulation runs with timing off and does not check hold. The
+all in the global-route repair. The leaf-order database entered that repair
+at -8.9 ps setup (SS) and -14.7 ps hold (FF), against +17.7 ps and -9.1 ps in
+the location order, but the cause of the difference was not found. Neither
+database was judged by the sign-off command, so the slacks are those of the
+flow's reports, and the final figures rest on the macros' abstract timing. The
+scan shift simulation runs with timing off and does not check hold. The
 equivalence proof was not run again, because the placed netlist that it
 proves is the same in both runs.
