@@ -61,6 +61,36 @@ def random_set(generator):
     return bursts
 
 
+# Weak layers put P_ii above 16 and up to its saturation at 32, and at high
+# SNR their new precision far exceeds the prior cap of 15 G_ii.
+def weak_channel(generator, modulation16, snr_db):
+    gain = 10.0 ** generator.uniform(-2.3, -1.7)
+    H = channel.rayleigh(generator) * numpy.sqrt(gain)
+    n0 = gain * 10.0 ** (-generator.uniform(*snr_db) / 10.0)
+    return channel.make_subcarrier(generator, H, n0, modulation16)
+
+
+# Strong diagonal channel with y of every layer within 2^12 codes of the
+# saturation of b = sat(rnd(y, 7) + gp, 18), on both sides and in both parts
+def matched_filter_limit(generator):
+    G = numpy.diag(generator.uniform(6.5, 7.9, epd_model.LAYERS)).astype(complex)
+    for i in range(epd_model.LAYERS):
+        for k in range(i + 1, epd_model.LAYERS):
+            G[i, k] = 0.15 * (generator.standard_normal() + 1j * generator.standard_normal())
+            G[k, i] = numpy.conj(G[i, k])
+    n0 = 10.0 ** generator.uniform(-0.5, 0.5)
+
+    y = []
+    for _ in range(epd_model.LAYERS):
+        parts = []
+        for _ in range(2):
+            size = (1 << 17) + int(generator.integers(-4096, 4097))
+            sign = 1 if generator.integers(0, 2) else -1
+            parts.append(sign * size * 128 + int(generator.integers(-64, 64)))
+        y.append(tuple(parts))
+    return dict(gram_upper=channel.gram_codes(G), y_codes=y, n0_code=channel.n0_code(n0))
+
+
 def numeric_set(generator):
     kinds = ["n0_zero", "n0_max", "zero_column", "duplicate_columns", "high_snr", "full_scale"]
     bursts = []
@@ -76,6 +106,15 @@ def numeric_set(generator):
     first = cases[0]["gram_upper"]
     first[1] = (first[1][0], -32768)
     bursts.append(burst(0x1B1B, 255, cases))
+
+    # Format limits. A child generator draws them, so that the cases above
+    # and the tags keep their values.
+    limits = generator.spawn(1)[0]
+    for modulation16, beta, snr_db in ((0x0000, 64, (5.0, 30.0)), (0xE4E4, 128, (-3.0, 6.0))):
+        cases = [weak_channel(limits, modulation16, snr_db) for _ in range(8)]
+        bursts.append(burst(modulation16, beta, cases))
+    cases = [matched_filter_limit(limits) for _ in range(8)]
+    bursts.append(burst(0x1B1B, 96, cases))
     return bursts
 
 
