@@ -48,3 +48,11 @@ tools-equiv:
 	@test -x "$(LAYOUT_TOOL)" || (echo "error: laypnr is not installed" >&2; exit 1)
 tools-sim:
 	@test -x "$(SIM_TOOL)" || (echo "error: poppy is not installed" >&2; exit 1)
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+
+.PHONY: tools-layout
+tools-layout:
+	@test -x "$(LAYOUT_TOOL)" || (echo "error: laypnr is not installed" >&2; exit 1)
