@@ -238,7 +238,7 @@ check-bench:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
 
 # Each own check is seen failing on its bad case and passing on its good one
-test-checks:
+test-checks: test-handoff-checks
 	! $(PYTHON) scripts/check_clock.py tests/cases/clock_report_bad.rpt
 	! $(PYTHON) scripts/check_compliance.py tests/cases/compliance_bad.v
 	$(PYTHON) scripts/check_compliance.py tests/cases/compliance_good.v
@@ -342,5 +342,135 @@ reset-sim: tools-sim $(RESET_SIM_OUT)/asap7_cells.v
 	$(PYTHON) scripts/reset_sim.py $(PLACED_NETLIST) --out $(RESET_SIM_OUT)/placed $(RESET_SIM_ARGUMENTS) || status=1; \
 	exit $$status
 
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+
+.PHONY: handoff handoff-source test-handoff-checks
+
+# The views come from this database and the GDS of the same name beside it,
+# so that another final database (after an ECO) can be named here.
+FINAL_ODB          ?= $(RESULTS)/6_final.odb
+FINAL_ODB_GDS       = $(FINAL_ODB:.odb=.gds)
+
+HANDOFF            := build/handoff
+HANDOFF_WORK       := $(HANDOFF)/work
+HANDOFF_CORNERS    := ss ff
+HANDOFF_MODES      := func shift
+GDS_PYTHON         ?= $(or $(PYTHON_EXE),$(PYTHON))
+TECH_LEF           := $(KIT)/lef/asap7_tech_1x_201209.lef
+LIBRARY_GROUPS     := AO INVBUF OA SEQ SIMPLE
+corner_libs         = $(foreach vt,LVT SLVT,$(foreach group,$(LIBRARY_GROUPS),\
+                      $(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*))) $(MACRO_LIBS)
+HANDOFF_LIBS_ss     = $(call corner_libs,SS)
+HANDOFF_LIBS_ff     = $(call corner_libs,FF)
+
+HANDOFF_LEF        := $(HANDOFF)/$(DESIGN).lef
+HANDOFF_NETLISTS   := $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_physical.v
+HANDOFF_SPEFS      := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).spef)
+HANDOFF_MODELS     := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib)
+HANDOFF_SDCS       := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(DESIGN)_$(mode).sdc)
+HANDOFF_VIEWS      := $(HANDOFF)/$(DESIGN).gds $(HANDOFF_LEF) $(HANDOFF_MODELS) $(HANDOFF_NETLISTS) \
+                      $(HANDOFF_SPEFS) $(HANDOFF_SDCS)
+HANDOFF_READ_BACK  := $(foreach view,gds layout liberty $(HANDOFF_MODES),$(HANDOFF_WORK)/read_$(view).log)
+
+HANDOFF_ENVIRONMENT = FINAL_ODB=$(FINAL_ODB) HANDOFF_DIR=$(HANDOFF) THREADS=$(THREADS) \
+                      HANDOFF_LIBS_ss="$(HANDOFF_LIBS_ss)" HANDOFF_LIBS_ff="$(HANDOFF_LIBS_ff)"
+
+# Read-back commands; each call adds DESIGN and the files to read
+READ_GDS            = $(GDS_PYTHON) scripts/read_back_gds.py --layer-map $(KIT)/KLayout/asap7.lyt
+READ_LAYOUT         = TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" LIBERTY_FILES="$(HANDOFF_LIBS_ss)" \
+                      openroad -no_init -exit scripts/read_back_layout.tcl
+READ_LIBERTY        = LIBERTY_FILES="$(HANDOFF_LIBS_ss)" sta -no_init -exit scripts/read_back_liberty.tcl
+READ_TIMING         = HANDOFF_LIBS_ss="$(HANDOFF_LIBS_ss)" HANDOFF_LIBS_ff="$(HANDOFF_LIBS_ff)" \
+                      sta -threads $(THREADS) -no_init -exit scripts/read_back_timing.tcl
+
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_READ_BACK)
+	@ls -l $(HANDOFF_VIEWS)
+	@grep -h "^read back" $(HANDOFF_READ_BACK)
+
+# The flow is not run from here: a missing final file stops the hand-off.
+$(FINAL_ODB) $(FINAL_ODB_GDS):
+	@echo "error: $@ is missing. The hand-off views are built from the final database that make gds writes, or from the one that FINAL_ODB names." >&2
+	@exit 1
+
+# The file changes only when FINAL_ODB names another database, which then
+# rebuilds the views even if that database is older than them.
+$(HANDOFF_WORK)/final_odb.txt: handoff-source
+	mkdir -p $(HANDOFF_WORK)
+	echo $(abspath $(FINAL_ODB)) | cmp -s - $@ || echo $(abspath $(FINAL_ODB)) > $@
+
+$(HANDOFF)/$(DESIGN).gds: $(FINAL_ODB_GDS) $(FINAL_ODB) $(HANDOFF_WORK)/final_odb.txt
+	cp $< $@
+
+$(HANDOFF_LEF) $(HANDOFF_NETLISTS) $(HANDOFF_SPEFS) &: $(FINAL_ODB) $(HANDOFF_WORK)/final_odb.txt \
+                                                       flow/scripts/handoff_views.tcl | tools-layout
+	mkdir -p $(HANDOFF_WORK)
+	rm -f $(HANDOFF_LEF) $(HANDOFF_NETLISTS) $(HANDOFF_SPEFS)
+	$(HANDOFF_ENVIRONMENT) HANDOFF_CORNERS="$(HANDOFF_CORNERS)" RCX_RULES=$(KIT)/rcx_patterns.rules \
+	    $(LAYOUT_RUN) flow/scripts/handoff_views.tcl > $(HANDOFF_WORK)/views.log 2>&1 \
+	    || (tail -20 $(HANDOFF_WORK)/views.log; exit 1)
+
+# Each mode's constraints are written out on the final netlist, with the port
+# delays' reference pins found, so that they read without the sign-off helper.
+$(HANDOFF)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc $(FINAL_ODB) $(HANDOFF_SPEFS) \
+                            flow/scripts/handoff_sdc.tcl flow/scripts/handoff_load.tcl | tools-layout
+	rm -f $@
+	$(HANDOFF_ENVIRONMENT) HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_SDC_SOURCE=$< HANDOFF_SDC=$@ \
+	    $(LAYOUT_RUN) flow/scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$*.log 2>&1 \
+	    || (tail -20 $(HANDOFF_WORK)/sdc_$*.log; exit 1)
+
+# The models are written without the inputs' driving cell, which would count
+# into every arc, and one corner a session, because with both corners loaded
+# the fast model takes the slow clock-to-output.
+$(HANDOFF_WORK)/timing_model.sdc: $(HANDOFF)/$(DESIGN)_func.sdc
+	grep -v set_driving_cell $< > $@
+
+$(HANDOFF)/$(DESIGN)_%.lib: $(HANDOFF_WORK)/timing_model.sdc $(HANDOFF)/$(DESIGN)_%.spef $(FINAL_ODB) \
+                            flow/scripts/handoff_model.tcl flow/scripts/handoff_load.tcl | tools-layout
+	rm -f $@
+	$(HANDOFF_ENVIRONMENT) HANDOFF_CORNERS=$* HANDOFF_SDC_SOURCE=$< HANDOFF_MODEL=$@ \
+	    $(LAYOUT_RUN) flow/scripts/handoff_model.tcl > $(HANDOFF_WORK)/model_$*.log 2>&1 \
+	    || (tail -20 $(HANDOFF_WORK)/model_$*.log; exit 1)
+
+# Read back
+$(HANDOFF_WORK)/read_gds.log: $(HANDOFF)/$(DESIGN).gds $(HANDOFF_LEF) scripts/read_back_gds.py
+	$(READ_GDS) $< --lef $(HANDOFF_LEF) > $@.partial 2>&1 || (cat $@.partial; exit 1)
+	mv $@.partial $@
+
+$(HANDOFF_WORK)/read_layout.log: $(HANDOFF_LEF) $(HANDOFF)/$(DESIGN)_physical.v scripts/read_back_layout.tcl
+	DESIGN=$(DESIGN) HANDOFF_LEF=$(HANDOFF_LEF) PHYSICAL_NETLIST=$(HANDOFF)/$(DESIGN)_physical.v \
+	    $(READ_LAYOUT) > $@.partial 2>&1 || (tail -20 $@.partial; exit 1)
+	mv $@.partial $@
+
+$(HANDOFF_WORK)/read_liberty.log: $(HANDOFF_MODELS) $(HANDOFF)/$(DESIGN).v scripts/read_back_liberty.tcl
+	DESIGN=$(DESIGN) NETLIST=$(HANDOFF)/$(DESIGN).v MODELS="$(HANDOFF_MODELS)" \
+	    $(READ_LIBERTY) > $@.partial 2>&1 || (tail -20 $@.partial; exit 1)
+	mv $@.partial $@
+
+$(HANDOFF_WORK)/read_%.log: $(HANDOFF)/$(DESIGN)_%.sdc $(HANDOFF)/$(DESIGN).v $(HANDOFF_SPEFS) scripts/read_back_timing.tcl
+	DESIGN=$(DESIGN) NETLIST=$(HANDOFF)/$(DESIGN).v SDC=$< HANDOFF_CORNERS="$(HANDOFF_CORNERS)" \
+	    $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_SPEF_$(corner)=$(HANDOFF)/$(DESIGN)_$(corner).spef) \
+	    $(READ_TIMING) > $@.partial 2>&1 || (tail -20 $@.partial; exit 1)
+	mv $@.partial $@
+
+# Each read-back is seen failing on a small block whose views are wrong
+HANDOFF_CASES_OUT := build/test_checks
+
+test-handoff-checks:
+	mkdir -p $(HANDOFF_CASES_OUT)
+	! $(READ_GDS) tests/cases/handoff_bad_labels.gds.txt --lef tests/cases/handoff_bad.lef \
+	    > $(HANDOFF_CASES_OUT)/read_gds.log 2>&1
+	grep -q "pin y has no label" $(HANDOFF_CASES_OUT)/read_gds.log
+	! DESIGN=handoff_case HANDOFF_LEF=tests/cases/handoff_bad.lef PHYSICAL_NETLIST=tests/cases/handoff_case_physical.v \
+	    $(READ_LAYOUT) > $(HANDOFF_CASES_OUT)/read_layout.log 2>&1
+	grep -q "no obstruction on M9" $(HANDOFF_CASES_OUT)/read_layout.log
+	! DESIGN=handoff_case NETLIST=tests/cases/handoff_case.v MODELS=tests/cases/handoff_bad_model.lib \
+	    $(READ_LIBERTY) > $(HANDOFF_CASES_OUT)/read_liberty.log 2>&1
+	grep -q "port t is missing" $(HANDOFF_CASES_OUT)/read_liberty.log
+	! DESIGN=handoff_case NETLIST=tests/cases/handoff_case.v SDC=tests/cases/handoff_bad_func.sdc HANDOFF_CORNERS=ss \
+	    $(READ_TIMING) > $(HANDOFF_CASES_OUT)/read_timing.log 2>&1
+	grep -q "read_sdc: .*missing_reg/CLK" $(HANDOFF_CASES_OUT)/read_timing.log
+
 clean:
-	rm -rf $(FLOW_OUT) $(LIB_OUT)
+	rm -rf $(FLOW_OUT) $(LIB_OUT) $(HANDOFF)
