@@ -91,7 +91,7 @@ place: floorplan
 # Clock tree, routing and GDS
 # ---------------------------------------------------------------------------
 
-.PHONY: cts grt route final gds signoff-partial
+.PHONY: cts grt route final gds signoff-partial clock-sinks
 
 FINAL_DEF   := $(RESULTS)/6_final.def
 FINAL_GDS   := $(RESULTS)/6_final.gds
@@ -121,6 +121,12 @@ gds: final
 
 check-clock:
 	$(PYTHON) scripts/check_clock.py $(REPORTS)/6_final_timing.rpt
+
+# Clock arrival at every sink of a saved stage, with skew and slack
+CLOCK_STAGE ?= 4_cts
+clock-sinks:
+	$(LAYOUT_MAKE) run RUN_SCRIPT=flow/scripts/clock_sinks.tcl CLOCK_SINKS_STAGE=$(CLOCK_STAGE)
+	cat $(REPORTS)/$(CLOCK_STAGE)_clock_summary.txt
 
 # Clean checkout to GDS, the sign-off command, and the project's own checks
 signoff: gds compliance compliance-report check-floorplan check-clock scan-sim reset-sim
