@@ -89,6 +89,21 @@ export CLOCK_BUFFERS          = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -buf_list {$(CLOCK_BUFFERS)} \
                                 $(CTS_TOOL_ARGS)
 
+# Trunk of pre-placed buffers from the port through a hub to one tap for each
+# clock-gate group and each cluster of ungated registers, with the tree
+# builder below the taps and delay buffers at the early ones (1), or the tree
+# builder alone from the port (0). The stock tree came out better on the
+# placed design, so it stays. Distances in um, the delay step in ps.
+export CLOCK_TRUNK              ?= 0
+export CLOCK_TRUNK_BUFFER        = BUFx24_ASAP7_75t_L
+export CLOCK_TRUNK_FREE_TAPS     = 3
+export CLOCK_TRUNK_MERGE         = 40
+export CLOCK_TRUNK_SPAN          = 200
+export CLOCK_TRUNK_GATE          = ICGx5_ASAP7_75t_L
+export CLOCK_TRUNK_MACRO_MARGIN  = 2
+export CLOCK_TRUNK_PAD_BUFFER    = BUFx4_ASAP7_75t_L
+export CLOCK_TRUNK_PAD_STEP      = 28
+
 # Macros are clocked ahead of the registers' mean by the lead (ps), which spares
 # hold buffers at their inputs and gives their read paths time. Each macro's
 # own buffer is first fed this many levels above the registers, then from the

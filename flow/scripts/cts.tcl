@@ -36,3 +36,11 @@ foreach entry $::macro_clock_pins {
     lassign $entry iterm net source
     puts [format "  %-40s %-6s from %s" [[$iterm getInst] getName] [[$iterm getMTerm] getName] $source]
 }
+
+# ---------------------------------------------------------------------------
+# Clock trunk
+# ---------------------------------------------------------------------------
+
+if {$::env(CLOCK_TRUNK)} {
+    source [file join [file dirname [info script]] clock_trunk.tcl]
+}

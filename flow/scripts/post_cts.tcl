@@ -22,6 +22,14 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ---------------------------------------------------------------------------
+# Trunk taps
+# ---------------------------------------------------------------------------
+
+if {$::env(CLOCK_TRUNK)} {
+    source [file join [file dirname [info script]] clock_trunk_balance.tcl]
+}
+
+# ---------------------------------------------------------------------------
 # Macro clock pins on the register tree
 # ---------------------------------------------------------------------------
 
