@@ -78,7 +78,18 @@ $(RESULTS)/1_2_yosys.sdc: flow/benxi_epd.sdc constraints/benxi_epd_func.sdc
 	mkdir -p $(RESULTS)
 	cp $< $@
 
+# The stock flow redoes a stage only when an earlier stage's file is newer, so
+# a changed setting or hook script clears every layout stage here.
+FLOW_INPUTS = flow/config.mk $(sort $(wildcard flow/scripts/*.tcl)) flow/benxi_epd.sdc tools/tools.mk \
+              $(RESULTS)/1_2_yosys.v $(LIB_OUT)/lef/fakeregfile_128x64.lef
+
 floorplan: tools $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(LIB_OUT)/lef/fakeregfile_128x64.lef
+	@stamp=$$(cat $(FLOW_INPUTS) | sha256sum | cut -c1-16); \
+	if [ "$$stamp" != "$$(cat $(RESULTS)/inputs.sha 2>/dev/null)" ]; then \
+	    echo "layout inputs changed ($$stamp): every layout stage is redone"; \
+	    rm -f $(RESULTS)/[2-6]_* $(RESULTS)/route.guide; \
+	fi; \
+	echo $$stamp > $(RESULTS)/inputs.sha
 	$(LAYOUT_MAKE) floorplan
 
 place: floorplan
