@@ -247,3 +247,88 @@ lists them.
        message or 1,024 idle cycles also close it (section 4.2, interface
        specification, section 2.1).
      - ``+test=bursts`` and ``+test=framing``.
+
+3 Closure findings
+==================
+
+The first whole sign-off run failed its static drop check and passed the
+rest with little margin. The following table lists what the closure work
+found and what it changed. Runs are named as in the run table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - C1
+     - Static drop 7.41% on VDD and 12.2% on VSS against 3% at the macro
+       u_cavity_var. Over half of the VDD drop and three quarters of the VSS
+       drop built up in the M8 and M9 mesh (1.6 um every 25 um), and no VSS
+       M9 strap crossed the macro, whose 11 mA ran along M8.
+     - Serious
+     - M8 and M9 1.8 um wide every 6 um, M7 every 5.4 um, M5 every 1.35 um
+       and M6 and M7 every 2.7 um over the macros with vias to M8.
+     - Sign-off's drop check at each rail's worst bump alignment in every
+       whole run (run Power grid).
+   * - C2
+     - The abutted slices see the bump array at different offsets, so a rail
+       may have 15 or 24 pads, and the feed points had been put under the
+       straps.
+     - Serious
+     - Bump model stated in the integration notes; feed points at each
+       rail's worst offset in the configuration, other offsets run with
+       ``make ir-alignments``.
+     - Run Power grid (five alignments, all under 3%).
+   * - C3
+     - The macro power that sign-off uses is each macro's Liberty power with
+       the limits' 3 or 2 mW added to it (73 mW in all), not the 3 or 2 mW a
+       macro that the requirements assume (26 mW).
+     - Moderate
+     - None needed: the drop meets 3% at the higher current. Stated in the
+       integration notes.
+     - Run Power grid.
+   * - C4
+     - The worst setup path ran from the read data of ``u_post_var`` through
+       about 27 logic levels into ``u_damping.held_gd_re`` (placed -49 ps),
+       and sign-off kept only +4.3 ps.
+     - Serious
+     - Post-freeze RTL change in the damping and moment units
+       (specification, section 6).
+     - Run Timing margin, every bench run, equivalence in CI.
+   * - C5
+     - Eight mutants survived the bench, three of them in saturation limits
+       that no vector reached, and the ``all`` draw fell to 25 of 30.
+     - Moderate
+     - Format-limit bursts added to the numeric vector set. The five others
+       are equivalent at the ports, each with its reason in the testbench
+       notes.
+     - Sign-off's mutant check (28 of 30 and 17 of 20).
+   * - C6
+     - 3,864 of 5,257 hold buffers sat on scan shift paths between flip-flops
+       on different clock leaf nets.
+     - Moderate
+     - Chains stitched again in clock leaf order after the tree.
+     - Run Hold, leaf order (2,016 hold buffers at global route).
+   * - C7
+     - The scan shift simulation ran on the placed netlist only, without the
+       hold buffers of the final netlist.
+     - Moderate
+     - ``make scan-sim`` runs the final netlist as well.
+     - ``make signoff``.
+   * - C8
+     - The compliance report covered three netlists, not every stage.
+     - Moderate
+     - ``make compliance-report`` tables every stage netlist in the
+       compliance report.
+     - ``make signoff``.
+   * - C9
+     - Clock insertion 337.8 ps and skew 74.0 ps left little room under 350
+       and 80 ps. A single-tap trunk had lost to the tree builder.
+     - Moderate
+     - A trunk to several taps at the register groups was built and
+       measured. The stock tree keeps more margin, so it stays.
+     - Run Clock trunk.
