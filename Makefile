@@ -140,8 +140,10 @@ clock-sinks:
 	cat $(REPORTS)/$(CLOCK_STAGE)_clock_summary.txt
 
 # Clean checkout to GDS, the sign-off command, and the project's own checks
+# SIGNOFF_FLAGS takes --record or --release for a recorded or release run
+SIGNOFF_FLAGS ?=
 signoff: gds compliance compliance-report check-floorplan check-clock scan-sim reset-sim
-	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS)
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 signoff-partial:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only slack,electrical,clocks --out build/signoff_partial
