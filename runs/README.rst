@@ -31,7 +31,8 @@ Three lanes        placement      -48    -933     +2                   18,646  1
 First route        GDS            +0.4   0        +1.0  17        0    19,289  130,106  e857a85
 First sign-off     sign-off       +4.3   0        +1.7  17        0    19,289  130,106  ed325e4
 Timing margin      final          +20.4  0        +2.2  4         0    19,304  130,069  024f0e1
-Power grid         final          +16.5  0        +6.2  32        0    19,304  130,069  ef70439
+Power grid         final          +16.5  0        +6.2  32        0                      ef70439
 Hold, leaf order   final          +17.5  0        +6.3  9         0    19,107  127,133  4aca1e6
 Clock trunk        clock tree     +20.0  0        +5.3                                   4dc8e23
+Kit's abstract     final report   +21.2  0        +3.7  5         0    19,362  130,078  b37eb3d
 =================  =============  =====  =======  ====  ========  ===  ======  =======  ===========
