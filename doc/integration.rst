@@ -259,45 +259,51 @@ power only. The following table gives the supply pins.
 .. include:: tables/supply_pins.rst
 
 The block is assumed to be fed from the SoC's bumps through 16 um pads on a
-50 um pitch for each rail. The pads of each rail stand over every other M9
-strap of that rail, and the two rails alternate, so that the pads form a
-checkerboard with 25 um between a VDD and a VSS pad. Sign-off feeds each rail
-at three points on the strap under each pad, at the pad centre and 6 um to
-either side of it.
+50 um pitch for each rail, with the VSS array offset from the VDD array by
+half a pitch in both directions, so that the pads form a checkerboard. The
+slices abut, so each slice sees the array at another offset. A pad feeds the
+block where its centre lies on the die, through every M9 strap of its rail
+under it. On this die a rail gets 5 or 6 pad columns and 3 or 4 pad rows, 15
+to 24 pads. The M8 and M9 straps are 1.8 um wide every 6 um for each rail, so
+every pad covers at least two straps of its rail at any offset.
 
 5.2 Static IR drop
 ------------------
 
 The static IR drop inside the block is limited to 3% of the supply on each
 rail, 21 mV at the 0.7 V at which sign-off computes power, counted from the
-feed points. The drop in the bumps, the package and the SoC's own grid adds
-to it and must be budgeted by the chip team. Only the pad alignment that the
-sign-off configuration holds has been analysed. Any other alignment of the
-SoC's bump map against the block has no figure. The following table gives the
-drop at each analysed alignment, with the run that measured it.
+pads. The drop in the bumps, the package and the SoC's own grid adds to it
+and must be budgeted by the chip team. Sign-off feeds each rail at a point
+every 2 um along each strap under each pad, at the offset that gives the rail
+the fewest pads and the largest distance from a macro to its nearest pad. The
+following table gives the drop at each offset that was analysed. The offset is
+the position of a VDD pad centre from the die's lower left corner.
 
-=========================================  =============  =============  ===============
-Alignment of the pad centres (die um)      Drop, VDD      Drop, VSS      Run
-=========================================  =============  =============  ===============
-VDD at x = 6.16 + 50 i, y = 27.15 + 50 j,  7.41%          12.2%          First sign-off
-VSS at x = 43.66 + 50 i, y = 52.15 + 50 j  (51.9 mV)      (85.4 mV)
-Any other alignment                        not analysed   not analysed
-=========================================  =============  =============  ===============
+==================  =========  ==========  =========  ==========  ==========
+VDD array offset    VDD pads   VDD drop    VSS pads   VSS drop    Run
+(um)
+==================  =========  ==========  =========  ==========  ==========
+49, 18 (VDD) and    15         2.06%       15         1.77%       Power grid
+24, 43 (VSS)
+14, 4               24         1.16%       15         1.53%       Power grid
+0, 0                24         1.23%       15         1.82%       Power grid
+25, 25              15         1.94%       24         1.23%       Power grid
+==================  =========  ==========  =========  ==========  ==========
 
-Both rails fail the 3% limit on the grid of run First sign-off. The worst pins
-lie in the north-east, beside ``u_cavity_var`` at the top of the east
-two-port column (*First sign-off*, section 4). The power grid is being
-resized, and the figures of this section that rest on the grid will be
-replaced by those of the new grid's run.
+The first row holds each rail at its own worst offset, as the sign-off
+configuration does. The worst pins lie in the north-west corner for VDD and
+beside the east two-port column for VSS. The bump pads, the package and the
+SoC's grid are not part of these figures.
 
 5.3 Power
 ---------
 
-The whole block draws 122.7 mW on the sustained workload of the testbench at
-the typical corner (run First sign-off), 2.8 W/mm2 over the die. The macro
-models have no power view, so sign-off takes the macro power from the
-specification's assumption. The following table gives the power assumed for
-the macros.
+The whole block draws 123.4 mW on the sustained workload of the testbench at
+the typical corner (run Power grid), 2.8 W/mm2 over the die. Sign-off takes
+each macro's power from its Liberty view and adds the power of the following
+table to it, so the macros draw 73 mW in these figures, against the 26 mW that
+the requirements assume. The drop figures therefore hold at a higher macro
+current than the requirement states.
 
 ==========================  =====  ==========  =====
 Macro                       Count  Power each  Total
@@ -324,10 +330,9 @@ chain's scan path, most of them hold buffers.
 
 .. include:: tables/scan_chains.rst
 
-Every flip-flop is scanned except the first stages of the synchronizers,
-which the last table lists. The scan shift simulation passed all nine chains
-on the placed netlist of run First sign-off. It has not been run on the
-final netlist, whose hold buffers it would also cover.
+Every flip-flop is scanned except the first stages of the synchronizers.
+``make scan-sim`` shifts a pattern through all nine chains of the placed and
+the final netlist, hold buffers included, with timing off.
 
 7 Restricted cell list
 ======================
@@ -361,13 +366,13 @@ was not checked, with what it means for integration.
 =============================  ================================================================
 Item                           Deviation or gap
 =============================  ================================================================
-fakeregfile_128x64 abstract    The kit's abstract puts its M4 supply stripes 24 nm from the
-                               signal pins, inside the end-of-line rule. The layout reads a
-                               run-time copy with the stripes moved 72 nm in
-                               (``scripts/macro_lef.py``). The macro's owner must confirm that
-                               the real macro has its stripes at least that far from its pins,
-                               or the routing at ``u_prior_mean`` and ``u_prior_prec`` must be
-                               checked against the real abstract.
+fakeregfile_128x64 abstract    The layout reads the kit's abstract. Its M4 supply stripes end
+                               24 nm from the signal pins, so a V4 routing blockage is put
+                               over each such gap before global routing
+                               (``flow/scripts/macro_pin_access.tcl``), and the router enters
+                               those pins along M4 from outside the macro. Without it the
+                               router left 262 violations at ``u_prior_prec`` (run Kit's
+                               abstract).
 Macro timing views             The macros have a typical Liberty view only, which is used at
                                SS and FF with a 10% derate on their own arcs. Every figure that
                                rests on it is an estimate: setup and hold of the paths into and
@@ -379,13 +384,20 @@ Macro models and layout        The kit ships no simulation model of fakeram7_128
                                its own models (``rtl/macros/``). The macros have no layout,
                                so their GDS cells are empty and the SoC's memories of the same
                                footprint and pins take their place.
-Macro power                    Assumed, 26 mW in all (section 5.3), not taken from the models.
+Macro power                    The macros' Liberty power with 3 or 2 mW added to each (73 mW
+                               in all, section 5.3), above the 26 mW that the requirements
+                               assume.
 Antenna                        Not checked, because ASAP7 has no antenna rules.
 LVS                            The kit has no LVS deck, so LVS traced the metal to the cells'
                                pins without device extraction.
-Static IR drop                 Fails at the one alignment analysed (section 5.2), and no other
-                               alignment has been analysed.
-Scan shift                     Simulated on the placed netlist only (section 6).
-Hand-off views                 The GDS, the final netlist, the SPEF and the SDC are written by
-                               the flow. The block's LEF and Liberty views have not been built.
+Static IR drop                 Computed for five bump alignments (section 5.2), not for every
+                               offset. The bumps, the package and the SoC's grid are not in the
+                               figures. Current density is not judged.
+Scan shift                     Simulated with timing off, so it checks the chain order and the
+                               scan connections but not hold on the shift paths.
+Hand-off views                 The block's LEF abstract has one obstruction over the whole die
+                               on M1 to M9, so the SoC routes around the block, not over it.
+                               The timing models leave out the exceptions given with
+                               ``-through`` or ``-to`` (the crossings between clk and
+                               ring_clk), and their arcs include the 5% OCV derate.
 =============================  ================================================================
