@@ -26,7 +26,7 @@ MACRO_NAMES := fakeram_256x64 fakeram7_128x64 fakeregfile_128x64 fakeregfile_64x
 CELL_LEFS   := $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
                $(foreach macro,$(MACRO_NAMES),$(KIT)/lef/$(macro).lef)
 
-.PHONY: all lib synth floorplan place early compliance check-floorplan power-sources ir-alignments drop-maps image check-clock signoff compliance-report check-bench test-checks ci clean tables hold-buffers
+.PHONY: all lib synth floorplan place early compliance check-floorplan power-sources ir-alignments drop-maps image check-clock signoff compliance-report check-bench test-checks ci clean tables hold-buffers compliance-placed
 
 all: place
 
@@ -95,13 +95,18 @@ place: floorplan
 	$(PYTHON) scripts/check_compliance.py $(PLACED_DEF)
 
 # ---------------------------------------------------------------------------
-# Clock tree, routing and GDS
+# Clock tree, routing, ECO and GDS
 # ---------------------------------------------------------------------------
 
-.PHONY: cts grt route final gds signoff-partial clock-sinks
+.PHONY: cts grt route final gds signoff-partial clock-sinks eco
 
-FINAL_DEF   := $(RESULTS)/6_final.def
-FINAL_GDS   := $(RESULTS)/6_final.gds
+# The ECO reads the routed database and writes its own flow variant, from
+# which the final report, the GDS and sign-off take their files.
+ECO_MAKE    = $(LAYOUT_MAKE) FLOW_VARIANT=eco
+ECO_RESULTS := $(FLOW_OUT)/results/asap7/$(DESIGN)/eco
+ECO_REPORTS := $(FLOW_OUT)/reports/asap7/$(DESIGN)/eco
+FINAL_DEF   := $(ECO_RESULTS)/6_final.def
+FINAL_GDS   := $(ECO_RESULTS)/6_final.gds
 
 # The stock tree step reads 3_place.odb, which is the placement before timing repair.
 $(RESULTS)/3_place.odb: $(RESULTS)/3_6_place_repair_timing.odb
@@ -118,16 +123,34 @@ grt: cts
 route: grt
 	$(LAYOUT_MAKE) route
 
-final: route
-	$(LAYOUT_MAKE) $(FINAL_DEF) $(RESULTS)/6_final.v $(RESULTS)/6_final.sdc
-	cat $(REPORTS)/6_final_timing.rpt
+ECO_SCRIPTS := flow/scripts/eco.tcl flow/scripts/repair.tcl flow/scripts/stage_report.tcl
+
+$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/5_route.odb $(ECO_SCRIPTS)
+	$(ECO_MAKE) run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+
+eco: route
+	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_1_fill.odb
+	cat $(ECO_REPORTS)/5_4_eco.rpt
+
+# The stock rules for the final files would build the whole variant anew, so
+# the report and the GDS run from their do- targets.
+$(FINAL_DEF): $(ECO_RESULTS)/6_1_fill.odb
+	$(ECO_MAKE) do-6_report
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+
+$(FINAL_GDS): $(FINAL_DEF)
+	$(ECO_MAKE) do-gds
+
+final: eco
+	$(MAKE) --no-print-directory $(FINAL_DEF)
+	cat $(ECO_REPORTS)/6_final_timing.rpt
 	$(PYTHON) scripts/check_compliance.py $(FINAL_DEF)
 
 gds: final
-	$(LAYOUT_MAKE) $(FINAL_GDS)
+	$(MAKE) --no-print-directory $(FINAL_GDS)
 
 check-clock:
-	$(PYTHON) scripts/check_clock.py $(REPORTS)/6_final_timing.rpt
+	$(PYTHON) scripts/check_clock.py $(ECO_REPORTS)/6_final_timing.rpt
 
 # Clock arrival at every sink of a saved stage, with skew and slack
 CLOCK_STAGE ?= 4_cts
@@ -151,7 +174,11 @@ signoff-partial:
 early:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(PLACED_DEF)
 
-compliance:
+compliance: compliance-placed
+	$(PYTHON) scripts/check_compliance.py $(FINAL_DEF)
+
+# The part of the compliance check that continuous integration reaches
+compliance-placed:
 	$(PYTHON) scripts/check_compliance.py $(NETLIST)
 	$(PYTHON) scripts/check_compliance.py $(PLACED_DEF)
 
@@ -163,16 +190,17 @@ check-floorplan:
 # Compliance of every stage
 # ---------------------------------------------------------------------------
 
-# The eco stage writes its database between route and final. Its row is read
-# where the database exists, and ECO=1 makes a missing one fail.
+# The eco stage writes its database between route and final. ECO=0 reads its
+# row only where the database exists.
+ECO               ?= 1
 COMPLIANCE_OUT    := build/compliance
 COMPLIANCE_TABLE  ?= doc/compliance.rst
 COMPLIANCE_RUN    ?= the build of commit $(shell git rev-parse --short HEAD)
-ECO_DATABASE      ?= $(RESULTS)/5_4_eco.odb
+ECO_DATABASE      ?= $(ECO_RESULTS)/6_1_fill.odb
 COMPLIANCE_STAGES  = --stage synthesis=$(NETLIST) --stage floorplan=$(RESULTS)/2_floorplan.odb \
                      --stage placement=$(RESULTS)/3_place.odb --stage cts=$(RESULTS)/4_cts.odb \
                      --stage grt=$(RESULTS)/5_1_grt.odb --stage route=$(RESULTS)/5_route.odb \
-                     $(if $(ECO),--stage,--optional) eco=$(ECO_DATABASE) --stage final=$(RESULTS)/6_final.odb
+                     $(if $(filter 1,$(ECO)),--stage,--optional) eco=$(ECO_DATABASE) --stage final=$(ECO_RESULTS)/6_final.odb
 
 compliance-report: tools
 	$(PYTHON) scripts/compliance_table.py $(COMPLIANCE_STAGES) --layout "$(LAYOUT_RUN)" \
@@ -213,7 +241,7 @@ drop-maps:
 	    --die $(DIE_SIZE) --bin 1.08 --out runs/images/$(DROP_NAME)_vss_drop.png
 
 # Small picture of the routed design for the README (generated, committed)
-IMAGE_DEF ?= $(RESULTS)/6_final.def
+IMAGE_DEF ?= $(FINAL_DEF)
 IMAGE_PNG ?= doc/images/layout.png
 image:
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(IMAGE_DEF) IMAGE_PNG=$(FLOW_OUT)/layout.png \
@@ -228,12 +256,12 @@ STA             ?= sta
 tables:
 	mkdir -p $(INTEGRATION_OUT)
 	rm -f $(INTEGRATION_OUT)/clock_arrivals.tsv
-	DESIGN=$(DESIGN) RESULTS=$(RESULTS) KIT=$(KIT) LIB_DIR=$(LIB_OUT)/NLDM MACRO_NAMES="$(MACRO_NAMES)" \
+	DESIGN=$(DESIGN) RESULTS=$(ECO_RESULTS) KIT=$(KIT) LIB_DIR=$(LIB_OUT)/NLDM MACRO_NAMES="$(MACRO_NAMES)" \
 	    CLOCK_ARRIVALS=$(INTEGRATION_OUT)/clock_arrivals.tsv \
 	    $(STA) -no_init -exit scripts/clock_arrivals.tcl > $(INTEGRATION_OUT)/clock_arrivals.log 2>&1 \
 	    || (tail -20 $(INTEGRATION_OUT)/clock_arrivals.log; exit 1)
-	$(PYTHON) scripts/integration_tables.py --def $(FINAL_DEF) --netlist $(RESULTS)/6_final.v \
-	    --sdc $(RESULTS)/6_final.sdc --limits signoff/$(DESIGN).limits.toml \
+	$(PYTHON) scripts/integration_tables.py --def $(FINAL_DEF) --netlist $(ECO_RESULTS)/6_final.v \
+	    --sdc $(ECO_RESULTS)/6_final.sdc --limits signoff/$(DESIGN).limits.toml \
 	    --arrivals $(INTEGRATION_OUT)/clock_arrivals.tsv --lef $(CELL_LEFS) --macros $(MACRO_NAMES) \
 	    --run "$(TABLE_RUN)" --out doc/tables
 
@@ -276,7 +304,7 @@ test-checks: test-handoff-checks
 	$(PYTHON) scripts/compliance_table.py --stage synthesis=tests/cases/compliance_good.v \
 	    --optional eco=tests/cases/missing_eco.odb --work $(COMPLIANCE_OUT)/cases --out $(COMPLIANCE_OUT)/cases/good.rst
 
-ci: check-bench test-checks place equiv early compliance check-floorplan
+ci: check-bench test-checks place equiv early compliance-placed check-floorplan
 
 # ---------------------------------------------------------------------------
 # Equivalence and gate simulation
@@ -288,7 +316,7 @@ EQUIV_OUT           := build/equiv
 SCAN_SIM_OUT        := build/scan_sim
 RESET_SIM_OUT       := build/reset_sim
 PLACED_NETLIST      := $(RESULTS)/3_place.v
-FINAL_NETLIST       := $(RESULTS)/6_final.v
+FINAL_NETLIST       := $(ECO_RESULTS)/6_final.v
 MACRO_MODELS        := $(foreach macro,$(MACRO_NAMES),rtl/macros/$(macro).sv)
 MACRO_LIBS          := $(foreach macro,$(MACRO_NAMES),$(KIT)/lib/NLDM/$(macro).lib)
 EQUIV_STAGES        := $(EQUIV_OUT)/synth/stages
@@ -365,7 +393,7 @@ reset-sim: tools-sim $(RESET_SIM_OUT)/asap7_cells.v
 
 # The views come from this database and the GDS of the same name beside it,
 # so that another final database (after an ECO) can be named here.
-FINAL_ODB          ?= $(RESULTS)/6_final.odb
+FINAL_ODB          ?= $(ECO_RESULTS)/6_final.odb
 FINAL_ODB_GDS       = $(FINAL_ODB:.odb=.gds)
 
 HANDOFF            := build/handoff
@@ -405,9 +433,10 @@ handoff: $(HANDOFF_VIEWS) $(HANDOFF_READ_BACK)
 	@grep -h "^read back" $(HANDOFF_READ_BACK)
 
 # The flow is not run from here: a missing final file stops the hand-off.
-$(FINAL_ODB) $(FINAL_ODB_GDS):
-	@echo "error: $@ is missing. The hand-off views are built from the final database that make gds writes, or from the one that FINAL_ODB names." >&2
-	@exit 1
+handoff-source:
+	@for file in $(FINAL_ODB) $(FINAL_ODB_GDS); do \
+	    test -f $$file || { echo "error: $$file is missing. The hand-off views are built from the final database that make gds writes, or from the one that FINAL_ODB names." >&2; exit 1; }; \
+	done
 
 # The file changes only when FINAL_ODB names another database, which then
 # rebuilds the views even if that database is older than them.
@@ -415,7 +444,7 @@ $(HANDOFF_WORK)/final_odb.txt: handoff-source
 	mkdir -p $(HANDOFF_WORK)
 	echo $(abspath $(FINAL_ODB)) | cmp -s - $@ || echo $(abspath $(FINAL_ODB)) > $@
 
-$(HANDOFF)/$(DESIGN).gds: $(FINAL_ODB_GDS) $(FINAL_ODB) $(HANDOFF_WORK)/final_odb.txt
+$(HANDOFF)/$(DESIGN).gds: $(HANDOFF_WORK)/final_odb.txt $(FINAL_ODB_GDS) $(FINAL_ODB)
 	cp $< $@
 
 $(HANDOFF_LEF) $(HANDOFF_NETLISTS) $(HANDOFF_SPEFS) &: $(FINAL_ODB) $(HANDOFF_WORK)/final_odb.txt \

@@ -144,6 +144,17 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL   = flow/scripts/global_route.tcl
 
 # ---------------------------------------------------------------------------
+# ECO on the routed database
+# ---------------------------------------------------------------------------
+
+# The ECO reads this variant's routed database and writes its own variant.
+# Its repair aims at 10 ps of setup and 3 ps of hold slack, which leaves
+# sign-off's extraction a few picoseconds.
+export ECO_SOURCE_VARIANT     = base
+export ECO_SETUP_MARGIN       = 10
+export ECO_HOLD_MARGIN        = 3
+
+# ---------------------------------------------------------------------------
 # Final report and GDS
 # ---------------------------------------------------------------------------
 

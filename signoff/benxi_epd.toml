@@ -23,8 +23,8 @@ sdc  = ["constraints/benxi_epd_shift.sdc"]
 
 [files]
 synth = "build/flow/synth/benxi_epd.v"
-def   = "build/flow/results/asap7/benxi_epd/base/6_final.def"
-gds   = "build/flow/results/asap7/benxi_epd/base/6_final.gds"
+def   = "build/flow/results/asap7/benxi_epd/eco/6_final.def"
+gds   = "build/flow/results/asap7/benxi_epd/eco/6_final.gds"
 
 # ---------------------------------------------------------------------------
 # Macros
