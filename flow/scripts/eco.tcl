@@ -194,8 +194,20 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 # so the count of nets to route comes from the wires that are missing.
 set rerouted [expr {[unwired_nets] - $unwired_before}]
 
+# The router can stop on a pin of an untouched net that it cannot reach
+# (DRT-1231). Every signal wire is then destroyed and the whole block routed
+# again on its guides, which costs one full detailed route.
 set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
-detailed_route -output_drc $drc_report -verbose 1
+if {[catch {detailed_route -output_drc $drc_report -verbose 1} message]} {
+    utl::warn FLW 971 "detailed route stopped, routing every signal net again: $message"
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    set rerouted [expr {[unwired_nets] - $unwired_before}]
+    detailed_route -output_drc $drc_report -verbose 1
+}
 if {![design_is_routed]} {
     utl::error FLW 970 "the ECO left unrouted nets"
 }
