@@ -35,4 +35,6 @@ Power grid         final          +16.5  0        +6.2  32        0             
 Hold, leaf order   final          +17.5  0        +6.3  9         0    19,107  127,133  4aca1e6
 Clock trunk        clock tree     +20.0  0        +5.3                                   4dc8e23
 Kit's abstract     final report   +21.2  0        +3.7  5         0    19,362  130,078  b37eb3d
+ECO stage, A       GDS            +0.4   0        +7.9  17        0    19,316  130,469  e9bda13
+ECO stage, B       GDS            +20.4  0        +8.1  4         0    19,321  130,303  e9bda13
 =================  =============  =====  =======  ====  ========  ===  ======  =======  ===========
