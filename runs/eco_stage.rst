@@ -25,7 +25,9 @@ and set PLACED again after it. The wires of every net whose pins or cells
 changed are destroyed, the router routes every net without wire, the filler
 cells are placed again and the result is extracted and reported once more.
 The repair aims at 10 ps of setup and 3 ps of hold slack (``ECO_SETUP_MARGIN``
-and ``ECO_HOLD_MARGIN`` in the flow settings).
+and ``ECO_HOLD_MARGIN`` in the flow settings). The layout constraints leave
+``scan_en`` free, so the one session times the functional and the shift paths
+together, and sign-off times the two modes apart.
 
 2 Runs
 ======
