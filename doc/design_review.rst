@@ -332,3 +332,28 @@ found and what it changed. Runs are named as in the run table.
      - A trunk to several taps at the register groups was built and
        measured. The stock tree keeps more margin, so it stays.
      - Run Clock trunk.
+   * - C10
+     - Setup, hold, slew, capacitance and fanout misses left after routing
+       had no stage of their own to mend them.
+     - Moderate
+     - An ECO stage on the routed database repairs them with incremental
+       routing, and the final stage, the GDS, the compliance report and
+       sign-off take its result.
+     - Run ECO stage, ``make signoff``.
+   * - C11
+     - The open-items list held the plan's own figures (cell estimate,
+       lane-cycle spare, stage table, trunk), which are not requirements.
+     - Moderate
+     - The specification records them with their measured values (sections
+       4.7 and 9.2), and the list holds only misses of the requirements.
+     - ``signoff/pending``.
+   * - C12
+     - The layout read a copy of the fakeregfile_128x64 abstract with its
+       supply stripes moved 72 nm, a view that its supplier never issued.
+       With the kit's view the router left 262 violations at the pins of
+       ``u_prior_prec``.
+     - Moderate
+     - The kit's view is read, and a V4 routing blockage over each gap
+       between a pin and a stripe end makes the router enter those pins
+       along M4.
+     - Run Kit's abstract, the routing check in every whole run.
