@@ -38,6 +38,8 @@ export PRE_FLOORPLAN_TCL     = flow/scripts/outline.tcl
 export OUTLINE_UTILIZATION   = 52
 export OUTLINE_ASPECT        = 1.6
 export OUTLINE_MARGIN        = 2.16
+# Core frozen at RTL freeze (width and height in um), which gives the die of 264.222 x 166.860 um
+export OUTLINE_CORE          = 259.902 162.540
 export REMOVE_ABC_BUFFERS    = 1
 
 # Scan swap and ports

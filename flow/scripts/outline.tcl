@@ -47,8 +47,16 @@ set row_height [expr {double([$site getHeight]) / $micron}]
 set total_area [expr {$cell_area + $scan_extra + $macro_area}]
 set core_area  [expr {$total_area / $utilization}]
 set rows       [expr {round(sqrt($core_area / $aspect) / $row_height)}]
+set sites      [expr {round($core_area / ($rows * $row_height) / $site_width)}]
+
+# The outline frozen with the RTL overrides the one computed from the netlist
+if {[info exists ::env(OUTLINE_CORE)] && $::env(OUTLINE_CORE) ne ""} {
+    lassign $::env(OUTLINE_CORE) frozen_width frozen_height
+    set rows  [expr {round($frozen_height / $row_height)}]
+    set sites [expr {round($frozen_width / $site_width)}]
+}
+
 set height     [expr {$rows * $row_height}]
-set sites      [expr {round($core_area / $height / $site_width)}]
 set width      [expr {$sites * $site_width}]
 set margin     [expr {round($margin / $row_height) * $row_height}]
 
