@@ -40,11 +40,11 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # ---------------------------------------------------------------------------
 
 # Each macro draws 3 to 11 mA through its M4 supply pins, so M5, M6 and M7
-# straps over it run at half the core pitch or closer, and every crossing
-# down from M8 carries a via array.
+# straps over it run at half the core pitch, and every crossing down from M8
+# carries a via array.
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeram.* fakeregfile.*} \
     -halo {1.0 1.0 1.0 1.0}
-add_pdn_stripe -grid macros -layer M5 -width 0.120 -spacing 0.555 -pitch 1.35 -offset 0.300
+add_pdn_stripe -grid macros -layer M5 -width 0.120 -spacing 0.072 -pitch 2.70 -offset 0.600
 add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 1.062 -pitch 2.70 -offset 0.513
 add_pdn_stripe -grid macros -layer M7 -width 0.544 -spacing 0.806 -pitch 2.70 -offset 0.600
 add_pdn_connect -grid macros -layers {M4 M5}
