@@ -34,10 +34,14 @@ all: place
 # Restricted library
 # ---------------------------------------------------------------------------
 
-lib: $(LIB_OUT)/dont_use.txt
+lib: $(LIB_OUT)/dont_use.txt $(LIB_OUT)/lef/fakeregfile_128x64.lef
 
 $(LIB_OUT)/dont_use.txt: scripts/restrict_library.py scripts/cell_rules.py
 	$(PYTHON) scripts/restrict_library.py --out $(LIB_OUT)
+
+# Supply stripes of this macro's abstract moved clear of its pins
+$(LIB_OUT)/lef/fakeregfile_128x64.lef: scripts/macro_lef.py $(KIT)/lef/fakeregfile_128x64.lef
+	$(PYTHON) scripts/macro_lef.py $(KIT)/lef/fakeregfile_128x64.lef --out $@
 
 # ---------------------------------------------------------------------------
 # Synthesis
@@ -77,9 +81,9 @@ $(RESULTS)/1_2_yosys.sdc: flow/benxi_epd.sdc constraints/benxi_epd_func.sdc
 # The stock flow redoes a stage only when an earlier stage's file is newer, so
 # a changed setting or hook script clears every layout stage here.
 FLOW_INPUTS = flow/config.mk $(sort $(wildcard flow/scripts/*.tcl)) flow/benxi_epd.sdc tools/tools.mk \
-              $(RESULTS)/1_2_yosys.v
+              $(RESULTS)/1_2_yosys.v $(LIB_OUT)/lef/fakeregfile_128x64.lef
 
-floorplan: tools $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc
+floorplan: tools $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(LIB_OUT)/lef/fakeregfile_128x64.lef
 	@stamp=$$(cat $(FLOW_INPUTS) | sha256sum | cut -c1-16); \
 	if [ "$$stamp" != "$$(cat $(RESULTS)/inputs.sha 2>/dev/null)" ]; then \
 	    echo "layout inputs changed ($$stamp): every layout stage is redone"; \
