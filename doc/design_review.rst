@@ -348,12 +348,13 @@ found and what it changed. Runs are named as in the run table.
        4.7 and 9.2), and the list holds only misses of the requirements.
      - ``signoff/pending``.
    * - C12
-     - The layout read a copy of the fakeregfile_128x64 abstract with its
+     - The layout reads a copy of the fakeregfile_128x64 abstract with its
        supply stripes moved 72 nm, a view that its supplier never issued.
        With the kit's view the router left 262 violations at the pins of
        ``u_prior_prec``.
      - Moderate
-     - The kit's view is read, and a V4 routing blockage over each gap
-       between a pin and a stripe end makes the router enter those pins
-       along M4.
+     - A V4 routing blockage over each gap between a pin and a stripe end
+       routed the kit's view clean on the old grid, but left 21 M4 spacing
+       faults on the final grid. The copy stays, and the integration notes
+       ask the macro's owner to confirm it.
      - Run Kit's abstract, the routing check in every whole run.

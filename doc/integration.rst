@@ -366,13 +366,16 @@ was not checked, with what it means for integration.
 =============================  ================================================================
 Item                           Deviation or gap
 =============================  ================================================================
-fakeregfile_128x64 abstract    The layout reads the kit's abstract. Its M4 supply stripes end
-                               24 nm from the signal pins, so a V4 routing blockage is put
-                               over each such gap before global routing
-                               (``flow/scripts/macro_pin_access.tcl``), and the router enters
-                               those pins along M4 from outside the macro. Without it the
-                               router left 262 violations at ``u_prior_prec`` (run Kit's
-                               abstract).
+fakeregfile_128x64 abstract    The kit's abstract puts its M4 supply stripes 24 nm from the
+                               signal pins, inside the end-of-line rule. The layout reads a
+                               run-time copy with the stripes moved 72 nm in
+                               (``scripts/macro_lef.py``), a view that the macro's supplier
+                               never issued. The macro's owner must confirm that the real
+                               macro keeps its stripes that far from its pins, or the routing
+                               at ``u_prior_mean`` and ``u_prior_prec`` must be checked against
+                               the real abstract. With the kit's view the router left 262
+                               violations at those pins, and with V4 blockages at the stripe
+                               ends still 21 on the final grid (run Kit's abstract).
 Macro timing views             The macros have a typical Liberty view only, which is used at
                                SS and FF with a 10% derate on their own arcs. Every figure that
                                rests on it is an estimate: setup and hold of the paths into and

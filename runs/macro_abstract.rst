@@ -124,7 +124,34 @@ Cut short              V5     1       1
 Total                         262     267
 =====================  =====  ======  ========
 
-4 Open points
+4 On the final grid
+===================
+
+The runs above used the grid of *First route*. On the grid of *Power grid*,
+with the outline held at its frozen size, the kit's abstract with the
+blockages failed sign-off's routing check, while the copy passed it. The
+flow's own router report showed no marker in any of these runs. The
+following table gives the sign-off routing check's markers, all on M4 at the
+pin edges of ``u_prior_mean`` and ``u_prior_prec``.
+
+=====================================  ==============  =====================
+Grid over the macros                   Abstract        Sign-off markers
+=====================================  ==============  =====================
+M5 every 1.35 um, M6 and M7 every      kit's, with     40 (34 metal spacing,
+2.7 um                                 blockages       4 corner, 2 keep-out)
+M5 every 2.7 um, M6 and M7 every       kit's, with     21 (18 metal spacing,
+2.7 um                                 blockages       2 corner, 1 keep-out)
+M5 every 2.7 um, M6 and M7 every       copy            0
+2.7 um
+=====================================  ==============  =====================
+
+The layout therefore reads the copy again, with the blockages off, and the
+hook stays in the flow behind ``MACRO_PIN_CUT_BLOCKAGES``. The macro's owner
+must confirm that the real macro keeps its supply stripes 72 nm further from
+its pins than the kit's abstract shows, or the routing at these two macros
+must be checked against the real abstract.
+
+5 Open points
 =============
 
 The hook only looks for stripe ends that face a pin in x, as on a horizontal
