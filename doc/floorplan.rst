@@ -20,8 +20,8 @@ The core is 259.902 by 162.540 um inside a die of 264.222 by 166.860 um
 (44,088 um2). The outline was computed from the synthesized cell area and
 frozen at RTL freeze, and the macro places follow from the outline and the
 macro sizes by the rules of section 4. Every figure below is that of the
-routed database of run First sign-off (commit ed325e4, RTL of commit
-af04630). The tables that give macro places and densities are generated from
+routed database of run Closure sign-off (commit f782b4e), unless another run
+is named. The tables that give macro places and densities are generated from
 its final DEF by ``make tables``.
 
 2 Macros
@@ -62,8 +62,8 @@ a whole number of 0.054 um sites::
     core height  H = 0.270 round(sqrt(A / 1.6) / 0.270)
     core width   W = 0.054 round(A / H / 0.054)
 
-The following table gives the outline from the synthesized netlist of run
-First sign-off.
+The following table gives the outline from the frozen RTL's synthesized
+netlist (commit af04630).
 
 ==========================  ================  ===============================
 Quantity                    Value             Derivation
@@ -80,9 +80,12 @@ Die area                    44,088 um2        limit 44,090 um2
 ==========================  ================  ===============================
 
 The outline is frozen at RTL freeze, and the sign-off limits hold the die area
-to it. The floorplan check in CI holds the placed design to the aspect ratio
-and the starting utilization. At the end of routing the standard cells cover
-19,289 um2, 50.4% of the core area less the macros (section 4.5).
+to it. The flow sets the frozen core (``OUTLINE_CORE``) in place of the
+computed one, because the reworked damping and moment units of commit 024f0e1
+would have grown the computed die to 44,366 um2. The floorplan check in CI
+holds the placed design to the aspect ratio and the starting utilization. At
+the end of routing the standard cells cover 19,131 um2, 50.0% of the core
+area less the macros (run Closure sign-off).
 
 4 Bands and macro placement
 ===========================
@@ -247,16 +250,16 @@ ring clock and ring ports, and the Gram ports.
 sit around the Gram banks. The tree builder drives every register from the
 clk pin with LVT buffers of x4 to x24, with its skew bounded to 40 ps and the
 clock wires estimated on M5. The following table gives the budget against the
-figures of run First sign-off.
+figures of run Closure sign-off.
 
 ================================  ==========  ==========================================
 Part                              Budget      Built
 ================================  ==========  ==========================================
-Insertion delay                   350 ps      328.6 ps, latest flop with the late
+Insertion delay                   350 ps      323.2 ps, latest flop with the late
                                               derate at SS
-Skew, every flip-flop and macro   80 ps       73.9 ps at SS, 40.9 ps at FF
+Skew, every flip-flop and macro   80 ps       54.3 ps at SS, 33.0 ps at FF
 clock pin
-Registers on port paths against   25 ps       18.0 ps
+Registers on port paths against   25 ps       17.4 ps
 the mean arrival
 ================================  ==========  ==========================================
 
@@ -264,7 +267,10 @@ The plan had a trunk of pre-placed LVT buffers on M6 and M7 from the clk pin
 to a tap in the Gram channel, with 120 ps of the budget. It was built and
 measured in run First route and then left out. Three BUFx24 reached the tap in
 114 ps, but the tree below then needed 190 to 208 ps, for 304 to 322 ps in all
-against 296 to 310 ps without the trunk.
+against 296 to 310 ps without the trunk. A second trunk, balanced to taps at
+the centres of the clock-gate and register groups, reached its latest sink at
+368.2 ps against 354.1 ps for the tree builder alone on the same placement
+(run Clock trunk), so the tree builder alone drives the clock.
 
 The SRAM clock pins are taken off the clock net before the tree is built.
 Each macro then gets its own BUFx16f beside its pins, fed from the tree level
@@ -290,6 +296,26 @@ count from the mean arrival at its registers like those of clk.
 
 The supply pins are M9 straps of VDD and VSS, and the block is fed from the
 SoC's bumps through 16 um pads on a 50 um pitch for each rail (*Benxi-EPD
-integration notes*, section 5). The power grid is being resized for the
-measured power, and this section will give its layers, widths and pitches
-with the run that measures it.
+integration notes*, section 5). Signals route on M2 to M7, so M8 and M9 carry
+power alone and are dense. The following table gives the grid.
+
+==========  ======================  ==============================================
+Layer       Strap                   Purpose
+==========  ======================  ==============================================
+M1, M2      0.018 um on every row   cell rails
+M5          0.120 um every 5.4 um   rails to M6, vertical
+M6          0.288 um every 5.4 um   horizontal
+M7          0.544 um every 5.4 um   vertical, between M6 and M8
+M8          1.8 um every 6 um       horizontal, spreads the pad current
+M9          1.8 um every 6 um       vertical, supply pins under the pads
+Macros      M5 every 2.7 um, M6     feed each macro's M4 supply pins, with via
+            and M7 every 2.7 um     arrays from M8 at every crossing
+==========  ======================  ==============================================
+
+The pitches are those of each rail, VDD and VSS alternating. A 16 um pad
+covers at least two M9 straps of its rail at any offset, because the straps
+of a rail are 6 um apart. The macros draw 73 mW of the 123.1 mW in the
+sign-off figures, so the grid over them is twice as dense as over the cells.
+The static drop is 2.15% on VDD and 1.95% on VSS at each rail's worst bump
+offset, against 3% (run Closure sign-off), with the diagnosis and the other
+offsets in run Power grid.

@@ -14,10 +14,9 @@ registers are given in the *Benxi-EPD block specification* and the *Benxi-EPD
 interface specification*, and its outline, macro places and clock plan in
 *Benxi-EPD floorplan and clocking*.
 
-The figures below are those of the routed database of run First sign-off,
-built from commit ed325e4 with the RTL of commit af04630. The block is not
-signed off, because its static IR drop is above the limit (section 5). The
-tables of pins, port budgets, clock arrivals, supply pins and scan chains are
+The figures below are those of the routed database of run Closure sign-off,
+built from commit f782b4e, on which the sign-off command gave SIGNOFF PASS.
+The tables of pins, port budgets, clock arrivals, supply pins and scan chains are
 included from ``doc/tables/``. ``make tables`` writes them from the final
 DEF, netlist, SPEF and SDC with ``scripts/clock_arrivals.tcl`` and
 ``scripts/integration_tables.py``, and is rerun on every new final database
@@ -101,15 +100,15 @@ with the late derate.
 
 .. include:: tables/clock_arrivals.rst
 
-In run First sign-off the mean arrival at the clk flops is 285.1 ps at SS and
-172.7 ps at FF, and the spread over all sinks is 73.9 ps at SS and 40.9 ps at
-FF, against the 80 ps limit. The latest arrival with the late derate is
-328.6 ps at SS, against the insertion limit of 350 ps. The macro clock pins
-are fed on purpose about 30 ps ahead of the flops' mean, which spares hold
-buffers at the macro inputs and gives the macro read paths time. This lead is
-part of the spread. The registers on port paths lie within 18.0 ps of the
-mean arrival, which sign-off holds to 5% of the period, 47.2 ps (``clocks``
-check, run First sign-off).
+In run Closure sign-off the mean arrival at the clk flops is 276.9 ps at SS
+and 167.6 ps at FF, and the spread over all sinks is 54.3 ps at SS and
+33.0 ps at FF, against the 80 ps limit. The latest arrival with the late
+derate is 323.2 ps at SS, against the insertion limit of 350 ps. The macro
+clock pins are fed on purpose about 25 ps ahead of the flops' mean, which
+spares hold buffers at the macro inputs and gives the macro read paths time.
+This lead is part of the spread. The registers on port paths lie within
+17.4 ps of the mean arrival, which sign-off holds to 5% of the period,
+47.2 ps (``clocks`` check, run Closure sign-off).
 
 2.3 Ring and scan clocks
 ------------------------
@@ -283,6 +282,8 @@ the position of a VDD pad centre from the die's lower left corner.
 VDD array offset    VDD pads   VDD drop    VSS pads   VSS drop    Run
 (um)
 ==================  =========  ==========  =========  ==========  ==========
+49, 18 (VDD) and    15         2.15%       15         1.95%       Closure
+24, 43 (VSS)                                                      sign-off
 49, 18 (VDD) and    15         2.06%       15         1.77%       Power grid
 24, 43 (VSS)
 14, 4               24         1.16%       15         1.53%       Power grid
@@ -290,16 +291,17 @@ VDD array offset    VDD pads   VDD drop    VSS pads   VSS drop    Run
 25, 25              15         1.94%       24         1.23%       Power grid
 ==================  =========  ==========  =========  ==========  ==========
 
-The first row holds each rail at its own worst offset, as the sign-off
-configuration does. The worst pins lie in the north-west corner for VDD and
+The first two rows hold each rail at its own worst offset, as the sign-off
+configuration does. The closure run has the final grid, whose M5 straps over
+the macros are 2.7 um apart, against 1.35 um in run Power grid. The worst pins lie in the north-west corner for VDD and
 beside the east two-port column for VSS. The bump pads, the package and the
 SoC's grid are not part of these figures.
 
 5.3 Power
 ---------
 
-The whole block draws 123.4 mW on the sustained workload of the testbench at
-the typical corner (run Power grid), 2.8 W/mm2 over the die. Sign-off takes
+The whole block draws 123.1 mW on the sustained workload of the testbench at
+the typical corner (run Closure sign-off), 2.8 W/mm2 over the die. Sign-off takes
 each macro's power from its Liberty view and adds the power of the following
 table to it, so the macros draw 73 mW in these figures, against the 26 mW that
 the requirements assume. The drop figures therefore hold at a higher macro
@@ -340,7 +342,7 @@ the final netlist, hold buffers included, with timing off.
 The block uses only the restricted cell list of the yield council, which the
 restricted library is derived from by script at build time. The following
 table gives its rules and the cells of the kit's LVT and SLVT libraries that
-each rule removes (run First sign-off).
+each rule removes.
 
 ==========================================================  =============
 Rule                                                        Cells removed
@@ -351,11 +353,10 @@ No SLVT flops, latches or clock gates                       33
 SLVT at most 25% of instances                               share checked
 ==========================================================  =============
 
-The compliance check reports no banned instance on the synthesized, placed
-and final netlists. The final netlist of run First sign-off holds 130,106
-standard cells without fill, tap and decap cells, 22,742 of them SLVT, a
-share of 17.48%. The figures of every stage are given in the *Benxi-EPD
-cell-list compliance report*.
+The compliance report holds no banned instance in any netlist from synthesis
+to the ECO. The final netlist of run Closure sign-off holds 127,347 standard
+cells without fill, tap and decap cells, 20,315 of them SLVT, a share of
+15.95%. The figures of every stage are given in *Benxi-EPD cell compliance*.
 
 8 Deviations and unchecked items
 ================================

@@ -37,4 +37,5 @@ Clock trunk        clock tree     +20.0  0        +5.3                          
 Kit's abstract     final report   +21.2  0        +3.7  5         0    19,362  130,078  b37eb3d
 ECO stage, A       GDS            +0.4   0        +7.9  17        0    19,316  130,469  e9bda13
 ECO stage, B       GDS            +20.4  0        +8.1  4         0    19,321  130,303  e9bda13
+Closure sign-off   sign-off       +27.0  0        +9.0  48        0    19,131  127,347  f782b4e
 =================  =============  =====  =======  ====  ========  ===  ======  =======  ===========
