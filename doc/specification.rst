@@ -15,8 +15,8 @@ receives the 8x8 Hermitian Gram matrix G, the matched-filter vector y and the
 noise variance N0 of eight spatial layers, runs three expectation-propagation
 (EP) iterations and returns the log-likelihood ratios (LLRs) of every bit of each
 layer's symbol. The block is built in ASAP7 at 1.06 GHz on the restricted cell
-list, with ten SRAM macros and 130,106 placed standard cells (run First
-route), against the estimate of about 50,000 in the requirements. The cell
+list, with ten SRAM macros and 127,347 placed standard cells (run Closure
+sign-off), against the estimate of about 50,000 in the requirements. The cell
 budget by unit is given in section 4.7.
 
 The design is one level, ``benxi_epd``, implemented flat. The RTL keeps its
@@ -577,7 +577,13 @@ Macro wrappers and synchronizers      700           Three lanes
 Placed total                          124,072       Three lanes
 Hold and clock buffers after routing  about 6,000   First route
 Routed total                          130,106       First route
+Placed total, released design         125,830       Closure sign-off
+Routed total, released design         127,347       Closure sign-off
 ====================================  ============  ==================
+
+The released design holds the damping and moment rework of section 6 and
+stitches its scan chains in clock leaf order, which cut the hold buffers
+after routing from 5,346 BUFx2 to 2,495.
 
 The count is an estimate in the requirements, so the design is neither padded
 nor cut to meet it, and the placed count is not a sign-off item.
@@ -715,4 +721,7 @@ write, uncontended                                 (section 4.4), held to 40    
 Clock trunk to a single tap     pre-placed trunk,  left out: 304 to 322 ps of  insertion at most     First route
 at the Gram channel             120 ps budget      insertion with the trunk,   350 ps, skew at most
                                                    296 to 310 ps without       80 ps
+                                                   it; a trunk to several                            Clock trunk
+                                                   taps reached 368.2 ps
+                                                   against 354.1 ps
 ==============================  =================  ==========================  ====================  ===============
