@@ -449,7 +449,7 @@ $(HANDOFF_WORK)/final_odb.txt: handoff-source
 	echo $(abspath $(FINAL_ODB)) | cmp -s - $@ || echo $(abspath $(FINAL_ODB)) > $@
 
 $(HANDOFF)/$(DESIGN).gds: $(HANDOFF_WORK)/final_odb.txt $(FINAL_ODB_GDS) $(FINAL_ODB)
-	cp $< $@
+	cp $(FINAL_ODB_GDS) $@
 
 $(HANDOFF_LEF) $(HANDOFF_NETLISTS) $(HANDOFF_SPEFS) &: $(FINAL_ODB) $(HANDOFF_WORK)/final_odb.txt \
                                                        flow/scripts/handoff_views.tcl | tools-layout

@@ -403,5 +403,7 @@ Hand-off views                 The block's LEF abstract has one obstruction over
                                on M1 to M9, so the SoC routes around the block, not over it.
                                The timing models leave out the exceptions given with
                                ``-through`` or ``-to`` (the crossings between clk and
-                               ring_clk), and their arcs include the 5% OCV derate.
+                               ring_clk), and their arcs include the 5% OCV derate. The kit
+                               has one set of RC rules, so the SS and FF SPEF files are the
+                               same.
 =============================  ================================================================
