@@ -38,4 +38,5 @@ Kit's abstract     final report   +21.2  0        +3.7  5         0    19,362  1
 ECO stage, A       GDS            +0.4   0        +7.9  17        0    19,316  130,469  e9bda13
 ECO stage, B       GDS            +20.4  0        +8.1  4         0    19,321  130,303  e9bda13
 Closure sign-off   sign-off       +27.0  0        +9.0  48        0    19,131  127,347  f782b4e
+Release 1.0        sign-off       +27.0  0        +9.0  48        0    19,131  127,347  22d69ec
 =================  =============  =====  =======  ====  ========  ===  ======  =======  ===========
