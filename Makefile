@@ -34,14 +34,10 @@ all: place
 # Restricted library
 # ---------------------------------------------------------------------------
 
-lib: $(LIB_OUT)/dont_use.txt $(LIB_OUT)/lef/fakeregfile_128x64.lef
+lib: $(LIB_OUT)/dont_use.txt
 
 $(LIB_OUT)/dont_use.txt: scripts/restrict_library.py scripts/cell_rules.py
 	$(PYTHON) scripts/restrict_library.py --out $(LIB_OUT)
-
-# Supply stripes of this macro's abstract moved clear of its pins
-$(LIB_OUT)/lef/fakeregfile_128x64.lef: scripts/macro_lef.py $(KIT)/lef/fakeregfile_128x64.lef
-	$(PYTHON) scripts/macro_lef.py $(KIT)/lef/fakeregfile_128x64.lef --out $@
 
 # ---------------------------------------------------------------------------
 # Synthesis
@@ -79,15 +75,17 @@ $(RESULTS)/1_2_yosys.sdc: flow/benxi_epd.sdc constraints/benxi_epd_func.sdc
 	cp $< $@
 
 # The stock flow redoes a stage only when an earlier stage's file is newer, so
-# a changed setting or hook script clears every layout stage here.
+# a changed setting, hook script or abstract clears every layout stage here.
+# The views are read once, into 1_synth.odb, which later stages load: that
+# database goes too, or a changed abstract would not reach the layout.
 FLOW_INPUTS = flow/config.mk $(sort $(wildcard flow/scripts/*.tcl)) flow/benxi_epd.sdc tools/tools.mk \
-              $(RESULTS)/1_2_yosys.v $(LIB_OUT)/lef/fakeregfile_128x64.lef
+              $(RESULTS)/1_2_yosys.v $(TECH_LEF) $(CELL_LEFS)
 
-floorplan: tools $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(LIB_OUT)/lef/fakeregfile_128x64.lef
+floorplan: tools $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc
 	@stamp=$$(cat $(FLOW_INPUTS) | sha256sum | cut -c1-16); \
 	if [ "$$stamp" != "$$(cat $(RESULTS)/inputs.sha 2>/dev/null)" ]; then \
 	    echo "layout inputs changed ($$stamp): every layout stage is redone"; \
-	    rm -f $(RESULTS)/[2-6]_* $(RESULTS)/route.guide; \
+	    rm -f $(RESULTS)/1_synth.* $(RESULTS)/[2-6]_* $(RESULTS)/route.guide; \
 	fi; \
 	echo $$stamp > $(RESULTS)/inputs.sha
 	$(LAYOUT_MAKE) floorplan
@@ -223,8 +221,9 @@ power-sources:
 	    --out signoff/$(DESIGN).toml
 
 # Static drop at other alignments of the bump array: offsets of the VDD array
-# in um, each with the sign-off's power and drop checks in a folder of its own
-IR_ALIGNMENTS ?= 14,4 0,0 25,25
+# in um, each with the sign-off's power and drop checks in a folder of its own.
+# 49,18 is the alignment that release 1.0 signed off.
+IR_ALIGNMENTS ?= 14,4 0,0 25,25 49,18
 ir-alignments:
 	mkdir -p $(IR_OUT)
 	for alignment in $(IR_ALIGNMENTS); do \

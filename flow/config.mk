@@ -17,10 +17,8 @@ export CORNERS               = slow fast
 export LAYER_PARASITICS_FILE = flow/scripts/layer_rc.tcl
 
 MACRO_NAMES                  = fakeram_256x64 fakeram7_128x64 fakeregfile_128x64 fakeregfile_64x64
-# fakeregfile_128x64's abstract is the build's copy, whose supply stripes leave its pins room
-REGFILE_LEF                 ?= $(abspath build/lib/lef/fakeregfile_128x64.lef)
-export ADDITIONAL_LEFS       = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef \
-                               $(REGFILE_LEF) $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+# Every macro abstract is the kit's own
+export ADDITIONAL_LEFS       = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
 export ADDITIONAL_LIBS       = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 export SLOW_LIB_FILES        = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES        = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
@@ -138,11 +136,10 @@ export HOLD_SLACK_MARGIN      = 5
 export MIN_ROUTING_LAYER      = M2
 export MAX_ROUTING_LAYER      = M7
 
-# With MACRO_PIN_CUT_BLOCKAGES = 1, access vias are kept off macro pins whose
-# supply stripes end closer than the wide-metal spacing. With the kit's own
-# fakeregfile_128x64 abstract (REGFILE_LEF) that still leaves M4 spacing faults
-# at its pins on this grid, so the copy is read and the blockages are off.
-export MACRO_PIN_CUT_BLOCKAGES ?= 0
+# Access vias are kept off macro pins whose supply stripe ends nearer than
+# the wide-metal spacing (fakeregfile_128x64, whose M4 stripes end 24 nm from
+# its pins), so that the router enters those pins along M4. 0 turns this off.
+export MACRO_PIN_CUT_BLOCKAGES ?= 1
 export PRE_GLOBAL_ROUTE_TCL    = flow/scripts/macro_pin_access.tcl
 
 # Repair on the global routes runs in the hook, where hold gets the smallest buffer alone

@@ -39,11 +39,8 @@ model = ["rtl/macros/fakeram_256x64.sv"]
 name  = "fakeram7_128x64"
 model = ["rtl/macros/fakeram7_128x64.sv"]
 
-# The kit's abstract puts its M4 power stripes 24 nm from the signal pins, inside the
-# end-of-line rule, so the layout uses a run-time copy with the stripes 96 nm in.
 [[macro]]
 name  = "fakeregfile_128x64"
-lef   = "build/lib/lef/fakeregfile_128x64.lef"
 model = ["rtl/macros/fakeregfile_128x64.sv"]
 
 [[macro]]
