@@ -101,585 +101,585 @@ reason = "scan flops are swapped after the floorplan and stitched after global p
 # Feed points written by scripts/power_sources.py: 16 um pads, 50 um apart for each rail, points every 2 um on the M9 straps under each pad
 [power]
 mode = "func"
-# VDD: array offset 49 18 um, 15 pads, farthest macro 53.0 um from a pad
+# VDD: array offset 49 17 um, 15 pads, farthest macro 53.3 um from a pad
 sources.VDD = [
-    ["M9", 51.160, 11.000],
-    ["M9", 51.160, 13.000],
-    ["M9", 51.160, 15.000],
-    ["M9", 51.160, 17.000],
-    ["M9", 51.160, 19.000],
-    ["M9", 51.160, 21.000],
-    ["M9", 51.160, 23.000],
-    ["M9", 51.160, 25.000],
-    ["M9", 45.160, 11.000],
-    ["M9", 45.160, 13.000],
-    ["M9", 45.160, 15.000],
-    ["M9", 45.160, 17.000],
-    ["M9", 45.160, 19.000],
-    ["M9", 45.160, 21.000],
-    ["M9", 45.160, 23.000],
-    ["M9", 45.160, 25.000],
-    ["M9", 51.160, 61.000],
-    ["M9", 51.160, 63.000],
-    ["M9", 51.160, 65.000],
-    ["M9", 51.160, 67.000],
-    ["M9", 51.160, 69.000],
-    ["M9", 51.160, 71.000],
-    ["M9", 51.160, 73.000],
-    ["M9", 51.160, 75.000],
-    ["M9", 45.160, 61.000],
-    ["M9", 45.160, 63.000],
-    ["M9", 45.160, 65.000],
-    ["M9", 45.160, 67.000],
-    ["M9", 45.160, 69.000],
-    ["M9", 45.160, 71.000],
-    ["M9", 45.160, 73.000],
-    ["M9", 45.160, 75.000],
-    ["M9", 51.160, 111.000],
-    ["M9", 51.160, 113.000],
-    ["M9", 51.160, 115.000],
-    ["M9", 51.160, 117.000],
-    ["M9", 51.160, 119.000],
-    ["M9", 51.160, 121.000],
-    ["M9", 51.160, 123.000],
-    ["M9", 51.160, 125.000],
-    ["M9", 45.160, 111.000],
-    ["M9", 45.160, 113.000],
-    ["M9", 45.160, 115.000],
-    ["M9", 45.160, 117.000],
-    ["M9", 45.160, 119.000],
-    ["M9", 45.160, 121.000],
-    ["M9", 45.160, 123.000],
-    ["M9", 45.160, 125.000],
-    ["M9", 105.160, 11.000],
-    ["M9", 105.160, 13.000],
-    ["M9", 105.160, 15.000],
-    ["M9", 105.160, 17.000],
-    ["M9", 105.160, 19.000],
-    ["M9", 105.160, 21.000],
-    ["M9", 105.160, 23.000],
-    ["M9", 105.160, 25.000],
-    ["M9", 99.160, 11.000],
-    ["M9", 99.160, 13.000],
-    ["M9", 99.160, 15.000],
-    ["M9", 99.160, 17.000],
-    ["M9", 99.160, 19.000],
-    ["M9", 99.160, 21.000],
-    ["M9", 99.160, 23.000],
-    ["M9", 99.160, 25.000],
-    ["M9", 93.160, 11.000],
-    ["M9", 93.160, 13.000],
-    ["M9", 93.160, 15.000],
-    ["M9", 93.160, 17.000],
-    ["M9", 93.160, 19.000],
-    ["M9", 93.160, 21.000],
-    ["M9", 93.160, 23.000],
-    ["M9", 93.160, 25.000],
-    ["M9", 105.160, 61.000],
-    ["M9", 105.160, 63.000],
-    ["M9", 105.160, 65.000],
-    ["M9", 105.160, 67.000],
-    ["M9", 105.160, 69.000],
-    ["M9", 105.160, 71.000],
-    ["M9", 105.160, 73.000],
-    ["M9", 105.160, 75.000],
-    ["M9", 99.160, 61.000],
-    ["M9", 99.160, 63.000],
-    ["M9", 99.160, 65.000],
-    ["M9", 99.160, 67.000],
-    ["M9", 99.160, 69.000],
-    ["M9", 99.160, 71.000],
-    ["M9", 99.160, 73.000],
-    ["M9", 99.160, 75.000],
-    ["M9", 93.160, 61.000],
-    ["M9", 93.160, 63.000],
-    ["M9", 93.160, 65.000],
-    ["M9", 93.160, 67.000],
-    ["M9", 93.160, 69.000],
-    ["M9", 93.160, 71.000],
-    ["M9", 93.160, 73.000],
-    ["M9", 93.160, 75.000],
-    ["M9", 105.160, 111.000],
-    ["M9", 105.160, 113.000],
-    ["M9", 105.160, 115.000],
-    ["M9", 105.160, 117.000],
-    ["M9", 105.160, 119.000],
-    ["M9", 105.160, 121.000],
-    ["M9", 105.160, 123.000],
-    ["M9", 105.160, 125.000],
-    ["M9", 99.160, 111.000],
-    ["M9", 99.160, 113.000],
-    ["M9", 99.160, 115.000],
-    ["M9", 99.160, 117.000],
-    ["M9", 99.160, 119.000],
-    ["M9", 99.160, 121.000],
-    ["M9", 99.160, 123.000],
-    ["M9", 99.160, 125.000],
-    ["M9", 93.160, 111.000],
-    ["M9", 93.160, 113.000],
-    ["M9", 93.160, 115.000],
-    ["M9", 93.160, 117.000],
-    ["M9", 93.160, 119.000],
-    ["M9", 93.160, 121.000],
-    ["M9", 93.160, 123.000],
-    ["M9", 93.160, 125.000],
-    ["M9", 153.160, 11.000],
-    ["M9", 153.160, 13.000],
-    ["M9", 153.160, 15.000],
-    ["M9", 153.160, 17.000],
-    ["M9", 153.160, 19.000],
-    ["M9", 153.160, 21.000],
-    ["M9", 153.160, 23.000],
-    ["M9", 153.160, 25.000],
-    ["M9", 147.160, 11.000],
-    ["M9", 147.160, 13.000],
-    ["M9", 147.160, 15.000],
-    ["M9", 147.160, 17.000],
-    ["M9", 147.160, 19.000],
-    ["M9", 147.160, 21.000],
-    ["M9", 147.160, 23.000],
-    ["M9", 147.160, 25.000],
-    ["M9", 153.160, 61.000],
-    ["M9", 153.160, 63.000],
-    ["M9", 153.160, 65.000],
-    ["M9", 153.160, 67.000],
-    ["M9", 153.160, 69.000],
-    ["M9", 153.160, 71.000],
-    ["M9", 153.160, 73.000],
-    ["M9", 153.160, 75.000],
-    ["M9", 147.160, 61.000],
-    ["M9", 147.160, 63.000],
-    ["M9", 147.160, 65.000],
-    ["M9", 147.160, 67.000],
-    ["M9", 147.160, 69.000],
-    ["M9", 147.160, 71.000],
-    ["M9", 147.160, 73.000],
-    ["M9", 147.160, 75.000],
-    ["M9", 153.160, 111.000],
-    ["M9", 153.160, 113.000],
-    ["M9", 153.160, 115.000],
-    ["M9", 153.160, 117.000],
-    ["M9", 153.160, 119.000],
-    ["M9", 153.160, 121.000],
-    ["M9", 153.160, 123.000],
-    ["M9", 153.160, 125.000],
-    ["M9", 147.160, 111.000],
-    ["M9", 147.160, 113.000],
-    ["M9", 147.160, 115.000],
-    ["M9", 147.160, 117.000],
-    ["M9", 147.160, 119.000],
-    ["M9", 147.160, 121.000],
-    ["M9", 147.160, 123.000],
-    ["M9", 147.160, 125.000],
-    ["M9", 201.160, 11.000],
-    ["M9", 201.160, 13.000],
-    ["M9", 201.160, 15.000],
-    ["M9", 201.160, 17.000],
-    ["M9", 201.160, 19.000],
-    ["M9", 201.160, 21.000],
-    ["M9", 201.160, 23.000],
-    ["M9", 201.160, 25.000],
-    ["M9", 195.160, 11.000],
-    ["M9", 195.160, 13.000],
-    ["M9", 195.160, 15.000],
-    ["M9", 195.160, 17.000],
-    ["M9", 195.160, 19.000],
-    ["M9", 195.160, 21.000],
-    ["M9", 195.160, 23.000],
-    ["M9", 195.160, 25.000],
-    ["M9", 201.160, 61.000],
-    ["M9", 201.160, 63.000],
-    ["M9", 201.160, 65.000],
-    ["M9", 201.160, 67.000],
-    ["M9", 201.160, 69.000],
-    ["M9", 201.160, 71.000],
-    ["M9", 201.160, 73.000],
-    ["M9", 201.160, 75.000],
-    ["M9", 195.160, 61.000],
-    ["M9", 195.160, 63.000],
-    ["M9", 195.160, 65.000],
-    ["M9", 195.160, 67.000],
-    ["M9", 195.160, 69.000],
-    ["M9", 195.160, 71.000],
-    ["M9", 195.160, 73.000],
-    ["M9", 195.160, 75.000],
-    ["M9", 201.160, 111.000],
-    ["M9", 201.160, 113.000],
-    ["M9", 201.160, 115.000],
-    ["M9", 201.160, 117.000],
-    ["M9", 201.160, 119.000],
-    ["M9", 201.160, 121.000],
-    ["M9", 201.160, 123.000],
-    ["M9", 201.160, 125.000],
-    ["M9", 195.160, 111.000],
-    ["M9", 195.160, 113.000],
-    ["M9", 195.160, 115.000],
-    ["M9", 195.160, 117.000],
-    ["M9", 195.160, 119.000],
-    ["M9", 195.160, 121.000],
-    ["M9", 195.160, 123.000],
-    ["M9", 195.160, 125.000],
-    ["M9", 255.160, 11.000],
-    ["M9", 255.160, 13.000],
-    ["M9", 255.160, 15.000],
-    ["M9", 255.160, 17.000],
-    ["M9", 255.160, 19.000],
-    ["M9", 255.160, 21.000],
-    ["M9", 255.160, 23.000],
-    ["M9", 255.160, 25.000],
-    ["M9", 249.160, 11.000],
-    ["M9", 249.160, 13.000],
-    ["M9", 249.160, 15.000],
-    ["M9", 249.160, 17.000],
-    ["M9", 249.160, 19.000],
-    ["M9", 249.160, 21.000],
-    ["M9", 249.160, 23.000],
-    ["M9", 249.160, 25.000],
-    ["M9", 243.160, 11.000],
-    ["M9", 243.160, 13.000],
-    ["M9", 243.160, 15.000],
-    ["M9", 243.160, 17.000],
-    ["M9", 243.160, 19.000],
-    ["M9", 243.160, 21.000],
-    ["M9", 243.160, 23.000],
-    ["M9", 243.160, 25.000],
-    ["M9", 255.160, 61.000],
-    ["M9", 255.160, 63.000],
-    ["M9", 255.160, 65.000],
-    ["M9", 255.160, 67.000],
-    ["M9", 255.160, 69.000],
-    ["M9", 255.160, 71.000],
-    ["M9", 255.160, 73.000],
-    ["M9", 255.160, 75.000],
-    ["M9", 249.160, 61.000],
-    ["M9", 249.160, 63.000],
-    ["M9", 249.160, 65.000],
-    ["M9", 249.160, 67.000],
-    ["M9", 249.160, 69.000],
-    ["M9", 249.160, 71.000],
-    ["M9", 249.160, 73.000],
-    ["M9", 249.160, 75.000],
-    ["M9", 243.160, 61.000],
-    ["M9", 243.160, 63.000],
-    ["M9", 243.160, 65.000],
-    ["M9", 243.160, 67.000],
-    ["M9", 243.160, 69.000],
-    ["M9", 243.160, 71.000],
-    ["M9", 243.160, 73.000],
-    ["M9", 243.160, 75.000],
-    ["M9", 255.160, 111.000],
-    ["M9", 255.160, 113.000],
-    ["M9", 255.160, 115.000],
-    ["M9", 255.160, 117.000],
-    ["M9", 255.160, 119.000],
-    ["M9", 255.160, 121.000],
-    ["M9", 255.160, 123.000],
-    ["M9", 255.160, 125.000],
-    ["M9", 249.160, 111.000],
-    ["M9", 249.160, 113.000],
-    ["M9", 249.160, 115.000],
-    ["M9", 249.160, 117.000],
-    ["M9", 249.160, 119.000],
-    ["M9", 249.160, 121.000],
-    ["M9", 249.160, 123.000],
-    ["M9", 249.160, 125.000],
-    ["M9", 243.160, 111.000],
-    ["M9", 243.160, 113.000],
-    ["M9", 243.160, 115.000],
-    ["M9", 243.160, 117.000],
-    ["M9", 243.160, 119.000],
-    ["M9", 243.160, 121.000],
-    ["M9", 243.160, 123.000],
-    ["M9", 243.160, 125.000],
+    ["M9", 51.160, 10.000],
+    ["M9", 51.160, 12.000],
+    ["M9", 51.160, 14.000],
+    ["M9", 51.160, 16.000],
+    ["M9", 51.160, 18.000],
+    ["M9", 51.160, 20.000],
+    ["M9", 51.160, 22.000],
+    ["M9", 51.160, 24.000],
+    ["M9", 45.160, 10.000],
+    ["M9", 45.160, 12.000],
+    ["M9", 45.160, 14.000],
+    ["M9", 45.160, 16.000],
+    ["M9", 45.160, 18.000],
+    ["M9", 45.160, 20.000],
+    ["M9", 45.160, 22.000],
+    ["M9", 45.160, 24.000],
+    ["M9", 51.160, 60.000],
+    ["M9", 51.160, 62.000],
+    ["M9", 51.160, 64.000],
+    ["M9", 51.160, 66.000],
+    ["M9", 51.160, 68.000],
+    ["M9", 51.160, 70.000],
+    ["M9", 51.160, 72.000],
+    ["M9", 51.160, 74.000],
+    ["M9", 45.160, 60.000],
+    ["M9", 45.160, 62.000],
+    ["M9", 45.160, 64.000],
+    ["M9", 45.160, 66.000],
+    ["M9", 45.160, 68.000],
+    ["M9", 45.160, 70.000],
+    ["M9", 45.160, 72.000],
+    ["M9", 45.160, 74.000],
+    ["M9", 51.160, 110.000],
+    ["M9", 51.160, 112.000],
+    ["M9", 51.160, 114.000],
+    ["M9", 51.160, 116.000],
+    ["M9", 51.160, 118.000],
+    ["M9", 51.160, 120.000],
+    ["M9", 51.160, 122.000],
+    ["M9", 51.160, 124.000],
+    ["M9", 45.160, 110.000],
+    ["M9", 45.160, 112.000],
+    ["M9", 45.160, 114.000],
+    ["M9", 45.160, 116.000],
+    ["M9", 45.160, 118.000],
+    ["M9", 45.160, 120.000],
+    ["M9", 45.160, 122.000],
+    ["M9", 45.160, 124.000],
+    ["M9", 105.160, 10.000],
+    ["M9", 105.160, 12.000],
+    ["M9", 105.160, 14.000],
+    ["M9", 105.160, 16.000],
+    ["M9", 105.160, 18.000],
+    ["M9", 105.160, 20.000],
+    ["M9", 105.160, 22.000],
+    ["M9", 105.160, 24.000],
+    ["M9", 99.160, 10.000],
+    ["M9", 99.160, 12.000],
+    ["M9", 99.160, 14.000],
+    ["M9", 99.160, 16.000],
+    ["M9", 99.160, 18.000],
+    ["M9", 99.160, 20.000],
+    ["M9", 99.160, 22.000],
+    ["M9", 99.160, 24.000],
+    ["M9", 93.160, 10.000],
+    ["M9", 93.160, 12.000],
+    ["M9", 93.160, 14.000],
+    ["M9", 93.160, 16.000],
+    ["M9", 93.160, 18.000],
+    ["M9", 93.160, 20.000],
+    ["M9", 93.160, 22.000],
+    ["M9", 93.160, 24.000],
+    ["M9", 105.160, 60.000],
+    ["M9", 105.160, 62.000],
+    ["M9", 105.160, 64.000],
+    ["M9", 105.160, 66.000],
+    ["M9", 105.160, 68.000],
+    ["M9", 105.160, 70.000],
+    ["M9", 105.160, 72.000],
+    ["M9", 105.160, 74.000],
+    ["M9", 99.160, 60.000],
+    ["M9", 99.160, 62.000],
+    ["M9", 99.160, 64.000],
+    ["M9", 99.160, 66.000],
+    ["M9", 99.160, 68.000],
+    ["M9", 99.160, 70.000],
+    ["M9", 99.160, 72.000],
+    ["M9", 99.160, 74.000],
+    ["M9", 93.160, 60.000],
+    ["M9", 93.160, 62.000],
+    ["M9", 93.160, 64.000],
+    ["M9", 93.160, 66.000],
+    ["M9", 93.160, 68.000],
+    ["M9", 93.160, 70.000],
+    ["M9", 93.160, 72.000],
+    ["M9", 93.160, 74.000],
+    ["M9", 105.160, 110.000],
+    ["M9", 105.160, 112.000],
+    ["M9", 105.160, 114.000],
+    ["M9", 105.160, 116.000],
+    ["M9", 105.160, 118.000],
+    ["M9", 105.160, 120.000],
+    ["M9", 105.160, 122.000],
+    ["M9", 105.160, 124.000],
+    ["M9", 99.160, 110.000],
+    ["M9", 99.160, 112.000],
+    ["M9", 99.160, 114.000],
+    ["M9", 99.160, 116.000],
+    ["M9", 99.160, 118.000],
+    ["M9", 99.160, 120.000],
+    ["M9", 99.160, 122.000],
+    ["M9", 99.160, 124.000],
+    ["M9", 93.160, 110.000],
+    ["M9", 93.160, 112.000],
+    ["M9", 93.160, 114.000],
+    ["M9", 93.160, 116.000],
+    ["M9", 93.160, 118.000],
+    ["M9", 93.160, 120.000],
+    ["M9", 93.160, 122.000],
+    ["M9", 93.160, 124.000],
+    ["M9", 153.160, 10.000],
+    ["M9", 153.160, 12.000],
+    ["M9", 153.160, 14.000],
+    ["M9", 153.160, 16.000],
+    ["M9", 153.160, 18.000],
+    ["M9", 153.160, 20.000],
+    ["M9", 153.160, 22.000],
+    ["M9", 153.160, 24.000],
+    ["M9", 147.160, 10.000],
+    ["M9", 147.160, 12.000],
+    ["M9", 147.160, 14.000],
+    ["M9", 147.160, 16.000],
+    ["M9", 147.160, 18.000],
+    ["M9", 147.160, 20.000],
+    ["M9", 147.160, 22.000],
+    ["M9", 147.160, 24.000],
+    ["M9", 153.160, 60.000],
+    ["M9", 153.160, 62.000],
+    ["M9", 153.160, 64.000],
+    ["M9", 153.160, 66.000],
+    ["M9", 153.160, 68.000],
+    ["M9", 153.160, 70.000],
+    ["M9", 153.160, 72.000],
+    ["M9", 153.160, 74.000],
+    ["M9", 147.160, 60.000],
+    ["M9", 147.160, 62.000],
+    ["M9", 147.160, 64.000],
+    ["M9", 147.160, 66.000],
+    ["M9", 147.160, 68.000],
+    ["M9", 147.160, 70.000],
+    ["M9", 147.160, 72.000],
+    ["M9", 147.160, 74.000],
+    ["M9", 153.160, 110.000],
+    ["M9", 153.160, 112.000],
+    ["M9", 153.160, 114.000],
+    ["M9", 153.160, 116.000],
+    ["M9", 153.160, 118.000],
+    ["M9", 153.160, 120.000],
+    ["M9", 153.160, 122.000],
+    ["M9", 153.160, 124.000],
+    ["M9", 147.160, 110.000],
+    ["M9", 147.160, 112.000],
+    ["M9", 147.160, 114.000],
+    ["M9", 147.160, 116.000],
+    ["M9", 147.160, 118.000],
+    ["M9", 147.160, 120.000],
+    ["M9", 147.160, 122.000],
+    ["M9", 147.160, 124.000],
+    ["M9", 201.160, 10.000],
+    ["M9", 201.160, 12.000],
+    ["M9", 201.160, 14.000],
+    ["M9", 201.160, 16.000],
+    ["M9", 201.160, 18.000],
+    ["M9", 201.160, 20.000],
+    ["M9", 201.160, 22.000],
+    ["M9", 201.160, 24.000],
+    ["M9", 195.160, 10.000],
+    ["M9", 195.160, 12.000],
+    ["M9", 195.160, 14.000],
+    ["M9", 195.160, 16.000],
+    ["M9", 195.160, 18.000],
+    ["M9", 195.160, 20.000],
+    ["M9", 195.160, 22.000],
+    ["M9", 195.160, 24.000],
+    ["M9", 201.160, 60.000],
+    ["M9", 201.160, 62.000],
+    ["M9", 201.160, 64.000],
+    ["M9", 201.160, 66.000],
+    ["M9", 201.160, 68.000],
+    ["M9", 201.160, 70.000],
+    ["M9", 201.160, 72.000],
+    ["M9", 201.160, 74.000],
+    ["M9", 195.160, 60.000],
+    ["M9", 195.160, 62.000],
+    ["M9", 195.160, 64.000],
+    ["M9", 195.160, 66.000],
+    ["M9", 195.160, 68.000],
+    ["M9", 195.160, 70.000],
+    ["M9", 195.160, 72.000],
+    ["M9", 195.160, 74.000],
+    ["M9", 201.160, 110.000],
+    ["M9", 201.160, 112.000],
+    ["M9", 201.160, 114.000],
+    ["M9", 201.160, 116.000],
+    ["M9", 201.160, 118.000],
+    ["M9", 201.160, 120.000],
+    ["M9", 201.160, 122.000],
+    ["M9", 201.160, 124.000],
+    ["M9", 195.160, 110.000],
+    ["M9", 195.160, 112.000],
+    ["M9", 195.160, 114.000],
+    ["M9", 195.160, 116.000],
+    ["M9", 195.160, 118.000],
+    ["M9", 195.160, 120.000],
+    ["M9", 195.160, 122.000],
+    ["M9", 195.160, 124.000],
+    ["M9", 255.160, 10.000],
+    ["M9", 255.160, 12.000],
+    ["M9", 255.160, 14.000],
+    ["M9", 255.160, 16.000],
+    ["M9", 255.160, 18.000],
+    ["M9", 255.160, 20.000],
+    ["M9", 255.160, 22.000],
+    ["M9", 255.160, 24.000],
+    ["M9", 249.160, 10.000],
+    ["M9", 249.160, 12.000],
+    ["M9", 249.160, 14.000],
+    ["M9", 249.160, 16.000],
+    ["M9", 249.160, 18.000],
+    ["M9", 249.160, 20.000],
+    ["M9", 249.160, 22.000],
+    ["M9", 249.160, 24.000],
+    ["M9", 243.160, 10.000],
+    ["M9", 243.160, 12.000],
+    ["M9", 243.160, 14.000],
+    ["M9", 243.160, 16.000],
+    ["M9", 243.160, 18.000],
+    ["M9", 243.160, 20.000],
+    ["M9", 243.160, 22.000],
+    ["M9", 243.160, 24.000],
+    ["M9", 255.160, 60.000],
+    ["M9", 255.160, 62.000],
+    ["M9", 255.160, 64.000],
+    ["M9", 255.160, 66.000],
+    ["M9", 255.160, 68.000],
+    ["M9", 255.160, 70.000],
+    ["M9", 255.160, 72.000],
+    ["M9", 255.160, 74.000],
+    ["M9", 249.160, 60.000],
+    ["M9", 249.160, 62.000],
+    ["M9", 249.160, 64.000],
+    ["M9", 249.160, 66.000],
+    ["M9", 249.160, 68.000],
+    ["M9", 249.160, 70.000],
+    ["M9", 249.160, 72.000],
+    ["M9", 249.160, 74.000],
+    ["M9", 243.160, 60.000],
+    ["M9", 243.160, 62.000],
+    ["M9", 243.160, 64.000],
+    ["M9", 243.160, 66.000],
+    ["M9", 243.160, 68.000],
+    ["M9", 243.160, 70.000],
+    ["M9", 243.160, 72.000],
+    ["M9", 243.160, 74.000],
+    ["M9", 255.160, 110.000],
+    ["M9", 255.160, 112.000],
+    ["M9", 255.160, 114.000],
+    ["M9", 255.160, 116.000],
+    ["M9", 255.160, 118.000],
+    ["M9", 255.160, 120.000],
+    ["M9", 255.160, 122.000],
+    ["M9", 255.160, 124.000],
+    ["M9", 249.160, 110.000],
+    ["M9", 249.160, 112.000],
+    ["M9", 249.160, 114.000],
+    ["M9", 249.160, 116.000],
+    ["M9", 249.160, 118.000],
+    ["M9", 249.160, 120.000],
+    ["M9", 249.160, 122.000],
+    ["M9", 249.160, 124.000],
+    ["M9", 243.160, 110.000],
+    ["M9", 243.160, 112.000],
+    ["M9", 243.160, 114.000],
+    ["M9", 243.160, 116.000],
+    ["M9", 243.160, 118.000],
+    ["M9", 243.160, 120.000],
+    ["M9", 243.160, 122.000],
+    ["M9", 243.160, 124.000],
 ]
-# VSS: array offset 24 43 um, 15 pads, farthest macro 53.0 um from a pad
+# VSS: array offset 24 42 um, 15 pads, farthest macro 53.3 um from a pad
 sources.VSS = [
-    ["M9", 54.160, 11.000],
-    ["M9", 54.160, 13.000],
-    ["M9", 54.160, 15.000],
-    ["M9", 54.160, 17.000],
-    ["M9", 54.160, 19.000],
-    ["M9", 54.160, 21.000],
-    ["M9", 54.160, 23.000],
-    ["M9", 54.160, 25.000],
-    ["M9", 48.160, 11.000],
-    ["M9", 48.160, 13.000],
-    ["M9", 48.160, 15.000],
-    ["M9", 48.160, 17.000],
-    ["M9", 48.160, 19.000],
-    ["M9", 48.160, 21.000],
-    ["M9", 48.160, 23.000],
-    ["M9", 48.160, 25.000],
-    ["M9", 42.160, 11.000],
-    ["M9", 42.160, 13.000],
-    ["M9", 42.160, 15.000],
-    ["M9", 42.160, 17.000],
-    ["M9", 42.160, 19.000],
-    ["M9", 42.160, 21.000],
-    ["M9", 42.160, 23.000],
-    ["M9", 42.160, 25.000],
-    ["M9", 54.160, 61.000],
-    ["M9", 54.160, 63.000],
-    ["M9", 54.160, 65.000],
-    ["M9", 54.160, 67.000],
-    ["M9", 54.160, 69.000],
-    ["M9", 54.160, 71.000],
-    ["M9", 54.160, 73.000],
-    ["M9", 54.160, 75.000],
-    ["M9", 48.160, 61.000],
-    ["M9", 48.160, 63.000],
-    ["M9", 48.160, 65.000],
-    ["M9", 48.160, 67.000],
-    ["M9", 48.160, 69.000],
-    ["M9", 48.160, 71.000],
-    ["M9", 48.160, 73.000],
-    ["M9", 48.160, 75.000],
-    ["M9", 42.160, 61.000],
-    ["M9", 42.160, 63.000],
-    ["M9", 42.160, 65.000],
-    ["M9", 42.160, 67.000],
-    ["M9", 42.160, 69.000],
-    ["M9", 42.160, 71.000],
-    ["M9", 42.160, 73.000],
-    ["M9", 42.160, 75.000],
-    ["M9", 54.160, 111.000],
-    ["M9", 54.160, 113.000],
-    ["M9", 54.160, 115.000],
-    ["M9", 54.160, 117.000],
-    ["M9", 54.160, 119.000],
-    ["M9", 54.160, 121.000],
-    ["M9", 54.160, 123.000],
-    ["M9", 54.160, 125.000],
-    ["M9", 48.160, 111.000],
-    ["M9", 48.160, 113.000],
-    ["M9", 48.160, 115.000],
-    ["M9", 48.160, 117.000],
-    ["M9", 48.160, 119.000],
-    ["M9", 48.160, 121.000],
-    ["M9", 48.160, 123.000],
-    ["M9", 48.160, 125.000],
-    ["M9", 42.160, 111.000],
-    ["M9", 42.160, 113.000],
-    ["M9", 42.160, 115.000],
-    ["M9", 42.160, 117.000],
-    ["M9", 42.160, 119.000],
-    ["M9", 42.160, 121.000],
-    ["M9", 42.160, 123.000],
-    ["M9", 42.160, 125.000],
-    ["M9", 102.160, 11.000],
-    ["M9", 102.160, 13.000],
-    ["M9", 102.160, 15.000],
-    ["M9", 102.160, 17.000],
-    ["M9", 102.160, 19.000],
-    ["M9", 102.160, 21.000],
-    ["M9", 102.160, 23.000],
-    ["M9", 102.160, 25.000],
-    ["M9", 96.160, 11.000],
-    ["M9", 96.160, 13.000],
-    ["M9", 96.160, 15.000],
-    ["M9", 96.160, 17.000],
-    ["M9", 96.160, 19.000],
-    ["M9", 96.160, 21.000],
-    ["M9", 96.160, 23.000],
-    ["M9", 96.160, 25.000],
-    ["M9", 102.160, 61.000],
-    ["M9", 102.160, 63.000],
-    ["M9", 102.160, 65.000],
-    ["M9", 102.160, 67.000],
-    ["M9", 102.160, 69.000],
-    ["M9", 102.160, 71.000],
-    ["M9", 102.160, 73.000],
-    ["M9", 102.160, 75.000],
-    ["M9", 96.160, 61.000],
-    ["M9", 96.160, 63.000],
-    ["M9", 96.160, 65.000],
-    ["M9", 96.160, 67.000],
-    ["M9", 96.160, 69.000],
-    ["M9", 96.160, 71.000],
-    ["M9", 96.160, 73.000],
-    ["M9", 96.160, 75.000],
-    ["M9", 102.160, 111.000],
-    ["M9", 102.160, 113.000],
-    ["M9", 102.160, 115.000],
-    ["M9", 102.160, 117.000],
-    ["M9", 102.160, 119.000],
-    ["M9", 102.160, 121.000],
-    ["M9", 102.160, 123.000],
-    ["M9", 102.160, 125.000],
-    ["M9", 96.160, 111.000],
-    ["M9", 96.160, 113.000],
-    ["M9", 96.160, 115.000],
-    ["M9", 96.160, 117.000],
-    ["M9", 96.160, 119.000],
-    ["M9", 96.160, 121.000],
-    ["M9", 96.160, 123.000],
-    ["M9", 96.160, 125.000],
-    ["M9", 150.160, 11.000],
-    ["M9", 150.160, 13.000],
-    ["M9", 150.160, 15.000],
-    ["M9", 150.160, 17.000],
-    ["M9", 150.160, 19.000],
-    ["M9", 150.160, 21.000],
-    ["M9", 150.160, 23.000],
-    ["M9", 150.160, 25.000],
-    ["M9", 144.160, 11.000],
-    ["M9", 144.160, 13.000],
-    ["M9", 144.160, 15.000],
-    ["M9", 144.160, 17.000],
-    ["M9", 144.160, 19.000],
-    ["M9", 144.160, 21.000],
-    ["M9", 144.160, 23.000],
-    ["M9", 144.160, 25.000],
-    ["M9", 150.160, 61.000],
-    ["M9", 150.160, 63.000],
-    ["M9", 150.160, 65.000],
-    ["M9", 150.160, 67.000],
-    ["M9", 150.160, 69.000],
-    ["M9", 150.160, 71.000],
-    ["M9", 150.160, 73.000],
-    ["M9", 150.160, 75.000],
-    ["M9", 144.160, 61.000],
-    ["M9", 144.160, 63.000],
-    ["M9", 144.160, 65.000],
-    ["M9", 144.160, 67.000],
-    ["M9", 144.160, 69.000],
-    ["M9", 144.160, 71.000],
-    ["M9", 144.160, 73.000],
-    ["M9", 144.160, 75.000],
-    ["M9", 150.160, 111.000],
-    ["M9", 150.160, 113.000],
-    ["M9", 150.160, 115.000],
-    ["M9", 150.160, 117.000],
-    ["M9", 150.160, 119.000],
-    ["M9", 150.160, 121.000],
-    ["M9", 150.160, 123.000],
-    ["M9", 150.160, 125.000],
-    ["M9", 144.160, 111.000],
-    ["M9", 144.160, 113.000],
-    ["M9", 144.160, 115.000],
-    ["M9", 144.160, 117.000],
-    ["M9", 144.160, 119.000],
-    ["M9", 144.160, 121.000],
-    ["M9", 144.160, 123.000],
-    ["M9", 144.160, 125.000],
-    ["M9", 204.160, 11.000],
-    ["M9", 204.160, 13.000],
-    ["M9", 204.160, 15.000],
-    ["M9", 204.160, 17.000],
-    ["M9", 204.160, 19.000],
-    ["M9", 204.160, 21.000],
-    ["M9", 204.160, 23.000],
-    ["M9", 204.160, 25.000],
-    ["M9", 198.160, 11.000],
-    ["M9", 198.160, 13.000],
-    ["M9", 198.160, 15.000],
-    ["M9", 198.160, 17.000],
-    ["M9", 198.160, 19.000],
-    ["M9", 198.160, 21.000],
-    ["M9", 198.160, 23.000],
-    ["M9", 198.160, 25.000],
-    ["M9", 192.160, 11.000],
-    ["M9", 192.160, 13.000],
-    ["M9", 192.160, 15.000],
-    ["M9", 192.160, 17.000],
-    ["M9", 192.160, 19.000],
-    ["M9", 192.160, 21.000],
-    ["M9", 192.160, 23.000],
-    ["M9", 192.160, 25.000],
-    ["M9", 204.160, 61.000],
-    ["M9", 204.160, 63.000],
-    ["M9", 204.160, 65.000],
-    ["M9", 204.160, 67.000],
-    ["M9", 204.160, 69.000],
-    ["M9", 204.160, 71.000],
-    ["M9", 204.160, 73.000],
-    ["M9", 204.160, 75.000],
-    ["M9", 198.160, 61.000],
-    ["M9", 198.160, 63.000],
-    ["M9", 198.160, 65.000],
-    ["M9", 198.160, 67.000],
-    ["M9", 198.160, 69.000],
-    ["M9", 198.160, 71.000],
-    ["M9", 198.160, 73.000],
-    ["M9", 198.160, 75.000],
-    ["M9", 192.160, 61.000],
-    ["M9", 192.160, 63.000],
-    ["M9", 192.160, 65.000],
-    ["M9", 192.160, 67.000],
-    ["M9", 192.160, 69.000],
-    ["M9", 192.160, 71.000],
-    ["M9", 192.160, 73.000],
-    ["M9", 192.160, 75.000],
-    ["M9", 204.160, 111.000],
-    ["M9", 204.160, 113.000],
-    ["M9", 204.160, 115.000],
-    ["M9", 204.160, 117.000],
-    ["M9", 204.160, 119.000],
-    ["M9", 204.160, 121.000],
-    ["M9", 204.160, 123.000],
-    ["M9", 204.160, 125.000],
-    ["M9", 198.160, 111.000],
-    ["M9", 198.160, 113.000],
-    ["M9", 198.160, 115.000],
-    ["M9", 198.160, 117.000],
-    ["M9", 198.160, 119.000],
-    ["M9", 198.160, 121.000],
-    ["M9", 198.160, 123.000],
-    ["M9", 198.160, 125.000],
-    ["M9", 192.160, 111.000],
-    ["M9", 192.160, 113.000],
-    ["M9", 192.160, 115.000],
-    ["M9", 192.160, 117.000],
-    ["M9", 192.160, 119.000],
-    ["M9", 192.160, 121.000],
-    ["M9", 192.160, 123.000],
-    ["M9", 192.160, 125.000],
-    ["M9", 252.160, 11.000],
-    ["M9", 252.160, 13.000],
-    ["M9", 252.160, 15.000],
-    ["M9", 252.160, 17.000],
-    ["M9", 252.160, 19.000],
-    ["M9", 252.160, 21.000],
-    ["M9", 252.160, 23.000],
-    ["M9", 252.160, 25.000],
-    ["M9", 246.160, 11.000],
-    ["M9", 246.160, 13.000],
-    ["M9", 246.160, 15.000],
-    ["M9", 246.160, 17.000],
-    ["M9", 246.160, 19.000],
-    ["M9", 246.160, 21.000],
-    ["M9", 246.160, 23.000],
-    ["M9", 246.160, 25.000],
-    ["M9", 252.160, 61.000],
-    ["M9", 252.160, 63.000],
-    ["M9", 252.160, 65.000],
-    ["M9", 252.160, 67.000],
-    ["M9", 252.160, 69.000],
-    ["M9", 252.160, 71.000],
-    ["M9", 252.160, 73.000],
-    ["M9", 252.160, 75.000],
-    ["M9", 246.160, 61.000],
-    ["M9", 246.160, 63.000],
-    ["M9", 246.160, 65.000],
-    ["M9", 246.160, 67.000],
-    ["M9", 246.160, 69.000],
-    ["M9", 246.160, 71.000],
-    ["M9", 246.160, 73.000],
-    ["M9", 246.160, 75.000],
-    ["M9", 252.160, 111.000],
-    ["M9", 252.160, 113.000],
-    ["M9", 252.160, 115.000],
-    ["M9", 252.160, 117.000],
-    ["M9", 252.160, 119.000],
-    ["M9", 252.160, 121.000],
-    ["M9", 252.160, 123.000],
-    ["M9", 252.160, 125.000],
-    ["M9", 246.160, 111.000],
-    ["M9", 246.160, 113.000],
-    ["M9", 246.160, 115.000],
-    ["M9", 246.160, 117.000],
-    ["M9", 246.160, 119.000],
-    ["M9", 246.160, 121.000],
-    ["M9", 246.160, 123.000],
-    ["M9", 246.160, 125.000],
+    ["M9", 54.160, 10.000],
+    ["M9", 54.160, 12.000],
+    ["M9", 54.160, 14.000],
+    ["M9", 54.160, 16.000],
+    ["M9", 54.160, 18.000],
+    ["M9", 54.160, 20.000],
+    ["M9", 54.160, 22.000],
+    ["M9", 54.160, 24.000],
+    ["M9", 48.160, 10.000],
+    ["M9", 48.160, 12.000],
+    ["M9", 48.160, 14.000],
+    ["M9", 48.160, 16.000],
+    ["M9", 48.160, 18.000],
+    ["M9", 48.160, 20.000],
+    ["M9", 48.160, 22.000],
+    ["M9", 48.160, 24.000],
+    ["M9", 42.160, 10.000],
+    ["M9", 42.160, 12.000],
+    ["M9", 42.160, 14.000],
+    ["M9", 42.160, 16.000],
+    ["M9", 42.160, 18.000],
+    ["M9", 42.160, 20.000],
+    ["M9", 42.160, 22.000],
+    ["M9", 42.160, 24.000],
+    ["M9", 54.160, 60.000],
+    ["M9", 54.160, 62.000],
+    ["M9", 54.160, 64.000],
+    ["M9", 54.160, 66.000],
+    ["M9", 54.160, 68.000],
+    ["M9", 54.160, 70.000],
+    ["M9", 54.160, 72.000],
+    ["M9", 54.160, 74.000],
+    ["M9", 48.160, 60.000],
+    ["M9", 48.160, 62.000],
+    ["M9", 48.160, 64.000],
+    ["M9", 48.160, 66.000],
+    ["M9", 48.160, 68.000],
+    ["M9", 48.160, 70.000],
+    ["M9", 48.160, 72.000],
+    ["M9", 48.160, 74.000],
+    ["M9", 42.160, 60.000],
+    ["M9", 42.160, 62.000],
+    ["M9", 42.160, 64.000],
+    ["M9", 42.160, 66.000],
+    ["M9", 42.160, 68.000],
+    ["M9", 42.160, 70.000],
+    ["M9", 42.160, 72.000],
+    ["M9", 42.160, 74.000],
+    ["M9", 54.160, 110.000],
+    ["M9", 54.160, 112.000],
+    ["M9", 54.160, 114.000],
+    ["M9", 54.160, 116.000],
+    ["M9", 54.160, 118.000],
+    ["M9", 54.160, 120.000],
+    ["M9", 54.160, 122.000],
+    ["M9", 54.160, 124.000],
+    ["M9", 48.160, 110.000],
+    ["M9", 48.160, 112.000],
+    ["M9", 48.160, 114.000],
+    ["M9", 48.160, 116.000],
+    ["M9", 48.160, 118.000],
+    ["M9", 48.160, 120.000],
+    ["M9", 48.160, 122.000],
+    ["M9", 48.160, 124.000],
+    ["M9", 42.160, 110.000],
+    ["M9", 42.160, 112.000],
+    ["M9", 42.160, 114.000],
+    ["M9", 42.160, 116.000],
+    ["M9", 42.160, 118.000],
+    ["M9", 42.160, 120.000],
+    ["M9", 42.160, 122.000],
+    ["M9", 42.160, 124.000],
+    ["M9", 102.160, 10.000],
+    ["M9", 102.160, 12.000],
+    ["M9", 102.160, 14.000],
+    ["M9", 102.160, 16.000],
+    ["M9", 102.160, 18.000],
+    ["M9", 102.160, 20.000],
+    ["M9", 102.160, 22.000],
+    ["M9", 102.160, 24.000],
+    ["M9", 96.160, 10.000],
+    ["M9", 96.160, 12.000],
+    ["M9", 96.160, 14.000],
+    ["M9", 96.160, 16.000],
+    ["M9", 96.160, 18.000],
+    ["M9", 96.160, 20.000],
+    ["M9", 96.160, 22.000],
+    ["M9", 96.160, 24.000],
+    ["M9", 102.160, 60.000],
+    ["M9", 102.160, 62.000],
+    ["M9", 102.160, 64.000],
+    ["M9", 102.160, 66.000],
+    ["M9", 102.160, 68.000],
+    ["M9", 102.160, 70.000],
+    ["M9", 102.160, 72.000],
+    ["M9", 102.160, 74.000],
+    ["M9", 96.160, 60.000],
+    ["M9", 96.160, 62.000],
+    ["M9", 96.160, 64.000],
+    ["M9", 96.160, 66.000],
+    ["M9", 96.160, 68.000],
+    ["M9", 96.160, 70.000],
+    ["M9", 96.160, 72.000],
+    ["M9", 96.160, 74.000],
+    ["M9", 102.160, 110.000],
+    ["M9", 102.160, 112.000],
+    ["M9", 102.160, 114.000],
+    ["M9", 102.160, 116.000],
+    ["M9", 102.160, 118.000],
+    ["M9", 102.160, 120.000],
+    ["M9", 102.160, 122.000],
+    ["M9", 102.160, 124.000],
+    ["M9", 96.160, 110.000],
+    ["M9", 96.160, 112.000],
+    ["M9", 96.160, 114.000],
+    ["M9", 96.160, 116.000],
+    ["M9", 96.160, 118.000],
+    ["M9", 96.160, 120.000],
+    ["M9", 96.160, 122.000],
+    ["M9", 96.160, 124.000],
+    ["M9", 150.160, 10.000],
+    ["M9", 150.160, 12.000],
+    ["M9", 150.160, 14.000],
+    ["M9", 150.160, 16.000],
+    ["M9", 150.160, 18.000],
+    ["M9", 150.160, 20.000],
+    ["M9", 150.160, 22.000],
+    ["M9", 150.160, 24.000],
+    ["M9", 144.160, 10.000],
+    ["M9", 144.160, 12.000],
+    ["M9", 144.160, 14.000],
+    ["M9", 144.160, 16.000],
+    ["M9", 144.160, 18.000],
+    ["M9", 144.160, 20.000],
+    ["M9", 144.160, 22.000],
+    ["M9", 144.160, 24.000],
+    ["M9", 150.160, 60.000],
+    ["M9", 150.160, 62.000],
+    ["M9", 150.160, 64.000],
+    ["M9", 150.160, 66.000],
+    ["M9", 150.160, 68.000],
+    ["M9", 150.160, 70.000],
+    ["M9", 150.160, 72.000],
+    ["M9", 150.160, 74.000],
+    ["M9", 144.160, 60.000],
+    ["M9", 144.160, 62.000],
+    ["M9", 144.160, 64.000],
+    ["M9", 144.160, 66.000],
+    ["M9", 144.160, 68.000],
+    ["M9", 144.160, 70.000],
+    ["M9", 144.160, 72.000],
+    ["M9", 144.160, 74.000],
+    ["M9", 150.160, 110.000],
+    ["M9", 150.160, 112.000],
+    ["M9", 150.160, 114.000],
+    ["M9", 150.160, 116.000],
+    ["M9", 150.160, 118.000],
+    ["M9", 150.160, 120.000],
+    ["M9", 150.160, 122.000],
+    ["M9", 150.160, 124.000],
+    ["M9", 144.160, 110.000],
+    ["M9", 144.160, 112.000],
+    ["M9", 144.160, 114.000],
+    ["M9", 144.160, 116.000],
+    ["M9", 144.160, 118.000],
+    ["M9", 144.160, 120.000],
+    ["M9", 144.160, 122.000],
+    ["M9", 144.160, 124.000],
+    ["M9", 204.160, 10.000],
+    ["M9", 204.160, 12.000],
+    ["M9", 204.160, 14.000],
+    ["M9", 204.160, 16.000],
+    ["M9", 204.160, 18.000],
+    ["M9", 204.160, 20.000],
+    ["M9", 204.160, 22.000],
+    ["M9", 204.160, 24.000],
+    ["M9", 198.160, 10.000],
+    ["M9", 198.160, 12.000],
+    ["M9", 198.160, 14.000],
+    ["M9", 198.160, 16.000],
+    ["M9", 198.160, 18.000],
+    ["M9", 198.160, 20.000],
+    ["M9", 198.160, 22.000],
+    ["M9", 198.160, 24.000],
+    ["M9", 192.160, 10.000],
+    ["M9", 192.160, 12.000],
+    ["M9", 192.160, 14.000],
+    ["M9", 192.160, 16.000],
+    ["M9", 192.160, 18.000],
+    ["M9", 192.160, 20.000],
+    ["M9", 192.160, 22.000],
+    ["M9", 192.160, 24.000],
+    ["M9", 204.160, 60.000],
+    ["M9", 204.160, 62.000],
+    ["M9", 204.160, 64.000],
+    ["M9", 204.160, 66.000],
+    ["M9", 204.160, 68.000],
+    ["M9", 204.160, 70.000],
+    ["M9", 204.160, 72.000],
+    ["M9", 204.160, 74.000],
+    ["M9", 198.160, 60.000],
+    ["M9", 198.160, 62.000],
+    ["M9", 198.160, 64.000],
+    ["M9", 198.160, 66.000],
+    ["M9", 198.160, 68.000],
+    ["M9", 198.160, 70.000],
+    ["M9", 198.160, 72.000],
+    ["M9", 198.160, 74.000],
+    ["M9", 192.160, 60.000],
+    ["M9", 192.160, 62.000],
+    ["M9", 192.160, 64.000],
+    ["M9", 192.160, 66.000],
+    ["M9", 192.160, 68.000],
+    ["M9", 192.160, 70.000],
+    ["M9", 192.160, 72.000],
+    ["M9", 192.160, 74.000],
+    ["M9", 204.160, 110.000],
+    ["M9", 204.160, 112.000],
+    ["M9", 204.160, 114.000],
+    ["M9", 204.160, 116.000],
+    ["M9", 204.160, 118.000],
+    ["M9", 204.160, 120.000],
+    ["M9", 204.160, 122.000],
+    ["M9", 204.160, 124.000],
+    ["M9", 198.160, 110.000],
+    ["M9", 198.160, 112.000],
+    ["M9", 198.160, 114.000],
+    ["M9", 198.160, 116.000],
+    ["M9", 198.160, 118.000],
+    ["M9", 198.160, 120.000],
+    ["M9", 198.160, 122.000],
+    ["M9", 198.160, 124.000],
+    ["M9", 192.160, 110.000],
+    ["M9", 192.160, 112.000],
+    ["M9", 192.160, 114.000],
+    ["M9", 192.160, 116.000],
+    ["M9", 192.160, 118.000],
+    ["M9", 192.160, 120.000],
+    ["M9", 192.160, 122.000],
+    ["M9", 192.160, 124.000],
+    ["M9", 252.160, 10.000],
+    ["M9", 252.160, 12.000],
+    ["M9", 252.160, 14.000],
+    ["M9", 252.160, 16.000],
+    ["M9", 252.160, 18.000],
+    ["M9", 252.160, 20.000],
+    ["M9", 252.160, 22.000],
+    ["M9", 252.160, 24.000],
+    ["M9", 246.160, 10.000],
+    ["M9", 246.160, 12.000],
+    ["M9", 246.160, 14.000],
+    ["M9", 246.160, 16.000],
+    ["M9", 246.160, 18.000],
+    ["M9", 246.160, 20.000],
+    ["M9", 246.160, 22.000],
+    ["M9", 246.160, 24.000],
+    ["M9", 252.160, 60.000],
+    ["M9", 252.160, 62.000],
+    ["M9", 252.160, 64.000],
+    ["M9", 252.160, 66.000],
+    ["M9", 252.160, 68.000],
+    ["M9", 252.160, 70.000],
+    ["M9", 252.160, 72.000],
+    ["M9", 252.160, 74.000],
+    ["M9", 246.160, 60.000],
+    ["M9", 246.160, 62.000],
+    ["M9", 246.160, 64.000],
+    ["M9", 246.160, 66.000],
+    ["M9", 246.160, 68.000],
+    ["M9", 246.160, 70.000],
+    ["M9", 246.160, 72.000],
+    ["M9", 246.160, 74.000],
+    ["M9", 252.160, 110.000],
+    ["M9", 252.160, 112.000],
+    ["M9", 252.160, 114.000],
+    ["M9", 252.160, 116.000],
+    ["M9", 252.160, 118.000],
+    ["M9", 252.160, 120.000],
+    ["M9", 252.160, 122.000],
+    ["M9", 252.160, 124.000],
+    ["M9", 246.160, 110.000],
+    ["M9", 246.160, 112.000],
+    ["M9", 246.160, 114.000],
+    ["M9", 246.160, 116.000],
+    ["M9", 246.160, 118.000],
+    ["M9", 246.160, 120.000],
+    ["M9", 246.160, 122.000],
+    ["M9", 246.160, 124.000],
 ]
