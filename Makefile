@@ -222,7 +222,7 @@ power-sources:
 
 # Static drop at other alignments of the bump array: offsets of the VDD array
 # in um, each with the sign-off's power and drop checks in a folder of its own.
-# 49,18 is the alignment that release 1.0 signed off.
+# 49,18 is the VDD offset that release 1.0 signed off.
 IR_ALIGNMENTS ?= 14,4 0,0 25,25 49,18
 ir-alignments:
 	mkdir -p $(IR_OUT)
