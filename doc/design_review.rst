@@ -354,7 +354,38 @@ found and what it changed. Runs are named as in the run table.
        ``u_prior_prec``.
      - Moderate
      - A V4 routing blockage over each gap between a pin and a stripe end
-       routed the kit's view clean on the old grid, but left 21 M4 spacing
-       faults on the final grid. The copy stays, and the integration notes
-       ask the macro's owner to confirm it.
+       routed the kit's view clean on the old grid. Runs recorded as the
+       kit's view on the final grid left 21 M4 spacing faults, so release 1.0
+       kept the copy. Superseded by R1.
      - Run Kit's abstract, the routing check in every whole run.
+
+4 Release 1.1 findings
+======================
+
+The following table lists what the work for release 1.1 found and what it
+changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The layout of release 1.0 was routed on a copy of the
+       fakeregfile_128x64 abstract that the kit does not ship, so the access
+       vias and wires at ``u_prior_mean`` and ``u_prior_prec`` were checked
+       against stripes 48 nm shorter than the kit's. The 21 faults that had
+       sent the layout back to the copy came from a layout that had itself
+       been routed on the copy: the flow reads the views once, into
+       ``1_synth.odb``, and the layout stamp kept that database when the
+       abstract changed.
+     - Serious
+     - The stamp covers every abstract and clears ``1_synth.*`` too. The
+       flow and sign-off read the kit's abstract of every macro, with the V4
+       blockages at the pins, and the copy and its generator are gone.
+     - Run Kit's abstract (0 routing markers at 8 and at 4 threads), run
+       Release 1.1, the routing and macros checks in every whole run.

@@ -39,4 +39,7 @@ ECO stage, A       GDS            +0.4   0        +7.9  17        0    19,316  1
 ECO stage, B       GDS            +20.4  0        +8.1  4         0    19,321  130,303  e9bda13
 Closure sign-off   sign-off       +27.0  0        +9.0  48        0    19,131  127,347  f782b4e
 Release 1.0        sign-off       +27.0  0        +9.0  48        0    19,131  127,347  22d69ec
+Kit's abstract, 8  final report   +21.1  0        +9.3  48        0    19,131  127,349  uncommitted
+Kit's abstract, 4  final report   +21.1  0        +9.3  48        0    19,131  127,349  uncommitted
+Release 1.1        sign-off       +27.0  0        +9.0  48        0    19,131  127,349  597be55
 =================  =============  =====  =======  ====  ========  ===  ======  =======  ===========

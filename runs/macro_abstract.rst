@@ -127,37 +127,138 @@ Total                         262     267
 4 On the final grid
 ===================
 
-The runs above used the grid of *First route*. On the grid of *Power grid*,
-with the outline held at its frozen size, the kit's abstract with the
-blockages failed sign-off's routing check, while the copy passed it. The
-flow's own router report showed no marker in any of these runs. The
-following table gives the sign-off routing check's markers, all on M4 at the
-pin edges of ``u_prior_mean`` and ``u_prior_prec``.
+4.1 What was recorded
+---------------------
+
+Three runs on the grid of *Power grid*, with the outline held at its frozen
+size, had been recorded as the kit's abstract with the blockages. The
+sign-off routing check failed on two of them, while the flow's own router
+report showed no marker:
 
 =====================================  ==============  =====================
 Grid over the macros                   Abstract        Sign-off markers
 =====================================  ==============  =====================
-M5 every 1.35 um, M6 and M7 every      kit's, with     40 (34 metal spacing,
-2.7 um                                 blockages       4 corner, 2 keep-out)
-M5 every 2.7 um, M6 and M7 every       kit's, with     21 (18 metal spacing,
-2.7 um                                 blockages       2 corner, 1 keep-out)
+M5 every 1.35 um, M6 and M7 every      recorded as     40 (34 metal spacing,
+2.7 um                                 kit's           4 corner, 2 keep-out)
+M5 every 2.7 um, M6 and M7 every       recorded as     21 (18 metal spacing,
+2.7 um                                 kit's           2 corner, 1 keep-out)
 M5 every 2.7 um, M6 and M7 every       copy            0
 2.7 um
 =====================================  ==============  =====================
 
-The layout therefore reads the copy again, with the blockages off, and the
-hook stays in the flow behind ``MACRO_PIN_CUT_BLOCKAGES``. The macro's owner
-must confirm that the real macro keeps its supply stripes 72 nm further from
-its pins than the kit's abstract shows, or the routing at these two macros
-must be checked against the real abstract.
+On that finding the layout went back to the copy, and release 1.0 was
+signed off on it.
 
-5 Open points
+4.2 The 21 markers
+------------------
+
+All 21 markers of the second run are on M4, next to an end of a supply
+stripe of the kit's abstract, which starts 48 nm inside the macro's edge.
+Each one is the M4 landing of a V4 access via, 46 nm wide, on the M5 track
+nearest to a macro edge, outside the macro. The markers fall in three groups:
+
+==========================  =====  ============================================
+Place                       Count  Shapes
+==========================  =====  ============================================
+West edge of                13     Via on the M5 track at x = 189.564 um, 30 nm
+``u_prior_mean`` (MY), its         outside the edge. Its landing ends at
+back edge, no pins                 189.587 um, 55 nm from the stripe ends at
+                                   189.642 um. Metal spacing, 72 nm needed.
+East edge of                6      Vias on the M5 track at x = 197.964 um, 14
+``u_prior_mean``, pin edge,        nm outside the edge, between the top pins
+beside its two top stripes         and the stripes at y = 108.0 and 108.3 um.
+                                   Landings reach 197.941 um, 35 nm from the
+                                   stripe ends at 197.906 um: 3 metal spacing,
+                                   2 corner spacing, 1 end-of-line keep-out.
+East edge of                2      Vias on the M5 tracks at x = 231.324 and
+``u_prior_prec`` (R0), its         231.372 um. Their landings stand 23 and 71
+back edge, no pins                 nm from the stripe ends at 231.278 um.
+                                   Metal spacing.
+==========================  =====  ============================================
+
+None of them lies at a pin, where the blockages act. The copy's stripes end
+48 nm further from each edge, and against the copy the router and the
+sign-off routing check found no marker at these places.
+
+4.3 Why the router did not see them
+-----------------------------------
+
+The run's layout was not routed against the kit's abstract. Three facts in
+its log and its files show this:
+
+- The blockage hook printed its table with no row. With the kit's abstract it
+  places 262 blockages; with the copy, whose stripes stand 72 nm from the
+  pins, it places none.
+- No stage of the run read a LEF. The flow reads the views once, into
+  ``1_synth.odb``, and the later stages load that database. The layout stamp
+  of the Makefile cleared the stages from the floorplan on, but kept
+  ``1_synth.odb``, which held the copy from an earlier run in the same build
+  folder. The abstract named in the settings changed, and the database did
+  not.
+- The routed nets of that run's final DEF are the same, byte for byte, as
+  those of the copy's layout, which ``make final`` wrote later from commit
+  f782b4e.
+
+The router therefore kept the copy's spacing, and sign-off, which read the
+kit's abstract, measured the same wires against stripes 48 nm longer. The
+run with M5 every 1.35 um over the macros, and its 40 markers, came from
+the same stale database: its log also shows no LEF read and an empty
+blockage table. Neither run judged the kit's abstract.
+
+5 The kit's abstract on the final grid
+======================================
+
+5.1 Fix
+-------
+
+The stamp now covers the technology, cell and macro abstracts, and it clears
+``1_synth.*`` along with the later stages, so that a changed view reaches
+every stage. The flow reads every macro abstract from the kit, the copy and
+its generator are gone, the sign-off configuration names no abstract of its
+own, and ``MACRO_PIN_CUT_BLOCKAGES`` is 1 by default.
+
+5.2 Runs
+--------
+
+The netlist of the released RTL was taken from synthesis to the final report
+in new build folders, each with the kit's abstract, by ``make final
+FLOW_OUT=build/flow_VARIANT`` with the settings in the following table.
+Sign-off is the ``routing`` check of ``signoff run --only routing,macros``
+on a copy of the sign-off configuration that names that folder's final DEF
+and no abstract of its own. The macros check passed in every such run and
+found the layout's fakeregfile_128x64 equal to the kit's LEF.
+
+=========================  =========  =======  ======  ====================
+Variant                    Blockages  Threads  Router  Sign-off
+=========================  =========  =======  ======  ====================
+Kit's abstract             0          8        276     not run: extraction
+                                                       in the ECO stage
+                                                       stopped on 57 nets
+                                                       that touch another
+With blockages             1          8        0       0, routing passed
+With blockages, 4 threads  1          4        0       0, routing passed
+=========================  =========  =======  ======  ====================
+
+The sign-off run on the 8-thread variant ended with these lines::
+
+    PASS  macros       19 of 19 items passed, 118 s
+    PASS  routing      5 of 5 items passed, 487 s
+    SIGNOFF PARTIAL benxi_epd_kit (not signed off): 2 passed; not run: ...
+
+Router is the count of the router's report after detailed routing. Without
+the blockages, the kit's abstract leaves the same faults at the pins of
+``u_prior_prec`` as on the first grid, and the ECO stage stops. With them,
+the route is clean at 8 and at 4 threads. The final DEF written by ``make
+gds`` in ``build/flow`` from the committed settings has the same routed nets
+as the 8-thread variant, byte for byte. The whole sign-off runs on that
+database and on a clean checkout of commit 597be55 passed, routing and
+macros checks included (*Release 1.1*).
+
+6 Open points
 =============
 
 The hook only looks for stripe ends that face a pin in x, as on a horizontal
-pin layer such as M4, which holds for every macro of this design. Only the
-routing and macros checks of sign-off were run on the new layout. DRC, LVS,
-IR drop, timing sign-off and ``make ci`` were not rerun, and the kit's
-stripes, which are 48 nm longer at each end than the copy's, were not judged
-by the IR check. Placing the R0 macro so that no M5 track crosses its pins,
-which the mirrored macro shows to work, was not tried.
+pin layer such as M4, which holds for every macro of this design. It places
+nothing at a macro's back edge or between pins; there the router keeps the
+spacing by itself, as the runs above show. The runs of section 4.1 cannot be
+rebuilt: they ran on uncommitted build folders.
