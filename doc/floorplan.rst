@@ -20,7 +20,7 @@ The core is 259.902 by 162.540 um inside a die of 264.222 by 166.860 um
 (44,088 um2). The outline was computed from the synthesized cell area and
 frozen at RTL freeze, and the macro places follow from the outline and the
 macro sizes by the rules of section 4. Every figure below is that of the
-routed database of run Closure sign-off (commit f782b4e), unless another run
+routed database of run Release 1.1 (commit 597be55), unless another run
 is named. The tables that give macro places and densities are generated from
 its final DEF by ``make tables``.
 
@@ -45,9 +45,10 @@ u_cavity_mean, u_cavity_var   fakeregfile_64x64    2       8.36 x 28.00       23
 
 The macros cover 3 x 702.24 + 361.15 + 2 x 280.90 + 4 x 234.08 = 3,966 um2.
 Their 1,151 data inputs (address, data, enables and write masks) need hold
-buffers at the fast corner (section 4.6). The layout reads a run-time copy of
-the fakeregfile_128x64 abstract whose M4 supply stripes are moved clear of the
-signal pins. The outline is the same as the kit's.
+buffers at the fast corner (section 4.6). The layout reads the kit's abstract of
+every macro. The M4 supply stripes of fakeregfile_128x64 end 24 nm from its
+signal pins, so a V4 routing blockage over each such gap, placed before global
+routing, makes the router enter those pins along M4 (*Kit's macro abstract*).
 
 3 Outline
 =========
@@ -85,7 +86,7 @@ computed one, because the reworked damping and moment units of commit 024f0e1
 would have grown the computed die to 44,366 um2. The floorplan check in CI
 holds the placed design to the aspect ratio and the starting utilization. At
 the end of routing the standard cells cover 19,131 um2, 50.0% of the core
-area less the macros (run Closure sign-off).
+area less the macros (run Release 1.1).
 
 4 Bands and macro placement
 ===========================
@@ -250,7 +251,7 @@ ring clock and ring ports, and the Gram ports.
 sit around the Gram banks. The tree builder drives every register from the
 clk pin with LVT buffers of x4 to x24, with its skew bounded to 40 ps and the
 clock wires estimated on M5. The following table gives the budget against the
-figures of run Closure sign-off.
+figures of run Release 1.1.
 
 ================================  ==========  ==========================================
 Part                              Budget      Built
@@ -259,7 +260,7 @@ Insertion delay                   350 ps      323.2 ps, latest flop with the lat
                                               derate at SS
 Skew, every flip-flop and macro   80 ps       54.3 ps at SS, 33.0 ps at FF
 clock pin
-Registers on port paths against   25 ps       17.4 ps
+Registers on port paths against   25 ps       17.5 ps
 the mean arrival
 ================================  ==========  ==========================================
 
@@ -316,6 +317,6 @@ The pitches are those of each rail, VDD and VSS alternating. A 16 um pad
 covers at least two M9 straps of its rail at any offset, because the straps
 of a rail are 6 um apart. The macros draw 73 mW of the 123.1 mW in the
 sign-off figures, so the grid over them is twice as dense as over the cells.
-The static drop is 2.15% on VDD and 1.95% on VSS at each rail's worst bump
-offset, against 3% (run Closure sign-off), with the diagnosis and the other
-offsets in run Power grid.
+The static drop is 2.26% on VDD and 2.08% on VSS at each rail's worst bump
+offset, against 3% (run Release 1.1), with the diagnosis in run Power grid
+and the other offsets in the integration notes, section 5.2.

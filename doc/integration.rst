@@ -14,8 +14,8 @@ registers are given in the *Benxi-EPD block specification* and the *Benxi-EPD
 interface specification*, and its outline, macro places and clock plan in
 *Benxi-EPD floorplan and clocking*.
 
-The figures below are those of the routed database of run Closure sign-off,
-built from commit f782b4e, on which the sign-off command gave SIGNOFF PASS.
+The figures below are those of the routed database of run Release 1.1, built
+from commit 597be55, on which the sign-off command gave SIGNOFF PASS.
 The tables of pins, port budgets, clock arrivals, supply pins and scan chains are
 included from ``doc/tables/``. ``make tables`` writes them from the final
 DEF, netlist, SPEF and SDC with ``scripts/clock_arrivals.tcl`` and
@@ -100,15 +100,15 @@ with the late derate.
 
 .. include:: tables/clock_arrivals.rst
 
-In run Closure sign-off the mean arrival at the clk flops is 276.9 ps at SS
-and 167.6 ps at FF, and the spread over all sinks is 54.3 ps at SS and
+In run Release 1.1 the mean arrival at the clk flops is 276.9 ps at SS
+and 167.7 ps at FF, and the spread over all sinks is 54.3 ps at SS and
 33.0 ps at FF, against the 80 ps limit. The latest arrival with the late
 derate is 323.2 ps at SS, against the insertion limit of 350 ps. The macro
 clock pins are fed on purpose about 25 ps ahead of the flops' mean, which
 spares hold buffers at the macro inputs and gives the macro read paths time.
 This lead is part of the spread. The registers on port paths lie within
-17.4 ps of the mean arrival, which sign-off holds to 5% of the period,
-47.2 ps (``clocks`` check, run Closure sign-off).
+17.5 ps of the mean arrival, which sign-off holds to 5% of the period,
+47.2 ps (``clocks`` check, run Release 1.1).
 
 2.3 Ring and scan clocks
 ------------------------
@@ -282,6 +282,12 @@ the position of a VDD pad centre from the die's lower left corner.
 VDD array offset    VDD pads   VDD drop    VSS pads   VSS drop    Run
 (um)
 ==================  =========  ==========  =========  ==========  ==========
+49, 17 (VDD) and    15         2.26%       15         2.08%       Release 1.1
+24, 42 (VSS)
+49, 18              15         2.15%       15         1.51%       Release 1.1
+14, 4               24         1.43%       15         1.65%       Release 1.1
+0, 0                24         1.53%       15         1.85%       Release 1.1
+25, 25              15         1.93%       24         1.52%       Release 1.1
 49, 18 (VDD) and    15         2.15%       15         1.95%       Closure
 24, 43 (VSS)                                                      sign-off
 49, 18 (VDD) and    15         2.06%       15         1.77%       Power grid
@@ -291,17 +297,22 @@ VDD array offset    VDD pads   VDD drop    VSS pads   VSS drop    Run
 25, 25              15         1.94%       24         1.23%       Power grid
 ==================  =========  ==========  =========  ==========  ==========
 
-The first two rows hold each rail at its own worst offset, as the sign-off
-configuration does. The closure run has the final grid, whose M5 straps over
-the macros are 2.7 um apart, against 1.35 um in run Power grid. The worst pins lie in the north-west corner for VDD and
-beside the east two-port column for VSS. The bump pads, the package and the
+The first row is the sign-off configuration of release 1.1, with each rail at
+its own worst offset, and the next four rows are the other alignments of
+``make ir-alignments`` on the same layout, each below the first row on both
+rails. The rows of runs Closure sign-off and Power grid hold each rail at the
+worst offset chosen then, on earlier layouts that read a copy of the
+fakeregfile_128x64 abstract. The closure run has the final grid, whose M5
+straps over the macros are 2.7 um apart, against 1.35 um in run Power grid.
+In release 1.1 the worst drop of both rails lies at ``u_cavity_var``, the
+north end of the east two-port column. The bump pads, the package and the
 SoC's grid are not part of these figures.
 
 5.3 Power
 ---------
 
 The whole block draws 123.1 mW on the sustained workload of the testbench at
-the typical corner (run Closure sign-off), 2.8 W/mm2 over the die. Sign-off takes
+the typical corner (run Release 1.1), 2.8 W/mm2 over the die. Sign-off takes
 each macro's power from its Liberty view and adds the power of the following
 table to it, so the macros draw 73 mW in these figures, against the 26 mW that
 the requirements assume. The drop figures therefore hold at a higher macro
@@ -354,7 +365,7 @@ SLVT at most 25% of instances                               share checked
 ==========================================================  =============
 
 The compliance report holds no banned instance in any netlist from synthesis
-to the ECO. The final netlist of run Closure sign-off holds 127,347 standard
+to the ECO. The final netlist of run Release 1.1 holds 127,349 standard
 cells without fill, tap and decap cells, 20,315 of them SLVT, a share of
 15.95%. The figures of every stage are given in *Benxi-EPD cell compliance*.
 
@@ -367,16 +378,6 @@ was not checked, with what it means for integration.
 =============================  ================================================================
 Item                           Deviation or gap
 =============================  ================================================================
-fakeregfile_128x64 abstract    The kit's abstract puts its M4 supply stripes 24 nm from the
-                               signal pins, inside the end-of-line rule. The layout reads a
-                               run-time copy with the stripes moved 72 nm in
-                               (``scripts/macro_lef.py``), a view that the macro's supplier
-                               never issued. The macro's owner must confirm that the real
-                               macro keeps its stripes that far from its pins, or the routing
-                               at ``u_prior_mean`` and ``u_prior_prec`` must be checked against
-                               the real abstract. With the kit's view the router left 262
-                               violations at those pins, and with V4 blockages at the stripe
-                               ends still 21 on the final grid (run Kit's abstract).
 Macro timing views             The macros have a typical Liberty view only, which is used at
                                SS and FF with a 10% derate on their own arcs. Every figure that
                                rests on it is an estimate: setup and hold of the paths into and

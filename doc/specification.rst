@@ -15,8 +15,8 @@ receives the 8x8 Hermitian Gram matrix G, the matched-filter vector y and the
 noise variance N0 of eight spatial layers, runs three expectation-propagation
 (EP) iterations and returns the log-likelihood ratios (LLRs) of every bit of each
 layer's symbol. The block is built in ASAP7 at 1.06 GHz on the restricted cell
-list, with ten SRAM macros and 127,347 placed standard cells (run Closure
-sign-off), against the estimate of about 50,000 in the requirements. The cell
+list, with ten SRAM macros and 127,349 placed standard cells (run Release
+1.1), against the estimate of about 50,000 in the requirements. The cell
 budget by unit is given in section 4.7.
 
 The design is one level, ``benxi_epd``, implemented flat. The RTL keeps its
@@ -577,8 +577,8 @@ Macro wrappers and synchronizers      700           Three lanes
 Placed total                          124,072       Three lanes
 Hold and clock buffers after routing  about 6,000   First route
 Routed total                          130,106       First route
-Placed total, released design         125,830       Closure sign-off
-Routed total, released design         127,347       Closure sign-off
+Placed total, released design         125,830       Release 1.1
+Routed total, released design         127,349       Release 1.1
 ====================================  ============  ==================
 
 The released design holds the damping and moment rework of section 6 and
