@@ -157,24 +157,24 @@ stripe of the kit's abstract, which starts 48 nm inside the macro's edge.
 Each one is the M4 landing of a V4 access via, 46 nm wide, on the M5 track
 nearest to a macro edge, outside the macro. The markers fall in three groups:
 
-==========================  =====  ============================================
-Place                       Count  Shapes
-==========================  =====  ============================================
-West edge of                13     Via on the M5 track at x = 189.564 um, 30 nm
-``u_prior_mean`` (MY), its         outside the edge. Its landing ends at
-back edge, no pins                 189.587 um, 55 nm from the stripe ends at
-                                   189.642 um. Metal spacing, 72 nm needed.
-East edge of                6      Vias on the M5 track at x = 197.964 um, 14
-``u_prior_mean``, pin edge,        nm outside the edge, between the top pins
-beside its two top stripes         and the stripes at y = 108.0 and 108.3 um.
-                                   Landings reach 197.941 um, 35 nm from the
-                                   stripe ends at 197.906 um: 3 metal spacing,
-                                   2 corner spacing, 1 end-of-line keep-out.
-East edge of                2      Vias on the M5 tracks at x = 231.324 and
-``u_prior_prec`` (R0), its         231.372 um. Their landings stand 23 and 71
-back edge, no pins                 nm from the stripe ends at 231.278 um.
-                                   Metal spacing.
-==========================  =====  ============================================
+==============================  =====  ============================================
+Place                           Count  Shapes
+==============================  =====  ============================================
+West edge of ``u_prior_mean``   13     Via on the M5 track at x = 189.564 um, 30 nm
+(MY), its back edge, no pins           outside the edge. Its landing ends at
+                                       189.587 um, 55 nm from the stripe ends at
+                                       189.642 um. Metal spacing, 72 nm needed.
+East edge of ``u_prior_mean``,  6      Vias on the M5 track at x = 197.964 um, 14
+pin edge, beside its two top           nm outside the edge, between the top pins
+stripes                                and the stripes at y = 108.0 and 108.3 um.
+                                       Landings reach 197.941 um, 35 nm from the
+                                       stripe ends at 197.906 um: 3 metal spacing,
+                                       2 corner spacing, 1 end-of-line keep-out.
+East edge of ``u_prior_prec``   2      Vias on the M5 tracks at x = 231.324 and
+(R0), its back edge, no pins           231.372 um. Their landings stand 23 and 71
+                                       nm from the stripe ends at 231.278 um.
+                                       Metal spacing.
+==============================  =====  ============================================
 
 None of them lies at a pin, where the blockages act. The copy's stripes end
 48 nm further from each edge, and against the copy the router and the
