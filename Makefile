@@ -152,7 +152,7 @@ gds: final
 	$(MAKE) --no-print-directory $(FINAL_GDS)
 
 check-clock:
-	$(PYTHON) scripts/check_clock.py $(ECO_REPORTS)/6_final_timing.rpt
+	$(PYTHON) scripts/check_clock.py $(CHECK_REPORTS)/6_final_timing.rpt
 
 # Clock arrival at every sink of a saved stage, with skew and slack
 CLOCK_STAGE ?= 4_cts
@@ -163,8 +163,11 @@ clock-sinks:
 # Clean checkout to GDS, the sign-off command, and the project's own checks
 # SIGNOFF_FLAGS takes --record or --release for a recorded or release run
 SIGNOFF_FLAGS ?=
-signoff: gds compliance compliance-report check-floorplan check-clock scan-sim reset-sim
+signoff: gds llr-q52 compliance-report
+	$(MAKE) --no-print-directory own-checks
+	$(MAKE) --no-print-directory own-checks $(LLR_Q52_CHECK)
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run $(LLR_Q52_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
 
 signoff-partial:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only slack,electrical,clocks --out build/signoff_partial
@@ -173,11 +176,26 @@ signoff-partial:
 # Checks
 # ---------------------------------------------------------------------------
 
+# The own checks read the final files of one sign-off configuration: release
+# 1.1's by default, and the ECO's with the variables of LLR_Q52_CHECK.
+CHECK_NAME     ?= $(DESIGN)
+CHECK_CONFIG   ?= signoff/$(DESIGN).toml
+CHECK_RESULTS  ?= $(ECO_RESULTS)
+CHECK_REPORTS  ?= $(ECO_REPORTS)
+CHECK_NETLIST  ?= $(NETLIST)
+CHECK_PLACED   ?= $(PLACED_DEF)
+SCAN_NETLISTS  ?= final=$(CHECK_RESULTS)/6_final.v placed=$(PLACED_NETLIST)
+RESET_NETLISTS ?= synth=$(CHECK_NETLIST) placed=$(PLACED_NETLIST)
+
+.PHONY: own-checks
+own-checks: compliance check-floorplan check-clock scan-sim reset-sim ir-alignments
+
 early:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(PLACED_DEF)
 
 compliance: compliance-placed
-	$(PYTHON) scripts/check_compliance.py $(FINAL_DEF)
+	$(PYTHON) scripts/check_compliance.py $(CHECK_NETLIST)
+	$(PYTHON) scripts/check_compliance.py $(CHECK_RESULTS)/6_final.def
 
 # The part of the compliance check that continuous integration reaches
 compliance-placed:
@@ -186,7 +204,7 @@ compliance-placed:
 
 check-floorplan:
 	$(PYTHON) scripts/check_floorplan.py --config flow/config.mk --floorplan $(RESULTS)/2_floorplan.def \
-	    --placed $(PLACED_DEF) --lef $(CELL_LEFS)
+	    --placed $(CHECK_PLACED) --lef $(CELL_LEFS)
 
 # ---------------------------------------------------------------------------
 # Compliance of every stage
@@ -202,7 +220,9 @@ ECO_DATABASE      ?= $(ECO_RESULTS)/6_1_fill.odb
 COMPLIANCE_STAGES  = --stage synthesis=$(NETLIST) --stage floorplan=$(RESULTS)/2_floorplan.odb \
                      --stage placement=$(RESULTS)/3_place.odb --stage cts=$(RESULTS)/4_cts.odb \
                      --stage grt=$(RESULTS)/5_1_grt.odb --stage route=$(RESULTS)/5_route.odb \
-                     $(if $(filter 1,$(ECO)),--stage,--optional) eco=$(ECO_DATABASE) --stage final=$(ECO_RESULTS)/6_final.odb
+                     $(if $(filter 1,$(ECO)),--stage,--optional) eco=$(ECO_DATABASE) --stage final=$(ECO_RESULTS)/6_final.odb \
+                     --stage llr_q52_synthesis=$(LLR_Q52_NETLIST) --stage llr_q52_eco=$(LLR_Q52_RESULTS)/6_1_fill.odb \
+                     --stage llr_q52_final=$(LLR_Q52_RESULTS)/6_final.odb
 
 compliance-report: tools
 	$(PYTHON) scripts/compliance_table.py $(COMPLIANCE_STAGES) --layout "$(LAYOUT_RUN)" \
@@ -211,7 +231,7 @@ compliance-report: tools
 # Feed points for the [power] table of the sign-off configuration, at each
 # rail's worst alignment of the bump array (generated, committed)
 MACRO_LEFS    := $(foreach macro,$(MACRO_NAMES),$(KIT)/lef/$(macro).lef)
-POWER_SOURCES  = $(PYTHON) scripts/power_sources.py $(FINAL_DEF) --lef $(MACRO_LEFS)
+POWER_SOURCES  = $(PYTHON) scripts/power_sources.py $(CHECK_RESULTS)/6_final.def --lef $(MACRO_LEFS)
 IR_OUT        := build/ir
 DIE_SIZE      := 264.222 166.860
 power-sources:
@@ -219,17 +239,18 @@ power-sources:
 	$(POWER_SOURCES) > $(IR_OUT)/worst.toml
 	$(PYTHON) scripts/signoff_variant.py signoff/$(DESIGN).toml --power $(IR_OUT)/worst.toml \
 	    --out signoff/$(DESIGN).toml
+	$(PYTHON) scripts/signoff_variant.py $(LLR_Q52_CONFIG) --power $(IR_OUT)/worst.toml --out $(LLR_Q52_CONFIG)
 
 # Static drop at other alignments of the bump array: offsets of the VDD array
 # in um, each with the sign-off's power and drop checks in a folder of its own.
 # 49,18 is the VDD offset that release 1.0 signed off.
 IR_ALIGNMENTS ?= 14,4 0,0 25,25 49,18
 ir-alignments:
-	mkdir -p $(IR_OUT)
+	mkdir -p $(IR_OUT)/$(CHECK_NAME)
 	for alignment in $(IR_ALIGNMENTS); do \
-	    name=offset_$$(echo $$alignment | tr , _); \
+	    name=$(CHECK_NAME)/offset_$$(echo $$alignment | tr , _); \
 	    $(POWER_SOURCES) --offset $$(echo $$alignment | tr , ' ') > $(IR_OUT)/$$name.power.toml || exit 1; \
-	    $(PYTHON) scripts/signoff_variant.py signoff/$(DESIGN).toml --power $(IR_OUT)/$$name.power.toml \
+	    $(PYTHON) scripts/signoff_variant.py $(CHECK_CONFIG) --power $(IR_OUT)/$$name.power.toml \
 	        --out $(IR_OUT)/$$name.toml || exit 1; \
 	    $(SIGNOFF) run $(IR_OUT)/$$name.toml --only power,ir -j $(THREADS) --out $(IR_OUT)/$$name || status=1; \
 	done; exit $${status:-0}
@@ -244,7 +265,7 @@ drop-maps:
 	    --die $(DIE_SIZE) --bin 1.08 --out runs/images/$(DROP_NAME)_vss_drop.png
 
 # Small picture of the routed design for the README (generated, committed)
-IMAGE_DEF ?= $(FINAL_DEF)
+IMAGE_DEF ?= $(LLR_Q52_FINAL)
 IMAGE_PNG ?= doc/images/layout.png
 image:
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(IMAGE_DEF) IMAGE_PNG=$(FLOW_OUT)/layout.png \
@@ -255,16 +276,17 @@ image:
 # floorplan (generated, committed). TABLE_RUN is the run's name in the run table.
 INTEGRATION_OUT := build/integration
 TABLE_RUN       ?= First sign-off
+TABLE_RESULTS   ?= $(LLR_Q52_RESULTS)
 STA             ?= sta
 tables:
 	mkdir -p $(INTEGRATION_OUT)
 	rm -f $(INTEGRATION_OUT)/clock_arrivals.tsv
-	DESIGN=$(DESIGN) RESULTS=$(ECO_RESULTS) KIT=$(KIT) LIB_DIR=$(LIB_OUT)/NLDM MACRO_NAMES="$(MACRO_NAMES)" \
+	DESIGN=$(DESIGN) RESULTS=$(TABLE_RESULTS) KIT=$(KIT) LIB_DIR=$(LIB_OUT)/NLDM MACRO_NAMES="$(MACRO_NAMES)" \
 	    CLOCK_ARRIVALS=$(INTEGRATION_OUT)/clock_arrivals.tsv \
 	    $(STA) -no_init -exit scripts/clock_arrivals.tcl > $(INTEGRATION_OUT)/clock_arrivals.log 2>&1 \
 	    || (tail -20 $(INTEGRATION_OUT)/clock_arrivals.log; exit 1)
-	$(PYTHON) scripts/integration_tables.py --def $(FINAL_DEF) --netlist $(ECO_RESULTS)/6_final.v \
-	    --sdc $(ECO_RESULTS)/6_final.sdc --limits signoff/$(DESIGN).limits.toml \
+	$(PYTHON) scripts/integration_tables.py --def $(TABLE_RESULTS)/6_final.def --netlist $(TABLE_RESULTS)/6_final.v \
+	    --sdc $(TABLE_RESULTS)/6_final.sdc --limits signoff/$(DESIGN).limits.toml \
 	    --arrivals $(INTEGRATION_OUT)/clock_arrivals.tsv --lef $(CELL_LEFS) --macros $(MACRO_NAMES) \
 	    --run "$(TABLE_RUN)" --out doc/tables
 
@@ -284,7 +306,7 @@ check-bench:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
 
 # Each own check is seen failing on its bad case and passing on its good one
-test-checks: test-handoff-checks
+test-checks: test-handoff-checks test-eco-checks
 	! $(PYTHON) scripts/check_clock.py tests/cases/clock_report_bad.rpt
 	! $(PYTHON) scripts/check_compliance.py tests/cases/compliance_bad.v
 	$(PYTHON) scripts/check_compliance.py tests/cases/compliance_good.v
@@ -307,7 +329,7 @@ test-checks: test-handoff-checks
 	$(PYTHON) scripts/compliance_table.py --stage synthesis=tests/cases/compliance_good.v \
 	    --optional eco=tests/cases/missing_eco.odb --work $(COMPLIANCE_OUT)/cases --out $(COMPLIANCE_OUT)/cases/good.rst
 
-ci: check-bench test-checks place equiv early compliance-placed check-floorplan
+ci: check-bench llr-q52-bench test-checks place equiv early compliance-placed check-floorplan
 
 # ---------------------------------------------------------------------------
 # Equivalence and gate simulation
@@ -364,29 +386,31 @@ build/%/asap7_cells.v: $(wildcard $(KIT)/verilog/stdcell/asap7sc7p5t_*.v)
 	done > $@
 
 # The final netlist holds the hold buffers on the shift paths, and the bad
-# case is cut from it. Both netlists run, whatever the first one gives.
+# case is cut from it. Every netlist runs, whatever the first one gives.
 scan-sim: tools-sim $(SCAN_SIM_OUT)/asap7_cells.v
-	mkdir -p $(SCAN_SIM_OUT)/swapped_inputs
-	$(PYTHON) scripts/gate_netlist.py $(FINAL_NETLIST) --edits tests/cases/scan_swapped_inputs.edit \
-	    --out $(SCAN_SIM_OUT)/swapped_inputs/$(DESIGN).v
-	$(PYTHON) scripts/scan_sim.py $(SCAN_SIM_OUT)/swapped_inputs/$(DESIGN).v --out $(SCAN_SIM_OUT)/swapped_inputs \
-	    $(SCAN_SIM_ARGUMENTS) --expect fail
+	mkdir -p $(SCAN_SIM_OUT)/$(CHECK_NAME)/swapped_inputs
+	$(PYTHON) scripts/gate_netlist.py $(CHECK_RESULTS)/6_final.v --edits tests/cases/scan_swapped_inputs.edit \
+	    --out $(SCAN_SIM_OUT)/$(CHECK_NAME)/swapped_inputs/$(DESIGN).v
+	$(PYTHON) scripts/scan_sim.py $(SCAN_SIM_OUT)/$(CHECK_NAME)/swapped_inputs/$(DESIGN).v \
+	    --out $(SCAN_SIM_OUT)/$(CHECK_NAME)/swapped_inputs $(SCAN_SIM_ARGUMENTS) --expect fail
 	status=0; \
-	$(PYTHON) scripts/scan_sim.py $(FINAL_NETLIST) --out $(SCAN_SIM_OUT)/final $(SCAN_SIM_ARGUMENTS) || status=1; \
-	$(PYTHON) scripts/scan_sim.py $(PLACED_NETLIST) --out $(SCAN_SIM_OUT)/placed $(SCAN_SIM_ARGUMENTS) || status=1; \
-	exit $$status
+	for pair in $(SCAN_NETLISTS); do \
+	    $(PYTHON) scripts/scan_sim.py $${pair#*=} --out $(SCAN_SIM_OUT)/$(CHECK_NAME)/$${pair%%=*} \
+	        $(SCAN_SIM_ARGUMENTS) || status=1; \
+	done; exit $$status
 
-# Both netlists run, whatever the first one gives
+# Every netlist runs, whatever the first one gives
 reset-sim: tools-sim $(RESET_SIM_OUT)/asap7_cells.v
-	mkdir -p $(RESET_SIM_OUT)/reset_removed
-	$(PYTHON) scripts/gate_netlist.py $(NETLIST) --edits tests/cases/reset_removed.edit \
-	    --out $(RESET_SIM_OUT)/reset_removed/$(DESIGN).v
-	$(PYTHON) scripts/reset_sim.py $(RESET_SIM_OUT)/reset_removed/$(DESIGN).v --out $(RESET_SIM_OUT)/reset_removed \
-	    $(RESET_SIM_ARGUMENTS) --expect fail
+	mkdir -p $(RESET_SIM_OUT)/$(CHECK_NAME)/reset_removed
+	$(PYTHON) scripts/gate_netlist.py $(CHECK_NETLIST) --edits tests/cases/reset_removed.edit \
+	    --out $(RESET_SIM_OUT)/$(CHECK_NAME)/reset_removed/$(DESIGN).v
+	$(PYTHON) scripts/reset_sim.py $(RESET_SIM_OUT)/$(CHECK_NAME)/reset_removed/$(DESIGN).v \
+	    --out $(RESET_SIM_OUT)/$(CHECK_NAME)/reset_removed $(RESET_SIM_ARGUMENTS) --expect fail
 	status=0; \
-	$(PYTHON) scripts/reset_sim.py $(NETLIST) --out $(RESET_SIM_OUT)/synth $(RESET_SIM_ARGUMENTS) || status=1; \
-	$(PYTHON) scripts/reset_sim.py $(PLACED_NETLIST) --out $(RESET_SIM_OUT)/placed $(RESET_SIM_ARGUMENTS) || status=1; \
-	exit $$status
+	for pair in $(RESET_NETLISTS); do \
+	    $(PYTHON) scripts/reset_sim.py $${pair#*=} --out $(RESET_SIM_OUT)/$(CHECK_NAME)/$${pair%%=*} \
+	        $(RESET_SIM_ARGUMENTS) || status=1; \
+	done; exit $$status
 
 # ---------------------------------------------------------------------------
 # Hand-off views
@@ -394,9 +418,11 @@ reset-sim: tools-sim $(RESET_SIM_OUT)/asap7_cells.v
 
 .PHONY: handoff handoff-source test-handoff-checks
 
-# The views come from this database and the GDS of the same name beside it,
-# so that another final database (after an ECO) can be named here.
-FINAL_ODB          ?= $(ECO_RESULTS)/6_final.odb
+# The views come from this database and the GDS of the same name beside it:
+# release 1.2's ECO database by default, release 1.1's with HANDOFF_RELEASE=1.1,
+# or any other final database named here.
+HANDOFF_RELEASE    ?= 1.2
+FINAL_ODB          ?= $(if $(filter 1.1,$(HANDOFF_RELEASE)),$(ECO_RESULTS),$(LLR_Q52_RESULTS))/6_final.odb
 FINAL_ODB_GDS       = $(FINAL_ODB:.odb=.gds)
 
 HANDOFF            := build/handoff
@@ -521,3 +547,9 @@ test-handoff-checks:
 
 clean:
 	rm -rf $(FLOW_OUT) $(LIB_OUT) $(HANDOFF)
+
+# ---------------------------------------------------------------------------
+# Release 1.2 ECO
+# ---------------------------------------------------------------------------
+
+include eco/llr_q52.mk

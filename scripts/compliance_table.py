@@ -22,6 +22,9 @@ TITLES = {
     "route":     "Routing",
     "eco":       "ECO",
     "final":     "Final",
+    "llr_q52_synthesis": "Release 1.2 synthesis",
+    "llr_q52_eco":       "Release 1.2 ECO",
+    "llr_q52_final":     "Release 1.2 final",
 }
 SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "stage_netlist.tcl")
 
@@ -170,7 +173,8 @@ def main():
 
     text = HEADER.format(limit=100.0 * SLVT_LIMIT)
     text += textwrap.fill(f"The following table gives the instances of every netlist of {arguments.run}, "
-                          "from synthesis to the final database.", 78) + "\n\n"
+                          "from synthesis to the final database, release 1.1's stages first and then those of the "
+                          "release 1.2 ECO, which starts from release 1.1's final database.", 78) + "\n\n"
     text += table(["Stage", "File", "Cells", "LVT", "SLVT", "SLVT share", "Banned", "Physical", "Verdict"], rows,
                   numeric=(2, 3, 4, 5, 6, 7))
     text += "\n3 Banned instances\n==================\n\n"
