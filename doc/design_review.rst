@@ -389,3 +389,71 @@ changed.
        blockages at the pins, and the copy and its generator are gone.
      - Run Kit's abstract (0 routing markers at 8 and at 4 threads), run
        Release 1.1, the routing and macros checks in every whole run.
+
+5 Release 1.2 ECO findings
+==========================
+
+The plan of the release 1.2 ECO, which changes the LLR fields from Q6.1 to
+Q5.2 on release 1.1's routed database, was reviewed before the work started.
+The following table lists its findings and what covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The frozen check compares placement and the clock tree only over cells
+       of the start database, so an ``except`` entry that names an added cell
+       matches no change and fails the check. A repair with buffer removal on,
+       or with resized cells left free for legalisation, can move or remove
+       cells outside the cone and fail placement.
+     - Serious
+     - ``except`` names only the start cells that the ECO removes, written
+       from the ECO's change list by ``make llr-q52-frozen``. The ECO's repair
+       runs with buffer removal off and every cell outside the new cones
+       marked dont-touch, and only new cells are legalised. Goals of the ECO's
+       configuration bound cells added, removed, resized and moved and nets
+       rerouted.
+     - The frozen check of ``signoff/benxi_epd_llr_q52.toml`` under the
+       release bars (run *LLR Q5.2 ECO*).
+   * - E2
+     - The testbench reads ``tests/cases/vectors`` unless a run names another
+       folder, and sign-off runs benches from the project's root, so a
+       patched copy would still read the Q6.1 expectations. The workload run
+       would then fail on the patched RTL, or pass on the released one.
+     - Moderate
+     - ``eco/copy_design.py`` writes the copy's design description, which
+       names the copy's RTL, bench and vectors and adds the copy's vector
+       folder to every bench run.
+     - The bench check of the ECO's configuration on the patched copy, in
+       every CI run, and its fault ``tests/cases/llr_released_rounding.patch``,
+       which puts release 1.1's rounding back into the copy and must fail the
+       bench.
+   * - E3
+     - ``make ir-alignments``, the clock check, compliance, scan shift and the
+       reset simulation read release 1.1's final files, so after the ECO they
+       would report release 1.1's figures and never shift the rewired beat
+       registers.
+     - Serious
+     - These targets take the configuration, the results folder and the
+       netlists as variables (``CHECK_*``), and ``make signoff`` runs each
+       once for release 1.1 and once for the ECO.
+     - The release run's own-check lines for both configurations (run
+       *LLR Q5.2 ECO*).
+   * - E4
+     - The Q6.1 scale also stands in the LLR unit bench's reference, in the
+       floating-point comparison and in two bad cases built from Q6.1 values,
+       so after the change the unit bench and the accuracy check would fail
+       and the bad cases would fail on every LLR.
+     - Moderate
+     - All of them are in the patch: the unit bench rounds at bit 19, the
+       comparison takes a code as 0.25 and clips at 31.75, and both bad cases
+       are built again from the patched model.
+     - The LLR unit bench with its directed format cases, the accuracy table
+       of the specification (section 9.1) and both bad cases, run on the
+       patched copy.

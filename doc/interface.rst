@@ -109,7 +109,7 @@ The following table gives the fields of ``llr_tdata``.
 =======  ===========  ==========================================================
 Bits     Field        Meaning
 =======  ===========  ==========================================================
-7:0      llr0         LLR of bit b_0 (Q6.1, within -127 to +127)
+7:0      llr0         LLR of bit b_0 (Q5.2, within -127 to +127)
 15:8     llr1         LLR of bit b_1
 23:16    llr2         LLR of bit b_2, 0 for QPSK
 31:24    llr3         LLR of bit b_3, 0 for QPSK
@@ -120,6 +120,11 @@ Bits     Field        Meaning
 53       flag         a numeric limit acted on this layer (specification 2.2)
 63:54    reserved     0
 =======  ===========  ==========================================================
+
+Each LLR field is a Q5.2 code, so a code k stands for k/4 and the saturated
+codes +-127 stand for +-31.75. Release 1.1 used Q6.1 (k/2, up to +-63.5) in
+the same fields. The field positions, the sign convention and every other
+field are the same in both releases.
 
 A packet cut by a reset of the clk domain is recognized by the layer index
 starting again at 0.

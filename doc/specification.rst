@@ -134,9 +134,20 @@ g log2(e) (gl)    UQ16.8      24 bits
 Weights           UQ1.15      16 bits plus the value 32,768
 K1 = N0 m/v       Q7.13       20 bits per part
 K2 = N0/v         UQ7.13      20 bits
-LLR               Q6.1        8 bits, within [-127, +127]
+LLR               Q5.2        8 bits, within [-127, +127]
 beta              UQ1.7       8 bits, 128 is 1.0, codes above 128 act as 128
 ================  ==========  ===========================================
+
+Release 1.2 changed the LLR from Q6.1 to Q5.2, the input format of the
+channel decoder. The following table compares the two releases. Every other
+format is the same in both.
+
+=======  ======  ==========  ============  ========================
+Release  Format  Step        Range         Rounding of diff g
+=======  ======  ==========  ============  ========================
+1.1      Q6.1    0.5         +-63.5        ``rnd(diff g, 20)``
+1.2      Q5.2    0.25        +-31.75       ``rnd(diff g, 19)``
+=======  ======  ==========  ============  ========================
 
 2.4 Arithmetic
 --------------
@@ -286,11 +297,14 @@ of the level k of one dimension (section 2.5)::
         for each level k: dist[k] = usat(rnd((t.D - LEVELS[k])^2, 13), 22)
         for each bit p of the dimension:
             diff = min(dist[k], bit p of k is 1) - min(dist[k], bit p of k is 0)
-            llr  = max(min(rnd(diff g, 20), 127), -127)
+            llr  = max(min(rnd(diff g, 19), 127), -127)
 
 LLR b_(2p) belongs to the real dimension and b_(2p+1) to the imaginary one,
 which is the bit order of 3GPP TS 38.211, section 5.1. A positive LLR favours
-the bit value 0.
+the bit value 0. Because rnd rounds half up, a product exactly half a step
+below -k rounds to -k (-2.5 codes give -2). A product of +127.5 codes
+therefore saturates, while -127.5 codes round to -127 and only a larger size
+saturates on the negative side.
 
 2.5 Constellations
 ------------------
@@ -680,27 +694,32 @@ EP detector of the reference model on 1,000 random subcarriers a point (64x8
 Rayleigh channels, G = H^H H / 64, beta 64) by
 ``python3 model/compare_float.py --count 1000 --threads 4 --check``. The
 following table gives the bit error rates against the sent bits and the share
-of fixed-point LLRs that saturate.
+of fixed-point LLRs that saturate, for the Q5.2 LLR of release 1.2 and the
+Q6.1 LLR of release 1.1. The float BER is the same for both.
 
-==========  =====  ==============  ========  ========  ==========
-Modulation  SNR    Sign agreement  BER       BER       Saturated
-            (dB)                   fixed     float     LLRs
-==========  =====  ==============  ========  ========  ==========
-QPSK        0      96.92%          1.71e-1   1.69e-1   0.00%
-QPSK        10     99.98%          1.00e-3   8.75e-4   0.00%
-QPSK        20     100.00%         0         0         100.00%
-16-QAM      10     98.83%          6.80e-2   6.83e-2   0.00%
-16-QAM      15     99.91%          6.41e-3   6.28e-3   2.71%
-16-QAM      20     100.00%         0         0         25.96%
-64-QAM      15     98.76%          7.28e-2   7.21e-2   0.37%
-64-QAM      20     99.84%          1.12e-2   1.11e-2   15.64%
-64-QAM      25     100.00%         2.08e-5   2.08e-5   41.48%
-==========  =====  ==============  ========  ========  ==========
+==========  =====  ================  ==================  ========  ==================
+Modulation  SNR    Sign agreement    BER fixed           BER       Saturated LLRs
+            (dB)   Q5.2     Q6.1     Q5.2      Q6.1      float     Q5.2      Q6.1
+==========  =====  ================  ==================  ========  ==================
+QPSK        0      98.42%   96.92%   1.69e-1   1.71e-1   1.69e-1   0.00%     0.00%
+QPSK        10     99.99%   99.98%   1.00e-3   1.00e-3   8.75e-4   3.84%     0.00%
+QPSK        20     100.00%  100.00%  0         0         0         100.00%   100.00%
+16-QAM      10     99.43%   98.83%   6.85e-2   6.80e-2   6.83e-2   0.09%     0.00%
+16-QAM      15     99.95%   99.91%   6.44e-3   6.41e-3   6.28e-3   23.38%    2.71%
+16-QAM      20     100.00%  100.00%  0         0         0         82.86%    25.96%
+64-QAM      15     99.38%   98.76%   7.24e-2   7.28e-2   7.21e-2   8.90%     0.37%
+64-QAM      20     99.92%   99.84%   1.12e-2   1.12e-2   1.11e-2   33.87%    15.64%
+64-QAM      25     100.00%  100.00%  2.08e-5   2.08e-5   2.08e-5   64.35%    41.48%
+==========  =====  ================  ==================  ========  ==================
 
 Every one of the 21 points of the run (0 to 30 dB in 5 dB steps for each
 modulation) meets the model's limit of a fixed-point BER at most 1.5 times the
-float BER plus 2e-3. On the confident diagonal case (G = I, N0 = 0.1, QPSK)
-no LLR has the wrong sign, and the mean LLR size is 20.01 against 19.99 exact.
+float BER plus 2e-3 in both formats. The finer step of Q5.2 leaves fewer LLRs
+at 0, which raises the sign agreement at low SNR, and its smaller range
+saturates more LLRs at high SNR. On the confident diagonal case (G = I,
+N0 = 0.1, QPSK) no LLR has the wrong sign in either format. The mean LLR size
+is 19.94 against 19.92 exact in Q5.2 and 20.01 against 19.99 in Q6.1, each
+exact value clipped at the format's range.
 
 9.2 Margins of the plan
 -----------------------
