@@ -62,6 +62,28 @@ In the shift mode every port has 3 ns, 30% of the 10 ns shift period. The
 resets are asynchronous and have no budget. Their wires inside the block are
 bounded to one clk period.
 
+1.3 LLR format
+--------------
+
+Each of the six LLR fields of ``llr_tdata`` is an 8-bit two's-complement code
+within -127 to +127, and a positive code favours the bit value 0. The scale
+of the code depends on the release, and the channel decoder must be set up
+for the release that it receives. The following table gives both formats.
+
+=======  ======  =============  ============  =================================
+Release  Format  Code k means   Range         Saturation
+=======  ======  =============  ============  =================================
+1.1      Q6.1    k/2            +-63.5        at +-127, no flag
+1.2      Q5.2    k/4            +-31.75       at +-127, no flag
+=======  ======  =============  ============  =================================
+
+Release 1.2 changes only the scale. The field positions, the zero fields of
+QPSK and 16-QAM, the layer, modulation and flag fields, ``llr_tuser``, the
+stream protocol, the latency and the throughput are those of release 1.1. In
+release 1.2 more LLRs saturate at high SNR, for example 33.9% against 15.6%
+for 64-QAM at 20 dB, with the same bit error rate
+(*Benxi-EPD block specification*, section 9.1).
+
 2 Clocks
 ========
 

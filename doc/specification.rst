@@ -593,6 +593,7 @@ Hold and clock buffers after routing  about 6,000   First route
 Routed total                          130,106       First route
 Placed total, released design         125,830       Release 1.1
 Routed total, released design         127,349       Release 1.1
+Routed total, release 1.2 ECO         127,426       LLR Q5.2 ECO
 ====================================  ============  ==================
 
 The released design holds the damping and moment rework of section 6 and
