@@ -163,11 +163,19 @@ clock-sinks:
 # Clean checkout to GDS, the sign-off command, and the project's own checks
 # SIGNOFF_FLAGS takes --record or --release for a recorded or release run
 SIGNOFF_FLAGS ?=
+# The own checks run once for each release; both releases' drop runs go side by side.
 signoff: gds llr-q52 compliance-report
-	$(MAKE) --no-print-directory own-checks
-	$(MAKE) --no-print-directory own-checks $(LLR_Q52_CHECK)
+	$(MAKE) --no-print-directory own-checks-layout
+	$(MAKE) --no-print-directory own-checks-layout $(LLR_Q52_CHECK)
+	$(MAKE) --no-print-directory -j 2 ir-alignments-release ir-alignments-llr-q52
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run $(LLR_Q52_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
+
+.PHONY: ir-alignments-release ir-alignments-llr-q52
+ir-alignments-release:
+	$(MAKE) --no-print-directory ir-alignments
+ir-alignments-llr-q52:
+	$(MAKE) --no-print-directory ir-alignments $(LLR_Q52_CHECK)
 
 signoff-partial:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only slack,electrical,clocks --out build/signoff_partial
@@ -187,8 +195,9 @@ CHECK_PLACED   ?= $(PLACED_DEF)
 SCAN_NETLISTS  ?= final=$(CHECK_RESULTS)/6_final.v placed=$(PLACED_NETLIST)
 RESET_NETLISTS ?= synth=$(CHECK_NETLIST) placed=$(PLACED_NETLIST)
 
-.PHONY: own-checks
-own-checks: compliance check-floorplan check-clock scan-sim reset-sim ir-alignments
+.PHONY: own-checks own-checks-layout
+own-checks: own-checks-layout ir-alignments
+own-checks-layout: compliance check-floorplan check-clock scan-sim reset-sim
 
 early:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(PLACED_DEF)
@@ -243,7 +252,9 @@ power-sources:
 
 # Static drop at other alignments of the bump array: offsets of the VDD array
 # in um, each with the sign-off's power and drop checks in a folder of its own.
-# 49,18 is the VDD offset that release 1.0 signed off.
+# 49,18 is the VDD offset that release 1.0 signed off. The power and drop steps
+# run on one core each, so the alignments run side by side, each in about
+# 15 minutes and 4 GB.
 IR_ALIGNMENTS ?= 14,4 0,0 25,25 49,18
 ir-alignments:
 	mkdir -p $(IR_OUT)/$(CHECK_NAME)
@@ -252,8 +263,18 @@ ir-alignments:
 	    $(POWER_SOURCES) --offset $$(echo $$alignment | tr , ' ') > $(IR_OUT)/$$name.power.toml || exit 1; \
 	    $(PYTHON) scripts/signoff_variant.py $(CHECK_CONFIG) --power $(IR_OUT)/$$name.power.toml \
 	        --out $(IR_OUT)/$$name.toml || exit 1; \
-	    $(SIGNOFF) run $(IR_OUT)/$$name.toml --only power,ir -j $(THREADS) --out $(IR_OUT)/$$name || status=1; \
-	done; exit $${status:-0}
+	done
+	jobs=""; \
+	for alignment in $(IR_ALIGNMENTS); do \
+	    name=$(CHECK_NAME)/offset_$$(echo $$alignment | tr , _); \
+	    $(SIGNOFF) run $(IR_OUT)/$$name.toml --only power,ir -j 2 --out $(IR_OUT)/$$name \
+	        > $(IR_OUT)/$$name.log 2>&1 & jobs="$$jobs $$!"; \
+	done; \
+	status=0; for job in $$jobs; do wait $$job || status=1; done; \
+	for alignment in $(IR_ALIGNMENTS); do \
+	    name=$(CHECK_NAME)/offset_$$(echo $$alignment | tr , _); \
+	    echo "$$name:"; grep -E "^(PASS|FAIL|ERROR|N/A) |^SIGNOFF" $(IR_OUT)/$$name.log || status=1; \
+	done; exit $$status
 
 # Pictures of the static drop of each rail from a sign-off run (generated, committed)
 DROP_RUN  ?= build/signoff/$(DESIGN)
