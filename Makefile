@@ -163,13 +163,20 @@ clock-sinks:
 # Clean checkout to GDS, the sign-off command, and the project's own checks
 # SIGNOFF_FLAGS takes --record or --release for a recorded or release run
 SIGNOFF_FLAGS ?=
-# The own checks run once for each release; both releases' drop runs go side by side.
+# The own checks run once for each release. The drop alignments of both
+# releases run beside the two whole sign-off runs, whose log they keep apart.
 signoff: gds llr-q52 compliance-report
 	$(MAKE) --no-print-directory own-checks-layout
 	$(MAKE) --no-print-directory own-checks-layout $(LLR_Q52_CHECK)
-	$(MAKE) --no-print-directory -j 2 ir-alignments-release ir-alignments-llr-q52
-	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS)
-	$(SIGNOFF) run $(LLR_Q52_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
+	mkdir -p $(IR_OUT)
+	{ $(MAKE) --no-print-directory ir-alignments-release && $(MAKE) --no-print-directory ir-alignments-llr-q52; } \
+	    > $(IR_OUT)/alignments.log 2>&1 & alignments=$$!; \
+	status=0; \
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run $(LLR_Q52_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	wait $$alignments || status=1; \
+	grep -E "^benxi_epd|^(PASS|FAIL|ERROR) |^SIGNOFF" $(IR_OUT)/alignments.log; \
+	exit $$status
 
 .PHONY: ir-alignments-release ir-alignments-llr-q52
 ir-alignments-release:
@@ -253,9 +260,10 @@ power-sources:
 # Static drop at other alignments of the bump array: offsets of the VDD array
 # in um, each with the sign-off's power and drop checks in a folder of its own.
 # 49,18 is the VDD offset that release 1.0 signed off. The power and drop steps
-# run on one core each, so the alignments run side by side, each in about
-# 15 minutes and 4 GB.
+# take one core for about 15 minutes and up to 4 GB, so IR_JOBS of them run
+# side by side. Eight at once beside nothing else ran out of memory.
 IR_ALIGNMENTS ?= 14,4 0,0 25,25 49,18
+IR_JOBS       ?= 2
 ir-alignments:
 	mkdir -p $(IR_OUT)/$(CHECK_NAME)
 	for alignment in $(IR_ALIGNMENTS); do \
@@ -264,13 +272,16 @@ ir-alignments:
 	    $(PYTHON) scripts/signoff_variant.py $(CHECK_CONFIG) --power $(IR_OUT)/$$name.power.toml \
 	        --out $(IR_OUT)/$$name.toml || exit 1; \
 	done
-	jobs=""; \
+	status=0; jobs=""; \
 	for alignment in $(IR_ALIGNMENTS); do \
 	    name=$(CHECK_NAME)/offset_$$(echo $$alignment | tr , _); \
 	    $(SIGNOFF) run $(IR_OUT)/$$name.toml --only power,ir -j 2 --out $(IR_OUT)/$$name \
 	        > $(IR_OUT)/$$name.log 2>&1 & jobs="$$jobs $$!"; \
+	    if [ $$(echo $$jobs | wc -w) -ge $(IR_JOBS) ]; then \
+	        for job in $$jobs; do wait $$job || status=1; done; jobs=""; \
+	    fi; \
 	done; \
-	status=0; for job in $$jobs; do wait $$job || status=1; done; \
+	for job in $$jobs; do wait $$job || status=1; done; \
 	for alignment in $(IR_ALIGNMENTS); do \
 	    name=$(CHECK_NAME)/offset_$$(echo $$alignment | tr , _); \
 	    echo "$$name:"; grep -E "^(PASS|FAIL|ERROR|N/A) |^SIGNOFF" $(IR_OUT)/$$name.log || status=1; \
