@@ -14,8 +14,12 @@ registers are given in the *Benxi-EPD block specification* and the *Benxi-EPD
 interface specification*, and its outline, macro places and clock plan in
 *Benxi-EPD floorplan and clocking*.
 
-The figures below are those of the routed database of run Release 1.1, built
-from commit 597be55, on which the sign-off command gave SIGNOFF PASS.
+The figures below are those of release 1.2, the routed database of the Q5.2
+LLR ECO built from commit 467600f (run Release 1.2 in the tables, run *LLR
+Q5.2 ECO* for the sign-off figures), on which the sign-off command gave
+SIGNOFF PASS. Release 1.2 keeps release 1.1's floorplan, pins, clock tree and
+placement outside the LLR unit's changed logic, so release 1.1's figures,
+given where they differ, hold for its views too.
 The tables of pins, port budgets, clock arrivals, supply pins and scan chains are
 included from ``doc/tables/``. ``make tables`` writes them from the final
 DEF, netlist, SPEF and SDC with ``scripts/clock_arrivals.tcl`` and
@@ -122,15 +126,16 @@ with the late derate.
 
 .. include:: tables/clock_arrivals.rst
 
-In run Release 1.1 the mean arrival at the clk flops is 276.9 ps at SS
-and 167.7 ps at FF, and the spread over all sinks is 54.3 ps at SS and
-33.0 ps at FF, against the 80 ps limit. The latest arrival with the late
-derate is 323.2 ps at SS, against the insertion limit of 350 ps. The macro
+In release 1.2 the mean arrival at the clk flops is 276.9 ps at SS and
+167.7 ps at FF, and the spread over all sinks is 54.9 ps at SS and 33.0 ps at
+FF, against the 80 ps limit (54.3 and 33.0 ps in release 1.1). The latest
+arrival with the late derate is 323.8 ps at SS (323.2 ps in release 1.1),
+against the insertion limit of 350 ps. The macro
 clock pins are fed on purpose about 25 ps ahead of the flops' mean, which
 spares hold buffers at the macro inputs and gives the macro read paths time.
 This lead is part of the spread. The registers on port paths lie within
-17.5 ps of the mean arrival, which sign-off holds to 5% of the period,
-47.2 ps (``clocks`` check, run Release 1.1).
+17.6 ps of the mean arrival, which sign-off holds to 5% of the period,
+47.2 ps (``clocks`` check, run LLR Q5.2 ECO; 17.5 ps in run Release 1.1).
 
 2.3 Ring and scan clocks
 ------------------------
@@ -334,7 +339,8 @@ SoC's grid are not part of these figures.
 ---------
 
 The whole block draws 123.1 mW on the sustained workload of the testbench at
-the typical corner (run Release 1.1), 2.8 W/mm2 over the die. Sign-off takes
+the typical corner (runs Release 1.1 and LLR Q5.2 ECO), 2.8 W/mm2 over the
+die. Sign-off takes
 each macro's power from its Liberty view and adds the power of the following
 table to it, so the macros draw 73 mW in these figures, against the 26 mW that
 the requirements assume. The drop figures therefore hold at a higher macro
@@ -386,10 +392,11 @@ No SLVT flops, latches or clock gates                       33
 SLVT at most 25% of instances                               share checked
 ==========================================================  =============
 
-The compliance report holds no banned instance in any netlist from synthesis
-to the ECO. The final netlist of run Release 1.1 holds 127,349 standard
-cells without fill, tap and decap cells, 20,315 of them SLVT, a share of
-15.95%. The figures of every stage are given in *Benxi-EPD cell compliance*.
+The compliance report holds no banned instance in any netlist of either
+release, from synthesis to the final database. The final netlist of release
+1.2 holds 127,426 standard cells without fill, tap and decap cells, 20,353 of
+them SLVT, a share of 15.97% (release 1.1: 127,349 and 15.95%). The figures
+of every stage are given in *Benxi-EPD cell compliance*.
 
 8 Deviations and unchecked items
 ================================
