@@ -454,7 +454,7 @@ reset-sim: tools-sim $(RESET_SIM_OUT)/asap7_cells.v
 # release 1.2's ECO database by default, release 1.1's with HANDOFF_RELEASE=1.1,
 # or any other final database named here.
 HANDOFF_RELEASE    ?= 1.2
-FINAL_ODB          ?= $(if $(filter 1.1,$(HANDOFF_RELEASE)),$(ECO_RESULTS),$(LLR_Q52_RESULTS))/6_final.odb
+FINAL_ODB          ?= $(FLOW_OUT)/results/asap7/$(DESIGN)/$(if $(filter 1.1,$(HANDOFF_RELEASE)),eco,llr_q52)/6_final.odb
 FINAL_ODB_GDS       = $(FINAL_ODB:.odb=.gds)
 
 HANDOFF            := build/handoff
