@@ -309,6 +309,12 @@ the position of a VDD pad centre from the die's lower left corner.
 VDD array offset    VDD pads   VDD drop    VSS pads   VSS drop    Run
 (um)
 ==================  =========  ==========  =========  ==========  ==========
+49, 17 (VDD) and    15         2.26%       15         2.08%       Release 1.2
+24, 42 (VSS)
+14, 4               24         1.43%       15         1.65%       Release 1.2
+0, 0                24         1.53%       15         1.85%       Release 1.2
+25, 25              15         1.93%       24         1.52%       Release 1.2
+49, 18              15         2.15%       15         1.51%       Release 1.2
 49, 17 (VDD) and    15         2.26%       15         2.08%       Release 1.1
 24, 42 (VSS)
 49, 18              15         2.15%       15         1.51%       Release 1.1
@@ -324,14 +330,14 @@ VDD array offset    VDD pads   VDD drop    VSS pads   VSS drop    Run
 25, 25              15         1.94%       24         1.23%       Power grid
 ==================  =========  ==========  =========  ==========  ==========
 
-The first row is the sign-off configuration of release 1.1, with each rail at
-its own worst offset, and the next four rows are the other alignments of
-``make ir-alignments`` on the same layout, each below the first row on both
-rails. The rows of runs Closure sign-off and Power grid hold each rail at the
+The first five rows are release 1.2, from its release run: the sign-off
+configuration, with each rail at its own worst offset, and the other four
+alignments of ``make ir-alignments`` on the same layout, each below the first
+row on both rails. The next five rows are the same offsets on release 1.1. The rows of runs Closure sign-off and Power grid hold each rail at the
 worst offset chosen then, on earlier layouts that read a copy of the
 fakeregfile_128x64 abstract. The closure run has the final grid, whose M5
 straps over the macros are 2.7 um apart, against 1.35 um in run Power grid.
-In release 1.1 the worst drop of both rails lies at ``u_cavity_var``, the
+In both releases the worst drop of both rails lies at ``u_cavity_var``, the
 north end of the east two-port column. The bump pads, the package and the
 SoC's grid are not part of these figures.
 
