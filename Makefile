@@ -161,28 +161,18 @@ clock-sinks:
 	cat $(REPORTS)/$(CLOCK_STAGE)_clock_summary.txt
 
 # Clean checkout to GDS, the sign-off command, and the project's own checks
-# SIGNOFF_FLAGS takes --record or --release for a recorded or release run
+# SIGNOFF_FLAGS takes --record or --release for a recorded or release run.
+# The drop alignments run beside the whole sign-off run, with a log of their own.
 SIGNOFF_FLAGS ?=
-# The own checks run once for each release. The drop alignments of both
-# releases run beside the two whole sign-off runs, whose log they keep apart.
-signoff: gds llr-q52 compliance-report
+signoff: gds compliance-report
 	$(MAKE) --no-print-directory own-checks-layout
-	$(MAKE) --no-print-directory own-checks-layout $(LLR_Q52_CHECK)
 	mkdir -p $(IR_OUT)
-	{ $(MAKE) --no-print-directory ir-alignments-release && $(MAKE) --no-print-directory ir-alignments-llr-q52; } \
-	    > $(IR_OUT)/alignments.log 2>&1 & alignments=$$!; \
+	$(MAKE) --no-print-directory ir-alignments > $(IR_OUT)/alignments.log 2>&1 & alignments=$$!; \
 	status=0; \
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(SIGNOFF) run $(LLR_Q52_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	wait $$alignments || status=1; \
 	grep -E "^benxi_epd|^(PASS|FAIL|ERROR) |^SIGNOFF" $(IR_OUT)/alignments.log; \
 	exit $$status
-
-.PHONY: ir-alignments-release ir-alignments-llr-q52
-ir-alignments-release:
-	$(MAKE) --no-print-directory ir-alignments
-ir-alignments-llr-q52:
-	$(MAKE) --no-print-directory ir-alignments $(LLR_Q52_CHECK)
 
 signoff-partial:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only slack,electrical,clocks --out build/signoff_partial
@@ -191,8 +181,7 @@ signoff-partial:
 # Checks
 # ---------------------------------------------------------------------------
 
-# The own checks read the final files of one sign-off configuration: release
-# 1.1's by default, and the ECO's with the variables of LLR_Q52_CHECK.
+# The own checks read the final files of one sign-off configuration
 CHECK_NAME     ?= $(DESIGN)
 CHECK_CONFIG   ?= signoff/$(DESIGN).toml
 CHECK_RESULTS  ?= $(ECO_RESULTS)
@@ -236,9 +225,7 @@ ECO_DATABASE      ?= $(ECO_RESULTS)/6_1_fill.odb
 COMPLIANCE_STAGES  = --stage synthesis=$(NETLIST) --stage floorplan=$(RESULTS)/2_floorplan.odb \
                      --stage placement=$(RESULTS)/3_place.odb --stage cts=$(RESULTS)/4_cts.odb \
                      --stage grt=$(RESULTS)/5_1_grt.odb --stage route=$(RESULTS)/5_route.odb \
-                     $(if $(filter 1,$(ECO)),--stage,--optional) eco=$(ECO_DATABASE) --stage final=$(ECO_RESULTS)/6_final.odb \
-                     --stage llr_q52_synthesis=$(LLR_Q52_NETLIST) --stage llr_q52_eco=$(LLR_Q52_RESULTS)/6_1_fill.odb \
-                     --stage llr_q52_final=$(LLR_Q52_RESULTS)/6_final.odb
+                     $(if $(filter 1,$(ECO)),--stage,--optional) eco=$(ECO_DATABASE) --stage final=$(ECO_RESULTS)/6_final.odb
 
 compliance-report: tools
 	$(PYTHON) scripts/compliance_table.py $(COMPLIANCE_STAGES) --layout "$(LAYOUT_RUN)" \
@@ -255,7 +242,6 @@ power-sources:
 	$(POWER_SOURCES) > $(IR_OUT)/worst.toml
 	$(PYTHON) scripts/signoff_variant.py signoff/$(DESIGN).toml --power $(IR_OUT)/worst.toml \
 	    --out signoff/$(DESIGN).toml
-	$(PYTHON) scripts/signoff_variant.py $(LLR_Q52_CONFIG) --power $(IR_OUT)/worst.toml --out $(LLR_Q52_CONFIG)
 
 # Static drop at other alignments of the bump array: offsets of the VDD array
 # in um, each with the sign-off's power and drop checks in a folder of its own.
@@ -297,7 +283,7 @@ drop-maps:
 	    --die $(DIE_SIZE) --bin 1.08 --out runs/images/$(DROP_NAME)_vss_drop.png
 
 # Small picture of the routed design for the README (generated, committed)
-IMAGE_DEF ?= $(LLR_Q52_FINAL)
+IMAGE_DEF ?= $(FINAL_DEF)
 IMAGE_PNG ?= doc/images/layout.png
 image:
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(IMAGE_DEF) IMAGE_PNG=$(FLOW_OUT)/layout.png \
@@ -308,7 +294,7 @@ image:
 # floorplan (generated, committed). TABLE_RUN is the run's name in the run table.
 INTEGRATION_OUT := build/integration
 TABLE_RUN       ?= First sign-off
-TABLE_RESULTS   ?= $(LLR_Q52_RESULTS)
+TABLE_RESULTS   ?= $(ECO_RESULTS)
 STA             ?= sta
 tables:
 	mkdir -p $(INTEGRATION_OUT)
@@ -338,7 +324,7 @@ check-bench:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
 
 # Each own check is seen failing on its bad case and passing on its good one
-test-checks: test-handoff-checks test-eco-checks
+test-checks: test-handoff-checks
 	! $(PYTHON) scripts/check_clock.py tests/cases/clock_report_bad.rpt
 	! $(PYTHON) scripts/check_compliance.py tests/cases/compliance_bad.v
 	$(PYTHON) scripts/check_compliance.py tests/cases/compliance_good.v
@@ -361,7 +347,7 @@ test-checks: test-handoff-checks test-eco-checks
 	$(PYTHON) scripts/compliance_table.py --stage synthesis=tests/cases/compliance_good.v \
 	    --optional eco=tests/cases/missing_eco.odb --work $(COMPLIANCE_OUT)/cases --out $(COMPLIANCE_OUT)/cases/good.rst
 
-ci: check-bench llr-q52-bench test-checks place equiv early compliance-placed check-floorplan
+ci: check-bench test-checks place equiv early compliance-placed check-floorplan
 
 # ---------------------------------------------------------------------------
 # Equivalence and gate simulation
@@ -450,11 +436,8 @@ reset-sim: tools-sim $(RESET_SIM_OUT)/asap7_cells.v
 
 .PHONY: handoff handoff-source test-handoff-checks
 
-# The views come from this database and the GDS of the same name beside it:
-# release 1.2's ECO database by default, release 1.1's with HANDOFF_RELEASE=1.1,
-# or any other final database named here.
-HANDOFF_RELEASE    ?= 1.2
-FINAL_ODB          ?= $(FLOW_OUT)/results/asap7/$(DESIGN)/$(if $(filter 1.1,$(HANDOFF_RELEASE)),eco,llr_q52)/6_final.odb
+# The views come from this database and the GDS of the same name beside it
+FINAL_ODB          ?= $(ECO_RESULTS)/6_final.odb
 FINAL_ODB_GDS       = $(FINAL_ODB:.odb=.gds)
 
 HANDOFF            := build/handoff
@@ -579,9 +562,3 @@ test-handoff-checks:
 
 clean:
 	rm -rf $(FLOW_OUT) $(LIB_OUT) $(HANDOFF)
-
-# ---------------------------------------------------------------------------
-# Release 1.2 ECO
-# ---------------------------------------------------------------------------
-
-include eco/llr_q52.mk

@@ -48,7 +48,7 @@ def run_point(arguments):
                 float_bit = 0 if value >= 0 else 1
                 bits_total += 1
                 agree += fixed_bit == float_bit
-                error_sum += abs(code / 2.0 - min(max(value, -epd_float.LLR_MAX), epd_float.LLR_MAX))
+                error_sum += abs(code * epd_float.LLR_STEP - min(max(value, -epd_float.LLR_MAX), epd_float.LLR_MAX))
                 fixed_errors += fixed_bit != bit
                 float_errors += float_bit != bit
                 saturated += abs(code) == 127
@@ -79,7 +79,7 @@ def confident_case(count, seed, n0, gain):
                 if abs(exact) >= 1.0:
                     wrong += code == 0 or (code > 0) != (exact > 0)
                 bit_errors += (code < 0) != (bits[layer][position] == 1)
-                sizes.append(abs(code) / 2.0)
+                sizes.append(abs(code) * epd_float.LLR_STEP)
                 exact_sizes.append(min(abs(exact), epd_float.LLR_MAX))
     return dict(bits=len(sizes), wrong=wrong, errors=bit_errors, mean=float(numpy.mean(sizes)),
                 exact_mean=float(numpy.mean(exact_sizes)))

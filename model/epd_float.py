@@ -10,7 +10,8 @@ from epd_model import BITS, LAYERS, constellation, layer_modulation
 N0_FLOOR   = 2.0 ** -13
 FLOOR      = 2.0 ** -8
 PREC_MAX   = 65535 / 8192.0
-LLR_MAX    = 63.5
+LLR_STEP   = 0.25
+LLR_MAX    = 127 * LLR_STEP
 
 # ---------------------------------------------------------------------------
 # Moments and LLRs of one dimension

@@ -395,7 +395,7 @@ def dimension_llrs(component, g, code):
     for p in range(len(bits[0])):
         one = min(dist[k] for k in range(len(levels)) if bits[k][p] == "1")
         zero = min(dist[k] for k in range(len(levels)) if bits[k][p] == "0")
-        result.append(max(min(rnd((one - zero) * g, 20), 127), -127))
+        result.append(max(min(rnd((one - zero) * g, 19), 127), -127))
     return result
 
 

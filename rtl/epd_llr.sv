@@ -567,23 +567,23 @@ module epd_llr
     product_high_im  <= difference_a_im * difference_b_im[23:12];
   end
 
-  // rnd(-x, 20) of a magnitude x is -((x + 2^19 - 1) >> 20)
+  // rnd(-x, 19) of a magnitude x is -((x + 2^18 - 1) >> 19)
   logic [42:0] product_sum_re;
   logic [42:0] product_sum_im;
-  logic [22:0] product_round_re;
-  logic [22:0] product_round_im;
+  logic [23:0] product_round_re;
+  logic [23:0] product_round_im;
   logic [6:0]  product_clamp_re;
   logic [6:0]  product_clamp_im;
   logic [7:0]  product_llr_re;
   logic [7:0]  product_llr_im;
 
   always_comb begin
-    product_sum_re   = {13'd0, product_low_re} + {1'b0, product_high_re, 12'd0} + 43'h7ffff + {42'd0, ~product_sign_re};
-    product_sum_im   = {13'd0, product_low_im} + {1'b0, product_high_im, 12'd0} + 43'h7ffff + {42'd0, ~product_sign_im};
-    product_round_re = product_sum_re[42:20];
-    product_round_im = product_sum_im[42:20];
-    product_clamp_re = (product_over_re | (product_round_re[22:7] != 16'd0)) ? 7'd127 : product_round_re[6:0];
-    product_clamp_im = (product_over_im | (product_round_im[22:7] != 16'd0)) ? 7'd127 : product_round_im[6:0];
+    product_sum_re   = {13'd0, product_low_re} + {1'b0, product_high_re, 12'd0} + 43'h3ffff + {42'd0, ~product_sign_re};
+    product_sum_im   = {13'd0, product_low_im} + {1'b0, product_high_im, 12'd0} + 43'h3ffff + {42'd0, ~product_sign_im};
+    product_round_re = product_sum_re[42:19];
+    product_round_im = product_sum_im[42:19];
+    product_clamp_re = (product_over_re | (product_round_re[23:7] != 17'd0)) ? 7'd127 : product_round_re[6:0];
+    product_clamp_im = (product_over_im | (product_round_im[23:7] != 17'd0)) ? 7'd127 : product_round_im[6:0];
     product_llr_re   = product_sign_re ? -{1'b0, product_clamp_re} : {1'b0, product_clamp_re};
     product_llr_im   = product_sign_im ? -{1'b0, product_clamp_im} : {1'b0, product_clamp_im};
   end

@@ -22,9 +22,6 @@ TITLES = {
     "route":     "Routing",
     "eco":       "ECO",
     "final":     "Final",
-    "llr_q52_synthesis": "Release 1.2 synthesis",
-    "llr_q52_eco":       "Release 1.2 ECO",
-    "llr_q52_final":     "Release 1.2 final",
 }
 SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "stage_netlist.tcl")
 

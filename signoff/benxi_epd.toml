@@ -94,6 +94,32 @@ stage  = "layout"
 reason = "scan flops are swapped after the floorplan and stitched after global placement"
 
 # ---------------------------------------------------------------------------
+# Faults
+# ---------------------------------------------------------------------------
+
+# The bench must fail on release 1.1's Q6.1 rounding
+[[fault]]
+patch = "tests/cases/llr_released_rounding.patch"
+fails = "bench"
+
+# ---------------------------------------------------------------------------
+# Release 2.0 targets
+# ---------------------------------------------------------------------------
+
+# Room kept for a later metal-only fix on the spare cells
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min    = 0.015
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min    = 0.005
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min    = 0.005
+
+# ---------------------------------------------------------------------------
 # Power
 # ---------------------------------------------------------------------------
 

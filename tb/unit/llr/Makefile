@@ -13,11 +13,13 @@ RANDOM    := +verilator+rand+reset+2
 SEED        ?= 1
 LLR_COUNT   ?= 4000
 
+EDGES    := $(CASES)/llr_format_edges.hex
+
 LLR_RTL  := $(ROOT)/rtl/epd_pkg.sv $(ROOT)/rtl/epd_sync.sv $(ROOT)/rtl/epd_llr.sv
 RING_RTL := $(ROOT)/rtl/epd_pkg.sv $(ROOT)/rtl/epd_sync.sv $(ROOT)/rtl/epd_ring_node.sv
 CFG_RTL  := $(ROOT)/rtl/epd_sync.sv $(ROOT)/rtl/epd_cfg_sync.sv
 
-.PHONY: all build vectors llr ring cfg regress selftest lint cells-count clean
+.PHONY: all build vectors llr edges ring cfg regress selftest lint cells-count clean
 
 all: regress
 
@@ -28,14 +30,17 @@ all: regress
 build: $(BUILD)/llr/llr_tb $(BUILD)/ring/ring_tb $(BUILD)/cfg/cfg_tb
 
 $(BUILD)/llr/llr_tb: $(LLR_RTL) epd_llr_tb.sv
+	mkdir -p $(BUILD)
 	$(VERILATOR) --top-module epd_llr_tb -Mdir $(BUILD)/llr -o llr_tb $^ > $(BUILD)/llr_build.log 2>&1 \
 	  || (tail -20 $(BUILD)/llr_build.log; exit 1)
 
 $(BUILD)/ring/ring_tb: $(RING_RTL) epd_ring_node_tb.sv
+	mkdir -p $(BUILD)
 	$(VERILATOR) --top-module epd_ring_node_tb -Mdir $(BUILD)/ring -o ring_tb $^ > $(BUILD)/ring_build.log 2>&1 \
 	  || (tail -20 $(BUILD)/ring_build.log; exit 1)
 
 $(BUILD)/cfg/cfg_tb: $(CFG_RTL) epd_cfg_sync_tb.sv
+	mkdir -p $(BUILD)
 	$(VERILATOR) --top-module epd_cfg_sync_tb -Mdir $(BUILD)/cfg -o cfg_tb $^ > $(BUILD)/cfg_build.log 2>&1 \
 	  || (tail -20 $(BUILD)/cfg_build.log; exit 1)
 
@@ -74,6 +79,18 @@ llr: $(BUILD)/llr/llr_tb vectors
 	  grep -q '^BENCH PASS' $$log && ! grep -qE 'BENCH FAIL|%Error' $$log || { echo "FAIL $$log"; exit 1; }; \
 	done
 
+# Directed cases at the Q5.2 rounding and saturation edges, each line twice.
+# The committed file must equal a fresh run of its generator.
+edges: $(BUILD)/llr/llr_tb
+	mkdir -p $(BUILD)/logs $(BUILD)/vec
+	$(PYTHON) llr_edges.py --out $(BUILD)/vec/edges.hex > /dev/null
+	@cmp -s $(BUILD)/vec/edges.hex $(EDGES) || { echo "FAIL $(EDGES) differs from a fresh run of llr_edges.py"; exit 1; }
+	@lines=$$(grep -c '^[0-9a-f]' $(EDGES)); log=$(BUILD)/logs/llr_edges.log; \
+	  $(BUILD)/llr/llr_tb +test=edges +vectors=$(EDGES) +subcarriers=$$(( (lines + 7) / 8 * 2 )) +ready=70 \
+	    +seed=$(SEED) $(RANDOM) +verilator+seed+$(SEED) > $$log 2>&1; \
+	  echo "llr edges: $$(grep -E '^read' $$log), $$(grep -E 'cycles per beat' $$log)"; \
+	  grep -q '^BENCH PASS' $$log && ! grep -qE 'BENCH FAIL|%Error' $$log || { echo "FAIL $$log"; exit 1; }
+
 ring: $(BUILD)/ring/ring_tb
 	mkdir -p $(BUILD)/logs
 	@for seed in 1 2 3; do \
@@ -94,7 +111,7 @@ cfg: $(BUILD)/cfg/cfg_tb
 	  done; \
 	done
 
-regress: llr ring cfg
+regress: llr edges ring cfg
 
 # Each bench must fail on its bad input in tests/cases
 selftest: build

@@ -171,7 +171,7 @@ module epd_llr_tb;
         if (distance[k] < zero) zero = distance[k];
       end
     end
-    value = ((one - zero) * longint'(g) + (64'sd1 <<< 19)) >>> 20;
+    value = ((one - zero) * longint'(g) + (64'sd1 <<< 18)) >>> 19;
     if (value > 127) value = 127;
     if (value < -127) value = -127;
     return int'(value);
@@ -217,8 +217,8 @@ module epd_llr_tb;
     int width;
     if ($urandom_range(9) == 0) begin
       case ($urandom_range(3))
-        0:       return 1 << 19;
-        1:       return 3 << 18;
+        0:       return 1 << 18;
+        1:       return 3 << 17;
         2:       return 511;
         default: return 512;
       endcase

@@ -38,7 +38,7 @@ def random_g(rng):
         return rng.choice([0, 1, 2, G_MAX, G_MAX - 1, 1 << 23, (1 << 20) - 1, 1 << 20])
     # Products that end exactly half way between two LLR codes
     if choice < 0.25:
-        return rng.choice([1 << 19, 3 << 19, 1 << 18, 3 << 18, 5 << 17, 1 << 9, (1 << 9) - 1])
+        return rng.choice([1 << 18, 3 << 18, 1 << 17, 3 << 17, 5 << 16, 1 << 9, (1 << 9) - 1])
     return rng.getrandbits(rng.randint(1, 24))
 
 
