@@ -74,6 +74,21 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL     = flow/scripts/scan_stitch.tcl
 export SCAN_CHAINS                       = clk 8 ring_clk 1
 export PLACE_DENSITY                     = 0.60
 export PRE_REPAIR_TIMING_POST_PLACE_TCL  = flow/scripts/dont_use.tcl
+
+# Spare modules for metal-only fixes, placed after global placement and
+# stitching: cells of one module (count each), the tie cells' fanout limit,
+# grid pitches in um (the finer one over the units where a fix is likeliest)
+# and the reach in um from any cell to each spare type
+export POST_GLOBAL_PLACE_TCL             = flow/scripts/spare_cells.tcl
+export SPARE_PREFIX                      = spare_
+export SPARE_LOGIC                       = NAND2x1 2 NOR2x1 2 AND2x2 2 OR2x2 2 XOR2x1 1 XNOR2x1 1 INVx2 2 BUFx2 2 \
+                                           INVx4 1 BUFx4 1 AOI22x1 1 OAI22x1 1 AO22x1 1 OA22x2 1
+export SPARE_FLOPS                       = SDFHx1 2
+export SPARE_TIE_FANOUT                  = 16
+export SPARE_PITCH                       = 30
+export SPARE_DENSE_PITCH                 = 15
+export SPARE_DENSE_UNITS                 = u_llr u_scheduler u_ingress u_cavity u_moment u_damping
+export SPARE_REACH                       = 40
 export POST_REPAIR_TIMING_POST_PLACE_TCL = flow/scripts/placed.tcl
 
 # ---------------------------------------------------------------------------
@@ -162,6 +177,12 @@ export ECO_HOLD_MARGIN        = 3
 # ---------------------------------------------------------------------------
 
 export POST_FINAL_REPORT_TCL  = flow/scripts/final.tcl
+
+# The stock report's static drop feeds the grid at every top strap with
+# default activity, which says nothing of the bumps. The drop is judged by
+# sign-off at the bump array's feed points with the workload's activity.
+export PWR_NETS_VOLTAGES      =
+export GND_NETS_VOLTAGES      =
 
 # The fakeram and fakeregfile macros have no layout, so their GDS cells stay empty.
 export GDS_ALLOW_EMPTY        = fake.*

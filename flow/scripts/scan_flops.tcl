@@ -49,8 +49,13 @@ proc traced_source {iterm through_gates} {
     return [list none ""]
 }
 
+# Spare flops are tied off, on no chain and no tree: every flop search skips them
+proc is_spare {inst} {
+    string match "$::env(SPARE_PREFIX)*" [$inst getName]
+}
+
 proc is_flop {inst} {
-    regexp {^(DFF|SDF)} [[$inst getMaster] getName]
+    expr {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]] && ![is_spare $inst]}
 }
 
 # Dict of flop instance -> {clock root, synchronizer first stage, scan master or ""}
