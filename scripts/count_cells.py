@@ -10,9 +10,11 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from cell_rules import is_physical  # noqa: E402
+from cell_rules import is_physical, split_name  # noqa: E402
+from spare_cells import CONFIG, Spares, cell_kind, def_components  # noqa: E402
 
 LANE = re.compile(r"(u_lane\w*|g_lane\w*\[\d+\])")
+KINDS = ("logic", "flop", "tie")
 
 
 def lef_areas(paths):
@@ -36,21 +38,6 @@ def netlist_instances(path):
     return [(master, name.lstrip("\\")) for master, name in pattern.findall(text) if master not in skip]
 
 
-def def_instances(path):
-    found = []
-    inside = False
-    for line in open(path, encoding="utf-8", errors="replace"):
-        if line.startswith("COMPONENTS"):
-            inside = True
-        elif line.startswith("END COMPONENTS"):
-            break
-        elif inside:
-            match = re.match(r"^\s*-\s+(\S+)\s+(\S+)", line)
-            if match:
-                found.append((match[2], match[1].replace("\\", "")))
-    return found
-
-
 def unit_of(instance):
     parts = re.split(r"[./]", instance)
     if len(parts) == 1:
@@ -63,14 +50,16 @@ def unit_of(instance):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Count cells and area by unit.")
+    parser = argparse.ArgumentParser(description="Count cells and area by unit, spare cells apart.")
     parser.add_argument("design")
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--config", default=CONFIG, help="layout settings that name the spare prefix")
     arguments = parser.parse_args()
 
     areas = lef_areas(arguments.lef)
+    spares = Spares(arguments.config)
     if arguments.design.endswith(".def"):
-        instances = def_instances(arguments.design)
+        instances = [(component.master, component.name) for component in def_components(arguments.design)]
     else:
         instances = netlist_instances(arguments.design)
     if not instances:
@@ -78,6 +67,8 @@ def main():
 
     counts, area = collections.Counter(), collections.Counter()
     flops, physical, macros = collections.Counter(), 0, 0
+    spare_counts, spare_area = collections.Counter(), collections.Counter()
+    modules = collections.defaultdict(set)
     missing = set()
     for master, instance in instances:
         if is_physical(master):
@@ -89,6 +80,16 @@ def main():
         if master.startswith(("fakeram", "fakeregfile")):
             macros += 1
             continue
+        if spares.is_spare(instance):
+            module = spares.module_of(instance, master)
+            base, flavour = split_name(master)
+            spare_counts[(base, flavour)] += 1
+            spare_area[base] += areas[master]
+            if cell_kind(base) == "logic":
+                modules[module].add(flavour)
+            else:
+                modules.setdefault(module, set())
+            continue
         unit = unit_of(instance)
         counts[unit] += 1
         area[unit] += areas[master]
@@ -97,10 +98,37 @@ def main():
     if missing:
         raise SystemExit(f"error: no LEF size for {', '.join(sorted(missing)[:5])}")
 
+    # Function cells by unit
     print(f"{'unit':<28s} {'cells':>8s} {'flops':>7s} {'area um2':>10s}")
     for unit in sorted(counts, key=lambda name: -counts[name]):
         print(f"{unit:<28s} {counts[unit]:8d} {flops[unit]:7d} {area[unit]:10.1f}")
-    print(f"{'total':<28s} {sum(counts.values()):8d} {sum(flops.values()):7d} {sum(area.values()):10.1f}")
+    function = (sum(counts.values()), sum(flops.values()), sum(area.values()))
+    print(f"{'function total':<28s} {function[0]:8d} {function[1]:7d} {function[2]:10.1f}")
+    print()
+
+    # Spare cells by type and threshold
+    if not spare_counts:
+        print(f"spare cells                  none (no instance named {spares.prefix}*)")
+        spare = (0, 0, 0.0)
+    else:
+        bases = sorted({base for base, _ in spare_counts}, key=lambda base: (KINDS.index(cell_kind(base)), base))
+        print(f"{'spare cell':<28s} {'LVT':>8s} {'SLVT':>7s} {'area um2':>10s}")
+        for base in bases:
+            print(f"{base:<28s} {spare_counts[(base, 'LVT')]:8d} {spare_counts[(base, 'SLVT')]:7d} "
+                  f"{spare_area[base]:10.1f}")
+        others = {key: count for key, count in spare_counts.items() if key[1] not in ("LVT", "SLVT")}
+        for (base, flavour), count in sorted(others.items()):
+            print(f"{base + ' ' + flavour:<28s} {count:8d} {'':7s} (neither LVT nor SLVT)")
+        spare_flops = sum(count for (base, _), count in spare_counts.items() if cell_kind(base) == "flop")
+        spare = (sum(spare_counts.values()), spare_flops, sum(spare_area.values()))
+        print(f"{'spare total':<28s} {spare[0]:8d} {spare[1]:7d} {spare[2]:10.1f}")
+        logic = collections.Counter("/".join(sorted(flavours)) or "none" for flavours in modules.values())
+        print(f"spare modules {len(modules)}, logic cells "
+              + ", ".join(f"{flavour} in {count}" for flavour, count in sorted(logic.items())))
+    print()
+
+    print(f"{'total, function and spare':<28s} {function[0] + spare[0]:8d} {function[1] + spare[1]:7d} "
+          f"{function[2] + spare[2]:10.1f}")
     print(f"macros {macros}, fill, tap and decap cells {physical} (not counted)")
 
 
