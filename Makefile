@@ -346,6 +346,21 @@ test-checks: test-handoff-checks
 	    --work $(COMPLIANCE_OUT)/cases --out $(COMPLIANCE_OUT)/cases/banned.rst
 	$(PYTHON) scripts/compliance_table.py --stage synthesis=tests/cases/compliance_good.v \
 	    --optional eco=tests/cases/missing_eco.odb --work $(COMPLIANCE_OUT)/cases --out $(COMPLIANCE_OUT)/cases/good.rst
+	! $(PYTHON) scripts/check_compliance.py tests/cases/compliance_spare_banned.v > $(COMPLIANCE_OUT)/cases/spare_banned.log
+	grep -q "SDFHx1_ASAP7_75t_SL *spare *1" $(COMPLIANCE_OUT)/cases/spare_banned.log
+	$(PYTHON) scripts/compliance_table.py --stage synthesis=tests/cases/compliance_good.v \
+	    --stage placement=tests/cases/compliance_spare_banned.v --work $(COMPLIANCE_OUT)/cases \
+	    --out $(COMPLIANCE_OUT)/cases/spare_banned.rst > $(COMPLIANCE_OUT)/cases/spare_banned_table.log; \
+	    status=$$?; cat $(COMPLIANCE_OUT)/cases/spare_banned_table.log; test $$status -eq 1
+	grep -q "placement: 1 banned instances, 1 of them spare cells" $(COMPLIANCE_OUT)/cases/spare_banned_table.log
+	$(PYTHON) scripts/compliance_table.py --stage synthesis=tests/cases/compliance_good.v \
+	    --stage placement=tests/cases/compliance_spare_placed.v --stage cts=tests/cases/compliance_spare_lost.v \
+	    --work $(COMPLIANCE_OUT)/cases --out $(COMPLIANCE_OUT)/cases/spare_lost.rst \
+	    > $(COMPLIANCE_OUT)/cases/spare_lost.log; status=$$?; cat $(COMPLIANCE_OUT)/cases/spare_lost.log; test $$status -eq 1
+	grep -q "cts: spare cells differ from those of placement: NOR2x1_ASAP7_75t_L 1 to 0" $(COMPLIANCE_OUT)/cases/spare_lost.log
+	$(PYTHON) scripts/compliance_table.py --stage synthesis=tests/cases/compliance_good.v \
+	    --stage placement=tests/cases/compliance_spare_placed.v --stage final=tests/cases/compliance_spare_placed.v \
+	    --work $(COMPLIANCE_OUT)/cases --out $(COMPLIANCE_OUT)/cases/spare_good.rst
 
 ci: check-bench test-checks place equiv early compliance-placed check-floorplan
 

@@ -11,6 +11,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from cell_rules import ban_reason, is_physical, split_name  # noqa: E402
+from spare_cells import CONFIG, Spares, def_components  # noqa: E402
 
 SLVT_LIMIT = 0.25
 KEYWORDS = {
@@ -33,7 +34,7 @@ def strip_comments(text):
 
 
 def read_verilog(path, top):
-    """Leaf cell counts of the flattened top module."""
+    """(master, instance path) of every leaf cell of the flattened top module."""
     text = strip_comments(open(path, encoding="utf-8", errors="replace").read())
     modules = {}
     for match in re.finditer(r"\bmodule\s+(" + IDENTIFIER + r")(.*?)\bendmodule\b", text, re.S):
@@ -41,7 +42,7 @@ def read_verilog(path, top):
         header_end = body.find(";")
         if header_end < 0:
             raise SystemExit(f"error: {path}: module {name} has no header")
-        instances = collections.Counter()
+        instances = []
         for statement in body[header_end + 1:].split(";"):
             statement = statement.strip()
             if not statement:
@@ -54,13 +55,13 @@ def read_verilog(path, top):
             instance = INSTANCE.match(statement)
             if instance is None:
                 raise SystemExit(f"error: {path}: unparsed statement in {name}: {statement[:60]!r}")
-            instances[instance[1]] += 1
+            instances.append((instance[1], instance[2].lstrip("\\")))
         modules[name] = instances
     if not modules:
         raise SystemExit(f"error: {path}: no module found")
 
     if top is None:
-        used = {master for instances in modules.values() for master in instances}
+        used = {master for instances in modules.values() for master, _ in instances}
         tops = [name for name in modules if name not in used]
         if len(tops) != 1:
             raise SystemExit(f"error: {path}: name the top module (--top), candidates {tops}")
@@ -68,89 +69,76 @@ def read_verilog(path, top):
     if top not in modules:
         raise SystemExit(f"error: {path}: no module {top}")
 
-    leaves = collections.Counter()
+    leaves = []
 
-    def expand(module, factor, trail):
+    def expand(module, prefix, trail):
         if module in trail:
             raise SystemExit(f"error: {path}: module {module} instantiates itself")
-        for master, count in modules[module].items():
+        for master, instance in modules[module]:
             if master in modules:
-                expand(master, factor * count, trail + [module])
+                expand(master, f"{prefix}{instance}.", trail + [module])
             else:
-                leaves[master] += factor * count
+                leaves.append((master, prefix + instance))
 
-    expand(top, 1, [])
+    expand(top, "", [])
     return leaves
 
 
 def read_def(path):
-    """Cell counts of the COMPONENTS section."""
-    leaves = collections.Counter()
-    inside = False
-    declared = None
-    statement = ""
-    with open(path, encoding="utf-8", errors="replace") as reader:
-        for line in reader:
-            stripped = line.strip()
-            if not inside:
-                match = re.match(r"^COMPONENTS\s+(\d+)\s*;", stripped)
-                if match:
-                    inside, declared = True, int(match[1])
-                continue
-            if stripped.startswith("END COMPONENTS"):
-                break
-            statement += " " + stripped
-            if not stripped.endswith(";"):
-                continue
-            match = re.match(r"^\s*-\s+(\S+)\s+(\S+)", statement)
-            if match is None:
-                raise SystemExit(f"error: {path}: unparsed component {statement[:60]!r}")
-            leaves[match[2]] += 1
-            statement = ""
-    if declared is None:
-        raise SystemExit(f"error: {path}: no COMPONENTS section")
-    if sum(leaves.values()) != declared:
-        raise SystemExit(f"error: {path}: {sum(leaves.values())} components read, {declared} declared")
-    return leaves
+    """(master, instance) of every component."""
+    return [(component.master, component.name) for component in def_components(path)]
 
 
 # ---------------------------------------------------------------------------
 # Report
 # ---------------------------------------------------------------------------
 
-def tally(leaves, macros="fakeram*,fakeregfile*"):
-    """Flavour counts, banned masters and failures of a set of leaf cell counts."""
+def tally(leaves, spares, macros="fakeram*,fakeregfile*"):
+    """Flavour counts, banned masters and failures of (master, instance) pairs, spare cells apart."""
     macro_patterns = [re.compile(pattern.replace("*", ".*") + "$") for pattern in macros.split(",")]
-    result = {"flavours": collections.Counter(), "banned": {}, "unknown": {}, "physical": 0, "macros": 0}
-    for master, count in sorted(leaves.items()):
+    result = {"flavours": collections.Counter(), "function": collections.Counter(), "spare": collections.Counter(),
+              "spare_masters": collections.Counter(), "banned": {}, "unknown": collections.Counter(),
+              "physical": 0, "macros": 0}
+    for master, instance in leaves:
         if any(pattern.match(master) for pattern in macro_patterns):
-            result["macros"] += count
+            result["macros"] += 1
             continue
         if is_physical(master):
-            result["physical"] += count
+            result["physical"] += 1
             continue
         parts = split_name(master)
         if parts is None:
-            result["unknown"][master] = count
+            result["unknown"][master] += 1
             continue
-        result["flavours"][parts[1]] += count
+        kind = "spare" if spares.is_spare(instance) else "function"
+        result["flavours"][parts[1]] += 1
+        result[kind][parts[1]] += 1
+        if kind == "spare":
+            result["spare_masters"][master] += 1
         reason = ban_reason(master)
         if reason:
-            result["banned"][master] = (count, reason)
+            count, _ = result["banned"].get((master, kind), (0, reason))
+            result["banned"][(master, kind)] = (count + 1, reason)
 
     cells = sum(result["flavours"].values())
     result["cells"] = cells
+    result["function_cells"] = sum(result["function"].values())
+    result["spare_cells"] = sum(result["spare"].values())
     result["share"] = result["flavours"]["SLVT"] / cells if cells else 0.0
+    result["function_share"] = (result["function"]["SLVT"] / result["function_cells"]
+                                if result["function_cells"] else 0.0)
     result["banned_count"] = sum(count for count, _ in result["banned"].values())
+    result["banned_spares"] = sum(count for (_, kind), (count, _) in result["banned"].items() if kind == "spare")
 
+    # The limit is a share of all instances, so the spares count in it.
     failures = []
-    if cells == 0:
-        failures.append("no standard cell found")
+    if result["function_cells"] == 0:
+        failures.append("no standard cell of the function found")
     if result["unknown"]:
         unknown = result["unknown"]
         failures.append(f"{sum(unknown.values())} instances of masters outside the kit: {', '.join(sorted(unknown)[:5])}")
     if result["banned_count"]:
-        failures.append(f"{result['banned_count']} banned instances")
+        failures.append(f"{result['banned_count']} banned instances, {result['banned_spares']} of them spare cells")
     if result["share"] > SLVT_LIMIT:
         failures.append(f"SLVT share {100.0 * result['share']:.2f} % over {100.0 * SLVT_LIMIT:.0f} %")
     result["failures"] = failures
@@ -170,23 +158,29 @@ def main():
     parser.add_argument("design", help="Verilog netlist (.v) or DEF (.def)")
     parser.add_argument("--top", help="top module of a netlist")
     parser.add_argument("--macros", default="fakeram*,fakeregfile*", help="masters counted as macros")
+    parser.add_argument("--config", default=CONFIG, help="layout settings that name the spare prefix")
     arguments = parser.parse_args()
 
-    result = tally(read_design(arguments.design, arguments.top), arguments.macros)
+    spares = Spares(arguments.config)
+    result = tally(read_design(arguments.design, arguments.top), spares, arguments.macros)
     if result["cells"] == 0:
         raise SystemExit(f"error: {arguments.design}: no standard cell found")
     cells = result["cells"]
-    flavours = result["flavours"]
 
     print(f"design            {arguments.design}")
     print(f"standard cells    {cells}  (fill, tap and decap {result['physical']}, macros {result['macros']} not counted)")
+    print(f"  function        {result['function_cells']:7d}")
+    print(f"  spare           {result['spare_cells']:7d}  (instances named {spares.prefix}*)")
+    print(f"{'':17s} {'all':>7s} {'function':>9s} {'spare':>7s}")
     for flavour in ("LVT", "SLVT", "RVT", "SRAM"):
-        if flavours[flavour]:
-            print(f"  {flavour:<15s} {flavours[flavour]:7d}  {100.0 * flavours[flavour] / cells:6.2f} %")
-    print(f"SLVT share        {100.0 * result['share']:.2f} %  (limit {100.0 * SLVT_LIMIT:.0f} %)")
-    print(f"banned instances  {result['banned_count']}")
-    for master, (count, reason) in sorted(result["banned"].items()):
-        print(f"  {master:<32s} {count:6d}  {reason}")
+        if result["flavours"][flavour]:
+            print(f"  {flavour:<15s} {result['flavours'][flavour]:7d} {result['function'][flavour]:9d} "
+                  f"{result['spare'][flavour]:7d}")
+    print(f"SLVT share        {100.0 * result['share']:.2f} % of all standard cells (limit {100.0 * SLVT_LIMIT:.0f} %), "
+          f"{100.0 * result['function_share']:.2f} % of the function's cells")
+    print(f"banned instances  {result['banned_count']}  ({result['banned_spares']} spare)")
+    for (master, kind), (count, reason) in sorted(result["banned"].items()):
+        print(f"  {master:<32s} {kind:<8s} {count:6d}  {reason}")
 
     for failure in result["failures"]:
         print(f"FAIL: {failure}")
