@@ -13,6 +13,9 @@ import sys
 import tomllib
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from spare_cells import CONFIG, Spares, def_components, lef_sizes, spare_modules  # noqa: E402
+
 MICRONS = 1000.0
 ORIENTATIONS = {"N": ("R0", "west"), "FN": ("MY", "east"), "S": ("R180", "east"), "FS": ("MX", "west")}
 CORNERS = (("slow", "SS"), ("fast", "FF"))
@@ -292,8 +295,8 @@ def macro_table(components, macros, core, run):
     return rst_table(title, header, [row for _, _, row in sorted(rows)])
 
 
-def strip_table(components, lefs, macro_names, core, run):
-    """Standard-cell density in the vertical strips between macro edges."""
+def strip_table(components, lefs, macro_names, core, spares, run):
+    """Standard-cell density in the vertical strips between macro edges, spare cells apart."""
     pattern = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s+.*\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
     macros, cells = [], []
     for line in components:
@@ -308,7 +311,7 @@ def strip_table(components, lefs, macro_names, core, run):
             name = match[1].replace("\\", "").removesuffix(".g_macro.u_macro")
             macros.append((name, x, x + width, y, y + height))
         elif not match[2].startswith(PHYSICAL_PREFIXES):
-            cells.append((x + width / 2, width * height))
+            cells.append((x + width / 2, width * height, spares.is_spare(match[1])))
     if not cells:
         fail("no placed standard cell in the DEF")
 
@@ -319,17 +322,21 @@ def strip_table(components, lefs, macro_names, core, run):
         inside = [macro for macro in macros if min(right, macro[2]) > max(left, macro[1])]
         blocked = sum((min(right, x1) - max(left, x0)) * (y1 - y0) for _, x0, x1, y0, y1 in inside)
         free = (right - left) * height - blocked
-        area = sum(size for centre, size in cells if left <= centre < right)
+        function = sum(size for centre, size, spare in cells if left <= centre < right and not spare)
+        spare = sum(size for centre, size, spare in cells if left <= centre < right and spare)
         rows.append([f"{left:.3f}", f"{right:.3f}", f"{right - left:.3f}",
-                     ", ".join(macro[0] for macro in inside) or "none",
-                     f"{free:,.0f}", f"{area:,.0f}", f"{100.0 * area / free:.1f}%" if free > 1 else ""])
-    total = sum(size for _, size in cells)
+                     ", ".join(macro[0] for macro in inside) or "none", f"{free:,.0f}", f"{function:,.0f}",
+                     f"{spare:,.1f}", f"{100.0 * (function + spare) / free:.1f}%" if free > 1 else ""])
+    function = sum(size for _, size, spare in cells if not spare)
+    spare = sum(size for _, size, spare in cells if spare)
     free = width * height - sum((x1 - x0) * (y1 - y0) for _, x0, x1, y0, y1 in macros)
-    rows.append(["0.000", f"{width:.3f}", f"{width:.3f}", "whole core", f"{free:,.0f}", f"{total:,.0f}",
-                 f"{100.0 * total / free:.1f}%"])
-    header = ["x from", "x to", "Width", "Macros in the strip", "Free area (um2)", "Cells (um2)", "Density"]
+    rows.append(["0.000", f"{width:.3f}", f"{width:.3f}", "whole core", f"{free:,.0f}", f"{function:,.0f}",
+                 f"{spare:,.1f}", f"{100.0 * (function + spare) / free:.1f}%"])
+    header = ["x from", "x to", "Width", "Macros in the strip", "Free area (um2)", "Function (um2)", "Spare (um2)",
+              "Density"]
     return rst_table(f"Standard-cell density by strip between macro edges, core coordinates (um), "
-                     f"without fill, tap and decap cells, run {run}", header, rows)
+                     f"without fill, tap and decap cells, with the spare cells counted apart and in the density, "
+                     f"run {run}", header, rows)
 
 
 # ---------------------------------------------------------------------------
@@ -426,7 +433,7 @@ def budget_table(sdc_path, limits_path, run):
 # Scan chains
 # ---------------------------------------------------------------------------
 
-def chain_tables(netlist_path, macros, macro_names, run):
+def chain_tables(netlist_path, macros, macro_names, spares, run):
     ports, instances, aliases = verilog_netlist(netlist_path)
     drivers = {}
     loads = collections.defaultdict(list)
@@ -471,9 +478,13 @@ def chain_tables(netlist_path, macros, macro_names, run):
             net = connections[entry]
             passed += 1
 
-    scan_flops = {name for name, (cell, connections) in instances.items() if "SI" in connections}
-    flops = {name for name, (cell, connections) in instances.items()
-             if "CLK" in connections and "GCLK" not in macros[cell]["pins"] and cell not in macro_names}
+    # Spare flops are tied off and on no chain, so they are counted apart.
+    scan_flops = {name for name, (cell, connections) in instances.items()
+                  if "SI" in connections and not spares.is_spare(name)}
+    all_flops = {name for name, (cell, connections) in instances.items()
+                 if "CLK" in connections and "GCLK" not in macros[cell]["pins"] and cell not in macro_names}
+    flops = {name for name in all_flops if not spares.is_spare(name)}
+    spare_flops = len(all_flops - flops)
     following = {}
     buffers = {}
     for flop in scan_flops:
@@ -524,8 +535,8 @@ def chain_tables(netlist_path, macros, macro_names, run):
                       header, rows)
     outside = sorted(flops - chained)
     outside_rows = [[name, instances[name][0]] for name in outside]
-    lines += rst_table(f"Flip-flops outside the chains, {len(outside)} of {len(flops):,}, run {run}",
-                       ["Instance", "Cell"], outside_rows)
+    lines += rst_table(f"Flip-flops outside the chains, {len(outside)} of {len(flops):,}, without the "
+                       f"{spare_flops:,} spare flops, run {run}", ["Instance", "Cell"], outside_rows)
     return lines
 
 
@@ -561,6 +572,115 @@ def clock_table(path, run):
 
 
 # ---------------------------------------------------------------------------
+# Spare modules
+# ---------------------------------------------------------------------------
+
+VT_NAMES = {"L": "LVT", "SL": "SLVT", "R": "RVT"}
+POOLS = ("dense", "base", "reach")
+
+
+def read_spare_list(path, spares):
+    """Pool and logic threshold of each module in the insertion's list, by the columns that its header names."""
+    listing = {}
+    columns = None
+    for number, line in enumerate(open(path, encoding="utf-8"), 1):
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "#":
+            if columns is None and "module" in words and "pool" in words and "vt" in words:
+                columns = words[1:]
+            continue
+        if columns is None:
+            fail(f"{path}:{number}: module line ahead of a header naming module, pool and vt")
+        if len(words) != len(columns):
+            fail(f"{path}:{number}: {len(words)} fields, the header names {len(columns)}")
+        fields = dict(zip(columns, words))
+        name, vt = fields["module"], fields["vt"]
+        if not re.fullmatch(rf"{re.escape(spares.prefix)}\d{{3,}}", name) or vt not in VT_NAMES:
+            fail(f"{path}:{number}: unparsed module line: {line.strip()}")
+        if name in listing:
+            fail(f"{path}:{number}: {name} listed twice")
+        listing[name] = {"pool": fields["pool"], "vt": VT_NAMES[vt]}
+    if not listing:
+        fail(f"no spare module in {path}")
+    return listing
+
+
+def spare_tables(components, sizes, macro_names, spares, listing, run):
+    modules = spare_modules(components, spares, sizes)
+    if not modules:
+        fail(f"the DEF holds no instance named {spares.prefix}*")
+    placed = {module.name for module in modules}
+    if placed != set(listing):
+        only_placed = sorted(placed - set(listing))
+        only_listed = sorted(set(listing) - placed)
+        fail(f"the DEF and the spare list differ: {len(only_placed)} modules only placed {only_placed[:3]}, "
+             f"{len(only_listed)} only listed {only_listed[:3]}")
+    cell_area = 0.0
+    for component in components:
+        if component.master in macro_names or component.master.startswith(PHYSICAL_PREFIXES):
+            continue
+        if component.master not in sizes:
+            fail(f"cell {component.master} of {component.name} is in no LEF")
+        width, height = sizes[component.master]
+        cell_area += width * height
+
+    # Modules by pool
+    pools = [pool for pool in POOLS if any(listing[name]["pool"] == pool for name in placed)]
+    pools += sorted({entry["pool"] for entry in listing.values()} - set(pools))
+    rows = []
+    for pool, members in [(pool, [module for module in modules if listing[module.name]["pool"] == pool])
+                          for pool in pools] + [("all", modules)]:
+        area = sum(module.area for module in members)
+        rows.append([pool, len(members), sum(module.flavours("logic") == ["SLVT"] for module in members),
+                     f"{sum(len(module.cells) for module in members):,}",
+                     sum(sum(module.counts("flop").values()) for module in members),
+                     f"{area:.1f}", f"{100.0 * area / cell_area:.2f}%"])
+    summary = rst_table(f"Spare modules by pool, with their share of the {cell_area:,.0f} um2 of standard cells "
+                        f"without fill, tap and decap cells, run {run}",
+                        ["Pool", "Modules", "SLVT logic", "Cells", "Flops", "Area (um2)", "Share"], rows)
+
+    # Content of a module
+    found = collections.defaultdict(collections.Counter)
+    flavours = collections.defaultdict(set)
+    kinds = {}
+    for module in modules:
+        for kind in ("logic", "flop", "tie"):
+            for (base, flavour), count in module.counts(kind).items():
+                found[base][module.name] += count
+                flavours[base].add(flavour)
+                kinds[base] = kind
+    order = [base for base, _ in spares.mix] + sorted(base for base in found if base not in dict(spares.mix))
+    rows = []
+    for base in order:
+        counts = collections.Counter(found[base][module.name] for module in modules)
+        usual, holding = counts.most_common(1)[0]
+        rows.append([base, kinds.get(base, "missing"), usual, ", ".join(sorted(flavours[base])) or "none",
+                     f"{holding} of {len(modules)}"])
+    summary += rst_table(f"Cells of a spare module, the usual count and the modules that hold it, run {run}",
+                         ["Cell", "Kind", "Count", "Threshold", "Modules"], rows)
+
+    # Every module
+    rows = []
+    for module in modules:
+        x1, y1, _x2, _y2 = module.box
+        logic = "/".join(module.flavours("logic")) or "none"
+        notes = module.differences(spares.mix)
+        if logic != listing[module.name]["vt"]:
+            notes.append(f"logic listed as {listing[module.name]['vt']}")
+        for kind in ("flop", "tie"):
+            if module.flavours(kind) not in ([], ["LVT"]):
+                notes.append(f"{kind} cells {'/'.join(module.flavours(kind))}")
+        rows.append([module.name, listing[module.name]["pool"], f"{x1:.3f}", f"{y1:.3f}", module.rows, logic,
+                     len(module.cells), f"{module.area:.2f}", ", ".join(notes) or "none"])
+    places = rst_table(f"Spare modules, lower-left corner of each module's cells in die coordinates (um), "
+                       f"run {run}",
+                       ["Module", "Pool", "x", "y", "Rows", "Logic", "Cells", "Area (um2)", "Departures"], rows)
+    return summary, places
+
+
+# ---------------------------------------------------------------------------
 # Main
 # ---------------------------------------------------------------------------
 
@@ -580,6 +700,8 @@ def main():
     parser.add_argument("--arrivals", required=True, help="clock arrivals written by scripts/clock_arrivals.tcl")
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEF files")
     parser.add_argument("--macros", nargs="+", required=True, help="macro names")
+    parser.add_argument("--spare-list", required=True, help="module list written by the spare insertion")
+    parser.add_argument("--config", default=CONFIG, help="layout settings that name the spare prefix and mix")
     parser.add_argument("--run", required=True, help="name of the run, as in the run table")
     parser.add_argument("--out", type=Path, required=True, help="folder for the tables")
     arguments = parser.parse_args()
@@ -593,21 +715,29 @@ def main():
     core = def_core(header)
     pins = def_pins(pins_text)
     macros = {name: lefs[name] for name in arguments.macros}
+    spares = Spares(arguments.config, mix=True)
     run = arguments.run
-    arguments.out.mkdir(parents=True, exist_ok=True)
 
+    # Every table is made before any is written, so a failure leaves the folder as it was.
     final_def = Path(arguments.def_file).name
-    write(arguments.out / "pins_by_edge.rst", pins_table(pins, die, run), [final_def], run)
-    write(arguments.out / "supply_pins.rst", supply_table(pins, die, run), [final_def], run)
-    write(arguments.out / "macro_places.rst", macro_table(components, macros, core, run), [final_def], run)
-    write(arguments.out / "macro_strips.rst", strip_table(components, lefs, arguments.macros, core, run),
-          [final_def], run)
-    write(arguments.out / "port_budgets.rst", budget_table(arguments.sdc, arguments.limits, run),
-          [Path(arguments.sdc).name, Path(arguments.limits).name], run)
-    write(arguments.out / "scan_chains.rst", chain_tables(arguments.netlist, lefs, arguments.macros, run),
-          [Path(arguments.netlist).name], run)
-    write(arguments.out / "clock_arrivals.rst", clock_table(arguments.arrivals, run),
-          [Path(arguments.arrivals).name], run)
+    summary, places = spare_tables(def_components(arguments.def_file), lef_sizes(arguments.lef), arguments.macros,
+                                   spares, read_spare_list(arguments.spare_list, spares), run)
+    tables = [
+        ("pins_by_edge.rst", pins_table(pins, die, run), [final_def]),
+        ("supply_pins.rst", supply_table(pins, die, run), [final_def]),
+        ("macro_places.rst", macro_table(components, macros, core, run), [final_def]),
+        ("macro_strips.rst", strip_table(components, lefs, arguments.macros, core, spares, run), [final_def]),
+        ("spare_summary.rst", summary, [final_def, Path(arguments.spare_list).name]),
+        ("spare_modules.rst", places, [final_def, Path(arguments.spare_list).name]),
+        ("port_budgets.rst", budget_table(arguments.sdc, arguments.limits, run),
+         [Path(arguments.sdc).name, Path(arguments.limits).name]),
+        ("scan_chains.rst", chain_tables(arguments.netlist, lefs, arguments.macros, spares, run),
+         [Path(arguments.netlist).name]),
+        ("clock_arrivals.rst", clock_table(arguments.arrivals, run), [Path(arguments.arrivals).name]),
+    ]
+    arguments.out.mkdir(parents=True, exist_ok=True)
+    for name, lines, sources in tables:
+        write(arguments.out / name, lines, sources, run)
 
 
 if __name__ == "__main__":
