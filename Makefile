@@ -361,6 +361,10 @@ test-checks: test-handoff-checks
 	$(PYTHON) scripts/compliance_table.py --stage synthesis=tests/cases/compliance_good.v \
 	    --stage placement=tests/cases/compliance_spare_placed.v --stage final=tests/cases/compliance_spare_placed.v \
 	    --work $(COMPLIANCE_OUT)/cases --out $(COMPLIANCE_OUT)/cases/spare_good.rst
+	! $(PYTHON) scripts/spare_list.py tests/cases/spare_misnamed.def --lef $(CELL_LEFS) \
+	    --out $(COMPLIANCE_OUT)/cases/spare_misnamed.v 2> $(COMPLIANCE_OUT)/cases/spare_misnamed.log
+	grep -q "spare_01_nand2x1_0 is not named" $(COMPLIANCE_OUT)/cases/spare_misnamed.log
+	$(PYTHON) scripts/spare_list.py tests/cases/spare_modules.def --lef $(CELL_LEFS) --out $(COMPLIANCE_OUT)/cases/spare_modules.v
 
 ci: check-bench test-checks place equiv early compliance-placed check-floorplan
 
