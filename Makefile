@@ -326,7 +326,9 @@ check-bench:
 # Each own check is seen failing on its bad case and passing on its good one
 test-checks: test-handoff-checks
 	! $(PYTHON) scripts/check_clock.py tests/cases/clock_report_bad.rpt
-	! $(PYTHON) scripts/check_compliance.py tests/cases/compliance_bad.v
+	mkdir -p $(COMPLIANCE_OUT)
+	! $(PYTHON) scripts/check_compliance.py tests/cases/compliance_bad.v > $(COMPLIANCE_OUT)/bad.log
+	grep -q "FAIL: 4 banned instances" $(COMPLIANCE_OUT)/bad.log
 	$(PYTHON) scripts/check_compliance.py tests/cases/compliance_good.v
 	! $(PYTHON) scripts/check_floorplan.py --config tests/cases/floorplan_bad.mk \
 	    --floorplan tests/cases/floorplan_bad.def --placed tests/cases/floorplan_bad.def --lef $(CELL_LEFS)
@@ -343,7 +345,8 @@ test-checks: test-handoff-checks
 	    status=$$?; cat $(COMPLIANCE_OUT)/cases/missing.log; test $$status -eq 1
 	grep -q "eco: no file tests/cases/missing_eco.odb" $(COMPLIANCE_OUT)/cases/missing.log
 	! $(PYTHON) scripts/compliance_table.py --stage synthesis=tests/cases/compliance_bad.v \
-	    --work $(COMPLIANCE_OUT)/cases --out $(COMPLIANCE_OUT)/cases/banned.rst
+	    --work $(COMPLIANCE_OUT)/cases --out $(COMPLIANCE_OUT)/cases/banned.rst > $(COMPLIANCE_OUT)/cases/banned.log
+	grep -q "FAIL: synthesis: 4 banned instances" $(COMPLIANCE_OUT)/cases/banned.log
 	$(PYTHON) scripts/compliance_table.py --stage synthesis=tests/cases/compliance_good.v \
 	    --optional eco=tests/cases/missing_eco.odb --work $(COMPLIANCE_OUT)/cases --out $(COMPLIANCE_OUT)/cases/good.rst
 	! $(PYTHON) scripts/check_compliance.py tests/cases/compliance_spare_banned.v > $(COMPLIANCE_OUT)/cases/spare_banned.log
