@@ -11,7 +11,8 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from cell_rules import is_physical, split_name  # noqa: E402
-from spare_cells import CONFIG, Spares, cell_kind, def_components  # noqa: E402
+from check_compliance import read_design  # noqa: E402
+from spare_cells import CONFIG, Spares, cell_kind  # noqa: E402
 
 LANE = re.compile(r"(u_lane\w*|g_lane\w*\[\d+\])")
 KINDS = ("logic", "flop", "tie")
@@ -28,14 +29,6 @@ def lef_areas(paths):
             elif macro and len(words) >= 4 and words[0] == "SIZE":
                 areas[macro] = float(words[1]) * float(words[3])
     return areas
-
-
-def netlist_instances(path):
-    """(master, instance) pairs of a flat Verilog netlist."""
-    pattern = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$\[\]]*)\s*\(", re.M)
-    text = open(path, encoding="utf-8", errors="replace").read()
-    skip = {"module", "input", "output", "inout", "wire", "assign"}
-    return [(master, name.lstrip("\\")) for master, name in pattern.findall(text) if master not in skip]
 
 
 def unit_of(instance):
@@ -58,10 +51,7 @@ def main():
 
     areas = lef_areas(arguments.lef)
     spares = Spares(arguments.config)
-    if arguments.design.endswith(".def"):
-        instances = [(component.master, component.name) for component in def_components(arguments.design)]
-    else:
-        instances = netlist_instances(arguments.design)
+    instances = read_design(arguments.design)
     if not instances:
         raise SystemExit(f"error: no instance found in {arguments.design}")
 
