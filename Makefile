@@ -295,6 +295,7 @@ image:
 INTEGRATION_OUT := build/integration
 TABLE_RUN       ?= First sign-off
 TABLE_RESULTS   ?= $(ECO_RESULTS)
+TABLE_SPARES    ?= $(REPORTS)/3_3_spares.txt
 STA             ?= sta
 tables:
 	mkdir -p $(INTEGRATION_OUT)
@@ -306,7 +307,7 @@ tables:
 	$(PYTHON) scripts/integration_tables.py --def $(TABLE_RESULTS)/6_final.def --netlist $(TABLE_RESULTS)/6_final.v \
 	    --sdc $(TABLE_RESULTS)/6_final.sdc --limits signoff/$(DESIGN).limits.toml \
 	    --arrivals $(INTEGRATION_OUT)/clock_arrivals.tsv --lef $(CELL_LEFS) --macros $(MACRO_NAMES) \
-	    --run "$(TABLE_RUN)" --out doc/tables
+	    --spare-list $(TABLE_SPARES) --run "$(TABLE_RUN)" --out doc/tables
 
 # Hold buffers of the placed, tree and global-route databases by load class and chain
 HOLD_OUT    := build/hold_buffers
@@ -513,13 +514,18 @@ $(HANDOFF_WORK)/final_odb.txt: handoff-source
 $(HANDOFF)/$(DESIGN).gds: $(HANDOFF_WORK)/final_odb.txt $(FINAL_ODB_GDS) $(FINAL_ODB)
 	cp $(FINAL_ODB_GDS) $@
 
+# The netlist opens with the spare modules, each with its place and cells.
 $(HANDOFF_LEF) $(HANDOFF_NETLISTS) $(HANDOFF_SPEFS) &: $(FINAL_ODB) $(HANDOFF_WORK)/final_odb.txt \
-                                                       flow/scripts/handoff_views.tcl | tools-layout
+                                                       flow/scripts/handoff_views.tcl $(FINAL_ODB:.odb=.def) \
+                                                       scripts/spare_list.py | tools-layout
 	mkdir -p $(HANDOFF_WORK)
 	rm -f $(HANDOFF_LEF) $(HANDOFF_NETLISTS) $(HANDOFF_SPEFS)
+	$(PYTHON) scripts/spare_list.py $(FINAL_ODB:.odb=.def) --lef $(CELL_LEFS) --out $(HANDOFF_WORK)/spare_modules.v
 	$(HANDOFF_ENVIRONMENT) HANDOFF_CORNERS="$(HANDOFF_CORNERS)" RCX_RULES=$(KIT)/rcx_patterns.rules \
 	    $(LAYOUT_RUN) flow/scripts/handoff_views.tcl > $(HANDOFF_WORK)/views.log 2>&1 \
 	    || (tail -20 $(HANDOFF_WORK)/views.log; exit 1)
+	cat $(HANDOFF_WORK)/spare_modules.v $(HANDOFF)/$(DESIGN).v > $(HANDOFF_WORK)/$(DESIGN).v
+	mv $(HANDOFF_WORK)/$(DESIGN).v $(HANDOFF)/$(DESIGN).v
 
 # Each mode's constraints are written out on the final netlist, with the port
 # delays' reference pins found, so that they read without the sign-off helper.
