@@ -145,7 +145,7 @@ $(FINAL_GDS): $(FINAL_DEF)
 
 final: eco
 	$(MAKE) --no-print-directory $(FINAL_DEF)
-	cat $(ECO_REPORTS)/6_final_timing.rpt
+	cat $(ECO_REPORTS)/6_final_timing.rpt $(ECO_REPORTS)/6_final_llr_beat.rpt
 	$(PYTHON) scripts/check_compliance.py $(FINAL_DEF)
 
 gds: final
