@@ -207,9 +207,15 @@ compliance-placed:
 	$(PYTHON) scripts/check_compliance.py $(NETLIST)
 	$(PYTHON) scripts/check_compliance.py $(PLACED_DEF)
 
+# The spares of the final DEF are held to the placed ones where that DEF exists
+# (after make gds), or wherever CHECK_FINAL names one. The insertion's list of
+# modules is held to the placed modules where it exists.
+CHECK_FINAL  ?= $(wildcard $(CHECK_RESULTS)/6_final.def)
+CHECK_SPARES ?= $(wildcard $(REPORTS)/3_3_spares.txt)
 check-floorplan:
 	$(PYTHON) scripts/check_floorplan.py --config flow/config.mk --floorplan $(RESULTS)/2_floorplan.def \
-	    --placed $(CHECK_PLACED) --lef $(CELL_LEFS)
+	    --placed $(CHECK_PLACED) $(if $(CHECK_FINAL),--final $(CHECK_FINAL)) \
+	    $(if $(CHECK_SPARES),--spare-list $(CHECK_SPARES)) --lef $(CELL_LEFS)
 
 # ---------------------------------------------------------------------------
 # Compliance of every stage
@@ -324,12 +330,34 @@ check-bench:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
 
 # Each own check is seen failing on its bad case and passing on its good one
+SPARE_CASES_OUT := build/test_checks/spares
 test-checks: test-handoff-checks
 	! $(PYTHON) scripts/check_clock.py tests/cases/clock_report_bad.rpt
 	! $(PYTHON) scripts/check_compliance.py tests/cases/compliance_bad.v
 	$(PYTHON) scripts/check_compliance.py tests/cases/compliance_good.v
+	mkdir -p $(SPARE_CASES_OUT)
 	! $(PYTHON) scripts/check_floorplan.py --config tests/cases/floorplan_bad.mk \
-	    --floorplan tests/cases/floorplan_bad.def --placed tests/cases/floorplan_bad.def --lef $(CELL_LEFS)
+	    --floorplan tests/cases/floorplan_bad.def --placed tests/cases/floorplan_bad.def --lef $(CELL_LEFS) \
+	    > $(SPARE_CASES_OUT)/floorplan_bad.log
+	grep -q "^FAIL  spare settings  *no spare settings" $(SPARE_CASES_OUT)/floorplan_bad.log
+	$(PYTHON) scripts/check_floorplan.py --config tests/cases/spares.mk --floorplan tests/cases/spares_good.def \
+	    --placed tests/cases/spares_good.def --final tests/cases/spares_good.def \
+	    --spare-list tests/cases/spares_good.txt --lef $(CELL_LEFS) > $(SPARE_CASES_OUT)/spares_good.log; test $$? -eq 1
+	! grep -E "^FAIL  (spare|scan enable)" $(SPARE_CASES_OUT)/spares_good.log
+	test $$(grep -c "^PASS  spare" $(SPARE_CASES_OUT)/spares_good.log) -eq 19
+	grep -q "^FAIL  scan chains .* for 9 chains" $(SPARE_CASES_OUT)/spares_good.log
+	! grep -q "scan flops in no chain" $(SPARE_CASES_OUT)/spares_good.log
+	! $(PYTHON) scripts/check_floorplan.py --config tests/cases/spares.mk --floorplan tests/cases/spares_bad.def \
+	    --placed tests/cases/spares_bad.def --spare-list tests/cases/spares_bad.txt --lef $(CELL_LEFS) \
+	    > $(SPARE_CASES_OUT)/spares_bad.log
+	! $(PYTHON) scripts/check_floorplan.py --config tests/cases/spares.mk --floorplan tests/cases/spares_good.def \
+	    --placed tests/cases/spares_good.def --final tests/cases/spares_bad_final.def --lef $(CELL_LEFS) \
+	    > $(SPARE_CASES_OUT)/spares_bad_final.log
+	for case in spares_bad spares_bad_final; do \
+	    grep -v "^#" tests/cases/$$case.expect | while read -r line; do \
+	        grep -qE -- "$$line" $(SPARE_CASES_OUT)/$$case.log || { echo "error: $$case.log lacks $$line"; exit 1; }; \
+	    done || exit 1; \
+	done
 	rm -rf $(COMPLIANCE_OUT)/cases && mkdir -p $(COMPLIANCE_OUT)/cases
 	$(PYTHON) scripts/compliance_table.py --stage synthesis=tests/cases/compliance_good.v \
 	    --stage placement=tests/cases/compliance_unparsed.v --work $(COMPLIANCE_OUT)/cases \

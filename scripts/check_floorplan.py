@@ -5,8 +5,11 @@
 
 import argparse
 import collections
+import math
 import re
 import sys
+
+import numpy
 
 UTILIZATION = 52.0
 UTILIZATION_TOLERANCE = 1.0
@@ -25,6 +28,17 @@ FACING_PAIRS = [("u_gram_bank1", "u_gram_bank0"), ("u_cavity_mean", "u_cavity_va
                 ("u_post_mean", "u_post_var"), ("u_prior_mean", "u_prior_prec")]
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 THROUGH = re.compile(r"^(BUFx|INVx|CKINVDCx|HB)")
+
+SPARE_SETTINGS = ("SPARE_PREFIX", "SPARE_LOGIC", "SPARE_FLOPS", "SPARE_TIE_FANOUT", "SPARE_REACH")
+SPARE_NAME = re.compile(r"(?P<module>\d{3})_(?P<kind>[a-z0-9]+)_(?P<index>\d+)")
+SPARE_HIGH = re.compile(r"^(NOR|OR|OAI|OA)\d")
+SPARE_TIES = {"high": "TIEHIx1", "low": "TIELOx1"}
+SPARE_FLAVOURS = {"L": "LVT", "SL": "SLVT"}
+ROW_ORIENTATIONS = {"N": ("N", "FN"), "FS": ("FS", "S"), "S": ("S", "FS"), "FN": ("FN", "N")}
+MASTER = re.compile(r"^(?P<base>\w+?)_ASAP7_75t_(?P<flavour>SL|L|R)$")
+# A module is about 11 um of row over four adjacent rows, 2.8 um of each. The
+# width bound leaves room for a module whose rows are filled unevenly.
+SPARE_CLUSTER = (8.0, 4 * ROW_HEIGHT)
 
 
 # ---------------------------------------------------------------------------
@@ -66,7 +80,7 @@ def def_sections(path):
     statement = []
     for line in open(path, encoding="utf-8", errors="replace"):
         words = line.split()
-        if not words:
+        if not words or words[0].startswith("#"):
             continue
         if section is None:
             if words[0] in ("COMPONENTS", "PINS", "BLOCKAGES", "NETS", "SPECIALNETS"):
@@ -76,6 +90,9 @@ def def_sections(path):
             continue
         if words[0] == "END" and words[1:2] == [section]:
             section = None
+            continue
+        # Supply wiring is never read, and it is most of a routed DEF
+        if section == "SPECIALNETS":
             continue
         statement += words
         if statement[-1] == ";":
@@ -89,6 +106,7 @@ class Design:
         header, sections = def_sections(path)
         self.units = 1000.0
         self.rows = []
+        self.sites = {}
         for words in header:
             if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
                 self.units = float(words[3])
@@ -98,6 +116,7 @@ class Design:
             elif words[0] == "ROW":
                 x, y, count, step = float(words[3]), float(words[4]), int(words[7]), float(words[11])
                 self.rows.append((x / self.units, y / self.units, (x + count * step) / self.units))
+                self.sites.setdefault(int(y), []).append((int(x), int(x + count * step), int(step), words[5]))
         if not self.rows:
             raise SystemExit(f"error: {path}: no rows")
         self.core = [min(row[0] for row in self.rows), min(row[1] for row in self.rows),
@@ -109,11 +128,12 @@ class Design:
             name, master = words[1], words[2]
             if master not in masters:
                 raise SystemExit(f"error: {path}: no LEF for {master}")
-            place = None
+            place = status = None
             for index, word in enumerate(words):
                 if word in ("PLACED", "FIXED", "FIRM") and words[index + 1] == "(":
                     place = (float(words[index + 2]) / self.units, float(words[index + 3]) / self.units, words[index + 5])
-            self.components[name] = {"master": master, "place": place}
+                    status = word
+            self.components[name] = {"master": master, "place": place, "status": status}
 
         self.pins = {}
         for words in sections["PINS"]:
@@ -131,8 +151,12 @@ class Design:
         for words in sections["BLOCKAGES"]:
             if words[1] != "PLACEMENT":
                 continue
-            numbers = [float(word) / self.units for word in words if re.fullmatch(r"-?\d+", word)]
-            self.blockages.append({"soft": "SOFT" in words, "box": numbers[:4]})
+            if "POLYGON" in words or "RECT" not in words:
+                raise SystemExit(f"error: {path}: unread placement blockage {' '.join(words[:12])}")
+            for index, word in enumerate(words):
+                if word == "RECT":
+                    numbers = [float(words[index + offset]) / self.units for offset in (2, 3, 6, 7)]
+                    self.blockages.append({"soft": "SOFT" in words, "box": numbers})
 
         self.nets = {}
         self.net_of = {}
@@ -155,6 +179,10 @@ class Design:
         if orientation in ("E", "W", "FE", "FW"):
             width, height = height, width
         return [x, y, x + width, y + height]
+
+    def centre(self, name):
+        box = self.box(name)
+        return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
 
     def direction(self, instance, pin):
         """Direction as seen from the net: a port's input drives it, a port's output loads it."""
@@ -187,8 +215,8 @@ class Report:
 
 def read_config(path):
     settings = {}
-    for line in open(path):
-        match = re.match(r"^\s*(?:export\s+)?(\w+)\s*\??=\s*(.*?)\s*$", line)
+    for line in re.sub(r"\\\n", " ", open(path).read()).splitlines():
+        match = re.match(r"^\s*(?:export\s+)?(\w+)\s*\??=\s*(.*?)\s*$", line.split("#")[0])
         if match:
             settings[match[1]] = match[2]
     return settings
@@ -368,9 +396,11 @@ def scan_targets(design, net):
     return found
 
 
-def check_scan(report, design):
+def check_scan(report, design, prefix):
+    # Spare flops are tied off and belong to no chain, so they are held by the spare items instead.
+    spares = {name for name in design.components if prefix and name.startswith(prefix)}
     flops = {name: component["master"] for name, component in design.components.items()
-             if component["master"].startswith(("DFF", "SDF"))}
+             if component["master"].startswith(("DFF", "SDF")) and name not in spares}
     roots = {}
     for name in flops:
         source = trace_source(design, name, "CLK", True)
@@ -404,6 +434,8 @@ def check_scan(report, design):
                 if pin != f"scan_out[{index}]":
                     faults.append(f"chain {index} ends on {pin}")
                 break
+            if instance in spares:
+                faults.append(f"chain {index} holds the spare {instance}")
             members.append(instance)
             in_chain[instance] += 1
             net = design.net_of.get((instance, "QN"))
@@ -434,8 +466,10 @@ def check_scan(report, design):
     if any(count > 1 for count in in_chain.values()):
         faults.append("a flop sits in two chains")
     summary = ", ".join(f"{clock} {lengths[clock]}" for clock in SCAN_CHAINS)
+    spare_flops = sum(design.components[name]["master"].startswith(("DFF", "SDF")) for name in spares)
     report.item("scan chains", not faults, "; ".join(faults[:6]) or
-                f"{len(scan)} scan flops, {len(first_stages)} synchronizer first stages left out; lengths {summary}")
+                f"{len(scan)} scan flops, {len(first_stages)} synchronizer first stages and {spare_flops} spare flops "
+                f"left out; lengths {summary}")
 
     # Scan enable tree
     enable_faults = []
@@ -459,6 +493,452 @@ def check_scan(report, design):
                 pending.append(design.net_of.get((instance, "Y")))
     report.item("scan enable tree", not enable_faults, "; ".join(enable_faults) or
                 f"scan_en port net fanout {fanout}, {tree_nets} nets in its tree, widest {widest}")
+
+
+# ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+
+def read_spare_settings(settings, masters):
+    """Spare settings with the content of one module, or the reason they can't be used."""
+    missing = [name for name in SPARE_SETTINGS if not settings.get(name)]
+    if len(missing) == len(SPARE_SETTINGS):
+        return None, "no spare settings"
+    if missing:
+        return None, f"no {', '.join(missing)}"
+    spare = {"prefix": settings["SPARE_PREFIX"], "dense units": settings.get("SPARE_DENSE_UNITS", "").split()}
+    for key, role in (("SPARE_LOGIC", "logic"), ("SPARE_FLOPS", "flop")):
+        words = settings[key].split()
+        if not words or len(words) % 2 or not all(word.isdigit() for word in words[1::2]):
+            return None, f"{key} is not pairs of cell and count"
+        spare[role] = [(base, int(count)) for base, count in zip(words[0::2], words[1::2])]
+    try:
+        spare["fanout"] = int(settings["SPARE_TIE_FANOUT"])
+        spare["reach"] = float(settings["SPARE_REACH"])
+        spare["dense pitch"] = float(settings.get("SPARE_DENSE_PITCH", "0"))
+    except ValueError:
+        return None, "SPARE_TIE_FANOUT, SPARE_REACH or SPARE_DENSE_PITCH is not a number"
+    if spare["fanout"] < 1 or spare["reach"] <= 0:
+        return None, "SPARE_TIE_FANOUT and SPARE_REACH must be positive"
+
+    # Content of a module: (kind, index) -> (base, role), tie cells by the loads they carry
+    content, loads = {}, {"high": 0, "low": 0}
+    for role in ("logic", "flop"):
+        for base, count in spare[role]:
+            master = masters.get(f"{base}_ASAP7_75t_L")
+            if master is None:
+                return None, f"no LEF for {base}_ASAP7_75t_L"
+            inputs = [pin for pin, direction in master["pins"].items() if direction == "INPUT"]
+            loads[tie_value(base, role)] += count * len(inputs)
+            for index in range(count):
+                content[(base.lower(), index)] = (base, role)
+    for value, base in SPARE_TIES.items():
+        for index in range(math.ceil(loads[value] / spare["fanout"])):
+            content[(base.lower(), index)] = (base, "tie")
+    spare["content"] = content
+    spare["loads"] = loads
+    return spare, ""
+
+
+def tie_value(base, role):
+    return "high" if role == "logic" and SPARE_HIGH.match(base) else "low"
+
+
+def role_of(base):
+    if base.startswith(("DFF", "SDF")):
+        return "flop"
+    return "tie" if base.startswith(("TIEHI", "TIELO")) else "logic"
+
+
+class Spares:
+    """Spare instances of a design by module."""
+
+    def __init__(self, design, spare):
+        self.design = design
+        self.spare = spare
+        self.modules = collections.defaultdict(dict)
+        self.unnamed = []
+        self.cells = {}
+        for name, component in design.components.items():
+            if not name.startswith(spare["prefix"]):
+                continue
+            match = SPARE_NAME.fullmatch(name[len(spare["prefix"]):])
+            if match is None:
+                self.unnamed.append(name)
+                continue
+            module = match["module"]
+            self.modules[module][(match["kind"], int(match["index"]))] = name
+            parts = MASTER.match(component["master"])
+            base, flavour = (parts["base"], parts["flavour"]) if parts else (component["master"], "")
+            self.cells[name] = {"module": module, "base": base, "flavour": flavour, "role": role_of(base)}
+
+    def named(self):
+        return list(self.cells) + self.unnamed
+
+    def of_role(self, *roles):
+        return [name for name, cell in self.cells.items() if cell["role"] in roles]
+
+    def ties(self, module):
+        return {name for name in self.modules[module].values() if self.cells[name]["role"] == "tie"}
+
+
+def listed(faults, limit=6):
+    text = "; ".join(faults[:limit])
+    return text + (f"; and {len(faults) - limit} more" if len(faults) > limit else "")
+
+
+def check_spare_modules(report, spares):
+    content = spares.spare["content"]
+    faults = [f"{name} breaks the naming" for name in spares.unnamed]
+    if not spares.modules:
+        faults.append(f"no spare cells named {spares.spare['prefix']}*")
+    slvt = 0
+    for module, cells in sorted(spares.modules.items()):
+        missing = sorted(set(content) - set(cells))
+        extra = sorted(set(cells) - set(content))
+        if missing:
+            faults.append(f"module {module} lacks {', '.join(f'{kind}_{index}' for kind, index in missing)}")
+        if extra:
+            faults.append(f"module {module} has extra {', '.join(f'{kind}_{index}' for kind, index in extra)}")
+        logic_flavours = set()
+        for key, name in cells.items():
+            if key not in content:
+                continue
+            base, role = content[key]
+            cell = spares.cells[name]
+            if cell["base"] != base:
+                faults.append(f"{name} is {spares.design.components[name]['master']}, {base} planned")
+            elif role == "logic":
+                logic_flavours.add(cell["flavour"])
+            elif cell["flavour"] != "L":
+                faults.append(f"{name} is {spares.design.components[name]['master']}, LVT planned")
+        if len(logic_flavours) > 1 or not logic_flavours <= set(SPARE_FLAVOURS):
+            faults.append(f"module {module} logic in {', '.join(sorted(logic_flavours))}, one of L or SL planned")
+        slvt += logic_flavours == {"SL"}
+    roles = collections.Counter(role for _base, role in content.values())
+    ties = collections.Counter(base for base, role in content.values() if role == "tie")
+    report.item("spare modules", not faults, listed(faults) or
+                f"{len(spares.modules)} modules of {len(content)} cells ({roles['logic']} logic, {roles['flop']} flops, "
+                f"{', '.join(f'{count} {base}' for base, count in sorted(ties.items()))}), {slvt} with SLVT logic")
+
+
+def check_spare_rows(report, spares):
+    design = spares.design
+    faults = []
+    for name in spares.named():
+        component = design.components[name]
+        if component["place"] is None:
+            faults.append(f"{name} unplaced")
+            continue
+        x, y, orientation = component["place"]
+        x, y = round(x * design.units), round(y * design.units)
+        width = round(design.masters[component["master"]]["size"][0] * design.units)
+        rows = [row for row in design.sites.get(y, []) if row[0] <= x and x + width <= row[1]]
+        if not rows:
+            faults.append(f"{name} on no row")
+        elif (x - rows[0][0]) % rows[0][2]:
+            faults.append(f"{name} off the site grid")
+        elif orientation not in ROW_ORIENTATIONS.get(rows[0][3], ()):
+            faults.append(f"{name} in {orientation} on a row in {rows[0][3]}")
+        elif component["status"] != "FIXED":
+            faults.append(f"{name} {component['status']}, not fixed")
+    report.item("spare rows", not faults, listed(faults) or
+                f"{len(spares.named())} spare cells fixed on rows and on the site grid")
+
+
+def check_spare_clusters(report, spares):
+    design = spares.design
+    faults, largest = [], (0.0, 0.0, "")
+    for module, cells in sorted(spares.modules.items()):
+        boxes = [design.box(name) for name in cells.values() if design.components[name]["place"]]
+        if not boxes:
+            continue
+        width = max(box[2] for box in boxes) - min(box[0] for box in boxes)
+        height = max(box[3] for box in boxes) - min(box[1] for box in boxes)
+        if width > SPARE_CLUSTER[0] + 1e-3 or height > SPARE_CLUSTER[1] + 1e-3:
+            faults.append(f"module {module} spans {width:.2f} x {height:.2f} um")
+        if width * height > largest[0] * largest[1]:
+            largest = (width, height, module)
+    report.item("spare clusters", not faults, listed(faults) or
+                f"largest module {largest[2]} {largest[0]:.2f} x {largest[1]:.2f} um, "
+                f"bound {SPARE_CLUSTER[0]:g} x {SPARE_CLUSTER[1]:g} um")
+
+
+def check_spare_keep_outs(report, spares, settings):
+    design = spares.design
+    try:
+        halo = (float(settings["MACRO_ROWS_HALO_X"]), float(settings["MACRO_ROWS_HALO_Y"]))
+    except (KeyError, ValueError):
+        report.item("spare keep-outs", False, "no MACRO_ROWS_HALO_X and MACRO_ROWS_HALO_Y in the settings")
+        return
+    keep_outs = []
+    for name in design.components:
+        if is_macro(design, name) and design.components[name]["place"]:
+            box = design.box(name)
+            keep_outs.append((f"{name} and its halo", [box[0] - halo[0], box[1] - halo[1],
+                                                       box[2] + halo[0], box[3] + halo[1]]))
+    for blockage in design.blockages:
+        kind = "soft" if blockage["soft"] else "hard"
+        keep_outs.append((f"the {kind} blockage at {blockage['box'][0]:.2f} {blockage['box'][1]:.2f}", blockage["box"]))
+    faults = []
+    for name in spares.named():
+        if design.components[name]["place"] is None:
+            continue
+        box = design.box(name)
+        for what, keep_out in keep_outs:
+            if overlap(box[0], box[2], keep_out[0], keep_out[2]) and overlap(box[1], box[3], keep_out[1], keep_out[3]):
+                faults.append(f"{name} in {what}")
+    macros = sum(1 for what, _box in keep_outs if what.endswith("halo"))
+    report.item("spare keep-outs", not faults, listed(faults) or
+                f"no spare in {macros} macros with halos of {halo[0]:g} x {halo[1]:g} um "
+                f"or in {len(design.blockages)} placement blockages")
+
+
+def check_spare_ties(report, spares):
+    design = spares.design
+    faults, counts = [], collections.Counter()
+    for name in spares.of_role("logic", "flop"):
+        cell = spares.cells[name]
+        ties = spares.ties(cell["module"])
+        value = tie_value(cell["base"], cell["role"])
+        for pin, direction in design.masters[design.components[name]["master"]]["pins"].items():
+            if direction != "INPUT":
+                continue
+            net = design.net_of.get((name, pin))
+            driver = design.driver(net) if net else None
+            if net is None:
+                faults.append(f"{name}/{pin} unconnected")
+            elif driver is None or driver[0] not in ties:
+                faults.append(f"{name}/{pin} on {net}, which no tie cell of module {cell['module']} drives")
+            elif spares.cells[driver[0]]["base"] != SPARE_TIES[value]:
+                faults.append(f"{name}/{pin} tied {'low' if value == 'high' else 'high'}, {value} planned")
+            else:
+                counts[value] += 1
+    report.item("spare tie inputs", not faults, listed(faults) or
+                f"{counts['high']} inputs tied high and {counts['low']} low by their own module's tie cells")
+
+
+def check_spare_clocks(report, spares):
+    design = spares.design
+    faults = []
+    flops = spares.of_role("flop")
+    for name in flops:
+        net = design.net_of.get((name, "CLK"))
+        driver = design.driver(net) if net else None
+        if driver is None or driver[0] not in spares.ties(spares.cells[name]["module"]) \
+                or spares.cells[driver[0]]["base"] != SPARE_TIES["low"]:
+            faults.append(f"{name}/CLK on {net or 'no net'}, not tied low in its module")
+    report.item("spare flop clocks", bool(flops) and not faults, listed(faults) or
+                f"{len(flops)} spare flop clocks tied low")
+
+
+def check_spare_outputs(report, spares):
+    design = spares.design
+    faults, open_pins = [], 0
+    for name in spares.of_role("logic", "flop"):
+        for pin, direction in design.masters[design.components[name]["master"]]["pins"].items():
+            if direction != "OUTPUT":
+                continue
+            net = design.net_of.get((name, pin))
+            loads = design.loads(net) if net else []
+            if loads:
+                instance, load_pin = loads[0]
+                faults.append(f"{name}/{pin} drives {len(loads)} pins, such as {instance}/{load_pin}")
+            else:
+                open_pins += 1
+    report.item("spare outputs", not faults, listed(faults) or f"{open_pins} spare outputs drive nothing")
+
+
+def check_spare_fanout(report, spares):
+    design = spares.design
+    limit = spares.spare["fanout"]
+    faults, widest, nets = [], 0, 0
+    for name in spares.of_role("tie"):
+        cell = spares.cells[name]
+        outputs = [pin for pin, direction in design.masters[design.components[name]["master"]]["pins"].items()
+                   if direction == "OUTPUT"]
+        net = design.net_of.get((name, outputs[0])) if outputs else None
+        loads = design.loads(net) if net else []
+        if not loads:
+            faults.append(f"{name} drives nothing")
+            continue
+        nets += 1
+        widest = max(widest, len(loads))
+        if len(loads) > limit:
+            faults.append(f"{net} has {len(loads)} loads")
+        strangers = [instance for instance, _pin in loads
+                     if instance not in spares.cells or spares.cells[instance]["module"] != cell["module"]]
+        if strangers:
+            faults.append(f"{net} also loads {strangers[0]}, outside module {cell['module']}")
+    report.item("spare tie fanout", not faults, listed(faults) or
+                f"{nets} tie nets, at most {widest} loads (limit {limit})")
+
+
+def function_cells(design, spares):
+    return [name for name, component in design.components.items()
+            if component["place"] and name not in spares.cells and not name.startswith(spares.spare["prefix"])
+            and not is_physical(component["master"]) and not is_macro(design, name)]
+
+
+def check_spare_reach(report, spares):
+    """Manhattan distance from every function cell to the nearest spare of each type, centre to centre."""
+    design = spares.design
+    limit = spares.spare["reach"]
+    cells = function_cells(design, spares)
+    centres = numpy.array([design.centre(name) for name in cells])
+    kinds = sorted({base for base, _role in spares.spare["content"].values()})
+    faults, worst = [], {}
+    for base in kinds:
+        names = [name for name, cell in spares.cells.items()
+                 if cell["base"] == base and design.components[name]["place"]]
+        if not names:
+            faults.append(f"no placed spare {base}")
+            continue
+        points = numpy.array([design.centre(name) for name in names])
+        nearest = numpy.full(len(centres), numpy.inf)
+        for start in range(0, len(points), 32):
+            block = points[start:start + 32]
+            distance = numpy.abs(centres[:, :1] - block[:, 0]) + numpy.abs(centres[:, 1:] - block[:, 1])
+            nearest = numpy.minimum(nearest, distance.min(axis=1))
+        far = int(nearest.argmax())
+        worst[base] = (float(nearest[far]), cells[far], centres[far])
+        beyond = int((nearest > limit + 1e-6).sum())
+        if beyond:
+            faults.append(f"{beyond} cells farther than {limit:g} um from every {base}, worst {cells[far]} at "
+                          f"{centres[far][0]:.1f} {centres[far][1]:.1f} ({nearest[far]:.1f} um)")
+    farthest = max(worst.items(), key=lambda item: item[1][0]) if worst else None
+    report.item("spare reach", bool(worst) and not faults, listed(faults) or
+                f"{len(cells)} function cells within {limit:g} um of all {len(kinds)} spare types, worst "
+                f"{farthest[1][0]:.1f} um ({farthest[0]} from {farthest[1][1]})")
+    return worst
+
+
+def note(name, detail):
+    print(f"      {name:<24s} {detail}")
+
+
+def spare_summary(spares, worst, listed_pools):
+    """Mix and distribution of the spares, printed for the floorplan document."""
+    design = spares.design
+    area = sum(design.masters[design.components[name]["master"]]["size"][0] * ROW_HEIGHT for name in spares.cells)
+    cells = function_cells(design, spares)
+    function_area = sum(design.masters[design.components[name]["master"]]["size"][0] * ROW_HEIGHT for name in cells)
+    roles = collections.Counter(cell["role"] for cell in spares.cells.values())
+    note("spare mix", f"{len(spares.modules)} modules, {len(spares.cells)} cells ({roles['logic']} logic, "
+         f"{roles['flop']} flops, {roles['tie']} ties), {area:.1f} um2, "
+         f"{100 * area / max(function_area, 1e-9):.2f} % of the function cells' {function_area:.0f} um2")
+
+    # Pools as the insertion listed them, or else dense where most function cells
+    # within the dense pitch belong to the dense units
+    units = spares.spare["dense units"]
+    pitch = spares.spare["dense pitch"]
+    pools = collections.Counter()
+    if listed_pools:
+        for module, members in spares.modules.items():
+            flavours = {spares.cells[name]["flavour"] for name in members.values()
+                        if spares.cells[name]["role"] == "logic"}
+            pools[(listed_pools.get(module, "unlisted"), "SLVT" if flavours == {"SL"} else "LVT")] += 1
+        note("spare pools", ", ".join(f"{pools[pool, 'LVT'] + pools[pool, 'SLVT']} {pool} "
+                                      f"({pools[pool, 'SLVT']} SLVT)" for pool in sorted({key[0] for key in pools}))
+             + ", as listed by the insertion")
+    elif units and pitch > 0:
+        centres = numpy.array([design.centre(name) for name in cells])
+        dense = numpy.array([name.split(".")[0].split("/")[0] in units for name in cells])
+        for module, members in sorted(spares.modules.items()):
+            placed = [design.centre(name) for name in members.values() if design.components[name]["place"]]
+            if not placed:
+                continue
+            x, y = numpy.mean(placed, axis=0)
+            near = numpy.abs(centres[:, 0] - x) + numpy.abs(centres[:, 1] - y) <= pitch
+            pool = "dense" if near.any() and dense[near].mean() > 0.5 else "base"
+            flavours = {spares.cells[name]["flavour"] for name in members.values()
+                        if spares.cells[name]["role"] == "logic"}
+            pools[(pool, "SLVT" if flavours == {"SL"} else "LVT")] += 1
+        note("spare pools", f"{pools['dense', 'LVT'] + pools['dense', 'SLVT']} modules among the dense units' cells "
+             f"({pools['dense', 'SLVT']} SLVT), {pools['base', 'LVT'] + pools['base', 'SLVT']} elsewhere "
+             f"({pools['base', 'SLVT']} SLVT), by the cells within {pitch:g} um")
+    else:
+        note("spare pools", "no SPARE_DENSE_UNITS or SPARE_DENSE_PITCH, pools not told apart")
+
+    for base in sorted({base for base, _role in spares.spare["content"].values()}):
+        flavours = collections.Counter(SPARE_FLAVOURS.get(cell["flavour"], cell["flavour"])
+                                       for cell in spares.cells.values() if cell["base"] == base)
+        mix = ", ".join(f"{count} {flavour}" for flavour, count in sorted(flavours.items())) or "none"
+        reach = ""
+        if base in worst:
+            distance, name, centre = worst[base]
+            reach = f"; worst reach {distance:5.1f} um from {name} at {centre[0]:.1f} {centre[1]:.1f}"
+        note(f"spare {base}", mix + reach)
+
+
+def check_spare_list(report, spares, path):
+    """The insertion's list of modules against the placed modules: name, lower left, flavour and pool."""
+    design = spares.design
+    prefix = spares.spare["prefix"]
+    faults, pools = [], {}
+    for number, line in enumerate(open(path), 1):
+        words = line.split("#")[0].split()
+        if not words:
+            continue
+        if len(words) != 7 or not words[0].startswith(prefix) or words[3] not in ("dense", "base", "reach") \
+                or words[4] not in SPARE_FLAVOURS:
+            faults.append(f"line {number} unread")
+            continue
+        module = words[0][len(prefix):]
+        pools[module] = words[3]
+        if module not in spares.modules:
+            faults.append(f"{words[0]} not in the DEF")
+            continue
+        names = list(spares.modules[module].values())
+        boxes = [design.box(name) for name in names if design.components[name]["place"]]
+        corner = (min(box[0] for box in boxes), min(box[1] for box in boxes)) if boxes else None
+        if corner is None or abs(corner[0] - float(words[1])) > 1e-3 or abs(corner[1] - float(words[2])) > 1e-3:
+            faults.append(f"{words[0]} listed at {words[1]} {words[2]}, placed at "
+                          f"{'nowhere' if corner is None else f'{corner[0]:.3f} {corner[1]:.3f}'}")
+        flavours = {spares.cells[name]["flavour"] for name in names if spares.cells[name]["role"] == "logic"}
+        if flavours != {words[4]}:
+            faults.append(f"{words[0]} listed in {words[4]}, placed in {', '.join(sorted(flavours))}")
+        if words[4] == "SL" and words[3] != "dense":
+            faults.append(f"{words[0]} has SLVT logic in the {words[3]} pool")
+    faults += [f"{prefix}{module} not listed" for module in sorted(set(spares.modules) - set(pools))]
+    report.item("spare list", bool(pools) and not faults, listed(faults) or
+                f"{len(pools)} modules listed at their places, SLVT logic in the dense pool alone")
+    return pools
+
+
+def check_spares(report, design, spare, settings, placement=True, spare_list=None):
+    spares = Spares(design, spare)
+    listed_pools = check_spare_list(report, spares, spare_list) if spare_list else None
+    check_spare_modules(report, spares)
+    if placement:
+        check_spare_rows(report, spares)
+        check_spare_clusters(report, spares)
+        check_spare_keep_outs(report, spares, settings)
+    check_spare_ties(report, spares)
+    check_spare_clocks(report, spares)
+    check_spare_outputs(report, spares)
+    check_spare_fanout(report, spares)
+    worst = check_spare_reach(report, spares)
+    spare_summary(spares, worst, listed_pools)
+
+
+def place_text(place):
+    return f"{place[0]:.3f} {place[1]:.3f} {place[2]}" if place else "unplaced"
+
+
+def check_spare_final(report, placed, final, prefix):
+    """Every spare stays at its placed master, place and orientation."""
+    before = {name: component for name, component in placed.components.items() if name.startswith(prefix)}
+    after = {name: component for name, component in final.components.items() if name.startswith(prefix)}
+    faults = [f"{name} dropped" for name in sorted(set(before) - set(after))]
+    faults += [f"{name} added" for name in sorted(set(after) - set(before))]
+    for name in sorted(set(before) & set(after)):
+        if before[name]["master"] != after[name]["master"]:
+            faults.append(f"{name} {before[name]['master']} became {after[name]['master']}")
+        elif before[name]["place"] != after[name]["place"]:
+            faults.append(f"{name} moved from {place_text(before[name]['place'])} to {place_text(after[name]['place'])}")
+    report.item("spares kept", bool(before) and not faults, listed(faults) or
+                f"{len(before)} spare cells at their placed master, place and orientation")
 
 
 def check_layers(report, design, settings):
@@ -486,6 +966,8 @@ def main():
     parser.add_argument("--config", required=True, help="layout settings (make syntax)")
     parser.add_argument("--floorplan", required=True, help="DEF after the floorplan")
     parser.add_argument("--placed", required=True, help="DEF after placement")
+    parser.add_argument("--final", help="final DEF, whose spares must match the placed ones")
+    parser.add_argument("--spare-list", help="modules as the spare insertion listed them")
     parser.add_argument("--lef", nargs="+", required=True)
     arguments = parser.parse_args()
 
@@ -498,6 +980,7 @@ def main():
     check_outline(report, floorplan)
     check_macros(report, floorplan)
     check_ports(report, floorplan)
+    del floorplan
 
     print(f"placement {arguments.placed}")
     placed = Design(arguments.placed, masters)
@@ -505,8 +988,28 @@ def main():
     report.item("placed", not unplaced, f"{len(unplaced)} unplaced of {len(placed.components)} instances")
     check_macros(report, placed)
     check_ports(report, placed)
-    check_scan(report, placed)
+
+    # Without the spare settings no spare is left out of the scan items, and the spare items fail.
+    spare, problem = read_spare_settings(settings, masters)
+    report.item("spare settings", spare is not None, problem or
+                f"prefix {spare['prefix']}, {len(spare['content'])} cells a module, tie fanout {spare['fanout']}, "
+                f"reach {spare['reach']:g} um")
+    check_scan(report, placed, spare["prefix"] if spare else None)
     check_layers(report, placed, settings)
+    if spare:
+        check_spares(report, placed, spare, settings, spare_list=arguments.spare_list)
+
+    # Spares keep their place to the end, so rows, clusters and keep-outs hold in the final DEF once
+    # every spare is found where it was placed.
+    if arguments.final:
+        print(f"final {arguments.final}")
+        final = Design(arguments.final, masters)
+        if spare:
+            check_spare_final(report, placed, final, spare["prefix"])
+            del placed
+            check_spares(report, final, spare, settings, placement=False, spare_list=arguments.spare_list)
+        else:
+            report.item("spares kept", False, "no spare settings")
 
     print(f"FLOORPLAN {'FAIL' if report.failures else 'PASS'} ({report.failures} failed)")
     sys.exit(1 if report.failures else 0)
