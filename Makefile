@@ -331,7 +331,7 @@ check-bench:
 
 # Each own check is seen failing on its bad case and passing on its good one
 SPARE_CASES_OUT := build/test_checks/spares
-test-checks: test-handoff-checks
+test-checks: test-handoff-checks tools-sim $(SPARE_CASES_OUT)/asap7_cells.v
 	! $(PYTHON) scripts/check_clock.py tests/cases/clock_report_bad.rpt
 	! $(PYTHON) scripts/check_compliance.py tests/cases/compliance_bad.v
 	$(PYTHON) scripts/check_compliance.py tests/cases/compliance_good.v
@@ -358,6 +358,19 @@ test-checks: test-handoff-checks
 	        grep -qE -- "$$line" $(SPARE_CASES_OUT)/$$case.log || { echo "error: $$case.log lacks $$line"; exit 1; }; \
 	    done || exit 1; \
 	done
+	$(PYTHON) scripts/scan_sim.py tests/cases/scan_spares.v --out $(SPARE_CASES_OUT)/scan_good --config tests/cases/spares.mk \
+	    --chains "clk 1" --models $(SPARE_CASES_OUT)/asap7_cells.v --simulator "$(SIM_COMMAND)"
+	$(PYTHON) scripts/scan_sim.py tests/cases/scan_spares.v --out $(SPARE_CASES_OUT)/scan_counted \
+	    --chains "clk 1" --models $(SPARE_CASES_OUT)/asap7_cells.v --simulator "$(SIM_COMMAND)" --expect fail
+	for case in renamed missing; do \
+	    $(PYTHON) scripts/gate_netlist.py tests/cases/scan_spares.v --edits tests/cases/scan_spare_$$case.edit \
+	        --out $(SPARE_CASES_OUT)/scan_$$case.v || exit 1; \
+	    ! $(PYTHON) scripts/scan_sim.py $(SPARE_CASES_OUT)/scan_$$case.v --out $(SPARE_CASES_OUT)/scan_$$case \
+	        --config tests/cases/spares.mk --chains "clk 1" --models $(SPARE_CASES_OUT)/asap7_cells.v \
+	        --simulator "$(SIM_COMMAND)" > $(SPARE_CASES_OUT)/scan_$$case.log || exit 1; \
+	done
+	grep -q "error: chain 0: holds the spare spare_002_sdfhx1_0" $(SPARE_CASES_OUT)/scan_renamed.log
+	grep -q "error: spare module 001 has no spare_001_sdfhx1_0" $(SPARE_CASES_OUT)/scan_missing.log
 	rm -rf $(COMPLIANCE_OUT)/cases && mkdir -p $(COMPLIANCE_OUT)/cases
 	$(PYTHON) scripts/compliance_table.py --stage synthesis=tests/cases/compliance_good.v \
 	    --stage placement=tests/cases/compliance_unparsed.v --work $(COMPLIANCE_OUT)/cases \
@@ -399,7 +412,7 @@ EQUIV_BUDGET        ?= 900
 EQUIV_ARGUMENTS      = --top $(DESIGN) --rtl "$(RTL_FILES)" --libs "$(SLOW_LIBS)" --macro-libs "$(MACRO_LIBS)" \
                        --stages $(EQUIV_STAGES) --threads $(THREADS) --budget $(EQUIV_BUDGET)
 SCAN_SIM_ARGUMENTS   = --chains "$(SCAN_CHAINS)" --models $(SCAN_SIM_OUT)/asap7_cells.v $(MACRO_MODELS) \
-                       --simulator "$(SIM_COMMAND)"
+                       --simulator "$(SIM_COMMAND)" --config flow/config.mk
 RESET_SIM_ARGUMENTS  = --outputs $(CONTROL_OUTPUTS) --models $(RESET_SIM_OUT)/asap7_cells.v $(MACRO_MODELS) \
                        --simulator "$(SIM_COMMAND)"
 

@@ -19,6 +19,34 @@ BUFFER   = re.compile(r"^(BUFx|HB\d+x)")
 INVERTER = re.compile(r"^(INVx|CKINVDCx)")
 GATE     = re.compile(r"^ICGx")
 OUTPUTS  = {"Y", "Q", "QN", "GCLK", "H", "L", "CON", "SN", "rd_out", "rdata_out"}
+SPARE    = re.compile(r"(?P<module>\d{3})_(?P<kind>[a-z0-9]+)_(?P<index>\d+)")
+SPARE_TIED_PINS = ("CLK", "D", "SI", "SE")
+
+
+def read_settings(path):
+    """Variables of a make file of settings, continuation lines joined."""
+    settings = {}
+    text = re.sub(r"\\\n", " ", open(path).read())
+    for line in text.splitlines():
+        match = re.match(r"^\s*(?:export\s+)?(\w+)\s*\??=\s*(.*?)\s*$", line.split("#")[0])
+        if match:
+            settings[match[1]] = match[2]
+    return settings
+
+
+def spare_flop_plan(settings):
+    """Spare prefix and flop kinds of one module, or (None, {}) without spare settings."""
+    prefix = settings.get("SPARE_PREFIX")
+    if not prefix:
+        return None, {}
+    words = settings.get("SPARE_FLOPS", "").split()
+    if not words or len(words) % 2 or not all(word.isdigit() for word in words[1::2]):
+        raise SystemExit("error: SPARE_FLOPS is not pairs of cell and count")
+    plan = {}
+    for base, count in zip(words[0::2], words[1::2]):
+        for index in range(int(count)):
+            plan[f"{base.lower()}_{index}"] = base
+    return prefix, plan
 
 
 class Instance:
@@ -35,8 +63,9 @@ class Instance:
 
 
 class Netlist:
-    def __init__(self, path):
+    def __init__(self, path, spare_prefix=None):
         self.path = path
+        self.spare_prefix = spare_prefix
         self.text = open(path).read()
         module = re.search(r"^\s*module\s+(\w+)", self.text, re.M)
         if not module:
@@ -72,8 +101,44 @@ class Netlist:
         direction, width = self.ports[name]
         return [f"{name}[{bit}]" for bit in range(width)] if width else [name]
 
+    def is_spare(self, instance):
+        return bool(self.spare_prefix) and instance.name.startswith(self.spare_prefix)
+
+    # Spare flops are tied off and on no chain, so they are neither shifted nor expected known.
     def scan_flops(self):
-        return [instance for instance in self.instances if "SI" in instance.pins]
+        return [instance for instance in self.instances if "SI" in instance.pins and not self.is_spare(instance)]
+
+    def spare_flops(self):
+        return [instance for instance in self.instances if "SI" in instance.pins and self.is_spare(instance)]
+
+    def check_spare_flops(self, plan):
+        """Every module's planned spare flops present, each with CLK, D, SI and SE tied low."""
+        problems = []
+        modules = {}
+        for instance in self.instances:
+            if self.is_spare(instance):
+                match = SPARE.fullmatch(instance.name[len(self.spare_prefix):])
+                if match is None:
+                    problems.append(f"{instance.name} breaks the spare naming")
+                    continue
+                modules.setdefault(match["module"], {})[f"{match['kind']}_{match['index']}"] = instance
+        flops = {instance.name for instance in self.spare_flops()}
+        for module, cells in sorted(modules.items()):
+            for kind, base in plan.items():
+                if kind not in cells:
+                    problems.append(f"spare module {module} has no {self.spare_prefix}{module}_{kind}")
+                elif cells[kind].base != base:
+                    problems.append(f"{cells[kind].name} is {cells[kind].cell}, {base} planned")
+            for kind, instance in cells.items():
+                if instance.name in flops and kind not in plan:
+                    problems.append(f"{instance.name} is a spare flop outside the plan")
+        for flop in self.spare_flops():
+            for pin in SPARE_TIED_PINS:
+                net = flop.pins.get(pin, "")
+                driver = self.drivers.get(net)
+                if driver is None or not driver[0].base.startswith("TIELO"):
+                    problems.append(f"{flop.name}/{pin} on '{net}', not tied low")
+        return problems
 
     # Scan path from a net to the next scan input or scan output, through buffers and inverters
     def scan_successor(self, net, outputs):
@@ -140,6 +205,8 @@ class Netlist:
                 if target.name in seen:
                     problems.append(f"chain {index}: loops at {target.name}")
                     break
+                if self.is_spare(target):
+                    problems.append(f"chain {index}: holds the spare {target.name}")
                 seen.add(target.name)
                 flops.append(target)
                 inversions += 1
@@ -260,6 +327,24 @@ def apply_edits(netlist, lines):
             changes.append((None, None, floating))
             notes.append(f"{port}: {len(loads)} pins left floating")
 
+        elif action == "rename_instance" and len(arguments) == 2:
+            old, new = arguments
+            match = next((item for item in netlist.instances if item.name == old), None)
+            if match is None:
+                raise SystemExit(f"error: line {number}: no instance {old}")
+            start, end = match.span
+            body = re.sub(r"^(\s*\S+\s+)" + re.escape(old), lambda found: found.group(1) + new,
+                          netlist.text[start:end], count=1)
+            changes.append((start, end, body))
+            notes.append(f"{old} renamed {new}")
+
+        elif action == "remove_instance" and len(arguments) == 1:
+            match = next((item for item in netlist.instances if item.name == arguments[0]), None)
+            if match is None:
+                raise SystemExit(f"error: line {number}: no instance {arguments[0]}")
+            changes.append((match.span[0], match.span[1], ""))
+            notes.append(f"{match.name} removed")
+
         else:
             raise SystemExit(f"error: line {number}: cannot read '{line.strip()}'")
 
@@ -279,14 +364,18 @@ def main():
     parser = argparse.ArgumentParser(description="Reads a flat gate netlist, lists scan chains or applies edits.")
     parser.add_argument("netlist")
     parser.add_argument("--chains", action="store_true", help="list the scan chains")
+    parser.add_argument("--config", help="layout settings (make syntax) with the spare prefix and flops")
     parser.add_argument("--edits", help="file of edits for a bad case")
     parser.add_argument("--out", help="edited netlist")
     arguments = parser.parse_args()
 
-    netlist = Netlist(arguments.netlist)
+    prefix, plan = spare_flop_plan(read_settings(arguments.config)) if arguments.config else (None, {})
+    netlist = Netlist(arguments.netlist, prefix)
 
     if arguments.chains:
         chains, stranded, problems = netlist.trace_chains()
+        if prefix:
+            problems += netlist.check_spare_flops(plan)
         for chain in chains:
             flops = chain["flops"]
             print(f"chain {chain['index']}  {chain['clock'] or '-':8s} {len(flops):6d} flops  "
