@@ -512,6 +512,7 @@ READ_LAYOUT         = TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" LIBERTY_FILE
 READ_LIBERTY        = LIBERTY_FILES="$(HANDOFF_LIBS_ss)" sta -no_init -exit scripts/read_back_liberty.tcl
 READ_TIMING         = HANDOFF_LIBS_ss="$(HANDOFF_LIBS_ss)" HANDOFF_LIBS_ff="$(HANDOFF_LIBS_ff)" \
                       sta -threads $(THREADS) -no_init -exit scripts/read_back_timing.tcl
+SPARE_PREFIX       := $(shell sed -n 's/^export SPARE_PREFIX *= *//p' flow/config.mk)
 
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_READ_BACK)
 	@ls -l $(HANDOFF_VIEWS)
@@ -580,7 +581,7 @@ $(HANDOFF_WORK)/read_liberty.log: $(HANDOFF_MODELS) $(HANDOFF)/$(DESIGN).v scrip
 $(HANDOFF_WORK)/read_%.log: $(HANDOFF)/$(DESIGN)_%.sdc $(HANDOFF)/$(DESIGN).v $(HANDOFF_SPEFS) scripts/read_back_timing.tcl
 	DESIGN=$(DESIGN) NETLIST=$(HANDOFF)/$(DESIGN).v SDC=$< HANDOFF_CORNERS="$(HANDOFF_CORNERS)" \
 	    $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_SPEF_$(corner)=$(HANDOFF)/$(DESIGN)_$(corner).spef) \
-	    $(READ_TIMING) > $@.partial 2>&1 || (tail -20 $@.partial; exit 1)
+	    SPARE_PREFIX=$(SPARE_PREFIX) $(READ_TIMING) > $@.partial 2>&1 || (tail -20 $@.partial; exit 1)
 	mv $@.partial $@
 
 # Each read-back is seen failing on a small block whose views are wrong
@@ -600,6 +601,18 @@ test-handoff-checks:
 	! DESIGN=handoff_case NETLIST=tests/cases/handoff_case.v SDC=tests/cases/handoff_bad_func.sdc HANDOFF_CORNERS=ss \
 	    $(READ_TIMING) > $(HANDOFF_CASES_OUT)/read_timing.log 2>&1
 	grep -q "read_sdc: .*missing_reg/CLK" $(HANDOFF_CASES_OUT)/read_timing.log
+	DESIGN=handoff_spares NETLIST=tests/cases/handoff_spares.v SDC=tests/cases/handoff_spares.sdc HANDOFF_CORNERS=ss \
+	    HANDOFF_SPEF_ss=tests/cases/handoff_spares.spef SPARE_PREFIX=spare_ \
+	    $(READ_TIMING) > $(HANDOFF_CASES_OUT)/read_spares.log 2>&1
+	grep -q "every register clocked but 1 spare flops" $(HANDOFF_CASES_OUT)/read_spares.log
+	! DESIGN=handoff_spares NETLIST=tests/cases/handoff_spares.v SDC=tests/cases/handoff_spares.sdc HANDOFF_CORNERS=ss \
+	    HANDOFF_SPEF_ss=tests/cases/handoff_spares.spef SPARE_PREFIX= \
+	    $(READ_TIMING) > $(HANDOFF_CASES_OUT)/read_spares_counted.log 2>&1
+	grep -q "unclocked: spare_000_sdfhx1_0/CLK" $(HANDOFF_CASES_OUT)/read_spares_counted.log
+	! DESIGN=handoff_spares NETLIST=tests/cases/handoff_unclocked.v SDC=tests/cases/handoff_spares.sdc HANDOFF_CORNERS=ss \
+	    HANDOFF_SPEF_ss=tests/cases/handoff_spares.spef SPARE_PREFIX=spare_ \
+	    $(READ_TIMING) > $(HANDOFF_CASES_OUT)/read_unclocked.log 2>&1
+	grep -q "unclocked: held_reg/CLK" $(HANDOFF_CASES_OUT)/read_unclocked.log
 
 clean:
 	rm -rf $(FLOW_OUT) $(LIB_OUT) $(HANDOFF)

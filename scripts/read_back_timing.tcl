@@ -42,9 +42,21 @@ set clocks [lmap clock [all_clocks] { get_name $clock }]
 if {![llength $clocks]} {
     lappend errors "the constraints define no clock"
 }
+# Spare flops have their clock tied low, so they are the only registers that
+# may stay unclocked. Without SPARE_PREFIX none may.
+set spare_prefix [expr {[info exists ::env(SPARE_PREFIX)] ? $::env(SPARE_PREFIX) : ""}]
+set spare_flops 0
 with_output_to_variable unclocked { check_setup -verbose -no_clock }
-if {[string trim $unclocked] ne ""} {
-    lappend errors [string trim $unclocked]
+foreach line [split $unclocked \n] {
+    set line [string trim $line]
+    if {$line eq "" || [regexp {^Warning: There (is|are) [0-9]+ unclocked register/latch pins?\.$} $line]} {
+        continue
+    }
+    if {$spare_prefix ne "" && [string first $spare_prefix $line] == 0 && [regexp {^[^/]+/CLK$} $line]} {
+        incr spare_flops
+    } else {
+        lappend errors "unclocked: $line"
+    }
 }
 
 stop_on_errors
@@ -89,5 +101,6 @@ stop_on_errors
 with_output_to_variable setup { report_worst_slack -max -digits 1 }
 with_output_to_variable hold { report_worst_slack -min -digits 1 }
 puts "read back [file tail $::env(SDC)]: [file tail $::env(NETLIST)] linked, parasitics of [join $corners { and }] on every\
-    loaded net ($open outputs drive nothing), clocks [join $clocks { and }], every register clocked,\
+    loaded net ($open outputs drive nothing), clocks [join $clocks { and }], every register clocked but\
+    $spare_flops spare flops,\
     worst setup slack [lindex $setup end] ps, worst hold slack [lindex $hold end] ps"
