@@ -207,9 +207,15 @@ compliance-placed:
 	$(PYTHON) scripts/check_compliance.py $(NETLIST)
 	$(PYTHON) scripts/check_compliance.py $(PLACED_DEF)
 
+# The spares of the final DEF are held to the placed ones where that DEF exists
+# (after make gds), or wherever CHECK_FINAL names one. The insertion's list of
+# modules is held to the placed modules where it exists.
+CHECK_FINAL  ?= $(wildcard $(CHECK_RESULTS)/6_final.def)
+CHECK_SPARES ?= $(wildcard $(REPORTS)/3_3_spares.txt)
 check-floorplan:
 	$(PYTHON) scripts/check_floorplan.py --config flow/config.mk --floorplan $(RESULTS)/2_floorplan.def \
-	    --placed $(CHECK_PLACED) --lef $(CELL_LEFS)
+	    --placed $(CHECK_PLACED) $(if $(CHECK_FINAL),--final $(CHECK_FINAL)) \
+	    $(if $(CHECK_SPARES),--spare-list $(CHECK_SPARES)) --lef $(CELL_LEFS)
 
 # ---------------------------------------------------------------------------
 # Compliance of every stage
@@ -325,14 +331,49 @@ check-bench:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
 
 # Each own check is seen failing on its bad case and passing on its good one
-test-checks: test-handoff-checks
+SPARE_CASES_OUT := build/test_checks/spares
+test-checks: test-handoff-checks tools-sim $(SPARE_CASES_OUT)/asap7_cells.v
 	! $(PYTHON) scripts/check_clock.py tests/cases/clock_report_bad.rpt
 	mkdir -p $(COMPLIANCE_OUT)
 	! $(PYTHON) scripts/check_compliance.py tests/cases/compliance_bad.v > $(COMPLIANCE_OUT)/bad.log
 	grep -q "FAIL: 4 banned instances" $(COMPLIANCE_OUT)/bad.log
 	$(PYTHON) scripts/check_compliance.py tests/cases/compliance_good.v
+	mkdir -p $(SPARE_CASES_OUT)
 	! $(PYTHON) scripts/check_floorplan.py --config tests/cases/floorplan_bad.mk \
-	    --floorplan tests/cases/floorplan_bad.def --placed tests/cases/floorplan_bad.def --lef $(CELL_LEFS)
+	    --floorplan tests/cases/floorplan_bad.def --placed tests/cases/floorplan_bad.def --lef $(CELL_LEFS) \
+	    > $(SPARE_CASES_OUT)/floorplan_bad.log
+	grep -q "^FAIL  spare settings  *no spare settings" $(SPARE_CASES_OUT)/floorplan_bad.log
+	$(PYTHON) scripts/check_floorplan.py --config tests/cases/spares.mk --floorplan tests/cases/spares_good.def \
+	    --placed tests/cases/spares_good.def --final tests/cases/spares_good.def \
+	    --spare-list tests/cases/spares_good.txt --lef $(CELL_LEFS) > $(SPARE_CASES_OUT)/spares_good.log; test $$? -eq 1
+	! grep -E "^FAIL  (spare|scan enable)" $(SPARE_CASES_OUT)/spares_good.log
+	test $$(grep -c "^PASS  spare" $(SPARE_CASES_OUT)/spares_good.log) -eq 19
+	grep -q "^FAIL  scan chains .* for 9 chains" $(SPARE_CASES_OUT)/spares_good.log
+	! grep -q "scan flops in no chain" $(SPARE_CASES_OUT)/spares_good.log
+	! $(PYTHON) scripts/check_floorplan.py --config tests/cases/spares.mk --floorplan tests/cases/spares_bad.def \
+	    --placed tests/cases/spares_bad.def --spare-list tests/cases/spares_bad.txt --lef $(CELL_LEFS) \
+	    > $(SPARE_CASES_OUT)/spares_bad.log
+	! $(PYTHON) scripts/check_floorplan.py --config tests/cases/spares.mk --floorplan tests/cases/spares_good.def \
+	    --placed tests/cases/spares_good.def --final tests/cases/spares_bad_final.def --lef $(CELL_LEFS) \
+	    > $(SPARE_CASES_OUT)/spares_bad_final.log
+	for case in spares_bad spares_bad_final; do \
+	    grep -v "^#" tests/cases/$$case.expect | while read -r line; do \
+	        grep -qE -- "$$line" $(SPARE_CASES_OUT)/$$case.log || { echo "error: $$case.log lacks $$line"; exit 1; }; \
+	    done || exit 1; \
+	done
+	$(PYTHON) scripts/scan_sim.py tests/cases/scan_spares.v --out $(SPARE_CASES_OUT)/scan_good --config tests/cases/spares.mk \
+	    --chains "clk 1" --models $(SPARE_CASES_OUT)/asap7_cells.v --simulator "$(SIM_COMMAND)"
+	$(PYTHON) scripts/scan_sim.py tests/cases/scan_spares.v --out $(SPARE_CASES_OUT)/scan_counted \
+	    --chains "clk 1" --models $(SPARE_CASES_OUT)/asap7_cells.v --simulator "$(SIM_COMMAND)" --expect fail
+	for case in renamed missing; do \
+	    $(PYTHON) scripts/gate_netlist.py tests/cases/scan_spares.v --edits tests/cases/scan_spare_$$case.edit \
+	        --out $(SPARE_CASES_OUT)/scan_$$case.v || exit 1; \
+	    ! $(PYTHON) scripts/scan_sim.py $(SPARE_CASES_OUT)/scan_$$case.v --out $(SPARE_CASES_OUT)/scan_$$case \
+	        --config tests/cases/spares.mk --chains "clk 1" --models $(SPARE_CASES_OUT)/asap7_cells.v \
+	        --simulator "$(SIM_COMMAND)" > $(SPARE_CASES_OUT)/scan_$$case.log || exit 1; \
+	done
+	grep -q "error: chain 0: holds the spare spare_002_sdfhx1_0" $(SPARE_CASES_OUT)/scan_renamed.log
+	grep -q "error: spare module 001 has no spare_001_sdfhx1_0" $(SPARE_CASES_OUT)/scan_missing.log
 	rm -rf $(COMPLIANCE_OUT)/cases && mkdir -p $(COMPLIANCE_OUT)/cases
 	$(PYTHON) scripts/compliance_table.py --stage synthesis=tests/cases/compliance_good.v \
 	    --stage placement=tests/cases/compliance_unparsed.v --work $(COMPLIANCE_OUT)/cases \
@@ -394,7 +435,7 @@ EQUIV_BUDGET        ?= 900
 EQUIV_ARGUMENTS      = --top $(DESIGN) --rtl "$(RTL_FILES)" --libs "$(SLOW_LIBS)" --macro-libs "$(MACRO_LIBS)" \
                        --stages $(EQUIV_STAGES) --threads $(THREADS) --budget $(EQUIV_BUDGET)
 SCAN_SIM_ARGUMENTS   = --chains "$(SCAN_CHAINS)" --models $(SCAN_SIM_OUT)/asap7_cells.v $(MACRO_MODELS) \
-                       --simulator "$(SIM_COMMAND)"
+                       --simulator "$(SIM_COMMAND)" --config flow/config.mk
 RESET_SIM_ARGUMENTS  = --outputs $(CONTROL_OUTPUTS) --models $(RESET_SIM_OUT)/asap7_cells.v $(MACRO_MODELS) \
                        --simulator "$(SIM_COMMAND)"
 
@@ -494,6 +535,7 @@ READ_LAYOUT         = TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" LIBERTY_FILE
 READ_LIBERTY        = LIBERTY_FILES="$(HANDOFF_LIBS_ss)" sta -no_init -exit scripts/read_back_liberty.tcl
 READ_TIMING         = HANDOFF_LIBS_ss="$(HANDOFF_LIBS_ss)" HANDOFF_LIBS_ff="$(HANDOFF_LIBS_ff)" \
                       sta -threads $(THREADS) -no_init -exit scripts/read_back_timing.tcl
+SPARE_PREFIX       := $(shell sed -n 's/^export SPARE_PREFIX *= *//p' flow/config.mk)
 
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_READ_BACK)
 	@ls -l $(HANDOFF_VIEWS)
@@ -567,7 +609,7 @@ $(HANDOFF_WORK)/read_liberty.log: $(HANDOFF_MODELS) $(HANDOFF)/$(DESIGN).v scrip
 $(HANDOFF_WORK)/read_%.log: $(HANDOFF)/$(DESIGN)_%.sdc $(HANDOFF)/$(DESIGN).v $(HANDOFF_SPEFS) scripts/read_back_timing.tcl
 	DESIGN=$(DESIGN) NETLIST=$(HANDOFF)/$(DESIGN).v SDC=$< HANDOFF_CORNERS="$(HANDOFF_CORNERS)" \
 	    $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_SPEF_$(corner)=$(HANDOFF)/$(DESIGN)_$(corner).spef) \
-	    $(READ_TIMING) > $@.partial 2>&1 || (tail -20 $@.partial; exit 1)
+	    SPARE_PREFIX=$(SPARE_PREFIX) $(READ_TIMING) > $@.partial 2>&1 || (tail -20 $@.partial; exit 1)
 	mv $@.partial $@
 
 # Each read-back is seen failing on a small block whose views are wrong
@@ -587,6 +629,18 @@ test-handoff-checks:
 	! DESIGN=handoff_case NETLIST=tests/cases/handoff_case.v SDC=tests/cases/handoff_bad_func.sdc HANDOFF_CORNERS=ss \
 	    $(READ_TIMING) > $(HANDOFF_CASES_OUT)/read_timing.log 2>&1
 	grep -q "read_sdc: .*missing_reg/CLK" $(HANDOFF_CASES_OUT)/read_timing.log
+	DESIGN=handoff_spares NETLIST=tests/cases/handoff_spares.v SDC=tests/cases/handoff_spares.sdc HANDOFF_CORNERS=ss \
+	    HANDOFF_SPEF_ss=tests/cases/handoff_spares.spef SPARE_PREFIX=spare_ \
+	    $(READ_TIMING) > $(HANDOFF_CASES_OUT)/read_spares.log 2>&1
+	grep -q "every register clocked but 1 spare flops" $(HANDOFF_CASES_OUT)/read_spares.log
+	! DESIGN=handoff_spares NETLIST=tests/cases/handoff_spares.v SDC=tests/cases/handoff_spares.sdc HANDOFF_CORNERS=ss \
+	    HANDOFF_SPEF_ss=tests/cases/handoff_spares.spef SPARE_PREFIX= \
+	    $(READ_TIMING) > $(HANDOFF_CASES_OUT)/read_spares_counted.log 2>&1
+	grep -q "unclocked: spare_000_sdfhx1_0/CLK" $(HANDOFF_CASES_OUT)/read_spares_counted.log
+	! DESIGN=handoff_spares NETLIST=tests/cases/handoff_unclocked.v SDC=tests/cases/handoff_spares.sdc HANDOFF_CORNERS=ss \
+	    HANDOFF_SPEF_ss=tests/cases/handoff_spares.spef SPARE_PREFIX=spare_ \
+	    $(READ_TIMING) > $(HANDOFF_CASES_OUT)/read_unclocked.log 2>&1
+	grep -q "unclocked: held_reg/CLK" $(HANDOFF_CASES_OUT)/read_unclocked.log
 
 clean:
 	rm -rf $(FLOW_OUT) $(LIB_OUT) $(HANDOFF)
