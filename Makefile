@@ -165,7 +165,7 @@ clock-sinks:
 # The drop alignments run beside the whole sign-off run, with a log of their own.
 SIGNOFF_FLAGS ?=
 signoff: gds compliance-report
-	$(MAKE) --no-print-directory own-checks-layout
+	$(MAKE) --no-print-directory own-checks-layout CHECK_FINAL=$(FINAL_DEF) CHECK_SPARES=$(REPORTS)/3_3_spares.txt
 	mkdir -p $(IR_OUT)
 	$(MAKE) --no-print-directory ir-alignments > $(IR_OUT)/alignments.log 2>&1 & alignments=$$!; \
 	status=0; \
