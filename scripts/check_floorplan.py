@@ -1010,6 +1010,8 @@ def main():
             check_spares(report, final, spare, settings, placement=False, spare_list=arguments.spare_list)
         else:
             report.item("spares kept", False, "no spare settings")
+    else:
+        print("note: no final DEF given, so the spares were not held to their placed master and place")
 
     print(f"FLOORPLAN {'FAIL' if report.failures else 'PASS'} ({report.failures} failed)")
     sys.exit(1 if report.failures else 0)
