@@ -26,7 +26,7 @@ MACRO_NAMES := fakeram_256x64 fakeram7_128x64 fakeregfile_128x64 fakeregfile_64x
 CELL_LEFS   := $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
                $(foreach macro,$(MACRO_NAMES),$(KIT)/lef/$(macro).lef)
 
-.PHONY: all lib synth floorplan place early compliance check-floorplan power-sources ir-alignments drop-maps image check-clock signoff compliance-report check-bench test-checks ci clean tables hold-buffers compliance-placed
+.PHONY: spare-map all lib synth floorplan place early compliance check-floorplan power-sources ir-alignments drop-maps image check-clock signoff compliance-report check-bench test-checks ci clean tables hold-buffers compliance-placed
 
 all: place
 
@@ -295,6 +295,12 @@ image:
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(IMAGE_DEF) IMAGE_PNG=$(FLOW_OUT)/layout.png \
 	    openroad -no_init -exit scripts/layout_image.tcl
 	magick $(FLOW_OUT)/layout.png -resize 560x -colors 32 $(IMAGE_PNG)
+
+# Picture of the spare modules over the cell density (generated, committed)
+SPARE_MAP_DEF ?= $(FINAL_DEF)
+SPARE_MAP_PNG ?= doc/images/spare_cells.png
+spare-map:
+	$(PYTHON) scripts/spare_map.py $(SPARE_MAP_DEF) --lef $(CELL_LEFS) --die $(DIE_SIZE) --out $(SPARE_MAP_PNG)
 
 # Datasheet tables of the final database for the integration notes and the
 # floorplan (generated, committed). TABLE_RUN is the run's name in the run table.
