@@ -457,3 +457,75 @@ The following table lists its findings and what covers each.
      - The LLR unit bench with its directed format cases, the accuracy table
        of the specification (section 9.1) and both bad cases, run on the
        patched copy.
+
+6 Release 2.0 findings
+======================
+
+The plan of release 2.0, which takes the Q5.2 LLR format into the RTL and
+places spare cells for metal-only fixes, was reviewed before the work started.
+The following table lists its findings. Their numbers follow the review of
+that plan and are not those of section 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The floorplan check takes every SDF* instance as a scan flop, so the
+       tied spare SDFHx1 of each module would be scan flops in no chain, with
+       a scan-enable trace ending at a tie cell. The scan shift simulation
+       expects a known QN on every instance with an SI pin, and a spare flop
+       with its clock tied low stays unknown. Stitching that met a spare
+       would find no clock root, and the hand-off read-back fails on any
+       unclocked register.
+     - Serious
+     - Spares are inserted after stitching. The floorplan check, the scan
+       shift simulation, the simulation netlist writer and the timing
+       read-back name the spare prefix, leave the spare flops out of their
+       chain and unknown-state sets, and check the spares' tie-offs instead.
+       The read-back accepts the spare flops, and no other register, as
+       unclocked.
+     - The floorplan check and the scan shift simulation on release 2.0's
+       placed and final netlists, the timing read-back of ``make handoff``,
+       and the bad cases of ``make test-checks`` (``spares_bad.def``,
+       ``spares_bad_final.def``, ``scan_spares.v`` with its renamed and
+       removed flop, ``handoff_unclocked.v``).
+   * - S2
+     - A 40 um pitch cannot give a 40 um reach: at the centre of a square
+       the nearest grid points are 40 um away before the module's own span,
+       and grid points dropped in the Gram banks leave the Gram channel
+       about 60 um from a module.
+     - Moderate
+     - A 30 um grid, 15 um over the LLR, scheduler, ingress, cavity, moment
+       and damping tiles, a module at the nearest legal place for every grid
+       point in a macro or keep-out, and modules added where a cell lies
+       farther than 34 um from every module. The reach is measured to each
+       spare cell type.
+     - The floorplan check's reach item on the placed and final designs
+       (run *Spare cells*: worst 30.6 um).
+   * - S3
+     - The spares cannot carry a change the size of release 1.2, which
+       copied 398 cells of arithmetic and needed 33 cells resized, 24 of
+       them to SLVT, which a metal-only fix cannot do.
+     - Moderate
+     - The documents state the fix size that the spares serve (about 40
+       gates and 4 flops in one unit, on a path with slack), every second
+       module of the dense pools carries SLVT logic cells, every module an
+       x4 inverter and buffer, and a change the size of release 1.2 stays an
+       all-layer ECO.
+     - The spare mix and distribution tables of *Benxi-EPD floorplan and
+       clocking*, section 6, held by the floorplan check's module and list
+       items.
+   * - S4
+     - dont_touch on a spare flop stops the clock tree builder.
+     - Minor
+     - Spares are fixed in place once legal. Logic spares, tie cells and tie
+       nets are dont_touch, and the spare flops stay free, while every flop
+       search of the flow scripts skips the spare prefix.
+     - The floorplan check's spare items on the final design, which find
+       every spare at its placed master, place and orientation.
