@@ -139,15 +139,16 @@ beta              UQ1.7       8 bits, 128 is 1.0, codes above 128 act as 128
 ================  ==========  ===========================================
 
 Release 1.2 changed the LLR from Q6.1 to Q5.2, the input format of the
-channel decoder. The following table compares the two releases. Every other
-format is the same in both.
+channel decoder, as an ECO on release 1.1's layout. From release 2.0 the RTL
+holds Q5.2 (section 6). The following table compares the formats. Every
+other format is the same in all releases.
 
-=======  ======  ==========  ============  ========================
-Release  Format  Step        Range         Rounding of diff g
-=======  ======  ==========  ============  ========================
-1.1      Q6.1    0.5         +-63.5        ``rnd(diff g, 20)``
-1.2      Q5.2    0.25        +-31.75       ``rnd(diff g, 19)``
-=======  ======  ==========  ============  ========================
+=========  ======  ==========  ============  ========================
+Release    Format  Step        Range         Rounding of diff g
+=========  ======  ==========  ============  ========================
+1.1        Q6.1    0.5         +-63.5        ``rnd(diff g, 20)``
+1.2, 2.0   Q5.2    0.25        +-31.75       ``rnd(diff g, 19)``
+=========  ======  ==========  ============  ========================
 
 2.4 Arithmetic
 --------------
@@ -646,7 +647,8 @@ The RTL is frozen at commit af04630. At 52% starting utilization its netlist
 gives a core of 259.902 by 162.540 um (42,244 um2, aspect 1.599) and a die of
 264.222 by 166.860 um (44,088 um2). The bands, macro places and clock plan
 are given in *Benxi-EPD floorplan and clocking*. After the freeze an RTL
-change needs a reason from a report, a review or a failing test.
+change needs a written reason, such as a report, a review, a failing test or
+a change that the customer asks for.
 
 The following table lists the changes made after the freeze.
 
@@ -660,6 +662,11 @@ layer through the cavity; the moment       from ``u_moment.stage3_weight`` into
 unit's fourth stage decodes its operand    ``u_moment.stage4_a1``. Placed setup slack went from
 signs one stage early and leaves A1 and    -49 ps to +17 ps (run Timing margin). The
 A2 as two part sums                        array-to-prior-write latency stays at 38 cycles.
+LLR fields of ``llr_tdata`` in Q5.2 in     Release 1.2's request. The channel decoder across
+place of Q6.1, rounded at bit 19 of        the cluster quantizes its input LLRs as Q5.2.
+``diff g`` (section 2.3), from release     Release 1.2 made the change as an ECO on release
+2.0                                        1.1's layout, and release 2.0 takes it into the
+                                           RTL.
 =========================================  ====================================================
 
 7 Test
