@@ -386,7 +386,7 @@ def damping_layer(cav, mom, beta):
 # LLR
 # ---------------------------------------------------------------------------
 
-def dimension_llrs(component, g, code):
+def dimension_products(component, g, code):
     index = constellation(code)
     levels = LEVELS[index]
     bits = BITS[index]
@@ -395,19 +395,24 @@ def dimension_llrs(component, g, code):
     for p in range(len(bits[0])):
         one = min(dist[k] for k in range(len(levels)) if bits[k][p] == "1")
         zero = min(dist[k] for k in range(len(levels)) if bits[k][p] == "0")
-        result.append(max(min(rnd((one - zero) * g, 19), 127), -127))
+        result.append((one - zero) * g)
     return result
 
 
-def llr(t, g, modulation):
+def llr_products(t, g, modulation):
+    """diff g of the six LLR fields before rounding, 0 where unused."""
     code = modulation & 3
-    real = dimension_llrs(t[0], g, code)
-    imag = dimension_llrs(t[1], g, code)
-    codes = [0] * 6
+    real = dimension_products(t[0], g, code)
+    imag = dimension_products(t[1], g, code)
+    products = [0] * 6
     for p in range(len(real)):
-        codes[2 * p] = real[p]
-        codes[2 * p + 1] = imag[p]
-    return codes
+        products[2 * p] = real[p]
+        products[2 * p + 1] = imag[p]
+    return products
+
+
+def llr(t, g, modulation):
+    return [max(min(rnd(product, 19), 127), -127) for product in llr_products(t, g, modulation)]
 
 
 def llr_beat(codes, layer, modulation, flag):
