@@ -700,10 +700,12 @@ not measure. They are listed in the README.
 The fixed-point procedure of section 2.4 was compared with the floating-point
 EP detector of the reference model on 1,000 random subcarriers a point (64x8
 Rayleigh channels, G = H^H H / 64, beta 64) by
-``python3 model/compare_float.py --count 1000 --threads 4 --check``. The
-following table gives the bit error rates against the sent bits and the share
-of fixed-point LLRs that saturate, for the Q5.2 LLR of release 1.2 and the
-Q6.1 LLR of release 1.1. The float BER is the same for both.
+``python3 model/compare_float.py --count 1000 --threads 4 --check``. The Q5.2
+columns come from that command on the model of commit 43e3d68, whose RTL
+holds Q5.2 as releases 1.2 and 2.0 give it. The Q6.1 columns come from the
+same command on the model of release 1.1 (commit 597be55). The following
+table gives the bit error rates against the sent bits and the share of
+fixed-point LLRs that saturate. The float BER is the same for both.
 
 ==========  =====  ================  ==================  ========  ==================
 Modulation  SNR    Sign agreement    BER fixed           BER       Saturated LLRs
