@@ -339,6 +339,8 @@ check-bench:
 # Each own check is seen failing on its bad case and passing on its good one
 SPARE_CASES_OUT := build/test_checks/spares
 test-checks: test-handoff-checks tools-sim $(SPARE_CASES_OUT)/asap7_cells.v
+	$(PYTHON) model/check_vectors.py --fresh --half-step tests/cases/vectors/*
+	! $(PYTHON) model/check_vectors.py --half-step tests/cases/model/numeric_no_half_step
 	! $(PYTHON) scripts/check_clock.py tests/cases/clock_report_bad.rpt
 	mkdir -p $(COMPLIANCE_OUT)
 	! $(PYTHON) scripts/check_compliance.py tests/cases/compliance_bad.v > $(COMPLIANCE_OUT)/bad.log

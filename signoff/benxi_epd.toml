@@ -102,6 +102,11 @@ reason = "scan flops are swapped after the floorplan and stitched after global p
 patch = "tests/cases/llr_released_rounding.patch"
 fails = "bench"
 
+# A negative tie rounded away from zero, which only the numeric run's half-step subcarrier meets
+[[fault]]
+patch = "tests/cases/llr_negative_tie_rounding.patch"
+fails = "bench"
+
 # ---------------------------------------------------------------------------
 # Release 2.0 targets
 # ---------------------------------------------------------------------------
