@@ -17,21 +17,3 @@ benxi_epd,setup_slack_ns,0.027032
 benxi_epd,synth_cells,117792
 benxi_epd,timed_endpoints,76834
 benxi_epd,wire_length_um,838177
-benxi_epd_llr_q52,bench_lanes,3
-benxi_epd_llr_q52,bench_subcarrier_interval_cycles,256
-benxi_epd_llr_q52,bench_workload_from_ns,3045.9
-benxi_epd_llr_q52,bench_workload_to_ns,24289.8
-benxi_epd_llr_q52,cell_area_um2,19135.8
-benxi_epd_llr_q52,core_area_um2,42244.5
-benxi_epd_llr_q52,die_area_um2,44088.1
-benxi_epd_llr_q52,excepted_endpoints,116
-benxi_epd_llr_q52,exceptions,18
-benxi_epd_llr_q52,hold_slack_ns,0.010192
-benxi_epd_llr_q52,lane_cycles_per_subcarrier,768
-benxi_epd_llr_q52,max_delays_ns,18.943
-benxi_epd_llr_q52,period_ns,0.943
-benxi_epd_llr_q52,power_mw,123.103
-benxi_epd_llr_q52,setup_slack_ns,0.027012
-benxi_epd_llr_q52,synth_cells,117322
-benxi_epd_llr_q52,timed_endpoints,76834
-benxi_epd_llr_q52,wire_length_um,839299
