@@ -3,17 +3,17 @@ benxi_epd,bench_lanes,3
 benxi_epd,bench_subcarrier_interval_cycles,256
 benxi_epd,bench_workload_from_ns,3045.9
 benxi_epd,bench_workload_to_ns,24289.8
-benxi_epd,cell_area_um2,19130.9
+benxi_epd,cell_area_um2,19342.8
 benxi_epd,core_area_um2,42244.5
 benxi_epd,die_area_um2,44088.1
 benxi_epd,excepted_endpoints,116
 benxi_epd,exceptions,18
-benxi_epd,hold_slack_ns,0.008982
+benxi_epd,hold_slack_ns,0.008636
 benxi_epd,lane_cycles_per_subcarrier,768
 benxi_epd,max_delays_ns,18.943
 benxi_epd,period_ns,0.943
-benxi_epd,power_mw,123.099
-benxi_epd,setup_slack_ns,0.027032
-benxi_epd,synth_cells,117792
+benxi_epd,power_mw,122.519
+benxi_epd,setup_slack_ns,0.026236
+benxi_epd,synth_cells,117322
 benxi_epd,timed_endpoints,76834
-benxi_epd,wire_length_um,838177
+benxi_epd,wire_length_um,847441
