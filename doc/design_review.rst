@@ -395,7 +395,8 @@ changed.
 
 The plan of the release 1.2 ECO, which changes the LLR fields from Q6.1 to
 Q5.2 on release 1.1's routed database, was reviewed before the work started.
-The following table lists its findings and what covers each.
+The following table lists its findings and what covers each. The ECO's files
+named here left main with release 2.0, and commit 3d970f0 holds them.
 
 .. list-table::
    :header-rows: 1

@@ -14,12 +14,12 @@ registers are given in the *Benxi-EPD block specification* and the *Benxi-EPD
 interface specification*, and its outline, macro places and clock plan in
 *Benxi-EPD floorplan and clocking*.
 
-The figures below are those of release 1.2, the routed database of the Q5.2
-LLR ECO built from commit 467600f (run Release 1.2 in the tables, run *LLR
-Q5.2 ECO* for the sign-off figures), on which the sign-off command gave
-SIGNOFF PASS. Release 1.2 keeps release 1.1's floorplan, pins, clock tree and
-placement outside the LLR unit's changed logic, so release 1.1's figures,
-given where they differ, hold for its views too.
+The figures below are those of release 2.0, built and signed off from a
+clean checkout of commit 9cbb312 (run Release 2.0 in the tables, run *Spare
+cells* for the sign-off figures), on which the sign-off command gave SIGNOFF
+PASS. Release 2.0 keeps release 1.1's outline, macro places, pins, power
+grid and clock structure, with a new placement that holds the spare cells of
+section 8. Earlier releases' figures are given where they help.
 The tables of pins, port budgets, clock arrivals, supply pins and scan chains are
 included from ``doc/tables/``. ``make tables`` writes them from the final
 DEF, netlist, SPEF and SDC with ``scripts/clock_arrivals.tcl`` and
@@ -79,9 +79,11 @@ Release  Format  Code k means   Range         Saturation
 =======  ======  =============  ============  =================================
 1.1      Q6.1    k/2            +-63.5        at +-127, no flag
 1.2      Q5.2    k/4            +-31.75       at +-127, no flag
+2.0      Q5.2    k/4            +-31.75       at +-127, no flag
 =======  ======  =============  ============  =================================
 
-Release 1.2 changes only the scale. The field positions, the zero fields of
+Release 1.2 changes only the scale, and release 2.0 holds its format in the
+RTL. The field positions, the zero fields of
 QPSK and 16-QAM, the layer, modulation and flag fields, ``llr_tuser``, the
 stream protocol, the latency and the throughput are those of release 1.1. In
 release 1.2 more LLRs saturate at high SNR, for example 33.9% against 15.6%
@@ -126,16 +128,16 @@ with the late derate.
 
 .. include:: tables/clock_arrivals.rst
 
-In release 1.2 the mean arrival at the clk flops is 276.9 ps at SS and
-167.7 ps at FF, and the spread over all sinks is 54.9 ps at SS and 33.0 ps at
-FF, against the 80 ps limit (54.3 and 33.0 ps in release 1.1). The latest
-arrival with the late derate is 323.8 ps at SS (323.2 ps in release 1.1),
-against the insertion limit of 350 ps. The macro
-clock pins are fed on purpose about 25 ps ahead of the flops' mean, which
-spares hold buffers at the macro inputs and gives the macro read paths time.
-This lead is part of the spread. The registers on port paths lie within
-17.6 ps of the mean arrival, which sign-off holds to 5% of the period,
-47.2 ps (``clocks`` check, run LLR Q5.2 ECO; 17.5 ps in run Release 1.1).
+In release 2.0 the mean arrival at the clk flops is 281.9 ps at SS and
+172.4 ps at FF, and the spread over all sinks is 71.2 ps at SS and 41.1 ps at
+FF, against the 80 ps limit (54.9 and 33.0 ps in release 1.2). The latest
+arrival with the late derate is 329.5 ps at SS (323.8 ps in release 1.2),
+against the insertion limit of 350 ps. The macro clock pins are fed on
+purpose ahead of the flops' mean, 23.6 ps on average at SS, which spares hold
+buffers at the macro inputs and gives the macro read paths time. This lead
+is most of the spread. The registers on port paths lie within 7.1 ps of the
+mean arrival, which sign-off holds to 5% of the period, 47.2 ps (``clocks``
+check, run Release 2.0; 17.6 ps in release 1.2).
 
 2.3 Ring and scan clocks
 ------------------------
@@ -309,6 +311,12 @@ the position of a VDD pad centre from the die's lower left corner.
 VDD array offset    VDD pads   VDD drop    VSS pads   VSS drop    Run
 (um)
 ==================  =========  ==========  =========  ==========  ==========
+49, 17 (VDD) and    15         2.26%       15         2.08%       Release 2.0
+24, 42 (VSS)
+14, 4               24         1.44%       15         1.65%       Release 2.0
+0, 0                24         1.53%       15         1.89%       Release 2.0
+25, 25              15         1.94%       24         1.52%       Release 2.0
+49, 18              15         2.15%       15         1.51%       Release 2.0
 49, 17 (VDD) and    15         2.26%       15         2.08%       Release 1.2
 24, 42 (VSS)
 14, 4               24         1.43%       15         1.65%       Release 1.2
@@ -330,23 +338,24 @@ VDD array offset    VDD pads   VDD drop    VSS pads   VSS drop    Run
 25, 25              15         1.94%       24         1.23%       Power grid
 ==================  =========  ==========  =========  ==========  ==========
 
-The first five rows are release 1.2, from its release run: the sign-off
+The first five rows are release 2.0, from its release run: the sign-off
 configuration, with each rail at its own worst offset, and the other four
 alignments of ``make ir-alignments`` on the same layout, each below the first
-row on both rails. The next five rows are the same offsets on release 1.1. The rows of runs Closure sign-off and Power grid hold each rail at the
+row on both rails. The next ten rows are the same offsets on releases 1.2 and
+1.1. The rows of runs Closure sign-off and Power grid hold each rail at the
 worst offset chosen then, on earlier layouts that read a copy of the
 fakeregfile_128x64 abstract. The closure run has the final grid, whose M5
 straps over the macros are 2.7 um apart, against 1.35 um in run Power grid.
-In both releases the worst drop of both rails lies at ``u_cavity_var``, the
+In every release the worst drop of both rails lies at ``u_cavity_var``, the
 north end of the east two-port column. The bump pads, the package and the
 SoC's grid are not part of these figures.
 
 5.3 Power
 ---------
 
-The whole block draws 123.1 mW on the sustained workload of the testbench at
-the typical corner (runs Release 1.1 and LLR Q5.2 ECO), 2.8 W/mm2 over the
-die. Sign-off takes
+The whole block draws 122.5 mW on the sustained workload of the testbench at
+the typical corner (run Release 2.0; 123.1 mW in releases 1.1 and 1.2),
+2.8 W/mm2 over the die. Sign-off takes
 each macro's power from its Liberty view and adds the power of the following
 table to it, so the macros draw 73 mW in these figures, against the 26 mW that
 the requirements assume. The drop figures therefore hold at a higher macro
@@ -398,13 +407,39 @@ No SLVT flops, latches or clock gates                       33
 SLVT at most 25% of instances                               share checked
 ==========================================================  =============
 
-The compliance report holds no banned instance in any netlist of either
-release, from synthesis to the final database. The final netlist of release
-1.2 holds 127,426 standard cells without fill, tap and decap cells, 20,353 of
-them SLVT, a share of 15.97% (release 1.1: 127,349 and 15.95%). The figures
-of every stage are given in *Benxi-EPD cell compliance*.
+The compliance report holds no banned instance in any netlist of release
+2.0, from synthesis to the final database, spare cells included. The final
+netlist of release 2.0 holds 125,810 standard cells of the function and 3,042
+spare cells without fill, tap and decap cells. The SLVT share is 18.28% of
+all of them and 18.03% of the function's cells (release 1.2: 127,426 cells,
+15.97%). The figures of every stage are given in *Benxi-EPD cell
+compliance*.
 
-8 Deviations and unchecked items
+8 Spare cells
+=============
+
+Release 2.0 holds 117 spare modules for metal-only fixes, each of 26 cells:
+two each of NAND2x1, NOR2x1, AND2x2, OR2x2, INVx2 and BUFx2, one each of
+XOR2x1, XNOR2x1, INVx4, BUFx4, AOI22x1, OAI22x1, AO22x1 and OA22x2, two
+SDFHx1, one TIEHIx1 and three TIELOx1. Their inputs are tied off, their
+outputs drive nothing, and the spare flops have their clock tied low and are
+on no chain and no clock tree. Every instance name begins with ``spare_``,
+and the hand-off netlist opens with the list of modules. The spares serve a
+fix of about 40 gates and 4 flops in one unit on a path with slack, and every
+logic cell has every spare type within 40 um (*Benxi-EPD floorplan and
+clocking*, section 7). The following tables give the modules by pool and
+every module with its place, from the final DEF.
+
+.. include:: tables/spare_summary.rst
+
+.. include:: tables/spare_modules.rst
+
+A fix that uses a spare flop connects its clock to the nearest leaf net of
+the clk tree and its scan pins as the fix needs. The spare flops are timed
+only once a fix connects them, and until then the hand-off constraints leave
+them unclocked.
+
+9 Deviations and unchecked items
 ================================
 
 The following table lists every deviation from the kit and every item that
@@ -435,6 +470,10 @@ Static IR drop                 Computed for five bump alignments (section 5.2), 
                                figures. Current density is not judged.
 Scan shift                     Simulated with timing off, so it checks the chain order and the
                                scan connections but not hold on the shift paths.
+Spare cells                    No metal-only fix has been made with them. The spare flops are
+                               unclocked, and the global route of release 2.0 ends with 12
+                               overflowing M6 edges over the west store column, which routed
+                               clean.
 Hand-off views                 The block's LEF abstract has one obstruction over the whole die
                                on M1 to M9, so the SoC routes around the block, not over it.
                                The timing models leave out the exceptions given with

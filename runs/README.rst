@@ -21,7 +21,8 @@ The following table lists the runs. Times are in ps, Overflow is the
 global-route overflow (for an ECO, that of its incremental global route), DRC
 the count of router and deck violations, Area the standard-cell area in um2
 and Cells the placed standard cells, both without fill, tap and decap cells.
-Commit is the commit that the run was built from.
+Commit is the commit that the run was built from. From run Spare cells on,
+Area and Cells include the spare cells.
 
 =================  =============  =====  =======  =====  ========  ===  ======  =======  ===========
 Run                Stage reached  WNS    TNS      Hold   Overflow  DRC  Area    Cells    Commit
@@ -45,4 +46,10 @@ Kit's abstract, 4  final report   +21.1  0        +9.3   48        0    19,131  
 Release 1.1        sign-off       +27.0  0        +9.0   48        0    19,131  127,349  597be55
 LLR Q5.2 ECO       sign-off       +27.0  0        +10.2  0         0    19,136  127,426  ed6d3ff
 Release 1.2        sign-off       +27.0  0        +10.2  0         0    19,136  127,426  467600f
+No spares          final report   +23.2  0        +8.8   11        0    19,031  126,213  c937e77
+Spare cells        sign-off       +26.2  0        +8.6   12        0    19,343  128,852  fe341e6
+Damping region     global route                          184                              uncommitted
+Congestion route   final report   +16.7  0        +8.0   2         0                      uncommitted
+Spare cells, 2     sign-off       +26.2  0        +8.6   12        0    19,343  128,852  305b0bb
+Release 2.0        sign-off       +26.2  0        +8.6   12        0    19,343  128,852  9cbb312
 =================  =============  =====  =======  =====  ========  ===  ======  =======  ===========
