@@ -1,0 +1,61 @@
+# ---------------------------------------------------------------------------
+# llr_clip_layout.mk  Release 2.1 metal-only ECO on release 2.0's layout
+# ---------------------------------------------------------------------------
+
+LLR_CLIP_MAKE      = $(LAYOUT_MAKE) FLOW_VARIANT=llr_clip
+LLR_CLIP_RESULTS  := $(FLOW_OUT)/results/asap7/$(DESIGN)/llr_clip
+LLR_CLIP_REPORTS  := $(FLOW_OUT)/reports/asap7/$(DESIGN)/llr_clip
+LLR_CLIP_FINAL    := $(LLR_CLIP_RESULTS)/6_final.def
+LLR_CLIP_GDS      := $(LLR_CLIP_RESULTS)/6_final.gds
+LLR_CLIP_USED     := $(LLR_CLIP_RESULTS)/used_spares.txt
+
+# Estimated hold at the store's bit 54 that the spare buffers must reach (ps)
+LLR_CLIP_HOLD_TARGET      ?= 15
+LLR_CLIP_HOLD_BUFFERS_MAX ?= 6
+
+.PHONY: llr-clip-eco llr-clip
+
+# The ECO reads release 2.0's signed-off database, the output of its own ECO
+# stage, and never runs that stage again.
+$(LLR_CLIP_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_final.odb eco/llr_clip_eco.tcl flow/scripts/stage_report.tcl
+	$(LLR_CLIP_MAKE) run RUN_SCRIPT=eco/llr_clip_eco.tcl RUN_LOG_NAME_STEM=5_5_llr_clip_eco \
+	    ECO_START_VARIANT=eco LLR_CLIP_HOLD_TARGET=$(LLR_CLIP_HOLD_TARGET) \
+	    LLR_CLIP_HOLD_BUFFERS_MAX=$(LLR_CLIP_HOLD_BUFFERS_MAX)
+
+llr-clip-eco: gds
+	$(MAKE) --no-print-directory $(LLR_CLIP_RESULTS)/6_1_fill.odb
+	cat $(LLR_CLIP_REPORTS)/5_5_llr_clip_eco.rpt
+
+$(LLR_CLIP_FINAL): $(LLR_CLIP_RESULTS)/6_1_fill.odb
+	$(LLR_CLIP_MAKE) do-6_report
+	cp $(LLR_CLIP_RESULTS)/6_1_fill.sdc $(LLR_CLIP_RESULTS)/6_final.sdc
+
+$(LLR_CLIP_GDS): $(LLR_CLIP_FINAL)
+	$(LLR_CLIP_MAKE) do-gds
+
+llr-clip: llr-clip-eco
+	$(MAKE) --no-print-directory $(LLR_CLIP_GDS)
+	cat $(LLR_CLIP_REPORTS)/6_final_timing.rpt
+	$(PYTHON) scripts/check_compliance.py $(LLR_CLIP_FINAL)
+
+# ---------------------------------------------------------------------------
+# Own checks of the ECO
+# ---------------------------------------------------------------------------
+
+# The ECO keeps every cell of release 2.0, so the floorplan check holds its
+# final DEF to release 2.0's placement, with the used spares as function.
+LLR_CLIP_CHECK = CHECK_NAME=$(DESIGN)_llr_clip CHECK_CONFIG=$(LLR_CLIP_CONFIG) CHECK_RESULTS=$(LLR_CLIP_RESULTS) \
+                 CHECK_REPORTS=$(LLR_CLIP_REPORTS) CHECK_NETLIST=$(LLR_CLIP_NETLIST) \
+                 CHECK_USED_SPARES=$(LLR_CLIP_USED) \
+                 SCAN_NETLISTS="final=$(LLR_CLIP_RESULTS)/6_final.v" \
+                 RESET_NETLISTS="synth=$(LLR_CLIP_NETLIST) final=$(LLR_CLIP_RESULTS)/6_final.v"
+
+.PHONY: llr-clip-checks ir-alignments-release ir-alignments-llr-clip
+llr-clip-checks:
+	$(MAKE) --no-print-directory own-checks $(LLR_CLIP_CHECK)
+
+ir-alignments-release:
+	$(MAKE) --no-print-directory ir-alignments
+
+ir-alignments-llr-clip:
+	$(MAKE) --no-print-directory ir-alignments $(LLR_CLIP_CHECK)
