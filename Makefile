@@ -162,14 +162,20 @@ clock-sinks:
 
 # Clean checkout to GDS, the sign-off command, and the project's own checks
 # SIGNOFF_FLAGS takes --record or --release for a recorded or release run.
-# The drop alignments run beside the whole sign-off run, with a log of their own.
+# Release 2.0 and the clip marker ECO of release 2.1 are both signed off. The
+# own checks run once for each release, and the drop alignments of both run
+# beside the two whole sign-off runs, with a log of their own.
 SIGNOFF_FLAGS ?=
-signoff: gds compliance-report
+signoff: gds llr-clip llr-clip-synth compliance-report
 	$(MAKE) --no-print-directory own-checks-layout CHECK_FINAL=$(FINAL_DEF) CHECK_SPARES=$(REPORTS)/3_3_spares.txt
+	$(MAKE) --no-print-directory own-checks-layout $(LLR_CLIP_CHECK)
+	$(MAKE) --no-print-directory compare-gds
 	mkdir -p $(IR_OUT)
-	$(MAKE) --no-print-directory ir-alignments > $(IR_OUT)/alignments.log 2>&1 & alignments=$$!; \
+	{ $(MAKE) --no-print-directory ir-alignments-release && $(MAKE) --no-print-directory ir-alignments-llr-clip; } \
+	    > $(IR_OUT)/alignments.log 2>&1 & alignments=$$!; \
 	status=0; \
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run $(LLR_CLIP_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	wait $$alignments || status=1; \
 	grep -E "^benxi_epd|^(PASS|FAIL|ERROR) |^SIGNOFF" $(IR_OUT)/alignments.log; \
 	exit $$status
@@ -508,8 +514,13 @@ reset-sim: tools-sim $(RESET_SIM_OUT)/asap7_cells.v
 
 .PHONY: handoff handoff-source test-handoff-checks
 
-# The views come from this database and the GDS of the same name beside it
-FINAL_ODB          ?= $(ECO_RESULTS)/6_final.odb
+# The views come from this database and the GDS of the same name beside it:
+# release 2.1's ECO database by default, release 2.0's with HANDOFF_RELEASE=2.0
+HANDOFF_RELEASE    ?= 2.1
+ifeq ($(filter 2.0 2.1,$(HANDOFF_RELEASE)),)
+$(error HANDOFF_RELEASE is 2.0 or 2.1, not $(HANDOFF_RELEASE))
+endif
+FINAL_ODB          ?= $(if $(filter 2.0,$(HANDOFF_RELEASE)),$(ECO_RESULTS),$(LLR_CLIP_RESULTS))/6_final.odb
 FINAL_ODB_GDS       = $(FINAL_ODB:.odb=.gds)
 
 HANDOFF            := build/handoff
@@ -652,3 +663,5 @@ test-handoff-checks:
 
 clean:
 	rm -rf $(FLOW_OUT) $(LIB_OUT) $(HANDOFF)
+
+include eco/llr_clip_layout.mk
