@@ -338,7 +338,7 @@ check-bench:
 
 # Each own check is seen failing on its bad case and passing on its good one
 SPARE_CASES_OUT := build/test_checks/spares
-test-checks: test-handoff-checks tools-sim $(SPARE_CASES_OUT)/asap7_cells.v
+test-checks: test-handoff-checks test-llr-clip-checks tools-sim $(SPARE_CASES_OUT)/asap7_cells.v
 	$(PYTHON) model/check_vectors.py --fresh --half-step tests/cases/vectors/*
 	! $(PYTHON) model/check_vectors.py --half-step tests/cases/model/numeric_no_half_step
 	! $(PYTHON) scripts/check_clock.py tests/cases/clock_report_bad.rpt
@@ -652,3 +652,9 @@ test-handoff-checks:
 
 clean:
 	rm -rf $(FLOW_OUT) $(LIB_OUT) $(HANDOFF)
+
+# ---------------------------------------------------------------------------
+# Release 2.1 sources
+# ---------------------------------------------------------------------------
+
+include eco/llr_clip.mk
