@@ -118,13 +118,30 @@ Bits     Field        Meaning
 50:48    layer        layer index 0 to 7
 52:51    modulation   the layer's modulation code as configured for the frame
 53       flag         a numeric limit acted on this layer (specification 2.2)
-63:54    reserved     0
+54       clip         the LLR saturation acted on at least one of llr0 to
+                      llr5 of this beat (specification 2.4). 0 in releases up
+                      to 2.0, the clip marker from release 2.1
+63:55    reserved     0
 =======  ===========  ==========================================================
 
 Each LLR field is a Q5.2 code, so a code k stands for k/4 and the saturated
 codes +-127 stand for +-31.75. Release 1.1 used Q6.1 (k/2, up to +-63.5) in
 the same fields. The field positions, the sign convention and every other
 field are the same in both releases.
+
+The clip marker tells a field held at +-127 by the saturation from one that
+the rounding gave as exactly +-127. It is 1 when ``|rnd(diff g, 19)|``
+exceeds 127 before the limit for at least one field, so +127.5 codes set it
+and -127.5 codes, which round to -127, do not. A field that the layer's
+modulation lacks is 0 and never sets it. Clipping does not set the flag of
+bit 53. The following table gives bit 54 by release.
+
+===========  =====================================================
+Release      Bit 54
+===========  =====================================================
+1.0 to 2.0   0, reserved
+2.1          clip marker, built as a metal-only ECO of release 2.0
+===========  =====================================================
 
 A packet cut by a reset of the clk domain is recognized by the layer index
 starting again at 0.

@@ -96,6 +96,9 @@ beat of that layer (interface specification, section 3.2). It tells that some
 clamp or saturation acted on the subcarrier's factorization or on the layer in
 any iteration.
 
+The LLR saturation sets no flag. From release 2.1 it is reported in the beat
+by a clip marker of its own instead (section 2.4).
+
 The prior precision cap keeps 1 - P_ii N0 lambda_i at or above about 1/16 on
 a diagonal channel, so that the cavity factor u keeps at least nine
 significant bits at 13 fraction bits. Without it a confident layer on an
@@ -306,6 +309,19 @@ the bit value 0. Because rnd rounds half up, a product exactly half a step
 below -k rounds to -k (-2.5 codes give -2). A product of +127.5 codes
 therefore saturates, while -127.5 codes round to -127 and only a larger size
 saturates on the negative side.
+
+From release 2.1 the beat of each layer carries a clip marker, which is 1
+when the saturation acted on at least one of its six fields::
+
+    clip = 1 if |rnd(diff g, 19)| > 127 for any of b_0 .. b_5 else 0
+
+A field that the modulation lacks has diff = 0 and never sets it. The LLR
+unit ORs the two clamp selects of each of the layer's three product cycles
+into one register beside the beat registers, which is written with the beat
+into bit 54 of the LLR store and reaches ``llr_tdata[54]`` through bit 54 of
+the skid and output registers. Releases up to 2.0 send 0 in that bit. The
+fields, the flag, the schedule, the latency and the throughput are the same
+in both.
 
 2.5 Constellations
 ------------------
