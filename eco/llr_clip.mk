@@ -8,7 +8,7 @@ LLR_CLIP_PATCH   := eco/llr_clip.patch
 LLR_CLIP_NETLIST := $(LLR_CLIP)/synth/$(DESIGN).v
 LLR_CLIP_CONFIG  := signoff/$(DESIGN)_llr_clip.toml
 
-.PHONY: llr-clip-source llr-clip-synth llr-clip-bench llr-clip-unit test-llr-clip-checks
+.PHONY: llr-clip-source llr-clip-synth llr-clip-bench llr-clip-bench-released llr-clip-unit test-llr-clip-checks
 
 # ---------------------------------------------------------------------------
 # Patched copy of the sources
@@ -55,6 +55,17 @@ llr-clip-synth: tools $(LLR_CLIP_NETLIST)
 llr-clip-bench: llr-clip-source
 	$(SIGNOFF) run $(LLR_CLIP_CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff/llr_clip_bench
 
+# The patched bench on release 2.0's LLR unit, which never sets the marker,
+# must fail its runs
+llr-clip-bench-released: llr-clip-source
+	sed 's|"$(LLR_CLIP_SOURCE)/rtl/epd_llr.sv"|"rtl/epd_llr.sv"|' $(LLR_CLIP)/design.json > $(LLR_CLIP)/released.json
+	grep -q '"rtl/epd_llr.sv"' $(LLR_CLIP)/released.json
+	sed 's|^design  = .*|design  = "$(LLR_CLIP)/released.json"|' $(LLR_CLIP_CONFIG) > $(LLR_CLIP)/released.toml
+	$(SIGNOFF) run $(LLR_CLIP)/released.toml --only design,bench -j $(THREADS) \
+	    --out build/signoff/llr_clip_released > $(LLR_CLIP)/released.log; \
+	    status=$$?; cat $(LLR_CLIP)/released.log; test $$status -eq 1
+	grep -q "^FAIL  bench  *0 of 12 items passed" $(LLR_CLIP)/released.log
+
 # Unit runs of the LLR unit in the copy, the directed format cases among them
 llr-clip-unit: llr-clip-source
 	$(MAKE) --no-print-directory -C $(LLR_CLIP_SOURCE)/tb/unit/llr regress selftest
@@ -76,6 +87,7 @@ test-llr-clip-checks: llr-clip-source
 	cd $(LLR_CLIP_SOURCE) && $(PYTHON) model/check_vectors.py --clip-edge tests/cases/vectors/numeric
 	cd $(LLR_CLIP_SOURCE) && ! $(PYTHON) model/check_vectors.py --fresh --clip-edge \
 	    tests/cases/model/numeric_no_clip_edge > $(CURDIR)/$(LLR_CLIP_CASES_OUT)/no_clip_edge.log
+	cat $(LLR_CLIP_CASES_OUT)/no_clip_edge.log
 	grep -q "^FAIL no beat .* without the clip marker" $(LLR_CLIP_CASES_OUT)/no_clip_edge.log
 	cd $(LLR_CLIP_SOURCE) && ! $(PYTHON) model/check_vectors.py --fresh --half-step tests/cases/model/numeric_no_half_step
 	cd $(LLR_CLIP_SOURCE) && ! $(PYTHON) model/check_vectors.py --fresh tests/cases/model/confident_corrupt_llr
