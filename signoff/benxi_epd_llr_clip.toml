@@ -30,7 +30,6 @@ sdc  = ["constraints/benxi_epd_shift.sdc"]
 synth = "build/llr_clip/synth/benxi_epd.v"
 def   = "build/flow/results/asap7/benxi_epd/llr_clip/6_final.def"
 gds   = "build/flow/results/asap7/benxi_epd/llr_clip/6_final.gds"
-odb   = "build/flow/results/asap7/benxi_epd/llr_clip/6_final.odb"
 
 # ---------------------------------------------------------------------------
 # Macros
@@ -118,6 +117,52 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/llr_clip_at_127.patch"
 fails = "bench"
+
+# ---------------------------------------------------------------------------
+# Metal-only change
+# ---------------------------------------------------------------------------
+
+# Release 2.0's signed-off layout, the output of its own ECO stage, is the
+# start. Every cell, fill included, keeps its master and place.
+[frozen]
+start  = "build/flow/results/asap7/benxi_epd/eco/6_final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
+except = ["spare_100_sdfhx1_0", "spare_030_sdfhx1_0", "spare_030_sdfhx1_1"]
+reason = "the ECO's three spare flops (marker, skid and output registers of bit 54) join clock tree leaf nets as new sinks"
+
+# ---------------------------------------------------------------------------
+# Release 2.1 targets
+# ---------------------------------------------------------------------------
+
+# No cell added, removed, resized or moved
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+# Release 2.0's timing room kept
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min    = 0.015
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min    = 0.005
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min    = 0.005
 
 # ---------------------------------------------------------------------------
 # Power
