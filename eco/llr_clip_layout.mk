@@ -50,7 +50,7 @@ LLR_CLIP_CHECK = CHECK_NAME=$(DESIGN)_llr_clip CHECK_CONFIG=$(LLR_CLIP_CONFIG) C
                  SCAN_NETLISTS="final=$(LLR_CLIP_RESULTS)/6_final.v" \
                  RESET_NETLISTS="synth=$(LLR_CLIP_NETLIST) final=$(LLR_CLIP_RESULTS)/6_final.v"
 
-.PHONY: llr-clip-checks ir-alignments-release ir-alignments-llr-clip
+.PHONY: llr-clip-checks ir-alignments-release ir-alignments-llr-clip llr-clip-map
 llr-clip-checks:
 	$(MAKE) --no-print-directory own-checks $(LLR_CLIP_CHECK)
 
@@ -59,3 +59,10 @@ ir-alignments-release:
 
 ir-alignments-llr-clip:
 	$(MAKE) --no-print-directory ir-alignments $(LLR_CLIP_CHECK)
+
+# Picture of the used spares and the ECO's nets over the macros, with the
+# other nets that the ECO rerouted in grey (generated, committed)
+LLR_CLIP_MAP ?= doc/images/llr_clip_eco.png
+llr-clip-map:
+	$(PYTHON) scripts/eco_map.py $(LLR_CLIP_FINAL) --used $(LLR_CLIP_USED) --port 'llr_tdata[54]' \
+	    --net 'u_llr_store._001_' --lef $(MACRO_LEFS) --out $(LLR_CLIP_MAP)
