@@ -530,3 +530,73 @@ that plan and are not those of section 2.
        search of the flow scripts skips the spare prefix.
      - The floorplan check's spare items on the final design, which find
        every spare at its placed master, place and orientation.
+
+7 Release 2.1 findings
+======================
+
+The plan of release 2.1, which adds the clip marker of the LLR beat as a
+metal-only ECO on release 2.0's spare cells, was reviewed before the work
+started. The following table lists its findings, numbered as in that review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - An ECO on the routed database, which is the input of release 2.0's
+       own ECO stage, would pass the frozen check with nothing added, while
+       its GDS lacks that stage's 45 hold buffers and FF hold falls back
+       towards 5.7 ps.
+     - Serious
+     - The ECO is a flow variant of its own (``llr_clip``) whose script reads
+       release 2.0's signed-off database, ``eco/6_final.odb``, and whose
+       frozen start is that database's DEF. Release 2.0's ECO stage is not
+       run again.
+     - The frozen check of ``signoff/benxi_epd_llr_clip.toml`` against
+       release 2.0's final DEF, and the layer comparison of both releases'
+       GDS in ``make signoff``.
+   * - M2
+     - ``llr_tdata[54]`` is driven by a tie cell, and a spare flop driving
+       the port directly would leave it without the port buffer that
+       sign-off's electrical check asks for on every switching port.
+     - Serious
+     - A spare BUFx2 of the module next to the LLR pins drives the port,
+       after an inverter on the output register's QN, as on every other
+       data bit.
+     - The electrical check of the ECO's sign-off configuration.
+   * - M3
+     - Release 2.0 sets dont_touch on the logic spares, the tie cells and
+       the tie nets, and the database refuses to connect or disconnect a pin
+       of such an instance or net.
+     - Moderate
+     - The ECO script clears dont_touch on each spare cell and tie net that
+       it rewires, and sets it again on the used logic cells and on those
+       tie nets. The used flops stay free, as every spare flop is.
+     - The ECO stage's log, and the floorplan check's spare items on the
+       ECO's final DEF.
+   * - M4
+     - The scan shift simulation requires clock, data, SI and SE of every
+       spare flop on a tie-low net, so the three used flops fail it.
+     - Moderate
+     - The check reads the ECO's list of used spares and accepts clock and
+       data on the used flops, while still requiring their SE and SI tied.
+     - The scan shift simulation on the ECO's final netlist, and its bad
+       case in ``make test-checks``.
+   * - M5
+     - Synthesis leaves the two clamp selects as unnamed nets. The beat
+       registers cannot stand in for them, since 127 reads the same whether
+       clipped or not, and rebuilding them from the product registers would
+       take about 100 gates each.
+     - Moderate
+     - The script finds each select by structure: in the forward cone of
+       the dimension's overflow register, the net whose fan-in first reaches
+       every product, overflow and sign register of that dimension. It
+       prints the net and its polarity and fails unless exactly one net
+       qualifies.
+     - The ECO stage's log and report, and the equivalence checks of the
+       ECO's sign-off configuration.
