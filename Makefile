@@ -190,6 +190,9 @@ CHECK_NETLIST  ?= $(NETLIST)
 CHECK_PLACED   ?= $(PLACED_DEF)
 SCAN_NETLISTS  ?= final=$(CHECK_RESULTS)/6_final.v placed=$(PLACED_NETLIST)
 RESET_NETLISTS ?= synth=$(CHECK_NETLIST) placed=$(PLACED_NETLIST)
+# The list of spares that a metal-only fix put to use (instance, master, role),
+# empty for a layout without a fix
+CHECK_USED_SPARES ?=
 
 .PHONY: own-checks own-checks-layout
 own-checks: own-checks-layout ir-alignments
@@ -215,7 +218,8 @@ CHECK_SPARES ?= $(wildcard $(REPORTS)/3_3_spares.txt)
 check-floorplan:
 	$(PYTHON) scripts/check_floorplan.py --config flow/config.mk --floorplan $(RESULTS)/2_floorplan.def \
 	    --placed $(CHECK_PLACED) $(if $(CHECK_FINAL),--final $(CHECK_FINAL)) \
-	    $(if $(CHECK_SPARES),--spare-list $(CHECK_SPARES)) --lef $(CELL_LEFS)
+	    $(if $(CHECK_SPARES),--spare-list $(CHECK_SPARES)) $(if $(CHECK_USED_SPARES),--used-spares $(CHECK_USED_SPARES)) \
+	    --lef $(CELL_LEFS)
 
 # ---------------------------------------------------------------------------
 # Compliance of every stage
@@ -364,7 +368,16 @@ test-checks: test-handoff-checks tools-sim $(SPARE_CASES_OUT)/asap7_cells.v
 	! $(PYTHON) scripts/check_floorplan.py --config tests/cases/spares.mk --floorplan tests/cases/spares_good.def \
 	    --placed tests/cases/spares_good.def --final tests/cases/spares_bad_final.def --lef $(CELL_LEFS) \
 	    > $(SPARE_CASES_OUT)/spares_bad_final.log
-	for case in spares_bad spares_bad_final; do \
+	$(PYTHON) scripts/check_floorplan.py --config tests/cases/spares.mk --floorplan tests/cases/spares_good.def \
+	    --placed tests/cases/spares_good.def --final tests/cases/spares_used.def --spare-list tests/cases/spares_good.txt \
+	    --used-spares tests/cases/spares_used.txt --lef $(CELL_LEFS) > $(SPARE_CASES_OUT)/spares_used.log; test $$? -eq 1
+	! grep -E "^FAIL  (spare|used|scan enable)" $(SPARE_CASES_OUT)/spares_used.log
+	test $$(grep -c "^PASS  used spare" $(SPARE_CASES_OUT)/spares_used.log) -eq 4
+	grep -q "^PASS  spare reach .*reported and not judged" $(SPARE_CASES_OUT)/spares_used.log
+	! $(PYTHON) scripts/check_floorplan.py --config tests/cases/spares.mk --floorplan tests/cases/spares_good.def \
+	    --placed tests/cases/spares_good.def --final tests/cases/spares_used_bad.def \
+	    --used-spares tests/cases/spares_used_bad.txt --lef $(CELL_LEFS) > $(SPARE_CASES_OUT)/spares_used_bad.log
+	for case in spares_bad spares_bad_final spares_used_bad; do \
 	    grep -v "^#" tests/cases/$$case.expect | while read -r line; do \
 	        grep -qE -- "$$line" $(SPARE_CASES_OUT)/$$case.log || { echo "error: $$case.log lacks $$line"; exit 1; }; \
 	    done || exit 1; \

@@ -11,6 +11,8 @@ import sys
 
 import numpy
 
+from spare_cells import read_used_spares
+
 UTILIZATION = 52.0
 UTILIZATION_TOLERANCE = 1.0
 ASPECT = 1.6
@@ -553,7 +555,7 @@ def role_of(base):
 class Spares:
     """Spare instances of a design by module."""
 
-    def __init__(self, design, spare):
+    def __init__(self, design, spare, used=None):
         self.design = design
         self.spare = spare
         self.modules = collections.defaultdict(dict)
@@ -571,12 +573,19 @@ class Spares:
             parts = MASTER.match(component["master"])
             base, flavour = (parts["base"], parts["flavour"]) if parts else (component["master"], "")
             self.cells[name] = {"module": module, "base": base, "flavour": flavour, "role": role_of(base)}
+        self.used = {name for name in used or {} if name in self.cells and self.cells[name]["role"] != "tie"}
 
     def named(self):
         return list(self.cells) + self.unnamed
 
     def of_role(self, *roles):
         return [name for name, cell in self.cells.items() if cell["role"] in roles]
+
+    def unused(self, *roles):
+        return [name for name in self.of_role(*roles) if name not in self.used]
+
+    def module_used(self, module):
+        return any(name in self.used for name in self.modules[module].values())
 
     def ties(self, module):
         return {name for name in self.modules[module].values() if self.cells[name]["role"] == "tie"}
@@ -697,7 +706,7 @@ def check_spare_keep_outs(report, spares, settings):
 def check_spare_ties(report, spares):
     design = spares.design
     faults, counts = [], collections.Counter()
-    for name in spares.of_role("logic", "flop"):
+    for name in spares.unused("logic", "flop"):
         cell = spares.cells[name]
         ties = spares.ties(cell["module"])
         value = tie_value(cell["base"], cell["role"])
@@ -715,27 +724,28 @@ def check_spare_ties(report, spares):
             else:
                 counts[value] += 1
     report.item("spare tie inputs", not faults, listed(faults) or
-                f"{counts['high']} inputs tied high and {counts['low']} low by their own module's tie cells")
+                f"{counts['high']} inputs tied high and {counts['low']} low by their own module's tie cells"
+                + (f", {len(spares.used)} used spares left to their own items" if spares.used else ""))
 
 
 def check_spare_clocks(report, spares):
     design = spares.design
     faults = []
-    flops = spares.of_role("flop")
+    flops = spares.unused("flop")
     for name in flops:
         net = design.net_of.get((name, "CLK"))
         driver = design.driver(net) if net else None
         if driver is None or driver[0] not in spares.ties(spares.cells[name]["module"]) \
                 or spares.cells[driver[0]]["base"] != SPARE_TIES["low"]:
             faults.append(f"{name}/CLK on {net or 'no net'}, not tied low in its module")
-    report.item("spare flop clocks", bool(flops) and not faults, listed(faults) or
-                f"{len(flops)} spare flop clocks tied low")
+    report.item("spare flop clocks", (bool(flops) or bool(spares.used)) and not faults, listed(faults) or
+                f"{len(flops)} {'unused ' if spares.used else ''}spare flop clocks tied low")
 
 
 def check_spare_outputs(report, spares):
     design = spares.design
     faults, open_pins = [], 0
-    for name in spares.of_role("logic", "flop"):
+    for name in spares.unused("logic", "flop"):
         for pin, direction in design.masters[design.components[name]["master"]]["pins"].items():
             if direction != "OUTPUT":
                 continue
@@ -752,13 +762,16 @@ def check_spare_outputs(report, spares):
 def check_spare_fanout(report, spares):
     design = spares.design
     limit = spares.spare["fanout"]
-    faults, widest, nets = [], 0, 0
+    faults, widest, nets, idle = [], 0, 0, 0
     for name in spares.of_role("tie"):
         cell = spares.cells[name]
         outputs = [pin for pin, direction in design.masters[design.components[name]["master"]]["pins"].items()
                    if direction == "OUTPUT"]
         net = design.net_of.get((name, outputs[0])) if outputs else None
         loads = design.loads(net) if net else []
+        if not loads and spares.module_used(cell["module"]):
+            idle += 1
+            continue
         if not loads:
             faults.append(f"{name} drives nothing")
             continue
@@ -771,7 +784,8 @@ def check_spare_fanout(report, spares):
         if strangers:
             faults.append(f"{net} also loads {strangers[0]}, outside module {cell['module']}")
     report.item("spare tie fanout", not faults, listed(faults) or
-                f"{nets} tie nets, at most {widest} loads (limit {limit})")
+                f"{nets} tie nets, at most {widest} loads (limit {limit})"
+                + (f", {idle} tie cells of used modules idle" if idle else ""))
 
 
 def function_cells(design, spares):
@@ -784,15 +798,15 @@ def check_spare_reach(report, spares):
     """Manhattan distance from every function cell to the nearest spare of each type, centre to centre."""
     design = spares.design
     limit = spares.spare["reach"]
-    cells = function_cells(design, spares)
+    cells = function_cells(design, spares) + sorted(spares.used)
     centres = numpy.array([design.centre(name) for name in cells])
     kinds = sorted({base for base, _role in spares.spare["content"].values()})
-    faults, worst = [], {}
+    faults, worst, beyond_counts = [], {}, {}
     for base in kinds:
         names = [name for name, cell in spares.cells.items()
-                 if cell["base"] == base and design.components[name]["place"]]
+                 if cell["base"] == base and design.components[name]["place"] and name not in spares.used]
         if not names:
-            faults.append(f"no placed spare {base}")
+            faults.append(f"no placed {'unused ' if spares.used else ''}spare {base}")
             continue
         points = numpy.array([design.centre(name) for name in names])
         nearest = numpy.full(len(centres), numpy.inf)
@@ -801,15 +815,25 @@ def check_spare_reach(report, spares):
             distance = numpy.abs(centres[:, :1] - block[:, 0]) + numpy.abs(centres[:, 1:] - block[:, 1])
             nearest = numpy.minimum(nearest, distance.min(axis=1))
         far = int(nearest.argmax())
-        worst[base] = (float(nearest[far]), cells[far], centres[far])
         beyond = int((nearest > limit + 1e-6).sum())
+        worst[base] = (float(nearest[far]), cells[far], centres[far], beyond)
+        beyond_counts[base] = beyond
         if beyond:
             faults.append(f"{beyond} cells farther than {limit:g} um from every {base}, worst {cells[far]} at "
                           f"{centres[far][0]:.1f} {centres[far][1]:.1f} ({nearest[far]:.1f} um)")
     farthest = max(worst.items(), key=lambda item: item[1][0]) if worst else None
-    report.item("spare reach", bool(worst) and not faults, listed(faults) or
-                f"{len(cells)} function cells within {limit:g} um of all {len(kinds)} spare types, worst "
-                f"{farthest[1][0]:.1f} um ({farthest[0]} from {farthest[1][1]})")
+
+    # After a fix the reach of the spares left over is a figure for the record, not a target.
+    if not spares.used:
+        report.item("spare reach", bool(worst) and not faults, listed(faults) or
+                    f"{len(cells)} function cells within {limit:g} um of all {len(kinds)} spare types, worst "
+                    f"{farthest[1][0]:.1f} um ({farthest[0]} from {farthest[1][1]})")
+        return worst
+    gone = [base for base in kinds if base not in worst]
+    report.item("spare reach", bool(cells), f"reach of the {len(spares.cells) - len(spares.used)} unused spares to "
+                f"{len(cells)} logic cells, reported and not judged: "
+                f"{sum(1 for count in beyond_counts.values() if not count)} of {len(kinds)} types within {limit:g} um "
+                f"of every cell" + (f", none left of {', '.join(gone)}" if gone else ""))
     return worst
 
 
@@ -866,8 +890,12 @@ def spare_summary(spares, worst, listed_pools):
         mix = ", ".join(f"{count} {flavour}" for flavour, count in sorted(flavours.items())) or "none"
         reach = ""
         if base in worst:
-            distance, name, centre = worst[base]
+            distance, name, centre, beyond = worst[base]
             reach = f"; worst reach {distance:5.1f} um from {name} at {centre[0]:.1f} {centre[1]:.1f}"
+            if spares.used:
+                limit = spares.spare["reach"]
+                reach += (f" of the unused ones, beyond {limit:g} um for {beyond} cells" if beyond
+                          else f" of the unused ones, within {limit:g} um")
         note(f"spare {base}", mix + reach)
 
 
@@ -906,9 +934,11 @@ def check_spare_list(report, spares, path):
     return pools
 
 
-def check_spares(report, design, spare, settings, placement=True, spare_list=None):
-    spares = Spares(design, spare)
+def check_spares(report, design, spare, settings, placement=True, spare_list=None, used=None):
+    spares = Spares(design, spare, used[0] if used else None)
     listed_pools = check_spare_list(report, spares, spare_list) if spare_list else None
+    if used:
+        check_used_spares(report, spares, *used)
     check_spare_modules(report, spares)
     if placement:
         check_spare_rows(report, spares)
@@ -920,6 +950,89 @@ def check_spares(report, design, spare, settings, placement=True, spare_list=Non
     check_spare_fanout(report, spares)
     worst = check_spare_reach(report, spares)
     spare_summary(spares, worst, listed_pools)
+
+
+def is_tie(design, instance):
+    return instance != "PIN" and design.components[instance]["master"].startswith(tuple(SPARE_TIES.values()))
+
+
+def leaf_clock(design, net):
+    """Clock port of a tree net that a buffer drives and that clocks function flops, or None."""
+    driver = design.driver(net) if net else None
+    if driver is None or driver[0] == "PIN" or not design.components[driver[0]]["master"].startswith("BUF"):
+        return None
+    flops = [instance for instance, pin in design.loads(net) if pin == "CLK" and instance != "PIN"
+             and design.components[instance]["master"].startswith(("DFF", "SDF", "ICG"))]
+    source = trace_source(design, driver[0], "A", True)
+    return source[1] if flops and source and source[0] == "port" else None
+
+
+def check_used_spares(report, spares, used, list_faults):
+    """Used spares as function cells: named in the list, clocked from the tree, inputs off the ties."""
+    design = spares.design
+    faults = list(list_faults)
+    for name, (master, role) in used.items():
+        if name not in design.components:
+            faults.append(f"{name} is not in the DEF")
+        elif name not in spares.cells:
+            faults.append(f"{name} is not a spare cell")
+        elif design.components[name]["master"] != master:
+            faults.append(f"{name} listed as {master}, placed as {design.components[name]['master']}")
+        elif spares.cells[name]["role"] == "tie":
+            faults.append(f"{name} is a tie cell, which no fix uses")
+    valid = [name for name in used if name in spares.cells and spares.cells[name]["role"] != "tie"]
+    roles = collections.Counter(spares.cells[name]["role"] for name in valid)
+    report.item("used spares", bool(used) and not faults, listed(faults) or
+                f"{len(used)} used spares ({roles['logic']} logic, {roles['flop']} flops) in "
+                f"{len({spares.cells[name]['module'] for name in valid})} modules")
+
+    # Inputs: a used flop keeps SE and SI on a tie-low net, so it stays off the chains
+    input_faults, driven = [], 0
+    for name in valid:
+        flop = spares.cells[name]["role"] == "flop"
+        for pin, direction in design.masters[design.components[name]["master"]]["pins"].items():
+            if direction != "INPUT":
+                continue
+            net = design.net_of.get((name, pin))
+            driver = design.driver(net) if net else None
+            if flop and pin == "CLK":
+                continue
+            if flop and pin in ("SE", "SI"):
+                if driver is None or not is_tie(design, driver[0]) \
+                        or not design.components[driver[0]]["master"].startswith(SPARE_TIES["low"]):
+                    input_faults.append(f"{name}/{pin} on {net or 'no net'}, not tied low")
+            elif driver is None:
+                input_faults.append(f"{name}/{pin} on {net or 'no net'}, which nothing drives")
+            elif is_tie(design, driver[0]):
+                input_faults.append(f"{name}/{pin} still on the tie net {net}")
+            else:
+                driven += 1
+    report.item("used spare inputs", bool(valid) and not input_faults, listed(input_faults) or
+                f"{driven} inputs driven by logic, SE and SI of {roles['flop']} used flops tied low")
+
+    clock_faults, roots = [], collections.Counter()
+    for name in valid:
+        if spares.cells[name]["role"] != "flop":
+            continue
+        net = design.net_of.get((name, "CLK"))
+        root = leaf_clock(design, net)
+        if root is None:
+            clock_faults.append(f"{name}/CLK on {net or 'no net'}, not a leaf net of a clock tree")
+        else:
+            roots[root] += 1
+    report.item("used spare clocks", not clock_faults, listed(clock_faults) or
+                (f"{roles['flop']} used flops on leaf nets of "
+                 + ", ".join(f"{root} ({count})" for root, count in sorted(roots.items()))
+                 if roles["flop"] else "no used flop"))
+
+    output_faults = []
+    for name in valid:
+        for pin, direction in design.masters[design.components[name]["master"]]["pins"].items():
+            net = design.net_of.get((name, pin)) if direction == "OUTPUT" else None
+            if direction == "OUTPUT" and not (net and design.loads(net)):
+                output_faults.append(f"{name}/{pin} drives nothing")
+    report.item("used spare outputs", bool(valid) and not output_faults, listed(output_faults) or
+                f"every output of {len(valid)} used spares drives logic or a port")
 
 
 def place_text(place):
@@ -968,12 +1081,16 @@ def main():
     parser.add_argument("--placed", required=True, help="DEF after placement")
     parser.add_argument("--final", help="final DEF, whose spares must match the placed ones")
     parser.add_argument("--spare-list", help="modules as the spare insertion listed them")
+    parser.add_argument("--used-spares", help="spares that a fix put to use in the final DEF (instance, master, role)")
     parser.add_argument("--lef", nargs="+", required=True)
     arguments = parser.parse_args()
 
+    if arguments.used_spares and not arguments.final:
+        parser.error("--used-spares needs the final DEF (--final)")
     masters = read_lef(arguments.lef)
     settings = read_config(arguments.config)
     report = Report()
+    used = read_used_spares(arguments.used_spares) if arguments.used_spares else None
 
     print(f"floorplan {arguments.floorplan}")
     floorplan = Design(arguments.floorplan, masters)
@@ -1007,7 +1124,8 @@ def main():
         if spare:
             check_spare_final(report, placed, final, spare["prefix"])
             del placed
-            check_spares(report, final, spare, settings, placement=False, spare_list=arguments.spare_list)
+            check_spares(report, final, spare, settings, placement=False, spare_list=arguments.spare_list,
+                         used=used)
         else:
             report.item("spares kept", False, "no spare settings")
     else:

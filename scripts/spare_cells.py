@@ -71,6 +71,26 @@ class Spares:
         return f"{self.prefix}{match[1]}"
 
 
+def read_used_spares(path):
+    """Spares that a fix put to use, {instance: (master, role)}, and the faults of the list."""
+    if not os.path.isfile(path):
+        return {}, [f"no used-spare list {path}"]
+    used, faults = {}, []
+    for number, line in enumerate(open(path, encoding="utf-8"), 1):
+        if not line.strip() or line.lstrip().startswith("#"):
+            continue
+        words = line.split(None, 2)
+        if len(words) < 3:
+            faults.append(f"{path} line {number} unread")
+        elif words[0] in used:
+            faults.append(f"{words[0]} listed twice")
+        else:
+            used[words[0]] = (words[1], words[2].strip())
+    if not used and not faults:
+        faults.append(f"{path} lists no used spare")
+    return used, faults
+
+
 # ---------------------------------------------------------------------------
 # Layout
 # ---------------------------------------------------------------------------
