@@ -395,6 +395,17 @@ test-checks: test-handoff-checks tools-sim $(SPARE_CASES_OUT)/asap7_cells.v
 	done
 	grep -q "error: chain 0: holds the spare spare_002_sdfhx1_0" $(SPARE_CASES_OUT)/scan_renamed.log
 	grep -q "error: spare module 001 has no spare_001_sdfhx1_0" $(SPARE_CASES_OUT)/scan_missing.log
+	for case in used used_enable; do \
+	    $(PYTHON) scripts/gate_netlist.py tests/cases/scan_spares.v --edits tests/cases/scan_spare_$$case.edit \
+	        --out $(SPARE_CASES_OUT)/scan_$$case.v || exit 1; \
+	done
+	$(PYTHON) scripts/scan_sim.py $(SPARE_CASES_OUT)/scan_used.v --out $(SPARE_CASES_OUT)/scan_used --config tests/cases/spares.mk \
+	    --used-spares tests/cases/scan_spares_used.txt --chains "clk 1" --models $(SPARE_CASES_OUT)/asap7_cells.v \
+	    --simulator "$(SIM_COMMAND)"
+	! $(PYTHON) scripts/scan_sim.py $(SPARE_CASES_OUT)/scan_used_enable.v --out $(SPARE_CASES_OUT)/scan_used_enable \
+	    --config tests/cases/spares.mk --used-spares tests/cases/scan_spares_used.txt --chains "clk 1" \
+	    --models $(SPARE_CASES_OUT)/asap7_cells.v --simulator "$(SIM_COMMAND)" > $(SPARE_CASES_OUT)/scan_used_enable.log
+	grep -q "error: spare_000_sdfhx1_0/SE on 'scan_en', not tied low" $(SPARE_CASES_OUT)/scan_used_enable.log
 	rm -rf $(COMPLIANCE_OUT)/cases && mkdir -p $(COMPLIANCE_OUT)/cases
 	$(PYTHON) scripts/compliance_table.py --stage synthesis=tests/cases/compliance_good.v \
 	    --stage placement=tests/cases/compliance_unparsed.v --work $(COMPLIANCE_OUT)/cases \
@@ -456,7 +467,8 @@ EQUIV_BUDGET        ?= 900
 EQUIV_ARGUMENTS      = --top $(DESIGN) --rtl "$(RTL_FILES)" --libs "$(SLOW_LIBS)" --macro-libs "$(MACRO_LIBS)" \
                        --stages $(EQUIV_STAGES) --threads $(THREADS) --budget $(EQUIV_BUDGET)
 SCAN_SIM_ARGUMENTS   = --chains "$(SCAN_CHAINS)" --models $(SCAN_SIM_OUT)/asap7_cells.v $(MACRO_MODELS) \
-                       --simulator "$(SIM_COMMAND)" --config flow/config.mk
+                       --simulator "$(SIM_COMMAND)" --config flow/config.mk \
+                       $(if $(CHECK_USED_SPARES),--used-spares $(CHECK_USED_SPARES))
 RESET_SIM_ARGUMENTS  = --outputs $(CONTROL_OUTPUTS) --models $(RESET_SIM_OUT)/asap7_cells.v $(MACRO_MODELS) \
                        --simulator "$(SIM_COMMAND)"
 

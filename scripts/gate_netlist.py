@@ -11,6 +11,8 @@ import subprocess
 import sys
 import time
 
+from spare_cells import read_used_spares
+
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$\[\]]*)\s*\((.*?)\);", re.M | re.S)
 PIN      = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]*)\s*\)")
 PORT     = re.compile(r"^\s*(input|output|inout)\s+(?:wire\s+)?(?:\[(\d+):(\d+)\]\s+)?([\w$]+)\s*;", re.M)
@@ -21,6 +23,8 @@ GATE     = re.compile(r"^ICGx")
 OUTPUTS  = {"Y", "Q", "QN", "GCLK", "H", "L", "CON", "SN", "rd_out", "rdata_out"}
 SPARE    = re.compile(r"(?P<module>\d{3})_(?P<kind>[a-z0-9]+)_(?P<index>\d+)")
 SPARE_TIED_PINS = ("CLK", "D", "SI", "SE")
+# A flop that a fix put to use takes clock and data, and keeps its scan pins tied off the chains.
+USED_TIED_PINS = ("SI", "SE")
 
 
 def read_settings(path):
@@ -63,9 +67,10 @@ class Instance:
 
 
 class Netlist:
-    def __init__(self, path, spare_prefix=None):
+    def __init__(self, path, spare_prefix=None, used=None):
         self.path = path
         self.spare_prefix = spare_prefix
+        self.used = used or {}
         self.text = open(path).read()
         module = re.search(r"^\s*module\s+(\w+)", self.text, re.M)
         if not module:
@@ -111,9 +116,23 @@ class Netlist:
     def spare_flops(self):
         return [instance for instance in self.instances if "SI" in instance.pins and self.is_spare(instance)]
 
-    def check_spare_flops(self, plan):
-        """Every module's planned spare flops present, each with CLK, D, SI and SE tied low."""
+    def check_used_spares(self):
+        """Every used spare of the list in the netlist, a spare of the listed master."""
         problems = []
+        by_name = {instance.name: instance for instance in self.instances}
+        for name, (master, _role) in self.used.items():
+            if name not in by_name:
+                problems.append(f"used spare {name} is not in the netlist")
+            elif not self.is_spare(by_name[name]):
+                problems.append(f"used spare {name} is not a spare cell")
+            elif by_name[name].cell != master:
+                problems.append(f"used spare {name} listed as {master}, is {by_name[name].cell}")
+        return problems
+
+    def check_spare_flops(self, plan):
+        """Every module's planned spare flops present, each with CLK, D, SI and SE tied low, or SI and SE
+        alone where a fix uses it."""
+        problems = self.check_used_spares()
         modules = {}
         for instance in self.instances:
             if self.is_spare(instance):
@@ -133,7 +152,7 @@ class Netlist:
                 if instance.name in flops and kind not in plan:
                     problems.append(f"{instance.name} is a spare flop outside the plan")
         for flop in self.spare_flops():
-            for pin in SPARE_TIED_PINS:
+            for pin in USED_TIED_PINS if flop.name in self.used else SPARE_TIED_PINS:
                 net = flop.pins.get(pin, "")
                 driver = self.drivers.get(net)
                 if driver is None or not driver[0].base.startswith("TIELO"):
@@ -288,6 +307,7 @@ def declare_wire(text, name):
 def apply_edits(netlist, lines):
     changes = []
     notes = []
+    connected = {}
     for number, line in enumerate(lines, 1):
         words = line.split("#")[0].split()
         if not words:
@@ -338,6 +358,17 @@ def apply_edits(netlist, lines):
             changes.append((start, end, body))
             notes.append(f"{old} renamed {new}")
 
+        elif action == "connect_pin" and len(arguments) == 3:
+            name, pin, net = arguments
+            match = next((item for item in netlist.instances if item.name == name), None)
+            if match is None:
+                raise SystemExit(f"error: line {number}: no instance {name}")
+            # Several pins of one instance are set on one copy of its text
+            start, end = match.span
+            body = connected.get(start, (start, end, netlist.text[start:end]))[2]
+            connected[start] = (start, end, set_pin(body, name, pin, net))
+            notes.append(f"{name}/{pin} on {net}")
+
         elif action == "remove_instance" and len(arguments) == 1:
             match = next((item for item in netlist.instances if item.name == arguments[0]), None)
             if match is None:
@@ -347,6 +378,8 @@ def apply_edits(netlist, lines):
 
         else:
             raise SystemExit(f"error: line {number}: cannot read '{line.strip()}'")
+
+    changes += connected.values()
 
     # Later spans first, so that earlier spans stay valid
     text = netlist.text
@@ -365,15 +398,20 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--chains", action="store_true", help="list the scan chains")
     parser.add_argument("--config", help="layout settings (make syntax) with the spare prefix and flops")
+    parser.add_argument("--used-spares", help="spares that a fix put to use (instance, master, role)")
     parser.add_argument("--edits", help="file of edits for a bad case")
     parser.add_argument("--out", help="edited netlist")
     arguments = parser.parse_args()
 
     prefix, plan = spare_flop_plan(read_settings(arguments.config)) if arguments.config else (None, {})
-    netlist = Netlist(arguments.netlist, prefix)
+    used, problems = read_used_spares(arguments.used_spares) if arguments.used_spares else ({}, [])
+    if used and not prefix:
+        parser.error("--used-spares needs the spare settings (--config)")
+    netlist = Netlist(arguments.netlist, prefix, used)
 
     if arguments.chains:
-        chains, stranded, problems = netlist.trace_chains()
+        chains, stranded, chain_problems = netlist.trace_chains()
+        problems += chain_problems
         if prefix:
             problems += netlist.check_spare_flops(plan)
         for chain in chains:
