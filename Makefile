@@ -639,10 +639,12 @@ $(HANDOFF_WORK)/read_liberty.log: $(HANDOFF_MODELS) $(HANDOFF)/$(DESIGN).v scrip
 	    $(READ_LIBERTY) > $@.partial 2>&1 || (tail -20 $@.partial; exit 1)
 	mv $@.partial $@
 
-$(HANDOFF_WORK)/read_%.log: $(HANDOFF)/$(DESIGN)_%.sdc $(HANDOFF)/$(DESIGN).v $(HANDOFF_SPEFS) scripts/read_back_timing.tcl
+$(HANDOFF_WORK)/read_%.log: $(HANDOFF)/$(DESIGN)_%.sdc $(HANDOFF)/$(DESIGN).v $(HANDOFF_SPEFS) scripts/read_back_timing.tcl \
+                            $(CHECK_USED_SPARES)
 	DESIGN=$(DESIGN) NETLIST=$(HANDOFF)/$(DESIGN).v SDC=$< HANDOFF_CORNERS="$(HANDOFF_CORNERS)" \
 	    $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_SPEF_$(corner)=$(HANDOFF)/$(DESIGN)_$(corner).spef) \
-	    SPARE_PREFIX=$(SPARE_PREFIX) $(READ_TIMING) > $@.partial 2>&1 || (tail -20 $@.partial; exit 1)
+	    SPARE_PREFIX=$(SPARE_PREFIX) USED_SPARES=$(CHECK_USED_SPARES) $(READ_TIMING) > $@.partial 2>&1 \
+	    || (tail -20 $@.partial; exit 1)
 	mv $@.partial $@
 
 # Each read-back is seen failing on a small block whose views are wrong
@@ -674,6 +676,14 @@ test-handoff-checks:
 	    HANDOFF_SPEF_ss=tests/cases/handoff_spares.spef SPARE_PREFIX=spare_ \
 	    $(READ_TIMING) > $(HANDOFF_CASES_OUT)/read_unclocked.log 2>&1
 	grep -q "unclocked: held_reg/CLK" $(HANDOFF_CASES_OUT)/read_unclocked.log
+	! DESIGN=handoff_spares NETLIST=tests/cases/handoff_spares.v SDC=tests/cases/handoff_spares.sdc HANDOFF_CORNERS=ss \
+	    HANDOFF_SPEF_ss=tests/cases/handoff_spares.spef SPARE_PREFIX=spare_ USED_SPARES=tests/cases/handoff_spares_used.txt \
+	    $(READ_TIMING) > $(HANDOFF_CASES_OUT)/read_used_unclocked.log 2>&1
+	grep -q "unclocked: spare_000_sdfhx1_0/CLK, a spare that a fix uses" $(HANDOFF_CASES_OUT)/read_used_unclocked.log
+	DESIGN=handoff_spares NETLIST=tests/cases/handoff_spares_used.v SDC=tests/cases/handoff_spares.sdc HANDOFF_CORNERS=ss \
+	    HANDOFF_SPEF_ss=tests/cases/handoff_spares_used.spef SPARE_PREFIX=spare_ USED_SPARES=tests/cases/handoff_spares_used.txt \
+	    $(READ_TIMING) > $(HANDOFF_CASES_OUT)/read_used.log 2>&1
+	grep -q "every register clocked but 0 spare flops and 1 spares in use" $(HANDOFF_CASES_OUT)/read_used.log
 
 clean:
 	rm -rf $(FLOW_OUT) $(LIB_OUT) $(HANDOFF)

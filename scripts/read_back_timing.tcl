@@ -43,8 +43,35 @@ if {![llength $clocks]} {
     lappend errors "the constraints define no clock"
 }
 # Spare flops have their clock tied low, so they are the only registers that
-# may stay unclocked. Without SPARE_PREFIX none may.
+# may stay unclocked. Without SPARE_PREFIX none may. A spare that a fix put to
+# use (USED_SPARES, a list of instance, master and role) is a register of the
+# function and must be clocked.
 set spare_prefix [expr {[info exists ::env(SPARE_PREFIX)] ? $::env(SPARE_PREFIX) : ""}]
+set used_spares {}
+if {[info exists ::env(USED_SPARES)] && $::env(USED_SPARES) ne ""} {
+    if {[catch {open $::env(USED_SPARES)} list_file]} {
+        lappend errors "no used-spare list $::env(USED_SPARES)"
+    } else {
+        foreach line [split [read $list_file] \n] {
+            if {[string trim $line] eq "" || [string index [string trim $line] 0] eq "#"} {
+                continue
+            }
+            set words [regexp -all -inline {\S+} $line]
+            if {[llength $words] < 3} {
+                lappend errors "used-spare list line unread: $line"
+                continue
+            }
+            set name [lindex $words 0]
+            if {$spare_prefix eq "" || [string first $spare_prefix $name] != 0} {
+                lappend errors "used spare $name is not a spare cell"
+            } elseif {![llength [get_cells -quiet $name]]} {
+                lappend errors "used spare $name is not in the netlist"
+            }
+            lappend used_spares $name
+        }
+        close $list_file
+    }
+}
 set spare_flops 0
 with_output_to_variable unclocked { check_setup -verbose -no_clock }
 foreach line [split $unclocked \n] {
@@ -52,8 +79,12 @@ foreach line [split $unclocked \n] {
     if {$line eq "" || [regexp {^Warning: There (is|are) [0-9]+ unclocked register/latch pins?\.$} $line]} {
         continue
     }
-    if {$spare_prefix ne "" && [string first $spare_prefix $line] == 0 && [regexp {^[^/]+/CLK$} $line]} {
+    set instance [lindex [split $line /] 0]
+    if {$spare_prefix ne "" && [string first $spare_prefix $line] == 0 && [regexp {^[^/]+/CLK$} $line]
+            && [lsearch -exact $used_spares $instance] < 0} {
         incr spare_flops
+    } elseif {[lsearch -exact $used_spares $instance] >= 0} {
+        lappend errors "unclocked: $line, a spare that a fix uses"
     } else {
         lappend errors "unclocked: $line"
     }
@@ -102,5 +133,5 @@ with_output_to_variable setup { report_worst_slack -max -digits 1 }
 with_output_to_variable hold { report_worst_slack -min -digits 1 }
 puts "read back [file tail $::env(SDC)]: [file tail $::env(NETLIST)] linked, parasitics of [join $corners { and }] on every\
     loaded net ($open outputs drive nothing), clocks [join $clocks { and }], every register clocked but\
-    $spare_flops spare flops,\
+    $spare_flops spare flops[expr {[llength $used_spares] ? " and [llength $used_spares] spares in use" : ""}],\
     worst setup slack [lindex $setup end] ps, worst hold slack [lindex $hold end] ps"
