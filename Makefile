@@ -442,6 +442,13 @@ test-checks: test-handoff-checks tools-sim $(SPARE_CASES_OUT)/asap7_cells.v
 	    --out $(COMPLIANCE_OUT)/cases/spare_misnamed.v 2> $(COMPLIANCE_OUT)/cases/spare_misnamed.log
 	grep -q "spare_01_nand2x1_0 is not named" $(COMPLIANCE_OUT)/cases/spare_misnamed.log
 	$(PYTHON) scripts/spare_list.py tests/cases/spare_modules.def --lef $(CELL_LEFS) --out $(COMPLIANCE_OUT)/cases/spare_modules.v
+	$(PYTHON) scripts/spare_list.py tests/cases/spare_modules.def --lef $(CELL_LEFS) \
+	    --used-spares tests/cases/spare_modules_used.txt --out $(COMPLIANCE_OUT)/cases/spare_modules_used.v
+	grep -q "^//   used spare_001_nand2x1_0 *marker gate$$" $(COMPLIANCE_OUT)/cases/spare_modules_used.v
+	! $(PYTHON) scripts/spare_list.py tests/cases/spare_modules.def --lef $(CELL_LEFS) \
+	    --used-spares tests/cases/spare_modules_used_bad.txt --out $(COMPLIANCE_OUT)/cases/spare_modules_used_bad.v \
+	    2> $(COMPLIANCE_OUT)/cases/spare_modules_used_bad.log
+	grep -q "used spare spare_005_invx2_0 is not in" $(COMPLIANCE_OUT)/cases/spare_modules_used_bad.log
 
 ci: check-bench test-checks place equiv early compliance-placed check-floorplan
 
@@ -589,13 +596,15 @@ $(HANDOFF_WORK)/final_odb.txt: handoff-source
 $(HANDOFF)/$(DESIGN).gds: $(HANDOFF_WORK)/final_odb.txt $(FINAL_ODB_GDS) $(FINAL_ODB)
 	cp $(FINAL_ODB_GDS) $@
 
-# The netlist opens with the spare modules, each with its place and cells.
+# The netlist opens with the spare modules, each with its place and cells,
+# and with the role of every spare that CHECK_USED_SPARES lists as in use.
 $(HANDOFF_LEF) $(HANDOFF_NETLISTS) $(HANDOFF_SPEFS) &: $(FINAL_ODB) $(HANDOFF_WORK)/final_odb.txt \
                                                        flow/scripts/handoff_views.tcl $(FINAL_ODB:.odb=.def) \
-                                                       scripts/spare_list.py | tools-layout
+                                                       scripts/spare_list.py $(CHECK_USED_SPARES) | tools-layout
 	mkdir -p $(HANDOFF_WORK)
 	rm -f $(HANDOFF_LEF) $(HANDOFF_NETLISTS) $(HANDOFF_SPEFS)
-	$(PYTHON) scripts/spare_list.py $(FINAL_ODB:.odb=.def) --lef $(CELL_LEFS) --out $(HANDOFF_WORK)/spare_modules.v
+	$(PYTHON) scripts/spare_list.py $(FINAL_ODB:.odb=.def) --lef $(CELL_LEFS) \
+	    $(if $(CHECK_USED_SPARES),--used-spares $(CHECK_USED_SPARES)) --out $(HANDOFF_WORK)/spare_modules.v
 	$(HANDOFF_ENVIRONMENT) HANDOFF_CORNERS="$(HANDOFF_CORNERS)" RCX_RULES=$(KIT)/rcx_patterns.rules \
 	    $(LAYOUT_RUN) flow/scripts/handoff_views.tcl > $(HANDOFF_WORK)/views.log 2>&1 \
 	    || (tail -20 $(HANDOFF_WORK)/views.log; exit 1)
