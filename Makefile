@@ -201,9 +201,13 @@ own-checks-layout: compliance check-floorplan check-clock scan-sim reset-sim
 early:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(PLACED_DEF)
 
+# COMPLIANCE_FIX names the final netlist or DEF of a metal-only fix on the
+# final database, which joins the checks and the table as a stage of its own.
+COMPLIANCE_FIX ?=
 compliance: compliance-placed
 	$(PYTHON) scripts/check_compliance.py $(CHECK_NETLIST)
 	$(PYTHON) scripts/check_compliance.py $(CHECK_RESULTS)/6_final.def
+	$(if $(COMPLIANCE_FIX),$(PYTHON) scripts/check_compliance.py $(COMPLIANCE_FIX))
 
 # The part of the compliance check that continuous integration reaches
 compliance-placed:
@@ -235,7 +239,8 @@ ECO_DATABASE      ?= $(ECO_RESULTS)/6_1_fill.odb
 COMPLIANCE_STAGES  = --stage synthesis=$(NETLIST) --stage floorplan=$(RESULTS)/2_floorplan.odb \
                      --stage placement=$(RESULTS)/3_place.odb --stage cts=$(RESULTS)/4_cts.odb \
                      --stage grt=$(RESULTS)/5_1_grt.odb --stage route=$(RESULTS)/5_route.odb \
-                     $(if $(filter 1,$(ECO)),--stage,--optional) eco=$(ECO_DATABASE) --stage final=$(ECO_RESULTS)/6_final.odb
+                     $(if $(filter 1,$(ECO)),--stage,--optional) eco=$(ECO_DATABASE) --stage final=$(ECO_RESULTS)/6_final.odb \
+                     $(if $(COMPLIANCE_FIX),--stage fix=$(COMPLIANCE_FIX))
 
 compliance-report: tools
 	$(PYTHON) scripts/compliance_table.py $(COMPLIANCE_STAGES) --layout "$(LAYOUT_RUN)" \
@@ -438,6 +443,15 @@ test-checks: test-handoff-checks tools-sim $(SPARE_CASES_OUT)/asap7_cells.v
 	$(PYTHON) scripts/compliance_table.py --stage synthesis=tests/cases/compliance_good.v \
 	    --stage placement=tests/cases/compliance_spare_placed.v --stage final=tests/cases/compliance_spare_placed.v \
 	    --work $(COMPLIANCE_OUT)/cases --out $(COMPLIANCE_OUT)/cases/spare_good.rst
+	$(PYTHON) scripts/compliance_table.py --stage synthesis=tests/cases/compliance_good.v \
+	    --stage placement=tests/cases/compliance_spare_placed.v --stage fix=tests/cases/compliance_spare_used.v \
+	    --work $(COMPLIANCE_OUT)/cases --out $(COMPLIANCE_OUT)/cases/fix.rst
+	grep -q "^Metal-only fix  compliance_spare_used.v .* pass$$" $(COMPLIANCE_OUT)/cases/fix.rst
+	$(PYTHON) scripts/compliance_table.py --stage synthesis=tests/cases/compliance_good.v \
+	    --stage placement=tests/cases/compliance_spare_placed.v --stage fix=tests/cases/compliance_fix_banned.v \
+	    --work $(COMPLIANCE_OUT)/cases --out $(COMPLIANCE_OUT)/cases/fix_banned.rst \
+	    > $(COMPLIANCE_OUT)/cases/fix_banned.log; status=$$?; cat $(COMPLIANCE_OUT)/cases/fix_banned.log; test $$status -eq 1
+	grep -q "FAIL: fix: 1 banned instances, 0 of them spare cells" $(COMPLIANCE_OUT)/cases/fix_banned.log
 	! $(PYTHON) scripts/spare_list.py tests/cases/spare_misnamed.def --lef $(CELL_LEFS) \
 	    --out $(COMPLIANCE_OUT)/cases/spare_misnamed.v 2> $(COMPLIANCE_OUT)/cases/spare_misnamed.log
 	grep -q "spare_01_nand2x1_0 is not named" $(COMPLIANCE_OUT)/cases/spare_misnamed.log

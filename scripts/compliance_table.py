@@ -23,8 +23,9 @@ TITLES = {
     "route":     "Routing",
     "eco":       "ECO",
     "final":     "Final",
+    "fix":       "Metal-only fix",
 }
-LAYOUT_STAGES = ("placement", "cts", "grt", "route", "eco", "final")
+LAYOUT_STAGES = ("placement", "cts", "grt", "route", "eco", "final", "fix")
 SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "stage_netlist.tcl")
 
 HEADER = """\
