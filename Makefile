@@ -226,6 +226,25 @@ check-floorplan:
 	    --lef $(CELL_LEFS)
 
 # ---------------------------------------------------------------------------
+# GDS comparison
+# ---------------------------------------------------------------------------
+
+# A metal-only fix may change metal and via layers alone. Its sign-off names
+# its own GDS in COMPARE_GDS_AFTER, and release 2.0's is the default before.
+COMPARE_GDS_OUT    := build/compare_gds
+COMPARE_GDS_BEFORE ?= $(FINAL_GDS)
+COMPARE_GDS_AFTER  ?=
+COMPARE_GDS         = $(GDS_PYTHON) scripts/compare_gds.py --layer-map $(KIT)/KLayout/asap7.lyt \
+                      --layer-properties $(KIT)/KLayout/asap7.lyp --threads $(THREADS)
+
+.PHONY: compare-gds
+compare-gds:
+	@test -n "$(COMPARE_GDS_AFTER)" || { echo "error: COMPARE_GDS_AFTER names no GDS of the fix" >&2; exit 1; }
+	mkdir -p $(COMPARE_GDS_OUT)
+	$(COMPARE_GDS) $(COMPARE_GDS_BEFORE) $(COMPARE_GDS_AFTER) > $(COMPARE_GDS_OUT)/compare.log 2>&1; \
+	    status=$$?; cat $(COMPARE_GDS_OUT)/compare.log; exit $$status
+
+# ---------------------------------------------------------------------------
 # Compliance of every stage
 # ---------------------------------------------------------------------------
 
@@ -347,7 +366,18 @@ check-bench:
 
 # Each own check is seen failing on its bad case and passing on its good one
 SPARE_CASES_OUT := build/test_checks/spares
-test-checks: test-handoff-checks tools-sim $(SPARE_CASES_OUT)/asap7_cells.v
+GDS_CASES_OUT   := build/test_checks/gds
+GDS_CASES       := $(foreach case,before metal moved,$(GDS_CASES_OUT)/gds_$(case).gds)
+
+$(GDS_CASES_OUT)/%.gds: tests/cases/%.gds.txt
+	mkdir -p $(@D)
+	$(GDS_PYTHON) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); layout.write(sys.argv[2])' $< $@
+
+test-checks: test-handoff-checks tools-sim $(SPARE_CASES_OUT)/asap7_cells.v $(GDS_CASES)
+	$(COMPARE_GDS) $(GDS_CASES_OUT)/gds_before.gds $(GDS_CASES_OUT)/gds_metal.gds > $(GDS_CASES_OUT)/metal.log
+	grep -q "^layers that differ: M2.LABEL, V1, M3$$" $(GDS_CASES_OUT)/metal.log
+	! $(COMPARE_GDS) $(GDS_CASES_OUT)/gds_before.gds $(GDS_CASES_OUT)/gds_moved.gds --tile 2 > $(GDS_CASES_OUT)/moved.log
+	grep -q "^GDS COMPARE FAIL  2 layers other than metal and via differ: fin, GATE$$" $(GDS_CASES_OUT)/moved.log
 	$(PYTHON) model/check_vectors.py --fresh --half-step tests/cases/vectors/*
 	! $(PYTHON) model/check_vectors.py --half-step tests/cases/model/numeric_no_half_step
 	! $(PYTHON) scripts/check_clock.py tests/cases/clock_report_bad.rpt
