@@ -402,3 +402,13 @@ the same master, place and orientation in the final one. The compliance table
 counts the spare cells apart at every stage from placement on, and the
 hand-off netlist opens with a list of the modules with their places and
 cells. The integration notes list every module.
+
+A metal-only fix lists the spares that it uses. The floorplan check then holds
+the listed cells as function cells of the final design: each is a spare at
+its placed master and place, no input is on a tie net except SE and SI of a
+used flop, which stay tied low so that the flop is on no chain, a used flop
+is clocked from a leaf net of the tree, and every output drives a load. The
+unused spares are held as above. The reach of the unused spares is reported
+for each type against 40 um and is not judged, since the fix uses up spares
+where it is made. A comparison of the GDS before and after the fix must find
+differences on metal and via layers only.
