@@ -196,6 +196,9 @@ CHECK_NETLIST  ?= $(NETLIST)
 CHECK_PLACED   ?= $(PLACED_DEF)
 SCAN_NETLISTS  ?= final=$(CHECK_RESULTS)/6_final.v placed=$(PLACED_NETLIST)
 RESET_NETLISTS ?= synth=$(CHECK_NETLIST) placed=$(PLACED_NETLIST)
+# The list of spares that a metal-only fix put to use (instance, master, role),
+# empty for a layout without a fix
+CHECK_USED_SPARES ?=
 
 .PHONY: own-checks own-checks-layout
 own-checks: own-checks-layout ir-alignments
@@ -204,9 +207,13 @@ own-checks-layout: compliance check-floorplan check-clock scan-sim reset-sim
 early:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(PLACED_DEF)
 
+# COMPLIANCE_FIX names the final netlist or DEF of a metal-only fix on the
+# final database, which joins the checks and the table as a stage of its own.
+COMPLIANCE_FIX ?=
 compliance: compliance-placed
 	$(PYTHON) scripts/check_compliance.py $(CHECK_NETLIST)
 	$(PYTHON) scripts/check_compliance.py $(CHECK_RESULTS)/6_final.def
+	$(if $(COMPLIANCE_FIX),$(PYTHON) scripts/check_compliance.py $(COMPLIANCE_FIX))
 
 # The part of the compliance check that continuous integration reaches
 compliance-placed:
@@ -221,7 +228,27 @@ CHECK_SPARES ?= $(wildcard $(REPORTS)/3_3_spares.txt)
 check-floorplan:
 	$(PYTHON) scripts/check_floorplan.py --config flow/config.mk --floorplan $(RESULTS)/2_floorplan.def \
 	    --placed $(CHECK_PLACED) $(if $(CHECK_FINAL),--final $(CHECK_FINAL)) \
-	    $(if $(CHECK_SPARES),--spare-list $(CHECK_SPARES)) --lef $(CELL_LEFS)
+	    $(if $(CHECK_SPARES),--spare-list $(CHECK_SPARES)) $(if $(CHECK_USED_SPARES),--used-spares $(CHECK_USED_SPARES)) \
+	    --lef $(CELL_LEFS)
+
+# ---------------------------------------------------------------------------
+# GDS comparison
+# ---------------------------------------------------------------------------
+
+# A metal-only fix may change metal and via layers alone. Its sign-off names
+# its own GDS in COMPARE_GDS_AFTER, and release 2.0's is the default before.
+COMPARE_GDS_OUT    := build/compare_gds
+COMPARE_GDS_BEFORE ?= $(FINAL_GDS)
+COMPARE_GDS_AFTER  ?=
+COMPARE_GDS         = $(GDS_PYTHON) scripts/compare_gds.py --layer-map $(KIT)/KLayout/asap7.lyt \
+                      --layer-properties $(KIT)/KLayout/asap7.lyp --threads $(THREADS)
+
+.PHONY: compare-gds
+compare-gds:
+	@test -n "$(COMPARE_GDS_AFTER)" || { echo "error: COMPARE_GDS_AFTER names no GDS of the fix" >&2; exit 1; }
+	mkdir -p $(COMPARE_GDS_OUT)
+	$(COMPARE_GDS) $(COMPARE_GDS_BEFORE) $(COMPARE_GDS_AFTER) > $(COMPARE_GDS_OUT)/compare.log 2>&1; \
+	    status=$$?; cat $(COMPARE_GDS_OUT)/compare.log; exit $$status
 
 # ---------------------------------------------------------------------------
 # Compliance of every stage
@@ -237,7 +264,8 @@ ECO_DATABASE      ?= $(ECO_RESULTS)/6_1_fill.odb
 COMPLIANCE_STAGES  = --stage synthesis=$(NETLIST) --stage floorplan=$(RESULTS)/2_floorplan.odb \
                      --stage placement=$(RESULTS)/3_place.odb --stage cts=$(RESULTS)/4_cts.odb \
                      --stage grt=$(RESULTS)/5_1_grt.odb --stage route=$(RESULTS)/5_route.odb \
-                     $(if $(filter 1,$(ECO)),--stage,--optional) eco=$(ECO_DATABASE) --stage final=$(ECO_RESULTS)/6_final.odb
+                     $(if $(filter 1,$(ECO)),--stage,--optional) eco=$(ECO_DATABASE) --stage final=$(ECO_RESULTS)/6_final.odb \
+                     $(if $(COMPLIANCE_FIX),--stage fix=$(COMPLIANCE_FIX))
 
 compliance-report: tools
 	$(PYTHON) scripts/compliance_table.py $(COMPLIANCE_STAGES) --layout "$(LAYOUT_RUN)" \
@@ -344,7 +372,18 @@ check-bench:
 
 # Each own check is seen failing on its bad case and passing on its good one
 SPARE_CASES_OUT := build/test_checks/spares
-test-checks: test-handoff-checks test-llr-clip-checks tools-sim $(SPARE_CASES_OUT)/asap7_cells.v
+GDS_CASES_OUT   := build/test_checks/gds
+GDS_CASES       := $(foreach case,before metal moved,$(GDS_CASES_OUT)/gds_$(case).gds)
+
+$(GDS_CASES_OUT)/%.gds: tests/cases/%.gds.txt
+	mkdir -p $(@D)
+	$(GDS_PYTHON) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); layout.write(sys.argv[2])' $< $@
+
+test-checks: test-handoff-checks test-llr-clip-checks tools-sim $(SPARE_CASES_OUT)/asap7_cells.v $(GDS_CASES)
+	$(COMPARE_GDS) $(GDS_CASES_OUT)/gds_before.gds $(GDS_CASES_OUT)/gds_metal.gds > $(GDS_CASES_OUT)/metal.log
+	grep -q "^layers that differ: M2.LABEL, V1, M3$$" $(GDS_CASES_OUT)/metal.log
+	! $(COMPARE_GDS) $(GDS_CASES_OUT)/gds_before.gds $(GDS_CASES_OUT)/gds_moved.gds --tile 2 > $(GDS_CASES_OUT)/moved.log
+	grep -q "^GDS COMPARE FAIL  2 layers other than metal and via differ: fin, GATE$$" $(GDS_CASES_OUT)/moved.log
 	$(PYTHON) model/check_vectors.py --fresh --half-step tests/cases/vectors/*
 	! $(PYTHON) model/check_vectors.py --half-step tests/cases/model/numeric_no_half_step
 	! $(PYTHON) scripts/check_clock.py tests/cases/clock_report_bad.rpt
@@ -370,7 +409,16 @@ test-checks: test-handoff-checks test-llr-clip-checks tools-sim $(SPARE_CASES_OU
 	! $(PYTHON) scripts/check_floorplan.py --config tests/cases/spares.mk --floorplan tests/cases/spares_good.def \
 	    --placed tests/cases/spares_good.def --final tests/cases/spares_bad_final.def --lef $(CELL_LEFS) \
 	    > $(SPARE_CASES_OUT)/spares_bad_final.log
-	for case in spares_bad spares_bad_final; do \
+	$(PYTHON) scripts/check_floorplan.py --config tests/cases/spares.mk --floorplan tests/cases/spares_good.def \
+	    --placed tests/cases/spares_good.def --final tests/cases/spares_used.def --spare-list tests/cases/spares_good.txt \
+	    --used-spares tests/cases/spares_used.txt --lef $(CELL_LEFS) > $(SPARE_CASES_OUT)/spares_used.log; test $$? -eq 1
+	! grep -E "^FAIL  (spare|used|scan enable)" $(SPARE_CASES_OUT)/spares_used.log
+	test $$(grep -c "^PASS  used spare" $(SPARE_CASES_OUT)/spares_used.log) -eq 4
+	grep -q "^PASS  spare reach .*reported and not judged" $(SPARE_CASES_OUT)/spares_used.log
+	! $(PYTHON) scripts/check_floorplan.py --config tests/cases/spares.mk --floorplan tests/cases/spares_good.def \
+	    --placed tests/cases/spares_good.def --final tests/cases/spares_used_bad.def \
+	    --used-spares tests/cases/spares_used_bad.txt --lef $(CELL_LEFS) > $(SPARE_CASES_OUT)/spares_used_bad.log
+	for case in spares_bad spares_bad_final spares_used_bad; do \
 	    grep -v "^#" tests/cases/$$case.expect | while read -r line; do \
 	        grep -qE -- "$$line" $(SPARE_CASES_OUT)/$$case.log || { echo "error: $$case.log lacks $$line"; exit 1; }; \
 	    done || exit 1; \
@@ -388,6 +436,17 @@ test-checks: test-handoff-checks test-llr-clip-checks tools-sim $(SPARE_CASES_OU
 	done
 	grep -q "error: chain 0: holds the spare spare_002_sdfhx1_0" $(SPARE_CASES_OUT)/scan_renamed.log
 	grep -q "error: spare module 001 has no spare_001_sdfhx1_0" $(SPARE_CASES_OUT)/scan_missing.log
+	for case in used used_enable; do \
+	    $(PYTHON) scripts/gate_netlist.py tests/cases/scan_spares.v --edits tests/cases/scan_spare_$$case.edit \
+	        --out $(SPARE_CASES_OUT)/scan_$$case.v || exit 1; \
+	done
+	$(PYTHON) scripts/scan_sim.py $(SPARE_CASES_OUT)/scan_used.v --out $(SPARE_CASES_OUT)/scan_used --config tests/cases/spares.mk \
+	    --used-spares tests/cases/scan_spares_used.txt --chains "clk 1" --models $(SPARE_CASES_OUT)/asap7_cells.v \
+	    --simulator "$(SIM_COMMAND)"
+	! $(PYTHON) scripts/scan_sim.py $(SPARE_CASES_OUT)/scan_used_enable.v --out $(SPARE_CASES_OUT)/scan_used_enable \
+	    --config tests/cases/spares.mk --used-spares tests/cases/scan_spares_used.txt --chains "clk 1" \
+	    --models $(SPARE_CASES_OUT)/asap7_cells.v --simulator "$(SIM_COMMAND)" > $(SPARE_CASES_OUT)/scan_used_enable.log
+	grep -q "error: spare_000_sdfhx1_0/SE on 'scan_en', not tied low" $(SPARE_CASES_OUT)/scan_used_enable.log
 	rm -rf $(COMPLIANCE_OUT)/cases && mkdir -p $(COMPLIANCE_OUT)/cases
 	$(PYTHON) scripts/compliance_table.py --stage synthesis=tests/cases/compliance_good.v \
 	    --stage placement=tests/cases/compliance_unparsed.v --work $(COMPLIANCE_OUT)/cases \
@@ -420,10 +479,26 @@ test-checks: test-handoff-checks test-llr-clip-checks tools-sim $(SPARE_CASES_OU
 	$(PYTHON) scripts/compliance_table.py --stage synthesis=tests/cases/compliance_good.v \
 	    --stage placement=tests/cases/compliance_spare_placed.v --stage final=tests/cases/compliance_spare_placed.v \
 	    --work $(COMPLIANCE_OUT)/cases --out $(COMPLIANCE_OUT)/cases/spare_good.rst
+	$(PYTHON) scripts/compliance_table.py --stage synthesis=tests/cases/compliance_good.v \
+	    --stage placement=tests/cases/compliance_spare_placed.v --stage fix=tests/cases/compliance_spare_used.v \
+	    --work $(COMPLIANCE_OUT)/cases --out $(COMPLIANCE_OUT)/cases/fix.rst
+	grep -q "^Metal-only fix  compliance_spare_used.v .* pass$$" $(COMPLIANCE_OUT)/cases/fix.rst
+	$(PYTHON) scripts/compliance_table.py --stage synthesis=tests/cases/compliance_good.v \
+	    --stage placement=tests/cases/compliance_spare_placed.v --stage fix=tests/cases/compliance_fix_banned.v \
+	    --work $(COMPLIANCE_OUT)/cases --out $(COMPLIANCE_OUT)/cases/fix_banned.rst \
+	    > $(COMPLIANCE_OUT)/cases/fix_banned.log; status=$$?; cat $(COMPLIANCE_OUT)/cases/fix_banned.log; test $$status -eq 1
+	grep -q "FAIL: fix: 1 banned instances, 0 of them spare cells" $(COMPLIANCE_OUT)/cases/fix_banned.log
 	! $(PYTHON) scripts/spare_list.py tests/cases/spare_misnamed.def --lef $(CELL_LEFS) \
 	    --out $(COMPLIANCE_OUT)/cases/spare_misnamed.v 2> $(COMPLIANCE_OUT)/cases/spare_misnamed.log
 	grep -q "spare_01_nand2x1_0 is not named" $(COMPLIANCE_OUT)/cases/spare_misnamed.log
 	$(PYTHON) scripts/spare_list.py tests/cases/spare_modules.def --lef $(CELL_LEFS) --out $(COMPLIANCE_OUT)/cases/spare_modules.v
+	$(PYTHON) scripts/spare_list.py tests/cases/spare_modules.def --lef $(CELL_LEFS) \
+	    --used-spares tests/cases/spare_modules_used.txt --out $(COMPLIANCE_OUT)/cases/spare_modules_used.v
+	grep -q "^//   used spare_001_nand2x1_0 *marker gate$$" $(COMPLIANCE_OUT)/cases/spare_modules_used.v
+	! $(PYTHON) scripts/spare_list.py tests/cases/spare_modules.def --lef $(CELL_LEFS) \
+	    --used-spares tests/cases/spare_modules_used_bad.txt --out $(COMPLIANCE_OUT)/cases/spare_modules_used_bad.v \
+	    2> $(COMPLIANCE_OUT)/cases/spare_modules_used_bad.log
+	grep -q "used spare spare_005_invx2_0 is not in" $(COMPLIANCE_OUT)/cases/spare_modules_used_bad.log
 
 ci: check-bench test-checks place equiv early compliance-placed check-floorplan
 
@@ -449,7 +524,8 @@ EQUIV_BUDGET        ?= 900
 EQUIV_ARGUMENTS      = --top $(DESIGN) --rtl "$(RTL_FILES)" --libs "$(SLOW_LIBS)" --macro-libs "$(MACRO_LIBS)" \
                        --stages $(EQUIV_STAGES) --threads $(THREADS) --budget $(EQUIV_BUDGET)
 SCAN_SIM_ARGUMENTS   = --chains "$(SCAN_CHAINS)" --models $(SCAN_SIM_OUT)/asap7_cells.v $(MACRO_MODELS) \
-                       --simulator "$(SIM_COMMAND)" --config flow/config.mk
+                       --simulator "$(SIM_COMMAND)" --config flow/config.mk \
+                       $(if $(CHECK_USED_SPARES),--used-spares $(CHECK_USED_SPARES))
 RESET_SIM_ARGUMENTS  = --outputs $(CONTROL_OUTPUTS) --models $(RESET_SIM_OUT)/asap7_cells.v $(MACRO_MODELS) \
                        --simulator "$(SIM_COMMAND)"
 
@@ -575,13 +651,15 @@ $(HANDOFF_WORK)/final_odb.txt: handoff-source
 $(HANDOFF)/$(DESIGN).gds: $(HANDOFF_WORK)/final_odb.txt $(FINAL_ODB_GDS) $(FINAL_ODB)
 	cp $(FINAL_ODB_GDS) $@
 
-# The netlist opens with the spare modules, each with its place and cells.
+# The netlist opens with the spare modules, each with its place and cells,
+# and with the role of every spare that CHECK_USED_SPARES lists as in use.
 $(HANDOFF_LEF) $(HANDOFF_NETLISTS) $(HANDOFF_SPEFS) &: $(FINAL_ODB) $(HANDOFF_WORK)/final_odb.txt \
                                                        flow/scripts/handoff_views.tcl $(FINAL_ODB:.odb=.def) \
-                                                       scripts/spare_list.py | tools-layout
+                                                       scripts/spare_list.py $(CHECK_USED_SPARES) | tools-layout
 	mkdir -p $(HANDOFF_WORK)
 	rm -f $(HANDOFF_LEF) $(HANDOFF_NETLISTS) $(HANDOFF_SPEFS)
-	$(PYTHON) scripts/spare_list.py $(FINAL_ODB:.odb=.def) --lef $(CELL_LEFS) --out $(HANDOFF_WORK)/spare_modules.v
+	$(PYTHON) scripts/spare_list.py $(FINAL_ODB:.odb=.def) --lef $(CELL_LEFS) \
+	    $(if $(CHECK_USED_SPARES),--used-spares $(CHECK_USED_SPARES)) --out $(HANDOFF_WORK)/spare_modules.v
 	$(HANDOFF_ENVIRONMENT) HANDOFF_CORNERS="$(HANDOFF_CORNERS)" RCX_RULES=$(KIT)/rcx_patterns.rules \
 	    $(LAYOUT_RUN) flow/scripts/handoff_views.tcl > $(HANDOFF_WORK)/views.log 2>&1 \
 	    || (tail -20 $(HANDOFF_WORK)/views.log; exit 1)
@@ -625,10 +703,12 @@ $(HANDOFF_WORK)/read_liberty.log: $(HANDOFF_MODELS) $(HANDOFF)/$(DESIGN).v scrip
 	    $(READ_LIBERTY) > $@.partial 2>&1 || (tail -20 $@.partial; exit 1)
 	mv $@.partial $@
 
-$(HANDOFF_WORK)/read_%.log: $(HANDOFF)/$(DESIGN)_%.sdc $(HANDOFF)/$(DESIGN).v $(HANDOFF_SPEFS) scripts/read_back_timing.tcl
+$(HANDOFF_WORK)/read_%.log: $(HANDOFF)/$(DESIGN)_%.sdc $(HANDOFF)/$(DESIGN).v $(HANDOFF_SPEFS) scripts/read_back_timing.tcl \
+                            $(CHECK_USED_SPARES)
 	DESIGN=$(DESIGN) NETLIST=$(HANDOFF)/$(DESIGN).v SDC=$< HANDOFF_CORNERS="$(HANDOFF_CORNERS)" \
 	    $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_SPEF_$(corner)=$(HANDOFF)/$(DESIGN)_$(corner).spef) \
-	    SPARE_PREFIX=$(SPARE_PREFIX) $(READ_TIMING) > $@.partial 2>&1 || (tail -20 $@.partial; exit 1)
+	    SPARE_PREFIX=$(SPARE_PREFIX) USED_SPARES=$(CHECK_USED_SPARES) $(READ_TIMING) > $@.partial 2>&1 \
+	    || (tail -20 $@.partial; exit 1)
 	mv $@.partial $@
 
 # Each read-back is seen failing on a small block whose views are wrong
@@ -660,6 +740,14 @@ test-handoff-checks:
 	    HANDOFF_SPEF_ss=tests/cases/handoff_spares.spef SPARE_PREFIX=spare_ \
 	    $(READ_TIMING) > $(HANDOFF_CASES_OUT)/read_unclocked.log 2>&1
 	grep -q "unclocked: held_reg/CLK" $(HANDOFF_CASES_OUT)/read_unclocked.log
+	! DESIGN=handoff_spares NETLIST=tests/cases/handoff_spares.v SDC=tests/cases/handoff_spares.sdc HANDOFF_CORNERS=ss \
+	    HANDOFF_SPEF_ss=tests/cases/handoff_spares.spef SPARE_PREFIX=spare_ USED_SPARES=tests/cases/handoff_spares_used.txt \
+	    $(READ_TIMING) > $(HANDOFF_CASES_OUT)/read_used_unclocked.log 2>&1
+	grep -q "unclocked: spare_000_sdfhx1_0/CLK, a spare that a fix uses" $(HANDOFF_CASES_OUT)/read_used_unclocked.log
+	DESIGN=handoff_spares NETLIST=tests/cases/handoff_spares_used.v SDC=tests/cases/handoff_spares.sdc HANDOFF_CORNERS=ss \
+	    HANDOFF_SPEF_ss=tests/cases/handoff_spares_used.spef SPARE_PREFIX=spare_ USED_SPARES=tests/cases/handoff_spares_used.txt \
+	    $(READ_TIMING) > $(HANDOFF_CASES_OUT)/read_used.log 2>&1
+	grep -q "every register clocked but 0 spare flops and 1 spares in use" $(HANDOFF_CASES_OUT)/read_used.log
 
 clean:
 	rm -rf $(FLOW_OUT) $(LIB_OUT) $(HANDOFF)
