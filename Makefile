@@ -166,10 +166,11 @@ clock-sinks:
 # own checks run once for each release, and the drop alignments of both run
 # beside the two whole sign-off runs, with a log of their own.
 SIGNOFF_FLAGS ?=
-signoff: gds llr-clip llr-clip-synth compliance-report
+signoff: gds llr-clip llr-clip-synth
+	$(MAKE) --no-print-directory compliance-report COMPLIANCE_FIX=$(LLR_CLIP_RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory own-checks-layout CHECK_FINAL=$(FINAL_DEF) CHECK_SPARES=$(REPORTS)/3_3_spares.txt
 	$(MAKE) --no-print-directory own-checks-layout $(LLR_CLIP_CHECK)
-	$(MAKE) --no-print-directory compare-gds
+	$(MAKE) --no-print-directory compare-gds COMPARE_GDS_AFTER=$(LLR_CLIP_GDS)
 	mkdir -p $(IR_OUT)
 	{ $(MAKE) --no-print-directory ir-alignments-release && $(MAKE) --no-print-directory ir-alignments-llr-clip; } \
 	    > $(IR_OUT)/alignments.log 2>&1 & alignments=$$!; \
@@ -597,6 +598,7 @@ ifeq ($(filter 2.0 2.1,$(HANDOFF_RELEASE)),)
 $(error HANDOFF_RELEASE is 2.0 or 2.1, not $(HANDOFF_RELEASE))
 endif
 FINAL_ODB          ?= $(if $(filter 2.0,$(HANDOFF_RELEASE)),$(ECO_RESULTS),$(LLR_CLIP_RESULTS))/6_final.odb
+HANDOFF_USED_SPARES ?= $(if $(filter 2.1,$(HANDOFF_RELEASE)),$(LLR_CLIP_USED))
 FINAL_ODB_GDS       = $(FINAL_ODB:.odb=.gds)
 
 HANDOFF            := build/handoff
@@ -652,14 +654,14 @@ $(HANDOFF)/$(DESIGN).gds: $(HANDOFF_WORK)/final_odb.txt $(FINAL_ODB_GDS) $(FINAL
 	cp $(FINAL_ODB_GDS) $@
 
 # The netlist opens with the spare modules, each with its place and cells,
-# and with the role of every spare that CHECK_USED_SPARES lists as in use.
+# and with the role of every spare that HANDOFF_USED_SPARES lists as in use.
 $(HANDOFF_LEF) $(HANDOFF_NETLISTS) $(HANDOFF_SPEFS) &: $(FINAL_ODB) $(HANDOFF_WORK)/final_odb.txt \
                                                        flow/scripts/handoff_views.tcl $(FINAL_ODB:.odb=.def) \
-                                                       scripts/spare_list.py $(CHECK_USED_SPARES) | tools-layout
+                                                       scripts/spare_list.py $(HANDOFF_USED_SPARES) | tools-layout
 	mkdir -p $(HANDOFF_WORK)
 	rm -f $(HANDOFF_LEF) $(HANDOFF_NETLISTS) $(HANDOFF_SPEFS)
 	$(PYTHON) scripts/spare_list.py $(FINAL_ODB:.odb=.def) --lef $(CELL_LEFS) \
-	    $(if $(CHECK_USED_SPARES),--used-spares $(CHECK_USED_SPARES)) --out $(HANDOFF_WORK)/spare_modules.v
+	    $(if $(HANDOFF_USED_SPARES),--used-spares $(HANDOFF_USED_SPARES)) --out $(HANDOFF_WORK)/spare_modules.v
 	$(HANDOFF_ENVIRONMENT) HANDOFF_CORNERS="$(HANDOFF_CORNERS)" RCX_RULES=$(KIT)/rcx_patterns.rules \
 	    $(LAYOUT_RUN) flow/scripts/handoff_views.tcl > $(HANDOFF_WORK)/views.log 2>&1 \
 	    || (tail -20 $(HANDOFF_WORK)/views.log; exit 1)
@@ -704,10 +706,10 @@ $(HANDOFF_WORK)/read_liberty.log: $(HANDOFF_MODELS) $(HANDOFF)/$(DESIGN).v scrip
 	mv $@.partial $@
 
 $(HANDOFF_WORK)/read_%.log: $(HANDOFF)/$(DESIGN)_%.sdc $(HANDOFF)/$(DESIGN).v $(HANDOFF_SPEFS) scripts/read_back_timing.tcl \
-                            $(CHECK_USED_SPARES)
+                            $(HANDOFF_USED_SPARES)
 	DESIGN=$(DESIGN) NETLIST=$(HANDOFF)/$(DESIGN).v SDC=$< HANDOFF_CORNERS="$(HANDOFF_CORNERS)" \
 	    $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_SPEF_$(corner)=$(HANDOFF)/$(DESIGN)_$(corner).spef) \
-	    SPARE_PREFIX=$(SPARE_PREFIX) USED_SPARES=$(CHECK_USED_SPARES) $(READ_TIMING) > $@.partial 2>&1 \
+	    SPARE_PREFIX=$(SPARE_PREFIX) USED_SPARES=$(HANDOFF_USED_SPARES) $(READ_TIMING) > $@.partial 2>&1 \
 	    || (tail -20 $@.partial; exit 1)
 	mv $@.partial $@
 
