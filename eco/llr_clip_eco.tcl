@@ -137,22 +137,103 @@ proc fanin_registers {net} {
     return $result
 }
 
-# Polarity of a cell from its input to its output: 1 inverts, 0 keeps, "" mixes
-proc cell_polarity {master} {
-    if {[regexp {^(INV|NAND|NOR|AOI|OAI)} $master]} {
-        return 1
+# Function of a cell's output pin from its Liberty view, as a Tcl expression
+# on the array "in" of input values
+proc output_expression {master pin} {
+    global expressions
+    if {![info exists expressions($master/$pin)]} {
+        set port [lindex [get_lib_pins -of_objects [lindex [get_lib_cells */$master] 0] -filter "name == $pin"] 0]
+        set function [get_property $port function]
+        if {$function eq ""} {
+            utl::error FLW 993 "no function for $master/$pin"
+        }
+        set expressions($master/$pin) [string map {! ~ * & + |} [regsub -all {[A-Za-z_]\w*} $function {$in(&)}]]
     }
-    if {[regexp {^(BUF|AND|OR|AO|OA)} $master]} {
-        return 0
-    }
-    return ""
+    return $expressions($master/$pin)
 }
 
-# The clamp select of one dimension is the net where the fan-in first reaches
-# every product, overflow and sign register of that dimension, in the
-# forward cone of its overflow register. Its polarity comes from the path
-# from the overflow register's QN, which is the inverse of the overflow.
+# Values of a net over every test vector at once, one bit a vector (memoised)
+proc simulate {net} {
+    global simulated vector_mask
+    set name [$net getName]
+    if {[info exists simulated($name)]} {
+        return $simulated($name)
+    }
+    set iterm [driver $net]
+    set inst [$iterm getInst]
+    if {[is_register $inst] || [[$inst getMaster] isBlock]} {
+        utl::error FLW 994 "the select's cone reaches [plain_name $inst], which has no test value"
+    }
+    foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            set in([[$input getMTerm] getName]) [simulate [$input getNet]]
+        }
+    }
+    set value [expr "([output_expression [[$inst getMaster] getName] [[$iterm getMTerm] getName]]) & $vector_mask"]
+    set simulated($name) $value
+    return $value
+}
+
+# Test vectors of one dimension's product registers, with the select that the
+# specification gives for each: overflow, or rnd(diff g, 19) above 127, where
+# the rounded magnitude is (low + high * 2^12 + 2^18 - 1 + !sign) / 2^19.
+# A third of the vectors sit at rounded magnitudes 126 to 129 and 255 to 256.
+proc select_vectors {registers dimension count} {
+    global simulated vector_mask
+    expr {srand(2101)}
+    array unset simulated
+    set vector_mask [expr {(1 << $count) - 1}]
+    set values [dict create]
+    foreach register $registers {
+        dict set values $register 0
+    }
+    set expected 0
+    for {set vector 0} {$vector < $count} {incr vector} {
+        set sign [expr {rand() < 0.5}]
+        set over [expr {rand() < 0.05}]
+        set kind [expr {rand()}]
+        if {$kind < 0.35} {
+            set low [expr {int(rand() * (1 << 30))}]
+            set high [expr {int(rand() * (1 << 30)) >> int(rand() * 31)}]
+        } elseif {$kind < 0.65} {
+            set low [expr {int(rand() * (1 << 30)) >> int(rand() * 31)}]
+            set high [expr {int(rand() * (1 << 30)) >> int(rand() * 31)}]
+        } else {
+            set magnitude [lindex {126 127 128 129 255 256} [expr {int(rand() * 6)}]]
+            set sum [expr {($magnitude << 19) + int(rand() * 7) - 3 - 0x3ffff - !$sign}]
+            set high [expr {int(rand() * (($sum >> 12) + 1))}]
+            set low [expr {$sum - ($high << 12)}]
+            if {$low < 0 || $low >= (1 << 30)} {
+                set low [expr {int(rand() * (1 << 30))}]
+            }
+        }
+        set select [expr {$over || (($low + ($high << 12) + 0x3ffff + !$sign) >> 26) != 0}]
+        set expected [expr {$expected | ($select << $vector)}]
+        foreach register $registers {
+            if {![regexp "product_(\[a-z\]+)_$dimension\\\[?(\[0-9\]*)" $register -> kind bit]} continue
+            switch $kind {
+                low  { set bit_value [expr {($low >> $bit) & 1}] }
+                high { set bit_value [expr {($high >> $bit) & 1}] }
+                over { set bit_value $over }
+                sign { set bit_value $sign }
+            }
+            dict set values $register [expr {[dict get $values $register] | ($bit_value << $vector)}]
+        }
+    }
+    foreach register $registers {
+        set qn [pin_net [find_inst $register] QN]
+        set simulated([$qn getName]) [expr {~[dict get $values $register] & $vector_mask}]
+    }
+    return $expected
+}
+
+# The clamp select of one dimension is found in the forward cone of its
+# overflow register: among the nets whose fan-in is exactly that dimension's
+# product, overflow and sign registers, the one where the select is formed,
+# that is, whose value equals the select (or its inverse) over the test
+# vectors and is not merely a buffered or inverted copy of such a net.
 proc clamp_select {dimension} {
+    global vector_mask
     set block [ord::get_db_block]
     set registers {}
     foreach inst [$block getInsts] {
@@ -163,63 +244,67 @@ proc clamp_select {dimension} {
     set registers [lsort $registers]
     set overflow [find_inst "u_llr.product_over_$dimension\$_DFF_P_"]
     set start [pin_net $overflow QN]
-    set polarity [dict create [$start getName] 1]
+    set cone [list $start]
     set queue [list $start]
-    set candidates {}
     while {[llength $queue]} {
         set net [lindex $queue 0]
         set queue [lrange $queue 1 end]
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
             if {![$iterm isInputSignal] || [is_register $inst] || [[$inst getMaster] isBlock]} continue
-            set inverts [cell_polarity [[$inst getMaster] getName]]
             foreach output [$inst getITerms] {
                 set next [$output getNet]
-                if {![$output isOutputSignal] || $next eq "NULL"} continue
-                set parity [dict get $polarity [$net getName]]
-                if {$inverts eq "" || $parity eq "mixed"} {
-                    set parity mixed
-                } else {
-                    set parity [expr {$parity ^ $inverts}]
-                }
-                if {[dict exists $polarity [$next getName]]} {
-                    if {[dict get $polarity [$next getName]] ne $parity} {
-                        dict set polarity [$next getName] mixed
-                    }
-                    continue
-                }
-                dict set polarity [$next getName] $parity
+                if {![$output isOutputSignal] || $next eq "NULL" || [lsearch -exact $cone $next] >= 0} continue
+                lappend cone $next
                 lappend queue $next
             }
         }
     }
-    foreach name [dict keys $polarity] {
-        set net [$block findNet $name]
+    set expected [select_vectors $registers $dimension 4096]
+    set inverse [expr {~$expected & $vector_mask}]
+    set equal {}
+    puts "Clamp select $dimension: [llength $registers] product registers, [llength $cone] nets in the\
+        overflow's cone"
+    foreach net $cone {
         if {$net eq $start || [fanin_registers $net] ne $registers} continue
-        set first 1
-        foreach input [input_nets [[driver $net] getInst]] {
-            if {[fanin_registers $input] eq $registers} {
-                set first 0
-            }
-        }
-        if {$first} {
-            lappend candidates $net
+        set value [simulate $net]
+        set differ [expr {min([bit_count [expr {$value ^ $expected}]], [bit_count [expr {$value ^ $inverse}]])}]
+        set source [[driver $net] getInst]
+        puts [format "  %-20s %-24s %2d loads  %4d of 4096 vectors differ from the select or its inverse" \
+                  [plain_name $net] [[$source getMaster] getName] [expr {[llength [$net getITerms]] - 1}] $differ]
+        if {$differ == 0} {
+            dict set equal [$net getName] [expr {$value == $inverse}]
         }
     }
-    puts "Clamp select $dimension: [llength $registers] product registers, [dict size $polarity] nets\
-        in the overflow's cone, candidates: [lmap net $candidates { plain_name $net }]"
+    set candidates {}
+    dict for {name inverted} $equal {
+        set source [[driver [$block findNet $name]] getInst]
+        set copy 0
+        if {[regexp {^(BUF|INV)} [[$source getMaster] getName]]} {
+            set copy [dict exists $equal [[lindex [input_nets $source] 0] getName]]
+        }
+        if {!$copy} {
+            lappend candidates [$block findNet $name]
+        }
+    }
     if {[llength $candidates] != 1} {
         utl::error FLW 992 "[llength $candidates] nets qualify as the $dimension clamp select, not exactly one"
     }
     set net [lindex $candidates 0]
-    set parity [dict get $polarity [$net getName]]
-    if {$parity eq "mixed"} {
-        utl::error FLW 993 "the $dimension clamp select [plain_name $net] has no single polarity"
-    }
+    set inverted [dict get $equal [$net getName]]
     puts "Clamp select $dimension: [plain_name $net], driven by\
         [plain_name [[driver $net] getInst]] ([[[[driver $net] getInst] getMaster] getName]),\
-        [expr {$parity ? "inverted" : "true"}]"
-    list $net $parity
+        [expr {$inverted ? "inverted" : "true"}]"
+    list $net $inverted
+}
+
+proc bit_count {value} {
+    set count 0
+    while {$value} {
+        set value [expr {$value & ($value - 1)}]
+        incr count
+    }
+    return $count
 }
 
 # The two legs of an AO22, each a pair of nets
@@ -378,15 +463,8 @@ set rewired_ties [dict create]
 
 lassign [clamp_select re] select_re select_re_inverted
 lassign [clamp_select im] select_im select_im_inverted
-if {$select_re_inverted == $select_im_inverted} {
-    utl::error FLW 997 "both clamp selects have one polarity; the marker logic here takes one of each"
-}
-if {$select_re_inverted} {
-    set select_inverted $select_re
-    set select_true $select_im
-} else {
-    set select_inverted $select_im
-    set select_true $select_re
+if {$select_re_inverted && $select_im_inverted} {
+    utl::error FLW 997 "both clamp selects are inverted; the marker logic here takes at least one true select"
 }
 
 set position_0 [find_inst {u_llr.product_position[0]$_DFF_P_}]
@@ -438,13 +516,29 @@ foreach {label net} [list "skid load" $skid_load "skid keep" $skid_keep "out loa
 
 global_route -start_incremental
 
-# next = select re | select im | (marker & position != 0), from one NAND2
-# for the nonzero position, an AOI22 and a NAND2 that takes the inverted select
+# next = select re | select im | (marker & position != 0). A NAND2 gives the
+# nonzero position. With both selects true, an AO22 takes the kept marker and
+# one select and an OR2 the other. With one select inverted, an AOI22 and a
+# NAND2 on the inverted select do the same.
+if {$select_re_inverted || $select_im_inverted} {
+    set keep_kind aoi22x1
+    set next_kind nand2x1
+} else {
+    set keep_kind ao22x1
+    set next_kind or2x2
+}
+if {$select_re_inverted} {
+    set select_next $select_re
+    set select_keep $select_im
+} else {
+    set select_next $select_im
+    set select_keep $select_re
+}
 set anchors [list [[driver $select_re] getInst] [[driver $select_im] getInst] $position_0 $position_1]
 lassign [centre $anchors] anchor_x anchor_y
-set marker_cells [take_spares $anchor_x $anchor_y {sdfhx1 nand2x1 nand2x1 aoi22x1 invx2} "Marker register"]
-lassign $marker_cells marker position_nand next_nand keep_aoi marker_inverter
-foreach inst $marker_cells role {"marker register" "position nonzero" "marker next state" "marker kept or true select"
+set marker_cells [take_spares $anchor_x $anchor_y [list sdfhx1 nand2x1 $next_kind $keep_kind invx2] "Marker register"]
+lassign $marker_cells marker position_nand next_gate keep_gate marker_inverter
+foreach inst $marker_cells role {"marker register" "position nonzero" "marker next state" "marker kept or select"
                                  "marker value"} {
     free_spare $inst $role
 }
@@ -452,7 +546,7 @@ foreach inst $marker_cells role {"marker register" "position nonzero" "marker ne
 set position_nonzero [new_net llr_clip_position_nonzero]
 set marker_inverted [new_net llr_clip_marker_n]
 set marker_value [new_net llr_clip_marker]
-set keep_inverted [new_net llr_clip_marker_keep_n]
+set marker_keep [new_net llr_clip_marker_keep]
 set marker_next [new_net llr_clip_marker_next]
 
 connect $position_nand A $position_0_inverted
@@ -461,14 +555,14 @@ connect $position_nand Y $position_nonzero
 connect $marker QN $marker_inverted
 connect $marker_inverter A $marker_inverted
 connect $marker_inverter Y $marker_value
-connect $keep_aoi A1 $marker_value
-connect $keep_aoi A2 $position_nonzero
-connect $keep_aoi B1 $select_true
-connect $keep_aoi B2 $select_true
-connect $keep_aoi Y $keep_inverted
-connect $next_nand A $select_inverted
-connect $next_nand B $keep_inverted
-connect $next_nand Y $marker_next
+connect $keep_gate A1 $marker_value
+connect $keep_gate A2 $position_nonzero
+connect $keep_gate B1 $select_keep
+connect $keep_gate B2 $select_keep
+connect $keep_gate Y $marker_keep
+connect $next_gate A $select_next
+connect $next_gate B $marker_keep
+connect $next_gate Y $marker_next
 connect $marker D $marker_next
 lassign [$marker getLocation] marker_x marker_y
 set marker_clock [nearest_leaf $marker_x $marker_y]
