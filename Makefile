@@ -501,7 +501,7 @@ test-checks: test-handoff-checks test-llr-clip-checks tools-sim $(SPARE_CASES_OU
 	    2> $(COMPLIANCE_OUT)/cases/spare_modules_used_bad.log
 	grep -q "used spare spare_005_invx2_0 is not in" $(COMPLIANCE_OUT)/cases/spare_modules_used_bad.log
 
-ci: check-bench test-checks place equiv early compliance-placed check-floorplan
+ci: check-bench llr-clip-bench test-checks place equiv early compliance-placed check-floorplan
 
 # ---------------------------------------------------------------------------
 # Equivalence and gate simulation
