@@ -166,7 +166,7 @@ clock-sinks:
 # own checks run once for each release, and the drop alignments of both run
 # beside the two whole sign-off runs, with a log of their own.
 SIGNOFF_FLAGS ?=
-signoff: gds llr-clip llr-clip-synth
+signoff: gds llr-clip llr-clip-synth llr-clip-patched
 	$(MAKE) --no-print-directory compliance-report COMPLIANCE_FIX=$(LLR_CLIP_RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory own-checks-layout CHECK_FINAL=$(FINAL_DEF) CHECK_SPARES=$(REPORTS)/3_3_spares.txt
 	$(MAKE) --no-print-directory own-checks-layout $(LLR_CLIP_CHECK)

@@ -24,10 +24,11 @@ sdc  = ["constraints/benxi_epd_shift.sdc"]
 # Files
 # ---------------------------------------------------------------------------
 
-# The patched copy's netlist from the release's synthesis rule, and the
-# metal-only ECO's final layout
+# Release 2.0's synthesized netlist with the marker patched in by the ECO's
+# own logic, and the metal-only ECO's final layout. The rtl check holds the
+# final netlist to the patched copy's RTL.
 [files]
-synth = "build/llr_clip/synth/benxi_epd.v"
+synth = "build/llr_clip/patched/benxi_epd.v"
 def   = "build/flow/results/asap7/benxi_epd/llr_clip/6_final.def"
 gds   = "build/flow/results/asap7/benxi_epd/llr_clip/6_final.gds"
 
