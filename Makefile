@@ -343,6 +343,7 @@ INTEGRATION_OUT := build/integration
 TABLE_RUN       ?= First sign-off
 TABLE_RESULTS   ?= $(ECO_RESULTS)
 TABLE_SPARES    ?= $(REPORTS)/3_3_spares.txt
+TABLE_USED_SPARES ?=
 STA             ?= sta
 tables:
 	mkdir -p $(INTEGRATION_OUT)
@@ -354,7 +355,8 @@ tables:
 	$(PYTHON) scripts/integration_tables.py --def $(TABLE_RESULTS)/6_final.def --netlist $(TABLE_RESULTS)/6_final.v \
 	    --sdc $(TABLE_RESULTS)/6_final.sdc --limits signoff/$(DESIGN).limits.toml \
 	    --arrivals $(INTEGRATION_OUT)/clock_arrivals.tsv --lef $(CELL_LEFS) --macros $(MACRO_NAMES) \
-	    --spare-list $(TABLE_SPARES) --run "$(TABLE_RUN)" --out doc/tables
+	    --spare-list $(TABLE_SPARES) $(if $(TABLE_USED_SPARES),--used-spares $(TABLE_USED_SPARES)) \
+	    --run "$(TABLE_RUN)" --out doc/tables
 
 # Hold buffers of the placed, tree and global-route databases by load class and chain
 HOLD_OUT    := build/hold_buffers

@@ -14,7 +14,7 @@ import tomllib
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from spare_cells import CONFIG, Spares, def_components, lef_sizes, spare_modules  # noqa: E402
+from spare_cells import CONFIG, Spares, def_components, lef_sizes, read_used_spares, spare_modules  # noqa: E402
 
 MICRONS = 1000.0
 ORIENTATIONS = {"N": ("R0", "west"), "FN": ("MY", "east"), "S": ("R180", "east"), "FS": ("MX", "west")}
@@ -433,7 +433,7 @@ def budget_table(sdc_path, limits_path, run):
 # Scan chains
 # ---------------------------------------------------------------------------
 
-def chain_tables(netlist_path, macros, macro_names, spares, run):
+def chain_tables(netlist_path, macros, macro_names, spares, used, run):
     ports, instances, aliases = verilog_netlist(netlist_path)
     drivers = {}
     loads = collections.defaultdict(list)
@@ -483,8 +483,9 @@ def chain_tables(netlist_path, macros, macro_names, spares, run):
                   if "SI" in connections and not spares.is_spare(name)}
     all_flops = {name for name, (cell, connections) in instances.items()
                  if "CLK" in connections and "GCLK" not in macros[cell]["pins"] and cell not in macro_names}
-    flops = {name for name in all_flops if not spares.is_spare(name)}
+    flops = {name for name in all_flops if not spares.is_spare(name) or name.lstrip("\\") in used}
     spare_flops = len(all_flops - flops)
+    used_flops = [name for name in flops if spares.is_spare(name)]
     following = {}
     buffers = {}
     for flop in scan_flops:
@@ -535,8 +536,9 @@ def chain_tables(netlist_path, macros, macro_names, spares, run):
                       header, rows)
     outside = sorted(flops - chained)
     outside_rows = [[name, instances[name][0]] for name in outside]
-    lines += rst_table(f"Flip-flops outside the chains, {len(outside)} of {len(flops):,}, without the "
-                       f"{spare_flops:,} spare flops, run {run}", ["Instance", "Cell"], outside_rows)
+    fixed = f", with the {len(used_flops)} spare flops that a fix uses" if used_flops else ""
+    lines += rst_table(f"Flip-flops outside the chains, {len(outside)} of {len(flops):,}{fixed}, without the "
+                       f"{spare_flops:,} unused spare flops, run {run}", ["Instance", "Cell"], outside_rows)
     return lines
 
 
@@ -702,6 +704,7 @@ def main():
     parser.add_argument("--macros", nargs="+", required=True, help="macro names")
     parser.add_argument("--spare-list", required=True, help="module list written by the spare insertion")
     parser.add_argument("--config", default=CONFIG, help="layout settings that name the spare prefix and mix")
+    parser.add_argument("--used-spares", help="spares that a metal-only fix put to use, counted as function")
     parser.add_argument("--run", required=True, help="name of the run, as in the run table")
     parser.add_argument("--out", type=Path, required=True, help="folder for the tables")
     arguments = parser.parse_args()
@@ -716,6 +719,11 @@ def main():
     pins = def_pins(pins_text)
     macros = {name: lefs[name] for name in arguments.macros}
     spares = Spares(arguments.config, mix=True)
+    used = {}
+    if arguments.used_spares:
+        used, faults = read_used_spares(arguments.used_spares)
+        if faults:
+            fail("; ".join(faults))
     run = arguments.run
 
     # Every table is made before any is written, so a failure leaves the folder as it was.
@@ -731,7 +739,7 @@ def main():
         ("spare_modules.rst", places, [final_def, Path(arguments.spare_list).name]),
         ("port_budgets.rst", budget_table(arguments.sdc, arguments.limits, run),
          [Path(arguments.sdc).name, Path(arguments.limits).name]),
-        ("scan_chains.rst", chain_tables(arguments.netlist, lefs, arguments.macros, spares, run),
+        ("scan_chains.rst", chain_tables(arguments.netlist, lefs, arguments.macros, spares, used, run),
          [Path(arguments.netlist).name]),
         ("clock_arrivals.rst", clock_table(arguments.arrivals, run), [Path(arguments.arrivals).name]),
     ]
