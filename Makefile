@@ -382,7 +382,7 @@ $(GDS_CASES_OUT)/%.gds: tests/cases/%.gds.txt
 	mkdir -p $(@D)
 	$(GDS_PYTHON) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); layout.write(sys.argv[2])' $< $@
 
-test-checks: test-handoff-checks test-llr-clip-checks tools-sim $(SPARE_CASES_OUT)/asap7_cells.v $(GDS_CASES)
+test-checks: test-handoff-checks test-llr-clip-checks test-llr-clip-eco tools-sim $(SPARE_CASES_OUT)/asap7_cells.v $(GDS_CASES)
 	$(COMPARE_GDS) $(GDS_CASES_OUT)/gds_before.gds $(GDS_CASES_OUT)/gds_metal.gds > $(GDS_CASES_OUT)/metal.log
 	grep -q "^layers that differ: M2.LABEL, V1, M3$$" $(GDS_CASES_OUT)/metal.log
 	! $(COMPARE_GDS) $(GDS_CASES_OUT)/gds_before.gds $(GDS_CASES_OUT)/gds_moved.gds --tile 2 > $(GDS_CASES_OUT)/moved.log

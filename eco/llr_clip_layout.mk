@@ -82,3 +82,16 @@ LLR_CLIP_MAP ?= doc/images/llr_clip_eco.png
 llr-clip-map:
 	$(PYTHON) scripts/eco_map.py $(LLR_CLIP_FINAL) --used $(LLR_CLIP_USED) --port 'llr_tdata[54]' \
 	    --net 'u_llr_store._001_' --lef $(MACRO_LEFS) --out $(LLR_CLIP_MAP)
+
+# The select search fails on release 2.0's netlist with the re select cut
+LLR_CLIP_CASES_OUT := build/test_checks/llr_clip
+.PHONY: test-llr-clip-eco
+test-llr-clip-eco: synth
+	mkdir -p $(LLR_CLIP_CASES_OUT)
+	$(PYTHON) scripts/gate_netlist.py $(NETLIST) --edits tests/cases/llr_clip_select_cut.edit \
+	    --out $(LLR_CLIP_CASES_OUT)/select_cut.v
+	! NETLIST_LEFS="$(TECH_LEF) $(CELL_LEFS)" NETLIST_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" \
+	    NETLIST_IN=$(LLR_CLIP_CASES_OUT)/select_cut.v NETLIST_TOP=$(DESIGN) NETLIST_REGISTER=DFFHQNx1_ASAP7_75t_L \
+	    NETLIST_OUT=$(LLR_CLIP_CASES_OUT)/select_cut_patched.v \
+	    $(LAYOUT_RUN) eco/llr_clip_netlist.tcl > $(LLR_CLIP_CASES_OUT)/select_cut.log 2>&1
+	grep -q "0 nets qualify as the re clamp select" $(LLR_CLIP_CASES_OUT)/select_cut.log
