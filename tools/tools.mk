@@ -37,6 +37,10 @@ SYNTH_RUN   = $(SYNTH_TOOL) -e "rename synthesize synthesize_plain" \
               "proc synthesize {args} {synthesize_plain {*}\$$args -stages $(SYNTH_STAGES)}" "source tools/synth.tcl"
 endif
 
+# Mutant proofs: synthesis of the mutated unit with its stages, a reference of
+# the unchanged RTL, and a proof from the reset with registers paired freely.
+MUTANT_PROOF_RUN = tools/mutant_proof.sh
+
 # Four-state simulation of netlists with the kit's cell models, timing off;
 # the scripts fill in {top} and {files}.
 SIM_COMMAND = $(SIM_TOOL) sim -nospecify --threads $(THREADS) --top {top} -f {files}
