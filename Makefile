@@ -503,6 +503,24 @@ reset-sim: tools-sim $(RESET_SIM_OUT)/asap7_cells.v
 	done; exit $$status
 
 # ---------------------------------------------------------------------------
+# Mutant proofs
+# ---------------------------------------------------------------------------
+
+.PHONY: mutant-proofs
+
+MUTANT_CASES  := tests/cases/mutants/cases.txt
+MUTANT_OUT    := build/mutants
+MUTANT_BUDGET ?= 600
+
+# Each mutant of the table is applied to a copy of the RTL and its unit is
+# proved against the unchanged RTL. The killed mutant of the table must end
+# as a difference; a proof that ends without an answer fails.
+mutant-proofs: tools-equiv lib
+	$(PYTHON) scripts/mutant_proofs.py $(MUTANT_CASES) --out $(MUTANT_OUT) --prover $(MUTANT_PROOF_RUN) \
+	    --libs "$(SLOW_LIBS)" --dont-use $(LIB_OUT)/dont_use.txt --threads $(THREADS) --budget $(MUTANT_BUDGET) \
+	    $(if $(MUTANTS),--only $(MUTANTS))
+
+# ---------------------------------------------------------------------------
 # Hand-off views
 # ---------------------------------------------------------------------------
 

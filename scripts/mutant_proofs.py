@@ -1,0 +1,109 @@
+#!/usr/bin/env python3
+# ---------------------------------------------------------------------------
+# mutant_proofs.py  Mutants proved or refuted by the equivalence checker
+# ---------------------------------------------------------------------------
+
+import argparse
+import json
+import os
+import shlex
+import shutil
+import subprocess
+import sys
+import time
+
+# Exit codes of the proof command
+EQUIVALENT = 0
+DIFFERS = 1
+EXPECTED = {"equivalent": EQUIVALENT, "differs": DIFFERS}
+
+
+def read_cases(path):
+    cases = []
+    for number, line in enumerate(open(path), 1):
+        line = line.split("#")[0].strip()
+        if not line:
+            continue
+        fields = line.split()
+        if len(fields) != 6 or fields[1] not in EXPECTED:
+            raise SystemExit(f"error: {path}:{number}: unparsed line: {line}")
+        mutant, expected, unit, clocks, resets, cycles = fields
+        cases.append({"mutant": mutant, "expected": expected, "unit": unit, "clocks": clocks.split(","),
+                      "resets": resets.split(","), "cycles": cycles})
+    if not cases:
+        raise SystemExit(f"error: {path} lists no case")
+    return cases
+
+
+def patched_copy(mutant, patch, work):
+    """The RTL with one mutant applied, in a copy under work."""
+    copy = os.path.join(work, "rtl")
+    shutil.rmtree(work, ignore_errors=True)
+    os.makedirs(work)
+    shutil.copytree("rtl", copy)
+    result = subprocess.run(["patch", "-p1", "-s", "-d", work, "-i", os.path.abspath(patch)],
+                            capture_output=True, text=True)
+    if result.returncode != 0:
+        raise SystemExit(f"error: mutant {mutant}: {patch} does not apply: {result.stdout}{result.stderr}")
+    return copy
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("cases", help="table of mutants, units and expected verdicts")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--prover", required=True, help="proof command, given the options below")
+    parser.add_argument("--libs", required=True)
+    parser.add_argument("--dont-use", required=True)
+    parser.add_argument("--threads", default="1")
+    parser.add_argument("--budget", default="600")
+    parser.add_argument("--only", nargs="*", help="mutants to run, default every one of the table")
+    arguments = parser.parse_args()
+
+    files = [name for name in json.load(open("design.json"))["files"] if not name.startswith("rtl/macros/")]
+    cases = read_cases(arguments.cases)
+    if arguments.only:
+        unknown = set(arguments.only) - {case["mutant"] for case in cases}
+        if unknown:
+            raise SystemExit(f"error: no case for mutant {' '.join(sorted(unknown))}")
+        cases = [case for case in cases if case["mutant"] in arguments.only]
+
+    results = []
+    for case in cases:
+        mutant = case["mutant"]
+        patch = os.path.join(os.path.dirname(arguments.cases), f"{mutant}.patch")
+        work = os.path.join(arguments.out, mutant)
+        copy = patched_copy(mutant, patch, os.path.join(work, "source"))
+        mutated = [os.path.join(copy, os.path.relpath(name, "rtl")) for name in files]
+
+        command = shlex.split(arguments.prover) + [
+            "--out", os.path.join(work, "proof"), "--top", case["unit"],
+            "--golden", " ".join(files), "--mutant", " ".join(mutated),
+            "--libs", arguments.libs, "--dont-use", arguments.dont_use,
+            "--reset-cycles", case["cycles"], "--threads", arguments.threads, "--budget", arguments.budget]
+        for clock in case["clocks"]:
+            command += ["--clock", clock]
+        for reset in case["resets"]:
+            command += ["--reset", reset]
+
+        print(f"mutant {mutant}: {case['unit']}, expected {case['expected']}", flush=True)
+        start = time.time()
+        status = subprocess.run(command).returncode
+        seconds = time.time() - start
+        passed = status == EXPECTED[case["expected"]]
+        results.append((mutant, case["unit"], case["expected"], status, seconds, passed))
+
+    print()
+    print(f"{'mutant':8} {'unit':16} {'expected':12} {'exit':>4} {'seconds':>8}  result")
+    for mutant, unit, expected, status, seconds, passed in results:
+        print(f"{mutant:8} {unit:16} {expected:12} {status:4d} {seconds:8.0f}  {'pass' if passed else 'FAIL'}")
+    failed = [result[0] for result in results if not result[5]]
+    if failed:
+        print(f"FAIL: mutants {' '.join(failed)} did not end as expected")
+        return 1
+    print(f"PASS: {len(results)} mutants ended as expected")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
