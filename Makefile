@@ -513,8 +513,10 @@ MUTANT_OUT    := build/mutants
 MUTANT_BUDGET ?= 600
 
 # Each mutant of the table is applied to a copy of the RTL and its unit is
-# proved against the unchanged RTL. The killed mutant of the table must end
-# as a difference; a proof that ends without an answer fails.
+# proved against the unchanged RTL, by the equivalence checker or by the
+# model check of scripts/mutant_model_check.py where the checker was seen to
+# end without an answer (tests/cases/mutants/open.txt keeps those runs). The
+# killed mutant must end as a difference in both; no answer fails.
 mutant-proofs: tools-equiv lib
 	$(PYTHON) scripts/mutant_proofs.py $(MUTANT_CASES) --out $(MUTANT_OUT) --prover $(MUTANT_PROOF_RUN) \
 	    --libs "$(SLOW_LIBS)" --dont-use $(LIB_OUT)/dont_use.txt --threads $(THREADS) --budget $(MUTANT_BUDGET) \

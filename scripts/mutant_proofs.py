@@ -18,6 +18,9 @@ DIFFERS = 1
 EXPECTED = {"equivalent": EQUIVALENT, "differs": DIFFERS}
 
 
+PROVERS = ("equivalence", "model")
+
+
 def read_cases(path):
     cases = []
     for number, line in enumerate(open(path), 1):
@@ -25,11 +28,13 @@ def read_cases(path):
         if not line:
             continue
         fields = line.split()
-        if len(fields) != 6 or fields[1] not in EXPECTED:
+        if len(fields) != 8 or fields[1] not in EXPECTED or fields[2] not in PROVERS:
             raise SystemExit(f"error: {path}:{number}: unparsed line: {line}")
-        mutant, expected, unit, clocks, resets, cycles = fields
-        cases.append({"mutant": mutant, "expected": expected, "unit": unit, "clocks": clocks.split(","),
-                      "resets": resets.split(","), "cycles": cycles})
+        mutant, expected, prover, unit, clocks, resets, cycles, sources = fields
+        sources = [] if sources == "-" else [os.path.join(os.path.dirname(path), name) for name in sources.split(",")]
+        cases.append({"mutant": mutant, "expected": expected, "prover": prover, "unit": unit,
+                      "clocks": clocks.split(","), "resets": resets.split(","), "cycles": cycles,
+                      "sources": sources})
     if not cases:
         raise SystemExit(f"error: {path} lists no case")
     return cases
@@ -52,12 +57,15 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("cases", help="table of mutants, units and expected verdicts")
     parser.add_argument("--out", required=True)
-    parser.add_argument("--prover", required=True, help="proof command, given the options below")
+    parser.add_argument("--prover", required=True, help="equivalence proof command, given the options below")
+    parser.add_argument("--model-check", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
+                                                               "mutant_model_check.py"))
     parser.add_argument("--libs", required=True)
     parser.add_argument("--dont-use", required=True)
     parser.add_argument("--threads", default="1")
     parser.add_argument("--budget", default="600")
     parser.add_argument("--only", nargs="*", help="mutants to run, default every one of the table")
+    parser.add_argument("--check", choices=PROVERS, help="rows of this check alone")
     arguments = parser.parse_args()
 
     files = [name for name in json.load(open("design.json"))["files"] if not name.startswith("rtl/macros/")]
@@ -67,39 +75,48 @@ def main():
         if unknown:
             raise SystemExit(f"error: no case for mutant {' '.join(sorted(unknown))}")
         cases = [case for case in cases if case["mutant"] in arguments.only]
+    if arguments.check:
+        cases = [case for case in cases if case["prover"] == arguments.check]
 
     results = []
     for case in cases:
         mutant = case["mutant"]
         patch = os.path.join(os.path.dirname(arguments.cases), f"{mutant}.patch")
-        work = os.path.join(arguments.out, mutant)
+        work = os.path.join(arguments.out, f"{mutant}_{case['prover']}")
         copy = patched_copy(mutant, patch, os.path.join(work, "source"))
-        mutated = [os.path.join(copy, os.path.relpath(name, "rtl")) for name in files]
+        golden = files + case["sources"]
+        mutated = [os.path.join(copy, os.path.relpath(name, "rtl")) for name in files] + case["sources"]
 
-        command = shlex.split(arguments.prover) + [
-            "--out", os.path.join(work, "proof"), "--top", case["unit"],
-            "--golden", " ".join(files), "--mutant", " ".join(mutated),
-            "--libs", arguments.libs, "--dont-use", arguments.dont_use,
-            "--reset-cycles", case["cycles"], "--threads", arguments.threads, "--budget", arguments.budget]
-        for clock in case["clocks"]:
-            command += ["--clock", clock]
-        for reset in case["resets"]:
-            command += ["--reset", reset]
+        common = ["--out", os.path.join(work, "proof"), "--top", case["unit"], "--golden", " ".join(golden),
+                  "--mutant", " ".join(mutated), "--reset-cycles", case["cycles"], "--budget", arguments.budget]
+        if case["prover"] == "equivalence":
+            command = shlex.split(arguments.prover) + common + [
+                "--libs", arguments.libs, "--dont-use", arguments.dont_use, "--threads", arguments.threads]
+            for clock in case["clocks"]:
+                command += ["--clock", clock]
+            for reset in case["resets"]:
+                command += ["--reset", reset]
+        else:
+            if len(case["clocks"]) != 1 or len(case["resets"]) != 1:
+                raise SystemExit(f"error: mutant {mutant}: the model check takes one clock and one reset")
+            command = [sys.executable, arguments.model_check] + common + [
+                "--clock", case["clocks"][0], "--reset", case["resets"][0]]
 
-        print(f"mutant {mutant}: {case['unit']}, expected {case['expected']}", flush=True)
+        print(f"mutant {mutant}: {case['unit']} by the {case['prover']} check, expected {case['expected']}",
+              flush=True)
         start = time.time()
         status = subprocess.run(command).returncode
         seconds = time.time() - start
         passed = status == EXPECTED[case["expected"]]
-        results.append((mutant, case["unit"], case["expected"], status, seconds, passed))
+        results.append((mutant, case["prover"], case["unit"], case["expected"], status, seconds, passed))
 
     print()
-    print(f"{'mutant':8} {'unit':16} {'expected':12} {'exit':>4} {'seconds':>8}  result")
-    for mutant, unit, expected, status, seconds, passed in results:
-        print(f"{mutant:8} {unit:16} {expected:12} {status:4d} {seconds:8.0f}  {'pass' if passed else 'FAIL'}")
-    failed = [result[0] for result in results if not result[5]]
+    print(f"{'mutant':8} {'check':12} {'unit':18} {'expected':12} {'exit':>4} {'seconds':>8}  result")
+    for mutant, prover, unit, expected, status, seconds, passed in results:
+        print(f"{mutant:8} {prover:12} {unit:18} {expected:12} {status:4d} {seconds:8.0f}  {'pass' if passed else 'FAIL'}")
+    failed = [f"{result[0]} ({result[1]})" for result in results if not result[6]]
     if failed:
-        print(f"FAIL: mutants {' '.join(failed)} did not end as expected")
+        print(f"FAIL: mutants {', '.join(failed)} did not end as expected")
         return 1
     print(f"PASS: {len(results)} mutants ended as expected")
     return 0

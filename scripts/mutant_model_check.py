@@ -1,0 +1,217 @@
+#!/usr/bin/env python3
+# ---------------------------------------------------------------------------
+# mutant_model_check.py  Mutated unit against its RTL by model checking
+# ---------------------------------------------------------------------------
+
+import argparse
+import json
+import os
+import subprocess
+import sys
+import time
+
+# Exit codes, as those of the equivalence proof
+EQUIVALENT = 0
+DIFFERS = 1
+NO_ANSWER = 2
+
+# The kit's clock gate stays a box here and is then taken apart below
+CLOCK_GATE = "ICGx1_ASAP7_75t_L"
+CLOCK_GATE_BOX = f"""\
+(* blackbox *)
+module {CLOCK_GATE} (input CLK, input ENA, input SE, output GCLK);
+endmodule
+"""
+
+
+def read_design(files, unit, output):
+    """Yosys commands that write one copy of the unit, flat, with plain flip-flops."""
+    return [
+        "read_verilog clock_gate.v",
+        f"read_slang --ignore-assertions --top {unit} {' '.join(files)}",
+        f"hierarchy -top {unit}",
+        "proc; flatten; memory; opt_clean",
+        # Reads past an array end give x; both copies read 0 there
+        "setundef -zero",
+        "dffunmap",
+        "opt_clean",
+        f"write_json {output}",
+    ]
+
+
+def clock_enables(source, target, unit):
+    """Each flip-flop behind a clock gate takes the gate's enable on the ungated clock.
+
+    The gate's latch holds the enable through the high phase, so in a model of
+    whole cycles the gated flip-flop is one with a clock enable.
+    """
+    design = json.load(open(source))
+    module = design["modules"][unit]
+    cells = module["cells"]
+    next_bit = 1 + max(bit for net in module["netnames"].values() for bit in net["bits"] if isinstance(bit, int))
+    gates = {}
+    for name, cell in list(cells.items()):
+        if "latch" in cell["type"]:
+            raise SystemExit(f"error: {unit}: latch {name} outside a clock gate")
+        if cell["type"] != CLOCK_GATE:
+            continue
+        pins = cell["connections"]
+        enable = next_bit
+        next_bit += 1
+        cells[name + "_enable"] = {
+            "hide_name": 1, "type": "$or", "attributes": {},
+            "parameters": {"A_SIGNED": 0, "B_SIGNED": 0, "A_WIDTH": 1, "B_WIDTH": 1, "Y_WIDTH": 1},
+            "port_directions": {"A": "input", "B": "input", "Y": "output"},
+            "connections": {"A": pins["ENA"], "B": pins["SE"], "Y": [enable]}}
+        gates[pins["GCLK"][0]] = (pins["CLK"][0], enable)
+        del cells[name]
+
+    moved = 0
+    for name, cell in cells.items():
+        pins = cell["connections"]
+        gated = [pin for pin, bits in pins.items()
+                 if cell["port_directions"].get(pin) == "input" and any(bit in gates for bit in bits)]
+        if not gated:
+            continue
+        if cell["type"] != "$dff" or gated != ["CLK"]:
+            raise SystemExit(f"error: {unit}: {cell['type']} {name} reads a gated clock on {' '.join(gated)}")
+        clock, enable = gates[pins["CLK"][0]]
+        cell["type"] = "$dffe"
+        pins["CLK"] = [clock]
+        pins["EN"] = [enable]
+        cell["port_directions"]["EN"] = "input"
+        cell["parameters"]["EN_POLARITY"] = 1
+        moved += 1
+
+    design["modules"] = {unit: module}
+    json.dump(design, open(target, "w"))
+    return len(gates), moved
+
+
+def harness(ports, clock, reset, level, cycles):
+    """A wrapper that holds the reset for the first cycles and flags any output difference after them."""
+    inputs = [(name, width) for name, width in ports if name not in (f"in_{clock}", f"in_{reset}")]
+    lines = [f"module harness (input {clock}, input {reset},"]
+    lines += [f"  input [{width - 1}:0] {name}," for name, width in inputs]
+    lines += ["  output bad);",
+              "  reg [3:0] started = 4'd0;",
+              f"  always @(posedge {clock}) if (started != 4'd{cycles}) started <= started + 4'd1;",
+              "  wire trigger;",
+              f"  wire held = started == 4'd{cycles} ? {reset} : 1'b{level};",
+              "  miter proof (" + ", ".join([f".{name}({name})" for name, _ in inputs]
+                                          + [f".in_{clock}({clock})", f".in_{reset}(held)", ".trigger(trigger)"]) + ");",
+              f"  assign bad = started == 4'd{cycles} && trigger;",
+              "endmodule",
+              "",
+              f"module equal_outputs (input {clock}, input {reset});",
+              "  wire bad;",
+              f"  harness check (.{clock}({clock}), .{reset}({reset}), .bad(bad));",
+              "  always @* assert (!bad);",
+              "endmodule"]
+    return "\n".join(lines) + "\n"
+
+
+def run(command, work, log):
+    result = subprocess.run(command, cwd=work, capture_output=True, text=True)
+    open(os.path.join(work, log), "w").write(result.stdout + result.stderr)
+    return result.returncode
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--golden", required=True)
+    parser.add_argument("--mutant", required=True)
+    parser.add_argument("--clock", default="clk")
+    parser.add_argument("--reset", default="reset=1")
+    parser.add_argument("--reset-cycles", type=int, default=2)
+    parser.add_argument("--depth", type=int, default=8, help="frames of the induction that pairs the registers")
+    parser.add_argument("--budget", type=int, default=1200)
+    arguments = parser.parse_args()
+
+    reset, level = arguments.reset.split("=")
+    os.makedirs(arguments.out, exist_ok=True)
+    work = os.path.abspath(arguments.out)
+    open(os.path.join(work, "clock_gate.v"), "w").write(CLOCK_GATE_BOX)
+    start = time.time()
+
+    # ---------------------------------------------------------------------
+    # Two copies, flip-flops with enables in place of the clock gates
+    # ---------------------------------------------------------------------
+
+    for name, files in (("golden", arguments.golden), ("mutant", arguments.mutant)):
+        files = [os.path.abspath(file) for file in files.split()]
+        open(os.path.join(work, f"{name}.ys"), "w").write("\n".join(read_design(files, arguments.top, f"{name}.json")) + "\n")
+        if run(["yosys", "-q", f"{name}.ys"], work, f"{name}.log") != 0:
+            print(f"error: the {name} copy of {arguments.top} was not read, see {work}/{name}.log")
+            return NO_ANSWER
+        gates, moved = clock_enables(os.path.join(work, f"{name}.json"), os.path.join(work, f"{name}_enables.json"),
+                                     arguments.top)
+        print(f"{name}: {gates} clock gates, {moved} flip-flops behind them")
+
+    # ---------------------------------------------------------------------
+    # Miter and the property
+    # ---------------------------------------------------------------------
+
+    script = [f"read_json golden_enables.json", f"rename {arguments.top} golden",
+              f"read_json mutant_enables.json", f"rename {arguments.top} mutant",
+              "miter -equiv -flatten -make_outputs golden mutant miter", "hierarchy -top miter",
+              "write_rtlil miter.il", "write_json miter.json"]
+    open(os.path.join(work, "miter.ys"), "w").write("\n".join(script) + "\n")
+    if run(["yosys", "-q", "miter.ys"], work, "miter.log") != 0:
+        print(f"error: the miter of {arguments.top} was not built, see {work}/miter.log")
+        return NO_ANSWER
+    module = json.load(open(os.path.join(work, "miter.json")))["modules"]["miter"]
+    ports = [(name, len(port["bits"])) for name, port in module["ports"].items() if port["direction"] == "input"]
+    open(os.path.join(work, "harness.v"), "w").write(
+        harness(ports, arguments.clock, reset, level, arguments.reset_cycles))
+
+    # Every register starts at 0 in both copies, and the reset is held for the
+    # first cycles, so the proof covers every run from that start.
+    script = ["read_rtlil miter.il", "read_verilog -formal harness.v", "hierarchy -top equal_outputs",
+              "proc; flatten", "setundef -undriven -anyseq", "setundef -init -zero",
+              "async2sync", "chformal -assume -early", "opt_clean",
+              "formalff -setundef -clk2ff -ff2anyinit -hierarchy", "setundef -undriven -anyseq", "opt -fast",
+              "techmap", "opt -fast", "memory_map -formal", "formalff -clk2ff -ff2anyinit", "simplemap",
+              "dffunmap", "aigmap", "opt_clean", "write_aiger -I -B -zinit equal.aig"]
+    open(os.path.join(work, "aiger.ys"), "w").write("\n".join(script) + "\n")
+    if run(["yosys", "-q", "aiger.ys"], work, "aiger.log") != 0:
+        print(f"error: the property of {arguments.top} was not written, see {work}/aiger.log")
+        return NO_ANSWER
+
+    # ---------------------------------------------------------------------
+    # Proof
+    # ---------------------------------------------------------------------
+
+    # A trace is looked for first. Then registers of the two copies are
+    # paired by induction over several frames, which leaves the whole
+    # property a constant where the mutant changes no output; what remains
+    # otherwise goes to the property search.
+    commands = ["read_aiger equal.aig", "fold", "strash", "bmc3 -F 24 -T 120", "print_stats",
+                f"scorr -F {arguments.depth}", "print_stats", "write_aiger reduced.aig", f"pdr -T {arguments.budget}"]
+    try:
+        result = subprocess.run(["yosys-abc", "-c", "; ".join(commands)], cwd=work, capture_output=True, text=True,
+                                timeout=arguments.budget + 600)
+        log = result.stdout + result.stderr
+    except subprocess.TimeoutExpired:
+        log = "timeout"
+    open(os.path.join(work, "prove.log"), "w").write(log)
+    seconds = time.time() - start
+
+    reduced = open(os.path.join(work, "reduced.aig"), "rb").read().split(b"\n")[:2] \
+        if os.path.isfile(os.path.join(work, "reduced.aig")) else []
+    if "was asserted in frame" in log:
+        status, verdict = DIFFERS, "differs: " + [line for line in log.splitlines() if "was asserted" in line][0].strip()
+    elif len(reduced) == 2 and reduced[0].split()[3:5] == [b"0", b"1"] and reduced[1].strip() == b"0":
+        status, verdict = EQUIVALENT, "proved: the pairing of registers leaves the difference constant 0"
+    elif "Property proved" in log:
+        status, verdict = EQUIVALENT, "proved by the property search"
+    else:
+        status, verdict = NO_ANSWER, "no answer"
+    print(f"model check  {arguments.top}  {verdict}  exit {status}  {seconds:.0f} s  {work}/prove.log")
+    return status
+
+
+if __name__ == "__main__":
+    sys.exit(main())
