@@ -508,7 +508,7 @@ reset-sim: tools-sim $(RESET_SIM_OUT)/asap7_cells.v
 
 .PHONY: mutant-proofs
 
-MUTANT_CASES  := tests/cases/mutants/cases.txt
+MUTANT_CASES  ?= tests/cases/mutants/cases.txt
 MUTANT_OUT    := build/mutants
 MUTANT_BUDGET ?= 600
 

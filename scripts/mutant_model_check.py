@@ -6,6 +6,8 @@
 import argparse
 import json
 import os
+import re
+import shutil
 import subprocess
 import sys
 import time
@@ -111,6 +113,81 @@ def harness(ports, clock, reset, level, cycles):
     return "\n".join(lines) + "\n"
 
 
+def invariant_check(arguments, work, reset, level):
+    """Proves on the unchanged unit that the mutated expression equals the original in every reachable cycle."""
+    expression = " ".join(line.split("//")[0].strip() for line in open(arguments.invariant)).strip()
+    signals = sorted(set(re.findall(r"(?<!['\w])([A-Za-z_]\w*)", expression)))
+    files = [os.path.abspath(file) for file in arguments.golden.split()]
+    open(os.path.join(work, "golden.ys"), "w").write("\n".join(read_design(files, arguments.top, "golden.json")) + "\n")
+    if run(["yosys", "-q", "golden.ys"], work, "golden.log") != 0:
+        print(f"error: {arguments.top} was not read, see {work}/golden.log")
+        return NO_ANSWER
+    gates, moved = clock_enables(os.path.join(work, "golden.json"), os.path.join(work, "golden_enables.json"),
+                                 arguments.top)
+    print(f"golden: {gates} clock gates, {moved} flip-flops behind them; invariant {expression}")
+
+    script = ["read_json golden_enables.json", f"rename {arguments.top} unit",
+              "select -module unit " + " ".join(f"w:{name}" for name in signals), "expose", "select -clear",
+              "write_rtlil unit.il", "write_json unit.json"]
+    open(os.path.join(work, "expose.ys"), "w").write("\n".join(script) + "\n")
+    if run(["yosys", "-q", "expose.ys"], work, "expose.log") != 0:
+        print(f"error: the signals {' '.join(signals)} were not found, see {work}/expose.log")
+        return NO_ANSWER
+    module = json.load(open(os.path.join(work, "unit.json")))["modules"]["unit"]
+    missing = [name for name in signals if name not in module["ports"]]
+    if missing:
+        print(f"error: {arguments.top} has no signal {' '.join(missing)}")
+        return NO_ANSWER
+    inputs = [(name, len(port["bits"])) for name, port in module["ports"].items()
+              if port["direction"] == "input" and name not in (arguments.clock, reset)]
+    widths = {name: len(module["ports"][name]["bits"]) for name in signals}
+    lines = [f"module invariant (input {arguments.clock}, input {reset},"]
+    lines += [f"  input [{width - 1}:0] {name}," for name, width in inputs]
+    lines[-1] = lines[-1].rstrip(",") + ");"
+    lines += [f"  wire [{widths[name] - 1}:0] {name};" for name in signals if (name, widths[name]) not in inputs]
+    lines += ["  reg [3:0] started = 4'd0;",
+              f"  always @(posedge {arguments.clock}) if (started != 4'd{arguments.reset_cycles}) started <= started + 4'd1;",
+              f"  wire held = started == 4'd{arguments.reset_cycles} ? {reset} : 1'b{level};",
+              "  unit check (" + ", ".join([f".{name}({name})" for name, _ in inputs]
+                                         + [f".{name}({name})" for name in signals if name not in dict(inputs)]
+                                         + [f".{arguments.clock}({arguments.clock})", f".{reset}(held)"]) + ");",
+              f"  always @* if (started == 4'd{arguments.reset_cycles}) assert ({expression});",
+              "endmodule"]
+    open(os.path.join(work, "invariant.v"), "w").write("\n".join(lines) + "\n")
+
+    # Registers without a reset power up in any state
+    open(os.path.join(work, "invariant.sby"), "w").write(f"""\
+[options]
+mode prove
+
+[engines]
+abc pdr
+
+[script]
+read_rtlil unit.il
+read_verilog -formal invariant.v
+hierarchy -top invariant
+proc; flatten
+setundef -undriven -anyseq
+
+[files]
+unit.il
+invariant.v
+""")
+    with open(os.path.join(work, "prove.log"), "w") as output:
+        try:
+            subprocess.run(["sby", "-f", "invariant.sby"], cwd=work, stdout=output, stderr=subprocess.STDOUT,
+                           timeout=arguments.budget)
+        except subprocess.TimeoutExpired:
+            output.write(f"\nno answer within {arguments.budget} s\n")
+    log = open(os.path.join(work, "prove.log")).read()
+    if "DONE (PASS" in log:
+        return EQUIVALENT
+    if "DONE (FAIL" in log:
+        return DIFFERS
+    return NO_ANSWER
+
+
 def run(command, work, log):
     result = subprocess.run(command, cwd=work, capture_output=True, text=True)
     open(os.path.join(work, log), "w").write(result.stdout + result.stderr)
@@ -123,6 +200,8 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--golden", required=True)
     parser.add_argument("--mutant", required=True)
+    parser.add_argument("--invariant", help="file of an expression over the unit's signals that makes the mutated "
+                                            "expression equal to the original; proved on the unchanged unit")
     parser.add_argument("--clock", default="clk")
     parser.add_argument("--reset", default="reset=1")
     parser.add_argument("--reset-cycles", type=int, default=2)
@@ -133,8 +212,21 @@ def main():
     reset, level = arguments.reset.split("=")
     os.makedirs(arguments.out, exist_ok=True)
     work = os.path.abspath(arguments.out)
+    for stale in ("equal.aig", "reduced.aig", "prove.log", "invariant"):
+        if os.path.isdir(os.path.join(work, stale)):
+            shutil.rmtree(os.path.join(work, stale))
+        elif os.path.exists(os.path.join(work, stale)):
+            os.remove(os.path.join(work, stale))
     open(os.path.join(work, "clock_gate.v"), "w").write(CLOCK_GATE_BOX)
     start = time.time()
+
+    if arguments.invariant:
+        status = invariant_check(arguments, work, reset, level)
+        verdict = {EQUIVALENT: "proved: the mutated expression equals the original in every reachable cycle",
+                   DIFFERS: "differs: a reachable cycle breaks the invariant, trace in invariant/engine_0",
+                   NO_ANSWER: "no answer"}[status]
+        print(f"model check  {arguments.top}  {verdict}  exit {status}  {time.time() - start:.0f} s  {work}/prove.log")
+        return status
 
     # ---------------------------------------------------------------------
     # Two copies, flip-flops with enables in place of the clock gates
@@ -190,13 +282,13 @@ def main():
     # otherwise goes to the property search.
     commands = ["read_aiger equal.aig", "fold", "strash", "bmc3 -F 24 -T 120", "print_stats",
                 f"scorr -F {arguments.depth}", "print_stats", "write_aiger reduced.aig", f"pdr -T {arguments.budget}"]
-    try:
-        result = subprocess.run(["yosys-abc", "-c", "; ".join(commands)], cwd=work, capture_output=True, text=True,
-                                timeout=arguments.budget + 600)
-        log = result.stdout + result.stderr
-    except subprocess.TimeoutExpired:
-        log = "timeout"
-    open(os.path.join(work, "prove.log"), "w").write(log)
+    with open(os.path.join(work, "prove.log"), "w") as output:
+        try:
+            subprocess.run(["yosys-abc", "-c", "; ".join(commands)], cwd=work, stdout=output,
+                           stderr=subprocess.STDOUT, timeout=arguments.budget + 600)
+        except subprocess.TimeoutExpired:
+            output.write(f"\nno answer within {arguments.budget + 600} s\n")
+    log = open(os.path.join(work, "prove.log")).read()
     seconds = time.time() - start
 
     reduced = open(os.path.join(work, "reduced.aig"), "rb").read().split(b"\n")[:2] \

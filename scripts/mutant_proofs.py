@@ -18,7 +18,7 @@ DIFFERS = 1
 EXPECTED = {"equivalent": EQUIVALENT, "differs": DIFFERS}
 
 
-PROVERS = ("equivalence", "model")
+PROVERS = ("equivalence", "model", "invariant")
 
 
 def read_cases(path):
@@ -101,6 +101,8 @@ def main():
                 raise SystemExit(f"error: mutant {mutant}: the model check takes one clock and one reset")
             command = [sys.executable, arguments.model_check] + common + [
                 "--clock", case["clocks"][0], "--reset", case["resets"][0]]
+            if case["prover"] == "invariant":
+                command += ["--invariant", os.path.join(os.path.dirname(arguments.cases), f"{mutant}.invariant")]
 
         print(f"mutant {mutant}: {case['unit']} by the {case['prover']} check, expected {case['expected']}",
               flush=True)
