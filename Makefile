@@ -419,7 +419,7 @@ test-checks: test-handoff-checks tools-sim $(SPARE_CASES_OUT)/asap7_cells.v
 	grep -q "spare_01_nand2x1_0 is not named" $(COMPLIANCE_OUT)/cases/spare_misnamed.log
 	$(PYTHON) scripts/spare_list.py tests/cases/spare_modules.def --lef $(CELL_LEFS) --out $(COMPLIANCE_OUT)/cases/spare_modules.v
 
-ci: check-bench test-checks place equiv early compliance-placed check-floorplan
+ci: check-bench test-checks mutant-invariants place equiv early compliance-placed check-floorplan
 
 # ---------------------------------------------------------------------------
 # Equivalence and gate simulation
@@ -506,7 +506,7 @@ reset-sim: tools-sim $(RESET_SIM_OUT)/asap7_cells.v
 # Mutant proofs
 # ---------------------------------------------------------------------------
 
-.PHONY: mutant-proofs
+.PHONY: mutant-proofs mutant-invariants
 
 MUTANT_CASES  ?= tests/cases/mutants/cases.txt
 MUTANT_OUT    := build/mutants
@@ -516,11 +516,15 @@ MUTANT_BUDGET ?= 600
 # proved against the unchanged RTL, by the equivalence checker or by the
 # model check of scripts/mutant_model_check.py where the checker was seen to
 # end without an answer (tests/cases/mutants/open.txt keeps those runs). The
-# killed mutant must end as a difference in both; no answer fails.
+# killed mutant must end as a difference in every check; no answer fails.
 mutant-proofs: tools-equiv lib
 	$(PYTHON) scripts/mutant_proofs.py $(MUTANT_CASES) --out $(MUTANT_OUT) --prover $(MUTANT_PROOF_RUN) \
 	    --libs "$(SLOW_LIBS)" --dont-use $(LIB_OUT)/dont_use.txt --threads $(THREADS) --budget $(MUTANT_BUDGET) \
-	    $(if $(MUTANTS),--only $(MUTANTS))
+	    $(if $(MUTANTS),--only $(MUTANTS)) $(if $(MUTANT_CHECK),--check $(MUTANT_CHECK))
+
+# The invariant rows take seconds, so CI runs them
+mutant-invariants: lib
+	$(MAKE) --no-print-directory mutant-proofs MUTANT_CHECK=invariant
 
 # ---------------------------------------------------------------------------
 # Hand-off views

@@ -118,9 +118,9 @@ def main():
         print(f"{mutant:8} {prover:12} {unit:18} {expected:12} {status:4d} {seconds:8.0f}  {'pass' if passed else 'FAIL'}")
     failed = [f"{result[0]} ({result[1]})" for result in results if not result[6]]
     if failed:
-        print(f"FAIL: mutants {', '.join(failed)} did not end as expected")
+        print(f"FAIL: rows of mutants {', '.join(failed)} did not end as expected")
         return 1
-    print(f"PASS: {len(results)} mutants ended as expected")
+    print(f"PASS: {len(results)} rows ended as expected")
     return 0
 
 
