@@ -503,7 +503,7 @@ test-checks: test-handoff-checks test-llr-clip-checks test-llr-clip-eco tools-si
 	    2> $(COMPLIANCE_OUT)/cases/spare_modules_used_bad.log
 	grep -q "used spare spare_005_invx2_0 is not in" $(COMPLIANCE_OUT)/cases/spare_modules_used_bad.log
 
-ci: check-bench llr-clip-bench test-checks place equiv early compliance-placed check-floorplan
+ci: check-bench llr-clip-bench test-checks mutant-invariants place equiv early compliance-placed check-floorplan
 
 # ---------------------------------------------------------------------------
 # Equivalence and gate simulation
@@ -586,6 +586,30 @@ reset-sim: tools-sim $(RESET_SIM_OUT)/asap7_cells.v
 	    $(PYTHON) scripts/reset_sim.py $${pair#*=} --out $(RESET_SIM_OUT)/$(CHECK_NAME)/$${pair%%=*} \
 	        $(RESET_SIM_ARGUMENTS) || status=1; \
 	done; exit $$status
+
+# ---------------------------------------------------------------------------
+# Mutant proofs
+# ---------------------------------------------------------------------------
+
+.PHONY: mutant-proofs mutant-invariants
+
+MUTANT_CASES  ?= tests/cases/mutants/cases.txt
+MUTANT_OUT    := build/mutants
+MUTANT_BUDGET ?= 600
+
+# Each mutant of the table is applied to a copy of the RTL and its unit is
+# proved against the unchanged RTL, by the equivalence checker or by the
+# model check of scripts/mutant_model_check.py where the checker was seen to
+# end without an answer (tests/cases/mutants/open.txt keeps those runs). The
+# killed mutant must end as a difference in every check; no answer fails.
+mutant-proofs: tools-equiv lib
+	$(PYTHON) scripts/mutant_proofs.py $(MUTANT_CASES) --out $(MUTANT_OUT) --prover $(MUTANT_PROOF_RUN) \
+	    --libs "$(SLOW_LIBS)" --dont-use $(LIB_OUT)/dont_use.txt --threads $(THREADS) --budget $(MUTANT_BUDGET) \
+	    $(if $(MUTANTS),--only $(MUTANTS)) $(if $(MUTANT_CHECK),--check $(MUTANT_CHECK))
+
+# The invariant rows take seconds, so CI runs them
+mutant-invariants: lib
+	$(MAKE) --no-print-directory mutant-proofs MUTANT_CHECK=invariant
 
 # ---------------------------------------------------------------------------
 # Hand-off views
