@@ -623,8 +623,10 @@ HANDOFF_RELEASE    ?= 2.1
 ifeq ($(filter 2.0 2.1,$(HANDOFF_RELEASE)),)
 $(error HANDOFF_RELEASE is 2.0 or 2.1, not $(HANDOFF_RELEASE))
 endif
-FINAL_ODB          ?= $(if $(filter 2.0,$(HANDOFF_RELEASE)),$(ECO_RESULTS),$(LLR_CLIP_RESULTS))/6_final.odb
-HANDOFF_USED_SPARES ?= $(if $(filter 2.1,$(HANDOFF_RELEASE)),$(LLR_CLIP_USED))
+# The paths are written out, since the ECO's include comes later and the
+# rules below take them as prerequisites.
+FINAL_ODB          ?= $(FLOW_OUT)/results/asap7/$(DESIGN)/$(if $(filter 2.0,$(HANDOFF_RELEASE)),eco,llr_clip)/6_final.odb
+HANDOFF_USED_SPARES ?= $(if $(filter 2.1,$(HANDOFF_RELEASE)),$(FLOW_OUT)/results/asap7/$(DESIGN)/llr_clip/used_spares.txt)
 FINAL_ODB_GDS       = $(FINAL_ODB:.odb=.gds)
 
 HANDOFF            := build/handoff
