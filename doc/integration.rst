@@ -14,12 +14,14 @@ registers are given in the *Benxi-EPD block specification* and the *Benxi-EPD
 interface specification*, and its outline, macro places and clock plan in
 *Benxi-EPD floorplan and clocking*.
 
-The figures below are those of release 2.0, built and signed off from a
-clean checkout of commit 9cbb312 (run Release 2.0 in the tables, run *Spare
-cells* for the sign-off figures), on which the sign-off command gave SIGNOFF
-PASS. Release 2.0 keeps release 1.1's outline, macro places, pins, power
-grid and clock structure, with a new placement that holds the spare cells of
-section 8. Earlier releases' figures are given where they help.
+The figures below are those of release 2.1, built and signed off from a
+clean checkout of commit e99533f (run Release 2.1 in the tables, run *LLR
+clip marker ECO* for the sign-off figures), on which the sign-off command gave
+SIGNOFF PASS. Release 2.1 is release 2.0's layout with the clip marker of
+the LLR beat built from 14 spare cells in metal and vias alone (section 8),
+and release 2.0 keeps release 1.1's outline, macro places, pins, power grid
+and clock structure, with a new placement that holds the spare cells.
+Earlier releases' figures are given where they help.
 The tables of pins, port budgets, clock arrivals, supply pins and scan chains are
 included from ``doc/tables/``. ``make tables`` writes them from the final
 DEF, netlist, SPEF and SDC with ``scripts/clock_arrivals.tcl`` and
@@ -80,10 +82,16 @@ Release  Format  Code k means   Range         Saturation
 1.1      Q6.1    k/2            +-63.5        at +-127, no flag
 1.2      Q5.2    k/4            +-31.75       at +-127, no flag
 2.0      Q5.2    k/4            +-31.75       at +-127, no flag
+2.1      Q5.2    k/4            +-31.75       at +-127, clip marker in bit 54
 =======  ======  =============  ============  =================================
 
 Release 1.2 changes only the scale, and release 2.0 holds its format in the
-RTL. The field positions, the zero fields of
+RTL. From release 2.1, bit 54 of a beat is 1 when the limit at +-127 acted
+on at least one of its six fields, that is, when a rounded magnitude was above
+127. A field at exactly +-127 without the marker was not clipped. Bit 54 is 0
+in every earlier release, bits 63:55 stay reserved and 0, and clipping still
+does not set the flag of bit 53. A channel decoder can lower the gain ahead
+of detection when clipped beats become frequent. The field positions, the zero fields of
 QPSK and 16-QAM, the layer, modulation and flag fields, ``llr_tuser``, the
 stream protocol, the latency and the throughput are those of release 1.1. In
 release 1.2 more LLRs saturate at high SNR, for example 33.9% against 15.6%
@@ -311,6 +319,12 @@ the position of a VDD pad centre from the die's lower left corner.
 VDD array offset    VDD pads   VDD drop    VSS pads   VSS drop    Run
 (um)
 ==================  =========  ==========  =========  ==========  ==========
+49, 17 (VDD) and    15         2.26%       15         2.08%       Release 2.1
+24, 42 (VSS)
+14, 4               24         1.44%       15         1.65%       Release 2.1
+0, 0                24         1.53%       15         1.89%       Release 2.1
+25, 25              15         1.94%       24         1.52%       Release 2.1
+49, 18              15         2.15%       15         1.51%       Release 2.1
 49, 17 (VDD) and    15         2.26%       15         2.08%       Release 2.0
 24, 42 (VSS)
 14, 4               24         1.44%       15         1.65%       Release 2.0
@@ -338,7 +352,9 @@ VDD array offset    VDD pads   VDD drop    VSS pads   VSS drop    Run
 25, 25              15         1.94%       24         1.23%       Power grid
 ==================  =========  ==========  =========  ==========  ==========
 
-The first five rows are release 2.0, from its release run: the sign-off
+The first five rows are release 2.1, from its release run, and equal
+release 2.0's within 0.01 points, since the ECO changed only 38 nets. The
+next five rows are release 2.0, from its release run: the sign-off
 configuration, with each rail at its own worst offset, and the other four
 alignments of ``make ir-alignments`` on the same layout, each below the first
 row on both rails. The next ten rows are the same offsets on releases 1.2 and
@@ -386,7 +402,11 @@ chain's scan path, most of them hold buffers.
 
 .. include:: tables/scan_chains.rst
 
-Every flip-flop is scanned except the first stages of the synchronizers.
+Every flip-flop is scanned except the first stages of the synchronizers and,
+from release 2.1, the three registers of the clip marker, which the metal-only
+ECO built from spare flops with SE and SI tied low: the marker register and
+the skid and output registers of ``llr_tdata[54]`` (section 8). They are
+listed as unscanned registers, and the nine chains keep their lengths.
 ``make scan-sim`` shifts a pattern through all nine chains of the placed and
 the final netlist, hold buffers included, with timing off.
 
@@ -408,7 +428,8 @@ SLVT at most 25% of instances                               share checked
 ==========================================================  =============
 
 The compliance report holds no banned instance in any netlist of release
-2.0, from synthesis to the final database, spare cells included. The final
+2.0, from synthesis to the final database, spare cells included, nor in the
+final database of release 2.1's ECO, which keeps every cell of release 2.0. The final
 netlist of release 2.0 holds 125,810 standard cells of the function and 3,042
 spare cells without fill, tap and decap cells. The SLVT share is 18.28% of
 all of them and 18.03% of the function's cells (release 1.2: 127,426 cells,
@@ -439,6 +460,23 @@ the clk tree and its scan pins as the fix needs. The spare flops are timed
 only once a fix connects them, and until then the hand-off constraints leave
 them unclocked.
 
+Release 2.1's clip marker uses 14 spare cells of three modules, and the
+other 3,028 spares stay tied off. The following table gives the cells used.
+The hand-off netlist's spare list marks each of them with its role, and the
+used flops are timed like the function's registers.
+
+======  =============================================  =====================================
+Module  Cells used                                     Function
+======  =============================================  =====================================
+100     SDFHx1, NAND2x1, AO22x1, OR2x2, INVx2          marker register and its next state
+116     BUFx2                                          hold buffer of the LLR store's bit 54
+030     two SDFHx1, two INVx2, OAI22x1, AO22x1,        skid and output registers of
+        AOI22x1, BUFx2                                 ``llr_tdata[54]`` and its port buffer
+======  =============================================  =====================================
+
+Every logic cell still has every spare type within 40 um among the unused
+spares, at most 30.6 um away (floorplan check of release 2.1).
+
 9 Deviations and unchecked items
 ================================
 
@@ -465,6 +503,9 @@ Macro power                    The macros' Liberty power with 3 or 2 mW added to
 Antenna                        Not checked, because ASAP7 has no antenna rules.
 LVS                            The kit has no LVS deck, so LVS traced the metal to the cells'
                                pins without device extraction.
+Unscanned registers            Release 2.1's marker register and the skid and output registers
+                               of ``llr_tdata[54]`` are spare flops with SE and SI tied low,
+                               so scan test does not reach them (section 6).
 Static IR drop                 Computed for five bump alignments (section 5.2), not for every
                                offset. The bumps, the package and the SoC's grid are not in the
                                figures. Current density is not judged.

@@ -52,4 +52,7 @@ Damping region     global route                          184                    
 Congestion route   final report   +16.7  0        +8.0   2         0                      uncommitted
 Spare cells, 2     sign-off       +26.2  0        +8.6   12        0    19,343  128,852  305b0bb
 Release 2.0        sign-off       +26.2  0        +8.6   12        0    19,343  128,852  9cbb312
+Clip ECO, A        sign-off part  +26.2  0        +8.6   0         0    19,343  128,852  d661668
+Clip ECO record    sign-off       +26.2  0        +8.6   0         0    19,343  128,852  a350cbf
+Release 2.1        sign-off       +26.2  0        +8.6   0         0    19,343  128,852  e99533f
 =================  =============  =====  =======  =====  ========  ===  ======  =======  ===========
