@@ -160,23 +160,17 @@ clock-sinks:
 	$(LAYOUT_MAKE) run RUN_SCRIPT=flow/scripts/clock_sinks.tcl CLOCK_SINKS_STAGE=$(CLOCK_STAGE)
 	cat $(REPORTS)/$(CLOCK_STAGE)_clock_summary.txt
 
-# Clean checkout to GDS, the sign-off command, and the project's own checks
+# Clean checkout to GDS, the sign-off command, and the project's own checks.
 # SIGNOFF_FLAGS takes --record or --release for a recorded or release run.
-# Release 2.0 and the clip marker ECO of release 2.1 are both signed off. The
-# own checks run once for each release, and the drop alignments of both run
-# beside the two whole sign-off runs, with a log of their own.
+# The drop alignments run beside the whole sign-off run, with a log of their own.
 SIGNOFF_FLAGS ?=
-signoff: gds llr-clip llr-clip-synth llr-clip-patched
-	$(MAKE) --no-print-directory compliance-report COMPLIANCE_FIX=$(LLR_CLIP_RESULTS)/6_final.odb
+signoff: gds
+	$(MAKE) --no-print-directory compliance-report
 	$(MAKE) --no-print-directory own-checks-layout CHECK_FINAL=$(FINAL_DEF) CHECK_SPARES=$(REPORTS)/3_3_spares.txt
-	$(MAKE) --no-print-directory own-checks-layout $(LLR_CLIP_CHECK)
-	$(MAKE) --no-print-directory compare-gds COMPARE_GDS_AFTER=$(LLR_CLIP_GDS)
 	mkdir -p $(IR_OUT)
-	{ $(MAKE) --no-print-directory ir-alignments-release && $(MAKE) --no-print-directory ir-alignments-llr-clip; } \
-	    > $(IR_OUT)/alignments.log 2>&1 & alignments=$$!; \
+	$(MAKE) --no-print-directory ir-alignments > $(IR_OUT)/alignments.log 2>&1 & alignments=$$!; \
 	status=0; \
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(SIGNOFF) run $(LLR_CLIP_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	wait $$alignments || status=1; \
 	grep -E "^benxi_epd|^(PASS|FAIL|ERROR) |^SIGNOFF" $(IR_OUT)/alignments.log; \
 	exit $$status
@@ -375,6 +369,7 @@ check-bench:
 
 # Each own check is seen failing on its bad case and passing on its good one
 SPARE_CASES_OUT := build/test_checks/spares
+VECTOR_CASES_OUT := build/test_checks/vectors
 GDS_CASES_OUT   := build/test_checks/gds
 GDS_CASES       := $(foreach case,before metal moved,$(GDS_CASES_OUT)/gds_$(case).gds)
 
@@ -382,13 +377,20 @@ $(GDS_CASES_OUT)/%.gds: tests/cases/%.gds.txt
 	mkdir -p $(@D)
 	$(GDS_PYTHON) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); layout.write(sys.argv[2])' $< $@
 
-test-checks: test-handoff-checks test-llr-clip-checks test-llr-clip-eco tools-sim $(SPARE_CASES_OUT)/asap7_cells.v $(GDS_CASES)
+test-checks: test-handoff-checks tools-sim $(SPARE_CASES_OUT)/asap7_cells.v $(GDS_CASES)
 	$(COMPARE_GDS) $(GDS_CASES_OUT)/gds_before.gds $(GDS_CASES_OUT)/gds_metal.gds > $(GDS_CASES_OUT)/metal.log
 	grep -q "^layers that differ: M2.LABEL, V1, M3$$" $(GDS_CASES_OUT)/metal.log
 	! $(COMPARE_GDS) $(GDS_CASES_OUT)/gds_before.gds $(GDS_CASES_OUT)/gds_moved.gds --tile 2 > $(GDS_CASES_OUT)/moved.log
 	grep -q "^GDS COMPARE FAIL  2 layers other than metal and via differ: fin, GATE$$" $(GDS_CASES_OUT)/moved.log
+	mkdir -p $(VECTOR_CASES_OUT)
 	$(PYTHON) model/check_vectors.py --fresh --half-step tests/cases/vectors/*
-	! $(PYTHON) model/check_vectors.py --half-step tests/cases/model/numeric_no_half_step
+	$(PYTHON) model/check_vectors.py --clip-edge tests/cases/vectors/numeric
+	! $(PYTHON) model/check_vectors.py --fresh --half-step tests/cases/model/numeric_no_half_step
+	! $(PYTHON) model/check_vectors.py --fresh --clip-edge tests/cases/model/numeric_no_clip_edge \
+	    > $(VECTOR_CASES_OUT)/no_clip_edge.log
+	grep -q "^FAIL no beat .* without the clip marker" $(VECTOR_CASES_OUT)/no_clip_edge.log
+	! $(PYTHON) model/check_vectors.py --fresh tests/cases/model/confident_corrupt_llr
+	$(MAKE) --no-print-directory -C tb/unit/llr edges selftest
 	! $(PYTHON) scripts/check_clock.py tests/cases/clock_report_bad.rpt
 	mkdir -p $(COMPLIANCE_OUT)
 	! $(PYTHON) scripts/check_compliance.py tests/cases/compliance_bad.v > $(COMPLIANCE_OUT)/bad.log
@@ -503,7 +505,7 @@ test-checks: test-handoff-checks test-llr-clip-checks test-llr-clip-eco tools-si
 	    2> $(COMPLIANCE_OUT)/cases/spare_modules_used_bad.log
 	grep -q "used spare spare_005_invx2_0 is not in" $(COMPLIANCE_OUT)/cases/spare_modules_used_bad.log
 
-ci: check-bench llr-clip-bench test-checks mutant-invariants place equiv early compliance-placed check-floorplan
+ci: check-bench test-checks mutant-invariants place equiv early compliance-placed check-floorplan
 
 # ---------------------------------------------------------------------------
 # Equivalence and gate simulation
@@ -617,16 +619,10 @@ mutant-invariants: lib
 
 .PHONY: handoff handoff-source test-handoff-checks
 
-# The views come from this database and the GDS of the same name beside it:
-# release 2.1's ECO database by default, release 2.0's with HANDOFF_RELEASE=2.0
-HANDOFF_RELEASE    ?= 2.1
-ifeq ($(filter 2.0 2.1,$(HANDOFF_RELEASE)),)
-$(error HANDOFF_RELEASE is 2.0 or 2.1, not $(HANDOFF_RELEASE))
-endif
-# The paths are written out, since the ECO's include comes later and the
-# rules below take them as prerequisites.
-FINAL_ODB          ?= $(FLOW_OUT)/results/asap7/$(DESIGN)/$(if $(filter 2.0,$(HANDOFF_RELEASE)),eco,llr_clip)/6_final.odb
-HANDOFF_USED_SPARES ?= $(if $(filter 2.1,$(HANDOFF_RELEASE)),$(FLOW_OUT)/results/asap7/$(DESIGN)/llr_clip/used_spares.txt)
+# The views come from this database and the GDS of the same name beside it
+FINAL_ODB          ?= $(ECO_RESULTS)/6_final.odb
+# The list of spares that a metal-only fix put to use, none in a base layout
+HANDOFF_USED_SPARES ?=
 FINAL_ODB_GDS       = $(FINAL_ODB:.odb=.gds)
 
 HANDOFF            := build/handoff
@@ -781,10 +777,3 @@ test-handoff-checks:
 
 clean:
 	rm -rf $(FLOW_OUT) $(LIB_OUT) $(HANDOFF)
-
-# ---------------------------------------------------------------------------
-# Release 2.1: patched sources and the metal-only ECO
-# ---------------------------------------------------------------------------
-
-include eco/llr_clip.mk
-include eco/llr_clip_layout.mk

@@ -415,16 +415,22 @@ def llr(t, g, modulation):
     return [max(min(rnd(product, 19), 127), -127) for product in llr_products(t, g, modulation)]
 
 
-def llr_beat(codes, layer, modulation, flag):
+def llr_clip(t, g, modulation):
+    """1 when the limit at +-127 acts on at least one of the six fields."""
+    return 1 if any(abs(rnd(product, 19)) > 127 for product in llr_products(t, g, modulation)) else 0
+
+
+def llr_beat(codes, layer, modulation, flag, clip=0):
     word = 0
     for position, value in enumerate(codes):
         word |= field(value, 8) << (8 * position)
-    return word | (layer & 7) << 48 | (modulation & 3) << 51 | (flag & 1) << 53
+    return word | (layer & 7) << 48 | (modulation & 3) << 51 | (flag & 1) << 53 | (clip & 1) << 54
 
 
 def unpack_llr_beat(word):
     return dict(llr=[signed(word >> (8 * p), 8) for p in range(6)], layer=(word >> 48) & 7,
-                modulation=(word >> 51) & 3, flag=(word >> 53) & 1, reserved=word >> 54)
+                modulation=(word >> 51) & 3, flag=(word >> 53) & 1, clip=(word >> 54) & 1,
+                reserved=word >> 55)
 
 
 # ---------------------------------------------------------------------------
@@ -462,13 +468,16 @@ def subcarrier(gram_upper, y, n0, modulation16, beta):
 
     beats = []
     llrs = []
+    clips = []
     for layer in range(LAYERS):
         cav = iterations[2]["cavity"][layer]
         code = layer_modulation(modulation16, layer)
         codes = llr(cav["t"], cav["g"], code)
+        clip = llr_clip(cav["t"], cav["g"], code)
         llrs.append(codes)
-        beats.append(llr_beat(codes, layer, code, cav["flag"]))
-    return dict(beats=beats, llrs=llrs, iterations=iterations)
+        clips.append(clip)
+        beats.append(llr_beat(codes, layer, code, cav["flag"], clip))
+    return dict(beats=beats, llrs=llrs, clips=clips, iterations=iterations)
 
 
 # ---------------------------------------------------------------------------
@@ -619,11 +628,17 @@ def damping_fields(cav, mom, damp, beta):
             complex_fields("out_gd", damp["Gd"], 18) + [("out_ld", damp["Ld"], 18), ("flag", damp["flag"], 1)])
 
 
-def llr_fields(cav, code):
-    codes = llr(cav["t"], cav["g"], code)
-    fields = complex_fields("t", cav["t"], 18) + [("g", cav["g"], 24), ("modulation", code, 2)]
+def llr_line_fields(t, g, code):
+    """Fields of one LLR unit line, the clip marker first so that the others keep their bits."""
+    codes = llr(t, g, code)
+    fields = [("clip", llr_clip(t, g, code), 1)]
+    fields += complex_fields("t", t, 18) + [("g", g, 24), ("modulation", code, 2)]
     fields += [("llr_%d" % p, codes[p], 8) for p in reversed(range(6))]
     return fields
+
+
+def llr_fields(cav, code):
+    return llr_line_fields(cav["t"], cav["g"], code)
 
 
 def subcarrier_fields(case):

@@ -107,7 +107,23 @@ def half_step_subcarrier():
     return dict(gram_upper=channel.gram_codes(G), y_codes=y, n0_code=channel.n0_code(1.0))
 
 
-def numeric_set(generator, half_step=True):
+# G = I and N0 = 1/16 give g = 4,100 on every layer of iteration 3, and t
+# comes within four codes of y / 128. The QPSK products of b0 then step from
+# 126.6 to 128.4 LLR codes over the eight layers, and b1 mirrors them, so
+# layers 0 to 3 leave at +-127 without the clip marker and layers 4 to 7 with it.
+CLIP_EDGE_Y = 5772 * 128
+
+
+def clip_edge_subcarrier():
+    G = numpy.eye(epd_model.LAYERS, dtype=complex)
+    y = []
+    for layer in range(epd_model.LAYERS):
+        offset = 1536 * (layer - 4)
+        y.append((CLIP_EDGE_Y + offset, -CLIP_EDGE_Y - offset))
+    return dict(gram_upper=channel.gram_codes(G), y_codes=y, n0_code=channel.n0_code(1.0 / 16.0))
+
+
+def numeric_set(generator, half_step=True, clip_edge=True):
     kinds = ["n0_zero", "n0_max", "zero_column", "duplicate_columns", "high_snr", "full_scale"]
     bursts = []
     for modulation16, beta in ((0x0000, 64), (0xE4E4, 128), (0xAAAA, 200)):
@@ -134,6 +150,8 @@ def numeric_set(generator, half_step=True):
 
     if half_step:
         bursts.append(burst(0x0000, 64, [half_step_subcarrier()]))
+    if clip_edge:
+        bursts.append(burst(0x0000, 64, [clip_edge_subcarrier()]))
     return bursts
 
 
@@ -189,12 +207,12 @@ def encode(bursts, tag_start, corrupt=None):
     return gram_lines, llr_lines, burst_lines
 
 
-def write_set(name, seed, folder, corrupt=None, half_step=True):
+def write_set(name, seed, folder, corrupt=None, half_step=True, clip_edge=True):
     generator = numpy.random.default_rng(seed)
-    if half_step:
+    if half_step and clip_edge:
         bursts = BUILDERS[name](generator)
     else:
-        bursts = BUILDERS[name](generator, half_step=False)
+        bursts = BUILDERS[name](generator, half_step=half_step, clip_edge=clip_edge)
     total = sum(len(entry["cases"]) for entry in bursts)
     if total > MAX_SUBCARRIERS:
         raise ValueError("set %s holds %d subcarriers" % (name, total))
@@ -207,6 +225,8 @@ def write_set(name, seed, folder, corrupt=None, half_step=True):
         header += " --corrupt-llr %d" % corrupt
     if not half_step:
         header += " --no-half-step"
+    if not clip_edge:
+        header += " --no-clip-edge"
     files = {
         "gram.hex":   gram_lines,
         "llr.hex":    llr_lines,
@@ -235,9 +255,13 @@ def main(argv):
                         help="flip bit 0 of one expected LLR beat, for a failing check")
     parser.add_argument("--no-half-step", action="store_true",
                         help="leave out the numeric set's half-step subcarrier, for a failing check")
+    parser.add_argument("--no-clip-edge", action="store_true",
+                        help="leave out the numeric set's clip-edge subcarrier, for a failing check")
     arguments = parser.parse_args(argv)
     if arguments.no_half_step and arguments.set != ["numeric"]:
         parser.error("--no-half-step applies to --set numeric alone")
+    if arguments.no_clip_edge and arguments.set != ["numeric"]:
+        parser.error("--no-clip-edge applies to --set numeric alone")
 
     for name in arguments.set or SETS:
         seed = SEEDS[name] if arguments.seed is None else arguments.seed
@@ -246,8 +270,10 @@ def main(argv):
             folder += "_corrupt_llr"
         if arguments.no_half_step:
             folder += "_no_half_step"
+        if arguments.no_clip_edge:
+            folder += "_no_clip_edge"
         total, count = write_set(name, seed, os.path.join(arguments.out, folder), arguments.corrupt_llr,
-                                 not arguments.no_half_step)
+                                 not arguments.no_half_step, not arguments.no_clip_edge)
         print("%-10s %3d subcarriers in %d bursts, seed %d" % (name, total, count, seed))
     return 0
 

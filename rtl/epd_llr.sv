@@ -572,6 +572,8 @@ module epd_llr
   logic [42:0] product_sum_im;
   logic [23:0] product_round_re;
   logic [23:0] product_round_im;
+  logic        product_clip_re;
+  logic        product_clip_im;
   logic [6:0]  product_clamp_re;
   logic [6:0]  product_clamp_im;
   logic [7:0]  product_llr_re;
@@ -582,8 +584,10 @@ module epd_llr
     product_sum_im   = {13'd0, product_low_im} + {1'b0, product_high_im, 12'd0} + 43'h3ffff + {42'd0, ~product_sign_im};
     product_round_re = product_sum_re[42:19];
     product_round_im = product_sum_im[42:19];
-    product_clamp_re = (product_over_re | (product_round_re[23:7] != 17'd0)) ? 7'd127 : product_round_re[6:0];
-    product_clamp_im = (product_over_im | (product_round_im[23:7] != 17'd0)) ? 7'd127 : product_round_im[6:0];
+    product_clip_re  = product_over_re | (product_round_re[23:7] != 17'd0);
+    product_clip_im  = product_over_im | (product_round_im[23:7] != 17'd0);
+    product_clamp_re = product_clip_re ? 7'd127 : product_round_re[6:0];
+    product_clamp_im = product_clip_im ? 7'd127 : product_round_im[6:0];
     product_llr_re   = product_sign_re ? -{1'b0, product_clamp_re} : {1'b0, product_clamp_re};
     product_llr_im   = product_sign_im ? -{1'b0, product_clamp_im} : {1'b0, product_clamp_im};
   end
@@ -593,6 +597,7 @@ module epd_llr
   // ---------------------------------------------------------------------------
 
   logic [15:0] beat_pair [3];
+  logic       beat_clip;
   logic       beat_flag;
   logic [2:0] beat_slot;
   logic [2:0] beat_layer;
@@ -615,6 +620,12 @@ module epd_llr
       beat_layer      <= back_layer;
       beat_modulation <= back_modulation;
     end
+  end
+
+  // Clip marker, the clamp selects ORed over the layer's three product
+  // cycles. Position 0 starts a layer, and write_pending stores the marker.
+  always_ff @(posedge clk) begin
+    beat_clip <= product_clip_re | product_clip_im | (beat_clip & (product_position != 2'd0));
   end
 
   always_ff @(posedge clk) begin
@@ -664,7 +675,7 @@ module epd_llr
   assign llrs_ce    = write_pending | read_issue;
   assign llrs_we    = write_pending;
   assign llrs_addr  = write_pending ? {write_entry, beat_layer} : {stream_entry, stream_word};
-  assign llrs_wdata = {10'd0, beat_flag, beat_modulation, beat_layer, beat_pair[2], beat_pair[1], beat_pair[0]};
+  assign llrs_wdata = {9'd0, beat_clip, beat_flag, beat_modulation, beat_layer, beat_pair[2], beat_pair[1], beat_pair[0]};
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -696,10 +707,10 @@ module epd_llr
   // Skid buffer
   // ---------------------------------------------------------------------------
 
-  logic [53:0] out_data;
+  logic [54:0] out_data;
   logic        out_last;
   logic [15:0] out_tag;
-  logic [53:0] skid_data;
+  logic [54:0] skid_data;
   logic        skid_last;
   logic [15:0] skid_tag;
   logic        out_load;
@@ -719,19 +730,19 @@ module epd_llr
       end
     end
     if (read_returning) begin
-      skid_data <= llrs_rdata[53:0];
+      skid_data <= llrs_rdata[54:0];
       skid_last <= read_returning_last;
       skid_tag  <= read_returning_tag;
     end
     if (out_load) begin
-      out_data <= skid_valid ? skid_data : llrs_rdata[53:0];
+      out_data <= skid_valid ? skid_data : llrs_rdata[54:0];
       out_last <= skid_valid ? skid_last : read_returning_last;
       out_tag  <= skid_valid ? skid_tag : read_returning_tag;
     end
   end
 
   assign llr_tvalid = out_valid & ~reset;
-  assign llr_tdata  = {10'd0, out_data};
+  assign llr_tdata  = {9'd0, out_data};
   assign llr_tlast  = out_last;
   assign llr_tuser  = out_tag;
 

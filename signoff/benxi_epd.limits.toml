@@ -10,6 +10,8 @@ ir_drop_pct = 3
 top_layer = "M7"
 
 [power]
+from_ns = "workload_from_ns"
+to_ns = "workload_to_ns"
 macro_mw.fakeram_256x64 = 3.0
 macro_mw.fakeram7_128x64 = 3.0
 macro_mw.fakeregfile_128x64 = 3.0

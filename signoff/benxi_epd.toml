@@ -77,10 +77,11 @@ reason = "configuration word, stable from request to acknowledge, taken on the s
 # Structure
 # ---------------------------------------------------------------------------
 
+# Bit 54 carries the clip marker, so only 63:55 stay constant
 [[allow]]
 what   = "constant_output"
-names  = ["llr_tdata[54]", "llr_tdata[55]", "llr_tdata[56]", "llr_tdata[57]", "llr_tdata[58]",
-          "llr_tdata[59]", "llr_tdata[60]", "llr_tdata[61]", "llr_tdata[62]", "llr_tdata[63]"]
+names  = ["llr_tdata[55]", "llr_tdata[56]", "llr_tdata[57]", "llr_tdata[58]", "llr_tdata[59]",
+          "llr_tdata[60]", "llr_tdata[61]", "llr_tdata[62]", "llr_tdata[63]"]
 reason = "reserved bits of the LLR beat, specified as 0 in the interface specification"
 
 # ---------------------------------------------------------------------------
@@ -107,11 +108,28 @@ fails = "bench"
 patch = "tests/cases/llr_negative_tie_rounding.patch"
 fails = "bench"
 
+# The clip marker never set, as release 2.0 writes bit 54
+[[fault]]
+patch = "tests/cases/llr_clip_dropped.patch"
+fails = "bench"
+
+# The clip marker set at a rounded magnitude of 127 as well as above
+[[fault]]
+patch = "tests/cases/llr_clip_at_127.patch"
+fails = "bench"
+
 # ---------------------------------------------------------------------------
-# Release 2.0 targets
+# Release 3.0 targets
 # ---------------------------------------------------------------------------
 
-# Room kept for a later metal-only fix on the spare cells
+# Standard-cell power in the locked workload window at most 85% of release
+# 2.1's (51.46 mW there), macro power reported beside it and not counted
+[[goal]]
+figure = "standard_cell_power_mw"
+value  = "power_mw - macro_power_mw"
+max    = 43.7
+
+# Room kept for a later metal-only fix on the spare cells, as in release 2.0
 [[goal]]
 figure = "setup_slack_func_SS_ns"
 min    = 0.015

@@ -212,6 +212,7 @@ module benxi_epd_tb;
   int errors            = 0;
   int bench_faults      = 0;
   int beats_checked     = 0;
+  int clipped_checked   = 0;
   int packets_checked   = 0;
   int packets_cut       = 0;
   int packets_lost      = 0;
@@ -247,8 +248,8 @@ module benxi_epd_tb;
     int total;
     if (finished) return;
     total = errors + ring_errors + stream_errors;
-    $display("SUMMARY test %s seed %0d: %0d packets checked (%0d beats), %0d cut and %0d lost at resets",
-             test_name, seed, packets_checked, beats_checked, packets_cut, packets_lost);
+    $display("SUMMARY test %s seed %0d: %0d packets checked (%0d beats, %0d with the clip marker), %0d cut and %0d lost at resets",
+             test_name, seed, packets_checked, beats_checked, clipped_checked, packets_cut, packets_lost);
     $display("SUMMARY %0d messages accepted, %0d dropped by framing, %0d cut by resets, %0d beats ignored",
              messages_accepted, messages_dropped, messages_cut, beats_ignored);
     $display("SUMMARY %0d frames, %0d configurations taken, %0d clk resets, %0d ring resets, %0d ring words forwarded",
@@ -993,6 +994,7 @@ module benxi_epd_tb;
     expected = llr_mem[packet.set * LLR_DEPTH + message_packet[packet.set][packet.message] + layer];
     expected[79:64] = packet.tag;
     beats_checked++;
+    if (expected[54]) clipped_checked++;
     if (beat != expected) begin
       fail($sformatf("LLR mismatch, %s layer %0d: got tlast %0d tdata %016h, expected tlast %0d tdata %016h",
                      describe_tag(packet.tag), layer, beat[80], beat[63:0], expected[80], expected[63:0]));

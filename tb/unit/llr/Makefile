@@ -79,7 +79,7 @@ llr: $(BUILD)/llr/llr_tb vectors
 	  grep -q '^BENCH PASS' $$log && ! grep -qE 'BENCH FAIL|%Error' $$log || { echo "FAIL $$log"; exit 1; }; \
 	done
 
-# Directed cases at the Q5.2 rounding and saturation edges, each line twice.
+# Directed cases at the Q5.2 rounding, saturation and clip marker edges, each line twice.
 # The committed file must equal a fresh run of its generator.
 edges: $(BUILD)/llr/llr_tb
 	mkdir -p $(BUILD)/logs $(BUILD)/vec

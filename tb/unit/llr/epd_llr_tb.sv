@@ -143,7 +143,9 @@ module epd_llr_tb;
     return bits[k][p] == "1";
   endfunction
 
-  function automatic int reference_llr(input int t_re, input int t_im, input int g, input int code, input int position);
+  // rnd(diff g, 19) before the limit at +-127
+  function automatic longint reference_round(input int t_re, input int t_im, input int g, input int code,
+                                             input int position);
     int constellation;
     int count;
     int t;
@@ -171,17 +173,32 @@ module epd_llr_tb;
         if (distance[k] < zero) zero = distance[k];
       end
     end
-    value = ((one - zero) * longint'(g) + (64'sd1 <<< 18)) >>> 19;
+    return ((one - zero) * longint'(g) + (64'sd1 <<< 18)) >>> 19;
+  endfunction
+
+  function automatic int reference_llr(input int t_re, input int t_im, input int g, input int code, input int position);
+    longint value;
+    value = reference_round(t_re, t_im, g, code, position);
     if (value > 127) value = 127;
     if (value < -127) value = -127;
     return int'(value);
+  endfunction
+
+  // Clip marker, the limit acting on at least one of the six fields
+  function automatic int reference_clip(input int t_re, input int t_im, input int g, input int code);
+    longint value;
+    for (int position = 0; position < 6; position++) begin
+      value = reference_round(t_re, t_im, g, code, position);
+      if (value > 127 || value < -127) return 1;
+    end
+    return 0;
   endfunction
 
   // ---------------------------------------------------------------------------
   // Layer sources
   // ---------------------------------------------------------------------------
 
-  logic [115:0] vectors [VECTOR_LINES];
+  logic [119:0] vectors [VECTOR_LINES];
   int           vector_count;
   int           vector_next;
   int           sweep_next;
@@ -234,12 +251,13 @@ module epd_llr_tb;
     int g;
     int code;
     int flag;
+    int clip;
     int llr [6];
   } layer_case_t;
 
   function automatic layer_case_t next_layer(input int code);
     layer_case_t result;
-    logic [115:0] line;
+    logic [119:0] line;
     int file_llr;
     result.flag = $urandom_range(7) == 0;
     result.code = code;
@@ -267,6 +285,7 @@ module epd_llr_tb;
     for (int position = 0; position < 6; position++) begin
       result.llr[position] = reference_llr(result.t_re, result.t_im, result.g, result.code, position);
     end
+    result.clip = reference_clip(result.t_re, result.t_im, result.g, result.code);
 
     // Vectors of the model are the expectation, checked against the reference
     if (test_name != "sweep" && vector_count > 0) begin
@@ -279,6 +298,12 @@ module epd_llr_tb;
         end
         result.llr[position] = file_llr;
       end
+      if (int'(line[116]) != result.clip) begin
+        $display("ERROR: vector %0d clip is %0d in the file, %0d by the reference", vector_next - 1, line[116],
+                 result.clip);
+        errors++;
+      end
+      result.clip = int'(line[116]);
     end
     return result;
   endfunction
@@ -317,6 +342,7 @@ module epd_llr_tb;
     word[50:48] = 3'(layer);
     word[52:51] = 2'(layer_case.code);
     word[53]    = 1'(layer_case.flag);
+    word[54]    = 1'(layer_case.clip);
     return word;
   endfunction
 
@@ -483,12 +509,14 @@ module epd_llr_tb;
   logic [80:0] last_beat;
   int          hold_cycles;
   int          full_cycles;
+  int          clipped_beats;
 
   initial begin
-    last_valid  = 1'b0;
-    last_ready  = 1'b0;
-    hold_cycles = 0;
-    full_cycles = 0;
+    last_valid    = 1'b0;
+    last_ready    = 1'b0;
+    hold_cycles   = 0;
+    full_cycles   = 0;
+    clipped_beats = 0;
   end
 
   always @(posedge clk) begin
@@ -524,6 +552,7 @@ module epd_llr_tb;
         errors++;
       end else begin
         want = expected.pop_front();
+        if (want[54]) clipped_beats++;
         if (beat != want) begin
           $display("ERROR: cycle %0d: beat %0d is tag %h last %b data %h, expected tag %h last %b data %h",
                    cycle, delivered, beat[80:65], beat[64], beat[63:0], want[80:65], want[64], want[63:0]);
@@ -637,6 +666,7 @@ module epd_llr_tb;
     repeat (20) @(posedge clk);
     $display("%0d subcarriers reserved, %0d beats delivered, %0d slot completions, %0d cycles with the store full",
              reserved, delivered, slots_done, store_full_seen);
+    $display("%0d beats with the clip marker", clipped_beats);
     $display("%0d cycles, %0.2f cycles per beat", cycle - start_cycle,
              real'(cycle - start_cycle) / real'(delivered > 0 ? delivered : 1));
     if (test_name == "full" && store_full_seen == 0) begin

@@ -44,6 +44,10 @@ def rounded(x, shift):
     return max(min(epd_model.rnd(x, shift), 127), -127)
 
 
+def clipped(x):
+    return 1 if abs(epd_model.rnd(x, 19)) > 127 else 0
+
+
 # ---------------------------------------------------------------------------
 # Search for t and g
 # ---------------------------------------------------------------------------
@@ -152,8 +156,106 @@ def position_cases(code, position, rng):
 
 
 # ---------------------------------------------------------------------------
+# Clip marker cases
+# ---------------------------------------------------------------------------
+
+# Largest size of a product that rounds to at most 126 codes in either sign
+QUIET = 126 * STEP + HALF - 1
+
+
+class Dimension:
+    """Distance differences of every t at each bit position of one dimension."""
+
+    def __init__(self, index, rng):
+        t = numpy.arange(T_MIN, T_MAX + 1, dtype=numpy.int64)
+        self.t = t[numpy.lexsort((t, numpy.abs(t)))]
+        levels = epd_model.LEVELS[index]
+        bits = epd_model.BITS[index]
+        dist = [numpy.minimum(((self.t - level) ** 2 + 4096) >> 13, (1 << 22) - 1) for level in levels]
+        self.diff = []
+        for position in range(len(bits[0])):
+            one = numpy.min([dist[k] for k in range(len(levels)) if bits[k][position] == "1"], axis=0)
+            zero = numpy.min([dist[k] for k in range(len(levels)) if bits[k][position] == "0"], axis=0)
+            self.diff.append(one - zero)
+        self.size = numpy.abs(numpy.array(self.diff))
+        largest = numpy.max(self.size, axis=0)
+        self.quiet_index = int(numpy.argmin(largest))
+        self.quiet_size = int(largest[self.quiet_index])
+        self.rng = rng
+
+    def find(self, position, sign, low, high, alone, exact=False):
+        """t and g with diff g of size in [low, high] at one position, others quiet when alone."""
+        value = self.diff[position]
+        size = self.size[position]
+        mask = (numpy.sign(value) == sign) & (size > 0) & (size < WIDE)
+        g = -(-low // numpy.maximum(size, 1))
+        mask &= (g * size <= high) & (g < G_LIMIT)
+        if exact:
+            mask &= low % numpy.maximum(size, 1) == 0
+        if alone:
+            others = [self.size[other] for other in range(len(self.diff)) if other != position]
+            louder = numpy.max(others, axis=0) if others else numpy.zeros_like(size)
+            mask &= g * numpy.maximum(louder, self.quiet_size) <= QUIET
+        choices = numpy.flatnonzero(mask)
+        if len(choices) == 0:
+            return None
+        choice = int(choices[self.rng.randrange(len(choices))])
+        return int(self.t[choice]), int(g[choice])
+
+
+def clip_cases(code, rng):
+    """(label, t, g, field, wanted code, wanted marker) at the clip boundary of every field."""
+    dimension = Dimension(epd_model.constellation(code), rng)
+    quiet_t = int(dimension.t[dimension.quiet_index])
+    cases = []
+    missing = []
+    for field in range(2 * len(dimension.diff)):
+        position = field // 2
+        for sign in (1, -1):
+            word = "+" if sign > 0 else "-"
+            points = [("%s127" % word, 127 * STEP - HALF + 1, 127 * STEP + HALF - 1, sign * 127, 0, False, True),
+                      ("%s128" % word, 128 * STEP - HALF + 1, 128 * STEP + HALF - 1, sign * 127, 1, False, True)]
+            if position == 0:
+                for offset in (-1, 0, 1):
+                    size = 255 * HALF + offset
+                    label = "%s127.5 LSB%s" % (word, {-1: " less 1", 0: "", 1: " plus 1"}[offset])
+                    points.append((label, size, size, rounded(sign * size, 19), clipped(sign * size), True,
+                                   offset == 0))
+
+            # The sign bit clips alone in either sign, and an inner bit only
+            # when its difference is positive. A b4 or b5 difference is at most
+            # a third of b2's, so those fields never clip alone.
+            alone_required = position == 0 or (position == 1 and sign > 0)
+            for label, low, high, wanted, marker, exact, required in points:
+                found = dimension.find(position, sign, low, high, True, exact)
+                alone = found is not None
+                if found is None and not alone_required:
+                    found = dimension.find(position, sign, low, high, False, exact)
+                if found is None:
+                    if required:
+                        missing.append("b%d clip %s" % (field, label))
+                    continue
+                t_field, g = found
+                t = (t_field, quiet_t) if field % 2 == 0 else (quiet_t, t_field)
+                if alone:
+                    label = "clip %s alone, product cycle %d" % (label, position)
+                    cases.append((label, t, g, field, wanted, marker))
+                else:
+                    label = "clip %s with another field clipping" % label
+                    cases.append((label, t, g, field, wanted, None))
+    return cases, missing
+
+
+# ---------------------------------------------------------------------------
 # Lines
 # ---------------------------------------------------------------------------
+
+def line(t, g, code, field, label):
+    codes = epd_model.llr(t, g, code)
+    return "%s // %s b%d %s, %d, clip %d" % (epd_model.hexline(epd_model.llr_line_fields(t, g, code)),
+                                            NAMES[code], field, label, codes[field],
+                                            epd_model.llr_clip(t, g, code))
+
 
 def main(argv):
     parser = argparse.ArgumentParser(prog="llr_edges.py")
@@ -161,10 +263,14 @@ def main(argv):
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args(argv)
 
+    # The clip cases draw from a generator of their own, so the format cases keep their values
     rng = random.Random(arguments.seed)
+    clip_rng = random.Random("clip %d" % arguments.seed)
     lines = []
     missing = []
     odd = 0
+    alone = 0
+    marked = 0
     for code in (0, 1, 2, 3):
         for position in range(epd_model.constellation(code) + 1):
             cases, lost = position_cases(code, position, rng)
@@ -179,10 +285,20 @@ def main(argv):
                                      % (NAMES[code], 2 * position, label, value, wanted))
                     return 1
                 odd += value % 2 == 1
-                fields = epd_model.complex_fields("t", t, 18) + [("g", g, 24), ("modulation", code, 2)]
-                fields += [("llr_%d" % p, codes[p], 8) for p in reversed(range(6))]
-                lines.append("%s // %s b%d %s, %d" % (epd_model.hexline(fields), NAMES[code], 2 * position,
-                                                     label, value))
+                lines.append(line(t, g, code, 2 * position, label))
+
+        cases, lost = clip_cases(code, clip_rng)
+        missing += ["%s %s" % (NAMES[code], label) for label in lost]
+        for label, t, g, field, wanted, marker in cases:
+            codes = epd_model.llr(t, g, code)
+            clip = epd_model.llr_clip(t, g, code)
+            if codes[field] != wanted or (marker is not None and clip != marker):
+                sys.stderr.write("%s b%d %s: model gives %d and marker %d, wanted %d and marker %s\n"
+                                 % (NAMES[code], field, label, codes[field], clip, wanted, marker))
+                return 1
+            alone += marker is not None
+            marked += clip
+            lines.append(line(t, g, code, field, label))
     if missing:
         for label in missing:
             sys.stderr.write("no case found: %s\n" % label)
@@ -190,9 +306,10 @@ def main(argv):
 
     with open(arguments.out, "w") as handle:
         handle.write("// generated by tb/unit/llr/llr_edges.py --seed %d\n" % arguments.seed)
-        for line in lines:
-            handle.write(line + "\n")
-    print("%d lines, %d with an odd code at the named bit" % (len(lines), odd))
+        for text in lines:
+            handle.write(text + "\n")
+    print("%d lines, %d with an odd code at the named bit, %d clip cases with the named field alone, "
+          "%d lines with the marker set" % (len(lines), odd, alone, marked))
     return 0
 
 
