@@ -57,6 +57,8 @@ export MACRO_SPACING         = 14.0
 export GRAM_CHANNEL          = 24.0
 export GRAM_CHANNEL_CENTRE   = 0.385
 export STORE_CHANNEL         = 25.0
+# West-column stores in R0, pins facing west to the logic that uses them
+export WEST_FACING_STORES    = u_prior_mean
 export MACRO_PIN_HALO        = 3.0
 export CHANNEL_MOUTH         = 4.0
 export MACRO_ROWS_HALO_X     = 1.0
