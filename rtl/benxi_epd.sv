@@ -151,6 +151,7 @@ module benxi_epd
   epd_ingress u_ingress (
     .clk                    (clk),
     .reset                  (reset),
+    .scan_en                (scan_en),
     .gram_tvalid            (gram_tvalid),
     .gram_tready            (gram_tready),
     .gram_tdata             (gram_tdata),

@@ -7,6 +7,7 @@ module epd_ingress
 (
   input  logic         clk,
   input  logic         reset,
+  input  logic         scan_en,
 
   input  logic         gram_tvalid,
   output logic         gram_tready,
@@ -128,6 +129,9 @@ module epd_ingress
   logic         in_message;
   logic [3:0]   beat;
   logic         y_second;
+  logic         in_message_next;
+  logic [3:0]   beat_next;
+  logic         y_second_next;
   logic [15:0]  header_tag;
   logic [31:0]  header_n0;
   logic         header_last;
@@ -230,9 +234,24 @@ module epd_ingress
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (store_gram) begin
-      gram_beat[beat - 4'd1] <= head_data;
+  always_comb begin
+    in_message_next = in_message;
+    beat_next       = beat;
+    y_second_next   = y_second;
+    if (drop_message || message_done) begin
+      in_message_next = 1'b0;
+      y_second_next   = 1'b0;
+    end else if (accept_header) begin
+      in_message_next = 1'b1;
+      beat_next       = 4'd1;
+      y_second_next   = 1'b0;
+    end else if (store_gram) begin
+      beat_next = beat + 4'd1;
+    end else if (store_y) begin
+      y_second_next = ~y_second;
+      if (y_second) begin
+        beat_next = beat + 4'd1;
+      end
     end
   end
 
@@ -242,22 +261,65 @@ module epd_ingress
       beat       <= 4'd0;
       y_second   <= 1'b0;
     end else begin
-      if (drop_message || message_done) begin
-        in_message <= 1'b0;
-        y_second   <= 1'b0;
-      end else if (accept_header) begin
-        in_message <= 1'b1;
-        beat       <= 4'd1;
-        y_second   <= 1'b0;
-      end else if (store_gram) begin
-        beat <= beat + 4'd1;
-      end else if (store_y) begin
-        y_second <= ~y_second;
-        if (y_second) begin
-          beat <= beat + 4'd1;
-        end
+      in_message <= in_message_next;
+      beat       <= beat_next;
+      y_second   <= y_second_next;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Gram beat buffer
+  // ---------------------------------------------------------------------------
+
+  // The store decode is too deep for a gate enable, so each word's enable
+  // is registered a cycle ahead from the next skid head and parser state.
+  logic         skid_read_pointer_next;
+  logic         head_last_next;
+  logic         head_user_next;
+  logic         store_gram_next;
+  logic [8:0]   gram_beat_write;
+  logic [8:0]   gram_beat_clk;
+
+  assign skid_read_pointer_next = skid_read_pointer ^ skid_pop;
+
+  always_comb begin
+    if (skid_push && skid_write_pointer == skid_read_pointer_next) begin
+      head_last_next = gram_tlast;
+      head_user_next = gram_tuser;
+    end else begin
+      head_last_next = skid_entry[skid_read_pointer_next][128];
+      head_user_next = skid_entry[skid_read_pointer_next][129];
+    end
+  end
+
+  assign store_gram_next = (skid_count_next != 2'd0) && in_message_next && !head_user_next
+                           && (head_last_next == (beat_next == 4'd13)) && (beat_next <= 4'd9);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      gram_beat_write <= 9'd0;
+    end else begin
+      for (int word = 0; word < 9; word++) begin
+        gram_beat_write[word] <= store_gram_next && (beat_next == 4'(word + 1));
       end
     end
+  end
+
+  for (genvar word = 0; word < 9; word++) begin : g_gram_beat
+    epd_clock_gate u_gate_gram_beat (
+      .clk         (clk),
+      .enable      (gram_beat_write[word]),
+      .test_enable (scan_en),
+      .gated_clk   (gram_beat_clk[word])
+    );
+
+    logic [127:0] data;
+
+    always_ff @(posedge gram_beat_clk[word]) begin
+      data <= head_data;
+    end
+
+    assign gram_beat[word] = data;
   end
 
   // ---------------------------------------------------------------------------
@@ -429,13 +491,24 @@ module epd_ingress
     end
   end
 
+  // Subcarrier event fields
+  logic subcarrier_clk;
+
+  epd_clock_gate u_gate_subcarrier (
+    .clk         (clk),
+    .enable      (finish_write),
+    .test_enable (scan_en),
+    .gated_clk   (subcarrier_clk)
+  );
+
+  always_ff @(posedge subcarrier_clk) begin
+    sc_parity <= write_parity;
+    sc_slot   <= write_slot;
+    sc_tag    <= write_tag;
+    sc_n0     <= write_n0;
+  end
+
   always_ff @(posedge clk) begin
-    if (finish_write) begin
-      sc_parity <= write_parity;
-      sc_slot   <= write_slot;
-      sc_tag    <= write_tag;
-      sc_n0     <= write_n0;
-    end
     if (message_done && !frame_open) begin
       frame_start_parity     <= frame_parity;
       frame_start_modulation <= cfg_modulation;
@@ -445,6 +518,16 @@ module epd_ingress
       frame_close_parity <= frame_parity;
       frame_close_count  <= frame_count;
     end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Gate properties
+  // ---------------------------------------------------------------------------
+
+  // Each beat word's early enable equals its store
+  for (genvar word = 0; word < 9; word++) begin : g_gram_beat_property
+    assert property (@(posedge clk) disable iff (reset)
+      gram_beat_write[word] == (store_gram && (beat == 4'(word + 1))));
   end
 
 endmodule

@@ -9,7 +9,8 @@ KIT_SEQ   := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT
 KIT_LIB   := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 VERILATOR := verilator --timing --timescale 1ns/1ps -Wno-fatal --x-assign unique --x-initial unique -j 4
 
-FRONT     := $(ROOT)/rtl/epd_pkg.sv $(ROOT)/rtl/epd_ingress.sv $(ROOT)/rtl/epd_scheduler.sv
+FRONT     := $(ROOT)/rtl/epd_pkg.sv $(ROOT)/rtl/epd_clock_gate.sv $(CELLS) \
+             $(ROOT)/rtl/epd_ingress.sv $(ROOT)/rtl/epd_scheduler.sv
 
 .PHONY: all cells front front-fault lint top yosys clean
 
@@ -31,20 +32,21 @@ $(CELLS): $(KIT_SEQ)
 # Front end bench
 # ---------------------------------------------------------------------------
 
-front:
+front: cells
 	mkdir -p $(BUILD)/front
 	$(VERILATOR) --binary --assert --top-module epd_front_tb -Mdir $(BUILD)/front \
 	  $(FRONT) epd_front_tb.sv -o front_tb
 	cd $(ROOT) && $(BUILD)/front/front_tb +verilator+seed+$(or $(SEED),1)
 
 # The bench must fail on an ingress that writes the lower triangle unconjugated.
-front-fault:
+front-fault: cells
 	mkdir -p $(BUILD)/front-fault
 	sed 's/entry_imaginary\[half\] = -selected_entry/entry_imaginary[half] = selected_entry/' \
 	  $(ROOT)/rtl/epd_ingress.sv > $(BUILD)/front-fault/epd_ingress.sv
 	! cmp -s $(ROOT)/rtl/epd_ingress.sv $(BUILD)/front-fault/epd_ingress.sv
 	$(VERILATOR) --binary --assert --top-module epd_front_tb -Mdir $(BUILD)/front-fault \
-	  $(ROOT)/rtl/epd_pkg.sv $(BUILD)/front-fault/epd_ingress.sv $(ROOT)/rtl/epd_scheduler.sv \
+	  $(ROOT)/rtl/epd_pkg.sv $(ROOT)/rtl/epd_clock_gate.sv $(CELLS) \
+	  $(BUILD)/front-fault/epd_ingress.sv $(ROOT)/rtl/epd_scheduler.sv \
 	  epd_front_tb.sv -o front_tb
 	cd $(ROOT) && ! $(BUILD)/front-fault/front_tb | grep -q "BENCH PASS"
 

@@ -12,6 +12,7 @@ module epd_front_tb;
 
   logic clk = 1'b0;
   logic reset = 1'b1;
+  logic scan_en = 1'b0;
   int   cycle = 0;
   int   errors = 0;
 
