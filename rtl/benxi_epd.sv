@@ -186,6 +186,7 @@ module benxi_epd
   epd_scheduler u_scheduler (
     .clk                    (clk),
     .reset                  (reset),
+    .scan_en                (scan_en),
     .bank_free              (bank_free),
     .sc_valid               (sc_valid),
     .sc_parity              (sc_parity),

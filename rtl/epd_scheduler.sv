@@ -7,6 +7,7 @@ module epd_scheduler
 (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
 
   output logic [1:0]  bank_free,
   input  logic        sc_valid,
@@ -202,16 +203,55 @@ module epd_scheduler
   end
 
   always_ff @(posedge clk) begin
-    if (frame_start_valid) begin
-      frame_modulation[frame_start_parity] <= frame_start_modulation;
-      frame_beta[frame_start_parity]       <= frame_start_beta;
-    end
     if (frame_close_valid) begin
       frame_count[frame_close_parity] <= frame_close_count;
     end
-    if (sc_valid) begin
-      slot_tag[sc_parity][sc_slot] <= sc_tag;
-      slot_n0[sc_parity][sc_slot]  <= sc_n0;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Frame and slot words
+  // ---------------------------------------------------------------------------
+
+  logic [1:0]      frame_config_clk;
+  logic [1:0][7:0] slot_clk;
+
+  for (genvar parity = 0; parity < 2; parity++) begin : g_parity
+    epd_clock_gate u_gate_frame_config (
+      .clk         (clk),
+      .enable      (frame_start_valid && frame_start_parity == 1'(parity)),
+      .test_enable (scan_en),
+      .gated_clk   (frame_config_clk[parity])
+    );
+
+    logic [15:0] modulation;
+    logic [7:0]  beta;
+
+    always_ff @(posedge frame_config_clk[parity]) begin
+      modulation <= frame_start_modulation;
+      beta       <= frame_start_beta;
+    end
+
+    assign frame_modulation[parity] = modulation;
+    assign frame_beta[parity]       = beta;
+
+    for (genvar slot = 0; slot < 8; slot++) begin : g_slot
+      epd_clock_gate u_gate_slot (
+        .clk         (clk),
+        .enable      (sc_valid && sc_parity == 1'(parity) && sc_slot == 3'(slot)),
+        .test_enable (scan_en),
+        .gated_clk   (slot_clk[parity][slot])
+      );
+
+      logic [15:0] tag;
+      logic [31:0] n0;
+
+      always_ff @(posedge slot_clk[parity][slot]) begin
+        tag <= sc_tag;
+        n0  <= sc_n0;
+      end
+
+      assign slot_tag[parity][slot] = tag;
+      assign slot_n0[parity][slot]  = n0;
     end
   end
 
