@@ -170,27 +170,45 @@ module epd_cmac_lane (
 
   assign job_ready = !has_load_job && (!running || fetch_address > ACCEPT_POSITION);
 
-  always_ff @(posedge lane_clk) begin
-    if (job_valid) begin
-      load_parity_q   <= job_parity;
-      load_slot       <= job_slot;
-      load_iter       <= job_iter;
-      load_n0         <= job_n0;
-      load_modulation <= job_modulation;
-      load_beta       <= job_beta;
-      load_lp1        <= job_lp1;
-    end
+  // Load descriptor
+  logic load_clk;
+
+  // The dispatch strobe comes from the array's lane select, which also
+  // opens the lane gate, so it cannot be registered inside the lane.
+  epd_clock_gate u_gate_load (
+    .clk         (clk),
+    .enable      (job_valid),
+    .test_enable (scan_en),
+    .gated_clk   (load_clk)
+  );
+
+  always_ff @(posedge load_clk) begin
+    load_parity_q   <= job_parity;
+    load_slot       <= job_slot;
+    load_iter       <= job_iter;
+    load_n0         <= job_n0;
+    load_modulation <= job_modulation;
+    load_beta       <= job_beta;
+    load_lp1        <= job_lp1;
   end
 
-  always_ff @(posedge lane_clk) begin
-    if (start_program) begin
-      run_parity     <= load_parity_q;
-      run_slot       <= load_slot;
-      run_iter       <= load_iter;
-      run_modulation <= load_modulation;
-      run_beta       <= load_beta;
-      run_lp1        <= load_lp1;
-    end
+  // Run descriptor
+  logic run_clk;
+
+  epd_clock_gate u_gate_run (
+    .clk         (clk),
+    .enable      (start_program),
+    .test_enable (scan_en),
+    .gated_clk   (run_clk)
+  );
+
+  always_ff @(posedge run_clk) begin
+    run_parity     <= load_parity_q;
+    run_slot       <= load_slot;
+    run_iter       <= load_iter;
+    run_modulation <= load_modulation;
+    run_beta       <= load_beta;
+    run_lp1        <= load_lp1;
   end
 
   always_ff @(posedge lane_clk) begin
@@ -375,11 +393,21 @@ module epd_cmac_lane (
     end
   end
 
-  always_ff @(posedge lane_clk) begin
-    if (set_pivot) begin
-      pivot_x     <= set_pivot_x;
-      pivot_index <= set_pivot_index;
-    end
+  // Pivot request
+  logic       pivot_clk;
+  logic [7:0] pivot_select;
+
+  epd_clock_gate u_gate_pivot (
+    .clk         (clk),
+    .enable      (set_pivot),
+    .test_enable (scan_en),
+    .gated_clk   (pivot_clk)
+  );
+
+  always_ff @(posedge pivot_clk) begin
+    pivot_x      <= set_pivot_x;
+    pivot_index  <= set_pivot_index;
+    pivot_select <= 8'd1 << set_pivot_index;
   end
 
   always_ff @(posedge lane_clk) begin
@@ -413,18 +441,42 @@ module epd_cmac_lane (
     end
   end
 
-  always_ff @(posedge lane_clk) begin
-    if (pivot_arrives) begin
-      r_mantissa[pivot_index] <= recip_r;
-      r_shift[pivot_index]    <= recip_n;
+  // Reciprocal entries
+  logic [7:0] r_clk;
+
+  for (genvar e = 0; e < 8; e++) begin : g_r
+    epd_clock_gate u_gate_r (
+      .clk         (clk),
+      .enable      (pivot_arrives && pivot_select[e]),
+      .test_enable (scan_en),
+      .gated_clk   (r_clk[e])
+    );
+
+    logic [15:0] entry_mantissa;
+    logic [4:0]  entry_shift;
+
+    always_ff @(posedge r_clk[e]) begin
+      entry_mantissa <= recip_r;
+      entry_shift    <= recip_n;
     end
+
+    assign r_mantissa[e] = entry_mantissa;
+    assign r_shift[e]    = entry_shift;
   end
 
-  always_ff @(posedge lane_clk) begin
-    if (n0_arrives) begin
-      run_r0  <= recip_r;
-      run_n0s <= recip_n;
-    end
+  // Noise reciprocal
+  logic r0_clk;
+
+  epd_clock_gate u_gate_r0 (
+    .clk         (clk),
+    .enable      (n0_arrives),
+    .test_enable (scan_en),
+    .gated_clk   (r0_clk)
+  );
+
+  always_ff @(posedge r0_clk) begin
+    run_r0  <= recip_r;
+    run_n0s <= recip_n;
   end
 
   // -------------------------------------------------------------------------
@@ -651,6 +703,22 @@ module epd_cmac_lane (
       copy_column <= '0;
     end else if (copy_now) begin
       copy_column <= copy_column + 3'd1;
+    end
+  end
+
+  // Copy strobes by column, set as a copy word is fetched. A copy word that
+  // waits for a reciprocal copies on every cycle that it waits, because the
+  // stall is known too late for a gate enable. Nothing reads T before the
+  // word issues, and the issue cycle writes last.
+  logic [6:0] copy_write;
+
+  always_ff @(posedge lane_clk) begin
+    if (reset) begin
+      copy_write <= '0;
+    end else if (start_program) begin
+      copy_write <= 7'(program_word[22]);
+    end else if (issue) begin
+      copy_write <= (program_word[22] && !op_end) ? 7'(8'd1 << (copy_column + 3'(op_copy))) : 7'd0;
     end
   end
 
@@ -1086,7 +1154,7 @@ module epd_cmac_lane (
   logic        mf_pending;
   logic [2:0]  mf_pending_row;
   logic        mf_loaded;
-  logic [2:0]  mf_loaded_row;
+  logic        mf_loaded_odd;
   logic [63:0] mf_loaded_data;
   logic [4:0]  gram_written;
   logic [3:0]  mf_written;
@@ -1124,6 +1192,7 @@ module epd_cmac_lane (
   // Staging updates
   logic [2:0] gram_diag_row;
   logic       gram_diag_write;
+  logic [7:0] gram_diag_rows;
   logic       mf_write;
 
   always_ff @(posedge lane_clk) begin
@@ -1151,7 +1220,7 @@ module epd_cmac_lane (
         if (gram_diag_write && gram_diag_row[0] == s[0]) begin
           stage_diag_done[s] <= 1'b1;
         end
-        if (mf_write && mf_loaded_row[0] == s[0]) begin
+        if (mf_write && mf_loaded_odd == s[0]) begin
           stage_mf_done[s] <= 1'b1;
         end
         if (stage_diag_done[s] && stage_mf_done[s]) begin
@@ -1183,18 +1252,40 @@ module epd_cmac_lane (
       gram_pending_row    <= next_row;
       gram_pending_word   <= next_word;
     end
+    if (mf_request && mf_grant) begin
+      mf_pending_row <= mf_row[2:0];
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
     if (gram_pending) begin
       gram_loaded_row  <= gram_pending_row;
       gram_loaded_word <= gram_pending_word;
       gram_loaded_data <= gram_pending_parity ? gram_rdata1 : gram_rdata0;
     end
-    if (mf_request && mf_grant) begin
-      mf_pending_row <= mf_row[2:0];
-    end
     if (mf_pending) begin
-      mf_loaded_row  <= mf_pending_row;
+      mf_loaded_odd  <= mf_pending_row[0];
       mf_loaded_data <= mf_rdata;
     end
+  end
+
+  // Loaded word selects, decoded a cycle ahead for the storage gates
+  logic [7:0] gram_loaded_rows;
+  logic [3:0] gram_loaded_words;
+  logic [7:0] mf_loaded_rows;
+
+  always_ff @(posedge lane_clk) begin
+    if (reset) begin
+      gram_loaded_rows <= '0;
+      mf_loaded_rows   <= '0;
+    end else begin
+      gram_loaded_rows <= gram_pending ? 8'd1 << gram_pending_row : 8'd0;
+      mf_loaded_rows   <= mf_pending ? 8'd1 << mf_pending_row : 8'd0;
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    gram_loaded_words <= 4'd1 << gram_pending_word;
   end
 
   // Job set-up of the loaded words
@@ -1215,11 +1306,13 @@ module epd_cmac_lane (
   assign load_column_odd  = gram_loaded_row[0];
   assign gram_diag_row    = gram_loaded_row;
   assign gram_diag_write  = gram_loaded && ({gram_loaded_word, 1'b0} == {gram_loaded_row[2:1], 1'b0});
+  assign gram_diag_rows   = gram_loaded_rows & {gram_loaded_words[3], gram_loaded_words[3], gram_loaded_words[2], gram_loaded_words[2],
+                                                gram_loaded_words[1], gram_loaded_words[1], gram_loaded_words[0], gram_loaded_words[0]};
   assign mf_write         = mf_loaded;
 
   assign load_lp          = stage_lp[gram_loaded_row[0]];
-  assign load_gp_re       = stage_gp_re[mf_loaded_row[0]];
-  assign load_gp_im       = stage_gp_im[mf_loaded_row[0]];
+  assign load_gp_re       = stage_gp_re[mf_loaded_odd];
+  assign load_gp_im       = stage_gp_im[mf_loaded_odd];
   assign load_diag_gram   = load_column_odd ? 18'(signed'(gram_loaded_data[47:32])) <<< 1
                                             : 18'(signed'(gram_loaded_data[15:0])) <<< 1;
   assign load_diag_sum    = 19'(load_diag_gram) + 19'(load_lp);
@@ -1233,21 +1326,26 @@ module epd_cmac_lane (
   assign mf_value_re   = (mf_sum_re > 27'sd131071) ? VALUE_MAX : (mf_sum_re < -27'sd131072) ? VALUE_MIN : mf_sum_re[17:0];
   assign mf_value_im   = (mf_sum_im > 27'sd131071) ? VALUE_MAX : (mf_sum_im < -27'sd131072) ? VALUE_MIN : mf_sum_im[17:0];
 
-  always_ff @(posedge lane_clk) begin
+  logic [4:0] gram_written_next;
+  logic [3:0] mf_written_next;
+
+  always_comb begin
     if (reset || job_valid) begin
-      gram_written <= '0;
-      mf_written   <= '0;
+      gram_written_next = '0;
+      mf_written_next   = '0;
     end else begin
-      if (gram_loaded) begin
-        gram_written <= gram_written + 5'd1;
-      end
-      if (mf_loaded) begin
-        mf_written <= mf_written + 4'd1;
-      end
+      gram_written_next = gram_written + 5'(gram_loaded);
+      mf_written_next   = mf_written + 4'(mf_loaded);
     end
   end
 
-  assign loads_complete = gram_written == 5'd20 && mf_written == 4'd8;
+  // Completion is registered so that the program start, which opens the
+  // run descriptor gate, is a register decode.
+  always_ff @(posedge lane_clk) begin
+    gram_written   <= gram_written_next;
+    mf_written     <= mf_written_next;
+    loads_complete <= gram_written_next == 5'd20 && mf_written_next == 4'd8;
+  end
   assign start_program  = has_load_job && loads_complete && !running;
 
   logic load_done_sent;
@@ -1264,7 +1362,7 @@ module epd_cmac_lane (
   assign load_parity = load_parity_q;
 
   // Pivot 0 is requested from the set-up, the other pivots from stage 3
-  assign set_pivot       = (gram_diag_write && gram_diag_row == 3'd0) || (s3_valid && s3_pivot);
+  assign set_pivot       = gram_diag_rows[0] || (s3_valid && s3_pivot);
   assign set_pivot_x     = (s3_valid && s3_pivot) ? pivot_value
                          : (load_diag_value < $signed(PIVOT_MIN)) ? PIVOT_MIN : load_diag_value;
   assign set_pivot_index = (s3_valid && s3_pivot) ? s3_row_a : 3'd0;
@@ -1316,81 +1414,153 @@ module epd_cmac_lane (
     for (int row = 1; row < 8; row++) begin
       for (int column = 0; column < row; column++) begin
         t_write[row * (row - 1) / 2 + column] = (s3_valid && s3_tb_write[row * (row - 1) / 2 + column])
-          || (gram_loaded && int'(gram_loaded_row) == row && int'(gram_loaded_word) == column / 2);
+          || (gram_loaded_rows[row] && gram_loaded_words[column / 2]);
       end
     end
   end
 
-  always_ff @(posedge lane_clk) begin
-    for (int row = 1; row < 8; row++) begin
-      for (int column = 0; column < row; column++) begin
-        if (t_write[row * (row - 1) / 2 + column]) begin
-          t_re[row * (row - 1) / 2 + column] <= (column % 2 == 0) ? even_bus_re : odd_bus_re;
-          t_im[row * (row - 1) / 2 + column] <= (column % 2 == 0) ? even_bus_im : odd_bus_im;
-        end else if (copy_now && int'(copy_column) == column) begin
-          t_re[row * (row - 1) / 2 + column] <= negated_re[row];
-          t_im[row * (row - 1) / 2 + column] <= negated_im[row];
+  logic [27:0] t_clk;
+
+  for (genvar row = 1; row < 8; row++) begin : g_t_row
+    for (genvar column = 0; column < row; column++) begin : g_t
+      localparam int ENTRY = row * (row - 1) / 2 + column;
+
+      epd_clock_gate u_gate_t (
+        .clk         (clk),
+        .enable      (t_write[ENTRY] || copy_write[column]),
+        .test_enable (scan_en),
+        .gated_clk   (t_clk[ENTRY])
+      );
+
+      logic signed [17:0] entry_re;
+      logic signed [17:0] entry_im;
+
+      always_ff @(posedge t_clk[ENTRY]) begin
+        if (t_write[ENTRY]) begin
+          entry_re <= (column % 2 == 0) ? even_bus_re : odd_bus_re;
+          entry_im <= (column % 2 == 0) ? even_bus_im : odd_bus_im;
+        end else begin
+          entry_re <= negated_re[row];
+          entry_im <= negated_im[row];
         end
       end
+
+      assign t_re[ENTRY] = entry_re;
+      assign t_im[ENTRY] = entry_im;
     end
   end
 
   // B writes
-  always_ff @(posedge lane_clk) begin
-    for (int e = 0; e < 8; e++) begin
+  logic [7:0] b_clk;
+
+  for (genvar e = 0; e < 8; e++) begin : g_b
+    epd_clock_gate u_gate_b (
+      .clk         (clk),
+      .enable      ((s3_valid && (s3_tb_write[28 + e] || s3_bb_write[e])) || mf_loaded_rows[e]),
+      .test_enable (scan_en),
+      .gated_clk   (b_clk[e])
+    );
+
+    logic signed [17:0] entry_re;
+    logic signed [17:0] entry_im;
+
+    always_ff @(posedge b_clk[e]) begin
       if (s3_valid && s3_tb_write[28 + e]) begin
-        b_re[e] <= out_value[0];
-        b_im[e] <= out_value[1];
+        entry_re <= out_value[0];
+        entry_im <= out_value[1];
       end else if (s3_valid && s3_bb_write[e]) begin
-        b_re[e] <= out_value[2];
-        b_im[e] <= out_value[3];
-      end else if (mf_loaded && int'(mf_loaded_row) == e) begin
-        b_re[e] <= mf_value_re;
-        b_im[e] <= mf_value_im;
+        entry_re <= out_value[2];
+        entry_im <= out_value[3];
+      end else begin
+        entry_re <= mf_value_re;
+        entry_im <= mf_value_im;
       end
     end
+
+    assign b_re[e] = entry_re;
+    assign b_im[e] = entry_im;
   end
 
-  // D writes
-  always_ff @(posedge lane_clk) begin
-    for (int e = 0; e < 8; e++) begin
+  // D and GD writes
+  logic [7:0] d_clk;
+  logic [7:0] gd_clk;
+
+  for (genvar e = 0; e < 8; e++) begin : g_d
+    epd_clock_gate u_gate_d (
+      .clk         (clk),
+      .enable      ((s3_valid && (s3_da_write[e] || s3_db_write[e])) || gram_diag_rows[e]),
+      .test_enable (scan_en),
+      .gated_clk   (d_clk[e])
+    );
+
+    epd_clock_gate u_gate_gd (
+      .clk         (clk),
+      .enable      (gram_diag_rows[e]),
+      .test_enable (scan_en),
+      .gated_clk   (gd_clk[e])
+    );
+
+    logic signed [17:0] entry_d;
+    logic signed [17:0] entry_gd;
+
+    always_ff @(posedge d_clk[e]) begin
       if (s3_valid && s3_da_write[e]) begin
-        d_value[e] <= (s3_kind == KIND_PT) ? $signed(p_value) : out_value[0];
+        entry_d <= (s3_kind == KIND_PT) ? $signed(p_value) : out_value[0];
       end else if (s3_valid && s3_db_write[e]) begin
-        d_value[e] <= out_value[1];
-      end else if (gram_diag_write && int'(gram_diag_row) == e) begin
-        d_value[e] <= load_diag_value;
+        entry_d <= out_value[1];
+      end else begin
+        entry_d <= load_diag_value;
       end
     end
-  end
 
-  always_ff @(posedge lane_clk) begin
-    for (int e = 0; e < 8; e++) begin
-      if (gram_diag_write && int'(gram_diag_row) == e) begin
-        gd_value[e] <= load_diag_gram;
-      end
+    always_ff @(posedge gd_clk[e]) begin
+      entry_gd <= load_diag_gram;
     end
+
+    assign d_value[e]  = entry_d;
+    assign gd_value[e] = entry_gd;
   end
 
   // L writes
-  always_ff @(posedge lane_clk) begin
-    for (int e = 1; e < 8; e++) begin
-      if (s3_valid && s3_la_write[e]) begin
-        l_re[e] <= out_value[0];
-        l_im[e] <= out_value[1];
-      end else if (s3_valid && s3_lb_write[e]) begin
-        l_re[e] <= out_value[2];
-        l_im[e] <= out_value[3];
+  logic [7:1] l_clk;
+
+  for (genvar e = 1; e < 8; e++) begin : g_l
+    epd_clock_gate u_gate_l (
+      .clk         (clk),
+      .enable      (s3_valid && (s3_la_write[e] || s3_lb_write[e])),
+      .test_enable (scan_en),
+      .gated_clk   (l_clk[e])
+    );
+
+    logic signed [17:0] entry_re;
+    logic signed [17:0] entry_im;
+
+    always_ff @(posedge l_clk[e]) begin
+      if (s3_la_write[e]) begin
+        entry_re <= out_value[0];
+        entry_im <= out_value[1];
+      end else begin
+        entry_re <= out_value[2];
+        entry_im <= out_value[3];
       end
     end
+
+    assign l_re[e] = entry_re;
+    assign l_im[e] = entry_im;
   end
 
-  always_ff @(posedge lane_clk) begin
-    if (s3_valid && s3_r0l_a) begin
-      run_r0l <= 17'(out_value[0]);
-    end else if (s3_valid && s3_r0l_b) begin
-      run_r0l <= 17'(out_value[2]);
-    end
+  // Layer noise reciprocal
+  logic r0l_clk;
+
+  epd_clock_gate u_gate_r0l (
+    .clk         (clk),
+    .enable      (s3_valid && (s3_r0l_a || s3_r0l_b)),
+    .test_enable (scan_en),
+    .gated_clk   (r0l_clk)
+  );
+
+  always_ff @(posedge r0l_clk) begin
+    run_r0l <= s3_r0l_a ? 17'(out_value[0]) : 17'(out_value[2]);
   end
 
   // Layers finished
@@ -1491,5 +1661,12 @@ module epd_cmac_lane (
 
   dispatch_when_ready : assert property (@(posedge lane_clk) disable iff (reset)
     !(job_valid) || (job_ready));
+
+  // Gate enables
+  copy_strobe : assert property (@(posedge lane_clk) disable iff (reset)
+    copy_write == ((running && op_copy) ? 7'(8'd1 << copy_column) : 7'd0));
+
+  pipeline_in_run : assert property (@(posedge clk) disable iff (reset)
+    !(s1_valid || s2_valid || s3_valid) || has_run_job);
 
 endmodule
