@@ -845,11 +845,18 @@ module epd_cmac_lane (
     endcase
   end
 
+  logic s2_sp_write;
+  logic s2_sm_write;
+
   always_ff @(posedge lane_clk) begin
     if (reset) begin
-      s2_valid <= 1'b0;
+      s2_valid    <= 1'b0;
+      s2_sp_write <= 1'b0;
+      s2_sm_write <= 1'b0;
     end else begin
-      s2_valid <= s1_valid;
+      s2_valid    <= s1_valid;
+      s2_sp_write <= s1_valid && s1_kind == KIND_PT;
+      s2_sm_write <= s1_valid && s1_kind == KIND_MT;
     end
   end
 
@@ -931,14 +938,31 @@ module epd_cmac_lane (
   assign sum2 = product[2];
   assign sum3 = product[3];
 
-  always_ff @(posedge lane_clk) begin
-    if (s2_valid && s2_kind == KIND_PT) begin
-      sp_acc <= sum0;
-    end
-    if (s2_valid && s2_kind == KIND_MT) begin
-      sm_re_acc <= sum0;
-      sm_im_acc <= sum1;
-    end
+  // Accumulators
+  logic sp_clk;
+  logic sm_clk;
+
+  epd_clock_gate u_gate_sp (
+    .clk         (clk),
+    .enable      (s2_sp_write),
+    .test_enable (scan_en),
+    .gated_clk   (sp_clk)
+  );
+
+  epd_clock_gate u_gate_sm (
+    .clk         (clk),
+    .enable      (s2_sm_write),
+    .test_enable (scan_en),
+    .gated_clk   (sm_clk)
+  );
+
+  always_ff @(posedge sp_clk) begin
+    sp_acc <= sum0;
+  end
+
+  always_ff @(posedge sm_clk) begin
+    sm_re_acc <= sum0;
+    sm_im_acc <= sum1;
   end
 
   // Sums and products before rounding
@@ -1257,16 +1281,33 @@ module epd_cmac_lane (
     end
   end
 
-  always_ff @(posedge lane_clk) begin
-    if (gram_pending) begin
-      gram_loaded_row  <= gram_pending_row;
-      gram_loaded_word <= gram_pending_word;
-      gram_loaded_data <= gram_pending_parity ? gram_rdata1 : gram_rdata0;
-    end
-    if (mf_pending) begin
-      mf_loaded_odd  <= mf_pending_row[0];
-      mf_loaded_data <= mf_rdata;
-    end
+  // Loaded words
+  logic gram_load_clk;
+  logic mf_load_clk;
+
+  epd_clock_gate u_gate_gram_load (
+    .clk         (clk),
+    .enable      (gram_pending),
+    .test_enable (scan_en),
+    .gated_clk   (gram_load_clk)
+  );
+
+  epd_clock_gate u_gate_mf_load (
+    .clk         (clk),
+    .enable      (mf_pending),
+    .test_enable (scan_en),
+    .gated_clk   (mf_load_clk)
+  );
+
+  always_ff @(posedge gram_load_clk) begin
+    gram_loaded_row  <= gram_pending_row;
+    gram_loaded_word <= gram_pending_word;
+    gram_loaded_data <= gram_pending_parity ? gram_rdata1 : gram_rdata0;
+  end
+
+  always_ff @(posedge mf_load_clk) begin
+    mf_loaded_odd  <= mf_pending_row[0];
+    mf_loaded_data <= mf_rdata;
   end
 
   // Loaded word selects, decoded a cycle ahead for the storage gates
