@@ -151,14 +151,17 @@ final: eco
 gds: final
 	$(MAKE) --no-print-directory $(FINAL_GDS)
 
+# Clock arrival at every flop and macro clock pin through the gates, and at
+# the gates' own pins apart, on the final database, judged against the targets
 check-clock:
-	$(PYTHON) scripts/check_clock.py $(CHECK_REPORTS)/6_final_timing.rpt
+	$(ECO_MAKE) run RUN_SCRIPT=flow/scripts/clock_sinks.tcl CLOCK_SINKS_STAGE=6_final
+	$(PYTHON) scripts/check_clock.py $(CHECK_REPORTS)/6_final_clock_sinks.txt
 
-# Clock arrival at every sink of a saved stage, with skew and slack
+# The same table of a saved stage of the base flow, with skew and slack
 CLOCK_STAGE ?= 4_cts
 clock-sinks:
 	$(LAYOUT_MAKE) run RUN_SCRIPT=flow/scripts/clock_sinks.tcl CLOCK_SINKS_STAGE=$(CLOCK_STAGE)
-	cat $(REPORTS)/$(CLOCK_STAGE)_clock_summary.txt
+	$(PYTHON) scripts/check_clock.py $(REPORTS)/$(CLOCK_STAGE)_clock_sinks.txt
 
 # Clean checkout to GDS, the sign-off command, and the project's own checks.
 # SIGNOFF_FLAGS takes --record or --release for a recorded or release run.
@@ -370,6 +373,7 @@ check-bench:
 # Each own check is seen failing on its bad case and passing on its good one
 SPARE_CASES_OUT := build/test_checks/spares
 VECTOR_CASES_OUT := build/test_checks/vectors
+CLOCK_CASES_OUT := build/test_checks/clock
 GDS_CASES_OUT   := build/test_checks/gds
 GDS_CASES       := $(foreach case,before metal moved,$(GDS_CASES_OUT)/gds_$(case).gds)
 
@@ -391,7 +395,15 @@ test-checks: test-handoff-checks tools-sim $(SPARE_CASES_OUT)/asap7_cells.v $(GD
 	grep -q "^FAIL no beat .* without the clip marker" $(VECTOR_CASES_OUT)/no_clip_edge.log
 	! $(PYTHON) model/check_vectors.py --fresh tests/cases/model/confident_corrupt_llr
 	$(MAKE) --no-print-directory -C tb/unit/llr edges selftest
-	! $(PYTHON) scripts/check_clock.py tests/cases/clock_report_bad.rpt
+	mkdir -p $(CLOCK_CASES_OUT)
+	$(PYTHON) scripts/check_clock.py tests/cases/clock_sinks_good.txt
+	! $(PYTHON) scripts/check_clock.py tests/cases/clock_sinks_bad.txt > $(CLOCK_CASES_OUT)/bad.log
+	grep -q "slow: insertion 357.8 ps over 350" $(CLOCK_CASES_OUT)/bad.log
+	grep -q "slow: skew 97.9 ps over 80" $(CLOCK_CASES_OUT)/bad.log
+	grep -q "slow: port register .* +25.8 ps from the mean" $(CLOCK_CASES_OUT)/bad.log
+	! $(PYTHON) scripts/check_clock.py tests/cases/clock_sinks_gate_sink.txt > $(CLOCK_CASES_OUT)/gate_sink.log
+	grep -q "1 clock gate pins counted as sinks, such as u_scheduler.u_gate_noise_0.u_cell/CLK" \
+	    $(CLOCK_CASES_OUT)/gate_sink.log
 	mkdir -p $(COMPLIANCE_OUT)
 	! $(PYTHON) scripts/check_compliance.py tests/cases/compliance_bad.v > $(COMPLIANCE_OUT)/bad.log
 	grep -q "FAIL: 4 banned instances" $(COMPLIANCE_OUT)/bad.log
