@@ -417,7 +417,24 @@ test-checks: test-handoff-checks tools-sim $(SPARE_CASES_OUT)/asap7_cells.v $(GD
 	    --placed tests/cases/spares_good.def --final tests/cases/spares_good.def \
 	    --spare-list tests/cases/spares_good.txt --lef $(CELL_LEFS) > $(SPARE_CASES_OUT)/spares_good.log; test $$? -eq 1
 	! grep -E "^FAIL  (spare|scan enable)" $(SPARE_CASES_OUT)/spares_good.log
-	test $$(grep -c "^PASS  spare" $(SPARE_CASES_OUT)/spares_good.log) -eq 19
+	test $$(grep -c "^PASS  spare" $(SPARE_CASES_OUT)/spares_good.log) -eq 21
+	grep -q "^PASS  spare leaf reach  *2 modules within 12 um of 2 ungated leaf nets" $(SPARE_CASES_OUT)/spares_good.log
+	! $(PYTHON) scripts/check_floorplan.py --config tests/cases/spares.mk --floorplan tests/cases/spares_good.def \
+	    --placed tests/cases/spares_good.def --final tests/cases/spares_gated_leaf.def --lef $(CELL_LEFS) \
+	    > $(SPARE_CASES_OUT)/spares_gated_leaf.log
+	grep -q "^FAIL  spare leaf reach  *module 001 36.7 um from the nearest ungated leaf net clock_net" \
+	    $(SPARE_CASES_OUT)/spares_gated_leaf.log
+	$(PYTHON) scripts/check_floorplan.py --config tests/cases/macros_turned.mk --floorplan tests/cases/macros_turned.def \
+	    --placed tests/cases/macros_turned.def --lef $(CELL_LEFS) > $(SPARE_CASES_OUT)/macros_turned.log; test $$? -eq 1
+	! grep -E "^FAIL  (macro|pins face|pin edge|channel)" $(SPARE_CASES_OUT)/macros_turned.log
+	grep -q "^PASS  pins face channels .*turned to their logic: u_prior_mean R0 and u_prior_prec R0" \
+	    $(SPARE_CASES_OUT)/macros_turned.log
+	! $(PYTHON) scripts/check_floorplan.py --config tests/cases/macros_unturned.mk --floorplan tests/cases/macros_turned.def \
+	    --placed tests/cases/macros_turned.def --lef $(CELL_LEFS) > $(SPARE_CASES_OUT)/macros_unturned.log
+	grep -q "^FAIL  macro orientation  *u_prior_mean.g_macro.u_macro R0, MY in the settings" \
+	    $(SPARE_CASES_OUT)/macros_unturned.log
+	grep -q "^FAIL  pins face channels  *u_prior_mean and u_prior_prec do not face each other" \
+	    $(SPARE_CASES_OUT)/macros_unturned.log
 	grep -q "^FAIL  scan chains .* for 9 chains" $(SPARE_CASES_OUT)/spares_good.log
 	! grep -q "scan flops in no chain" $(SPARE_CASES_OUT)/spares_good.log
 	! $(PYTHON) scripts/check_floorplan.py --config tests/cases/spares.mk --floorplan tests/cases/spares_bad.def \

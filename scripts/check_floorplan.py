@@ -25,7 +25,13 @@ WEST_PORTS = r"^(gram_\w+|ring_\w+|rst_n|clk)(\[\d+\])?$"
 EAST_PORTS = r"^llr_\w+(\[\d+\])?$"
 SOUTH_PORTS = r"^scan_\w+(\[\d+\])?$"
 ASYNCHRONOUS_PORTS = {"rst_n", "ring_rst_n"}
-MACRO_ORIENTATIONS = {"N", "FN"}
+# Macro pins lie on the master's west edge; the edge that each DEF orientation
+# turns it to, and the floorplan script's names of the orientations
+PIN_EDGE = {"N": "west", "FS": "west", "FN": "east", "S": "east",
+            "W": "south", "FW": "south", "E": "north", "FE": "north"}
+ORIENTATION_NAMES = {"R0": "N", "MY": "FN", "MX": "FS", "R180": "S",
+                     "R90": "W", "MXR90": "FW", "R270": "E", "MYR90": "FE"}
+PLAN_NAMES = {orientation: name for name, orientation in ORIENTATION_NAMES.items()}
 FACING_PAIRS = [("u_gram_bank1", "u_gram_bank0"), ("u_cavity_mean", "u_cavity_var"),
                 ("u_post_mean", "u_post_var"), ("u_prior_mean", "u_prior_prec")]
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
@@ -263,10 +269,41 @@ def legal_gap(gap, abutted=5e-3):
     return -5e-3 < gap < abutted or gap >= KEEP_OUT - 5e-3
 
 
-def check_macros(report, design):
+def wrapper_of(name, wrappers):
+    found = [part for part in re.split(r"[./]", name) if part in wrappers]
+    return found[0] if len(found) == 1 else None
+
+
+def read_orientations(settings):
+    """Orientation of each macro by wrapper, as MACRO_ORIENTATIONS gives it (DEF names), or a problem."""
+    words = settings.get("MACRO_ORIENTATIONS", "").split()
+    if not words:
+        return None, "no MACRO_ORIENTATIONS in the settings"
+    if len(words) % 2:
+        return None, "MACRO_ORIENTATIONS is not pairs of wrapper and orientation"
+    orientations = {}
+    for wrapper, orientation in zip(words[0::2], words[1::2]):
+        orientation = ORIENTATION_NAMES.get(orientation, orientation)
+        if orientation not in PIN_EDGE:
+            return None, f"MACRO_ORIENTATIONS gives {wrapper} the unknown orientation {orientation}"
+        orientations[wrapper] = orientation
+    return orientations, ""
+
+
+def pin_edge_box(box, edge):
+    """Coordinate of a box's pin edge and the span along it."""
+    if edge in ("west", "east"):
+        return (box[0] if edge == "west" else box[2]), (box[1], box[3])
+    return (box[1] if edge == "south" else box[3]), (box[0], box[2])
+
+
+def check_macros(report, design, settings):
     macros = [name for name in design.components if is_macro(design, name)]
     left, bottom, right, top = design.core
+    expected, problem = read_orientations(settings)
     edge_faults, pair_faults, orientation_faults, facing_faults, halo_faults = [], [], [], [], []
+    if problem:
+        orientation_faults.append(problem)
     boxes = {name: design.box(name) for name in macros}
     for name, box in boxes.items():
         orientation = design.components[name]["place"][2]
@@ -276,19 +313,30 @@ def check_macros(report, design):
                                    (box[1] - bottom, "south", ROW_HEIGHT), (top - box[3], "north", ROW_HEIGHT)):
             if not legal_gap(gap, abutted):
                 edge_faults.append(f"{name} {gap:.2f} um from the {edge} edge")
-        if orientation not in MACRO_ORIENTATIONS:
+        wrapper = wrapper_of(name, expected or {})
+        if expected is not None and wrapper is None:
+            orientation_faults.append(f"{name} has no orientation in the settings")
+        elif expected is not None and orientation != expected[wrapper]:
+            orientation_faults.append(f"{name} {PLAN_NAMES.get(orientation, orientation)}, "
+                                      f"{PLAN_NAMES[expected[wrapper]]} in the settings")
+        if orientation not in PIN_EDGE:
             orientation_faults.append(f"{name} {orientation}")
             continue
 
-        # Pins on the west edge in N, on the east edge in FN; they must face into the core
-        pin_x = box[0] if orientation == "N" else box[2]
-        if abs(pin_x - (left if orientation == "N" else right)) < KEEP_OUT - 5e-3:
-            facing_faults.append(f"{name} faces the core edge")
-        halo = [blockage for blockage in design.blockages if blockage["soft"]
-                and abs((blockage["box"][2] if orientation == "N" else blockage["box"][0]) - pin_x) < 5e-3
-                and overlap(blockage["box"][1], blockage["box"][3], box[1], box[3])]
+        # The pin edge must face into the core, with a soft halo along it
+        edge = PIN_EDGE[orientation]
+        position, span = pin_edge_box(box, edge)
+        core_edge = {"west": left, "east": right, "south": bottom, "north": top}[edge]
+        if abs(position - core_edge) < KEEP_OUT - 5e-3:
+            facing_faults.append(f"{name} faces the {edge} core edge")
+        halo = []
+        for blockage in design.blockages:
+            outer, outer_span = pin_edge_box(blockage["box"], {"west": "east", "east": "west",
+                                                               "south": "north", "north": "south"}[edge])
+            if blockage["soft"] and abs(outer - position) < 5e-3 and overlap(*outer_span, *span):
+                halo.append(blockage)
         if not halo:
-            halo_faults.append(name)
+            halo_faults.append(f"{name} on its {edge} edge")
 
     for index, first in enumerate(macros):
         for second in macros[index + 1:]:
@@ -304,27 +352,41 @@ def check_macros(report, design):
                 if not legal_gap(gap, ROW_HEIGHT):
                     pair_faults.append(f"{first} {gap:.2f} um above or below {second}")
 
-    # Pairs whose pin edges face each other across a channel: west one MY, east one R0
+    # Pairs whose pin edges face each other across a channel, where the settings
+    # turn the west one east and the east one west; a turned pair faces its logic instead
     by_wrapper = {}
+    wrappers = {part for pair in FACING_PAIRS for part in pair} | set(expected or {})
     for name in macros:
-        for part in re.split(r"[./]", name):
-            by_wrapper[part] = name
+        wrapper = wrapper_of(name, wrappers)
+        if wrapper:
+            by_wrapper[wrapper] = name
+    facing, turned = 0, []
     for west, east in FACING_PAIRS:
         if west not in by_wrapper or east not in by_wrapper:
             facing_faults.append(f"no {west} or {east}")
             continue
+        planned = (expected or {}).get(west), (expected or {}).get(east)
+        if expected is not None and (PIN_EDGE.get(planned[0]), PIN_EDGE.get(planned[1])) != ("east", "west"):
+            turned.append(f"{west} {PLAN_NAMES.get(planned[0])} and {east} {PLAN_NAMES.get(planned[1])}")
+            continue
         a, b = boxes[by_wrapper[west]], boxes[by_wrapper[east]]
         orientations = (design.components[by_wrapper[west]]["place"][2], design.components[by_wrapper[east]]["place"][2])
-        if orientations != ("FN", "N") or a[2] >= b[0] or not overlap(a[1], a[3], b[1], b[3]):
+        if (PIN_EDGE.get(orientations[0]), PIN_EDGE.get(orientations[1])) != ("east", "west") or a[2] >= b[0] \
+                or not overlap(a[1], a[3], b[1], b[3]):
             facing_faults.append(f"{west} and {east} do not face each other")
+        else:
+            facing += 1
 
     mouths = [blockage for blockage in design.blockages if blockage["soft"]]
+    planned = ", ".join(f"{wrapper} {PLAN_NAMES[orientation]}" for wrapper, orientation in sorted((expected or {}).items()))
     report.item("macro count", len(macros) == 10, f"{len(macros)} macros")
     report.item("core edge keep-out", not edge_faults, "; ".join(edge_faults) or f"flush or {KEEP_OUT:g} um and more")
     report.item("macro keep-out", not pair_faults, "; ".join(pair_faults) or f"abutted or {KEEP_OUT:g} um and more apart")
-    report.item("macro orientation", not orientation_faults, "; ".join(orientation_faults) or "R0 or MY")
+    report.item("macro orientation", not orientation_faults, "; ".join(orientation_faults) or
+                f"as the settings give them: {planned}")
     report.item("pins face channels", not facing_faults, "; ".join(facing_faults) or
-                f"every pin edge faces the core, {len(FACING_PAIRS)} pairs face each other")
+                f"every pin edge faces the core, {facing} pairs face each other"
+                + (f", turned to their logic: {'; '.join(turned)}" if turned else ""))
     report.item("pin edge halos", not halo_faults, ", ".join(halo_faults) or "a soft blockage on every pin edge")
     report.item("channel mouths", len(mouths) >= len(macros) + 3, f"{len(mouths)} soft blockages")
 
@@ -837,6 +899,100 @@ def check_spare_reach(report, spares):
     return worst
 
 
+def ungated_leaf_nets(design, spares, clock):
+    """Nets that clock function flops and reach the clock port through buffers and inverters alone,
+    and the count of such nets that pass a clock gate."""
+    roots = {}
+
+    def root(net):
+        trail = []
+        answer = None
+        for _ in range(64):
+            if net in roots:
+                answer = roots[net]
+                break
+            trail.append(net)
+            driver = design.driver(net)
+            if driver is None:
+                break
+            if driver[0] == "PIN":
+                answer = "ungated" if driver[1] == clock else None
+                break
+            master = design.components[driver[0]]["master"]
+            if master.startswith("ICG"):
+                answer = "gated"
+                break
+            if not THROUGH.match(master):
+                break
+            net = design.net_of.get((driver[0], "A"))
+            if net is None:
+                break
+        for name in trail:
+            roots[name] = answer
+        return answer
+
+    leaves, gated = {}, 0
+    for net, members in design.nets.items():
+        flops = [instance for instance, pin in members if pin == "CLK" and instance != "PIN"
+                 and instance not in spares.cells and design.components[instance]["place"]
+                 and design.components[instance]["master"].startswith(("DFF", "SDF"))]
+        if not flops:
+            continue
+        kind = root(net)
+        if kind == "ungated":
+            driver = design.driver(net)
+            points = flops + ([driver[0]] if driver and driver[0] != "PIN" else [])
+            leaves[net] = numpy.array([design.centre(name) for name in points])
+        elif kind == "gated":
+            gated += 1
+    return leaves, gated
+
+
+def check_spare_leaf_reach(report, spares, clock, judged):
+    """Manhattan distance from each module's unused spare flops to the nearest pin of an ungated leaf net,
+    so that a fix clocks a spare flop on every cycle without a clock gate's enable. Before the tree is
+    built the clock net is one net, so the reach is judged on the final DEF alone."""
+    design = spares.design
+    limit = spares.spare["reach"]
+    leaves, gated = ungated_leaf_nets(design, spares, clock)
+    if not leaves:
+        report.item("spare leaf reach", False, f"no ungated leaf net of {clock} clocks a flop")
+        return
+    names = list(leaves)
+    points = numpy.concatenate([leaves[name] for name in names])
+    owner = numpy.concatenate([numpy.full(len(leaves[name]), index) for index, name in enumerate(names)])
+    faults, distances, skipped = [], [], 0
+    for module, members in sorted(spares.modules.items()):
+        flops = [name for name in members.values() if spares.cells[name]["role"] == "flop"
+                 and name not in spares.used and design.components[name]["place"]]
+        if not flops:
+            skipped += 1
+            continue
+        best = (numpy.inf, None)
+        for name in flops:
+            x, y = design.centre(name)
+            distance = numpy.abs(points[:, 0] - x) + numpy.abs(points[:, 1] - y)
+            nearest = int(distance.argmin())
+            if distance[nearest] < best[0]:
+                best = (float(distance[nearest]), names[owner[nearest]])
+        distances.append((best[0], module, best[1]))
+        if best[0] > limit + 1e-6:
+            faults.append(f"module {module} {best[0]:.1f} um from the nearest ungated leaf net {best[1]}")
+    if not distances:
+        report.item("spare leaf reach", False, "no module with an unused spare flop")
+        return
+    worst = max(distances)
+    summary = (f"{len(leaves)} ungated leaf nets of {clock} ({gated} gated leaf nets left out"
+               + (f", {skipped} modules without an unused flop" if skipped else "")
+               + f"), worst {worst[0]:.1f} um (module {worst[1]} to {worst[2]})")
+    if not judged:
+        report.item("spare leaf reach", True, f"before the tree, reported and not judged: {len(faults)} of "
+                    f"{len(distances)} modules beyond {limit:g} um of {summary}")
+        return
+    report.item("spare leaf reach", not faults, listed(faults) or
+                f"{len(distances)} modules within {limit:g} um of {summary}")
+
+
 def note(name, detail):
     print(f"      {name:<24s} {detail}")
 
@@ -949,6 +1105,7 @@ def check_spares(report, design, spare, settings, placement=True, spare_list=Non
     check_spare_outputs(report, spares)
     check_spare_fanout(report, spares)
     worst = check_spare_reach(report, spares)
+    check_spare_leaf_reach(report, spares, settings.get("TREE_CLOCK", "clk"), judged=not placement)
     spare_summary(spares, worst, listed_pools)
 
 
@@ -1095,7 +1252,7 @@ def main():
     print(f"floorplan {arguments.floorplan}")
     floorplan = Design(arguments.floorplan, masters)
     check_outline(report, floorplan)
-    check_macros(report, floorplan)
+    check_macros(report, floorplan, settings)
     check_ports(report, floorplan)
     del floorplan
 
@@ -1103,7 +1260,7 @@ def main():
     placed = Design(arguments.placed, masters)
     unplaced = [name for name, component in placed.components.items() if component["place"] is None]
     report.item("placed", not unplaced, f"{len(unplaced)} unplaced of {len(placed.components)} instances")
-    check_macros(report, placed)
+    check_macros(report, placed, settings)
     check_ports(report, placed)
 
     # Without the spare settings no spare is left out of the scan items, and the spare items fail.

@@ -107,13 +107,15 @@ ROW ROW_96 asap7sc7p5t 2160 28080 N DO 1150 BY 1 STEP 54 0 ;
 ROW ROW_97 asap7sc7p5t 2160 28350 FS DO 1150 BY 1 STEP 54 0 ;
 ROW ROW_98 asap7sc7p5t 2160 28620 N DO 1150 BY 1 STEP 54 0 ;
 ROW ROW_99 asap7sc7p5t 2160 28890 FS DO 1150 BY 1 STEP 54 0 ;
-COMPONENTS 20 ;
+COMPONENTS 22 ;
     - u_store.u_macro fakeram7_128x64 + FIXED ( 44280 4320 ) N ;
     - tap TAPCELL_ASAP7_75t_L + FIXED ( 2160 2160 ) N ;
     - clock_buffer BUFx2_ASAP7_75t_L + PLACED ( 5022 2160 ) N ;
     - chain_flop SDFHx1_ASAP7_75t_L + PLACED ( 6480 4320 ) N ;
     - u_llr.beat_gate NAND2x1_ASAP7_75t_L + PLACED ( 39420 7020 ) N ;
     - u_llr.beat_inv INVx2_ASAP7_75t_L + PLACED ( 41040 9180 ) N ;
+    - u_llr.clock_leaf BUFx2_ASAP7_75t_L + PLACED ( 41580 9180 ) N ;
+    - u_llr.beat_flop DFFHQNx1_ASAP7_75t_L + PLACED ( 39420 9720 ) N ;
     - spare_000_sdfhx1_0 SDFHx1_ASAP7_75t_L + FIXED ( 7560 2700 ) N ;
     - spare_000_nand2x1_0 NAND2x1_ASAP7_75t_L + FIXED ( 7560 2970 ) FS ;
     - spare_000_nor2x1_0 NOR2x1_ASAP7_75t_L + FIXED ( 7884 2970 ) FS ;
@@ -149,8 +151,9 @@ BLOCKAGES 2 ;
     - PLACEMENT + SOFT RECT ( 20000 2160 ) ( 26000 29160 ) ;
     - PLACEMENT RECT ( 2160 20000 ) ( 8000 26000 ) ;
 END BLOCKAGES
-NETS 15 ;
-    - clk ( PIN clk ) ( clock_buffer A ) ;
+NETS 16 ;
+    - clk ( PIN clk ) ( clock_buffer A ) ( u_llr.clock_leaf A ) ;
+    - llr_clock ( u_llr.clock_leaf Y ) ( u_llr.beat_flop CLK ) ;
     - clock_net ( clock_buffer Y ) ( chain_flop CLK ) ( spare_000_sdfhx1_0 CLK ) ;
     - scan_en ( PIN scan_en ) ( chain_flop SE ) ;
     - scan_in[0] ( PIN scan_in[0] ) ( chain_flop SI ) ;
