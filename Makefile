@@ -408,6 +408,9 @@ test-checks: test-handoff-checks tools-sim $(SPARE_CASES_OUT)/asap7_cells.v $(GD
 	! $(PYTHON) scripts/check_compliance.py tests/cases/compliance_bad.v > $(COMPLIANCE_OUT)/bad.log
 	grep -q "FAIL: 4 banned instances" $(COMPLIANCE_OUT)/bad.log
 	$(PYTHON) scripts/check_compliance.py tests/cases/compliance_good.v
+	! $(PYTHON) scripts/check_compliance.py tests/cases/compliance_gate_slvt.v > $(COMPLIANCE_OUT)/gate_slvt.log
+	grep -q "ICGx1_ASAP7_75t_SL *function *1  SLVT flop, latch or clock gate" $(COMPLIANCE_OUT)/gate_slvt.log
+	grep -q "^clock gates *2 (fine 1, unit 1, other 0; LVT 1, SLVT 1)" $(COMPLIANCE_OUT)/gate_slvt.log
 	mkdir -p $(SPARE_CASES_OUT)
 	! $(PYTHON) scripts/check_floorplan.py --config tests/cases/floorplan_bad.mk \
 	    --floorplan tests/cases/floorplan_bad.def --placed tests/cases/floorplan_bad.def --lef $(CELL_LEFS) \
@@ -496,6 +499,10 @@ test-checks: test-handoff-checks tools-sim $(SPARE_CASES_OUT)/asap7_cells.v $(GD
 	! $(PYTHON) scripts/compliance_table.py --stage synthesis=tests/cases/compliance_bad.v \
 	    --work $(COMPLIANCE_OUT)/cases --out $(COMPLIANCE_OUT)/cases/banned.rst > $(COMPLIANCE_OUT)/cases/banned.log
 	grep -q "FAIL: synthesis: 4 banned instances" $(COMPLIANCE_OUT)/cases/banned.log
+	! $(PYTHON) scripts/compliance_table.py --stage synthesis=tests/cases/compliance_good.v \
+	    --stage placement=tests/cases/compliance_gate_slvt.v --work $(COMPLIANCE_OUT)/cases \
+	    --out $(COMPLIANCE_OUT)/cases/gate_slvt.rst > $(COMPLIANCE_OUT)/cases/gate_slvt.log
+	grep -q "^placement .* gates 2 (1 fine)  banned 1  fail" $(COMPLIANCE_OUT)/cases/gate_slvt.log
 	$(PYTHON) scripts/compliance_table.py --stage synthesis=tests/cases/compliance_good.v \
 	    --optional eco=tests/cases/missing_eco.odb --work $(COMPLIANCE_OUT)/cases --out $(COMPLIANCE_OUT)/cases/good.rst
 	! $(PYTHON) scripts/check_compliance.py tests/cases/compliance_spare_banned.v > $(COMPLIANCE_OUT)/cases/spare_banned.log

@@ -14,6 +14,7 @@ from cell_rules import ban_reason, is_physical, split_name  # noqa: E402
 from spare_cells import CONFIG, Spares, def_components  # noqa: E402
 
 SLVT_LIMIT = 0.25
+GATE_PREFIX = "ICG"
 KEYWORDS = {
     "module", "endmodule", "input", "output", "inout", "wire", "reg", "assign", "supply0", "supply1",
     "tri", "wand", "wor", "parameter", "localparam", "defparam", "specify", "endspecify", "function",
@@ -93,12 +94,27 @@ def read_def(path):
 # Report
 # ---------------------------------------------------------------------------
 
+# Fine gates are named u_gate_<group>, the unit gates u_clock_gate
+def gate_kind(instance):
+    if "u_gate_" in instance:
+        return "fine"
+    return "unit" if "u_clock_gate" in instance else "other"
+
+
+def gate_text(result):
+    """Clock gates by kind and flavour, for a report line."""
+    gates, flavours = result["gates"], result["gate_flavours"]
+    return (f"{sum(gates.values())} (fine {gates['fine']}, unit {gates['unit']}, other {gates['other']}; "
+            + ", ".join(f"{flavour} {count}" for flavour, count in sorted(flavours.items())) + ")"
+            if gates else "0")
+
+
 def tally(leaves, spares, macros="fakeram*,fakeregfile*"):
     """Flavour counts, banned masters and failures of (master, instance) pairs, spare cells apart."""
     macro_patterns = [re.compile(pattern.replace("*", ".*") + "$") for pattern in macros.split(",")]
     result = {"flavours": collections.Counter(), "function": collections.Counter(), "spare": collections.Counter(),
               "spare_masters": collections.Counter(), "banned": {}, "unknown": collections.Counter(),
-              "physical": 0, "macros": 0}
+              "physical": 0, "macros": 0, "gates": collections.Counter(), "gate_flavours": collections.Counter()}
     for master, instance in leaves:
         if any(pattern.match(master) for pattern in macro_patterns):
             result["macros"] += 1
@@ -112,6 +128,9 @@ def tally(leaves, spares, macros="fakeram*,fakeregfile*"):
             continue
         kind = "spare" if spares.is_spare(instance) else "function"
         result["flavours"][parts[1]] += 1
+        if parts[0].startswith(GATE_PREFIX):
+            result["gates"][gate_kind(instance)] += 1
+            result["gate_flavours"][parts[1]] += 1
         result[kind][parts[1]] += 1
         if kind == "spare":
             result["spare_masters"][master] += 1
@@ -178,6 +197,7 @@ def main():
                   f"{result['spare'][flavour]:7d}")
     print(f"SLVT share        {100.0 * result['share']:.2f} % of all standard cells (limit {100.0 * SLVT_LIMIT:.0f} %), "
           f"{100.0 * result['function_share']:.2f} % of the function's cells")
+    print(f"clock gates       {gate_text(result)}")
     print(f"banned instances  {result['banned_count']}  ({result['banned_spares']} spare)")
     for (master, kind), (count, reason) in sorted(result["banned"].items()):
         print(f"  {master:<32s} {kind:<8s} {count:6d}  {reason}")

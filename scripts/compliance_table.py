@@ -47,6 +47,10 @@ make up at most {limit:.0f}% of the instances. Instances are counted without fil
 tap and decap cells, which the table gives as physical cells, and without the
 macros.
 
+Clock gates are ICG cells and are held to the list as flops are, so none of
+them is SLVT. The table counts them at every stage, and the fine gates, whose
+instance names hold ``u_gate_``, apart from the unit gates.
+
 The spare cells, whose instance names begin with ``{prefix}``, are inserted at
 placement and counted apart from the function's cells. They are held to the
 restricted list exactly as the function's cells are, and the SLVT limit
@@ -155,7 +159,7 @@ def main():
             if needed:
                 errors.append(f"{name}: no file {path}")
             else:
-                rows.append([title, os.path.basename(path), "not built"] + [""] * 8)
+                rows.append([title, os.path.basename(path), "not built"] + [""] * 10)
                 print(f"{name:10s} not built, no file {path}")
             continue
 
@@ -183,7 +187,8 @@ def main():
         verdict = "fail" if stage_failures else "pass"
         rows.append([title, os.path.basename(path), f"{result['function_cells']:,}", f"{result['spare_cells']:,}",
                      f"{flavours['LVT']:,}", f"{flavours['SLVT']:,}", f"{100.0 * result['share']:.2f}%",
-                     f"{100.0 * result['function_share']:.2f}%", f"{result['banned_count']:,}",
+                     f"{100.0 * result['function_share']:.2f}%", f"{sum(result['gates'].values()):,}",
+                     f"{result['gates']['fine']:,}", f"{result['banned_count']:,}",
                      f"{result['physical']:,}", verdict])
         for (master, kind), (count, reason) in sorted(result["banned"].items()):
             banned_rows.append([title, master, kind, f"{count:,}", reason])
@@ -191,6 +196,7 @@ def main():
             failures.append(f"{name}: {failure}")
         print(f"{name:10s} {result['function_cells']:7d} function  {result['spare_cells']:5d} spare  "
               f"SLVT {100.0 * result['share']:5.2f} % all, {100.0 * result['function_share']:5.2f} % function  "
+              f"gates {sum(result['gates'].values())} ({result['gates']['fine']} fine)  "
               f"banned {result['banned_count']}  {verdict}  {path}")
 
     # A stage that could not be read leaves the committed table as it was.
@@ -202,9 +208,10 @@ def main():
     text = HEADER.format(limit=100.0 * SLVT_LIMIT, prefix=spares.prefix)
     text += textwrap.fill(f"The following table gives the instances of every netlist of {arguments.run}, "
                           "from synthesis to the final database. Function and Spare count the standard cells of "
-                          "each kind, and LVT and SLVT count both kinds together.", 78) + "\n\n"
+                          "each kind, and LVT and SLVT count both kinds together. Gates counts the clock gates "
+                          "and Fine the fine gates among them.", 78) + "\n\n"
     text += table(["Stage", "File", "Function", "Spare", "LVT", "SLVT", "SLVT share", "SLVT of function",
-                   "Banned", "Physical", "Verdict"], rows, numeric=(2, 3, 4, 5, 6, 7, 8, 9))
+                   "Gates", "Fine", "Banned", "Physical", "Verdict"], rows, numeric=(2, 3, 4, 5, 6, 7, 8, 9, 10, 11))
     text += "\n3 Banned instances\n==================\n\n"
     if banned_rows:
         text += "The following table lists the banned instances by stage, master and kind.\n\n"
