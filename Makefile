@@ -374,6 +374,10 @@ check-bench:
 SPARE_CASES_OUT := build/test_checks/spares
 VECTOR_CASES_OUT := build/test_checks/vectors
 CLOCK_CASES_OUT := build/test_checks/clock
+RESET_CASES_OUT := build/test_checks/reset
+# The small gated design of the reset cases, on the same cell models as the spare cases
+RESET_CASE_ARGUMENTS = --outputs ready --rtl tests/cases/reset_gated.sv --models $(SPARE_CASES_OUT)/asap7_cells.v \
+                       --simulator "$(SIM_COMMAND)"
 GDS_CASES_OUT   := build/test_checks/gds
 GDS_CASES       := $(foreach case,before metal moved,$(GDS_CASES_OUT)/gds_$(case).gds)
 
@@ -484,6 +488,18 @@ test-checks: test-handoff-checks tools-sim $(SPARE_CASES_OUT)/asap7_cells.v $(GD
 	    --config tests/cases/spares.mk --used-spares tests/cases/scan_spares_used.txt --chains "clk 1" \
 	    --models $(SPARE_CASES_OUT)/asap7_cells.v --simulator "$(SIM_COMMAND)" > $(SPARE_CASES_OUT)/scan_used_enable.log
 	grep -q "error: spare_000_sdfhx1_0/SE on 'scan_en', not tied low" $(SPARE_CASES_OUT)/scan_used_enable.log
+	mkdir -p $(RESET_CASES_OUT)
+	$(PYTHON) scripts/reset_sim.py tests/cases/reset_gated.v --out $(RESET_CASES_OUT)/good $(RESET_CASE_ARGUMENTS) \
+	    > $(RESET_CASES_OUT)/good.log
+	grep -q "^RESET X PASS  ready known for 512 clk cycles, 2 gated registers known" $(RESET_CASES_OUT)/good.log
+	for case in removed enable; do \
+	    $(PYTHON) scripts/gate_netlist.py tests/cases/reset_gated.v --edits tests/cases/reset_gated_$$case.edit \
+	        --out $(RESET_CASES_OUT)/$$case.v || exit 1; \
+	    $(PYTHON) scripts/reset_sim.py $(RESET_CASES_OUT)/$$case.v --out $(RESET_CASES_OUT)/$$case \
+	        $(RESET_CASE_ARGUMENTS) --expect fail > $(RESET_CASES_OUT)/$$case.log || exit 1; \
+	done
+	grep -q "^unknown  gated register count\[1\]" $(RESET_CASES_OUT)/removed.log
+	grep -q "^gated registers with a reset: 2, 2 unknown after reset" $(RESET_CASES_OUT)/enable.log
 	rm -rf $(COMPLIANCE_OUT)/cases && mkdir -p $(COMPLIANCE_OUT)/cases
 	$(PYTHON) scripts/compliance_table.py --stage synthesis=tests/cases/compliance_good.v \
 	    --stage placement=tests/cases/compliance_unparsed.v --work $(COMPLIANCE_OUT)/cases \
@@ -568,7 +584,7 @@ SCAN_SIM_ARGUMENTS   = --chains "$(SCAN_CHAINS)" --models $(SCAN_SIM_OUT)/asap7_
                        --simulator "$(SIM_COMMAND)" --config flow/config.mk \
                        $(if $(CHECK_USED_SPARES),--used-spares $(CHECK_USED_SPARES))
 RESET_SIM_ARGUMENTS  = --outputs $(CONTROL_OUTPUTS) --models $(RESET_SIM_OUT)/asap7_cells.v $(MACRO_MODELS) \
-                       --simulator "$(SIM_COMMAND)"
+                       --simulator "$(SIM_COMMAND)" --rtl $(RTL_FILES)
 
 # Synthesis runs again for its inner stages, which guide the proof; the same
 # inputs give the same netlist. Only a proof passes: a difference, no answer
