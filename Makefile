@@ -616,12 +616,16 @@ build/%/asap7_cells.v: $(wildcard $(KIT)/verilog/stdcell/asap7sc7p5t_*.v)
 
 # The final netlist holds the hold buffers on the shift paths, and the bad
 # case is cut from it. Every netlist runs, whatever the first one gives.
+# The second bad case ties a unit gate's test enable low, so that its flops
+# take no shift clock: the gates must pass the clock while scan_en is high.
 scan-sim: tools-sim $(SCAN_SIM_OUT)/asap7_cells.v
-	mkdir -p $(SCAN_SIM_OUT)/$(CHECK_NAME)/swapped_inputs
-	$(PYTHON) scripts/gate_netlist.py $(CHECK_RESULTS)/6_final.v --edits tests/cases/scan_swapped_inputs.edit \
-	    --out $(SCAN_SIM_OUT)/$(CHECK_NAME)/swapped_inputs/$(DESIGN).v
-	$(PYTHON) scripts/scan_sim.py $(SCAN_SIM_OUT)/$(CHECK_NAME)/swapped_inputs/$(DESIGN).v \
-	    --out $(SCAN_SIM_OUT)/$(CHECK_NAME)/swapped_inputs $(SCAN_SIM_ARGUMENTS) --expect fail
+	for case in swapped_inputs gate_test_enable; do \
+	    mkdir -p $(SCAN_SIM_OUT)/$(CHECK_NAME)/$$case; \
+	    $(PYTHON) scripts/gate_netlist.py $(CHECK_RESULTS)/6_final.v --edits tests/cases/scan_$$case.edit \
+	        --out $(SCAN_SIM_OUT)/$(CHECK_NAME)/$$case/$(DESIGN).v || exit 1; \
+	    $(PYTHON) scripts/scan_sim.py $(SCAN_SIM_OUT)/$(CHECK_NAME)/$$case/$(DESIGN).v \
+	        --out $(SCAN_SIM_OUT)/$(CHECK_NAME)/$$case $(SCAN_SIM_ARGUMENTS) --expect fail || exit 1; \
+	done
 	status=0; \
 	for pair in $(SCAN_NETLISTS); do \
 	    $(PYTHON) scripts/scan_sim.py $${pair#*=} --out $(SCAN_SIM_OUT)/$(CHECK_NAME)/$${pair%%=*} \
