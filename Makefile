@@ -488,6 +488,12 @@ test-checks: test-handoff-checks tools-sim $(SPARE_CASES_OUT)/asap7_cells.v $(GD
 	    --config tests/cases/spares.mk --used-spares tests/cases/scan_spares_used.txt --chains "clk 1" \
 	    --models $(SPARE_CASES_OUT)/asap7_cells.v --simulator "$(SIM_COMMAND)" > $(SPARE_CASES_OUT)/scan_used_enable.log
 	grep -q "error: spare_000_sdfhx1_0/SE on 'scan_en', not tied low" $(SPARE_CASES_OUT)/scan_used_enable.log
+	mkdir -p $(GATE_DUTY_OUT)/cases
+	$(PYTHON) scripts/gate_duty.py tests/cases/gate_duty_bins.txt --log tests/cases/gate_duty_window.txt \
+	    --out $(GATE_DUTY_OUT)/cases/duty.tsv
+	grep -qP "^u_scheduler.u_gate_noise_0\tfine\t14\t42\t0.3333\t-$$" $(GATE_DUTY_OUT)/cases/duty.tsv
+	! $(PYTHON) scripts/gate_duty.py tests/cases/gate_duty_bins.txt --log tests/cases/gate_duty_no_window.txt \
+	    --out $(GATE_DUTY_OUT)/cases/no_window.tsv
 	mkdir -p $(RESET_CASES_OUT)
 	$(PYTHON) scripts/reset_sim.py tests/cases/reset_gated.v --out $(RESET_CASES_OUT)/good $(RESET_CASE_ARGUMENTS) \
 	    > $(RESET_CASES_OUT)/good.log
@@ -644,6 +650,40 @@ reset-sim: tools-sim $(RESET_SIM_OUT)/asap7_cells.v
 	    $(PYTHON) scripts/reset_sim.py $${pair#*=} --out $(RESET_SIM_OUT)/$(CHECK_NAME)/$${pair%%=*} \
 	        $(RESET_SIM_ARGUMENTS) || status=1; \
 	done; exit $$status
+
+# ---------------------------------------------------------------------------
+# Clock gate duty on the workload
+# ---------------------------------------------------------------------------
+
+.PHONY: gate-duty
+
+# The top-level bench, unchanged, with a monitor bound to every clock gate.
+# The kit models its clock gate under the RVT name only, so the LVT gate runs
+# on a renamed copy. The flops behind each gate are counted from the
+# synthesized netlist where it exists.
+GATE_DUTY_OUT   := build/gate_duty
+GATE_DUTY_CELLS := $(GATE_DUTY_OUT)/asap7sc7p5t_SEQ_LVT.v
+GATE_DUTY_BENCH := tb/epd_tb_ring_check.sv tb/epd_tb_stream_check.sv tb/benxi_epd_tb.sv tb/epd_gate_duty.sv
+
+$(GATE_DUTY_CELLS): $(KIT)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+	mkdir -p $(@D)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $< > $@
+
+$(GATE_DUTY_OUT)/obj/bench: $(GATE_DUTY_CELLS) $(MACRO_MODELS) $(RTL_FILES) $(GATE_DUTY_BENCH)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	    -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -j $(THREADS) \
+	    --Mdir $(GATE_DUTY_OUT)/obj --top-module benxi_epd_tb -o bench -Itb -Irtl \
+	    $(GATE_DUTY_CELLS) $(MACRO_MODELS) $(RTL_FILES) $(GATE_DUTY_BENCH) > $(GATE_DUTY_OUT)/build.log 2>&1 \
+	    || (tail -20 $(GATE_DUTY_OUT)/build.log; exit 1)
+
+gate-duty: $(GATE_DUTY_OUT)/obj/bench
+	rm -f $(GATE_DUTY_OUT)/gate_duty.txt
+	$(GATE_DUTY_OUT)/obj/bench +verilator+seed+1 +test=workload +period_ns=0.943 \
+	    +gate_duty=$(GATE_DUTY_OUT)/gate_duty.txt > $(GATE_DUTY_OUT)/workload.log 2>&1 \
+	    || (tail -20 $(GATE_DUTY_OUT)/workload.log; exit 1)
+	grep -E "^(SUMMARY|FIGURE workload)" $(GATE_DUTY_OUT)/workload.log
+	$(PYTHON) scripts/gate_duty.py $(GATE_DUTY_OUT)/gate_duty.txt --log $(GATE_DUTY_OUT)/workload.log \
+	    $(if $(wildcard $(NETLIST)),--netlist $(NETLIST)) --out $(GATE_DUTY_OUT)/duty.tsv
 
 # ---------------------------------------------------------------------------
 # Mutant proofs
