@@ -151,14 +151,17 @@ final: eco
 gds: final
 	$(MAKE) --no-print-directory $(FINAL_GDS)
 
+# Clock arrival at every flop and macro clock pin through the gates, and at
+# the gates' own pins apart, on the final database, judged against the targets
 check-clock:
-	$(PYTHON) scripts/check_clock.py $(CHECK_REPORTS)/6_final_timing.rpt
+	$(ECO_MAKE) run RUN_SCRIPT=flow/scripts/clock_sinks.tcl CLOCK_SINKS_STAGE=6_final
+	$(PYTHON) scripts/check_clock.py $(CHECK_REPORTS)/6_final_clock_sinks.txt
 
-# Clock arrival at every sink of a saved stage, with skew and slack
+# The same table of a saved stage of the base flow, with skew and slack
 CLOCK_STAGE ?= 4_cts
 clock-sinks:
 	$(LAYOUT_MAKE) run RUN_SCRIPT=flow/scripts/clock_sinks.tcl CLOCK_SINKS_STAGE=$(CLOCK_STAGE)
-	cat $(REPORTS)/$(CLOCK_STAGE)_clock_summary.txt
+	$(PYTHON) scripts/check_clock.py $(REPORTS)/$(CLOCK_STAGE)_clock_sinks.txt
 
 # Clean checkout to GDS, the sign-off command, and the project's own checks.
 # SIGNOFF_FLAGS takes --record or --release for a recorded or release run.
@@ -370,6 +373,11 @@ check-bench:
 # Each own check is seen failing on its bad case and passing on its good one
 SPARE_CASES_OUT := build/test_checks/spares
 VECTOR_CASES_OUT := build/test_checks/vectors
+CLOCK_CASES_OUT := build/test_checks/clock
+RESET_CASES_OUT := build/test_checks/reset
+# The small gated design of the reset cases, on the same cell models as the spare cases
+RESET_CASE_ARGUMENTS = --outputs ready --rtl tests/cases/reset_gated.sv --models $(SPARE_CASES_OUT)/asap7_cells.v \
+                       --simulator "$(SIM_COMMAND)"
 GDS_CASES_OUT   := build/test_checks/gds
 GDS_CASES       := $(foreach case,before metal moved,$(GDS_CASES_OUT)/gds_$(case).gds)
 
@@ -391,11 +399,22 @@ test-checks: test-handoff-checks tools-sim $(SPARE_CASES_OUT)/asap7_cells.v $(GD
 	grep -q "^FAIL no beat .* without the clip marker" $(VECTOR_CASES_OUT)/no_clip_edge.log
 	! $(PYTHON) model/check_vectors.py --fresh tests/cases/model/confident_corrupt_llr
 	$(MAKE) --no-print-directory -C tb/unit/llr edges selftest
-	! $(PYTHON) scripts/check_clock.py tests/cases/clock_report_bad.rpt
+	mkdir -p $(CLOCK_CASES_OUT)
+	$(PYTHON) scripts/check_clock.py tests/cases/clock_sinks_good.txt
+	! $(PYTHON) scripts/check_clock.py tests/cases/clock_sinks_bad.txt > $(CLOCK_CASES_OUT)/bad.log
+	grep -q "slow: insertion 357.8 ps over 350" $(CLOCK_CASES_OUT)/bad.log
+	grep -q "slow: skew 97.9 ps over 80" $(CLOCK_CASES_OUT)/bad.log
+	grep -q "slow: port register .* +25.8 ps from the mean" $(CLOCK_CASES_OUT)/bad.log
+	! $(PYTHON) scripts/check_clock.py tests/cases/clock_sinks_gate_sink.txt > $(CLOCK_CASES_OUT)/gate_sink.log
+	grep -q "1 clock gate pins counted as sinks, such as u_scheduler.u_gate_noise_0.u_cell/CLK" \
+	    $(CLOCK_CASES_OUT)/gate_sink.log
 	mkdir -p $(COMPLIANCE_OUT)
 	! $(PYTHON) scripts/check_compliance.py tests/cases/compliance_bad.v > $(COMPLIANCE_OUT)/bad.log
 	grep -q "FAIL: 4 banned instances" $(COMPLIANCE_OUT)/bad.log
 	$(PYTHON) scripts/check_compliance.py tests/cases/compliance_good.v
+	! $(PYTHON) scripts/check_compliance.py tests/cases/compliance_gate_slvt.v > $(COMPLIANCE_OUT)/gate_slvt.log
+	grep -q "ICGx1_ASAP7_75t_SL *function *1  SLVT flop, latch or clock gate" $(COMPLIANCE_OUT)/gate_slvt.log
+	grep -q "^clock gates *2 (fine 1, unit 1, other 0; LVT 1, SLVT 1)" $(COMPLIANCE_OUT)/gate_slvt.log
 	mkdir -p $(SPARE_CASES_OUT)
 	! $(PYTHON) scripts/check_floorplan.py --config tests/cases/floorplan_bad.mk \
 	    --floorplan tests/cases/floorplan_bad.def --placed tests/cases/floorplan_bad.def --lef $(CELL_LEFS) \
@@ -405,7 +424,24 @@ test-checks: test-handoff-checks tools-sim $(SPARE_CASES_OUT)/asap7_cells.v $(GD
 	    --placed tests/cases/spares_good.def --final tests/cases/spares_good.def \
 	    --spare-list tests/cases/spares_good.txt --lef $(CELL_LEFS) > $(SPARE_CASES_OUT)/spares_good.log; test $$? -eq 1
 	! grep -E "^FAIL  (spare|scan enable)" $(SPARE_CASES_OUT)/spares_good.log
-	test $$(grep -c "^PASS  spare" $(SPARE_CASES_OUT)/spares_good.log) -eq 19
+	test $$(grep -c "^PASS  spare" $(SPARE_CASES_OUT)/spares_good.log) -eq 21
+	grep -q "^PASS  spare leaf reach  *2 modules within 12 um of 2 ungated leaf nets" $(SPARE_CASES_OUT)/spares_good.log
+	! $(PYTHON) scripts/check_floorplan.py --config tests/cases/spares.mk --floorplan tests/cases/spares_good.def \
+	    --placed tests/cases/spares_good.def --final tests/cases/spares_gated_leaf.def --lef $(CELL_LEFS) \
+	    > $(SPARE_CASES_OUT)/spares_gated_leaf.log
+	grep -q "^FAIL  spare leaf reach  *module 001 36.7 um from the nearest ungated leaf net clock_net" \
+	    $(SPARE_CASES_OUT)/spares_gated_leaf.log
+	$(PYTHON) scripts/check_floorplan.py --config tests/cases/macros_turned.mk --floorplan tests/cases/macros_turned.def \
+	    --placed tests/cases/macros_turned.def --lef $(CELL_LEFS) > $(SPARE_CASES_OUT)/macros_turned.log; test $$? -eq 1
+	! grep -E "^FAIL  (macro|pins face|pin edge|channel)" $(SPARE_CASES_OUT)/macros_turned.log
+	grep -q "^PASS  pins face channels .*turned to their logic: u_prior_mean R0 and u_prior_prec R0" \
+	    $(SPARE_CASES_OUT)/macros_turned.log
+	! $(PYTHON) scripts/check_floorplan.py --config tests/cases/macros_unturned.mk --floorplan tests/cases/macros_turned.def \
+	    --placed tests/cases/macros_turned.def --lef $(CELL_LEFS) > $(SPARE_CASES_OUT)/macros_unturned.log
+	grep -q "^FAIL  macro orientation  *u_prior_mean.g_macro.u_macro R0, MY in the settings" \
+	    $(SPARE_CASES_OUT)/macros_unturned.log
+	grep -q "^FAIL  pins face channels  *u_prior_mean and u_prior_prec do not face each other" \
+	    $(SPARE_CASES_OUT)/macros_unturned.log
 	grep -q "^FAIL  scan chains .* for 9 chains" $(SPARE_CASES_OUT)/spares_good.log
 	! grep -q "scan flops in no chain" $(SPARE_CASES_OUT)/spares_good.log
 	! $(PYTHON) scripts/check_floorplan.py --config tests/cases/spares.mk --floorplan tests/cases/spares_bad.def \
@@ -452,6 +488,24 @@ test-checks: test-handoff-checks tools-sim $(SPARE_CASES_OUT)/asap7_cells.v $(GD
 	    --config tests/cases/spares.mk --used-spares tests/cases/scan_spares_used.txt --chains "clk 1" \
 	    --models $(SPARE_CASES_OUT)/asap7_cells.v --simulator "$(SIM_COMMAND)" > $(SPARE_CASES_OUT)/scan_used_enable.log
 	grep -q "error: spare_000_sdfhx1_0/SE on 'scan_en', not tied low" $(SPARE_CASES_OUT)/scan_used_enable.log
+	mkdir -p $(GATE_DUTY_OUT)/cases
+	$(PYTHON) scripts/gate_duty.py tests/cases/gate_duty_bins.txt --log tests/cases/gate_duty_window.txt \
+	    --out $(GATE_DUTY_OUT)/cases/duty.tsv
+	grep -qP "^u_scheduler.u_gate_noise_0\tfine\t14\t42\t0.3333\t-$$" $(GATE_DUTY_OUT)/cases/duty.tsv
+	! $(PYTHON) scripts/gate_duty.py tests/cases/gate_duty_bins.txt --log tests/cases/gate_duty_no_window.txt \
+	    --out $(GATE_DUTY_OUT)/cases/no_window.tsv
+	mkdir -p $(RESET_CASES_OUT)
+	$(PYTHON) scripts/reset_sim.py tests/cases/reset_gated.v --out $(RESET_CASES_OUT)/good $(RESET_CASE_ARGUMENTS) \
+	    > $(RESET_CASES_OUT)/good.log
+	grep -q "^RESET X PASS  ready known for 512 clk cycles, 2 gated registers known" $(RESET_CASES_OUT)/good.log
+	for case in removed enable; do \
+	    $(PYTHON) scripts/gate_netlist.py tests/cases/reset_gated.v --edits tests/cases/reset_gated_$$case.edit \
+	        --out $(RESET_CASES_OUT)/$$case.v || exit 1; \
+	    $(PYTHON) scripts/reset_sim.py $(RESET_CASES_OUT)/$$case.v --out $(RESET_CASES_OUT)/$$case \
+	        $(RESET_CASE_ARGUMENTS) --expect fail > $(RESET_CASES_OUT)/$$case.log || exit 1; \
+	done
+	grep -q "^unknown  gated register count\[1\]" $(RESET_CASES_OUT)/removed.log
+	grep -q "^gated registers with a reset: 2, 2 unknown after reset" $(RESET_CASES_OUT)/enable.log
 	rm -rf $(COMPLIANCE_OUT)/cases && mkdir -p $(COMPLIANCE_OUT)/cases
 	$(PYTHON) scripts/compliance_table.py --stage synthesis=tests/cases/compliance_good.v \
 	    --stage placement=tests/cases/compliance_unparsed.v --work $(COMPLIANCE_OUT)/cases \
@@ -467,6 +521,10 @@ test-checks: test-handoff-checks tools-sim $(SPARE_CASES_OUT)/asap7_cells.v $(GD
 	! $(PYTHON) scripts/compliance_table.py --stage synthesis=tests/cases/compliance_bad.v \
 	    --work $(COMPLIANCE_OUT)/cases --out $(COMPLIANCE_OUT)/cases/banned.rst > $(COMPLIANCE_OUT)/cases/banned.log
 	grep -q "FAIL: synthesis: 4 banned instances" $(COMPLIANCE_OUT)/cases/banned.log
+	! $(PYTHON) scripts/compliance_table.py --stage synthesis=tests/cases/compliance_good.v \
+	    --stage placement=tests/cases/compliance_gate_slvt.v --work $(COMPLIANCE_OUT)/cases \
+	    --out $(COMPLIANCE_OUT)/cases/gate_slvt.rst > $(COMPLIANCE_OUT)/cases/gate_slvt.log
+	grep -q "^placement .* gates 2 (1 fine)  banned 1  fail" $(COMPLIANCE_OUT)/cases/gate_slvt.log
 	$(PYTHON) scripts/compliance_table.py --stage synthesis=tests/cases/compliance_good.v \
 	    --optional eco=tests/cases/missing_eco.odb --work $(COMPLIANCE_OUT)/cases --out $(COMPLIANCE_OUT)/cases/good.rst
 	! $(PYTHON) scripts/check_compliance.py tests/cases/compliance_spare_banned.v > $(COMPLIANCE_OUT)/cases/spare_banned.log
@@ -532,7 +590,7 @@ SCAN_SIM_ARGUMENTS   = --chains "$(SCAN_CHAINS)" --models $(SCAN_SIM_OUT)/asap7_
                        --simulator "$(SIM_COMMAND)" --config flow/config.mk \
                        $(if $(CHECK_USED_SPARES),--used-spares $(CHECK_USED_SPARES))
 RESET_SIM_ARGUMENTS  = --outputs $(CONTROL_OUTPUTS) --models $(RESET_SIM_OUT)/asap7_cells.v $(MACRO_MODELS) \
-                       --simulator "$(SIM_COMMAND)"
+                       --simulator "$(SIM_COMMAND)" --rtl $(RTL_FILES)
 
 # Synthesis runs again for its inner stages, which guide the proof; the same
 # inputs give the same netlist. Only a proof passes: a difference, no answer
@@ -564,12 +622,16 @@ build/%/asap7_cells.v: $(wildcard $(KIT)/verilog/stdcell/asap7sc7p5t_*.v)
 
 # The final netlist holds the hold buffers on the shift paths, and the bad
 # case is cut from it. Every netlist runs, whatever the first one gives.
+# The second bad case ties a unit gate's test enable low, so that its flops
+# take no shift clock: the gates must pass the clock while scan_en is high.
 scan-sim: tools-sim $(SCAN_SIM_OUT)/asap7_cells.v
-	mkdir -p $(SCAN_SIM_OUT)/$(CHECK_NAME)/swapped_inputs
-	$(PYTHON) scripts/gate_netlist.py $(CHECK_RESULTS)/6_final.v --edits tests/cases/scan_swapped_inputs.edit \
-	    --out $(SCAN_SIM_OUT)/$(CHECK_NAME)/swapped_inputs/$(DESIGN).v
-	$(PYTHON) scripts/scan_sim.py $(SCAN_SIM_OUT)/$(CHECK_NAME)/swapped_inputs/$(DESIGN).v \
-	    --out $(SCAN_SIM_OUT)/$(CHECK_NAME)/swapped_inputs $(SCAN_SIM_ARGUMENTS) --expect fail
+	for case in swapped_inputs gate_test_enable; do \
+	    mkdir -p $(SCAN_SIM_OUT)/$(CHECK_NAME)/$$case; \
+	    $(PYTHON) scripts/gate_netlist.py $(CHECK_RESULTS)/6_final.v --edits tests/cases/scan_$$case.edit \
+	        --out $(SCAN_SIM_OUT)/$(CHECK_NAME)/$$case/$(DESIGN).v || exit 1; \
+	    $(PYTHON) scripts/scan_sim.py $(SCAN_SIM_OUT)/$(CHECK_NAME)/$$case/$(DESIGN).v \
+	        --out $(SCAN_SIM_OUT)/$(CHECK_NAME)/$$case $(SCAN_SIM_ARGUMENTS) --expect fail || exit 1; \
+	done
 	status=0; \
 	for pair in $(SCAN_NETLISTS); do \
 	    $(PYTHON) scripts/scan_sim.py $${pair#*=} --out $(SCAN_SIM_OUT)/$(CHECK_NAME)/$${pair%%=*} \
@@ -588,6 +650,40 @@ reset-sim: tools-sim $(RESET_SIM_OUT)/asap7_cells.v
 	    $(PYTHON) scripts/reset_sim.py $${pair#*=} --out $(RESET_SIM_OUT)/$(CHECK_NAME)/$${pair%%=*} \
 	        $(RESET_SIM_ARGUMENTS) || status=1; \
 	done; exit $$status
+
+# ---------------------------------------------------------------------------
+# Clock gate duty on the workload
+# ---------------------------------------------------------------------------
+
+.PHONY: gate-duty
+
+# The top-level bench, unchanged, with a monitor bound to every clock gate.
+# The kit models its clock gate under the RVT name only, so the LVT gate runs
+# on a renamed copy. The flops behind each gate are counted from the
+# synthesized netlist where it exists.
+GATE_DUTY_OUT   := build/gate_duty
+GATE_DUTY_CELLS := $(GATE_DUTY_OUT)/asap7sc7p5t_SEQ_LVT.v
+GATE_DUTY_BENCH := tb/epd_tb_ring_check.sv tb/epd_tb_stream_check.sv tb/benxi_epd_tb.sv tb/epd_gate_duty.sv
+
+$(GATE_DUTY_CELLS): $(KIT)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+	mkdir -p $(@D)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $< > $@
+
+$(GATE_DUTY_OUT)/obj/bench: $(GATE_DUTY_CELLS) $(MACRO_MODELS) $(RTL_FILES) $(GATE_DUTY_BENCH)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	    -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -j $(THREADS) \
+	    --Mdir $(GATE_DUTY_OUT)/obj --top-module benxi_epd_tb -o bench -Itb -Irtl \
+	    $(GATE_DUTY_CELLS) $(MACRO_MODELS) $(RTL_FILES) $(GATE_DUTY_BENCH) > $(GATE_DUTY_OUT)/build.log 2>&1 \
+	    || (tail -20 $(GATE_DUTY_OUT)/build.log; exit 1)
+
+gate-duty: $(GATE_DUTY_OUT)/obj/bench
+	rm -f $(GATE_DUTY_OUT)/gate_duty.txt
+	$(GATE_DUTY_OUT)/obj/bench +verilator+seed+1 +test=workload +period_ns=0.943 \
+	    +gate_duty=$(GATE_DUTY_OUT)/gate_duty.txt > $(GATE_DUTY_OUT)/workload.log 2>&1 \
+	    || (tail -20 $(GATE_DUTY_OUT)/workload.log; exit 1)
+	grep -E "^(SUMMARY|FIGURE workload)" $(GATE_DUTY_OUT)/workload.log
+	$(PYTHON) scripts/gate_duty.py $(GATE_DUTY_OUT)/gate_duty.txt --log $(GATE_DUTY_OUT)/workload.log \
+	    $(if $(wildcard $(NETLIST)),--netlist $(NETLIST)) --out $(GATE_DUTY_OUT)/duty.tsv
 
 # ---------------------------------------------------------------------------
 # Mutant proofs
