@@ -900,8 +900,9 @@ def check_spare_reach(report, spares):
 
 
 def ungated_leaf_nets(design, spares, clock):
-    """Nets that clock function flops and reach the clock port through buffers and inverters alone,
-    and the count of such nets that pass a clock gate."""
+    """Nets that clock function flops or clock gates and reach the clock port through buffers and
+    inverters alone, and the count of such nets that pass a clock gate. A fix can take a clock from
+    the net ahead of a fine gate as well as from one that clocks flops."""
     roots = {}
 
     def root(net):
@@ -935,7 +936,7 @@ def ungated_leaf_nets(design, spares, clock):
     for net, members in design.nets.items():
         flops = [instance for instance, pin in members if pin == "CLK" and instance != "PIN"
                  and instance not in spares.cells and design.components[instance]["place"]
-                 and design.components[instance]["master"].startswith(("DFF", "SDF"))]
+                 and design.components[instance]["master"].startswith(("DFF", "SDF", "ICG"))]
         if not flops:
             continue
         kind = root(net)
@@ -956,7 +957,7 @@ def check_spare_leaf_reach(report, spares, clock, judged):
     limit = spares.spare["reach"]
     leaves, gated = ungated_leaf_nets(design, spares, clock)
     if not leaves:
-        report.item("spare leaf reach", False, f"no ungated leaf net of {clock} clocks a flop")
+        report.item("spare leaf reach", False, f"no ungated leaf net of {clock} clocks a flop or a gate")
         return
     names = list(leaves)
     points = numpy.concatenate([leaves[name] for name in names])

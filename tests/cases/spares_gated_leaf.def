@@ -1,8 +1,9 @@
 # ---------------------------------------------------------------------------
 # spares_gated_leaf.def  A spare module whose only near leaf net is gated
 # ---------------------------------------------------------------------------
-# spares_good.def with the leaf net beside module 001 driven by a clock gate,
-# so that the nearest ungated leaf net lies 36.7 um away, beyond the 12 um reach.
+# spares_good.def with the leaf net beside module 001 driven by a clock gate
+# that sits by the clock buffer, so that the nearest ungated leaf net lies
+# 36.7 um away, beyond the 12 um reach.
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
@@ -116,7 +117,7 @@ COMPONENTS 22 ;
     - chain_flop SDFHx1_ASAP7_75t_L + PLACED ( 6480 4320 ) N ;
     - u_llr.beat_gate NAND2x1_ASAP7_75t_L + PLACED ( 39420 7020 ) N ;
     - u_llr.beat_inv INVx2_ASAP7_75t_L + PLACED ( 41040 9180 ) N ;
-    - u_llr.u_gate_beat.u_cell ICGx1_ASAP7_75t_L + PLACED ( 41580 9180 ) N ;
+    - u_llr.u_gate_beat.u_cell ICGx1_ASAP7_75t_L + PLACED ( 5562 2700 ) N ;
     - u_llr.beat_flop DFFHQNx1_ASAP7_75t_L + PLACED ( 39420 9720 ) N ;
     - spare_000_sdfhx1_0 SDFHx1_ASAP7_75t_L + FIXED ( 7560 2700 ) N ;
     - spare_000_nand2x1_0 NAND2x1_ASAP7_75t_L + FIXED ( 7560 2970 ) FS ;
