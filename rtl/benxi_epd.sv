@@ -620,6 +620,7 @@ module benxi_epd
   epd_llr u_llr (
     .clk                (clk),
     .reset              (reset),
+    .scan_en            (scan_en),
     .reserve_valid      (reserve_valid),
     .reserve_ready      (reserve_ready),
     .reserve_slot       (reserve_slot),

@@ -7,6 +7,7 @@ module epd_llr
 (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
 
   input  logic        reserve_valid,
   output logic        reserve_ready,
@@ -200,11 +201,36 @@ module epd_llr
 
   assign reserve_ready = ~reserved_count[5] & ~reset;
 
-  always_ff @(posedge clk) begin
-    if (reserve_valid) begin
-      entry_tag[reserve_pointer]    <= reserve_tag;
-      slot_entry[reserve_slot]      <= reserve_pointer;
-      slot_modulation[reserve_slot] <= reserve_modulation;
+  // Entry tags, one gate each
+  logic [LLR_ENTRIES-1:0] entry_clk;
+
+  for (genvar entry = 0; entry < LLR_ENTRIES; entry++) begin : g_entry
+    epd_clock_gate u_gate_entry (
+      .clk         (clk),
+      .enable      (reserve_valid & (reserve_pointer == 5'(entry))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[entry])
+    );
+
+    always_ff @(posedge entry_clk[entry]) begin
+      entry_tag[entry] <= reserve_tag;
+    end
+  end
+
+  // Slot entry and modulation, one gate each slot
+  logic [SLOTS-1:0] slot_clk;
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+    epd_clock_gate u_gate_slot (
+      .clk         (clk),
+      .enable      (reserve_valid & (reserve_slot == 3'(slot))),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk[slot])
+    );
+
+    always_ff @(posedge slot_clk[slot]) begin
+      slot_entry[slot]      <= reserve_pointer;
+      slot_modulation[slot] <= reserve_modulation;
     end
   end
 
@@ -302,11 +328,22 @@ module epd_llr
     end else begin
       read_pending <= layer_start;
     end
-    if (layer_start) begin
-      read_slot       <= head_slot;
-      read_layer      <= head_layer;
-      read_modulation <= head_modulation[2*head_layer +: 2];
-    end
+  end
+
+  // Read context
+  logic read_clk;
+
+  epd_clock_gate u_gate_read (
+    .clk         (clk),
+    .enable      (layer_start),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_slot       <= head_slot;
+    read_layer      <= head_layer;
+    read_modulation <= head_modulation[2*head_layer +: 2];
   end
 
   // Capture stage, held for the four issue cycles of the layer
@@ -319,19 +356,25 @@ module epd_llr
   logic [2:0]         capture_slot;
   logic [2:0]         capture_layer;
   logic [1:0]         capture_modulation;
+  logic               capture_clk;
 
-  always_ff @(posedge clk) begin
-    if (read_pending) begin
-      capture_t_re       <= cavity_t_re;
-      capture_t_im       <= cavity_t_im;
-      capture_near_re    <= nearest_level(read_modulation, cavity_t_re);
-      capture_near_im    <= nearest_level(read_modulation, cavity_t_im);
-      capture_g          <= cav_var_rdata[23:0];
-      capture_flag       <= cav_var_rdata[44];
-      capture_slot       <= read_slot;
-      capture_layer      <= read_layer;
-      capture_modulation <= read_modulation;
-    end
+  epd_clock_gate u_gate_capture (
+    .clk         (clk),
+    .enable      (read_pending),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    capture_t_re       <= cavity_t_re;
+    capture_t_im       <= cavity_t_im;
+    capture_near_re    <= nearest_level(read_modulation, cavity_t_re);
+    capture_near_im    <= nearest_level(read_modulation, cavity_t_im);
+    capture_g          <= cav_var_rdata[23:0];
+    capture_flag       <= cav_var_rdata[44];
+    capture_slot       <= read_slot;
+    capture_layer      <= read_layer;
+    capture_modulation <= read_modulation;
   end
 
   // ---------------------------------------------------------------------------
@@ -470,15 +513,21 @@ module epd_llr
   logic [2:0]  back_slot;
   logic [2:0]  back_layer;
   logic [1:0]  back_modulation;
+  logic        back_clk;
 
-  always_ff @(posedge clk) begin
-    if (issue_active & (issue_step == 2'd3)) begin
-      back_g          <= capture_g;
-      back_flag       <= capture_flag;
-      back_slot       <= capture_slot;
-      back_layer      <= capture_layer;
-      back_modulation <= capture_modulation;
-    end
+  epd_clock_gate u_gate_back (
+    .clk         (clk),
+    .enable      (issue_active & (issue_step == 2'd3)),
+    .test_enable (scan_en),
+    .gated_clk   (back_clk)
+  );
+
+  always_ff @(posedge back_clk) begin
+    back_g          <= capture_g;
+    back_flag       <= capture_flag;
+    back_slot       <= capture_slot;
+    back_layer      <= capture_layer;
+    back_modulation <= capture_modulation;
   end
 
   // The nearest level has the smallest distance, so every difference is at
@@ -487,15 +536,21 @@ module epd_llr
   logic [21:0] nearest_im;
   logic [21:0] gap_re;
   logic [21:0] gap_im;
+  logic        nearest_clk;
 
   assign gap_re = distance_re - nearest_re;
   assign gap_im = distance_im - nearest_im;
 
-  always_ff @(posedge clk) begin
-    if (distance_valid & (distance_step == 2'd0)) begin
-      nearest_re <= distance_re;
-      nearest_im <= distance_im;
-    end
+  epd_clock_gate u_gate_nearest (
+    .clk         (clk),
+    .enable      (distance_valid & (distance_step == 2'd0)),
+    .test_enable (scan_en),
+    .gated_clk   (nearest_clk)
+  );
+
+  always_ff @(posedge nearest_clk) begin
+    nearest_re <= distance_re;
+    nearest_im <= distance_im;
   end
 
   // A difference of 2^18 or more saturates the LLR unless g is below 2^9, and
@@ -606,20 +661,42 @@ module epd_llr
   logic [4:0] write_entry;
   logic       write_last;
 
-  always_ff @(posedge clk) begin
-    if (product_valid) begin
-      case (product_position)
-        2'd0:    beat_pair[0] <= {product_llr_im, product_llr_re};
-        2'd1:    beat_pair[1] <= {product_llr_im, product_llr_re};
-        default: beat_pair[2] <= {product_llr_im, product_llr_re};
-      endcase
+  // Beat pairs, one gate each position
+  logic [2:0] pair_write;
+  logic [2:0] pair_clk;
+
+  assign pair_write[0] = product_valid & (product_position == 2'd0);
+  assign pair_write[1] = product_valid & (product_position == 2'd1);
+  assign pair_write[2] = product_valid & product_position[1];
+
+  for (genvar position = 0; position < 3; position++) begin : g_pair
+    epd_clock_gate u_gate_pair (
+      .clk         (clk),
+      .enable      (pair_write[position]),
+      .test_enable (scan_en),
+      .gated_clk   (pair_clk[position])
+    );
+
+    always_ff @(posedge pair_clk[position]) begin
+      beat_pair[position] <= {product_llr_im, product_llr_re};
     end
-    if (difference_valid & (difference_position == 2'd2)) begin
-      beat_flag       <= back_flag;
-      beat_slot       <= back_slot;
-      beat_layer      <= back_layer;
-      beat_modulation <= back_modulation;
-    end
+  end
+
+  // Beat context
+  logic beat_clk;
+
+  epd_clock_gate u_gate_beat (
+    .clk         (clk),
+    .enable      (difference_valid & (difference_position == 2'd2)),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    beat_flag       <= back_flag;
+    beat_slot       <= back_slot;
+    beat_layer      <= back_layer;
+    beat_modulation <= back_modulation;
   end
 
   // Clip marker, the clamp selects ORed over the layer's three product

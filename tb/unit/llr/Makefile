@@ -5,6 +5,9 @@
 ROOT      := $(abspath ../../..)
 BUILD     := $(ROOT)/build/unit/llr
 CASES     := $(ROOT)/tests/cases
+CELLS     := $(BUILD)/cells/asap7sc7p5t_SEQ_LVT.v
+KIT_SEQ   := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+KIT_LIB   := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 PYTHON    := python3
 VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --assert \
              --x-assign unique --x-initial unique -j 4
@@ -15,7 +18,7 @@ LLR_COUNT   ?= 4000
 
 EDGES    := $(CASES)/llr_format_edges.hex
 
-LLR_RTL  := $(ROOT)/rtl/epd_pkg.sv $(ROOT)/rtl/epd_sync.sv $(ROOT)/rtl/epd_llr.sv
+LLR_RTL  := $(ROOT)/rtl/epd_pkg.sv $(ROOT)/rtl/epd_sync.sv $(ROOT)/rtl/epd_clock_gate.sv $(ROOT)/rtl/epd_llr.sv
 RING_RTL := $(ROOT)/rtl/epd_pkg.sv $(ROOT)/rtl/epd_sync.sv $(ROOT)/rtl/epd_ring_node.sv
 CFG_RTL  := $(ROOT)/rtl/epd_sync.sv $(ROOT)/rtl/epd_cfg_sync.sv
 
@@ -24,12 +27,22 @@ CFG_RTL  := $(ROOT)/rtl/epd_sync.sv $(ROOT)/rtl/epd_cfg_sync.sv
 all: regress
 
 # ---------------------------------------------------------------------------
+# Clock gate model
+# ---------------------------------------------------------------------------
+
+# The kit models its sequential cells under RVT names only, so the LVT clock
+# gate is simulated with a renamed run-time copy.
+$(CELLS): $(KIT_SEQ)
+	mkdir -p $(dir $@)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $< > $@
+
+# ---------------------------------------------------------------------------
 # Builds and vectors
 # ---------------------------------------------------------------------------
 
 build: $(BUILD)/llr/llr_tb $(BUILD)/ring/ring_tb $(BUILD)/cfg/cfg_tb
 
-$(BUILD)/llr/llr_tb: $(LLR_RTL) epd_llr_tb.sv
+$(BUILD)/llr/llr_tb: $(LLR_RTL) $(CELLS) epd_llr_tb.sv
 	mkdir -p $(BUILD)
 	$(VERILATOR) --top-module epd_llr_tb -Mdir $(BUILD)/llr -o llr_tb $^ > $(BUILD)/llr_build.log 2>&1 \
 	  || (tail -20 $(BUILD)/llr_build.log; exit 1)
@@ -127,16 +140,17 @@ selftest: build
 # Lint and cell counts
 # ---------------------------------------------------------------------------
 
-lint:
-	verilator --lint-only -Wall -Wno-fatal --top-module epd_llr $(LLR_RTL)
+lint: $(CELLS)
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-SPECIFYIGN -Wno-fatal --top-module epd_llr $(LLR_RTL) $(CELLS)
 	verilator --lint-only -Wall -Wno-fatal --top-module epd_ring_node $(RING_RTL)
 	verilator --lint-only -Wall -Wno-fatal --top-module epd_cfg_sync $(CFG_RTL)
 
 cells-count:
 	mkdir -p $(BUILD)/yosys
 	for unit in epd_llr epd_ring_node epd_cfg_sync; do \
-	  yosys -q -l $(BUILD)/yosys/$$unit.log -p "read_slang --top $$unit $(ROOT)/rtl/epd_pkg.sv \
-	    $(ROOT)/rtl/epd_sync.sv $(ROOT)/rtl/$$unit.sv; synth -top $$unit; stat" > /dev/null; \
+	  yosys -q -l $(BUILD)/yosys/$$unit.log -p "read_liberty -lib $(KIT_LIB)/asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib; \
+	    read_slang --top $$unit $(ROOT)/rtl/epd_pkg.sv $(ROOT)/rtl/epd_sync.sv $(ROOT)/rtl/epd_clock_gate.sv \
+	    $(ROOT)/rtl/$$unit.sv; synth -top $$unit; stat" > /dev/null; \
 	  grep -E '^ +[0-9]+ +cells$$' $(BUILD)/yosys/$$unit.log | tail -1 | sed "s/^/$$unit /"; \
 	done
 

@@ -43,6 +43,7 @@ module epd_llr_tb;
   logic clk = 1'b0;
   logic rst_n = 1'b0;
   logic reset;
+  logic scan_en = 1'b0;
   longint cycle = 0;
 
   always #(PERIOD_NS / 2.0) clk = ~clk;
