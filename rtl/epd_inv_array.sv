@@ -367,18 +367,31 @@ module epd_inv_array
   end
 
   // One response register for each lane keeps the fan-out out of the lanes.
+  logic [LANES-1:0] response_write;
+  logic [LANES-1:0] response_clk;
+
   always_ff @(posedge clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (reset) begin
-        response_valid[lane] <= 1'b0;
-      end else begin
-        response_valid[lane] <= a_rsp_valid && a_rsp_tag[2:0] == 3'(lane);
-      end
-      if (a_rsp_valid && a_rsp_tag[2:0] == 3'(lane)) begin
-        response_kind[lane] <= a_rsp_tag[3];
-        response_r[lane]    <= a_rsp_r;
-        response_n[lane]    <= a_rsp_n;
-      end
+    if (reset) begin
+      response_valid <= '0;
+    end else begin
+      response_valid <= response_write;
+    end
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_response
+    assign response_write[lane] = a_rsp_valid && a_rsp_tag[2:0] == 3'(lane);
+
+    epd_clock_gate u_gate_response (
+      .clk         (clk),
+      .enable      (response_write[lane]),
+      .test_enable (scan_en),
+      .gated_clk   (response_clk[lane])
+    );
+
+    always_ff @(posedge response_clk[lane]) begin
+      response_kind[lane] <= a_rsp_tag[3];
+      response_r[lane]    <= a_rsp_r;
+      response_n[lane]    <= a_rsp_n;
     end
   end
 
@@ -509,27 +522,35 @@ module epd_inv_array
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (emit_move) begin
-      res_parity     <= emit_parity;
-      res_slot       <= emit_slot;
-      res_layer      <= emit_layer;
-      res_iter       <= emit_iter;
-      res_p          <= emit_p;
-      res_mu_re      <= emit_mu_re;
-      res_mu_im      <= emit_mu_im;
-      res_lp         <= prior_lp;
-      res_gp_re      <= prior_gp[17:0];
-      res_gp_im      <= prior_gp[35:18];
-      res_gd         <= emit_gd;
-      res_lp1        <= emit_lp1;
-      res_r0         <= emit_r0;
-      res_n0s        <= emit_n0s;
-      res_r0l        <= emit_r0l;
-      res_modulation <= emit_modulation;
-      res_beta       <= emit_beta;
-      res_flag       <= emit_pclamp | prior_flag;
-    end
+  // Result registers
+  logic result_clk;
+
+  epd_clock_gate u_gate_result (
+    .clk         (clk),
+    .enable      (emit_move),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    res_parity     <= emit_parity;
+    res_slot       <= emit_slot;
+    res_layer      <= emit_layer;
+    res_iter       <= emit_iter;
+    res_p          <= emit_p;
+    res_mu_re      <= emit_mu_re;
+    res_mu_im      <= emit_mu_im;
+    res_lp         <= prior_lp;
+    res_gp_re      <= prior_gp[17:0];
+    res_gp_im      <= prior_gp[35:18];
+    res_gd         <= emit_gd;
+    res_lp1        <= emit_lp1;
+    res_r0         <= emit_r0;
+    res_n0s        <= emit_n0s;
+    res_r0l        <= emit_r0l;
+    res_modulation <= emit_modulation;
+    res_beta       <= emit_beta;
+    res_flag       <= emit_pclamp | prior_flag;
   end
 
   // -------------------------------------------------------------------------
