@@ -463,33 +463,63 @@ module epd_inv_array
     end
   end
 
+  // A stage that waits never starts, so the capture needs no emit_start
+  // term.
+  logic emit_prior_capture;
+  logic emit_clk;
+  logic prior_clk;
+
+  assign emit_prior_capture = emit_valid && emit_prior_fresh && !emit_move;
+
   always_ff @(posedge clk) begin
     if (emit_start) begin
-      emit_prior_needed <= head_iter != 2'd1;
-      emit_prior_fresh  <= head_iter != 2'd1;
-      emit_prior_held   <= 1'b0;
-      emit_parity       <= lane_result_parity[head_lane];
-      emit_slot         <= head_slot;
-      emit_layer        <= head_emitted[2:0];
-      emit_iter         <= head_iter;
-      emit_p            <= lane_result_p[head_lane];
-      emit_mu_re        <= lane_result_mu_re[head_lane];
-      emit_mu_im        <= lane_result_mu_im[head_lane];
-      emit_gd           <= lane_result_gd[head_lane];
-      emit_lp1          <= lane_result_lp1[head_lane];
-      emit_r0           <= lane_result_r0[head_lane];
-      emit_n0s          <= lane_result_n0s[head_lane];
-      emit_r0l          <= lane_result_r0l[head_lane];
-      emit_modulation   <= lane_result_modulation[head_lane][2 * head_emitted[2:0] +: 2];
-      emit_beta         <= lane_result_beta[head_lane];
-      emit_pclamp       <= lane_result_pclamp[head_lane];
-    end else if (emit_valid && emit_prior_fresh && !emit_move) begin
+      emit_prior_fresh <= head_iter != 2'd1;
+      emit_prior_held  <= 1'b0;
+    end else if (emit_prior_capture) begin
       emit_prior_fresh <= 1'b0;
       emit_prior_held  <= 1'b1;
-      emit_prior_lp    <= prior_prec_rdata[17:0];
-      emit_prior_flag  <= prior_prec_rdata[18];
-      emit_prior_gp    <= prior_mean_rdata[35:0];
     end
+  end
+
+  // Stage values
+  epd_clock_gate u_gate_emit (
+    .clk         (clk),
+    .enable      (emit_start),
+    .test_enable (scan_en),
+    .gated_clk   (emit_clk)
+  );
+
+  always_ff @(posedge emit_clk) begin
+    emit_prior_needed <= head_iter != 2'd1;
+    emit_parity       <= lane_result_parity[head_lane];
+    emit_slot         <= head_slot;
+    emit_layer        <= head_emitted[2:0];
+    emit_iter         <= head_iter;
+    emit_p            <= lane_result_p[head_lane];
+    emit_mu_re        <= lane_result_mu_re[head_lane];
+    emit_mu_im        <= lane_result_mu_im[head_lane];
+    emit_gd           <= lane_result_gd[head_lane];
+    emit_lp1          <= lane_result_lp1[head_lane];
+    emit_r0           <= lane_result_r0[head_lane];
+    emit_n0s          <= lane_result_n0s[head_lane];
+    emit_r0l          <= lane_result_r0l[head_lane];
+    emit_modulation   <= lane_result_modulation[head_lane][2 * head_emitted[2:0] +: 2];
+    emit_beta         <= lane_result_beta[head_lane];
+    emit_pclamp       <= lane_result_pclamp[head_lane];
+  end
+
+  // Prior words held while the output register is full
+  epd_clock_gate u_gate_prior (
+    .clk         (clk),
+    .enable      (emit_prior_capture),
+    .test_enable (scan_en),
+    .gated_clk   (prior_clk)
+  );
+
+  always_ff @(posedge prior_clk) begin
+    emit_prior_lp   <= prior_prec_rdata[17:0];
+    emit_prior_flag <= prior_prec_rdata[18];
+    emit_prior_gp   <= prior_mean_rdata[35:0];
   end
 
   logic [17:0] prior_lp;
