@@ -367,18 +367,31 @@ module epd_inv_array
   end
 
   // One response register for each lane keeps the fan-out out of the lanes.
+  logic [LANES-1:0] response_write;
+  logic [LANES-1:0] response_clk;
+
   always_ff @(posedge clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (reset) begin
-        response_valid[lane] <= 1'b0;
-      end else begin
-        response_valid[lane] <= a_rsp_valid && a_rsp_tag[2:0] == 3'(lane);
-      end
-      if (a_rsp_valid && a_rsp_tag[2:0] == 3'(lane)) begin
-        response_kind[lane] <= a_rsp_tag[3];
-        response_r[lane]    <= a_rsp_r;
-        response_n[lane]    <= a_rsp_n;
-      end
+    if (reset) begin
+      response_valid <= '0;
+    end else begin
+      response_valid <= response_write;
+    end
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_response
+    assign response_write[lane] = a_rsp_valid && a_rsp_tag[2:0] == 3'(lane);
+
+    epd_clock_gate u_gate_response (
+      .clk         (clk),
+      .enable      (response_write[lane]),
+      .test_enable (scan_en),
+      .gated_clk   (response_clk[lane])
+    );
+
+    always_ff @(posedge response_clk[lane]) begin
+      response_kind[lane] <= a_rsp_tag[3];
+      response_r[lane]    <= a_rsp_r;
+      response_n[lane]    <= a_rsp_n;
     end
   end
 
@@ -450,33 +463,63 @@ module epd_inv_array
     end
   end
 
+  // A stage that waits never starts, so the capture needs no emit_start
+  // term.
+  logic emit_prior_capture;
+  logic emit_clk;
+  logic prior_clk;
+
+  assign emit_prior_capture = emit_valid && emit_prior_fresh && !emit_move;
+
   always_ff @(posedge clk) begin
     if (emit_start) begin
-      emit_prior_needed <= head_iter != 2'd1;
-      emit_prior_fresh  <= head_iter != 2'd1;
-      emit_prior_held   <= 1'b0;
-      emit_parity       <= lane_result_parity[head_lane];
-      emit_slot         <= head_slot;
-      emit_layer        <= head_emitted[2:0];
-      emit_iter         <= head_iter;
-      emit_p            <= lane_result_p[head_lane];
-      emit_mu_re        <= lane_result_mu_re[head_lane];
-      emit_mu_im        <= lane_result_mu_im[head_lane];
-      emit_gd           <= lane_result_gd[head_lane];
-      emit_lp1          <= lane_result_lp1[head_lane];
-      emit_r0           <= lane_result_r0[head_lane];
-      emit_n0s          <= lane_result_n0s[head_lane];
-      emit_r0l          <= lane_result_r0l[head_lane];
-      emit_modulation   <= lane_result_modulation[head_lane][2 * head_emitted[2:0] +: 2];
-      emit_beta         <= lane_result_beta[head_lane];
-      emit_pclamp       <= lane_result_pclamp[head_lane];
-    end else if (emit_valid && emit_prior_fresh && !emit_move) begin
+      emit_prior_fresh <= head_iter != 2'd1;
+      emit_prior_held  <= 1'b0;
+    end else if (emit_prior_capture) begin
       emit_prior_fresh <= 1'b0;
       emit_prior_held  <= 1'b1;
-      emit_prior_lp    <= prior_prec_rdata[17:0];
-      emit_prior_flag  <= prior_prec_rdata[18];
-      emit_prior_gp    <= prior_mean_rdata[35:0];
     end
+  end
+
+  // Stage values
+  epd_clock_gate u_gate_emit (
+    .clk         (clk),
+    .enable      (emit_start),
+    .test_enable (scan_en),
+    .gated_clk   (emit_clk)
+  );
+
+  always_ff @(posedge emit_clk) begin
+    emit_prior_needed <= head_iter != 2'd1;
+    emit_parity       <= lane_result_parity[head_lane];
+    emit_slot         <= head_slot;
+    emit_layer        <= head_emitted[2:0];
+    emit_iter         <= head_iter;
+    emit_p            <= lane_result_p[head_lane];
+    emit_mu_re        <= lane_result_mu_re[head_lane];
+    emit_mu_im        <= lane_result_mu_im[head_lane];
+    emit_gd           <= lane_result_gd[head_lane];
+    emit_lp1          <= lane_result_lp1[head_lane];
+    emit_r0           <= lane_result_r0[head_lane];
+    emit_n0s          <= lane_result_n0s[head_lane];
+    emit_r0l          <= lane_result_r0l[head_lane];
+    emit_modulation   <= lane_result_modulation[head_lane][2 * head_emitted[2:0] +: 2];
+    emit_beta         <= lane_result_beta[head_lane];
+    emit_pclamp       <= lane_result_pclamp[head_lane];
+  end
+
+  // Prior words held while the output register is full
+  epd_clock_gate u_gate_prior (
+    .clk         (clk),
+    .enable      (emit_prior_capture),
+    .test_enable (scan_en),
+    .gated_clk   (prior_clk)
+  );
+
+  always_ff @(posedge prior_clk) begin
+    emit_prior_lp   <= prior_prec_rdata[17:0];
+    emit_prior_flag <= prior_prec_rdata[18];
+    emit_prior_gp   <= prior_mean_rdata[35:0];
   end
 
   logic [17:0] prior_lp;
@@ -509,27 +552,35 @@ module epd_inv_array
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (emit_move) begin
-      res_parity     <= emit_parity;
-      res_slot       <= emit_slot;
-      res_layer      <= emit_layer;
-      res_iter       <= emit_iter;
-      res_p          <= emit_p;
-      res_mu_re      <= emit_mu_re;
-      res_mu_im      <= emit_mu_im;
-      res_lp         <= prior_lp;
-      res_gp_re      <= prior_gp[17:0];
-      res_gp_im      <= prior_gp[35:18];
-      res_gd         <= emit_gd;
-      res_lp1        <= emit_lp1;
-      res_r0         <= emit_r0;
-      res_n0s        <= emit_n0s;
-      res_r0l        <= emit_r0l;
-      res_modulation <= emit_modulation;
-      res_beta       <= emit_beta;
-      res_flag       <= emit_pclamp | prior_flag;
-    end
+  // Result registers
+  logic result_clk;
+
+  epd_clock_gate u_gate_result (
+    .clk         (clk),
+    .enable      (emit_move),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    res_parity     <= emit_parity;
+    res_slot       <= emit_slot;
+    res_layer      <= emit_layer;
+    res_iter       <= emit_iter;
+    res_p          <= emit_p;
+    res_mu_re      <= emit_mu_re;
+    res_mu_im      <= emit_mu_im;
+    res_lp         <= prior_lp;
+    res_gp_re      <= prior_gp[17:0];
+    res_gp_im      <= prior_gp[35:18];
+    res_gd         <= emit_gd;
+    res_lp1        <= emit_lp1;
+    res_r0         <= emit_r0;
+    res_n0s        <= emit_n0s;
+    res_r0l        <= emit_r0l;
+    res_modulation <= emit_modulation;
+    res_beta       <= emit_beta;
+    res_flag       <= emit_pclamp | prior_flag;
   end
 
   // -------------------------------------------------------------------------
