@@ -26,7 +26,7 @@ MACRO_NAMES := fakeram_256x64 fakeram7_128x64 fakeregfile_128x64 fakeregfile_64x
 CELL_LEFS   := $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
                $(foreach macro,$(MACRO_NAMES),$(KIT)/lef/$(macro).lef)
 
-.PHONY: spare-map all lib synth floorplan place early compliance check-floorplan power-sources ir-alignments drop-maps image check-clock signoff compliance-report check-bench test-checks ci clean tables hold-buffers compliance-placed
+.PHONY: power-table spare-map all lib synth floorplan place early compliance check-floorplan power-sources ir-alignments drop-maps image check-clock signoff compliance-report check-bench test-checks ci clean tables hold-buffers compliance-placed
 
 all: place
 
@@ -355,6 +355,17 @@ tables:
 	    --spare-list $(TABLE_SPARES) $(if $(TABLE_USED_SPARES),--used-spares $(TABLE_USED_SPARES)) \
 	    --run "$(TABLE_RUN)" --out doc/tables
 
+# Power of a sign-off run by unit and class, with the flops behind each clock
+# gate and the gates' duty from make gate-duty (generated, committed)
+POWER_INSTANCES ?= build/signoff/$(DESIGN)/power/instances.tsv
+POWER_NETLIST   ?= $(ECO_RESULTS)/6_final.v
+POWER_DUTY      ?= build/gate_duty/duty.tsv
+POWER_TABLE     ?= doc/tables/power_release_3_0.rst
+POWER_RUN       ?= the sign-off run of commit $(shell git rev-parse --short HEAD)
+power-table:
+	$(PYTHON) scripts/power_table.py $(POWER_INSTANCES) --netlist $(POWER_NETLIST) \
+	    $(if $(POWER_DUTY),--duty $(POWER_DUTY)) --run "$(POWER_RUN)" --out $(POWER_TABLE)
+
 # Hold buffers of the placed, tree and global-route databases by load class and chain
 HOLD_OUT    := build/hold_buffers
 HOLD_STAGES := 3_place 4_cts 5_1_grt
@@ -401,6 +412,12 @@ test-checks: test-handoff-checks tools-sim $(SPARE_CASES_OUT)/asap7_cells.v $(GD
 	$(MAKE) --no-print-directory -C tb/unit/llr edges selftest
 	mkdir -p $(CLOCK_CASES_OUT)
 	$(PYTHON) scripts/check_clock.py tests/cases/clock_sinks_good.txt
+	mkdir -p $(VECTOR_CASES_OUT)/../power
+	! $(PYTHON) scripts/power_table.py tests/cases/power_instances_bad.tsv --out $(VECTOR_CASES_OUT)/../power/bad.rst \
+	    2> $(VECTOR_CASES_OUT)/../power/bad.log
+	grep -q "power_instances_bad.tsv:4: unread line" $(VECTOR_CASES_OUT)/../power/bad.log
+	$(PYTHON) scripts/power_table.py tests/cases/power_instances_good.tsv --out $(VECTOR_CASES_OUT)/../power/good.rst \
+	    | grep -q "^power 3.50 mW, macros 1.20 mW, standard cells 2.30 mW$$"
 	! $(PYTHON) scripts/check_clock.py tests/cases/clock_sinks_bad.txt > $(CLOCK_CASES_OUT)/bad.log
 	grep -q "slow: insertion 357.8 ps over 350" $(CLOCK_CASES_OUT)/bad.log
 	grep -q "slow: skew 97.9 ps over 80" $(CLOCK_CASES_OUT)/bad.log
