@@ -388,11 +388,17 @@ module epd_inv_array
       .gated_clk   (response_clk[lane])
     );
 
+    logic [15:0] mantissa;
+    logic [4:0]  shift;
+
     always_ff @(posedge response_clk[lane]) begin
       response_kind[lane] <= a_rsp_tag[3];
-      response_r[lane]    <= a_rsp_r;
-      response_n[lane]    <= a_rsp_n;
+      mantissa            <= a_rsp_r;
+      shift               <= a_rsp_n;
     end
+
+    assign response_r[lane] = mantissa;
+    assign response_n[lane] = shift;
   end
 
   // -------------------------------------------------------------------------

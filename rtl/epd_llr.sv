@@ -212,9 +212,13 @@ module epd_llr
       .gated_clk   (entry_clk[entry])
     );
 
+    logic [15:0] tag;
+
     always_ff @(posedge entry_clk[entry]) begin
-      entry_tag[entry] <= reserve_tag;
+      tag <= reserve_tag;
     end
+
+    assign entry_tag[entry] = tag;
   end
 
   // Slot entry and modulation, one gate each slot
@@ -228,10 +232,16 @@ module epd_llr
       .gated_clk   (slot_clk[slot])
     );
 
+    logic [4:0]  pointer;
+    logic [15:0] modulation;
+
     always_ff @(posedge slot_clk[slot]) begin
-      slot_entry[slot]      <= reserve_pointer;
-      slot_modulation[slot] <= reserve_modulation;
+      pointer    <= reserve_pointer;
+      modulation <= reserve_modulation;
     end
+
+    assign slot_entry[slot]      = pointer;
+    assign slot_modulation[slot] = modulation;
   end
 
   always_ff @(posedge clk) begin
@@ -677,9 +687,13 @@ module epd_llr
       .gated_clk   (pair_clk[position])
     );
 
+    logic [15:0] pair;
+
     always_ff @(posedge pair_clk[position]) begin
-      beat_pair[position] <= {product_llr_im, product_llr_re};
+      pair <= {product_llr_im, product_llr_re};
     end
+
+    assign beat_pair[position] = pair;
   end
 
   // Beat context
