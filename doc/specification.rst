@@ -374,9 +374,11 @@ The modes are ``func`` (scan_en held at 0) and ``shift`` (scan_en held at 1).
 
 ``rst_n`` resets the clk domain and ``ring_rst_n`` the ring_clk domain. Both
 are asynchronous and active low, and each enters through a two-flop
-synchronizer (``epd_sync``). Every other register is a plain flip-flop that
-takes the synchronized reset synchronously. Every clock-gate enable is ORed
-with its domain's synchronized reset, so a reset reaches gated registers.
+synchronizer (``epd_sync``). Every other register is a plain flip-flop, and
+one with a reset takes the synchronized reset synchronously. A clock gate
+whose registers have a reset ORs the synchronized reset into its enable, so
+that the reset reaches them through the gate. A storage group without reset
+needs no such term (section 3.3).
 
 The stream handshake outputs ``gram_tready`` and ``llr_tvalid`` are the AND of
 a register and the inverted synchronized reset, so they fall in the same cycle
@@ -428,6 +430,359 @@ already accepted keep the configuration that they sampled.
 
 A reset of either domain during a configuration transfer leaves the clk domain
 with the old or the new configuration complete, never a mix.
+
+3.3 Clock gates
+---------------
+
+Every clock gate is an ``epd_clock_gate``, which holds the kit's latch-based
+clock-gate cell, and every gate sits in the clk domain. ring_clk has no gate.
+There are two kinds of gate. A unit gate, ``u_clock_gate``, clocks a whole
+lane or the whole cavity, moment or damping unit and is open while the unit
+is active. A fine gate, ``u_gate_<group>`` with the gated clock
+``<group>_clk``, clocks one group of at least 8 flops that are written
+together, and is open in exactly the cycles in which the group is written.
+Release 3.0 adds the fine gates. Behind a fine gate every register is written
+on each edge of the gated clock, so synthesis builds no hold multiplexer for
+it. Where a group takes data from several sources, the data multiplexer
+remains.
+
+The following rules hold for every gate:
+
+- Its clock input is the ungated ``clk`` of its module, never the output of
+  another gate, so gates are one level deep. The fine gates of a lane take
+  the lane's ``clk`` input, not the output of the lane's unit gate.
+- Its test enable is ``scan_en``, so every gate is open in the shift mode.
+- A fine gate's enable is exactly its group's write condition, with no
+  unit-activity term.
+- A gate whose registers have a reset ORs the synchronized ``reset`` into its
+  enable. The unit gates have this term. No fine group has a reset, so no
+  fine enable has it.
+- A fine gate's enable is a register or one level of decode from registers.
+  Where a write condition comes from a deeper condition, a new register forms
+  it one cycle ahead from the state that precedes it, so that no latency,
+  schedule or throughput changes. The write data is never delayed to suit
+  the enable. Six fine gates take a handshake through another unit
+  (section 3.10).
+
+The following table counts the gates and the flops behind them by unit. The
+flops are RTL bits. Synthesis of this RTL by ``make synth`` removes a few
+unused and constant bits and keeps 10,697 flops behind fine gates, 6,413
+behind unit gates, 1,839 on the ungated clk and 94 on ring_clk.
+
+======================  ==========  ============  ==========  ============  =======
+Unit                    Fine gates  Flops behind  Unit gates  Flops behind  Section
+                                    fine gates                unit gates
+======================  ==========  ============  ==========  ============  =======
+Lane, each of three     76          2,451         1           1,126         3.5
+Ingress                 10          1,204         0           0             3.6
+Scheduler               18          816           0           0             3.7
+LLR unit                48          897           0           0             3.8
+Inversion array         6           470           0           0             3.9
+Cavity                  0           0             1           1,167         3.4
+Moment                  0           0             1           1,257         3.4
+Damping                 0           0             1           626           3.4
+Total                   310         10,740        6           6,428
+======================  ==========  ============  ==========  ============  =======
+
+In the register tables of sections 3.5 to 3.9, Flops gives the flops behind
+one gate times the number of gates. Enable from gives the enable's source:
+``register`` for a register output, ``decode`` for one level of decode from
+registers, ``ahead`` for one level of decode that uses a register forming the
+condition a cycle ahead (listed with its unit), and ``handshake`` for the
+exceptions of section 3.10. Indices are e for an entry, r and c for the row
+and column of a T entry (e = r (r - 1) / 2 + c), p for a frame parity and s
+for a slot.
+
+3.4 Unit gates
+--------------
+
+The unit gates are those of release 2.1. Each of them clocks registers with
+a reset, so each enable holds ``reset``. The following table lists them.
+
+========  ============  =========  ==============================================  =====
+Unit      Gate          Flops      Enable                                          Reset
+========  ============  =========  ==============================================  =====
+Lane      u_clock_gate  1,126 x 3  reset | has_run_job | has_load_job | job_valid  yes
+Cavity    u_clock_gate  1,167      reset | active                                  yes
+Moment    u_clock_gate  1,257      reset | active                                  yes
+Damping   u_clock_gate  626        reset | active                                  yes
+========  ============  =========  ==============================================  =====
+
+The following table gives the term ``active`` of each of the three units.
+
+========  ================================================================================
+Unit      active
+========  ================================================================================
+Cavity    res_valid | front_valid | next_valid | back_running | product_valid |
+          handoff_pending | cav_we | cl_valid | c_rsp_valid | tag_free_valid |
+          (flight_count != 0) | (since_accept != 6) | (since_start != 6)
+Moment    cm_valid | (since_accept != 6) | sum_pending | queue_valid | (k_at != 0) |
+          post_we | md_valid
+Damping   md_valid | (step != 0) | prior_we | cd_valid
+========  ================================================================================
+
+Behind the lane gate stay the lane's job state, the program fetch and
+operation registers, the three pipeline stages, the prior staging entries,
+the load counters and all but one of the enable registers of section 3.5.
+Release 3.0 adds no fine gate to the cavity, moment and damping units, whose
+registers already sit behind their unit gates. The cycle stamps and wait flags that these three
+units keep on the ungated clk serve only the latency assertion of section 4.4,
+and synthesis removes them.
+
+3.5 Lane registers
+------------------
+
+Each lane has 76 fine gates over 2,451 of its 3,577 flops. The following
+table lists them. The gates of an indexed group sit in the generate blocks
+``g_r[e]``, ``g_t_row[r].g_t[c]``, ``g_b[e]``, ``g_d[e]`` and ``g_l[e]``.
+
+===================  ==============================  ========  ==============================================  =====  ===========
+Gate                 Registers                       Flops     Enable                                          Reset  Enable from
+===================  ==============================  ========  ==============================================  =====  ===========
+u_gate_load          load_parity_q, load_slot,       79        job_valid                                       no     handshake
+                     load_iter, load_n0,
+                     load_modulation, load_beta,
+                     load_lp1
+u_gate_run           run_parity, run_slot,           47        has_load_job & loads_complete & !running        no     ahead
+                     run_iter, run_modulation,
+                     run_beta, run_lp1
+u_gate_pivot         pivot_x, pivot_index,           29        gram_loaded_rows[0] & gram_loaded_words[0] |    no     ahead
+                     pivot_select                              s3_valid & s3_pivot
+u_gate_r             entry_mantissa, entry_shift of  21 x 8    recip_valid & !recip_valid_kind &               no     ahead
+                     reciprocal e                              pivot_select[e]
+u_gate_r0            run_r0, run_n0s                 21        recip_valid & recip_valid_kind                  no     decode
+u_gate_sp            sp_acc                          40        s2_sp_write                                     no     ahead
+u_gate_sm            sm_re_acc, sm_im_acc            80        s2_sm_write                                     no     ahead
+u_gate_gram_load     gram_loaded_row,                69        gram_pending                                    no     register
+                     gram_loaded_word,
+                     gram_loaded_data
+u_gate_mf_load       mf_loaded_odd, mf_loaded_data   65        mf_pending                                      no     register
+u_gate_t             entry_re, entry_im of T entry   36 x 28   s3_valid & s3_tb_write[e] |                     no     ahead
+                     e                                         gram_loaded_rows[r] & gram_loaded_words[c /
+                                                               2] | copy_write[c]
+u_gate_b             entry_re, entry_im of B entry   36 x 8    s3_valid & (s3_tb_write[28 + e] |               no     ahead
+                     e                                         s3_bb_write[e]) | mf_loaded_rows[e]
+u_gate_d             entry_d of D entry e            18 x 8    s3_valid & (s3_da_write[e] | s3_db_write[e]) |  no     ahead
+                                                               gram_loaded_rows[e] & gram_loaded_words[e / 2]
+u_gate_gd            entry_gd of GD entry e          18 x 8    gram_loaded_rows[e] & gram_loaded_words[e / 2]  no     ahead
+u_gate_l             entry_re, entry_im of L entry   36 x 7    s3_valid & (s3_la_write[e] | s3_lb_write[e])    no     decode
+                     e, 1 to 7
+u_gate_r0l           run_r0l                         17        s3_valid & (s3_r0l_a | s3_r0l_b)                no     decode
+===================  ==============================  ========  ==============================================  =====  ===========
+
+The load descriptor's enable ``job_valid`` is the array's dispatch strobe
+for the lane, which also opens the lane gate (section 3.10). ``recip_valid``
+and ``recip_valid_kind`` come from the lane's response registers in the array
+(section 3.9). The following table lists the enable registers that release 3.0
+adds to a lane. Each of them sits behind the lane gate, except
+``pivot_select``, which is written with the pivot request.
+
+=================  ====  ======================================================  ==========================
+Register           Bits  Holds                                                   Serves
+=================  ====  ======================================================  ==========================
+copy_write         7     one-hot column of the copy of L into M, set as the      u_gate_t
+                         copy word is fetched and cleared as it issues
+gram_loaded_rows   8     one-hot row of the loaded Gram word, 0 while none is    u_gate_t, u_gate_d,
+                         loaded                                                  u_gate_gd, u_gate_pivot
+gram_loaded_words  4     one-hot word of the loaded Gram word                    u_gate_t, u_gate_d,
+                                                                                 u_gate_gd, u_gate_pivot
+mf_loaded_rows     8     one-hot row of the loaded matched-filter word, 0 while  u_gate_b
+                         none is loaded
+loads_complete     1     all 20 Gram and 8 matched-filter words of the loaded    u_gate_run
+                         job are written
+s2_sp_write        1     s1_valid & (s1_kind == KIND_PT), the diagonal sum       u_gate_sp
+                         strobe of stage 2
+s2_sm_write        1     s1_valid & (s1_kind == KIND_MT), the mean sum strobe    u_gate_sm
+                         of stage 2
+pivot_select       8     one-hot index of the requested pivot                    u_gate_r
+=================  ====  ======================================================  ==========================
+
+A copy word writes sat(-L) into T column c. Its strobe ``copy_write[c]`` is
+set as the word is fetched, because a stall is known too late for a gate
+enable, so a copy word that waits for a reciprocal keeps the gates of column c
+open and rewrites the column on every waiting cycle, last on its issue cycle.
+No operation reads T column c before the copy word issues, so the results and
+the schedule are unchanged. Of the seven copy words only the scale word at
+program address 69, which copies column 1, can wait.
+
+3.6 Ingress registers
+---------------------
+
+The ingress has 10 fine gates over 1,204 flops, listed in the following
+table. The beat buffer's gates sit in ``g_gram_beat[w]``, and word w holds
+beat w + 1 of the message.
+
+===================  ==============================  ========  ==============================================  =====  ===========
+Gate                 Registers                       Flops     Enable                                          Reset  Enable from
+===================  ==============================  ========  ==============================================  =====  ===========
+u_gate_gram_beat     data of beat word w             128 x 9   gram_beat_write[w]                              no     ahead
+u_gate_subcarrier    sc_parity, sc_slot, sc_tag,     52        write_finish & !gram_we & !mf_we                no     decode
+                     sc_n0
+===================  ==============================  ========  ==============================================  =====  ===========
+
+The store decode of a beat is too deep for a gate enable, so
+``gram_beat_write[8:0]``, a new register with a reset, forms it a cycle ahead
+from the next skid head, the next parser state and a skid write of the same
+cycle. An assertion holds ``gram_beat_write[w]`` equal to store_gram & (beat ==
+w + 1) in every cycle.
+
+3.7 Scheduler registers
+-----------------------
+
+The scheduler has 18 fine gates over 816 flops, listed in the following
+table. They sit in ``g_parity[p]`` and ``g_parity[p].g_slot[s]``, and both
+enables decode the ingress's event registers (section 3.6).
+
+===================  ==============================  ========  ==============================================  =====  ===========
+Gate                 Registers                       Flops     Enable                                          Reset  Enable from
+===================  ==============================  ========  ==============================================  =====  ===========
+u_gate_frame_config  modulation, beta of parity p    24 x 2    frame_start_valid & (frame_start_parity == p)   no     decode
+u_gate_slot          tag, n0 of slot s in parity p   48 x 16   sc_valid & (sc_parity == p) & (sc_slot == s)    no     decode
+===================  ==============================  ========  ==============================================  =====  ===========
+
+3.8 LLR unit registers
+----------------------
+
+The LLR unit has 48 fine gates over 897 flops, listed in the following
+table. The indexed gates sit in ``g_entry[e]``, ``g_slot[s]`` and
+``g_pair[e]``, where e of a beat pair is its position in the beat.
+
+===================  ==============================  ========  ==============================================  =====  ===========
+Gate                 Registers                       Flops     Enable                                          Reset  Enable from
+===================  ==============================  ========  ==============================================  =====  ===========
+u_gate_entry         entry_tag[e]                    16 x 32   reserve_valid & (reserve_pointer == e)          no     handshake
+u_gate_slot          slot_entry[s],                  21 x 8    reserve_valid & (reserve_slot == s)             no     handshake
+                     slot_modulation[s]
+u_gate_read          read_slot, read_layer,          8         (queue_count != 0) & (start_gap == 0) & !reset  no     decode
+                     read_modulation
+u_gate_capture       capture_t_re, capture_t_im,     75        read_pending                                    no     register
+                     capture_near_re,
+                     capture_near_im, capture_g,
+                     capture_flag, capture_slot,
+                     capture_layer,
+                     capture_modulation
+u_gate_back          back_g, back_flag, back_slot,   33        issue_active & (issue_step == 3)                no     decode
+                     back_layer, back_modulation
+u_gate_nearest       nearest_re, nearest_im          44        distance_valid & (distance_step == 0)           no     decode
+u_gate_pair          beat_pair[e]                    16 x 3    product_valid & (product_position == e), with   no     decode
+                                                               product_position[1] in place of the compare
+                                                               for e = 2
+u_gate_beat          beat_flag, beat_slot,           9         difference_valid & (difference_position == 2)   no     decode
+                     beat_layer, beat_modulation
+===================  ==============================  ========  ==============================================  =====  ===========
+
+The enable of ``u_gate_read`` is the layer start ``layer_start``, which also
+strobes the cavity store read. Its !reset term belongs to that strobe, and the
+read group itself has no reset.
+
+3.9 Inversion array registers
+-----------------------------
+
+The inversion array has 6 fine gates over 470 flops, listed in the
+following table. The response gates sit in ``g_response[l]``, one for each
+lane l.
+
+===================  ==============================  ========  ==============================================  =====  ===========
+Gate                 Registers                       Flops     Enable                                          Reset  Enable from
+===================  ==============================  ========  ==============================================  =====  ===========
+u_gate_response      response_kind[l],               22 x 3    a_rsp_valid & (a_rsp_tag[2:0] == l)             no     decode
+                     response_r[l], response_n[l]
+u_gate_emit          emit_prior_needed,              148       emit_start = head_ready & (!emit_valid |        no     handshake
+                     emit_parity, emit_slot,                   emit_move)
+                     emit_layer, emit_iter, emit_p,
+                     emit_mu_re, emit_mu_im,
+                     emit_gd, emit_lp1, emit_r0,
+                     emit_n0s, emit_r0l,
+                     emit_modulation, emit_beta,
+                     emit_pclamp
+u_gate_prior         emit_prior_lp, emit_prior_gp,   55        emit_prior_capture = emit_valid &               no     handshake
+                     emit_prior_flag                           emit_prior_fresh & !emit_move
+u_gate_result        res_parity, res_slot,           201       emit_move = emit_valid & (!emit_prior_needed |  no     handshake
+                     res_layer, res_iter, res_p,               emit_prior_fresh | emit_prior_held) &
+                     res_mu_re, res_mu_im, res_lp,             (!res_valid | res_ready)
+                     res_gp_re, res_gp_im, res_gd,
+                     res_lp1, res_r0, res_n0s,
+                     res_r0l, res_modulation,
+                     res_beta, res_flag
+===================  ==============================  ========  ==============================================  =====  ===========
+
+The emit stage takes a layer result from the head lane and holds it until
+the result register is free and the layer's prior words have arrived. The
+prior capture has no emit_start term, because a stage that waits is never
+started in the same cycle. The stage flags ``emit_valid``,
+``emit_prior_fresh`` and ``emit_prior_held`` stay on the ungated clk.
+
+3.10 Enables from a handshake
+-----------------------------
+
+Six fine gates take an enable that is a handshake through another unit
+rather than a register or one level of decode. They are exceptions to the
+rule of section 3.3 and are listed in the following table.
+
+=================  ===============  ========================================  ========================================
+Gate               Unit             Enable                                    Depends in the same cycle on
+=================  ===============  ========================================  ========================================
+u_gate_load        lane             job_valid, the array's dispatch           the lanes' job_ready, selected by the
+                                    (job_valid & job_ready) for this lane     array's dispatch pointer
+u_gate_entry       LLR unit         reserve_valid = job_valid & job_ready &   the array's job_ready
+                                    (job_iter == 3) in the scheduler
+u_gate_slot        LLR unit         reserve_valid, as above                   the array's job_ready
+u_gate_emit        inversion array  emit_start                                the head lane's result count and the
+                                                                              cavity's res_ready, through emit_move
+u_gate_prior       inversion array  emit_prior_capture                        the cavity's res_ready, through
+                                                                              emit_move
+u_gate_result      inversion array  emit_move                                 the cavity's res_ready
+=================  ===============  ========================================  ========================================
+
+Each of these conditions depends on another unit's ready in the same cycle,
+so no register can form it a cycle ahead. The data that the group takes is
+valid in that cycle only, because its source can change at the next edge, and
+the data cannot be delayed without adding latency to the job dispatch, the
+reservation or the array-to-prior-write path of section 4.4. These enable
+paths are timed to the gates' clock pins by sign-off, as every enable path
+is.
+
+3.11 Registers on the ungated clock
+-----------------------------------
+
+The stream skid registers and the port registers stay on the ungated clk.
+They take a beat in the very cycle in which their unit wakes, so a gate opened
+by the unit would miss it, and an enable built from the stream handshake would
+start its path at a port. They also form the port register group, which is
+balanced within 25 ps of the mean clock arrival. The following table lists
+them.
+
+========  ==============================================  =====  ========================================
+Unit      Registers                                       Flops  Role
+========  ==============================================  =====  ========================================
+Ingress   skid_entry[0:1] (gram_tuser, gram_tlast,        264    Gram stream skid buffer, takes the
+          gram_tdata), skid_write_pointer,                       gram_* ports
+          skid_read_pointer, skid_count
+Ingress   ready                                           1      drives gram_tready
+LLR       skid_data, skid_last, skid_tag, skid_valid      73     LLR stream skid buffer
+LLR       out_data, out_last, out_tag, out_valid          73     drive llr_tdata[54:0], llr_tlast,
+                                                                 llr_tuser and llr_tvalid
+========  ==============================================  =====  ========================================
+
+The following registers also stay on the ungated clk:
+
+- In the ingress, the parser, framing and writer state, the Gram write
+  registers, which are written on every cycle, and the header fields (49
+  flops), the matched-filter write (71), the writer's subcarrier fields (53)
+  and the frame-start fields (25). These four keep their hold multiplexers,
+  and their write conditions are parser decisions on the skid head of the same
+  cycle.
+- In the scheduler, the issue pointer, the frame state, the slot scoreboard
+  with its prior counts (64 flops) and the job output registers (78). Their
+  writes and clears are decoded from the issue decision, which depends on the
+  array's combinational ``job_ready``.
+- In the LLR unit, the pipeline stages, which are written on every cycle, the
+  reservation and stream bookkeeping and the layer queue, whose entries are 6
+  flops each.
+- In the inversion array, the stage flags, the response valids, the dispatch
+  and head pointers and the load-done events (19 flops), and the arbiters.
+- The reciprocal unit and the clk side of the configuration crossing, which
+  have no gate.
 
 4 Units and schedule
 ====================
