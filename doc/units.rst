@@ -235,7 +235,51 @@ until the first configuration arrives.
 8 Clock gates
 =============
 
-Each lane, the cavity, the moment unit and the damping unit has one clock
-gate ``epd_clock_gate`` with ports ``clk``, ``enable``, ``test_enable`` and
-``gated_clk``. Its enable is the unit's activity ORed with ``reset``, and its
-test enable is ``scan_en``.
+Every clock gate is an ``epd_clock_gate``, which holds the kit's latch-based
+clock-gate cell. The following table lists its ports.
+
+===========  ===  ==============================================================
+Signal       Dir  Meaning
+===========  ===  ==============================================================
+clk          in   the module's ungated clock
+enable       in   passes the clk edge that ends a cycle in which it is high,
+                  latched while clk is low
+test_enable  in   while high, passes every clk edge whatever the enable
+gated_clk    out  the gated clock
+===========  ===  ==============================================================
+
+There are two kinds of gate. Each lane, the cavity, the moment unit and the
+damping unit has one unit gate, ``u_clock_gate``, which clocks the registers
+of the unit outside a fine group. Its enable is the unit's activity ORed with
+``reset``. The lanes, the ingress, the scheduler, the LLR unit and the
+inversion array have fine gates, ``u_gate_<group>`` with the output
+``<group>_clk``, one for each group of at least 8 flops that are written
+together. Behind a fine gate the registers are written on every edge of
+``<group>_clk``. Where a group takes data from several sources, the data
+multiplexer remains.
+
+The gates follow these rules:
+
+- The ``clk`` input of every gate is the module's ungated ``clk``, never the
+  output of another gate, so gates are one level deep. The fine gates of a
+  lane do not sit behind its unit gate.
+- The ``test_enable`` input of every gate is ``scan_en``, so the lanes, the
+  ingress, the scheduler, the LLR unit, the inversion array, the cavity, the
+  moment unit and the damping unit each take ``scan_en`` as an input.
+- A fine gate's enable is exactly its group's write condition, with no
+  unit-activity term. A gate's enable holds ``reset`` only where its
+  registers have a reset, which is the case for every unit gate and for no
+  fine group.
+- A fine gate's enable is a register output or one level of decode from
+  registers, some of which form the condition a cycle ahead. Six fine gates
+  take a handshake through another unit instead.
+- The stream skid registers and the registers on top-level ports stay on the
+  ungated ``clk``.
+
+Some fine enables come across a unit boundary. Each lane's load descriptor
+gate takes the lane's ``job_valid``, the array's dispatch strobe, which also
+opens the lane's unit gate. The scheduler's frame and slot gates decode
+``frame_start_valid``, ``frame_start_parity``, ``sc_valid``, ``sc_parity``
+and ``sc_slot`` from the ingress, and the LLR unit's entry and slot gates take
+``reserve_valid`` from the scheduler. The block specification, sections 3.3
+to 3.11, lists every gate with its registers and enable.
