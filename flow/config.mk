@@ -60,6 +60,8 @@ export STORE_CHANNEL         = 25.0
 # West-column stores in R0, pins facing west to the logic that uses them
 export WEST_FACING_STORES    = u_prior_mean
 export MACRO_PIN_HALO        = 3.0
+# Gap between the stacked stores of a column (um), under 2 x MACRO_ROWS_HALO_Y
+export STORE_STACK_GAP       = 1.8
 export CHANNEL_MOUTH         = 4.0
 export MACRO_ROWS_HALO_X     = 1.0
 export MACRO_ROWS_HALO_Y     = 1.0

@@ -75,16 +75,17 @@ set plan [list [list u_llr_store $llr_x $llr_y R0]]
 set east_column_x [snap [expr {$llr_x - $spacing - $store_width}] $site_width]
 set west_column_x [snap [expr {$east_column_x - $store_channel - $store_width}] $site_width]
 
-# Stacked macros that no longer abut keep the 72 nm that wide M4 needs
-# between their obstructions. The west column's prior store turns its pins
-# west, towards the lanes that read it, because its nets crossing the column
-# overflowed M6 there.
+# Stacked macros keep a gap narrower than two row halos, which holds no row
+# and so needs no tap, and gives the nets that cross a column horizontal
+# tracks on M2 and M4 as well as M6. The west column's prior store turns its
+# pins west, towards the lanes that read it, because its nets crossing the
+# column overflowed M6 there.
 set top $core_height
 set stack_gap 0.0
 foreach {west east} {u_cavity_mean u_cavity_var u_post_mean u_post_var u_prior_mean u_prior_prec} {
     set height [lindex [macro_size [dict get $macros $west] $micron] 1]
     set top [on_tracks [expr {$top - $height - $stack_gap}] $core_y $micron $track_step]
-    set stack_gap 0.072
+    set stack_gap $::env(STORE_STACK_GAP)
     set west_orientation [expr {$west in $::env(WEST_FACING_STORES) ? "R0" : "MY"}]
     lappend plan [list $west $west_column_x $top $west_orientation] [list $east $east_column_x $top R0]
 }
