@@ -453,6 +453,12 @@ test-checks: test-handoff-checks tools-sim $(SPARE_CASES_OUT)/asap7_cells.v $(GD
 	! grep -E "^FAIL  (macro|pins face|pin edge|channel)" $(SPARE_CASES_OUT)/macros_turned.log
 	grep -q "^PASS  pins face channels .*turned to their logic: u_prior_mean R0 and u_prior_prec R0" \
 	    $(SPARE_CASES_OUT)/macros_turned.log
+	$(PYTHON) scripts/check_floorplan.py --config tests/cases/macros_turned.mk --floorplan tests/cases/macros_stacked_gap.def \
+	    --placed tests/cases/macros_stacked_gap.def --lef $(CELL_LEFS) > $(SPARE_CASES_OUT)/macros_stacked_gap.log; true
+	grep -q "^PASS  macro keep-out  *abutted, stacked under 2.27 um" $(SPARE_CASES_OUT)/macros_stacked_gap.log
+	! $(PYTHON) scripts/check_floorplan.py --config tests/cases/macros_turned.mk --floorplan tests/cases/macros_stacked_wide.def \
+	    --placed tests/cases/macros_stacked_wide.def --lef $(CELL_LEFS) > $(SPARE_CASES_OUT)/macros_stacked_wide.log
+	grep -q "^FAIL  macro keep-out  *u_post_mean.g_macro.u_macro 3.00 um above or below" $(SPARE_CASES_OUT)/macros_stacked_wide.log
 	! $(PYTHON) scripts/check_floorplan.py --config tests/cases/macros_unturned.mk --floorplan tests/cases/macros_turned.def \
 	    --placed tests/cases/macros_turned.def --lef $(CELL_LEFS) > $(SPARE_CASES_OUT)/macros_unturned.log
 	grep -q "^FAIL  macro orientation  *u_prior_mean.g_macro.u_macro R0, MY in the settings" \

@@ -338,6 +338,10 @@ def check_macros(report, design, settings):
         if not halo:
             halo_faults.append(f"{name} on its {edge} edge")
 
+    # Stacked macros may stand closer than two row halos and a row, since such a
+    # gap holds no row and so no row segment without a tap
+    halo_y = float(settings.get("MACRO_ROWS_HALO_Y", "0"))
+    rowless_gap = max(ROW_HEIGHT, 2 * halo_y + ROW_HEIGHT)
     for index, first in enumerate(macros):
         for second in macros[index + 1:]:
             a, b = boxes[first], boxes[second]
@@ -349,7 +353,7 @@ def check_macros(report, design, settings):
                     pair_faults.append(f"{first} {gap:.2f} um beside {second}")
             elif overlap(a[0], a[2], b[0], b[2]):
                 gap = max(b[1] - a[3], a[1] - b[3])
-                if not legal_gap(gap, ROW_HEIGHT):
+                if not legal_gap(gap, rowless_gap):
                     pair_faults.append(f"{first} {gap:.2f} um above or below {second}")
 
     # Pairs whose pin edges face each other across a channel, where the settings
@@ -381,7 +385,8 @@ def check_macros(report, design, settings):
     planned = ", ".join(f"{wrapper} {PLAN_NAMES[orientation]}" for wrapper, orientation in sorted((expected or {}).items()))
     report.item("macro count", len(macros) == 10, f"{len(macros)} macros")
     report.item("core edge keep-out", not edge_faults, "; ".join(edge_faults) or f"flush or {KEEP_OUT:g} um and more")
-    report.item("macro keep-out", not pair_faults, "; ".join(pair_faults) or f"abutted or {KEEP_OUT:g} um and more apart")
+    report.item("macro keep-out", not pair_faults, "; ".join(pair_faults) or
+                f"abutted, stacked under {rowless_gap:.2f} um or {KEEP_OUT:g} um and more apart")
     report.item("macro orientation", not orientation_faults, "; ".join(orientation_faults) or
                 f"as the settings give them: {planned}")
     report.item("pins face channels", not facing_faults, "; ".join(facing_faults) or
