@@ -14,7 +14,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(RE
 
 # LLR beat registers, whose rounding release 1.2 changed: their worst setup
 # slack stands beside sign-off's figure for the same endpoints.
-set beat_pins [get_pins u_llr.beat_pair*/D]
+set beat_pins [get_pins u_llr.g_pair*/D]
 if {![llength $beat_pins]} {
     utl::error FLW 951 "no LLR beat register found"
 }
