@@ -81,7 +81,9 @@ export POST_PDN_TCL          = flow/scripts/floorplan_def.tcl
 
 export POST_GLOBAL_PLACE_SKIP_IO_TCL     = flow/scripts/scan_stitch.tcl
 export SCAN_CHAINS                       = clk 8 ring_clk 1
-export PLACE_DENSITY                     = 0.60
+# The fine clock gates took about 14,000 cells out, and at 0.60 the placer
+# packed lane 2 against u_gram_bank0 until M2 and M4 overflowed there
+export PLACE_DENSITY                     = 0.55
 export PRE_REPAIR_TIMING_POST_PLACE_TCL  = flow/scripts/dont_use.tcl
 
 # Spare modules for metal-only fixes, placed after global placement and
@@ -159,6 +161,7 @@ export HOLD_SLACK_MARGIN      = 5
 # Signals and clocks route on M2 to M7, and M8 and M9 carry the grid alone.
 export MIN_ROUTING_LAYER      = M2
 export MAX_ROUTING_LAYER      = M7
+export FASTROUTE_TCL           = flow/scripts/fastroute.tcl
 
 # Access vias are kept off macro pins whose supply stripe ends nearer than
 # the wide-metal spacing (fakeregfile_128x64, whose M4 stripes end 24 nm from
