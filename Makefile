@@ -417,7 +417,8 @@ test-checks: test-handoff-checks tools-sim $(SPARE_CASES_OUT)/asap7_cells.v $(GD
 	    2> $(VECTOR_CASES_OUT)/../power/bad.log
 	grep -q "power_instances_bad.tsv:4: unread line" $(VECTOR_CASES_OUT)/../power/bad.log
 	$(PYTHON) scripts/power_table.py tests/cases/power_instances_good.tsv --out $(VECTOR_CASES_OUT)/../power/good.rst \
-	    | grep -q "^power 3.50 mW, macros 1.20 mW, standard cells 2.30 mW$$"
+	    > $(VECTOR_CASES_OUT)/../power/good.log
+	grep -q "^power 3.50 mW, macros 1.20 mW, standard cells 2.30 mW$$" $(VECTOR_CASES_OUT)/../power/good.log
 	! $(PYTHON) scripts/check_clock.py tests/cases/clock_sinks_bad.txt > $(CLOCK_CASES_OUT)/bad.log
 	grep -q "slow: insertion 357.8 ps over 350" $(CLOCK_CASES_OUT)/bad.log
 	grep -q "slow: skew 97.9 ps over 80" $(CLOCK_CASES_OUT)/bad.log
