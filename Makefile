@@ -460,6 +460,12 @@ test-checks: test-handoff-checks tools-sim $(SPARE_CASES_OUT)/asap7_cells.v $(GD
 	! $(PYTHON) scripts/check_floorplan.py --config tests/cases/macros_turned.mk --floorplan tests/cases/macros_stacked_wide.def \
 	    --placed tests/cases/macros_stacked_wide.def --lef $(CELL_LEFS) > $(SPARE_CASES_OUT)/macros_stacked_wide.log
 	grep -q "^FAIL  macro keep-out  *u_post_mean.g_macro.u_macro 3.00 um above or below" $(SPARE_CASES_OUT)/macros_stacked_wide.log
+	$(PYTHON) scripts/check_floorplan.py --config tests/cases/outline_frozen.mk --floorplan tests/cases/macros_turned.def \
+	    --placed tests/cases/macros_turned.def --lef $(CELL_LEFS) > $(SPARE_CASES_OUT)/outline_frozen.log; true
+	grep -q "^PASS  utilization  *.* at the core frozen at RTL freeze$$" $(SPARE_CASES_OUT)/outline_frozen.log
+	! $(PYTHON) scripts/check_floorplan.py --config tests/cases/outline_moved.mk --floorplan tests/cases/macros_turned.def \
+	    --placed tests/cases/macros_turned.def --lef $(CELL_LEFS) > $(SPARE_CASES_OUT)/outline_moved.log
+	grep -q "^FAIL  utilization  *core 259.902 x 162.540 um, not the frozen 250.000 x 162.540 um$$" $(SPARE_CASES_OUT)/outline_moved.log
 	! $(PYTHON) scripts/check_floorplan.py --config tests/cases/macros_unturned.mk --floorplan tests/cases/macros_turned.def \
 	    --placed tests/cases/macros_turned.def --lef $(CELL_LEFS) > $(SPARE_CASES_OUT)/macros_unturned.log
 	grep -q "^FAIL  macro orientation  *u_prior_mean.g_macro.u_macro R0, MY in the settings" \

@@ -238,7 +238,7 @@ def is_macro(design, name):
     return design.masters[design.components[name]["master"]]["class"].startswith("BLOCK")
 
 
-def check_outline(report, design):
+def check_outline(report, design, settings):
     width = design.core[2] - design.core[0]
     height = design.core[3] - design.core[1]
     core_area = width * height
@@ -250,9 +250,23 @@ def check_outline(report, design):
         elif not is_physical(component["master"]):
             cell_area += size[0] * size[1]
     utilization = 100.0 * (cell_area + macro_area) / core_area
-    report.item("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                f"{utilization:.1f} % of a {width:.2f} x {height:.2f} um core "
-                f"(cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, target {UTILIZATION:g} %)")
+    detail = (f"{utilization:.1f} % of a {width:.2f} x {height:.2f} um core "
+              f"(cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, target {UTILIZATION:g} %)")
+
+    # A core frozen at RTL freeze keeps its size, and the utilization is then
+    # reported, and judged only against the target from above
+    frozen = [float(word) for word in settings.get("OUTLINE_CORE", "").split()]
+    if frozen:
+        if len(frozen) != 2:
+            report.item("utilization", False, f"OUTLINE_CORE is not a width and a height: {frozen}")
+        elif abs(width - frozen[0]) > 5e-3 or abs(height - frozen[1]) > 5e-3:
+            report.item("utilization", False, f"core {width:.3f} x {height:.3f} um, not the frozen "
+                        f"{frozen[0]:.3f} x {frozen[1]:.3f} um")
+        else:
+            report.item("utilization", utilization <= UTILIZATION + UTILIZATION_TOLERANCE,
+                        f"{detail}, at the core frozen at RTL freeze")
+    else:
+        report.item("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE, detail)
     report.item("aspect", abs(width / height - ASPECT) <= ASPECT_TOLERANCE * ASPECT,
                 f"{width / height:.3f} (target {ASPECT:g})")
     return utilization
@@ -1257,7 +1271,7 @@ def main():
 
     print(f"floorplan {arguments.floorplan}")
     floorplan = Design(arguments.floorplan, masters)
-    check_outline(report, floorplan)
+    check_outline(report, floorplan, settings)
     check_macros(report, floorplan, settings)
     check_ports(report, floorplan)
     del floorplan
