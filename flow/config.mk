@@ -100,6 +100,10 @@ export SPARE_PITCH                       = 30
 export SPARE_DENSE_PITCH                 = 15
 export SPARE_DENSE_UNITS                 = u_llr u_scheduler u_ingress u_cavity u_moment u_damping
 export SPARE_REACH                       = 40
+# A spare module farther than the reach less this margin (um) from every ungated
+# leaf net gets a clock tap, a buffer on the nearest one
+export CLOCK_TAP_BUFFER                  = BUFx2_ASAP7_75t_L
+export CLOCK_TAP_MARGIN                  = 5
 export POST_REPAIR_TIMING_POST_PLACE_TCL = flow/scripts/placed.tcl
 
 # ---------------------------------------------------------------------------

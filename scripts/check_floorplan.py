@@ -960,8 +960,9 @@ def ungated_leaf_nets(design, spares, clock):
             continue
         kind = root(net)
         if kind == "ungated":
-            driver = design.driver(net)
-            points = flops + ([driver[0]] if driver and driver[0] != "PIN" else [])
+            # Every pin counts, the clock taps that the flow hangs on a leaf net too
+            points = [instance for instance, _pin in members if instance != "PIN"
+                      and instance in design.components and design.components[instance]["place"]]
             leaves[net] = numpy.array([design.centre(name) for name in points])
         elif kind == "gated":
             gated += 1

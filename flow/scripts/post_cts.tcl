@@ -184,6 +184,13 @@ dict for {macro entry} $buffers {
     puts [format "  %-14s %5d  %-32s %8.1f" [lindex [split [$macro getName] .] 0] [expr {$level + 1}] \
         [[lindex $path $level 0] getName] [macro_arrival $macro [dict get $macros $macro]]]
 }
+
+# ---------------------------------------------------------------------------
+# Clock taps for the spare modules
+# ---------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] clock_taps.tcl]
+estimate_parasitics -placement
 stage_report 4_1_tree $::env(TREE_CLOCK)
 
 # ---------------------------------------------------------------------------
