@@ -600,3 +600,87 @@ started. The following table lists its findings, numbered as in that review.
        qualifies.
      - The ECO stage's log and report, and the equivalence checks of the
        ECO's sign-off configuration.
+
+8 Release 3.0 findings
+======================
+
+The plan of release 3.0, which lowers the standard-cell power on the locked
+workload by fine clock gating on a new base layout, was reviewed before the
+work started. The following table lists its findings, numbered as in that
+review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - With the ingress skid entries gated and each fine enable ANDed with
+       its unit's enable, the waiting beat 0 transfers at the first edge
+       after a clk reset while the entry's gate is still closed. The entry
+       keeps the previous message's beat 13, the ingress drops it and then
+       beats 1 to 13, so the first subcarrier after every reset or idle gap
+       is lost. Adding ``gram_tvalid`` to the enable would start an enable
+       path at a port that already spends 380 ps.
+     - Serious
+     - The stream skid and port registers stay on the ungated clock, and a
+       fine enable is exactly its group's write condition, with no unit term
+       (sections 3.3 and 3.11).
+     - The locked bench's access in the first cycle after each reset
+       (``+test=reset_clk``, ``+test=reset_both``) and its bursts after idle
+       gaps (``+test=bursts``): 16 of 16 runs pass on the gated RTL. The
+       register table of section 3.11 lists the skid and port registers on
+       the ungated clock, and the project's clock check holds the 359 port
+       registers within 19.1 ps of the mean (run *Power recovery*).
+   * - P2
+     - A lane's unit gate drives about 1,330 flops through several buffer
+       levels, so its clock pin arrives the gate delay and the subtree ahead
+       of its flops. Counted as a sink, that lead alone nears the 80 ps skew
+       cap, and balancing gate pins with the flops would delay every gated
+       flop against 11.5 ps of insertion margin.
+     - Serious
+     - The clock check measures insertion and skew over the flop and macro
+       clock pins traced through the gates (floorplan and clocking, section
+       5.1) and reports the gates' pin arrivals apart, as the capture points
+       of the enable paths.
+     - The project's clock check on the final database of the working build
+       (18,965 sinks, 17,110 behind a gate; 331.2 ps insertion, 73.2 ps skew
+       at SS; 316 gate pins apart, worst lead 140.8 ps), and its bad case
+       ``tests/cases/clock_sinks_gate_sink.txt``, which counts a gate pin as
+       a sink and fails.
+   * - P3
+     - Release 2.1 clocked its marker register from the nearest leaf net. In
+       release 3.0 that is usually a fine gate's output, which pulses only
+       when its group is written, so a repeat of that fix would hold only
+       the last write, and the floorplan check's leaf item would still pass.
+     - Moderate
+     - A spare flop joins an ungated leaf net, or a gated net whose enable
+       covers every cycle in which it must capture, and its hold is checked.
+       The floorplan check's leaf reach asks for an ungated leaf net within
+       40 um of every module, and six clock taps, BUFx2 on the nearest
+       ungated leaf net, stand beside the modules that were farther than
+       35 um from one (floorplan and clocking, section 7.5).
+     - The floorplan check's spare leaf reach on the final database of the
+       working build: 111 modules within 40 um of 228 ungated leaf nets,
+       worst 29.4 um, with the 1,031 gated leaf nets left out, and the bad
+       case ``tests/cases/spares_gated_leaf.def``, which fails at 36.7 um.
+   * - P4
+     - A unit term in a fine enable is redundant wherever the unit enable
+       covers every write, and an operand hold changes only discarded
+       values, so a mutant that forces either survives every test at the
+       ports, and the locked bench can take no new check.
+     - Moderate
+     - No unit term in a fine enable (as P1), operand holds only where the
+       power instance table shows a saving, and each surviving mutant in
+       power-only logic proved equivalent at its unit's ports or listed.
+     - The register tables of sections 3.5 to 3.9, whose enables hold no
+       unit term; sign-off's mutant check and ``make mutant-proofs``, which
+       proves mutants 21, 94 and 96. The check of all modules catches 24 of
+       30 against 26 needed and 16 of 20 in control logic against 14; mutants
+       13, 15, 22 and 103 are argued equivalent and 27, 28 and 93 are not
+       caught, and ``signoff/pending`` lists the miss (testbench notes,
+       section 5.5).

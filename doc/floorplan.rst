@@ -27,6 +27,16 @@ by ``make tables`` from release 2.0's final DEF (run Release 2.0). Every other
 figure is that of run Release 1.1 (commit 597be55), unless another run is
 named.
 
+Release 3.0 keeps the outline, the pins, the grid pitch and the clock entry,
+gates the clock of most register groups (section 5.1), and changes the
+layout as follows: ``u_prior_mean`` in R0 with its pins west (section 4.1),
+a 1.8 um gap between the stacked stores of a column (section 4.2), a
+placement density of 0.55 (section 4.5), an M6 global-route adjustment of
+0.20 (section 4.8) and six clock taps for the spare flops (section 7.5). Its
+figures come from the sign-off runs of the working build of commit 33accaf
+(run *Power recovery*), and the generated tables are not yet made again from
+its final DEF.
+
 2 Macros
 ========
 
@@ -92,6 +102,14 @@ the end of routing the standard cells cover 19,343 um2, 348 um2 of them
 spare cells, 50.5% of the core area less the macros (run Release 2.0; 50.0%
 in run Release 1.1).
 
+The die is the slot that the SoC reserves for the slice and does not shrink
+with the netlist. Release 3.0's fine clock gates take about 14,000 hold
+multiplexers out of the netlist, so its starting utilization at the frozen
+core is 48.9% (cells 16,713 um2 and macros 3,966 um2), against 52.2% in
+release 2.1. With the core frozen (``OUTLINE_CORE``) the floorplan check
+reports the utilization and judges it only from above, and it fails on a
+core other than the frozen one (bad case ``tests/cases/outline_moved.mk``).
+
 4 Bands and macro placement
 ===========================
 
@@ -116,13 +134,19 @@ East-middle     two columns of three two-port macros flush with the north
                 edge, the west column in MY and the east column in R0, with
                 both pin edges facing a channel that holds the cavity, moment
                 and damping logic, which also spreads into the rows south of
-                the columns
+                the columns. From release 3.0 the west column's
+                ``u_prior_mean`` is in R0, with its pins west
 East            LLR unit, u_llr_store (R0) flush with the north-east corner,
                 LLR pins on the east edge below it
 ==============  ==============================================================
 
 The bands are not fenced. Global placement spreads the cells at a target
-density of 60% between the macros.
+density of 60% between the macros (55% from release 3.0, section 4.5).
+
+In release 3.0 ``u_prior_mean`` faces west (R0), towards the write-data
+multiplexers and the cavity unit's readers that lie west of the column, so
+that its data nets no longer cross the column on M6. The floorplan check
+holds its orientation and reports it as turned to its logic.
 
 4.2 Spacing rule
 ----------------
@@ -133,6 +157,14 @@ Macros of one column are stacked with at least 72 nm between their
 obstructions, which wide M4 needs, and each macro origin is moved down onto
 the M4 track grid, because the macros' M4 pins lie on the track pitch from
 the origin. Rows are cut back 1 um around every macro.
+
+From release 3.0 the stores of a column stack with a gap of 1.8 um
+(``STORE_STACK_GAP``), which the track grid widens to 1.81 and 1.82 um. The
+gap is too narrow for a row, so it holds no cell, and it gives the nets that
+cross a column M2 and M4 tracks between its macros. The floorplan check
+allows stacked macros a gap under 2.27 um, two row halos and a row, which
+holds no row, and fails on a gap of 3.0 um (bad case
+``tests/cases/macros_stacked_wide.def``).
 
 4.3 Macro places
 ----------------
@@ -185,7 +217,8 @@ track grid, and hold from north to south the cavity, post and prior stores,
 with the mean stores in the west column and the precision and variance stores
 in the east one. The cavity stores are thereby the nearest to the LLR store,
 whose unit reads them. The columns end at 72.720 um, which leaves 72.7 um of
-full-width rows south of them.
+full-width rows south of them. With release 3.0's 1.8 um gaps they end at
+69.264 um.
 
 u_llr_store sits flush with the north and east core edges, from 120.528 um
 up, and the east edge below it holds the LLR pins. u_mf_store takes the top
@@ -207,6 +240,12 @@ Gram banks, where the hold buffers of the macro inputs gather. The strips of
 u_gram_bank0 and of the east column hold no spare module, since their grid
 points fall in the macros or in the strips beside them, and the modules
 beside them reach their cells within 40 um. The starting density of each strip was not measured.
+
+Release 3.0 places at a target density of 0.55. At 0.60 the gated netlist
+packed lane 2 against ``u_gram_bank0``, and global route on the gated RTL
+gave 165 overflowing edges on M2 and M4 there. At 0.55 it gave 13 to 16, all
+on M6 over the west store column. The table above is release 2.0's and was
+not made again.
 
 4.6 Halos and blockages
 -----------------------
@@ -245,6 +284,20 @@ North   none                                   0
 
 On the west edge clk is the southernmost pin, followed by the resets, the
 ring clock and ring ports, and the Gram ports.
+
+4.8 Global-route adjustment
+---------------------------
+
+Over a macro M6 is the only horizontal signal layer, and it reaches no cell
+pin there. From release 3.0 the global route keeps 20% of M6's tracks in
+reserve in place of the platform's 25% (``flow/scripts/fastroute.tcl``),
+which took the overflow on the gated RTL from 16 to 5 edges. A reserve of
+15% gave 3 edges, but the router's estimate of what detailed routing can fill
+rose to 106%, so it only moves the count's threshold and was not taken. The
+global route of release 3.0 ends with 8 overflowing edges, every one with
+free tracks, around the south-west corner of ``u_gram_bank0`` on M2, M4 and
+M6, and detailed routing ends with no violation (run *Power recovery*,
+section 6).
 
 5 Clock
 =======
@@ -288,6 +341,20 @@ arrival at every sink is given in the *Benxi-EPD integration notes*, section
 Clock gates are coarse, one for each lane and one each for the cavity, moment
 and damping units, behind ``epd_clock_gate``. Their test enable is
 ``scan_en``, so every gate is open in shift mode.
+
+Release 3.0 adds 310 fine gates, one for each register group written
+together (*Benxi-EPD block specification*, section 3.3). Every gate, fine or
+unit, takes the ungated clk of its module, so gates are one level deep. The
+sinks of the tree are the flop and macro clock pins traced through the
+gates, 18,965 in release 3.0, of which 17,110 are behind a gate. The
+project's clock check measures insertion and skew over them and reports the
+316 gates' clock pins apart, as the capture points of the enable paths. A
+gate pin arrives ahead of its own sinks, by at most 140.8 ps at SS at a
+lane's unit gate. The tree builder made 1,288 clock buffers and 10 macro
+clock buffers, against 598 and 8 in release 2.1, since every gate output is
+a net of its own. At SS the latest sink with the late derate arrives at
+331.2 ps, the skew is 73.2 ps, and the 359 port registers lie from -3.7 to
++19.1 ps of the mean (run *Power recovery*).
 
 5.2 Ring clock
 --------------
@@ -357,7 +424,10 @@ inputs and three TIELOx1 for its 34 low ones. A spare flop has its clock, D,
 SI and SE tied low and its output open, and is on no scan chain and no clock
 tree. A fix that uses it connects its clock to the nearest leaf net of the
 tree. Every output of a spare drives nothing. A module is 26 cells of
-2.97 um2 in four rows, 3.13 by 1.08 um.
+2.97 um2 in four rows, 3.13 by 1.08 um. From release 3.0 the nearest leaf net
+is usually a fine gate's output, which pulses only when its group is written,
+so a fix clocks a spare flop from a leaf net of the ungated tree or a clock
+tap (section 7.5).
 
 7.3 Grid and pools
 ------------------
@@ -412,3 +482,32 @@ unused spares are held as above. The reach of the unused spares is reported
 for each type against 40 um and is not judged, since the fix uses up spares
 where it is made. A comparison of the GDS before and after the fix must find
 differences on metal and via layers only.
+
+7.5 Clock taps
+--------------
+
+In release 3.0 most leaf nets of clk are a fine gate's output, so the
+floorplan check's leaf reach counts only ungated leaf nets, and ungated nets
+that clock fine gates, and asks for one within 40 um of every module. After
+the tree, a module farther than 35 um from every ungated leaf net gets a
+clock tap: a BUFx2 whose input joins the nearest ungated leaf net and whose
+output is left open for a later fix (``flow/scripts/clock_taps.tcl``). The
+leaf reach is measured to every pin of a leaf net, taps included. The
+following table gives the six taps of release 3.0, from the tree step's log.
+
+======  ================================  ====================================
+Module  Distance to the nearest leaf net  Leaf net of the tap
+======  ================================  ====================================
+088     35.3 um                           ``clknet_leaf_11_clk``
+089     41.4 um                           ``clknet_leaf_4_clk``
+102     45.0 um                           ``clknet_leaf_211_clk``
+105     37.8 um                           ``clknet_leaf_11_clk``
+106     50.1 um                           ``clknet_leaf_11_clk``
+107     37.4 um                           ``clknet_leaf_227_clk``
+======  ================================  ====================================
+
+The six modules lie in the moment, cavity and damping regions. On the final
+database every one of the 111 modules has an ungated leaf net or a tap within
+40 um, worst 29.4 um. A fix that uses a spare flop clocks it from an ungated
+leaf net or from a tap's output, or from a gated net whose enable covers every
+cycle in which the flop must capture, and checks the hold of that flop.
