@@ -22,6 +22,14 @@ the LLR beat built from 14 spare cells in metal and vias alone (section 8),
 and release 2.0 keeps release 1.1's outline, macro places, pins, power grid
 and clock structure, with a new placement that holds the spare cells.
 Earlier releases' figures are given where they help.
+
+Release 3.0 is a new base layout on the same outline, pins, power grid pitch
+and clock entry. It gates the clock of 310 register groups, holds the clip
+marker in the RTL and places 111 spare modules anew. Its figures are given
+apart, in the sections 2.2, 5.3, 6, 7 and 8, from the sign-off runs of the
+working build of commit 33accaf (run *Power recovery*). Release 2.1 stays the
+signed-off release until release 3.0 signs off, and the generated tables
+below are release 2.1's.
 The tables of pins, port budgets, clock arrivals, supply pins and scan chains are
 included from ``doc/tables/``. ``make tables`` writes them from the final
 DEF, netlist, SPEF and SDC with ``scripts/clock_arrivals.tcl`` and
@@ -146,6 +154,14 @@ buffers at the macro inputs and gives the macro read paths time. This lead
 is most of the spread. The registers on port paths lie within 7.1 ps of the
 mean arrival, which sign-off holds to 5% of the period, 47.2 ps (``clocks``
 check, run Release 2.0; 17.6 ps in release 1.2).
+
+In release 3.0 the sinks are the flop and macro clock pins traced through the
+316 clock gates, 18,965 in all, 17,110 of them behind a gate. The latest
+arrival with the late derate is 331.2 ps at SS, the spread over all sinks is
+73.2 ps at SS and 39.2 ps at FF, and the 359 port registers lie within
+-3.7 to +19.1 ps of the mean (project's clock check, run *Power recovery*).
+The gates' own clock pins are the capture points of their enable paths and
+are not sinks.
 
 2.3 Ring and scan clocks
 ------------------------
@@ -370,12 +386,40 @@ SoC's grid are not part of these figures.
 ---------
 
 The whole block draws 122.5 mW on the sustained workload of the testbench at
-the typical corner (run Release 2.0; 123.1 mW in releases 1.1 and 1.2),
-2.8 W/mm2 over the die. Sign-off takes
+the typical corner over the whole run (run Release 2.0; 123.1 mW in releases
+1.1 and 1.2), 2.8 W/mm2 over the die. From release 3.0 the locked limits
+measure power over the workload's steady interval, from 3,045.9 to
+24,289.8 ns, in which release 2.1 draws 124.49 mW, of which standard cells
+51.46 mW. Sign-off takes
 each macro's power from its Liberty view and adds the power of the following
 table to it, so the macros draw 73 mW in these figures, against the 26 mW that
 the requirements assume. The drop figures therefore hold at a higher macro
 current than the requirement states.
+
+The following table gives release 3.0's power in func mode from sign-off's
+power check of the working build in the locked window (*Power recovery*,
+section 4), beside release 2.1's in the same window. Shift mode power was not
+measured.
+
+==================================  ==========  ===============
+Figure                              Release     Release 2.1
+                                    3.0, func   func
+==================================  ==========  ===============
+Standard cells                      36.06 mW    51.46 mW
+Registers                           12.86 mW    25.39 mW
+Clock buffers                       7.47 mW     10.81 mW
+Clock gates                         0.28 mW     0.05 mW
+Combinational                       15.07 mW    14.84 mW
+Macros, Liberty and the limits'     73.04 mW    73.03 mW
+figures
+Whole block                         109.10 mW   124.49 mW
+==================================  ==========  ===============
+
+The block holds 316 clock gates, all LVT: 310 fine gates over 10,697 flops
+and 6 unit gates over 6,413 flops. A fine gate opens only in the cycles in
+which its group is written, 2.2% of the workload's cycles on average,
+weighted by flops, and the unit gates 78.9%. In shift mode ``scan_en`` opens
+every gate.
 
 ==========================  =====  ==========  =====
 Macro                       Count  Power each  Total
@@ -402,8 +446,10 @@ chain's scan path, most of them hold buffers.
 
 .. include:: tables/scan_chains.rst
 
-Every flip-flop is scanned except the first stages of the synchronizers and,
-from release 2.1, the three registers of the clip marker, which the metal-only
+In release 3.0 the clip marker's registers are in the RTL and scanned, and
+the chains hold 19,038 flops, 2,368 or 2,369 on each clk chain and 91 on
+chain 8. In release 2.1 every flip-flop is scanned except the first stages
+of the synchronizers and the three registers of the clip marker, which the metal-only
 ECO built from spare flops with SE and SI tied low: the marker register and
 the skid and output registers of ``llr_tdata[54]`` (section 8). They are
 listed as unscanned registers, and the nine chains keep their lengths.
@@ -433,7 +479,10 @@ final database of release 2.1's ECO, which keeps every cell of release 2.0. The 
 netlist of release 2.0 holds 125,810 standard cells of the function and 3,042
 spare cells without fill, tap and decap cells. The SLVT share is 18.28% of
 all of them and 18.03% of the function's cells (release 1.2: 127,426 cells,
-15.97%). The figures of every stage are given in *Benxi-EPD cell
+15.97%). Release 3.0's final database holds 113,692 cells of the function
+and 2,886 spare cells, with an SLVT share of 20.12% of all of them, and its
+316 clock gates are LVT. The SLVT cells stay while about 14,000 hold
+multiplexers leave the netlist, so the share rose. The figures of every stage are given in *Benxi-EPD cell
 compliance*.
 
 8 Spare cells
@@ -477,6 +526,24 @@ Module  Cells used                                     Function
 Every logic cell still has every spare type within 40 um among the unused
 spares, at most 30.6 um away (floorplan check of release 2.1).
 
+Release 3.0 holds 111 spare modules of the same mix, 2,886 cells, placed on
+the same rule. Every logic cell has every spare type within 30.8 um. Most
+leaf nets of release 3.0 are a fine gate's output, which pulses only when its
+group is written, so a fix that uses a spare flop clocks it from an ungated
+leaf net of clk or from a clock tap's output, or from a gated net whose
+enable covers every cycle in which the flop must capture, and checks the
+hold of that flop. Six clock taps, BUFx2 on the nearest ungated leaf net with
+their outputs open, stand beside the modules 088, 089, 102, 105, 106 and
+107, and every module has an ungated leaf net or a tap within 29.4 um. No
+spare is gated and no fine gate is a spare (*Benxi-EPD floorplan and
+clocking*, section 7.5).
+
+The core is the slot that the SoC reserves for the slice and is frozen.
+Release 3.0's fine gates take about 14,000 hold multiplexers out of the
+netlist, so its starting utilization at the frozen die is 48.9% (cells
+16,713 um2 and macros 3,966 um2 of the 259.90 by 162.54 um core), against
+52.2% in release 2.1.
+
 9 Deviations and unchecked items
 ================================
 
@@ -505,16 +572,20 @@ LVS                            The kit has no LVS deck, so LVS traced the metal 
                                pins without device extraction.
 Unscanned registers            Release 2.1's marker register and the skid and output registers
                                of ``llr_tdata[54]`` are spare flops with SE and SI tied low,
-                               so scan test does not reach them (section 6).
+                               so scan test does not reach them (section 6). In release 3.0
+                               they are scanned.
 Static IR drop                 Computed for five bump alignments (section 5.2), not for every
                                offset. The bumps, the package and the SoC's grid are not in the
                                figures. Current density is not judged.
 Scan shift                     Simulated with timing off, so it checks the chain order and the
                                scan connections but not hold on the shift paths.
-Spare cells                    No metal-only fix has been made with them. The spare flops are
-                               unclocked, and the global route of release 2.0 ends with 12
-                               overflowing M6 edges over the west store column, which routed
-                               clean.
+Spare cells                    No metal-only fix has been made with release 2.0's or 3.0's
+                               spares. The spare flops are unclocked.
+Global route                   Release 2.0's global route ends with 12 overflowing M6 edges
+                               over the west store column, and release 3.0's with 8 around
+                               the south-west corner of ``u_gram_bank0`` on M2, M4 and M6, all
+                               with free tracks. Detailed routing of both is clean.
+Power in shift mode            Not measured in release 3.0.
 Hand-off views                 The block's LEF abstract has one obstruction over the whole die
                                on M1 to M9, so the SoC routes around the block, not over it.
                                The timing models leave out the exceptions given with
