@@ -47,7 +47,6 @@ the baseline by unit and class from the power check's instance table
 sign-off adds the fixed figure per macro of its limits, 26 mW.
 
 .. include:: ../doc/tables/power_release_2_1.rst
-   :literal:
 
 Registers drew 25.39 mW, half of the standard-cell power, and the clock tree
 10.81 mW. The three lanes held 3,524 flops each behind their unit gates,
@@ -121,7 +120,6 @@ build by unit and class, from sign-off's power check in the same window,
 made by ``scripts/power_table.py`` with the duty of run Gate duty.
 
 .. include:: ../doc/tables/power_release_3_0.rst
-   :literal:
 
 The standard cells draw 36.06 mW against 51.46 mW, 70.1% of the baseline and
 7.6 mW under the target. Registers fell from 25.39 to 12.86 mW and the clock

@@ -82,12 +82,14 @@ def read_duty(path):
 def table(title, header, rows, width=12):
     lines = [title, ""]
     first = max([len(header[0])] + [len(str(row[0])) for row in rows])
-    rule = "=" * first + "  " + "  ".join("=" * width for _ in header[1:])
+    widths = [max(width, len(name)) for name in header[1:]]
+    rule = "=" * first + "  " + "  ".join("=" * size for size in widths)
     lines.append(rule)
-    lines.append(f"{header[0]:<{first}}  " + "  ".join(f"{name:>{width}}" for name in header[1:]))
+    lines.append(f"{header[0]:<{first}}  " + "  ".join(f"{name:>{size}}" for name, size in zip(header[1:], widths)))
     lines.append(rule)
     for row in rows:
-        cells = [f"{value:>{width}.2f}" if isinstance(value, float) else f"{value:>{width}}" for value in row[1:]]
+        cells = [f"{value:>{size}.2f}" if isinstance(value, float) else f"{value:>{size}}"
+                 for value, size in zip(row[1:], widths)]
         lines.append(f"{str(row[0]):<{first}}  " + "  ".join(cells))
     lines.append(rule)
     return lines
