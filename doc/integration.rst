@@ -412,7 +412,7 @@ Clock gates                         0.28 mW     0.05 mW
 Combinational                       15.07 mW    14.84 mW
 Macros, Liberty and the limits'     73.04 mW    73.03 mW
 figures
-Whole block                         109.10 mW   124.49 mW
+Whole block                         109.09 mW   124.49 mW
 ==================================  ==========  ===============
 
 The block holds 316 clock gates, all LVT: 310 fine gates over 10,697 flops

@@ -22,8 +22,7 @@ global-route overflow (for an ECO, that of its incremental global route), DRC
 the count of router and deck violations, Area the standard-cell area in um2
 and Cells the placed standard cells, both without fill, tap and decap cells.
 Commit is the commit that the run was built from. From run Spare cells on,
-Area and Cells include the spare cells. Run Working build gives the flow's
-final setup and hold, since its sign-off report was not yet written.
+Area and Cells include the spare cells.
 
 =================  =============  =====  =======  =====  ========  ===  ======  =======  ===========
 Run                Stage reached  WNS    TNS      Hold   Overflow  DRC  Area    Cells    Commit
@@ -57,5 +56,6 @@ Clip ECO, A        sign-off part  +26.2  0        +8.6   0         0    19,343  
 Clip ECO record    sign-off       +26.2  0        +8.6   0         0    19,343  128,852  a350cbf
 Release 2.1        sign-off       +26.2  0        +8.6   0         0    19,343  128,852  e99533f
 Power baseline     power check                                                           f906f6b
-Working build      sign-off part  +32.7  0        +8.2   8         0    18,298  116,578  33accaf
+Working build      sign-off       +40.2  0        +8.3   8         0    18,298  116,578  e5c2595
+Release 3.0        sign-off       +40.2  0        +8.3   8         0    18,298  116,578  a8d989e
 =================  =============  =====  =======  =====  ========  ===  ======  =======  ===========

@@ -26,11 +26,11 @@ Run                         Build                                               
 ==========================  ==========================================================  ===========
 Power baseline              release 2.1's database, sign-off's power check with the     f906f6b
                             locked limits
-Gate duty                   ``make gate-duty``, the workload on the gated RTL with a    2104445
+Gate duty                   ``make gate-duty``, the workload on the gated RTL with a    b1520a5
                             monitor on every gate
 Working build               the gated RTL to GDS and the sign-off runs of the working   33accaf
                             build, with the own checks
-Release 3.0                 ``make signoff`` and ``make handoff`` on a clean clone      not yet run
+Release 3.0                 ``make signoff`` and ``make handoff`` on a clean clone      a8d989e
 ==========================  ==========================================================  ===========
 
 2 Baseline
@@ -212,8 +212,8 @@ The starting utilization at the frozen die is 48.9% (cells 16,713 um2 and
 macros 3,966 um2 of the 259.90 by 162.54 um core), against release 2.1's
 52.2%, because about 14,000 cells, the hold multiplexers, left the netlist.
 The floorplan check reports it and judges it only from above at the frozen
-core. The flow's final report gives setup +32.7 ps at SS and hold +8.2 ps at
-FF, and the ECO stage added 131 hold buffers.
+core. The flow's final report gave setup +32.7 ps at SS and hold +8.2 ps at
+FF before sign-off's extraction, and the ECO stage added 131 hold buffers.
 
 .. image:: ../doc/images/layout.png
 
@@ -222,24 +222,34 @@ The picture is ``make image`` of the working build's final DEF.
 7 Sign-off of the working build
 ===============================
 
-The sign-off runs of the working build took ``signoff/benxi_epd.toml`` with
-the locked limits over the layout, power and timing checks. The following
-lines come from its log. When this record was written the drop, electrical
-rule and goal checks had not ended, so the sign-off's own figures of setup,
-hold, drop and wire length and its verdict are not given here, and the flow's
-figures stand in the before-and-after table.
+The recorded run of the working build, ``signoff run signoff/benxi_epd.toml
+-j 6 --record`` at commit e5c2595 (layout of commit 33accaf), ran every check
+with the locked limits and wrote the rows of ``runs/signoff.csv`` (commit
+a8d989e). It ended SIGNOFF OPEN: 28 checks passed, the mutant check stayed
+open on its pending row, and frozen, antenna, rebuilt, levels and record had
+nothing to judge. The following lines come from its log.
 
 ::
 
-    PASS  equiv        6 of 6 items passed, 609 s
-    PASS  slack        36 of 36 items passed, 762 s
-    PASS  corners      11 of 11 items passed, 764 s
-    PASS  lvs          7 of 7 items passed, 954 s
-    PASS  power        4 of 4 items passed, 1624 s
-            note: activity is counted from 3045.9 to 24289.8 ns of the run's 28450
+    PASS  slack        36 of 36 items passed, 731 s
+    PASS  power        4 of 4 items passed, 1956 s
+    PASS  ir           2 of 2 items passed, 2684 s
+    PASS  gatesim      24 of 24 items passed, 2724 s
+    PASS  drc          3 of 3 items passed, 3199 s
+    OPEN  mutants      1 of 2 items passed, 3464 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  faults       4 of 4 items passed, 292 s
+    figures: ... power_mw=109.09 ... setup_slack_ns=0.04022 hold_slack_ns=0.00833
+             lane_cycles_per_subcarrier=768 standard_cell_power_mw=36.058
+    SIGNOFF OPEN benxi_epd (not signed off): 28 passed; open: mutants
 
-The size, structure, placement, grid, macros, crossings, parasitics and
-electrical checks passed as well.
+Setup is +40.2 ps at SS in func, and hold +8.3 ps at FF in both modes (+25.2
+ps at SS). The drop is 2.17% on VDD and 1.95% on VSS at the sign-off offsets.
+Sign-off's power is 109.09 mW, of which macros 73.04 mW, clock 7.76 mW,
+sequential 12.91 mW, combinational 15.38 mW and leakage 1.67 mW (its own
+classes, which count the clock gates and the macros' leakage otherwise than
+the instance table does). The wire length is 855,939 um with 0 router
+violations, and line and branch coverage are 99.5% and 99.1%.
 
 The own checks of the working build passed on its final files: compliance
 with no banned cell at any stage and 20.12% SLVT on the final DEF (23.92% on
@@ -259,8 +269,10 @@ and 96 are proved by ``make mutant-proofs``, 13, 15, 22 and 103 are argued
 equivalent, and 27, 28 and 93 are not caught (testbench notes, section 5.5).
 Raising the patience of sign-off's own mutant proofs to 5 gave the same
 verdicts. The bar over all modules is not met and stands in
-``signoff/pending``, so the release sign-off is expected to end open on the
-mutant check alone. Its verdict will be added with the release run.
+``signoff/pending``. The release run on a clean clone of commit a8d989e
+ended SIGNOFF FAIL on the mutant check alone (29 checks passed, record 21 of
+21, same final DEF as the working build), and its hand-off views were all
+read back.
 
 8 What failed on the way
 ========================
@@ -314,9 +326,9 @@ less the macros
 SLVT share                          18.28%                  20.12%
 Wire length                         847,730 um              855,939 um
 Global-route overflow               12 edges (release 2.0)  8 edges
-Setup at SS, func                   +26.2 ps (sign-off)     +32.7 ps (flow)
-Hold at FF                          +8.6 ps (sign-off)      +8.2 ps (flow)
-Static drop at sign-off offsets     2.26% VDD, 2.08% VSS    not yet available
+Setup at SS, func                   +26.2 ps                +40.2 ps
+Hold at FF                          +8.6 ps                 +8.3 ps
+Static drop at sign-off offsets     2.26% VDD, 2.08% VSS    2.17% VDD, 1.95% VSS
 clk insertion, own clock check      338.5 ps                331.2 ps
 clk skew at SS, own clock check     71.1 ps                 73.2 ps
 Port registers against the mean     7.1 ps                  19.1 ps
@@ -325,10 +337,9 @@ Clock buffers of the tree           606                     1,298 and 6 taps
 
 Release 3.0's standard-cell figures come from the power instance table
 (section 4), and its macro power adds the limits' fixed 26 mW to Liberty's
-figure, as sign-off does. Its setup and hold are the flow's final report,
-since the report of the sign-off runs was not yet written, and its wire
-length is that of the ECO stage's log. Area and cells leave out fill, tap
-and decap cells.
+figure, as sign-off does. Its timing, drop and wire length come from the
+recorded run of section 7. Area and cells leave out fill, tap and decap
+cells.
 
 10 Not checked and open
 =======================
@@ -338,9 +349,5 @@ The following was not checked or stays open:
 - the global route ends with 8 overflowing edges (section 6),
 - the mutant check over all modules misses its bar (section 7),
 - shift mode power was not measured,
-- the release run from a clean checkout was not made, and the figures here
-  are those of the sign-off runs of the working build of commit 33accaf,
-- the generated tables of the floorplan and integration notes were not made
-  again from release 3.0's final DEF,
 - the reset simulation ran on the synthesized and placed netlists, not on
   the final one.
