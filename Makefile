@@ -193,7 +193,7 @@ CHECK_REPORTS  ?= $(ECO_REPORTS)
 CHECK_NETLIST  ?= $(NETLIST)
 CHECK_PLACED   ?= $(PLACED_DEF)
 SCAN_NETLISTS  ?= final=$(CHECK_RESULTS)/6_final.v placed=$(PLACED_NETLIST)
-RESET_NETLISTS ?= synth=$(CHECK_NETLIST) placed=$(PLACED_NETLIST)
+RESET_NETLISTS ?= synth=$(CHECK_NETLIST) placed=$(PLACED_NETLIST) final=$(CHECK_RESULTS)/6_final.v
 # The list of spares that a metal-only fix put to use (instance, master, role),
 # empty for a layout without a fix
 CHECK_USED_SPARES ?=

@@ -262,6 +262,11 @@ four-state reset simulation of the synthesized and placed netlists, with all
 failed on its two bad cases (swapped scan inputs, and the cavity gate's test
 enable tied low) and the reset simulation on its removed reset in the same
 run. The bad cases of the other checks are run by ``make test-checks``.
+The reset simulation was then run on the release run's final netlist
+(commit a8d989e) with ``make reset-sim`` at commit 65999c2, whose default now
+includes the final netlist: all 317 gated registers with a reset were known
+after reset and the five control outputs stayed known for 512 cycles, and the
+removed reset failed as before.
 
 Sign-off's mutant check caught 24 of the 30 mutants drawn over all modules,
 against 26 needed, and 16 of 20 in control logic, against 14. Mutants 21, 94
@@ -347,7 +352,5 @@ cells.
 The following was not checked or stays open:
 
 - the global route ends with 8 overflowing edges (section 6),
-- the mutant check over all modules misses its bar (section 7),
-- shift mode power was not measured,
-- the reset simulation ran on the synthesized and placed netlists, not on
-  the final one.
+- the mutant check over all modules misses its bar (section 7), and
+- shift mode power was not measured.
