@@ -379,7 +379,7 @@ hold-buffers: tools
 	$(PYTHON) scripts/hold_buffers.py $(foreach stage,$(HOLD_STAGES),$(HOLD_OUT)/$(stage).txt) | tee $(HOLD_OUT)/summary.txt
 
 check-bench:
-	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage,mutants
 
 # Each own check is seen failing on its bad case and passing on its good one
 SPARE_CASES_OUT := build/test_checks/spares

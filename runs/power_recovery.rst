@@ -203,10 +203,23 @@ Placement density 0.50                          12 edges               fill esti
 M6 adjustment 0.15                              3 edges                fill estimate 106%, moves
                                                                        the threshold only
 All stores of the west column in R0             18 to 41 edges         more overflow
+Partial placement blockage of 40% south of      3 edges, elsewhere     setup +10.2 ps at global
+``u_gram_bank0``, 22 by 12 um                                          route, latest register clock
+                                                                       356.1 ps, over 350
+Partial placement blockage of 80%, 16 by 8 um   35 edges               more overflow
 ==============================================  =====================  ==============================
 
 The M6 adjustment took away the edges over the west store column, and the
-edges left lie at the south-west corner of ``u_gram_bank0``.
+edges left lie at the south-west corner of ``u_gram_bank0``. There the
+lanes' array nets and the roots of the three lane unit gates' clock trees
+meet in a strip about 14 by 4 um, 7 to 10 um below the bank, and about 20
+long nets from ``u_prior_mean`` and ``u_mf_store`` cross the bank's west edge
+on M6. The two partial blockages were judged at global route with 7 threads on
+the sources of commit 65999c2 and its synthesized netlist, with the blockage
+added to the macro placement script for the trial only. Each moved the register clock
+arrivals about 20 ps later, since the unit gates' roots moved out of the
+strip, and the overflow count swung from 3 to 35 edges with the box, so
+neither was taken.
 
 The starting utilization at the frozen die is 48.9% (cells 16,713 um2 and
 macros 3,966 um2 of the 259.90 by 162.54 um core), against release 2.1's
