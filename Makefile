@@ -378,8 +378,10 @@ hold-buffers: tools
 	done
 	$(PYTHON) scripts/hold_buffers.py $(foreach stage,$(HOLD_STAGES),$(HOLD_OUT)/$(stage).txt) | tee $(HOLD_OUT)/summary.txt
 
+# The mutant check takes about ten minutes on 8 cores, so it runs in the
+# whole sign-off of make signoff and not in CI
 check-bench:
-	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage,mutants
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage
 
 # Each own check is seen failing on its bad case and passing on its good one
 SPARE_CASES_OUT := build/test_checks/spares
