@@ -520,7 +520,7 @@ that plan and are not those of section 2.
        x4 inverter and buffer, and a change the size of release 1.2 stays an
        all-layer ECO.
      - The spare mix and distribution tables of *Benxi-EPD floorplan and
-       clocking*, section 6, held by the floorplan check's module and list
+       clocking*, section 7, held by the floorplan check's module and list
        items.
    * - S4
      - dont_touch on a spare flop stops the clock tree builder.
