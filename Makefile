@@ -366,6 +366,53 @@ power-table:
 	$(PYTHON) scripts/power_table.py $(POWER_INSTANCES) --netlist $(POWER_NETLIST) \
 	    $(if $(POWER_DUTY),--duty $(POWER_DUTY)) --run "$(POWER_RUN)" --out $(POWER_TABLE)
 
+# ---------------------------------------------------------------------------
+# Scan shift power
+# ---------------------------------------------------------------------------
+
+.PHONY: shift-power
+
+# The final netlist shifts a random pattern through every chain at the shift
+# period, and a window after the chains are full is dumped and analysed at the
+# typical corner. The typical parasitics come from a sign-off output folder,
+# such as that of `signoff run signoff/benxi_epd.toml --only parasitics --out DIR`.
+# SHIFT_POWER_VCD names a given activity, which skips the simulation.
+SHIFT_POWER_OUT     := build/shift_power
+SHIFT_POWER_NETLIST ?= $(CHECK_RESULTS)/6_final.v
+SHIFT_POWER_SIGNOFF ?= build/signoff/$(DESIGN)
+SHIFT_POWER_SPEF    ?= $(SHIFT_POWER_SIGNOFF)/parasitics/TT.spef
+SHIFT_POWER_VCD     ?=
+SHIFT_POWER_SCOPE   ?= shift_power_tb/dut
+SHIFT_POWER_PERIOD  ?= 10
+SHIFT_POWER_WINDOW  ?= 400
+SHIFT_POWER_BOUND   ?= 1.0
+SHIFT_POWER_RUN     ?= the netlist $(SHIFT_POWER_NETLIST)
+TYPICAL_LIBS         = $(foreach vt,LVT SLVT RVT,$(foreach group,$(LIBRARY_GROUPS),\
+                       $(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_TT_nldm_*.lib*))) $(MACRO_LIBS)
+SHIFT_POWER          = $(PYTHON) scripts/shift_power.py --libs $(TYPICAL_LIBS) --sta "$(STA) -threads $(THREADS)"
+
+shift-power: tools-sim $(SHIFT_POWER_OUT)/asap7_cells.v
+	$(SHIFT_POWER) $(SHIFT_POWER_NETLIST) --out $(SHIFT_POWER_OUT)/$(CHECK_NAME) --spef $(SHIFT_POWER_SPEF) \
+	    $(if $(SHIFT_POWER_VCD),--vcd $(SHIFT_POWER_VCD) --scope $(SHIFT_POWER_SCOPE)) \
+	    --models $(SHIFT_POWER_OUT)/asap7_cells.v $(MACRO_MODELS) --simulator "$(SIM_COMMAND)" \
+	    --config flow/config.mk --chains "$(SCAN_CHAINS)" --period-ns $(SHIFT_POWER_PERIOD) \
+	    --window-cycles $(SHIFT_POWER_WINDOW) --bound $(SHIFT_POWER_BOUND) \
+	    --limits signoff/$(DESIGN).limits.toml --run "$(SHIFT_POWER_RUN)"
+
+# Calibration of the same analysis on the func workload: the top-level bench
+# runs unchanged on the final netlist, and ten subcarrier intervals (2,560
+# cycles) from the start of the locked window are dumped.
+WORKLOAD_POWER_FROM ?= 3045.9
+WORKLOAD_POWER_TO   ?= 5459.98
+WORKLOAD_BENCH      := rtl/epd_pkg.sv tb/epd_tb_ring_check.sv tb/epd_tb_stream_check.sv tb/benxi_epd_tb.sv
+.PHONY: workload-power
+workload-power: tools-sim $(SHIFT_POWER_OUT)/asap7_cells.v
+	$(SHIFT_POWER) $(SHIFT_POWER_NETLIST) --out $(SHIFT_POWER_OUT)/$(CHECK_NAME)_workload --spef $(SHIFT_POWER_SPEF) \
+	    --models $(SHIFT_POWER_OUT)/asap7_cells.v $(MACRO_MODELS) --simulator "$(SIM_COMMAND)" --config flow/config.mk \
+	    --bench-top benxi_epd_tb --bench-files $(WORKLOAD_BENCH) --plusargs "+test=workload +seed=1 +period_ns=0.943" \
+	    --from-ns $(WORKLOAD_POWER_FROM) --to-ns $(WORKLOAD_POWER_TO) --clocks clk=0.943 ring_clk=8 --cases scan_en 0 \
+	    --bound $(SHIFT_POWER_BOUND) --limits signoff/$(DESIGN).limits.toml --run "$(SHIFT_POWER_RUN), workload"
+
 # Hold buffers of the placed, tree and global-route databases by load class and chain
 HOLD_OUT    := build/hold_buffers
 HOLD_STAGES := 3_place 4_cts 5_1_grt
