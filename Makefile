@@ -565,6 +565,15 @@ test-checks: test-handoff-checks tools-sim $(SPARE_CASES_OUT)/asap7_cells.v $(GD
 	    --config tests/cases/spares.mk --used-spares tests/cases/scan_spares_used.txt --chains "clk 1" \
 	    --models $(SPARE_CASES_OUT)/asap7_cells.v --simulator "$(SIM_COMMAND)" > $(SPARE_CASES_OUT)/scan_used_enable.log
 	grep -q "error: spare_000_sdfhx1_0/SE on 'scan_en', not tied low" $(SPARE_CASES_OUT)/scan_used_enable.log
+	mkdir -p $(SHIFT_POWER_OUT)/cases
+	$(SHIFT_POWER) tests/cases/scan_spares.v --out $(SHIFT_POWER_OUT)/cases/good --models $(SPARE_CASES_OUT)/asap7_cells.v \
+	    --simulator "$(SIM_COMMAND)" --config tests/cases/spares.mk --chains "clk 1" --clocks clk --cases \
+	    --window-cycles 64 --margin-cycles 4 > $(SHIFT_POWER_OUT)/cases/good.log
+	grep -q "^activity from the VCD on 52 pins, 0 unannotated (0.00%)$$" $(SHIFT_POWER_OUT)/cases/good.log
+	! $(SHIFT_POWER) tests/cases/scan_spares.v --out $(SHIFT_POWER_OUT)/cases/scope --vcd tests/cases/shift_power_scope.vcd \
+	    --clocks clk --cases > $(SHIFT_POWER_OUT)/cases/scope.log
+	grep -q "^error: 52 of 52 pins (100.00%) have no activity from shift_power_tb/dut in the VCD" \
+	    $(SHIFT_POWER_OUT)/cases/scope.log
 	mkdir -p $(GATE_DUTY_OUT)/cases
 	$(PYTHON) scripts/gate_duty.py tests/cases/gate_duty_bins.txt --log tests/cases/gate_duty_window.txt \
 	    --out $(GATE_DUTY_OUT)/cases/duty.tsv
