@@ -398,22 +398,58 @@ current than the requirement states.
 
 The following table gives release 3.0's power in func mode from sign-off's
 power check of the working build in the locked window (*Power recovery*,
-section 4), beside release 2.1's in the same window. Shift mode power was not
-measured.
+section 4), beside release 2.1's in the same window, and release 3.0's power
+in shift mode from the project's shift power analysis.
 
-==================================  ==========  ===============
-Figure                              Release     Release 2.1
-                                    3.0, func   func
-==================================  ==========  ===============
-Standard cells                      36.06 mW    51.46 mW
-Registers                           12.86 mW    25.39 mW
-Clock buffers                       7.47 mW     10.81 mW
-Clock gates                         0.28 mW     0.05 mW
-Combinational                       15.07 mW    14.84 mW
-Macros, Liberty and the limits'     73.04 mW    73.03 mW
+==================================  ==========  ==========  ===============
+Figure                              Release     Release     Release 2.1
+                                    3.0, func   3.0, shift  func
+==================================  ==========  ==========  ===============
+Standard cells                      36.06 mW    10.92 mW    51.46 mW
+Registers                           12.86 mW    4.47 mW     25.39 mW
+Clock buffers                       7.47 mW     1.43 mW     10.81 mW
+Clock gates                         0.28 mW     0.24 mW     0.05 mW
+Combinational                       15.07 mW    4.46 mW     14.84 mW
+Leakage of the standard cells       0.38 mW     0.31 mW     0.36 mW
+Macros, Liberty alone               47.04 mW    5.60 mW     47.03 mW
+Macros, Liberty and the limits'     73.04 mW    31.60 mW    73.03 mW
 figures
-Whole block                         109.09 mW   124.49 mW
-==================================  ==========  ===============
+Whole block                         109.09 mW   42.52 mW    124.49 mW
+==================================  ==========  ==========  ===============
+
+The shift column comes from ``make shift-power`` on the final database of the
+release run of commit a8d989e (``CHECK_RESULTS`` set to its results folder and
+``SHIFT_POWER_SPEF`` to the typical SPEF of its sign-off run). The final
+netlist shifts a pseudo-random pattern through the nine chains at 100 MHz on
+both clocks, with ``scan_en`` at 1 and both resets released, and the 400
+cycles after every chain is full (24.01 to 28.01 us) are dumped and analysed at
+the typical corner. The analysis reads the TT Liberty of the LVT, SLVT and
+RVT cells and the macros' Liberty. Every pin takes its activity from the dump
+and every loaded net has parasitics, and the analysis fails when more than 1%
+of the pins or any loaded net lack them. The standard cells draw 30% of their
+func power, since each flop takes new data on about half of the shift cycles
+but at 100 MHz in place of 1.06 GHz, and every clock gate is open.
+
+The same analysis was run on the func workload as a calibration (``make
+workload-power`` on the same database), over the first ten subcarrier
+intervals of the locked window (3,045.9 to 5,460.0 ns, 2,560 of its 22,528
+cycles). It gives 35.82 mW of standard cells and 46.96 mW of macros from
+Liberty, 108.78 mW in all with the limits' figures. That is 0.31 mW (0.3%)
+below sign-off's 109.09 mW over the whole window, and 0.24 mW (0.7%) below its
+36.06 mW of standard cells. Registers, clock buffers and combinational logic
+each lie within 0.12 mW below sign-off's figures, and part of the difference
+can come from the shorter window.
+
+The shift figures leave out the following:
+
+- the capture cycles and the patterns of a real test, whose toggle rate can
+  differ from that of the pseudo-random pattern,
+- the macros' real draw. Their Liberty charges the same energy on every clock
+  edge whatever ``ce_in``, so a memory whose enable is low draws less than its
+  figure, and the limits' 26 mW is the func-mode assumption, added here only
+  to match the func column,
+- the static drop in shift mode, which was not analysed, since shift draws
+  less than the func workload.
 
 The block holds 316 clock gates, all LVT: 310 fine gates over 10,697 flops
 and 6 unit gates over 6,413 flops. A fine gate opens only in the cycles in
@@ -585,7 +621,9 @@ Global route                   Release 2.0's global route ends with 12 overflowi
                                over the west store column, and release 3.0's with 8 around
                                the south-west corner of ``u_gram_bank0`` on M2, M4 and M6, all
                                with free tracks. Detailed routing of both is clean.
-Power in shift mode            Not measured in release 3.0.
+Power in shift mode            Measured on release 3.0 at the typical corner with a
+                               pseudo-random pattern (section 5.3), without capture cycles
+                               and with the macros' Liberty, which ignores ``ce_in``.
 Hand-off views                 The block's LEF abstract has one obstruction over the whole die
                                on M1 to M9, so the SoC routes around the block, not over it.
                                The timing models leave out the exceptions given with
