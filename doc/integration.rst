@@ -444,10 +444,13 @@ The shift figures leave out the following:
 
 - the capture cycles and the patterns of a real test, whose toggle rate can
   differ from that of the pseudo-random pattern,
-- the macros' real draw. Their Liberty charges the same energy on every clock
-  edge whatever ``ce_in``, so a memory whose enable is low draws less than its
-  figure, and the limits' 26 mW is the func-mode assumption, added here only
-  to match the func column,
+- the macros' real draw. In the window the enables of the single-port macros
+  follow the chain contents and change in about half of the cycles (192 of
+  400 at ``u_gram_bank0``), so the memories are read and written at random
+  addresses during shift. Their Liberty charges the same energy on every
+  clock edge whatever ``ce_in``, so a memory whose enable is low draws less
+  than its figure, and the limits' 26 mW is the func-mode assumption, added
+  here only to match the func column,
 - the static drop in shift mode, which was not analysed, since shift draws
   less than the func workload.
 
