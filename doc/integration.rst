@@ -427,7 +427,7 @@ the typical corner. The analysis reads the TT Liberty of the LVT, SLVT and
 RVT cells and the macros' Liberty. Every pin takes its activity from the dump
 and every loaded net has parasitics, and the analysis fails when more than 1%
 of the pins or any loaded net lack them. The standard cells draw 30% of their
-func power, since each flop takes new data on about half of the shift cycles
+func power, since each flop changes its value on about half of the shift cycles
 but at 100 MHz in place of 1.06 GHz, and every clock gate is open.
 
 The same analysis was run on the func workload as a calibration (``make
