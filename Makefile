@@ -366,6 +366,53 @@ power-table:
 	$(PYTHON) scripts/power_table.py $(POWER_INSTANCES) --netlist $(POWER_NETLIST) \
 	    $(if $(POWER_DUTY),--duty $(POWER_DUTY)) --run "$(POWER_RUN)" --out $(POWER_TABLE)
 
+# ---------------------------------------------------------------------------
+# Scan shift power
+# ---------------------------------------------------------------------------
+
+.PHONY: shift-power
+
+# The final netlist shifts a random pattern through every chain at the shift
+# period, and a window after the chains are full is dumped and analysed at the
+# typical corner. The typical parasitics come from a sign-off output folder,
+# such as that of `signoff run signoff/benxi_epd.toml --only parasitics --out DIR`.
+# SHIFT_POWER_VCD names a given activity, which skips the simulation.
+SHIFT_POWER_OUT     := build/shift_power
+SHIFT_POWER_NETLIST ?= $(CHECK_RESULTS)/6_final.v
+SHIFT_POWER_SIGNOFF ?= build/signoff/$(DESIGN)
+SHIFT_POWER_SPEF    ?= $(SHIFT_POWER_SIGNOFF)/parasitics/TT.spef
+SHIFT_POWER_VCD     ?=
+SHIFT_POWER_SCOPE   ?= shift_power_tb/dut
+SHIFT_POWER_PERIOD  ?= 10
+SHIFT_POWER_WINDOW  ?= 400
+SHIFT_POWER_BOUND   ?= 1.0
+SHIFT_POWER_RUN     ?= the netlist $(SHIFT_POWER_NETLIST)
+TYPICAL_LIBS         = $(foreach vt,LVT SLVT RVT,$(foreach group,$(LIBRARY_GROUPS),\
+                       $(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_TT_nldm_*.lib*))) $(MACRO_LIBS)
+SHIFT_POWER          = $(PYTHON) scripts/shift_power.py --libs $(TYPICAL_LIBS) --sta "$(STA) -threads $(THREADS)"
+
+shift-power: tools-sim $(SHIFT_POWER_OUT)/asap7_cells.v
+	$(SHIFT_POWER) $(SHIFT_POWER_NETLIST) --out $(SHIFT_POWER_OUT)/$(CHECK_NAME) --spef $(SHIFT_POWER_SPEF) \
+	    $(if $(SHIFT_POWER_VCD),--vcd $(SHIFT_POWER_VCD) --scope $(SHIFT_POWER_SCOPE)) \
+	    --models $(SHIFT_POWER_OUT)/asap7_cells.v $(MACRO_MODELS) --simulator "$(SIM_COMMAND)" \
+	    --config flow/config.mk --chains "$(SCAN_CHAINS)" --period-ns $(SHIFT_POWER_PERIOD) \
+	    --window-cycles $(SHIFT_POWER_WINDOW) --bound $(SHIFT_POWER_BOUND) \
+	    --limits signoff/$(DESIGN).limits.toml --run "$(SHIFT_POWER_RUN)"
+
+# Calibration of the same analysis on the func workload: the top-level bench
+# runs unchanged on the final netlist, and ten subcarrier intervals (2,560
+# cycles) from the start of the locked window are dumped.
+WORKLOAD_POWER_FROM ?= 3045.9
+WORKLOAD_POWER_TO   ?= 5459.98
+WORKLOAD_BENCH      := rtl/epd_pkg.sv tb/epd_tb_ring_check.sv tb/epd_tb_stream_check.sv tb/benxi_epd_tb.sv
+.PHONY: workload-power
+workload-power: tools-sim $(SHIFT_POWER_OUT)/asap7_cells.v
+	$(SHIFT_POWER) $(SHIFT_POWER_NETLIST) --out $(SHIFT_POWER_OUT)/$(CHECK_NAME)_workload --spef $(SHIFT_POWER_SPEF) \
+	    --models $(SHIFT_POWER_OUT)/asap7_cells.v $(MACRO_MODELS) --simulator "$(SIM_COMMAND)" --config flow/config.mk \
+	    --bench-top benxi_epd_tb --bench-files $(WORKLOAD_BENCH) --plusargs "+test=workload +seed=1 +period_ns=0.943" \
+	    --from-ns $(WORKLOAD_POWER_FROM) --to-ns $(WORKLOAD_POWER_TO) --clocks clk=0.943 ring_clk=8 --cases scan_en 0 \
+	    --bound $(SHIFT_POWER_BOUND) --limits signoff/$(DESIGN).limits.toml --run "$(SHIFT_POWER_RUN), workload"
+
 # Hold buffers of the placed, tree and global-route databases by load class and chain
 HOLD_OUT    := build/hold_buffers
 HOLD_STAGES := 3_place 4_cts 5_1_grt
@@ -520,6 +567,15 @@ test-checks: test-handoff-checks tools-sim $(SPARE_CASES_OUT)/asap7_cells.v $(GD
 	    --config tests/cases/spares.mk --used-spares tests/cases/scan_spares_used.txt --chains "clk 1" \
 	    --models $(SPARE_CASES_OUT)/asap7_cells.v --simulator "$(SIM_COMMAND)" > $(SPARE_CASES_OUT)/scan_used_enable.log
 	grep -q "error: spare_000_sdfhx1_0/SE on 'scan_en', not tied low" $(SPARE_CASES_OUT)/scan_used_enable.log
+	mkdir -p $(SHIFT_POWER_OUT)/cases
+	$(SHIFT_POWER) tests/cases/scan_spares.v --out $(SHIFT_POWER_OUT)/cases/good --models $(SPARE_CASES_OUT)/asap7_cells.v \
+	    --simulator "$(SIM_COMMAND)" --config tests/cases/spares.mk --chains "clk 1" --clocks clk --cases \
+	    --window-cycles 64 --margin-cycles 4 > $(SHIFT_POWER_OUT)/cases/good.log
+	grep -q "^activity from the VCD on 52 pins, 0 unannotated (0.00%)$$" $(SHIFT_POWER_OUT)/cases/good.log
+	! $(SHIFT_POWER) tests/cases/scan_spares.v --out $(SHIFT_POWER_OUT)/cases/scope --vcd tests/cases/shift_power_scope.vcd \
+	    --clocks clk --cases > $(SHIFT_POWER_OUT)/cases/scope.log
+	grep -q "^error: 52 of 52 pins (100.00%) have no activity from shift_power_tb/dut in the VCD" \
+	    $(SHIFT_POWER_OUT)/cases/scope.log
 	mkdir -p $(GATE_DUTY_OUT)/cases
 	$(PYTHON) scripts/gate_duty.py tests/cases/gate_duty_bins.txt --log tests/cases/gate_duty_window.txt \
 	    --out $(GATE_DUTY_OUT)/cases/duty.tsv
