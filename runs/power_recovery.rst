@@ -127,7 +127,17 @@ tree from 10.81 to 7.47 mW, while the gates draw 0.28 mW and combinational
 logic stays at 15.07 mW. Each lane fell from about 8.5 to 5.75 mW, the
 ingress from 2.36 to 0.90 mW, the LLR unit from 2.25 to 1.16 mW and the
 scheduler from 1.33 to 0.27 mW. Macro power from Liberty is 47.04 mW, as
-before. Shift mode power was not measured.
+before.
+
+In shift mode, ``make shift-power`` on the final database of the release
+run of commit a8d989e gives 10.92 mW of standard cells (registers 4.47 mW,
+clock buffers 1.43 mW, gates 0.24 mW, combinational 4.46 mW, leakage
+0.31 mW) over 400 cycles of a pseudo-random pattern shifted at 100 MHz after
+the chains are full, and 42.52 mW with the macros' Liberty power and the
+limits' figures. The same analysis of the func workload (``make
+workload-power``, 2,560 cycles of the locked window) gives 35.82 mW of
+standard cells, 0.7% under sign-off's 36.06 mW (*Benxi-EPD integration
+notes*, section 5.3).
 
 5 Clock tree
 ============
@@ -366,4 +376,5 @@ The following was not checked or stays open:
 
 - the global route ends with 8 overflowing edges (section 6),
 - the mutant check over all modules misses its bar (section 7), and
-- shift mode power was not measured.
+- shift mode power was measured without capture cycles or test patterns,
+  and with the macros' Liberty, which charges a macro whatever its enable.
