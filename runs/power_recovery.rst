@@ -296,8 +296,14 @@ against 26 needed, and 16 of 20 in control logic, against 14. Mutants 21, 94
 and 96 are proved by ``make mutant-proofs``, 13, 15, 22 and 103 are argued
 equivalent, and 27, 28 and 93 are not caught (testbench notes, section 5.5).
 Raising the patience of sign-off's own mutant proofs to 5 gave the same
-verdicts. The bar over all modules is not met and stands in
-``signoff/pending``. The release run on a clean clone of commit a8d989e
+verdicts, and a later run at patience 4 showed why: each proof runs on the
+whole flattened design under a fixed CPU limit of 20 s and ends with an empty
+log. A second search with 140 more random vector sets and an instrumented
+copy of the bench found that 27 changes only the interval and that 28 needs
+a tag wait of three cycles, against one at most in every run, so the locked
+bench can catch at most 25 of this draw (testbench notes, section 5.5). The
+bar over all modules is not met and stands in ``signoff/pending`` under a
+``tool:`` reason. The release run on a clean clone of commit a8d989e
 ended SIGNOFF FAIL on the mutant check alone (29 checks passed, record 21 of
 21, same final DEF as the working build), and its hand-off views were all
 read back.
