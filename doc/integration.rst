@@ -14,27 +14,61 @@ registers are given in the *Benxi-EPD block specification* and the *Benxi-EPD
 interface specification*, and its outline, macro places and clock plan in
 *Benxi-EPD floorplan and clocking*.
 
-The figures below are those of release 2.1, built and signed off from a
-clean checkout of commit e99533f (run Release 2.1 in the tables, run *LLR
-clip marker ECO* for the sign-off figures), on which the sign-off command gave
-SIGNOFF PASS. Release 2.1 is release 2.0's layout with the clip marker of
-the LLR beat built from 14 spare cells in metal and vias alone (section 8),
-and release 2.0 keeps release 1.1's outline, macro places, pins, power grid
-and clock structure, with a new placement that holds the spare cells.
-Earlier releases' figures are given where they help.
+These notes describe release 3.0, the current base layout. It keeps the
+outline, pins, power grid pitch and clock entry of releases 1.1 to 2.1,
+clocks 310 register groups through fine clock gates, holds the clip marker of
+the LLR beat in the RTL and places 111 spare modules anew. Release 3.0 is
+not signed off, because its release run ended SIGNOFF FAIL on the mutant
+check alone. Release 2.1, release 2.0's layout with the clip marker built
+from 14 spare cells in metal and vias alone (section 8), stays the
+signed-off release until release 3.0 signs off (*Benxi-EPD*, section 2).
 
-Release 3.0 is a new base layout on the same outline, pins, power grid pitch
-and clock entry. It gates the clock of 310 register groups, holds the clip
-marker in the RTL and places 111 spare modules anew. Its figures are given
-apart, in the sections 2.2, 5.3, 6, 7 and 8, from the sign-off runs of the
-working build of commit 33accaf (run *Power recovery*). Release 2.1 stays the
-signed-off release until release 3.0 signs off, and the generated tables
-below are release 2.1's.
-The tables of pins, port budgets, clock arrivals, supply pins and scan chains are
-included from ``doc/tables/``. ``make tables`` writes them from the final
-DEF, netlist, SPEF and SDC with ``scripts/clock_arrivals.tcl`` and
-``scripts/integration_tables.py``, and is rerun on every new final database
-with ``TABLE_RUN`` set to the run's name.
+Release 3.0's figures come from the working build of commit 33accaf and its
+sign-off runs (run *Power recovery*), unless another run is named. The
+release run on a clean clone of commit a8d989e (run Release 3.0) built the
+same final DEF byte for byte and wrote the hand-off views. A figure of an
+earlier release is given only beside release 3.0's, with its release and
+run. The tables of pins, port budgets, clock arrivals, supply pins, scan
+chains and spare modules are included from ``doc/tables/``. ``make tables``
+writes them from the final DEF, netlist, SPEF and SDC of the working build
+with ``scripts/clock_arrivals.tcl`` and ``scripts/integration_tables.py``,
+each names that build in its title, and they are written again on every new
+final database with ``TABLE_RUN`` set to the run's name.
+
+The following table gives the main figures of release 3.0 beside those of
+release 2.1. Release 2.1's come from its release run (run Release 2.1,
+*LLR clip marker ECO*), and its power from run Power baseline (*Power
+recovery*, section 2). Cells and area leave out fill, tap and decap cells.
+
+====================================  ===========================  ===========================
+Figure                                Release 3.0                  Release 2.1
+====================================  ===========================  ===========================
+Die                                   264.222 x 166.860 um         same
+Core                                  259.902 x 162.540 um         same
+Macros                                10, 3,966 um2                same
+Standard cells of the function        113,692                      125,810, 14 spares in use
+Spare cells                           2,886 in 111 modules         3,028 unused in 117 modules
+Standard-cell area                    18,298 um2                   19,343 um2
+Registers of the function             19,043                       18,926
+Clock gates, all LVT                  316, 310 fine and 6 unit     6 unit
+SLVT share of all cells               20.12%                       18.28%
+Starting utilization at the frozen    48.9%                        52.2%
+die
+Cell density after routing, core      47.8%                        50.5%
+less the macros
+Setup at SS, func                     +40.2 ps                     +26.2 ps
+Hold at FF                            +8.3 ps in func and shift    +8.6 ps
+Standard-cell power, func, locked     36.06 mW                     51.46 mW
+window (section 5.3)
+====================================  ===========================  ===========================
+
+The core is the slot that the SoC reserves for the slice and is frozen. The
+starting utilization counts the synthesized cells, every flip-flop at the
+area of its scan flip-flop, and the macros over the core. Release 3.0's fine
+gates take about 14,000 hold multiplexers out of the netlist, so its
+starting utilization is 48.9% (cells 16,713 um2 and macros 3,966 um2), from
+the floorplan check of the working build. Run Release 3.0 gave the same
+setup, hold, area and cell counts.
 
 1 Pins and port budgets
 =======================
@@ -46,7 +80,8 @@ Every signal pin sits on the die edge, on M4 on the west and east edges and
 on M5 on the south edge, and the stream and ring pins are on a 0.48 um pitch.
 The north edge carries no pin. Positions are measured along the edge from
 the south-west corner of the die for the west and east edges and from the
-west end for the south edge. The following table lists the pins by edge.
+west end for the south edge. The following table lists the pins of release
+3.0 by edge, which are those of release 1.1.
 
 .. include:: tables/pins_by_edge.rst
 
@@ -67,8 +102,9 @@ time that the outside needs from the pin to its own register. The limits are
 those of the block specification's targets: 380 ps for the Gram stream,
 because the channel-estimation block abuts, 470 ps for the LLR stream, whose
 consumer sits across the cluster, 3.2 ns for the ring, and 30% of the period
-for every other port. The following table gives the budgets that the final
-database was closed to, from the SDC that the flow wrote, beside each limit.
+for every other port. The following table gives the budgets that release
+3.0's final database was closed to, from the SDC that the flow wrote, beside
+each limit.
 
 .. include:: tables/port_budgets.rst
 
@@ -80,9 +116,11 @@ bounded to one clk period.
 --------------
 
 Each of the six LLR fields of ``llr_tdata`` is an 8-bit two's-complement code
-within -127 to +127, and a positive code favours the bit value 0. The scale
-of the code depends on the release, and the channel decoder must be set up
-for the release that it receives. The following table gives both formats.
+within -127 to +127, and a positive code favours the bit value 0. In
+release 3.0 the code is Q5.2, so a code k stands for k/4 and the saturated
+codes stand for +-31.75. The scale depends on the release, and the channel
+decoder must be set up for the release that it receives. The following table
+gives the format of each release.
 
 =======  ======  =============  ============  =================================
 Release  Format  Code k means   Range         Saturation
@@ -91,20 +129,22 @@ Release  Format  Code k means   Range         Saturation
 1.2      Q5.2    k/4            +-31.75       at +-127, no flag
 2.0      Q5.2    k/4            +-31.75       at +-127, no flag
 2.1      Q5.2    k/4            +-31.75       at +-127, clip marker in bit 54
+3.0      Q5.2    k/4            +-31.75       at +-127, clip marker in bit 54
 =======  ======  =============  ============  =================================
 
-Release 1.2 changes only the scale, and release 2.0 holds its format in the
-RTL. From release 2.1, bit 54 of a beat is 1 when the limit at +-127 acted
-on at least one of its six fields, that is, when a rounded magnitude was above
-127. A field at exactly +-127 without the marker was not clipped. Bit 54 is 0
-in every earlier release, bits 63:55 stay reserved and 0, and clipping still
-does not set the flag of bit 53. A channel decoder can lower the gain ahead
-of detection when clipped beats become frequent. The field positions, the zero fields of
-QPSK and 16-QAM, the layer, modulation and flag fields, ``llr_tuser``, the
-stream protocol, the latency and the throughput are those of release 1.1. In
-release 1.2 more LLRs saturate at high SNR, for example 33.9% against 15.6%
-for 64-QAM at 20 dB, with the same bit error rate
-(*Benxi-EPD block specification*, section 9.1).
+Bit 54 of a beat is 1 when the limit at +-127 acted on at least one of its
+six fields, that is, when a rounded magnitude was above 127. A field at
+exactly +-127 without the marker was not clipped. Release 2.1 builds the
+marker from spare cells, and release 3.0 holds it in the RTL with the same
+function. Bit 54 is 0 in every earlier release, bits 63:55 stay reserved and
+0, and clipping does not set the flag of bit 53. A channel decoder can lower
+the gain ahead of detection when clipped beats become frequent. The field
+positions, the zero fields of QPSK and 16-QAM, the layer, modulation and flag
+fields, ``llr_tuser``, the stream protocol, the latency and the throughput
+are the same in every release (*Benxi-EPD interface specification*, section
+3.2). More LLRs saturate at high SNR in Q5.2 than in Q6.1, for example
+33.9% against 15.6% for 64-QAM at 20 dB, with the same bit error rate (model
+of commit 43e3d68, *Benxi-EPD block specification*, section 9.1).
 
 2 Clocks
 ========
@@ -135,43 +175,44 @@ the same trees, and ``scan_en`` at 1 opens every clock gate.
 
 The clk tree is built inside the block from the clk pin. The SoC balances
 the slices on its clock spine against the arrival at the sinks, which is
-measured from the clk pin. The following table gives the arrival of the
-rising edge at every flop and every macro clock pin, from the final netlist,
-SPEF and SDC at both corners. Min, mean, max and
-spread are taken midway between the early and the late derate, and the last
-two columns give the earliest arrival with the early derate and the latest
-with the late derate.
+measured from the clk pin. The sinks are the flop and macro clock pins,
+traced through the 316 clock gates, 18,965 in all and 17,110 of them behind a
+gate. The gates' own clock pins are the capture points of their enable paths
+and are not sinks. The following table gives the arrival of the rising edge
+at every sink of release 3.0, from the final netlist, SPEF and SDC at both
+corners. Min, mean, max and spread are taken midway between the early and
+the late derate, and the last two columns give the earliest arrival with the
+early derate and the latest with the late derate.
 
 .. include:: tables/clock_arrivals.rst
 
-In release 2.0 the mean arrival at the clk flops is 281.9 ps at SS and
-172.4 ps at FF, and the spread over all sinks is 71.2 ps at SS and 41.1 ps at
-FF, against the 80 ps limit (54.9 and 33.0 ps in release 1.2). The latest
-arrival with the late derate is 329.5 ps at SS (323.8 ps in release 1.2),
-against the insertion limit of 350 ps. The macro clock pins are fed on
-purpose ahead of the flops' mean, 23.6 ps on average at SS, which spares hold
-buffers at the macro inputs and gives the macro read paths time. This lead
-is most of the spread. The registers on port paths lie within 7.1 ps of the
-mean arrival, which sign-off holds to 5% of the period, 47.2 ps (``clocks``
-check, run Release 2.0; 17.6 ps in release 1.2).
+The latest arrival with the late derate is 331.3 ps at SS, against the
+insertion limit of 350 ps, and the spread over all sinks is 73.3 ps at SS and
+39.2 ps at FF, against the 80 ps limit. The project's clock check gives
+331.2 ps and 73.2 ps on the same database (run *Power recovery*). The macro
+clock pins are fed on purpose ahead of the flops, 25.9 ps before their mean
+at SS, which spares hold buffers at the macro inputs and gives the macro read
+paths time. This lead is most of the spread, since the flops alone spread
+over 42.0 ps at SS. The registers on port paths lie within 18.3 ps of the
+mean arrival at SS, which sign-off holds to 5% of the period, 47.2 ps
+(``clocks`` check, run Release 3.0). The project's clock check holds them
+within 25 ps and finds them at -3.7 to +19.1 ps (run *Power recovery*).
 
-In release 3.0 the sinks are the flop and macro clock pins traced through the
-316 clock gates, 18,965 in all, 17,110 of them behind a gate. The latest
-arrival with the late derate is 331.2 ps at SS, the spread over all sinks is
-73.2 ps at SS and 39.2 ps at FF, and the 359 port registers lie within
--3.7 to +19.1 ps of the mean (project's clock check, run *Power recovery*).
-The gates' own clock pins are the capture points of their enable paths and
-are not sinks.
+Release 2.1 arrived at its latest sink at 338.5 ps with a spread of 71.1 ps
+at SS and 41.6 ps at FF, and its port registers lay within 7.1 ps of the
+mean (run Release 2.1). Release 3.0's latest sink arrives 7.3 ps earlier
+by the same check, and its port registers spread wider around the mean.
 
 2.3 Ring and scan clocks
 ------------------------
 
 ``ring_clk`` drives 94 flops in the west band and has no insertion limit. Its
-arrival at the ring registers is about 112 ps at SS and 68 ps at FF, with less
-than 2 ps of spread (table above). Because the ring ports are registered next
-to their pins, the ring clock skew between two neighbouring slices is what the
-hold check of the chained ring path sees (section 4.3). In the shift mode the
-scan chains on clk and on ring_clk shift on these same trees.
+mean arrival at the ring registers is 110.3 ps at SS and 65.7 ps at FF, with
+a spread of 1.5 ps at SS and 2.4 ps at FF (table above). Because the ring
+ports are registered next to their pins, the ring clock skew between two
+neighbouring slices is what the hold check of the chained ring path sees
+(section 4.3). In the shift mode the scan chains on clk and on ring_clk
+shift on these same trees.
 
 3 Resets
 ========
@@ -304,9 +345,10 @@ the sending slice's minimum clock-to-output delay plus the wire delay.
 5.1 Supply pins and bumps
 -------------------------
 
-The block has the supply net VDD and the ground net VSS, with their pins on M9
-as straps over the height of the core. Signals are routed on M2 to M7, and M8 and M9 carry
-power only. The following table gives the supply pins.
+The block has the supply net VDD and the ground net VSS, with their pins on
+M9 as straps over the height of the core. Signals are routed on M2 to M7, and
+M8 and M9 carry power only. The following table gives the supply pins of
+release 3.0.
 
 .. include:: tables/supply_pins.rst
 
@@ -328,58 +370,34 @@ pads. The drop in the bumps, the package and the SoC's own grid adds to it
 and must be budgeted by the chip team. Sign-off feeds each rail at a point
 every 2 um along each strap under each pad, at the offset that gives the rail
 the fewest pads and the largest distance from a macro to its nearest pad. The
-following table gives the drop at each offset that was analysed. The offset is
-the position of a VDD pad centre from the die's lower left corner.
+following table gives the drop of release 3.0 at each offset that was
+analysed, beside that of release 2.1. The offset is the position of a VDD
+pad centre from the die's lower left corner.
 
-==================  =========  ==========  =========  ==========  ==========
-VDD array offset    VDD pads   VDD drop    VSS pads   VSS drop    Run
-(um)
-==================  =========  ==========  =========  ==========  ==========
-49, 17 (VDD) and    15         2.26%       15         2.08%       Release 2.1
+==================  ====  ===========  ===========  ====  ===========  ===========
+VDD array offset    VDD   VDD drop,    VDD drop,    VSS   VSS drop,    VSS drop,
+(um)                pads  release 3.0  release 2.1  pads  release 3.0  release 2.1
+==================  ====  ===========  ===========  ====  ===========  ===========
+49, 17 (VDD) and    15    2.17%        2.26%        15    1.95%        2.08%
 24, 42 (VSS)
-14, 4               24         1.44%       15         1.65%       Release 2.1
-0, 0                24         1.53%       15         1.89%       Release 2.1
-25, 25              15         1.94%       24         1.52%       Release 2.1
-49, 18              15         2.15%       15         1.51%       Release 2.1
-49, 17 (VDD) and    15         2.26%       15         2.08%       Release 2.0
-24, 42 (VSS)
-14, 4               24         1.44%       15         1.65%       Release 2.0
-0, 0                24         1.53%       15         1.89%       Release 2.0
-25, 25              15         1.94%       24         1.52%       Release 2.0
-49, 18              15         2.15%       15         1.51%       Release 2.0
-49, 17 (VDD) and    15         2.26%       15         2.08%       Release 1.2
-24, 42 (VSS)
-14, 4               24         1.43%       15         1.65%       Release 1.2
-0, 0                24         1.53%       15         1.85%       Release 1.2
-25, 25              15         1.93%       24         1.52%       Release 1.2
-49, 18              15         2.15%       15         1.51%       Release 1.2
-49, 17 (VDD) and    15         2.26%       15         2.08%       Release 1.1
-24, 42 (VSS)
-49, 18              15         2.15%       15         1.51%       Release 1.1
-14, 4               24         1.43%       15         1.65%       Release 1.1
-0, 0                24         1.53%       15         1.85%       Release 1.1
-25, 25              15         1.93%       24         1.52%       Release 1.1
-49, 18 (VDD) and    15         2.15%       15         1.95%       Closure
-24, 43 (VSS)                                                      sign-off
-49, 18 (VDD) and    15         2.06%       15         1.77%       Power grid
-24, 43 (VSS)
-14, 4               24         1.16%       15         1.53%       Power grid
-0, 0                24         1.23%       15         1.82%       Power grid
-25, 25              15         1.94%       24         1.23%       Power grid
-==================  =========  ==========  =========  ==========  ==========
+14, 4               24    1.39%        1.44%        15    1.53%        1.65%
+0, 0                24    1.47%        1.53%        15    1.77%        1.89%
+25, 25              15    1.85%        1.94%        24    1.34%        1.52%
+49, 18              15    2.06%        2.15%        15    1.33%        1.51%
+==================  ====  ===========  ===========  ====  ===========  ===========
 
-The first five rows are release 2.1, from its release run, and equal
-release 2.0's within 0.01 points, since the ECO changed only 38 nets. The
-next five rows are release 2.0, from its release run: the sign-off
-configuration, with each rail at its own worst offset, and the other four
-alignments of ``make ir-alignments`` on the same layout, each below the first
-row on both rails. The next ten rows are the same offsets on releases 1.2 and
-1.1. The rows of runs Closure sign-off and Power grid hold each rail at the
-worst offset chosen then, on earlier layouts that read a copy of the
-fakeregfile_128x64 abstract. The closure run has the final grid, whose M5
-straps over the macros are 2.7 um apart, against 1.35 um in run Power grid.
-In every release the worst drop of both rails lies at ``u_cavity_var``, the
-north end of the east two-port column. The bump pads, the package and the
+The first row is the sign-off configuration, with each rail at its own worst
+offset. Release 3.0's figures there come from the recorded sign-off run of
+the working build (*Power recovery*, section 7), which run Release 3.0
+repeated. The other four rows are the alignments of ``make ir-alignments``
+on the same layout in run Release 3.0, each below the first row on both
+rails. Release 2.1's figures come from its release run, and releases 2.0,
+1.2 and 1.1 gave the same drop as release 2.1 within 0.04 points at every
+offset (runs Release 2.0, Release 1.2 and Release 1.1). At the sign-off
+offsets the worst drop of both rails lies at ``u_cavity_var``, the north end
+of the east two-port column, in every release. At release 3.0's other
+offsets it lies at a store of the two columns or at the clock buffer of
+``u_cavity_mean`` (run Release 3.0). The bump pads, the package and the
 SoC's grid are not part of these figures.
 
 5.3 Power
@@ -479,21 +497,22 @@ ports are ``scan_en``, ``scan_in[8:0]`` and ``scan_out[8:0]``. Shift runs at
 100 MHz on both clocks with ``scan_en`` at 1, and capture runs with
 ``scan_en`` at 0 under the func constraints. The chains are stitched by
 location after placement and again in the order of the clock leaf nets after
-the clock tree. The following table gives each chain as traced
-through the final netlist. Buffers counts the buffers and inverters on the
-chain's scan path, most of them hold buffers.
+the clock tree. The following tables give each chain of release 3.0 as
+traced through the final netlist, and the flip-flops outside the chains.
+Buffers counts the buffers and inverters on the chain's scan path, most of
+them hold buffers.
 
 .. include:: tables/scan_chains.rst
 
-In release 3.0 the clip marker's registers are in the RTL and scanned, and
-the chains hold 19,038 flops, 2,368 or 2,369 on each clk chain and 91 on
-chain 8. In release 2.1 every flip-flop is scanned except the first stages
-of the synchronizers and the three registers of the clip marker, which the metal-only
-ECO built from spare flops with SE and SI tied low: the marker register and
-the skid and output registers of ``llr_tdata[54]`` (section 8). They are
-listed as unscanned registers, and the nine chains keep their lengths.
-``make scan-sim`` shifts a pattern through all nine chains of the placed and
-the final netlist, hold buffers included, with timing off.
+Every flip-flop of the function is scanned except the first stages of the
+five synchronizers. The spare flops are on no chain (section 8). Release 3.0
+holds the clip marker in the RTL, so its three registers are scanned. In
+release 2.1 the marker register and the skid and output registers of
+``llr_tdata[54]`` are spare flops with SE and SI tied low, whose clock and
+data the metal-only fix connected, so scan test does not reach them (*LLR
+clip marker ECO*). ``make scan-sim`` shifts a pattern through all nine
+chains of the placed and the final netlist, hold buffers included, with
+timing off, and passed on release 3.0's netlists (run *Power recovery*).
 
 7 Restricted cell list
 ======================
@@ -501,7 +520,7 @@ the final netlist, hold buffers included, with timing off.
 The block uses only the restricted cell list of the yield council, which the
 restricted library is derived from by script at build time. The following
 table gives its rules and the cells of the kit's LVT and SLVT libraries that
-each rule removes.
+each rule removes, from the restricted library of run Release 3.0.
 
 ==========================================================  =============
 Rule                                                        Cells removed
@@ -512,92 +531,71 @@ No SLVT flops, latches or clock gates                       33
 SLVT at most 25% of instances                               share checked
 ==========================================================  =============
 
-The compliance report holds no banned instance in any netlist of release
-2.0, from synthesis to the final database, spare cells included, nor in the
-final database of release 2.1's ECO, which keeps every cell of release 2.0. The final
-netlist of release 2.0 holds 125,810 standard cells of the function and 3,042
-spare cells without fill, tap and decap cells. The SLVT share is 18.28% of
-all of them and 18.03% of the function's cells (release 1.2: 127,426 cells,
-15.97%). Release 3.0's final database holds 113,692 cells of the function
-and 2,886 spare cells, with an SLVT share of 20.12% of all of them, and its
-316 clock gates are LVT. The SLVT cells stay while about 14,000 hold
-multiplexers leave the netlist, so the share rose. The figures of every stage are given in *Benxi-EPD cell
-compliance*.
+The compliance report of release 3.0 holds no banned instance in any netlist
+from synthesis to the final database, spare cells included (run *Power
+recovery*). The final database holds 113,692 standard cells of the function
+and 2,886 spare cells without fill, tap and decap cells. The SLVT share is
+20.12% of all of them and 19.93% of the function's cells, against 23.92% in
+the synthesized netlist, and the 316 clock gates are LVT. The SLVT cells stay
+while about 14,000 hold multiplexers leave the netlist, so the share rose
+from release 2.1's 18.28% (run Release 2.1). The figures of every stage are
+given in *Benxi-EPD cell compliance*.
 
 8 Spare cells
 =============
 
-Release 2.0 holds 117 spare modules for metal-only fixes, each of 26 cells:
-two each of NAND2x1, NOR2x1, AND2x2, OR2x2, INVx2 and BUFx2, one each of
-XOR2x1, XNOR2x1, INVx4, BUFx4, AOI22x1, OAI22x1, AO22x1 and OA22x2, two
-SDFHx1, one TIEHIx1 and three TIELOx1. Their inputs are tied off, their
-outputs drive nothing, and the spare flops have their clock tied low and are
-on no chain and no clock tree. Every instance name begins with ``spare_``,
-and the hand-off netlist opens with the list of modules. The spares serve a
-fix of about 40 gates and 4 flops in one unit on a path with slack, and every
-logic cell has every spare type within 40 um (*Benxi-EPD floorplan and
-clocking*, section 7). The following tables give the modules by pool and
-every module with its place, from the final DEF.
+Release 3.0 holds 111 spare modules for metal-only fixes, each of 26 cells.
+Their inputs are tied off, their outputs drive nothing, and the spare flops
+have their clock tied low and are on no chain and no clock tree. Every
+instance name begins with ``spare_``, and the hand-off netlist opens with the
+list of modules. The spares serve a fix of about 40 gates and 4 flops in one
+unit on a path with slack. Every logic cell has every spare type within
+40 um, at most 30.8 um away (floorplan check, run *Power recovery*), and
+*Benxi-EPD floorplan and clocking*, section 7, gives the rules. The following
+tables give the modules by pool and the cells of one module, and then every
+module with its place, from the final DEF.
 
 .. include:: tables/spare_summary.rst
 
 .. include:: tables/spare_modules.rst
 
-A fix that uses a spare flop connects its clock to the nearest leaf net of
-the clk tree and its scan pins as the fix needs. The spare flops are timed
-only once a fix connects them, and until then the hand-off constraints leave
-them unclocked.
+No spare of release 3.0 is in use. Most leaf nets of release 3.0 are a fine
+gate's output, which pulses only when its group is written. A fix that uses a
+spare flop therefore clocks it from an ungated leaf net of clk or from a
+clock tap's output, or from a gated net whose enable covers every cycle in
+which the flop must capture, and checks the hold of that flop. Six clock
+taps, BUFx2 on the nearest ungated leaf net with their outputs open, stand
+beside the modules 088, 089, 102, 105, 106 and 107. Every module has an
+ungated leaf net or a tap within 29.4 um (floorplan check, run *Power
+recovery*). No spare is gated and no fine gate is a spare (*Benxi-EPD
+floorplan and clocking*, section 7.5). The spare flops are timed only once a
+fix connects them, and until then the hand-off constraints leave them
+unclocked, 222 flops in release 3.0 (hand-off read-back, run Release 3.0).
 
-Release 2.1's clip marker uses 14 spare cells of three modules, and the
-other 3,028 spares stay tied off. The following table gives the cells used.
-The hand-off netlist's spare list marks each of them with its role, and the
-used flops are timed like the function's registers.
-
-======  =============================================  =====================================
-Module  Cells used                                     Function
-======  =============================================  =====================================
-100     SDFHx1, NAND2x1, AO22x1, OR2x2, INVx2          marker register and its next state
-116     BUFx2                                          hold buffer of the LLR store's bit 54
-030     two SDFHx1, two INVx2, OAI22x1, AO22x1,        skid and output registers of
-        AOI22x1, BUFx2                                 ``llr_tdata[54]`` and its port buffer
-======  =============================================  =====================================
-
-Every logic cell still has every spare type within 40 um among the unused
-spares, at most 30.6 um away (floorplan check of release 2.1).
-
-Release 3.0 holds 111 spare modules of the same mix, 2,886 cells, placed on
-the same rule. Every logic cell has every spare type within 30.8 um. Most
-leaf nets of release 3.0 are a fine gate's output, which pulses only when its
-group is written, so a fix that uses a spare flop clocks it from an ungated
-leaf net of clk or from a clock tap's output, or from a gated net whose
-enable covers every cycle in which the flop must capture, and checks the
-hold of that flop. Six clock taps, BUFx2 on the nearest ungated leaf net with
-their outputs open, stand beside the modules 088, 089, 102, 105, 106 and
-107, and every module has an ungated leaf net or a tap within 29.4 um. No
-spare is gated and no fine gate is a spare (*Benxi-EPD floorplan and
-clocking*, section 7.5).
-
-The core is the slot that the SoC reserves for the slice and is frozen.
-Release 3.0's fine gates take about 14,000 hold multiplexers out of the
-netlist, so its starting utilization at the frozen die is 48.9% (cells
-16,713 um2 and macros 3,966 um2 of the 259.90 by 162.54 um core), against
-52.2% in release 2.1.
+Release 2.1's clip marker uses 14 spare cells of three modules of release
+2.0's layout, which held 117 modules, and the other 3,028 spares stay tied
+off. The hand-off netlist of release 2.1 marks each used cell with its role,
+and the used flops are timed like the function's registers (*LLR clip marker
+ECO*).
 
 9 Deviations and unchecked items
 ================================
 
 The following table lists every deviation from the kit and every item that
-was not checked, with what it means for integration.
+was not checked in release 3.0, with what it means for integration.
 
 =============================  ================================================================
 Item                           Deviation or gap
 =============================  ================================================================
+Sign-off                       Release 3.0 is not signed off. Its release run ended SIGNOFF
+                               FAIL on the mutant check alone, which caught 24 of the 30
+                               mutants against 26, and 29 checks passed (run Release 3.0).
+                               Release 2.1 stays the signed-off release.
 Macro timing views             The macros have a typical Liberty view only, which is used at
                                SS and FF with a 10% derate on their own arcs. Every figure that
                                rests on it is an estimate: setup and hold of the paths into and
-                               out of the macros (among them the block's worst setup path, from
-                               the read data of ``u_post_var``), the hold buffers at the macro
-                               inputs, and the macro clock lead.
+                               out of the macros, the hold buffers at the macro inputs, and the
+                               macro clock lead.
 Macro models and layout        The kit ships no simulation model of fakeram7_128x64 and models
                                with other ports for the fakeregfile macros, so the project has
                                its own models (``rtl/macros/``). The macros have no layout,
@@ -609,21 +607,23 @@ Macro power                    The macros' Liberty power with 3 or 2 mW added to
 Antenna                        Not checked, because ASAP7 has no antenna rules.
 LVS                            The kit has no LVS deck, so LVS traced the metal to the cells'
                                pins without device extraction.
-Unscanned registers            Release 2.1's marker register and the skid and output registers
-                               of ``llr_tdata[54]`` are spare flops with SE and SI tied low,
-                               so scan test does not reach them (section 6). In release 3.0
-                               they are scanned.
+Unscanned registers            The first stages of the five synchronizers (section 6). In
+                               release 2.1 also the marker register and the skid and output
+                               registers of ``llr_tdata[54]``, which are spare flops with SE
+                               and SI tied low.
 Static IR drop                 Computed for five bump alignments (section 5.2), not for every
                                offset. The bumps, the package and the SoC's grid are not in the
                                figures. Current density is not judged.
 Scan shift                     Simulated with timing off, so it checks the chain order and the
                                scan connections but not hold on the shift paths.
-Spare cells                    No metal-only fix has been made with release 2.0's or 3.0's
-                               spares. The spare flops are unclocked.
-Global route                   Release 2.0's global route ends with 12 overflowing M6 edges
-                               over the west store column, and release 3.0's with 8 around
+Spare cells                    No metal-only fix has been made with release 3.0's spares.
+                               The spare flops are unclocked.
+Global route                   Release 3.0's global route ends with 8 overflowing edges around
                                the south-west corner of ``u_gram_bank0`` on M2, M4 and M6, all
-                               with free tracks. Detailed routing of both is clean.
+                               with free tracks, against a target of none (*Power recovery*,
+                               section 6). Release 2.1's, that of release 2.0's layout, ended
+                               with 12 overflowing M6 edges over the west store column.
+                               Detailed routing of both is clean.
 Power in shift mode            Measured on release 3.0 at the typical corner with a
                                pseudo-random pattern (section 5.3), without capture cycles
                                and with the macros' Liberty, which ignores ``ce_in``.
@@ -633,5 +633,5 @@ Hand-off views                 The block's LEF abstract has one obstruction over
                                ``-through`` or ``-to`` (the crossings between clk and
                                ring_clk), and their arcs include the 5% OCV derate. The kit
                                has one set of RC rules, so the SS and FF SPEF files are the
-                               same.
+                               same (run Release 3.0).
 =============================  ================================================================
