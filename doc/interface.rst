@@ -120,7 +120,8 @@ Bits     Field        Meaning
 53       flag         a numeric limit acted on this layer (specification 2.2)
 54       clip         the LLR saturation acted on at least one of llr0 to
                       llr5 of this beat (specification 2.4). 0 in releases up
-                      to 2.0, the clip marker from release 2.1
+                      to 2.0, the clip marker from release 2.1 (an ECO) and
+                      in the RTL from release 3.0
 63:55    reserved     0
 =======  ===========  ==========================================================
 
