@@ -58,4 +58,8 @@ Release 2.1        sign-off       +26.2  0        +8.6   0         0    19,343  
 Power baseline     power check                                                           f906f6b
 Working build      sign-off       +40.2  0        +8.3   8         0    18,298  116,578  e5c2595
 Release 3.0        sign-off       +40.2  0        +8.3   8         0    18,298  116,578  a8d989e
+Corner blockage    global route   +10.2  0        +8.7   3                                uncommitted
+Corner blockage 2  global route   +15.1  0        +8.0   35                               uncommitted
+Shift power        power                                                                 3757664
+Release 3.0 again  sign-off       +40.2  0        +8.3   8         0    18,298  116,578  2c75862
 =================  =============  =====  =======  =====  ========  ===  ======  =======  ===========

@@ -31,6 +31,8 @@ Gate duty                   ``make gate-duty``, the workload on the gated RTL wi
 Working build               the gated RTL to GDS and the sign-off runs of the working   33accaf
                             build, with the own checks
 Release 3.0                 ``make signoff`` and ``make handoff`` on a clean clone      a8d989e
+Release 3.0 again           the same, with the shift power and the final netlist's      2c75862
+                            reset simulation in the Makefile
 ==========================  ==========================================================  ===========
 
 2 Baseline
@@ -306,7 +308,10 @@ bar over all modules is not met and stands in ``signoff/pending`` under a
 ``tool:`` reason. The release run on a clean clone of commit a8d989e
 ended SIGNOFF FAIL on the mutant check alone (29 checks passed, record 21 of
 21, same final DEF as the working build), and its hand-off views were all
-read back.
+read back. The release run on a clean clone of commit 2c75862 gave the same
+final DEF, verdict and figures in 61 min, with every own check passing, the
+reset simulation of the final netlist included, and its hand-off views read
+back in 7 min.
 
 8 What failed on the way
 ========================
