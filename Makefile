@@ -26,7 +26,7 @@ MACRO_NAMES := fakeram_256x64 fakeram7_128x64 fakeregfile_128x64 fakeregfile_64x
 CELL_LEFS   := $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
                $(foreach macro,$(MACRO_NAMES),$(KIT)/lef/$(macro).lef)
 
-.PHONY: power-table spare-map all lib synth floorplan place early compliance check-floorplan power-sources ir-alignments drop-maps image check-clock signoff compliance-report check-bench test-checks ci clean tables hold-buffers compliance-placed
+.PHONY: power-table spare-map all lib synth floorplan place early compliance check-floorplan power-sources ir-alignments drop-maps image check-clock signoff compliance-report check-bench test-checks ci ci-layout clean tables hold-buffers compliance-placed
 
 all: place
 
@@ -425,10 +425,12 @@ hold-buffers: tools
 	done
 	$(PYTHON) scripts/hold_buffers.py $(foreach stage,$(HOLD_STAGES),$(HOLD_OUT)/$(stage).txt) | tee $(HOLD_OUT)/summary.txt
 
-# The mutant check takes about ten minutes on 8 cores, so it runs in the
-# whole sign-off of make signoff and not in CI
+# Lock, bench, coverage and mutants, in a folder of their own so that the
+# early run beside them keeps the default one
+CHECK_BENCH_OUT ?= build/signoff/check_bench
 check-bench:
-	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
+	    --out $(CHECK_BENCH_OUT)
 
 # Each own check is seen failing on its bad case and passing on its good one
 SPARE_CASES_OUT := build/test_checks/spares
@@ -651,7 +653,20 @@ test-checks: test-handoff-checks tools-sim $(SPARE_CASES_OUT)/asap7_cells.v $(GD
 	    2> $(COMPLIANCE_OUT)/cases/spare_modules_used_bad.log
 	grep -q "used spare spare_005_invx2_0 is not in" $(COMPLIANCE_OUT)/cases/spare_modules_used_bad.log
 
-ci: check-bench test-checks mutant-invariants place equiv early compliance-placed check-floorplan
+# The function checks take half the threads beside the flow through
+# placement and its checks, and print their log when both have ended
+CI_THREADS = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
+CI_LOG     := build/ci
+ci:
+	mkdir -p $(CI_LOG)
+	$(MAKE) --no-print-directory check-bench THREADS=$(CI_THREADS) > $(CI_LOG)/check_bench.log 2>&1 & bench=$$!; \
+	status=0; \
+	$(MAKE) --no-print-directory ci-layout THREADS=$(CI_THREADS) || status=1; \
+	wait $$bench || { echo "error: make check-bench failed" >&2; status=1; }; \
+	cat $(CI_LOG)/check_bench.log; \
+	exit $$status
+
+ci-layout: test-checks mutant-invariants place equiv early compliance-placed check-floorplan
 
 # ---------------------------------------------------------------------------
 # Equivalence and gate simulation
