@@ -43,6 +43,10 @@ module benxi_epd_tb;
   localparam int  DRAIN_LIMIT        = 60000;
   localparam int  WATCHDOG_CYCLES    = 1500000;
   localparam int  PRINT_LIMIT        = 12;
+  localparam int  ITERATIONS         = 3;
+
+  // Longest lane period, block specification section 4.3 (Lanes and throughput)
+  localparam real LANE_PERIOD_MAX    = 258.0;
 
   // LLR ready patterns
   localparam int READY_HIGH   = 0;
@@ -1152,6 +1156,7 @@ module benxi_epd_tb;
     int  from;
     int  to;
     real interval;
+    real interval_limit;
 
     load_set(WORKLOAD);
     start_run(16, 10);
@@ -1182,6 +1187,15 @@ module benxi_epd_tb;
       $display("FIGURE workload_to_ns %0.1f", accept_ns_q[to]);
       $display("NOTE interval %0.2f cycles over subcarriers %0d to %0d, %0.1f lane-cycles per subcarrier",
                interval, from, to, interval * LANES);
+
+      // A subcarrier is three jobs and the lanes take jobs in turn, so the
+      // limit is the lane period at three lanes and scales as 3/LANES.
+      interval_limit = LANE_PERIOD_MAX * real'(ITERATIONS) / real'(LANES);
+      $display("NOTE interval limit %0.2f cycles at %0d lanes", interval_limit, LANES);
+      if (interval > interval_limit) begin
+        fail($sformatf("subcarrier interval %0.2f cycles exceeds the limit of %0.2f at %0d lanes",
+                       interval, interval_limit, LANES));
+      end
     end
   endtask
 
