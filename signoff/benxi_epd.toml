@@ -118,6 +118,12 @@ fails = "bench"
 patch = "tests/cases/llr_clip_at_127.patch"
 fails = "bench"
 
+# Mutant 27, a staging entry of lane 1 released on the other entry's word,
+# which stretches the subcarrier interval alone
+[[fault]]
+patch = "tests/cases/mutants/027.patch"
+fails = "bench"
+
 # ---------------------------------------------------------------------------
 # Release 3.0 targets
 # ---------------------------------------------------------------------------
