@@ -39,6 +39,9 @@ module benxi_epd_tb;
   localparam int  TRANSFER_CYCLES    = 96;
   localparam int  TRANSFER_RING      = 12;
   localparam int  BACKPRESSURE_HOLD  = 100000;
+  localparam int  STORE_ENTRIES      = 32;
+  localparam int  FILL_STALL         = 4096;
+  localparam int  REFILL_STALL       = 512;
   localparam int  STALL_LIMIT        = 150000;
   localparam int  DRAIN_LIMIT        = 60000;
   localparam int  WATCHDOG_CYCLES    = 1500000;
@@ -49,6 +52,7 @@ module benxi_epd_tb;
   localparam int READY_LOW    = 1;
   localparam int READY_RANDOM = 2;
   localparam int READY_RUNS   = 3;
+  localparam int READY_COUNT  = 4;
 
   // ---------------------------------------------------------------------------
   // Design under test
@@ -600,6 +604,7 @@ module benxi_epd_tb;
   int driver_beat    = -1;
   int ready_mode     = READY_LOW;
   int ready_percent  = 100;
+  int ready_beats    = 0;
 
   task automatic gram_idle();
     gram_tvalid = 1'b0;
@@ -708,6 +713,7 @@ module benxi_epd_tb;
           READY_HIGH:   llr_tready = 1'b1;
           READY_LOW:    llr_tready = 1'b0;
           READY_RANDOM: llr_tready = chance(ready_percent);
+          READY_COUNT:  llr_tready = ready_beats > 0;
           default: begin
             if (run_left == 0) begin
               run_high = chance(ready_percent);
@@ -1080,6 +1086,7 @@ module benxi_epd_tb;
     if (checks_on) begin
       if (gram_tvalid && gram_tready) gram_accepted();
       if (llr_tvalid && llr_tready) llr_accepted();
+      if (llr_tvalid && llr_tready && ready_beats > 0) ready_beats--;
       if (gram_tvalid && !gram_tready && rst_n) begin
         stall_run++;
         if (stall_run > longest_stall) longest_stall = stall_run;
@@ -1344,6 +1351,84 @@ module benxi_epd_tb;
         end
         $display("NOTE gram_tready low for %0d cycles under %0d cycles of backpressure, %0d subcarriers taken",
                  longest_stall, BACKPRESSURE_HOLD, messages_accepted);
+        ready_pattern(READY_RANDOM, 70);
+      end
+    join
+    drain();
+    fill_store_round(held);
+  endtask
+
+  // Lets exactly one packet out while llr_tready is otherwise held low
+  task automatic release_packet();
+    int waited;
+    ready_beats = PACKET_BEATS;
+    ready_pattern(READY_COUNT, 100);
+    waited = 0;
+    while (ready_beats > 0) begin
+      clk_step();
+      waited++;
+      if (waited > DRAIN_LIMIT) begin
+        fail($sformatf("no packet left the full store within %0d cycles", DRAIN_LIMIT));
+        finish_run();
+      end
+    end
+    ready_pattern(READY_LOW, 0);
+  endtask
+
+  // The store is taken as full once the Gram stream has stalled for a
+  // number of cycles in a row, counted from the last packet that left.
+  task automatic wait_store_full(int cycles);
+    longint from;
+    from = cycle;
+    while (stall_run < cycles || cycle - from < cycles) begin
+      clk_step();
+      if (cycle - from > STALL_LIMIT) begin
+        fail($sformatf("gram_tready did not stay low for %0d cycles under backpressure", cycles));
+        finish_run();
+      end
+    end
+    if (expected_q.size() < STORE_ENTRIES) begin
+      fail($sformatf("gram_tready stayed low with %0d subcarriers in the slice, fewer than the %0d store entries",
+                     expected_q.size(), STORE_ENTRIES));
+    end
+  endtask
+
+  // The store takes its entries in turn from entry 0 after a reset. Once it
+  // is full, each packet let out frees the oldest entry and the next message
+  // takes it, so the full store then stands at the next entry. Holding the
+  // store full after each of 32 packets puts it at every entry once. While
+  // the store fills, the Gram stream also stalls on the banks, so the first
+  // wait is long. A later wait of 512 cycles is twice the subcarrier interval
+  // at three lanes, time for the next message to take the freed entry.
+  task automatic fill_store_round(logic [23:0] held);
+    bit    swept;
+    int    entry;
+    string entries;
+
+    ready_pattern(READY_LOW, 0);
+    swept   = 1'b0;
+    entries = "";
+    fork
+      begin
+        while (!swept) begin
+          for (int k = 0; k < set_bursts[WORKLOAD] && !swept; k++) begin
+            if (burst_config(WORKLOAD, k) != held) continue;
+            for (int i = 0; i < burst_size[WORKLOAD][k] && !swept; i++) begin
+              send_message(WORKLOAD, burst_start[WORKLOAD][k] + i, i == 0, i == burst_size[WORKLOAD][k] - 1, 0, 0);
+            end
+          end
+        end
+        gram_idle();
+      end
+      begin
+        for (int step = 0; step < STORE_ENTRIES; step++) begin
+          if (step > 0) release_packet();
+          wait_store_full(step == 0 ? FILL_STALL : REFILL_STALL);
+          entry   = packets_checked % STORE_ENTRIES;
+          entries = {entries, $sformatf(" %0d", entry)};
+        end
+        $display("NOTE store held full at entries%s, %0d subcarriers taken", entries, messages_accepted);
+        swept = 1'b1;
         ready_pattern(READY_RANDOM, 70);
       end
     join
