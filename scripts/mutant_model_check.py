@@ -113,10 +113,35 @@ def harness(ports, clock, reset, level, cycles):
     return "\n".join(lines) + "\n"
 
 
+# Words of a property file that name no signal of the unit
+PROPERTY_WORDS = {"reg", "wire", "always", "posedge", "begin", "end", "if", "else", "assume", "assert"}
+
+
+def read_property(path, checked):
+    """Monitor, assumptions and assertion of a property file; an invariant file is one assertion.
+
+    The wrapper gives the monitor the clock and held, the unit's reset as
+    held. The assertion is checked once the reset cycles are over.
+    """
+    text = "\n".join(line.split("//")[0].rstrip() for line in open(path)).strip()
+    label = f"property {path}"
+    if path.endswith(".invariant"):
+        label = f"invariant {' '.join(text.split())}"
+        text = f"assert ({' '.join(text.split())});"
+    text = re.sub(r"^(\s*)assume\b", r"\1always @* assume", text, flags=re.M)
+    text = re.sub(r"^(\s*)assert\b", rf"\1always @* if ({checked}) assert", text, flags=re.M)
+    declared = set()
+    for names in re.findall(r"\b(?:reg|wire)\b\s*(?:\[[^\]]*\]\s*)?([\w\s,]+?)\s*[;=]", text):
+        declared.update(name.strip() for name in names.split(","))
+    words = set(re.findall(r"(?<!['\w])([A-Za-z_]\w*)", text))
+    return label, text, sorted(words - declared - PROPERTY_WORDS - {"held", "started"})
+
+
 def invariant_check(arguments, work, reset, level):
     """Proves on the unchanged unit that the mutated expression equals the original in every reachable cycle."""
-    expression = " ".join(line.split("//")[0].strip() for line in open(arguments.invariant)).strip()
-    signals = sorted(set(re.findall(r"(?<!['\w])([A-Za-z_]\w*)", expression)))
+    checked = f"started == 4'd{arguments.reset_cycles}"
+    label, body, signals = read_property(arguments.invariant, checked)
+    signals = [name for name in signals if name != arguments.clock]
     files = [os.path.abspath(file) for file in arguments.golden.split()]
     open(os.path.join(work, "golden.ys"), "w").write("\n".join(read_design(files, arguments.top, "golden.json")) + "\n")
     if run(["yosys", "-q", "golden.ys"], work, "golden.log") != 0:
@@ -124,7 +149,7 @@ def invariant_check(arguments, work, reset, level):
         return NO_ANSWER
     gates, moved = clock_enables(os.path.join(work, "golden.json"), os.path.join(work, "golden_enables.json"),
                                  arguments.top)
-    print(f"golden: {gates} clock gates, {moved} flip-flops behind them; invariant {expression}")
+    print(f"golden: {gates} clock gates, {moved} flip-flops behind them; {label}")
 
     script = ["read_json golden_enables.json", f"rename {arguments.top} unit",
               "select -module unit " + " ".join(f"w:{name}" for name in signals), "expose", "select -clear",
@@ -151,7 +176,7 @@ def invariant_check(arguments, work, reset, level):
               "  unit check (" + ", ".join([f".{name}({name})" for name, _ in inputs]
                                          + [f".{name}({name})" for name in signals if name not in dict(inputs)]
                                          + [f".{arguments.clock}({arguments.clock})", f".{reset}(held)"]) + ");",
-              f"  always @* if (started == 4'd{arguments.reset_cycles}) assert ({expression});",
+              body,
               "endmodule"]
     open(os.path.join(work, "invariant.v"), "w").write("\n".join(lines) + "\n")
 
@@ -222,7 +247,9 @@ def main():
 
     if arguments.invariant:
         status = invariant_check(arguments, work, reset, level)
-        verdict = {EQUIVALENT: "proved: the mutated expression equals the original in every reachable cycle",
+        holds = "the mutated expression equals the original" if arguments.invariant.endswith(".invariant") \
+            else "the property holds"
+        verdict = {EQUIVALENT: f"proved: {holds} in every reachable cycle",
                    DIFFERS: "differs: a reachable cycle breaks the invariant, trace in invariant/engine_0",
                    NO_ANSWER: "no answer"}[status]
         print(f"model check  {arguments.top}  {verdict}  exit {status}  {time.time() - start:.0f} s  {work}/prove.log")
@@ -306,4 +333,15 @@ def main():
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    # A crash or an error is no answer, never a difference
+    try:
+        status = main()
+    except SystemExit as stop:
+        if stop.code is None or isinstance(stop.code, int):
+            raise
+        print(stop.code)
+        status = NO_ANSWER
+    except Exception as error:
+        print(f"error: {type(error).__name__}: {error}")
+        status = NO_ANSWER
+    sys.exit(status)

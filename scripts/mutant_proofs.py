@@ -102,7 +102,10 @@ def main():
             command = [sys.executable, arguments.model_check] + common + [
                 "--clock", case["clocks"][0], "--reset", case["resets"][0]]
             if case["prover"] == "invariant":
-                command += ["--invariant", os.path.join(os.path.dirname(arguments.cases), f"{mutant}.invariant")]
+                # An invariant, or a property with its own monitor and assumptions
+                stem = os.path.join(os.path.dirname(arguments.cases), mutant)
+                command += ["--invariant", stem + ".invariant" if os.path.isfile(stem + ".invariant")
+                            else stem + ".property"]
 
         print(f"mutant {mutant}: {case['unit']} by the {case['prover']} check, expected {case['expected']}",
               flush=True)
