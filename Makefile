@@ -445,7 +445,7 @@ $(GDS_CASES_OUT)/%.gds: tests/cases/%.gds.txt
 	mkdir -p $(@D)
 	$(GDS_PYTHON) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); layout.write(sys.argv[2])' $< $@
 
-test-checks: test-handoff-checks tools-sim $(SPARE_CASES_OUT)/asap7_cells.v $(GDS_CASES)
+test-checks: test-handoff-checks test-mutant-property tools-sim $(SPARE_CASES_OUT)/asap7_cells.v $(GDS_CASES)
 	$(COMPARE_GDS) $(GDS_CASES_OUT)/gds_before.gds $(GDS_CASES_OUT)/gds_metal.gds > $(GDS_CASES_OUT)/metal.log
 	grep -q "^layers that differ: M2.LABEL, V1, M3$$" $(GDS_CASES_OUT)/metal.log
 	! $(COMPARE_GDS) $(GDS_CASES_OUT)/gds_before.gds $(GDS_CASES_OUT)/gds_moved.gds --tile 2 > $(GDS_CASES_OUT)/moved.log
@@ -777,7 +777,7 @@ gate-duty: $(GATE_DUTY_OUT)/obj/bench
 # Mutant proofs
 # ---------------------------------------------------------------------------
 
-.PHONY: mutant-proofs mutant-invariants
+.PHONY: mutant-proofs mutant-invariants test-mutant-property
 
 MUTANT_CASES  ?= tests/cases/mutants/cases.txt
 MUTANT_OUT    := build/mutants
@@ -788,6 +788,8 @@ MUTANT_BUDGET ?= 600
 # model check of scripts/mutant_model_check.py where the checker was seen to
 # end without an answer (tests/cases/mutants/open.txt keeps those runs). The
 # killed mutant must end as a difference in every check; no answer fails.
+# An invariant row proves on the unchanged unit an expression, or a property
+# with its own monitor and assumptions, under which the mutant changes no output.
 mutant-proofs: tools-equiv lib
 	$(PYTHON) scripts/mutant_proofs.py $(MUTANT_CASES) --out $(MUTANT_OUT) --prover $(MUTANT_PROOF_RUN) \
 	    --libs "$(SLOW_LIBS)" --dont-use $(LIB_OUT)/dont_use.txt --threads $(THREADS) --budget $(MUTANT_BUDGET) \
@@ -796,6 +798,21 @@ mutant-proofs: tools-equiv lib
 # The invariant rows take seconds, so CI runs them
 mutant-invariants: lib
 	$(MAKE) --no-print-directory mutant-proofs MUTANT_CHECK=invariant
+
+# Mutant 22's property with result_taken left free is refuted, and a missing
+# property is no answer
+MUTANT_CASES_OUT := build/test_checks/mutants
+
+test-mutant-property:
+	mkdir -p $(MUTANT_CASES_OUT)
+	$(PYTHON) scripts/mutant_model_check.py --out $(MUTANT_CASES_OUT)/022_untaken --top epd_cmac_lane \
+	    --golden "$(RTL_FILES)" --mutant "$(RTL_FILES)" --invariant tests/cases/mutants/022_untaken.property \
+	    --budget $(MUTANT_BUDGET) > $(MUTANT_CASES_OUT)/022_untaken.log; test $$? -eq 1
+	grep -q "differs: a reachable cycle breaks the invariant" $(MUTANT_CASES_OUT)/022_untaken.log
+	$(PYTHON) scripts/mutant_model_check.py --out $(MUTANT_CASES_OUT)/missing --top epd_cmac_lane \
+	    --golden "$(RTL_FILES)" --mutant "$(RTL_FILES)" --invariant tests/cases/mutants/missing.property \
+	    > $(MUTANT_CASES_OUT)/missing.log; test $$? -eq 2
+	grep -q "^error: FileNotFoundError" $(MUTANT_CASES_OUT)/missing.log
 
 # ---------------------------------------------------------------------------
 # Hand-off views
