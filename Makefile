@@ -786,8 +786,10 @@ MUTANT_BUDGET ?= 600
 # Each mutant of the table is applied to a copy of the RTL and its unit is
 # proved against the unchanged RTL, by the equivalence checker or by the
 # model check of scripts/mutant_model_check.py where the checker was seen to
-# end without an answer (tests/cases/mutants/open.txt keeps those runs). The
-# killed mutant must end as a difference in every check; no answer fails.
+# end without an answer (tests/cases/mutants/open.txt keeps those runs). A
+# property row proves an assertion of the unchanged unit under the
+# assumptions of its property files. The killed mutant must end as a
+# difference in every check; no answer fails.
 mutant-proofs: tools-equiv lib
 	$(PYTHON) scripts/mutant_proofs.py $(MUTANT_CASES) --out $(MUTANT_OUT) --prover $(MUTANT_PROOF_RUN) \
 	    --libs "$(SLOW_LIBS)" --dont-use $(LIB_OUT)/dont_use.txt --threads $(THREADS) --budget $(MUTANT_BUDGET) \

@@ -188,6 +188,84 @@ invariant.v
     return NO_ANSWER
 
 
+def property_check(arguments, work):
+    """Proves the assertions of property files on the unchanged unit under the files' assumptions.
+
+    A file holds modules that instantiate the unit as 'unit', drive its
+    reset and inputs, and name inner signals of the flattened unit as
+    escaped identifiers (\\u_cavity.tag_busy), which are brought out as ports.
+    The first module of the last file is the top.
+    """
+    properties = arguments.property.split()
+    text = "".join(open(name).read() for name in properties)
+    top = re.search(r"^module\s+(\w+)", open(properties[-1]).read(), re.MULTILINE)
+    if not top:
+        print(f"error: {properties[-1]} holds no module")
+        return NO_ANSWER
+    signals = sorted(set(re.findall(r"\\(\S+)", text)))
+    files = [os.path.abspath(file) for file in arguments.golden.split()]
+    open(os.path.join(work, "golden.ys"), "w").write("\n".join(read_design(files, arguments.top, "golden.json")) + "\n")
+    if run(["yosys", "-q", "golden.ys"], work, "golden.log") != 0:
+        print(f"error: {arguments.top} was not read, see {work}/golden.log")
+        return NO_ANSWER
+    gates, moved = clock_enables(os.path.join(work, "golden.json"), os.path.join(work, "golden_enables.json"),
+                                 arguments.top)
+    print(f"golden: {gates} clock gates, {moved} flip-flops behind them; property {' '.join(properties)}")
+
+    script = ["read_json golden_enables.json", f"rename {arguments.top} unit"]
+    if signals:
+        script += ["select -module unit " + " ".join(f"w:{name}" for name in signals), "expose", "select -clear"]
+    script += ["write_rtlil unit.il", "write_json unit.json"]
+    open(os.path.join(work, "expose.ys"), "w").write("\n".join(script) + "\n")
+    if run(["yosys", "-q", "expose.ys"], work, "expose.log") != 0:
+        print(f"error: the signals {' '.join(signals)} were not found, see {work}/expose.log")
+        return NO_ANSWER
+    module = json.load(open(os.path.join(work, "unit.json")))["modules"]["unit"]
+    missing = [name for name in signals if name not in module["ports"]]
+    if missing:
+        print(f"error: {arguments.top} has no signal {' '.join(missing)}")
+        return NO_ANSWER
+    names = []
+    for index, name in enumerate(properties):
+        names.append(f"property_{index}.sv")
+        shutil.copy(name, os.path.join(work, names[-1]))
+
+    # A trace is looked for first, to a bounded depth, and the property is
+    # then proved. Reads past an array end give x in the property files too.
+    for mode, engine in (("search", f"mode bmc\ndepth {arguments.search_depth}\n\n[engines]\nabc bmc3"),
+                         ("prove", "mode prove\n\n[engines]\nabc pdr")):
+        open(os.path.join(work, f"property_{mode}.sby"), "w").write(f"""\
+[options]
+{engine}
+
+[script]
+read_rtlil unit.il
+read_verilog -formal -sv {' '.join(names)}
+hierarchy -top {top.group(1)}
+proc; flatten
+setundef -undriven -anyseq
+setundef -zero
+
+[files]
+unit.il
+{chr(10).join(names)}
+""")
+        with open(os.path.join(work, f"{mode}.log"), "w") as output:
+            try:
+                subprocess.run(["sby", "-f", f"property_{mode}.sby"], cwd=work, stdout=output,
+                               stderr=subprocess.STDOUT, timeout=arguments.budget)
+            except subprocess.TimeoutExpired:
+                output.write(f"\nno answer within {arguments.budget} s\n")
+        log = open(os.path.join(work, f"{mode}.log")).read()
+        if "DONE (FAIL" in log:
+            return DIFFERS
+        if mode == "prove" and "DONE (PASS" in log:
+            return EQUIVALENT
+        if mode == "search" and "DONE (PASS" not in log:
+            return NO_ANSWER
+    return NO_ANSWER
+
+
 def run(command, work, log):
     result = subprocess.run(command, cwd=work, capture_output=True, text=True)
     open(os.path.join(work, log), "w").write(result.stdout + result.stderr)
@@ -202,23 +280,36 @@ def main():
     parser.add_argument("--mutant", required=True)
     parser.add_argument("--invariant", help="file of an expression over the unit's signals that makes the mutated "
                                             "expression equal to the original; proved on the unchanged unit")
+    parser.add_argument("--property", help="files of modules that drive the unit within their assumptions and "
+                                            "assert a property, top last; proved on the unchanged unit")
     parser.add_argument("--clock", default="clk")
     parser.add_argument("--reset", default="reset=1")
     parser.add_argument("--reset-cycles", type=int, default=2)
     parser.add_argument("--depth", type=int, default=8, help="frames of the induction that pairs the registers")
+    parser.add_argument("--search-depth", type=int, default=60, help="cycles of the bounded search for a trace "
+                                                                         "before a property is proved")
     parser.add_argument("--budget", type=int, default=1200)
     arguments = parser.parse_args()
 
     reset, level = arguments.reset.split("=")
     os.makedirs(arguments.out, exist_ok=True)
     work = os.path.abspath(arguments.out)
-    for stale in ("equal.aig", "reduced.aig", "prove.log", "invariant"):
+    for stale in ("equal.aig", "reduced.aig", "prove.log", "invariant", "search.log", "property_search",
+                  "property_prove"):
         if os.path.isdir(os.path.join(work, stale)):
             shutil.rmtree(os.path.join(work, stale))
         elif os.path.exists(os.path.join(work, stale)):
             os.remove(os.path.join(work, stale))
     open(os.path.join(work, "clock_gate.v"), "w").write(CLOCK_GATE_BOX)
     start = time.time()
+
+    if arguments.property:
+        status = property_check(arguments, work)
+        verdict = {EQUIVALENT: "proved: every assertion holds in every run within the assumptions",
+                   DIFFERS: "refuted: a run within the assumptions breaks an assertion, trace in property_*/engine_0",
+                   NO_ANSWER: "no answer"}[status]
+        print(f"model check  {arguments.top}  {verdict}  exit {status}  {time.time() - start:.0f} s  {work}/*.log")
+        return status
 
     if arguments.invariant:
         status = invariant_check(arguments, work, reset, level)

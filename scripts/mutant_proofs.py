@@ -15,10 +15,10 @@ import time
 # Exit codes of the proof command
 EQUIVALENT = 0
 DIFFERS = 1
-EXPECTED = {"equivalent": EQUIVALENT, "differs": DIFFERS}
+EXPECTED = {"equivalent": EQUIVALENT, "differs": DIFFERS, "holds": EQUIVALENT, "fails": DIFFERS}
 
 
-PROVERS = ("equivalence", "model", "invariant")
+PROVERS = ("equivalence", "model", "invariant", "property")
 
 
 def read_cases(path):
@@ -32,9 +32,13 @@ def read_cases(path):
             raise SystemExit(f"error: {path}:{number}: unparsed line: {line}")
         mutant, expected, prover, unit, clocks, resets, cycles, sources = fields
         sources = [] if sources == "-" else [os.path.join(os.path.dirname(path), name) for name in sources.split(",")]
+        properties = [name for name in sources if name.endswith(".property")]
+        if properties and prover != "property":
+            raise SystemExit(f"error: {path}:{number}: property files belong to a property row: {line}")
         cases.append({"mutant": mutant, "expected": expected, "prover": prover, "unit": unit,
                       "clocks": clocks.split(","), "resets": resets.split(","), "cycles": cycles,
-                      "sources": sources})
+                      "sources": [name for name in sources if name not in properties],
+                      "properties": properties})
     if not cases:
         raise SystemExit(f"error: {path} lists no case")
     return cases
@@ -103,6 +107,9 @@ def main():
                 "--clock", case["clocks"][0], "--reset", case["resets"][0]]
             if case["prover"] == "invariant":
                 command += ["--invariant", os.path.join(os.path.dirname(arguments.cases), f"{mutant}.invariant")]
+            if case["prover"] == "property":
+                command += ["--property", " ".join(case["properties"]) or
+                            os.path.join(os.path.dirname(arguments.cases), f"{mutant}.property")]
 
         print(f"mutant {mutant}: {case['unit']} by the {case['prover']} check, expected {case['expected']}",
               flush=True)
