@@ -87,6 +87,8 @@ def main():
         mutant = case["mutant"]
         patch = os.path.join(os.path.dirname(arguments.cases), f"{mutant}.patch")
         work = os.path.join(arguments.out, f"{mutant}_{case['prover']}")
+        if case["properties"]:
+            work += "_" + os.path.basename(case["properties"][-1]).replace(".", "_")
         copy = patched_copy(mutant, patch, os.path.join(work, "source"))
         golden = files + case["sources"]
         mutated = [os.path.join(copy, os.path.relpath(name, "rtl")) for name in files] + case["sources"]
