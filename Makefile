@@ -804,7 +804,9 @@ MUTANT_BUDGET ?= 600
 # end without an answer (tests/cases/mutants/open.txt keeps those runs). The
 # killed mutant must end as a difference in every check; no answer fails.
 # An invariant row proves on the unchanged unit an expression, or a property
-# with its own monitor and assumptions, under which the mutant changes no output.
+# with its own monitor and assumptions, under which the mutant changes no
+# output. A property row proves an assertion of the unchanged unit under the
+# assumptions of its property files.
 mutant-proofs: tools-equiv lib
 	$(PYTHON) scripts/mutant_proofs.py $(MUTANT_CASES) --out $(MUTANT_OUT) --prover $(MUTANT_PROOF_RUN) \
 	    --libs "$(SLOW_LIBS)" --dont-use $(LIB_OUT)/dont_use.txt --threads $(THREADS) --budget $(MUTANT_BUDGET) \
