@@ -62,4 +62,6 @@ Corner blockage    global route   +10.2  0        +8.7   3                      
 Corner blockage 2  global route   +15.1  0        +8.0   35                               uncommitted
 Shift power        power                                                                 3757664
 Release 3.0 again  sign-off       +40.2  0        +8.3   8         0    18,298  116,578  2c75862
+Bench sign-off     sign-off       +40.2  0        +8.3   8         0    18,298  116,578  fb1d059
+Bench sign-off 2   sign-off       +40.2  0        +8.3   8         0    18,298  116,578  da642d5
 =================  =============  =====  =======  =====  ========  ===  ======  =======  ===========
