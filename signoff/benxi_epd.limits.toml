@@ -67,10 +67,10 @@ output_pct = [0.0, 30.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
-# Throughput
+# Throughput, the slowest interval that any bench run prints, so that every burst size counts
 [[goal]]
 figure = "lane_cycles_per_subcarrier"
-value = "bench_subcarrier_interval_cycles * bench_lanes"
+value = "bench_max_subcarrier_interval_cycles * bench_lanes"
 max = 800
 
 # Outline, frozen at RTL freeze: 264.222 x 166.860 um die from 52% starting utilization
