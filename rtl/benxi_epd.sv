@@ -112,19 +112,13 @@ module benxi_epd
   logic [6:0]  ingress_mf_waddr;
   logic [63:0] ingress_mf_wdata;
 
-  logic [1:0]  bank_free;
+  logic [7:0]  slot_free;
   logic        sc_valid;
-  logic        sc_parity;
   logic [2:0]  sc_slot;
   logic [15:0] sc_tag;
   logic [31:0] sc_n0;
-  logic        frame_start_valid;
-  logic        frame_start_parity;
-  logic [15:0] frame_start_modulation;
-  logic [7:0]  frame_start_beta;
-  logic        frame_close_valid;
-  logic        frame_close_parity;
-  logic [3:0]  frame_close_count;
+  logic [15:0] sc_modulation;
+  logic [7:0]  sc_beta;
 
   logic        job_valid;
   logic        job_ready;
@@ -134,8 +128,6 @@ module benxi_epd
   logic [31:0] job_n0;
   logic [15:0] job_modulation;
   logic [7:0]  job_beta;
-  logic        load_done_valid;
-  logic        load_done_parity;
 
   logic        prior_done_valid;
   logic [2:0]  prior_done_slot;
@@ -168,38 +160,26 @@ module benxi_epd
     .mf_wready              (ingress_mf_wready),
     .mf_waddr               (ingress_mf_waddr),
     .mf_wdata               (ingress_mf_wdata),
-    .bank_free              (bank_free),
+    .slot_free              (slot_free),
     .sc_valid               (sc_valid),
-    .sc_parity              (sc_parity),
     .sc_slot                (sc_slot),
     .sc_tag                 (sc_tag),
     .sc_n0                  (sc_n0),
-    .frame_start_valid      (frame_start_valid),
-    .frame_start_parity     (frame_start_parity),
-    .frame_start_modulation (frame_start_modulation),
-    .frame_start_beta       (frame_start_beta),
-    .frame_close_valid      (frame_close_valid),
-    .frame_close_parity     (frame_close_parity),
-    .frame_close_count      (frame_close_count)
+    .sc_modulation          (sc_modulation),
+    .sc_beta                (sc_beta)
   );
 
   epd_scheduler u_scheduler (
     .clk                    (clk),
     .reset                  (reset),
     .scan_en                (scan_en),
-    .bank_free              (bank_free),
+    .slot_free              (slot_free),
     .sc_valid               (sc_valid),
-    .sc_parity              (sc_parity),
     .sc_slot                (sc_slot),
     .sc_tag                 (sc_tag),
     .sc_n0                  (sc_n0),
-    .frame_start_valid      (frame_start_valid),
-    .frame_start_parity     (frame_start_parity),
-    .frame_start_modulation (frame_start_modulation),
-    .frame_start_beta       (frame_start_beta),
-    .frame_close_valid      (frame_close_valid),
-    .frame_close_parity     (frame_close_parity),
-    .frame_close_count      (frame_close_count),
+    .sc_modulation          (sc_modulation),
+    .sc_beta                (sc_beta),
     .job_valid              (job_valid),
     .job_ready              (job_ready),
     .job_parity             (job_parity),
@@ -208,8 +188,6 @@ module benxi_epd
     .job_n0                 (job_n0),
     .job_modulation         (job_modulation),
     .job_beta               (job_beta),
-    .load_done_valid        (load_done_valid),
-    .load_done_parity       (load_done_parity),
     .prior_done_valid       (prior_done_valid),
     .prior_done_slot        (prior_done_slot),
     .prior_done_half        (prior_done_half),
@@ -226,6 +204,7 @@ module benxi_epd
   // Inversion array
   // ---------------------------------------------------------------------------
 
+  logic [1:0]  gram_write;
   logic        gram_re0;
   logic [7:0]  gram_raddr0;
   logic [63:0] gram_rdata0;
@@ -239,6 +218,10 @@ module benxi_epd
   logic [6:0]  prior_raddr;
   logic [63:0] prior_mean_rdata;
   logic [63:0] prior_prec_rdata;
+
+  // The ingress writes a Gram bank ahead of the array's reads, which wait
+  assign gram_write[0] = ingress_gram_we && !ingress_gram_wparity;
+  assign gram_write[1] = ingress_gram_we && ingress_gram_wparity;
 
   logic        res_valid;
   logic        res_ready;
@@ -282,8 +265,7 @@ module benxi_epd
     .job_n0           (job_n0),
     .job_modulation   (job_modulation),
     .job_beta         (job_beta),
-    .load_done_valid  (load_done_valid),
-    .load_done_parity (load_done_parity),
+    .gram_write       (gram_write),
     .gram_re0         (gram_re0),
     .gram_raddr0      (gram_raddr0),
     .gram_rdata0      (gram_rdata0),
@@ -653,13 +635,6 @@ module benxi_epd
   // ---------------------------------------------------------------------------
   // Gram banks
   // ---------------------------------------------------------------------------
-
-  // The ingress writes only a bank that no frame in flight holds, so a bank
-  // never sees an ingress write and an array read in one cycle.
-  logic [1:0] gram_write;
-
-  assign gram_write[0] = ingress_gram_we && !ingress_gram_wparity;
-  assign gram_write[1] = ingress_gram_we && ingress_gram_wparity;
 
   epd_sram_sp #(.DEPTH(256)) u_gram_bank0 (
     .clk   (clk),

@@ -33,8 +33,6 @@ module epd_cmac_lane (
   input  logic               prior_grant,
   input  logic [63:0]        prior_mean_rdata,
   input  logic [63:0]        prior_prec_rdata,
-  output logic               load_done,
-  output logic               load_parity,
 
   // Reciprocal
   output logic               recip_request,
@@ -1388,19 +1386,6 @@ module epd_cmac_lane (
     loads_complete <= gram_written_next == 5'd20 && mf_written_next == 4'd8;
   end
   assign start_program  = has_load_job && loads_complete && !running;
-
-  logic load_done_sent;
-
-  always_ff @(posedge lane_clk) begin
-    if (reset || job_valid) begin
-      load_done_sent <= 1'b0;
-    end else if (has_load_job && loads_complete) begin
-      load_done_sent <= 1'b1;
-    end
-  end
-
-  assign load_done   = has_load_job && loads_complete && !load_done_sent;
-  assign load_parity = load_parity_q;
 
   // Pivot 0 is requested from the set-up, the other pivots from stage 3
   assign set_pivot       = gram_diag_rows[0] || (s3_valid && s3_pivot);

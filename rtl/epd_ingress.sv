@@ -29,19 +29,13 @@ module epd_ingress
   output logic [6:0]   mf_waddr,
   output logic [63:0]  mf_wdata,
 
-  input  logic [1:0]   bank_free,
+  input  logic [7:0]   slot_free,
   output logic         sc_valid,
-  output logic         sc_parity,
   output logic [2:0]   sc_slot,
   output logic [15:0]  sc_tag,
   output logic [31:0]  sc_n0,
-  output logic         frame_start_valid,
-  output logic         frame_start_parity,
-  output logic [15:0]  frame_start_modulation,
-  output logic [7:0]   frame_start_beta,
-  output logic         frame_close_valid,
-  output logic         frame_close_parity,
-  output logic [3:0]   frame_close_count
+  output logic [15:0]  sc_modulation,
+  output logic [7:0]   sc_beta
 );
 
   // ---------------------------------------------------------------------------
@@ -79,7 +73,7 @@ module epd_ingress
   logic [127:0] head_data;
   logic         head_last;
   logic         head_user;
-  logic         bank_blocked;
+  logic         slot_blocked;
 
   assign gram_tready = ready & ~reset;
   assign skid_push   = gram_tvalid & gram_tready;
@@ -118,7 +112,7 @@ module epd_ingress
         skid_read_pointer <= ~skid_read_pointer;
       end
       skid_count <= skid_count_next;
-      ready      <= (skid_count_next != 2'd2) & cfg_valid & ~bank_blocked;
+      ready      <= (skid_count_next != 2'd2) & cfg_valid & ~slot_blocked;
     end
   end
 
@@ -137,9 +131,10 @@ module epd_ingress
   logic         header_last;
   logic [127:0] gram_beat [9];
 
-  logic         frame_parity;
-  logic         frame_claimed;
+  logic [2:0]   next_slot;
   logic [3:0]   frame_count;
+  logic [15:0]  frame_modulation;
+  logic [7:0]   frame_beta;
   logic         frame_open;
   logic [10:0]  idle_cycles;
 
@@ -147,10 +142,10 @@ module epd_ingress
   logic         write_finish;
   logic [4:0]   write_word;
   logic [2:0]   write_slot;
-  logic         write_parity;
   logic [15:0]  write_tag;
   logic [31:0]  write_n0;
   logic         write_close;
+  logic         frame_close;
   logic         writer_idle;
 
   logic         header_first;
@@ -172,7 +167,7 @@ module epd_ingress
   assign header_first      = head_data[17];
   assign header_n0_floored = (head_data[63:32] < N0_FLOOR) ? N0_FLOOR : head_data[63:32];
   assign mf_free           = !mf_we || mf_wready;
-  assign bank_blocked      = !frame_claimed && !bank_free[frame_parity];
+  assign slot_blocked      = !slot_free[next_slot];
 
   always_comb begin
     skid_pop         = 1'b0;
@@ -195,7 +190,7 @@ module epd_ingress
             close_open_frame = frame_open;
           end else if (frame_open && header_first) begin
             close_open_frame = 1'b1;
-          end else if (frame_claimed || bank_free[frame_parity]) begin
+          end else if (slot_free[next_slot]) begin
             skid_pop      = 1'b1;
             accept_header = 1'b1;
           end
@@ -338,7 +333,7 @@ module epd_ingress
 
   always_ff @(posedge clk) begin
     if (store_y) begin
-      mf_waddr <= {frame_parity, frame_count[2:0], beat[1:0] - 2'd2, y_second};
+      mf_waddr <= {next_slot[0], next_slot, beat[1:0] - 2'd2, y_second};
       mf_wdata <= y_second ? head_data[127:64] : head_data[63:0];
     end
   end
@@ -347,23 +342,30 @@ module epd_ingress
   // Frames
   // ---------------------------------------------------------------------------
 
+  // Slots are taken in turn across frames, so that a short frame does not
+  // hold the lanes back until its slots are free again.
+  assign frame_close = close_open_frame || timeout_close || (finish_write && write_close);
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      frame_parity  <= 1'b0;
-      frame_claimed <= 1'b0;
-      frame_count   <= 4'd0;
+      next_slot   <= 3'd0;
+      frame_count <= 4'd0;
     end else begin
-      if (close_open_frame || timeout_close || (finish_write && write_close)) begin
-        frame_parity  <= ~frame_parity;
-        frame_claimed <= 1'b0;
-        frame_count   <= 4'd0;
-      end else if (drop_message) begin
-        frame_claimed <= 1'b0;
-      end else if (accept_header) begin
-        frame_claimed <= 1'b1;
+      if (message_done) begin
+        next_slot <= next_slot + 3'd1;
+      end
+      if (frame_close) begin
+        frame_count <= 4'd0;
       end else if (message_done) begin
         frame_count <= frame_count + 4'd1;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (message_done && !frame_open) begin
+      frame_modulation <= cfg_modulation;
+      frame_beta       <= cfg_beta;
     end
   end
 
@@ -418,8 +420,7 @@ module epd_ingress
 
   always_ff @(posedge clk) begin
     if (message_done) begin
-      write_slot   <= frame_count[2:0];
-      write_parity <= frame_parity;
+      write_slot   <= next_slot;
       write_tag    <= header_tag;
       write_n0     <= header_n0;
       write_close  <= header_last || (frame_count == 4'd7);
@@ -470,7 +471,7 @@ module epd_ingress
   end
 
   always_ff @(posedge clk) begin
-    gram_wparity <= write_parity;
+    gram_wparity <= write_slot[0];
     gram_waddr   <= {write_slot, select_word};
     gram_wdata   <= {entry_imaginary[1], selected_entry[1][15:0], entry_imaginary[0], selected_entry[0][15:0]};
   end
@@ -481,13 +482,9 @@ module epd_ingress
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      sc_valid          <= 1'b0;
-      frame_start_valid <= 1'b0;
-      frame_close_valid <= 1'b0;
+      sc_valid <= 1'b0;
     end else begin
-      sc_valid          <= finish_write;
-      frame_start_valid <= message_done && !frame_open;
-      frame_close_valid <= close_open_frame || timeout_close || (finish_write && write_close);
+      sc_valid <= finish_write;
     end
   end
 
@@ -502,22 +499,11 @@ module epd_ingress
   );
 
   always_ff @(posedge subcarrier_clk) begin
-    sc_parity <= write_parity;
-    sc_slot   <= write_slot;
-    sc_tag    <= write_tag;
-    sc_n0     <= write_n0;
-  end
-
-  always_ff @(posedge clk) begin
-    if (message_done && !frame_open) begin
-      frame_start_parity     <= frame_parity;
-      frame_start_modulation <= cfg_modulation;
-      frame_start_beta       <= cfg_beta;
-    end
-    if (close_open_frame || timeout_close || (finish_write && write_close)) begin
-      frame_close_parity <= frame_parity;
-      frame_close_count  <= frame_count;
-    end
+    sc_slot       <= write_slot;
+    sc_tag        <= write_tag;
+    sc_n0         <= write_n0;
+    sc_modulation <= frame_modulation;
+    sc_beta       <= frame_beta;
   end
 
   // ---------------------------------------------------------------------------

@@ -18,8 +18,7 @@ module epd_inv_array
   input  logic [31:0] job_n0,
   input  logic [15:0] job_modulation,
   input  logic [7:0]  job_beta,
-  output logic        load_done_valid,
-  output logic        load_done_parity,
+  input  logic [1:0]  gram_write,
 
   // Store reads
   output logic        gram_re0,
@@ -89,8 +88,6 @@ module epd_inv_array
   logic [LANES-1:0]  lane_prior_request;
   logic [6:0]        lane_prior_address [LANES];
   logic [LANES-1:0]  lane_prior_grant;
-  logic [LANES-1:0]  lane_load_done;
-  logic [LANES-1:0]  lane_load_parity;
   logic [LANES-1:0]  lane_recip_request;
   logic [31:0]       lane_recip_x [LANES];
   logic [LANES-1:0]  lane_recip_kind;
@@ -146,8 +143,6 @@ module epd_inv_array
       .prior_grant       (lane_prior_grant[lane]),
       .prior_mean_rdata  (prior_mean_rdata),
       .prior_prec_rdata  (prior_prec_rdata),
-      .load_done         (lane_load_done[lane]),
-      .load_parity       (lane_load_parity[lane]),
       .recip_request     (lane_recip_request[lane]),
       .recip_x           (lane_recip_x[lane]),
       .recip_kind        (lane_recip_kind[lane]),
@@ -239,7 +234,7 @@ module epd_inv_array
     .clk     (clk),
     .reset   (reset),
     .request (bank0_request),
-    .enable  (1'b1),
+    .enable  (!gram_write[0]),
     .grant   (bank0_grant)
   );
 
@@ -247,7 +242,7 @@ module epd_inv_array
     .clk     (clk),
     .reset   (reset),
     .request (bank1_request),
-    .enable  (1'b1),
+    .enable  (!gram_write[1]),
     .grant   (bank1_grant)
   );
 
@@ -295,48 +290,6 @@ module epd_inv_array
   assign gram_re1 = bank1_grant != '0;
   assign mf_re    = lane_mf_grant != '0;
   assign prior_re = emit_prior_read || (lane_prior_grant != '0);
-
-  // -------------------------------------------------------------------------
-  // Load completion events
-  // -------------------------------------------------------------------------
-
-  logic [LANES-1:0] done_pending;
-  logic [LANES-1:0] done_parity;
-  logic [LANES-1:0] done_send;
-
-  always_comb begin
-    done_send = '0;
-    for (int lane = LANES - 1; lane >= 0; lane--) begin
-      if (done_pending[lane]) begin
-        done_send    = '0;
-        done_send[lane] = 1'b1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      done_pending     <= '0;
-      load_done_valid  <= 1'b0;
-      load_done_parity <= 1'b0;
-    end else begin
-      done_pending    <= (done_pending & ~done_send) | lane_load_done;
-      load_done_valid <= done_send != '0;
-      for (int lane = 0; lane < LANES; lane++) begin
-        if (done_send[lane]) begin
-          load_done_parity <= done_parity[lane];
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (lane_load_done[lane]) begin
-        done_parity[lane] <= lane_load_parity[lane];
-      end
-    end
-  end
 
   // -------------------------------------------------------------------------
   // Reciprocal requests and responses
