@@ -182,11 +182,13 @@ export POST_GLOBAL_ROUTE_TCL   = flow/scripts/global_route.tcl
 # ---------------------------------------------------------------------------
 
 # The ECO reads this variant's routed database and writes its own variant.
-# Its repair aims at 10 ps of setup and 3 ps of hold slack, which leaves
-# sign-off's extraction a few picoseconds.
+# Its repair aims at the sign-off goals (setup +15 ps at SS in func, hold
+# +5 ps at FF in both modes) plus 2 ps each for sign-off's own extraction,
+# which has given up to 0.2 ps less hold and never less setup than this
+# stage's report on the same database.
 export ECO_SOURCE_VARIANT     = base
-export ECO_SETUP_MARGIN       = 10
-export ECO_HOLD_MARGIN        = 3
+export ECO_SETUP_MARGIN       = 17
+export ECO_HOLD_MARGIN        = 7
 
 # ---------------------------------------------------------------------------
 # Final report and GDS
