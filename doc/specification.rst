@@ -490,8 +490,7 @@ one gate times the number of gates. Enable from gives the enable's source:
 registers, ``ahead`` for one level of decode that uses a register forming the
 condition a cycle ahead (listed with its unit), and ``handshake`` for the
 exceptions of section 3.10. Indices are e for an entry, r and c for the row
-and column of a T entry (e = r (r - 1) / 2 + c), p for a frame parity and s
-for a slot.
+and column of a T entry (e = r (r - 1) / 2 + c), and s for a slot.
 
 3.4 Unit gates
 --------------
@@ -608,7 +607,7 @@ program address 69, which copies column 1, can wait.
 3.6 Ingress registers
 ---------------------
 
-The ingress has 10 fine gates over 1,204 flops, listed in the following
+The ingress has 10 fine gates over 1,227 flops, listed in the following
 table. The beat buffer's gates sit in ``g_gram_beat[w]``, and word w holds
 beat w + 1 of the message.
 
@@ -616,8 +615,8 @@ beat w + 1 of the message.
 Gate                 Registers                       Flops     Enable                                          Reset  Enable from
 ===================  ==============================  ========  ==============================================  =====  ===========
 u_gate_gram_beat     data of beat word w             128 x 9   gram_beat_write[w]                              no     ahead
-u_gate_subcarrier    sc_parity, sc_slot, sc_tag,     52        write_finish & !gram_we & !mf_we                no     decode
-                     sc_n0
+u_gate_subcarrier    sc_slot, sc_tag, sc_n0,         75        write_finish & !gram_we & !mf_we                no     decode
+                     sc_modulation, sc_beta
 ===================  ==============================  ========  ==============================================  =====  ===========
 
 The store decode of a beat is too deep for a gate enable, so
@@ -629,15 +628,15 @@ w + 1) in every cycle.
 3.7 Scheduler registers
 -----------------------
 
-The scheduler has 18 fine gates over 816 flops, listed in the following
-table. They sit in ``g_parity[p]`` and ``g_parity[p].g_slot[s]``, and both
-enables decode the ingress's event registers (section 3.6).
+The scheduler has 8 fine gates over 576 flops, listed in the following
+table. They sit in ``g_slot[s]``, and the enable decodes the ingress's event
+registers (section 3.6).
 
 ===================  ==============================  ========  ==============================================  =====  ===========
 Gate                 Registers                       Flops     Enable                                          Reset  Enable from
 ===================  ==============================  ========  ==============================================  =====  ===========
-u_gate_frame_config  modulation, beta of parity p    24 x 2    frame_start_valid & (frame_start_parity == p)   no     decode
-u_gate_slot          tag, n0 of slot s in parity p   48 x 16   sc_valid & (sc_parity == p) & (sc_slot == s)    no     decode
+u_gate_slot          tag, n0, modulation, beta of    72 x 8    sc_valid & (sc_slot == s)                       no     decode
+                     slot s
 ===================  ==============================  ========  ==============================================  =====  ===========
 
 3.8 LLR unit registers
@@ -768,19 +767,19 @@ The following registers also stay on the ungated clk:
 
 - In the ingress, the parser, framing and writer state, the Gram write
   registers, which are written on every cycle, and the header fields (49
-  flops), the matched-filter write (71), the writer's subcarrier fields (53)
-  and the frame-start fields (25). These four keep their hold multiplexers,
+  flops), the matched-filter write (71), the writer's subcarrier fields (52)
+  and the frame's configuration (24). These four keep their hold multiplexers,
   and their write conditions are parser decisions on the skid head of the same
   cycle.
-- In the scheduler, the issue pointer, the frame state, the slot scoreboard
-  with its prior counts (64 flops) and the job output registers (78). Their
+- In the scheduler, the issue pointers, the slot scoreboard with its prior
+  counts (64 flops) and the job output registers (78). Their
   writes and clears are decoded from the issue decision, which depends on the
   array's combinational ``job_ready``.
 - In the LLR unit, the pipeline stages, which are written on every cycle, the
   reservation and stream bookkeeping and the layer queue, whose entries are 6
   flops each.
 - In the inversion array, the stage flags, the response valids, the dispatch
-  and head pointers and the load-done events (19 flops), and the arbiters.
+  and head pointers, and the arbiters.
 - The reciprocal unit and the clk side of the configuration crossing, which
   have no gate.
 
@@ -799,7 +798,7 @@ Unit               Module                 Function
 Ingress            epd_ingress            Gram stream skid buffer, message parsing, framing,
                                           Hermitian expansion into the Gram bank,
                                           matched-filter writes, N0 floor
-Scheduler          epd_scheduler          frames and slots, job issue, per-slot scoreboard
+Scheduler          epd_scheduler          job issue, per-slot scoreboard
 Inversion array    epd_inv_array          job dispatch to lanes, store reads, result output
 MAC lane           epd_cmac_lane          one job at a time, LDL^H factorization, diagonal
                                           and mean
@@ -819,10 +818,15 @@ Wrappers           epd_sram_sp,           macros, clock gates and synchronizers
 4.2 Frames, slots and jobs
 --------------------------
 
-A frame is up to eight subcarriers, one in each slot, in the order of arrival.
-A job is one EP iteration of one slot. Jobs issue in the order iteration 1 of
-slots 0 to n-1, iteration 2 of the same slots, iteration 3 of the same slots,
-and the next frame follows without a gap. A frame closes when:
+A subcarrier is held in one of eight slots from its acceptance until its LLRs
+are written to the LLR store. The ingress takes the slots in turn, 0 to 7 and
+again from 0, whatever the frames, and takes a message only into a free slot.
+A job is one EP iteration of one slot. Each iteration issues over the slots in
+the order of arrival. Of the jobs whose inputs are complete (section 4.5), the
+scheduler issues iteration 3 first, then iteration 2, then iteration 1.
+
+A frame is up to eight subcarriers that share one configuration. A frame
+closes when:
 
 - its eighth subcarrier is accepted,
 - a subcarrier with the last-of-burst flag is accepted,
@@ -835,10 +839,9 @@ and the next frame follows without a gap. A frame closes when:
 A subcarrier is accepted when the ingress has checked its last beat. A
 dropped message closes the frame only if the frame holds a subcarrier. The
 configuration (modulation per layer and beta) is sampled when a frame's first
-subcarrier is accepted and travels with the frame, so a ring write never
-changes a frame in flight. A frame's jobs issue only after the frame closes,
-because the Gram bank of the frame has one port and the ingress writes it
-until then.
+subcarrier is accepted and travels with each of its subcarriers, so a ring
+write never changes a frame in flight. A subcarrier's jobs need not wait for
+its frame to close.
 
 4.3 Lanes and throughput
 ------------------------
@@ -917,13 +920,13 @@ lanes.
 4.5 Scoreboard
 --------------
 
-A job issues only when its inputs are complete: the closed frame's Gram and
+A job issues only when its inputs are complete: the slot's Gram and
 matched-filter words for iteration 1, the eight priors of the previous
 iteration for iterations 2 and 3, and eight reserved words of the LLR store for
-iteration 3. A slot is reused by the next frame only after its LLRs are written
-to the LLR store. Contention therefore costs throughput and never reads a stale
-value. Backpressure on ``llr_tready`` fills the LLR store, stops iteration 3,
-holds the slots and the Gram banks, and reaches ``gram_tready``.
+iteration 3. A slot is taken again only after its LLRs are written to the LLR
+store. Contention therefore costs throughput and never reads a stale value.
+Backpressure on ``llr_tready`` fills the LLR store, stops iteration 3, holds
+the slots, and reaches ``gram_tready`` once the next slot is not free.
 
 4.6 Reciprocal unit
 -------------------
@@ -990,13 +993,15 @@ The following table lists the macros and their contents.
 ==========================  ===================  ===================================================
 Instance                    Macro                Content and word layout
 ==========================  ===================  ===================================================
-u_gram_bank0, u_gram_bank1  fakeram_256x64       Gram matrices by frame parity. Slot s, row r, word
+u_gram_bank0, u_gram_bank1  fakeram_256x64       Gram matrices, even slots in bank 0 and odd slots in
+                                                 bank 1. Slot s, row r, word
                                                  c: address 32 s + 4 r + c holds entries (r, 2c) in
                                                  bits 31:0 and (r, 2c+1) in bits 63:32, each with the
                                                  real part in the low 16 bits.
 u_llr_store                 fakeram_256x64       32 reorder entries of eight LLR beats, address
                                                  8 entry + layer, the beat's llr_tdata
-u_mf_store                  fakeram7_128x64      matched filter, address 64 parity + 8 slot + layer,
+u_mf_store                  fakeram7_128x64      matched filter, address 64 p + 8 slot + layer with p
+                                                 the slot's parity,
                                                  real part in bits 31:0
 u_prior_mean                fakeregfile_128x64   N0 gamma, address 64 half + 8 slot + layer, real
                                                  part in bits 17:0, imaginary in 35:18
