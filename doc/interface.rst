@@ -85,11 +85,27 @@ after an upstream block was reset without the slice.
 
 ``gram_tready`` is low while the clk domain is in reset, after a reset until
 the first configuration has arrived from the ring side, and while no Gram bank
-is free for the next frame. It also falls while the ingress writes a finished
-message into the stores, because the 36 entries of G become 32 full words of
-the Gram bank and the single-port stores yield to array reads. A message
-therefore takes 46 to 50 cycles at the port, well within the subcarrier
-interval. A subcarrier is accepted when the ingress has checked its beat 13.
+is free for the next frame. It also falls while the ingress writes each
+message into the stores. Beats 10 to 13 each carry two entries of y, which are
+two matched-filter words and take two cycles. After beat 13 the skid buffer
+takes beats 0 and 1 of the next message, and beat 2 follows only once the 36
+entries of G have been written as the 32 words of the Gram bank. With
+``gram_tvalid`` held high, every message after the first therefore occupies
+the port for 53 cycles while no array read of the matched-filter store delays
+a write. The array's reads go first (section 5), and each lane reads eight
+matched-filter words for a job and takes its next job no sooner than 184
+cycles after starting the previous one, so the writes of one message wait at
+most 8 cycles per lane and a message occupies the port for at most 77 cycles
+at three lanes (53 + 8 ``LANES``). Both are well within the subcarrier
+interval.
+
+A subcarrier is accepted when the ingress has checked its beat 13, and a
+frame's configuration is sampled when its first subcarrier is accepted. At
+three lanes this is 2 to 27 clk cycles after beat 13 transfers, counted in
+rising clk edges from the one on which it transfers. It is 2 cycles, or 3
+when beat 12 is still in the skid buffer (as with ``gram_tvalid`` held high),
+while no array read delays the message's matched-filter writes. Each wait adds
+a cycle, at most 8 per lane (3 + 8 ``LANES`` in all).
 
 3 LLR stream
 ============
@@ -207,7 +223,7 @@ four-phase request and acknowledge handshake, and the data register stays
 stable from request to acknowledge. The clk side requests the configuration
 after its reset and holds the request until a configuration arrives. The
 ingress samples the active configuration when a frame's first subcarrier is
-accepted.
+accepted, at the clk edge that section 2.2 gives.
 
 5 Shared resources and ordering
 ===============================
