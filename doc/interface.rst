@@ -218,9 +218,11 @@ The ring side sends both registers to the clk domain after a taken frame,
 after its own reset, and when the clk side requests them. With no transfer in
 progress, a new configuration is active in the clk domain at most 6 ring_clk
 cycles plus 4 clk cycles after word 2 of its frame arrives. A transfer in
-progress finishes first, which at most doubles that time. The transfer is a
-four-phase request and acknowledge handshake, and the data register stays
-stable from request to acknowledge. The clk side requests the configuration
+progress finishes first, which at most doubles that time. After a ring reset
+the defaults are active in the clk domain at most 6 ring_clk cycles plus 4 clk
+cycles after ``ring_rst_n`` rises. The transfer is a four-phase request and
+acknowledge handshake, and the data register stays stable from request to
+acknowledge. The clk side requests the configuration
 after its reset and holds the request until a configuration arrives. The
 ingress samples the active configuration when a frame's first subcarrier is
 accepted, at the clk edge that section 2.2 gives.
