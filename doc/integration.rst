@@ -249,11 +249,12 @@ reset of either domain in the middle of a configuration transfer leaves the
 clk domain with the old or the new configuration complete, never a mix.
 
 ``gram_tready`` and ``llr_tvalid`` fall in the cycle in which the synchronized
-clk reset asserts. No transfer completes on either stream while the logic
-behind it is in reset. A Gram beat that transfers before then is lost with
-the rest of its subcarrier, and an LLR packet cut there is recognized by its
-layer index starting again at 0 (*Benxi-EPD interface specification*,
-section 3.2).
+clk reset asserts. At power-up both are unknown until then, so the neighbouring
+blocks ignore them at the first three clk edges after ``rst_n`` falls. No
+transfer completes on either stream while the logic behind it is in reset. A
+Gram beat that transfers before then is lost with the rest of its subcarrier,
+and an LLR packet cut there is recognized by its layer index starting again
+at 0 (*Benxi-EPD interface specification*, section 3.2).
 
 3.2 Configuration after reset
 -----------------------------
@@ -264,7 +265,9 @@ registers, and after a ring reset it sends its default registers on its own.
 The transfer is a four-phase request and acknowledge handshake
 (*Benxi-EPD interface specification*, section 4.4). The ring clock must
 therefore run, and ``ring_rst_n`` must be released, before a slice accepts
-Gram messages.
+Gram messages. ``ring_clk`` may then stop. It must run while ``ring_rst_n`` is
+low, for a ring frame to take effect, and after a clk reset until the
+configuration has arrived again.
 
 3.3 First access after reset
 ----------------------------
