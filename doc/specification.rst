@@ -78,11 +78,13 @@ Limit                          Rule                                   Flag
 =============================  =====================================  ===========================
 N0 floor                       N0 code below 2,048 (2^-13) is raised  no
 Pivot clamp                    pivot d_j below 2^-8 is raised         yes
-Reciprocal saturation          input code below 16 is raised to 16    yes
+Reciprocal saturation          input code below 16 is raised to 16    no
 Posterior collapse             X below 16 is raised to 16             no
 Posterior scale                K1 and K2 shifted together to fit      no
 Reciprocal of a huge value     a result shifted past its width is 0   no
 Cavity factor floor            u below 2^-8 is raised                 yes
+Filter diagonal floor          P below 2^-8 is raised before its      yes
+                               reciprocal
 N0/h2 floor                    N0/h2 below 2^-8 is raised             yes
 N0/h2 ceiling                  N0/h2 saturates below 128              no
 Prior precision cap            N0 lambda at most max(15 G_ii, N0),    no
