@@ -831,8 +831,8 @@ and the next frame follows without a gap. A frame closes when:
 - a message with the first-of-burst flag arrives while the frame is open (the
   frame closes before the new subcarrier is placed in a new frame),
 - a message is dropped by the ingress,
-- no Gram beat has been accepted for 1,024 clk cycles while the frame is open
-  and no message is partly received.
+- no Gram beat, dropped beats included, has been transferred for 1,024 clk
+  cycles while the frame is open and no message is partly received.
 
 A subcarrier is accepted when the ingress has checked its last beat. A
 dropped message closes the frame only if the frame holds a subcarrier. The
