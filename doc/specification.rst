@@ -78,11 +78,13 @@ Limit                          Rule                                   Flag
 =============================  =====================================  ===========================
 N0 floor                       N0 code below 2,048 (2^-13) is raised  no
 Pivot clamp                    pivot d_j below 2^-8 is raised         yes
-Reciprocal saturation          input code below 16 is raised to 16    yes
+Reciprocal saturation          input code below 16 is raised to 16    no
 Posterior collapse             X below 16 is raised to 16             no
 Posterior scale                K1 and K2 shifted together to fit      no
 Reciprocal of a huge value     a result shifted past its width is 0   no
 Cavity factor floor            u below 2^-8 is raised                 yes
+Filter diagonal floor          P below 2^-8 is raised before its      yes
+                               reciprocal
 N0/h2 floor                    N0/h2 below 2^-8 is raised             yes
 N0/h2 ceiling                  N0/h2 saturates below 128              no
 Prior precision cap            N0 lambda at most max(15 G_ii, N0),    no
@@ -833,8 +835,8 @@ closes when:
 - a message with the first-of-burst flag arrives while the frame is open (the
   frame closes before the new subcarrier is placed in a new frame),
 - a message is dropped by the ingress,
-- no Gram beat has been accepted for 1,024 clk cycles while the frame is open
-  and no message is partly received.
+- no Gram beat, dropped beats included, has been transferred for 1,024 clk
+  cycles while the frame is open and no message is partly received.
 
 A subcarrier is accepted when the ingress has checked its last beat. A
 dropped message closes the frame only if the frame holds a subcarrier. The
