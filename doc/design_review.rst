@@ -60,7 +60,7 @@ document is named.
      - Serious
      - An iteration-3 job issues only with eight LLR store words reserved, a
        slot is reused only after its LLRs are written, and the stall reaches
-       ``gram_tready`` through the Gram banks (section 4.5).
+       ``gram_tready`` through the slots (section 4.5).
      - ``+test=backpressure`` (``llr_tready`` low for 100,000 cycles at full
        input rate) and the scoreboard assertions in ``epd_scheduler``.
    * - R4

@@ -84,8 +84,9 @@ frame when that frame already holds a subcarrier (specification, section
 after an upstream block was reset without the slice.
 
 ``gram_tready`` is low while the clk domain is in reset, after a reset until
-the first configuration has arrived from the ring side, and while no Gram bank
-is free for the next frame. It also falls while the ingress writes each
+the first configuration has arrived from the ring side, and while the slot
+that the next message takes still holds a subcarrier whose LLRs are not yet
+written (specification, section 4.2). It also falls while the ingress writes each
 message into the stores. Beats 10 to 13 each carry two entries of y, which are
 two matched-filter words and take two cycles. After beat 13 the skid buffer
 takes beats 0 and 1 of the next message, and beat 2 follows only once the 36
@@ -239,8 +240,10 @@ Resource and requests               Outcome
 Reciprocal unit, several clients    The array is granted first, then the older of the cavity and
 in one cycle                        moment requests, the cavity on equal age. One grant a cycle.
 Reciprocal unit, several lanes      The array grants its lanes in round-robin order.
-Gram bank, ingress write and        Cannot meet. A frame's jobs issue only after the frame closes,
-array read                          and the ingress writes a new frame only into a free bank.
+Gram bank, ingress write and        The ingress write goes first. The lanes' reads of that bank
+array read                          wait, at most the 32 cycles in which the ingress writes one
+                                    subcarrier. They never meet on one word, because a slot is read
+                                    only after its words are written and written only when free.
 Gram bank, several lanes            One read a cycle per bank, lanes in round-robin order.
 Matched-filter store, ingress       The array read goes first. The ingress write waits a cycle.
 write and array read

@@ -31,28 +31,22 @@ after that edge.
 ============================  ===  ===================================================
 Signal                        Dir  Meaning
 ============================  ===  ===================================================
-bank_free[1:0]                in   Gram bank and matched-filter half p are free
+slot_free[7:0]                in   slot s holds no subcarrier
 sc_valid                      out  a subcarrier's Gram and matched-filter writes are done
-sc_parity, sc_slot[2:0]       out  its frame parity and slot
+sc_slot[2:0]                  out  its slot
 sc_tag[15:0], sc_n0[31:0]     out  its tag and floored N0
-frame_start_valid             out  a frame's first subcarrier is accepted
-frame_start_parity            out  the frame's parity
-frame_start_modulation[15:0]  out  configuration sampled for the frame
-frame_start_beta[7:0]         out
-frame_close_valid             out  the frame is closed
-frame_close_parity            out
-frame_close_count[3:0]        out  its number of subcarriers, 1 to 8
+sc_modulation[15:0]           out  configuration sampled for its frame
+sc_beta[7:0]                  out
 ============================  ===  ===================================================
 
-The ingress writes the Gram banks with ``gram_we[1:0]``, ``gram_waddr[7:0]``
-and ``gram_wdata[63:0]``, only into a bank that ``bank_free`` shows free. It
-writes ``u_mf_store`` with ``mf_we``, ``mf_waddr[6:0]`` and
-``mf_wdata[63:0]`` while ``mf_wready`` is high, which is low in a cycle in
-which the array reads that store.
-
-``frame_start_valid`` comes with or before the ``sc_valid`` of slot 0. Frames
-alternate between parity 0 and 1. The ingress writes a new frame only into a
-free bank.
+The ingress takes the slots in turn and starts a message only when
+``slot_free`` shows its slot free. It writes the Gram bank of the slot's
+parity with ``gram_we``, ``gram_wparity``, ``gram_waddr[7:0]`` and
+``gram_wdata[63:0]``, one word a cycle, and the array grants no read of that
+bank in such a cycle. It writes ``u_mf_store`` with ``mf_we``,
+``mf_waddr[6:0]`` and ``mf_wdata[63:0]`` while ``mf_wready`` is high, which
+is low in a cycle in which the array reads that store. ``sc_valid`` follows
+the slot's last write.
 
 2.2 Scheduler to array
 ----------------------
@@ -61,14 +55,12 @@ free bank.
 Signal                  Dir  Meaning
 ======================  ===  =====================================================
 job_valid, job_ready    out  a job issues on the handshake
-job_parity              out  frame parity (Gram bank and matched-filter half)
+job_parity              out  slot parity (Gram bank and matched-filter half)
 job_slot[2:0]           out
 job_iter[1:0]           out  1, 2 or 3
 job_n0[31:0]            out  floored N0 of the slot's subcarrier
-job_modulation[15:0]    out  frame configuration
+job_modulation[15:0]    out  configuration of the slot's frame
 job_beta[7:0]           out
-load_done_valid         in   a job has read all its Gram and matched-filter words
-load_done_parity        in   that job's parity
 ======================  ===  =====================================================
 
 2.3 Scheduler, damping and LLR
@@ -101,6 +93,7 @@ a job is offered only while ``reserve_ready`` is high.
 ===============================  ===  ============================================
 Signal                           Dir  Meaning
 ===============================  ===  ============================================
+gram_write[1:0]                  in   the ingress writes bank b, which takes no read
 gram_re0, gram_raddr0[7:0]       out  read of u_gram_bank0
 gram_rdata0[63:0]                in
 gram_re1, gram_raddr1[7:0]       out  read of u_gram_bank1
@@ -122,7 +115,7 @@ The array emits the eight layer results of a job in layer order on one
 Signal                      Meaning
 ==========================  ==========================================================
 res_valid, res_ready        one layer result
-res_parity, res_slot[2:0]   frame parity and slot
+res_parity, res_slot[2:0]   slot parity and slot
 res_layer[2:0]
 res_iter[1:0]
 res_p[17:0]                 P_ii, UQ5.13
@@ -278,8 +271,7 @@ The gates follow these rules:
 
 Some fine enables come across a unit boundary. Each lane's load descriptor
 gate takes the lane's ``job_valid``, the array's dispatch strobe, which also
-opens the lane's unit gate. The scheduler's frame and slot gates decode
-``frame_start_valid``, ``frame_start_parity``, ``sc_valid``, ``sc_parity``
+opens the lane's unit gate. The scheduler's slot gates decode ``sc_valid``
 and ``sc_slot`` from the ingress, and the LLR unit's entry and slot gates take
 ``reserve_valid`` from the scheduler. The block specification, sections 3.3
 to 3.11, lists every gate with its registers and enable.
