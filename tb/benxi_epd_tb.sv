@@ -51,6 +51,13 @@ module benxi_epd_tb;
   // Longest lane period, block specification section 4.3 (Lanes and throughput)
   localparam real LANE_PERIOD_MAX    = 258.0;
 
+  // Required rate, one subcarrier every 200 cycles at four lanes
+  localparam real LANE_CYCLES_MAX    = 800.0;
+
+  // Burst size sweep
+  localparam int  SWEEP_MESSAGES     = 40;
+  localparam int  SWEEP_WARM_UP      = 16;
+
   // LLR ready patterns
   localparam int READY_HIGH   = 0;
   localparam int READY_LOW    = 1;
@@ -1333,6 +1340,60 @@ module benxi_epd_tb;
     // A burst that ends on the eighth subcarrier of a frame
     send_run(RANDOM, e, 20, 8, 1'b1, 1'b1, 0, 0);
     drain();
+
+    // Unpadded bursts of every size at the full rate
+    burst_size_sweep(e);
+    drain();
+  endtask
+
+  // Bursts of one size after another, from 1 to 8 subcarriers, with no idle
+  // cycle on the Gram stream and no ring write. The interval of a size is
+  // taken over whole bursts, from the last subcarrier of the first burst that
+  // ends at or after the warm-up to the last subcarrier of the size.
+  task automatic burst_size_sweep(int k);
+    int  bursts;
+    int  base;
+    int  from;
+    int  to;
+    int  slowest_size;
+    real interval;
+    real slowest;
+    real interval_limit;
+
+    ready_pattern(READY_HIGH, 100);
+    interval_limit = LANE_CYCLES_MAX / real'(LANES);
+    slowest        = 0.0;
+    slowest_size   = 0;
+    for (int size = 1; size <= FRAME_SLOTS; size++) begin
+      bursts = (SWEEP_MESSAGES + size - 1) / size;
+      base   = accept_cycle_q.size();
+      for (int burst = 0; burst < bursts; burst++) begin
+        send_run(RANDOM, k, burst * size, size, 1'b1, 1'b1, 0, 0);
+      end
+
+      if (accept_cycle_q.size() != base + bursts * size) begin
+        fail($sformatf("bursts of %0d: %0d of %0d subcarriers were accepted",
+                       size, accept_cycle_q.size() - base, bursts * size));
+        continue;
+      end
+      from     = base + (SWEEP_WARM_UP + size - 1) / size * size - 1;
+      to       = base + bursts * size - 1;
+      interval = real'(accept_cycle_q[to] - accept_cycle_q[from]) / real'(to - from);
+      $display("NOTE bursts of %0d: interval %0.2f cycles over subcarriers %0d to %0d of %0d",
+               size, interval, from - base, to - base, bursts * size);
+      if (interval > slowest) begin
+        slowest      = interval;
+        slowest_size = size;
+      end
+      if (interval > interval_limit) begin
+        fail($sformatf("bursts of %0d: subcarrier interval %0.2f cycles exceeds the limit of %0.2f at %0d lanes",
+                       size, interval, interval_limit, LANES));
+      end
+    end
+
+    $display("FIGURE subcarrier_interval_cycles %0.2f", slowest);
+    $display("NOTE slowest burst size %0d, %0.1f lane-cycles per subcarrier, limit %0.2f cycles at %0d lanes",
+             slowest_size, slowest * LANES, interval_limit, LANES);
   endtask
 
   task automatic test_backpressure();
