@@ -54,9 +54,12 @@ module benxi_epd_tb;
   // Required rate, one subcarrier every 200 cycles at four lanes
   localparam real LANE_CYCLES_MAX    = 800.0;
 
-  // Burst size sweep
-  localparam int  SWEEP_MESSAGES     = 40;
+  // Burst size sweep. The window is a whole number of rounds of the lanes
+  // over the eight slots, since acceptance comes in uneven groups that repeat
+  // with that round.
   localparam int  SWEEP_WARM_UP      = 16;
+  localparam int  SWEEP_WINDOW       = LANES * FRAME_SLOTS;
+  localparam int  SWEEP_MESSAGES     = SWEEP_WARM_UP + SWEEP_WINDOW;
 
   // LLR ready patterns
   localparam int READY_HIGH   = 0;
@@ -1359,9 +1362,11 @@ module benxi_epd_tb;
     real interval;
     real slowest;
     real interval_limit;
+    real period_limit;
 
     ready_pattern(READY_HIGH, 100);
     interval_limit = LANE_CYCLES_MAX / real'(LANES);
+    period_limit   = LANE_PERIOD_MAX * real'(ITERATIONS) / real'(LANES);
     slowest        = 0.0;
     slowest_size   = 0;
     for (int size = 1; size <= FRAME_SLOTS; size++) begin
@@ -1376,8 +1381,8 @@ module benxi_epd_tb;
                        size, accept_cycle_q.size() - base, bursts * size));
         continue;
       end
-      from     = base + (SWEEP_WARM_UP + size - 1) / size * size - 1;
-      to       = base + bursts * size - 1;
+      from     = base + SWEEP_WARM_UP - 1;
+      to       = from + SWEEP_WINDOW;
       interval = real'(accept_cycle_q[to] - accept_cycle_q[from]) / real'(to - from);
       $display("NOTE bursts of %0d: interval %0.2f cycles over subcarriers %0d to %0d of %0d",
                size, interval, from - base, to - base, bursts * size);
@@ -1388,6 +1393,9 @@ module benxi_epd_tb;
       if (interval > interval_limit) begin
         fail($sformatf("bursts of %0d: subcarrier interval %0.2f cycles exceeds the limit of %0.2f at %0d lanes",
                        size, interval, interval_limit, LANES));
+      end else if (interval > period_limit) begin
+        fail($sformatf("bursts of %0d: subcarrier interval %0.2f cycles exceeds the longest lane period, %0.2f at %0d lanes",
+                       size, interval, period_limit, LANES));
       end
     end
 
