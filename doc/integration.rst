@@ -140,9 +140,14 @@ function. Bit 54 is 0 in every earlier release, bits 63:55 stay reserved and
 0, and clipping does not set the flag of bit 53. A channel decoder can lower
 the gain ahead of detection when clipped beats become frequent. The field
 positions, the zero fields of QPSK and 16-QAM, the layer, modulation and flag
-fields, ``llr_tuser``, the stream protocol, the latency and the throughput
-are the same in every release (*Benxi-EPD interface specification*, section
-3.2). More LLRs saturate at high SNR in Q5.2 than in Q6.1, for example
+fields, ``llr_tuser``, the stream protocol and the latency are the same in
+every release (*Benxi-EPD interface specification*, section 3.2). So is the
+throughput of frames of eight subcarriers. Release 3.0 shares its slots
+among the frames and keeps 256.00 cycles a subcarrier for unpadded bursts of
+every size from 1 to 8 (*Benxi-EPD block specification*, section 4.3). The
+same sweep on the RTL of commit f5438d4, whose scheduler issues jobs frame by
+frame as every earlier release's does, gave 984, 492 and 329 cycles for
+bursts of one, two and three subcarriers. More LLRs saturate at high SNR in Q5.2 than in Q6.1, for example
 33.9% against 15.6% for 64-QAM at 20 dB, with the same bit error rate (model
 of commit 43e3d68, *Benxi-EPD block specification*, section 9.1).
 

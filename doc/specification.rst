@@ -843,7 +843,8 @@ dropped message closes the frame only if the frame holds a subcarrier. The
 configuration (modulation per layer and beta) is sampled when a frame's first
 subcarrier is accepted and travels with each of its subcarriers, so a ring
 write never changes a frame in flight. A subcarrier's jobs need not wait for
-its frame to close.
+its frame to close, and a frame of any size keeps the lanes busy (section
+4.3).
 
 4.3 Lanes and throughput
 ------------------------
@@ -885,8 +886,25 @@ The operations need 228 lane-cycles, but pairing losses in packed mode and the
 set-up operations (w, r0l and the last layer's sums) give a program of 244
 issue cycles. With the reload of the last words the lane period is 256 to 258
 cycles, so a job leaves 9 to 11 of its 267 lane-cycles (about 4%) spare
-(section 9.2). The bench measures 256.1 cycles a subcarrier at three lanes,
-which is 768 lane-cycles against the limit of 800.
+(section 9.2).
+
+The slots are shared by the frames (section 4.2), so the interval does not
+depend on how the subcarriers are grouped into bursts. The following table
+gives the interval that the bench measures at three lanes, with ``llr_tready``
+high and no idle cycle on the Gram stream, from the bursts run's sweep of
+unpadded bursts and from the workload run (run *Shared slots*).
+
+==================================  =====================  ======================
+Bursts                              Cycles a subcarrier    Lane-cycles
+==================================  =====================  ======================
+1 to 8 subcarriers, unpadded        256.00 at every size   768
+Workload set, frames padded to 8    253.55                 761
+==================================  =====================  ======================
+
+The limit is 800 lane-cycles, 266.67 cycles a subcarrier at three lanes. The
+workload run measures at acceptance from its third frame, where the eight
+slots still hold subcarriers taken ahead of the lanes, so its figure lies
+below the lane period.
 
 4.4 Cavity-to-write-back path
 -----------------------------
