@@ -8,7 +8,8 @@ CELLS     := $(BUILD)/cells/asap7sc7p5t_SEQ_LVT.v
 KIT_SEQ   := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 KIT_LIB   := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 PYTHON    := python3
-VERILATOR := verilator --timing --timescale 1ns/1ps -Wno-fatal --x-assign unique --x-initial unique -j 4
+THREADS   ?= 4
+VERILATOR := verilator --timing --timescale 1ns/1ps -Wno-fatal --x-assign unique --x-initial unique -j $(THREADS)
 
 SEED      ?= 1
 JOBS      ?= 400
@@ -17,9 +18,9 @@ RTL := $(ROOT)/rtl/epd_pkg.sv $(ROOT)/rtl/epd_clock_gate.sv $(ROOT)/rtl/epd_lane
        $(ROOT)/rtl/epd_lane_position.sv $(ROOT)/rtl/epd_lane_program.sv $(ROOT)/rtl/epd_cmac_lane.sv \
        $(ROOT)/rtl/epd_inv_array.sv $(ROOT)/rtl/epd_recip.sv
 
-.PHONY: all cells program program-fault vectors bench run fault lint yosys clean
+.PHONY: all cells program program-fault vectors bench run fault write-fault lint yosys clean
 
-all: program program-fault run fault
+all: program program-fault run fault write-fault
 
 # ---------------------------------------------------------------------------
 # Clock gate model
@@ -62,7 +63,8 @@ bench: cells vectors
 	$(VERILATOR) --binary --assert --top-module epd_inv_array_tb -Mdir $(BUILD)/bench \
 	  -I$(BUILD)/vectors $(RTL) $(CELLS) epd_inv_array_tb.sv -o inv_array_tb
 
-# Free flow, result backpressure with gaps between jobs, and one job at a time
+# Free flow, result backpressure with gaps between jobs, one job at a time, and
+# ingress writes that hold back the Gram reads, alone and with backpressure
 run: bench
 	cd $(ROOT) && $(BUILD)/bench/inv_array_tb +seed=$(SEED) | tee $(BUILD)/run_free.log
 	grep -q "BENCH PASS" $(BUILD)/run_free.log
@@ -70,6 +72,10 @@ run: bench
 	grep -q "BENCH PASS" $(BUILD)/run_stall.log
 	cd $(ROOT) && $(BUILD)/bench/inv_array_tb +seed=$(SEED) +single=1 +jobs=40 | tee $(BUILD)/run_single.log
 	grep -q "BENCH PASS" $(BUILD)/run_single.log
+	cd $(ROOT) && $(BUILD)/bench/inv_array_tb +seed=$(SEED) +write=5 | tee $(BUILD)/run_write.log
+	grep -q "BENCH PASS" $(BUILD)/run_write.log
+	cd $(ROOT) && $(BUILD)/bench/inv_array_tb +seed=$(SEED) +write=2 +stall=40 +gap=30 | tee $(BUILD)/run_write_stall.log
+	grep -q "BENCH PASS" $(BUILD)/run_write_stall.log
 
 # The bench must fail on a lane whose column copy forgets the saturation.
 fault: cells vectors
@@ -82,6 +88,19 @@ fault: cells vectors
 	  $(CELLS) epd_inv_array_tb.sv -o inv_array_tb
 	cd $(ROOT) && $(BUILD)/fault/inv_array_tb +seed=$(SEED) > $(BUILD)/run_fault.log || true
 	grep -q "BENCH FAIL" $(BUILD)/run_fault.log
+
+# The bench must fail on an array that grants Gram reads while the ingress
+# writes the bank.
+write-fault: cells vectors
+	mkdir -p $(BUILD)/write-fault
+	sed 's/\.enable  (!gram_write\[[01]\]),/.enable  (1'"'"'b1),/' \
+	  $(ROOT)/rtl/epd_inv_array.sv > $(BUILD)/write-fault/epd_inv_array.sv
+	! cmp -s $(ROOT)/rtl/epd_inv_array.sv $(BUILD)/write-fault/epd_inv_array.sv
+	$(VERILATOR) --binary --assert --top-module epd_inv_array_tb -Mdir $(BUILD)/write-fault \
+	  -I$(BUILD)/vectors $(filter-out %epd_inv_array.sv,$(RTL)) $(BUILD)/write-fault/epd_inv_array.sv \
+	  $(CELLS) epd_inv_array_tb.sv -o inv_array_tb
+	cd $(ROOT) && $(BUILD)/write-fault/inv_array_tb +seed=$(SEED) +write=5 > $(BUILD)/run_write_fault.log || true
+	grep -q "BENCH FAIL" $(BUILD)/run_write_fault.log
 
 lint: cells
 	verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-DECLFILENAME -Wno-SPECIFYIGN -Wno-fatal \

@@ -19,6 +19,7 @@ module epd_inv_array_tb;
   int     stall_percent;
   int     gap_percent;
   int     single;
+  int     write_percent;
   int     seed;
 
   initial begin
@@ -36,6 +37,9 @@ module epd_inv_array_tb;
     end
     if (!$value$plusargs("single=%d", single)) begin
       single = 0;
+    end
+    if (!$value$plusargs("write=%d", write_percent)) begin
+      write_percent = 0;
     end
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
@@ -72,8 +76,7 @@ module epd_inv_array_tb;
   logic [31:0] job_n0;
   logic [15:0] job_modulation;
   logic [7:0]  job_beta;
-  logic        load_done_valid;
-  logic        load_done_parity;
+  logic [1:0]  gram_write;
   logic        gram_re0;
   logic [7:0]  gram_raddr0;
   logic [63:0] gram_rdata0;
@@ -174,12 +177,25 @@ module epd_inv_array_tb;
   logic [63:0] prior_mean [128];
   logic [63:0] prior_prec [128];
 
+  // An ingress write leaves another word on the read data of its bank.
+  int gram_read_conflicts = 0;
+
   always @(posedge clk) begin
-    if (gram_re0) begin
+    if (gram_write[0]) begin
+      gram_rdata0 <= {$urandom, $urandom};
+    end else if (gram_re0) begin
       gram_rdata0 <= gram_bank0[gram_raddr0];
     end
-    if (gram_re1) begin
+    if (gram_write[1]) begin
+      gram_rdata1 <= {$urandom, $urandom};
+    end else if (gram_re1) begin
       gram_rdata1 <= gram_bank1[gram_raddr1];
+    end
+    if (!reset && ((gram_write[0] && gram_re0) || (gram_write[1] && gram_re1))) begin
+      gram_read_conflicts <= gram_read_conflicts + 1;
+      if (gram_read_conflicts < 20) begin
+        $display("MISMATCH Gram read of a bank under write at cycle %0d", cycle);
+      end
     end
     if (mf_re) begin
       mf_rdata <= mf_store[mf_raddr];
@@ -284,7 +300,6 @@ module epd_inv_array_tb;
   longint dispatch_cycle [JOB_COUNT];
   longint finish_cycle [JOB_COUNT];
   int     job_lane [JOB_COUNT];
-  int     load_done_events = 0;
 
   initial begin
     for (int j = 0; j < JOB_COUNT; j++) begin
@@ -305,18 +320,18 @@ module epd_inv_array_tb;
       logic       parity;
       logic [2:0] slot;
       logic [1:0] iteration;
-      parity = 1'((j >> 3) & 1);
       slot   = 3'(j & 7);
+      parity = slot[0];
       if (iteration_one_priors(j) && ($urandom % 2 == 0)) begin
         iteration = 2'd1;
       end else begin
-        iteration = 2'd2 + 2'(parity);
+        iteration = 2'd2 + 2'($urandom % 2);
       end
       job_iteration[j] = iteration;
       job_mod_word[j]  = 16'($urandom);
       job_beta_word[j] = 8'($urandom);
-      // A store region is used again only after its job has left.
-      while (j >= 16 && !done_jobs[j - 16]) begin
+      // A slot's store words are used again only after its job has left.
+      while (j >= 8 && !done_jobs[j - 8]) begin
         @(negedge clk);
       end
       while (single != 0 && finished < j) begin
@@ -351,9 +366,48 @@ module epd_inv_array_tb;
     end
   end
 
+  // -------------------------------------------------------------------------
+  // Ingress writes
+  // -------------------------------------------------------------------------
+
+  // A write run covers 1 to 32 cycles of one bank, up to the 32 words of a
+  // subcarrier. A run that meets a lane's reads of its bank holds them back.
+  int         write_left = 0;
+  logic       write_bank = 1'b0;
+  int         write_cycles = 0;
+  int         reads_held = 0;
+  logic [1:0] read_before = 2'b00;
+
+  initial begin
+    gram_write = 2'b00;
+  end
+
+  always @(negedge clk) begin
+    if (reset || write_percent == 0) begin
+      gram_write = 2'b00;
+    end else begin
+      if (write_left == 0 && ($urandom % 100) < write_percent) begin
+        write_left = $urandom_range(1, 32);
+        write_bank = 1'($urandom);
+      end
+      if (write_left > 0) begin
+        gram_write = write_bank ? 2'b10 : 2'b01;
+        write_left--;
+      end else begin
+        gram_write = 2'b00;
+      end
+    end
+  end
+
   always @(posedge clk) begin
-    if (!reset && load_done_valid) begin
-      load_done_events <= load_done_events + 1;
+    if (!reset) begin
+      if (gram_write != 2'b00) begin
+        write_cycles <= write_cycles + 1;
+      end
+      if ((gram_write & read_before) != 2'b00) begin
+        reads_held <= reads_held + 1;
+      end
+      read_before <= {gram_re1, gram_re0};
     end
   end
 
@@ -383,7 +437,7 @@ module epd_inv_array_tb;
         $display("MISMATCH result without a job at cycle %0d", cycle);
       end else begin
         compare("layer", 32'(res_layer), 32'(l));
-        compare("parity", 32'(res_parity), 32'((j >> 3) & 1));
+        compare("parity", 32'(res_parity), 32'(j & 1));
         compare("slot", 32'(res_slot), 32'(j & 7));
         compare("iter", 32'(res_iter), 32'(job_iteration[j]));
         compare("p", 32'(res_p), ufield(j, F_P[l], 18));
@@ -490,9 +544,13 @@ module epd_inv_array_tb;
     end
     repeat (20) @(posedge clk);
     report();
-    $display("jobs %0d of %0d, layers checked %0d, mismatches %0d, load events %0d",
-             finished, job_total, checked_layers, mismatches, load_done_events);
-    if (finished == job_total && mismatches == 0 && !res_valid && load_done_events == job_total) begin
+    $display("jobs %0d of %0d, layers checked %0d, mismatches %0d, Gram write cycles %0d, reads held %0d, reads under write %0d",
+             finished, job_total, checked_layers, mismatches, write_cycles, reads_held, gram_read_conflicts);
+    if (write_percent > 0 && reads_held == 0) begin
+      $display("MISMATCH no Gram write met a read of its bank");
+      mismatches++;
+    end
+    if (finished == job_total && mismatches == 0 && gram_read_conflicts == 0 && !res_valid) begin
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL");
