@@ -7,7 +7,8 @@ BUILD     := $(ROOT)/build/unit/top
 CELLS     := $(BUILD)/cells/asap7sc7p5t_SEQ_LVT.v
 KIT_SEQ   := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 KIT_LIB   := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-VERILATOR := verilator --timing --timescale 1ns/1ps -Wno-fatal --x-assign unique --x-initial unique -j 4
+THREADS   ?= 4
+VERILATOR := verilator --timing --timescale 1ns/1ps -Wno-fatal --x-assign unique --x-initial unique -j $(THREADS)
 
 FRONT     := $(ROOT)/rtl/epd_pkg.sv $(ROOT)/rtl/epd_clock_gate.sv $(CELLS) \
              $(ROOT)/rtl/epd_ingress.sv $(ROOT)/rtl/epd_scheduler.sv
@@ -74,7 +75,7 @@ yosys:
 	  "read_liberty -lib $(KIT_LIB)/fakeregfile_128x64.lib" \
 	  "read_liberty -lib $(KIT_LIB)/fakeregfile_64x64.lib" \
 	  "read_liberty -lib $(KIT_LIB)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib" \
-	  "read_slang -f $(BUILD)/yosys/rtl.f --top benxi_epd" \
+	  "read_slang --ignore-assertions -f $(BUILD)/yosys/rtl.f --top benxi_epd" \
 	  "hierarchy -top benxi_epd -check" \
 	  "stat" > $(BUILD)/yosys/hierarchy.ys
 	cd $(ROOT) && yosys -q -l $(BUILD)/yosys/hierarchy.log -s $(BUILD)/yosys/hierarchy.ys
