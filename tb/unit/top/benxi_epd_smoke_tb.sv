@@ -6,7 +6,7 @@
 
 module benxi_epd_smoke_tb;
 
-  localparam int SUBCARRIERS = 3;
+  localparam int SUBCARRIERS = 10;
 
   // ---------------------------------------------------------------------------
   // Clocks and watchdog
