@@ -13,9 +13,9 @@ VERILATOR := verilator --timing --timescale 1ns/1ps -Wno-fatal --x-assign unique
 FRONT     := $(ROOT)/rtl/epd_pkg.sv $(ROOT)/rtl/epd_clock_gate.sv $(CELLS) \
              $(ROOT)/rtl/epd_ingress.sv $(ROOT)/rtl/epd_scheduler.sv
 
-.PHONY: all cells front front-fault lint top yosys clean
+.PHONY: all cells front front-issue front-fault front-slot-fault front-order-fault lint top yosys clean
 
-all: front front-fault lint top yosys
+all: front front-fault front-slot-fault front-order-fault lint top yosys
 
 # ---------------------------------------------------------------------------
 # Clock gate model
@@ -33,23 +33,52 @@ $(CELLS): $(KIT_SEQ)
 # Front end bench
 # ---------------------------------------------------------------------------
 
+SEEDS     ?= 1 2 3
+
 front: cells
 	mkdir -p $(BUILD)/front
 	$(VERILATOR) --binary --assert --top-module epd_front_tb -Mdir $(BUILD)/front \
 	  $(FRONT) epd_front_tb.sv -o front_tb
-	cd $(ROOT) && $(BUILD)/front/front_tb +verilator+seed+$(or $(SEED),1)
+	cd $(ROOT) && for seed in $(SEEDS); do \
+	  $(BUILD)/front/front_tb +verilator+seed+$$seed > $(BUILD)/front/seed$$seed.log; \
+	  grep -v '^-' $(BUILD)/front/seed$$seed.log | tail -4; \
+	  grep -q "BENCH PASS" $(BUILD)/front/seed$$seed.log || exit 1; \
+	done
 
-# The bench must fail on an ingress that writes the lower triangle unconjugated.
-front-fault: cells
-	mkdir -p $(BUILD)/front-fault
-	sed 's/entry_imaginary\[half\] = -selected_entry/entry_imaginary[half] = selected_entry/' \
-	  $(ROOT)/rtl/epd_ingress.sv > $(BUILD)/front-fault/epd_ingress.sv
-	! cmp -s $(ROOT)/rtl/epd_ingress.sv $(BUILD)/front-fault/epd_ingress.sv
-	$(VERILATOR) --binary --assert --top-module epd_front_tb -Mdir $(BUILD)/front-fault \
+# Every cycle without a job offer while a job has its inputs fails, also while
+# the next iteration 3 waits for an LLR store entry.
+front-issue: front
+	cd $(ROOT) && $(BUILD)/front/front_tb +verilator+seed+1 +strict_issue > $(BUILD)/front/strict_issue.log || true
+	grep -m 3 ERROR $(BUILD)/front/strict_issue.log || true
+	grep -q "BENCH PASS" $(BUILD)/front/strict_issue.log
+
+# Each fault copies one unit with a sed, and the bench must end in BENCH FAIL
+# on the copy.
+define front_fault
+	mkdir -p $(BUILD)/$(1)
+	cp $(ROOT)/rtl/epd_ingress.sv $(ROOT)/rtl/epd_scheduler.sv $(BUILD)/$(1)/
+	sed -i $(3) $(BUILD)/$(1)/$(2)
+	! cmp -s $(ROOT)/rtl/$(2) $(BUILD)/$(1)/$(2)
+	$(VERILATOR) --binary --assert --top-module epd_front_tb -Mdir $(BUILD)/$(1) \
 	  $(ROOT)/rtl/epd_pkg.sv $(ROOT)/rtl/epd_clock_gate.sv $(CELLS) \
-	  $(BUILD)/front-fault/epd_ingress.sv $(ROOT)/rtl/epd_scheduler.sv \
+	  $(BUILD)/$(1)/epd_ingress.sv $(BUILD)/$(1)/epd_scheduler.sv \
 	  epd_front_tb.sv -o front_tb
-	cd $(ROOT) && ! $(BUILD)/front-fault/front_tb | grep -q "BENCH PASS"
+	cd $(ROOT) && $(BUILD)/$(1)/front_tb +verilator+seed+1 > $(BUILD)/$(1)/run.log || true
+	grep -m 3 ERROR $(BUILD)/$(1)/run.log || true
+	grep -q "BENCH FAIL" $(BUILD)/$(1)/run.log
+endef
+
+# An ingress that writes the lower triangle unconjugated
+front-fault: cells
+	$(call front_fault,front-fault,epd_ingress.sv,'s/entry_imaginary\[half\] = -selected_entry/entry_imaginary[half] = selected_entry/')
+
+# An ingress that takes the next slot whether or not it is free
+front-slot-fault: cells
+	$(call front_fault,front-slot-fault,epd_ingress.sv,'s/slot_free\[next_slot\]/1'"'"'b1/g')
+
+# A scheduler whose iteration-2 pointer skips a slot, so iteration 2 leaves arrival order
+front-order-fault: cells
+	$(call front_fault,front-order-fault,epd_scheduler.sv,'s/issue_pointer\[iteration\] <= issue_pointer\[iteration\] + 3'"'"'d1;/issue_pointer[iteration] <= issue_pointer[iteration] + ((iteration == 1) ? 3'"'"'d2 : 3'"'"'d1);/')
 
 # ---------------------------------------------------------------------------
 # Top level
@@ -81,4 +110,5 @@ yosys:
 	cd $(ROOT) && yosys -q -l $(BUILD)/yosys/hierarchy.log -s $(BUILD)/yosys/hierarchy.ys
 
 clean:
-	rm -rf $(BUILD)/front $(BUILD)/top $(BUILD)/yosys
+	rm -rf $(BUILD)/front $(BUILD)/front-fault $(BUILD)/front-slot-fault $(BUILD)/front-order-fault \
+	  $(BUILD)/top $(BUILD)/yosys
