@@ -388,7 +388,7 @@ module epd_front_tb;
   int           idle_behind_reservation = 0;
 
   // ---------------------------------------------------------------------------
-  // Reference helpers
+  // Reference functions
   // ---------------------------------------------------------------------------
 
   task automatic clear_reference();
