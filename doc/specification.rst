@@ -943,7 +943,9 @@ lanes.
 A job issues only when its inputs are complete: the slot's Gram and
 matched-filter words for iteration 1, the eight priors of the previous
 iteration for iterations 2 and 3, and eight reserved words of the LLR store for
-iteration 3. A slot is taken again only after its LLRs are written to the LLR
+iteration 3. In the cycle in which another iteration 3 takes its entry, an
+iteration 3 issues only if an entry stays free after that one, so that it
+never waits in the job register ahead of iterations 1 and 2. A slot is taken again only after its LLRs are written to the LLR
 store. Contention therefore costs throughput and never reads a stale value.
 Backpressure on ``llr_tready`` fills the LLR store, stops iteration 3, holds
 the slots, and reaches ``gram_tready`` once the next slot is not free.

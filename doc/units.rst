@@ -74,6 +74,7 @@ prior_done_slot[2:0]       damp.
 prior_done_half            damp.  0 for iteration 1, 1 for iteration 2
 reserve_valid              sched  an iteration-3 job issues and reserves an entry
 reserve_ready              LLR    fewer than 32 entries are reserved
+reserve_spare              LLR    fewer than 31 entries are reserved
 reserve_slot[2:0]          sched
 reserve_tag[15:0]          sched
 reserve_modulation[15:0]   sched

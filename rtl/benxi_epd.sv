@@ -134,6 +134,7 @@ module benxi_epd
   logic        prior_done_half;
   logic        reserve_valid;
   logic        reserve_ready;
+  logic        reserve_spare;
   logic [2:0]  reserve_slot;
   logic [15:0] reserve_tag;
   logic [15:0] reserve_modulation;
@@ -193,6 +194,7 @@ module benxi_epd
     .prior_done_half        (prior_done_half),
     .reserve_valid          (reserve_valid),
     .reserve_ready          (reserve_ready),
+    .reserve_spare          (reserve_spare),
     .reserve_slot           (reserve_slot),
     .reserve_tag            (reserve_tag),
     .reserve_modulation     (reserve_modulation),
@@ -607,6 +609,7 @@ module benxi_epd
     .scan_en            (scan_en),
     .reserve_valid      (reserve_valid),
     .reserve_ready      (reserve_ready),
+    .reserve_spare      (reserve_spare),
     .reserve_slot       (reserve_slot),
     .reserve_tag        (reserve_tag),
     .reserve_modulation (reserve_modulation),

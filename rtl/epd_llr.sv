@@ -11,6 +11,7 @@ module epd_llr
 
   input  logic        reserve_valid,
   output logic        reserve_ready,
+  output logic        reserve_spare,
   input  logic [2:0]  reserve_slot,
   input  logic [15:0] reserve_tag,
   input  logic [15:0] reserve_modulation,
@@ -200,6 +201,7 @@ module epd_llr
   logic        stream_release;
 
   assign reserve_ready = ~reserved_count[5] & ~reset;
+  assign reserve_spare = (reserved_count < 6'd31) & ~reset;
 
   // Entry tags, one gate each
   logic [LLR_ENTRIES-1:0] entry_clk;

@@ -32,6 +32,7 @@ module epd_scheduler
 
   output logic        reserve_valid,
   input  logic        reserve_ready,
+  input  logic        reserve_spare,
   output logic [2:0]  reserve_slot,
   output logic [15:0] reserve_tag,
   output logic [15:0] reserve_modulation,
@@ -75,8 +76,11 @@ module epd_scheduler
 
   assign candidate_ready[0] = slot_waiting[0][issue_pointer[0]];
   assign candidate_ready[1] = slot_waiting[1][issue_pointer[1]] && prior_count[issue_pointer[1]][0] == 4'd8;
+  // In the cycle of a reservation an iteration-3 job is taken only if an
+  // entry stays free after it, so that it never waits in the job register
+  // and holds back iterations 1 and 2.
   assign candidate_ready[2] = slot_waiting[2][issue_pointer[2]] && prior_count[issue_pointer[2]][1] == 4'd8
-                              && reserve_ready;
+                              && (reserve_valid ? reserve_spare : reserve_ready);
 
   // The oldest work goes first, so that slots are freed early.
   always_comb begin
@@ -234,14 +238,18 @@ module epd_scheduler
   assert property (@(posedge clk) disable iff (reset)
     !(job_transfer && job_iter == 2'd3) || (prior_count[job_slot][1] == 4'd8));
 
-  // Iteration 3 holds an LLR store entry
+  // Iteration 3 holds an LLR store entry, and an offered one never waits for it
   assert property (@(posedge clk) disable iff (reset)
     !(job_transfer && job_iter == 2'd3) || (reserve_ready));
+
+  assert property (@(posedge clk) disable iff (reset)
+    !(job_offer && job_iter == 2'd3) || (reserve_ready));
 
   // A slot waits for one iteration at a time
   for (genvar slot = 0; slot < 8; slot++) begin : g_waiting_property
     assert property (@(posedge clk) disable iff (reset)
-      $onehot0({slot_waiting[0][slot], slot_waiting[1][slot], slot_waiting[2][slot]}));
+      !(slot_waiting[0][slot] && slot_waiting[1][slot]) && !(slot_waiting[0][slot] && slot_waiting[2][slot])
+      && !(slot_waiting[1][slot] && slot_waiting[2][slot]));
   end
 
   // At most eight prior words per slot and half

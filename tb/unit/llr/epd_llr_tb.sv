@@ -63,6 +63,7 @@ module epd_llr_tb;
   logic        reserve_offer;
   logic        reserve_valid;
   logic        reserve_ready;
+  logic        reserve_spare;
   logic [2:0]  reserve_slot;
   logic [15:0] reserve_tag;
   logic [15:0] reserve_modulation;

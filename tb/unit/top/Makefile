@@ -15,7 +15,7 @@ FRONT     := $(ROOT)/rtl/epd_pkg.sv $(ROOT)/rtl/epd_clock_gate.sv $(CELLS) \
 
 .PHONY: all cells front front-issue front-fault front-slot-fault front-order-fault lint top yosys clean
 
-all: front front-fault front-slot-fault front-order-fault lint top yosys
+all: front front-issue front-fault front-slot-fault front-order-fault lint top yosys
 
 # ---------------------------------------------------------------------------
 # Clock gate model

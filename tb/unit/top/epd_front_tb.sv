@@ -96,6 +96,7 @@ module epd_front_tb;
   logic         prior_done_half = 1'b0;
   logic         reserve_valid;
   logic         reserve_ready = 1'b1;
+  logic         reserve_spare = 1'b1;
   logic [2:0]   reserve_slot;
   logic [15:0]  reserve_tag;
   logic [15:0]  reserve_modulation;
@@ -789,6 +790,7 @@ module epd_front_tb;
       prior_done_valid <= 1'b0;
       slot_done_valid  <= 1'b0;
       reserve_ready    <= 1'b1;
+      reserve_spare    <= 1'b1;
       mf_wready        <= 1'b1;
     end else begin
       config_history[at]   = {cfg_modulation, cfg_beta};
@@ -966,6 +968,7 @@ module epd_front_tb;
         end
         job_ready     <= free_lanes > 0 && $urandom_range(0, 3) != 0;
         reserve_ready <= llr_reserved < 32;
+        reserve_spare <= llr_reserved < 31;
         mf_wready     <= !mf_read_at[at + 1];
       end
     end
