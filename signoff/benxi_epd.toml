@@ -94,6 +94,15 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped after the floorplan and stitched after global placement"
 
+# Sign-off's reading of the RTL names the flip-flop of stage3_weight[0][15] by
+# its alias a1_operand[129], the operand bit that copies it, and synthesis
+# keeps the register's own name, so the two pair with no register of the
+# other side. What it feeds, twelve bits of the stage-4 sums, rests on the
+# random runs.
+[[retimed]]
+registers = ["u_moment.a1_operand[129]"]
+reason    = "the RTL reading names this flip-flop by the alias of stage3_weight[0][15], which synthesis keeps"
+
 # ---------------------------------------------------------------------------
 # Faults
 # ---------------------------------------------------------------------------
