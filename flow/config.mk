@@ -115,7 +115,9 @@ export PRE_CTS_TCL            = flow/scripts/cts.tcl
 export POST_CTS_TCL           = flow/scripts/post_cts.tcl
 export TREE_CLOCK             = clk
 export CLOCK_WIRE_LAYER       = M5
-export CLOCK_BUFFERS          = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
+# BUFx4 is left out: where the tree builder put one on a 33 fF branch its
+# output slew reached 114 ps and it alone took 71 ps of the latest arrival.
+export CLOCK_BUFFERS          = BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
                                 BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -buf_list {$(CLOCK_BUFFERS)} \
                                 $(CTS_TOOL_ARGS)
