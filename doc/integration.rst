@@ -15,25 +15,25 @@ interface specification*, and its outline, macro places and clock plan in
 *Benxi-EPD floorplan and clocking*.
 
 These notes describe release 3.0, the current base layout. It keeps the
-outline, pins, power grid pitch and clock entry of releases 1.1 to 2.1,
-clocks 310 register groups through fine clock gates, holds the clip marker of
-the LLR beat in the RTL and places 111 spare modules anew. Release 3.0 is
-not signed off, because its release run ended SIGNOFF FAIL on the mutant
-check alone. Release 2.1, release 2.0's layout with the clip marker built
-from 14 spare cells in metal and vias alone (section 8), stays the
-signed-off release until release 3.0 signs off (*Benxi-EPD*, section 2).
+outline, pins, power grid pitch and clock entry of releases 1.1 to 2.1, clocks
+300 register groups through fine clock gates, holds the clip marker of the LLR
+beat in the RTL and places 115 spare modules anew. Release 3.0 is not signed
+off, because the recorded sign-off run of its layout ended SIGNOFF OPEN on the
+mutant check (section 9). Release 2.1, release 2.0's layout with the clip
+marker built from 14 spare cells in metal and vias alone (section 8), stays
+the signed-off release until release 3.0 signs off (*Benxi-EPD*, section 2).
 
-Release 3.0's figures come from the working build of commit 33accaf and its
-sign-off runs (run *Power recovery*), unless another run is named. The
-release run on a clean clone of commit a8d989e (run Release 3.0) built the
-same final DEF byte for byte and wrote the hand-off views. A figure of an
-earlier release is given only beside release 3.0's, with its release and
-run. The tables of pins, port budgets, clock arrivals, supply pins, scan
-chains and spare modules are included from ``doc/tables/``. ``make tables``
-writes them from the final DEF, netlist, SPEF and SDC of the working build
-with ``scripts/clock_arrivals.tcl`` and ``scripts/integration_tables.py``,
-each names that build in its title, and they are written again on every new
-final database with ``TABLE_RUN`` set to the run's name.
+Release 3.0's figures come from the working build of commit 826f958 and its
+recorded sign-off run (run *Shared slots*), unless another run is named. The
+hand-off views were written from the same build. No release run on a clean
+clone of this layout has been recorded yet. A figure of an earlier release
+is given only beside release 3.0's, with its release and run. The tables of
+pins, port budgets, clock arrivals, supply pins, scan chains and spare
+modules are included from ``doc/tables/``. ``make tables`` writes them from
+the final DEF, netlist, SPEF and SDC of a build with
+``scripts/clock_arrivals.tcl`` and ``scripts/integration_tables.py``, each
+names its run in its title, and they are written again on every new final
+database with ``TABLE_RUN`` set to the run's name.
 
 The following table gives the main figures of release 3.0 beside those of
 release 2.1. Release 2.1's come from its release run (run Release 2.1,
@@ -46,29 +46,28 @@ Figure                                Release 3.0                  Release 2.1
 Die                                   264.222 x 166.860 um         same
 Core                                  259.902 x 162.540 um         same
 Macros                                10, 3,966 um2                same
-Standard cells of the function        113,692                      125,810, 14 spares in use
-Spare cells                           2,886 in 111 modules         3,028 unused in 117 modules
-Standard-cell area                    18,298 um2                   19,343 um2
-Registers of the function             19,043                       18,926
-Clock gates, all LVT                  316, 310 fine and 6 unit     6 unit
-SLVT share of all cells               20.12%                       18.28%
-Starting utilization at the frozen    48.9%                        52.2%
+Standard cells of the function        114,638                      125,810, 14 spares in use
+Spare cells                           2,990 in 115 modules         3,028 unused in 117 modules
+Standard-cell area                    18,171 um2                   19,343 um2
+Registers of the function             18,794                       18,926
+Clock gates, all LVT                  306, 300 fine and 6 unit     6 unit
+SLVT share of all cells               20.96%                       18.28%
+Starting utilization at the frozen    48.8%                        52.2%
 die
-Cell density after routing, core      47.8%                        50.5%
+Cell density after routing, core      47.5%                        50.5%
 less the macros
-Setup at SS, func                     +40.2 ps                     +26.2 ps
-Hold at FF                            +8.3 ps in func and shift    +8.6 ps
-Standard-cell power, func, locked     36.06 mW                     51.46 mW
+Setup at SS, func                     +31.8 ps                     +26.2 ps
+Hold at FF                            +11.8 ps in func and shift   +8.6 ps
+Standard-cell power, func, workload   35.66 mW                     51.46 mW
 window (section 5.3)
 ====================================  ===========================  ===========================
 
 The core is the slot that the SoC reserves for the slice and is frozen. The
 starting utilization counts the synthesized cells, every flip-flop at the
 area of its scan flip-flop, and the macros over the core. Release 3.0's fine
-gates take about 14,000 hold multiplexers out of the netlist, so its
-starting utilization is 48.9% (cells 16,713 um2 and macros 3,966 um2), from
-the floorplan check of the working build. Run Release 3.0 gave the same
-setup, hold, area and cell counts.
+gates take the hold multiplexers of their register groups out of the
+netlist, so its starting utilization is 48.8% (cells 16,648 um2 and macros
+3,966 um2), from the floorplan check of the working build.
 
 1 Pins and port budgets
 =======================
@@ -181,7 +180,7 @@ the same trees, and ``scan_en`` at 1 opens every clock gate.
 The clk tree is built inside the block from the clk pin. The SoC balances
 the slices on its clock spine against the arrival at the sinks, which is
 measured from the clk pin. The sinks are the flop and macro clock pins,
-traced through the 316 clock gates, 18,965 in all and 17,110 of them behind a
+traced through the 306 clock gates, 18,716 in all and 16,890 of them behind a
 gate. The gates' own clock pins are the capture points of their enable paths
 and are not sinks. The following table gives the arrival of the rising edge
 at every sink of release 3.0, from the final netlist, SPEF and SDC at both
@@ -191,29 +190,30 @@ early derate and the latest with the late derate.
 
 .. include:: tables/clock_arrivals.rst
 
-The latest arrival with the late derate is 331.3 ps at SS, against the
-insertion limit of 350 ps, and the spread over all sinks is 73.3 ps at SS and
-39.2 ps at FF, against the 80 ps limit. The project's clock check gives
-331.2 ps and 73.2 ps on the same database (run *Power recovery*). The macro
-clock pins are fed on purpose ahead of the flops, 25.9 ps before their mean
+The latest arrival with the late derate is 332.4 ps at SS, against the
+insertion limit of 350 ps, and the spread over all sinks is 65.9 ps at SS and
+38.6 ps at FF, against the 80 ps limit. The project's clock check gives
+332.5 ps and 66.7 ps on the same database (run *Shared slots*). The macro
+clock pins are fed on purpose ahead of the flops, 16.9 ps before their mean
 at SS, which spares hold buffers at the macro inputs and gives the macro read
-paths time. This lead is most of the spread, since the flops alone spread
-over 42.0 ps at SS. The registers on port paths lie within 18.3 ps of the
-mean arrival at SS, which sign-off holds to 5% of the period, 47.2 ps
-(``clocks`` check, run Release 3.0). The project's clock check holds them
-within 25 ps and finds them at -3.7 to +19.1 ps (run *Power recovery*).
+paths time. This lead widens the spread from the flops' own 49.8 ps to
+65.9 ps at SS. The registers on port paths lie within 25.5 ps of the mean
+arrival at SS, which sign-off holds to 5% of the period, 47.2 ps (``clocks``
+check, run *Shared slots*). The project's clock check holds them within
+25 ps and finds them at -16.1 to +24.6 ps (run *Shared slots*).
 
 Release 2.1 arrived at its latest sink at 338.5 ps with a spread of 71.1 ps
 at SS and 41.6 ps at FF, and its port registers lay within 7.1 ps of the
-mean (run Release 2.1). Release 3.0's latest sink arrives 7.3 ps earlier
-by the same check, and its port registers spread wider around the mean.
+mean (run Release 2.1). Release 3.0's latest sink arrives 6.0 ps earlier
+by the same check and spreads less at both corners, and its port registers
+spread wider around the mean.
 
 2.3 Ring and scan clocks
 ------------------------
 
 ``ring_clk`` drives 94 flops in the west band and has no insertion limit. Its
-mean arrival at the ring registers is 110.3 ps at SS and 65.7 ps at FF, with
-a spread of 1.5 ps at SS and 2.4 ps at FF (table above). Because the ring
+mean arrival at the ring registers is 119.1 ps at SS and 71.6 ps at FF, with
+a spread of 1.7 ps at SS and 3.9 ps at FF (table above). Because the ring
 ports are registered next to their pins, the ring clock skew between two
 neighbouring slices is what the hold check of the chained ring path sees
 (section 4.3). In the shift mode the scan chains on clk and on ring_clk
@@ -388,24 +388,23 @@ VDD array offset    VDD   VDD drop,    VDD drop,    VSS   VSS drop,    VSS drop,
 ==================  ====  ===========  ===========  ====  ===========  ===========
 49, 17 (VDD) and    15    2.17%        2.26%        15    1.95%        2.08%
 24, 42 (VSS)
-14, 4               24    1.39%        1.44%        15    1.53%        1.65%
-0, 0                24    1.47%        1.53%        15    1.77%        1.89%
+14, 4               24    1.39%        1.44%        15    1.57%        1.65%
+0, 0                24    1.47%        1.53%        15    1.82%        1.89%
 25, 25              15    1.85%        1.94%        24    1.34%        1.52%
 49, 18              15    2.06%        2.15%        15    1.33%        1.51%
 ==================  ====  ===========  ===========  ====  ===========  ===========
 
 The first row is the sign-off configuration, with each rail at its own worst
-offset. Release 3.0's figures there come from the recorded sign-off run of
-the working build (*Power recovery*, section 7), which run Release 3.0
-repeated. The other four rows are the alignments of ``make ir-alignments``
-on the same layout in run Release 3.0, each below the first row on both
-rails. Release 2.1's figures come from its release run, and releases 2.0,
-1.2 and 1.1 gave the same drop as release 2.1 within 0.04 points at every
-offset (runs Release 2.0, Release 1.2 and Release 1.1). At the sign-off
-offsets the worst drop of both rails lies at ``u_cavity_var``, the north end
-of the east two-port column, in every release. At release 3.0's other
-offsets it lies at a store of the two columns or at the clock buffer of
-``u_cavity_mean`` (run Release 3.0). The bump pads, the package and the
+offset. Release 3.0's figures there come from the recorded sign-off run of the
+working build (run *Shared slots*). The other four rows are the alignments of
+``make ir-alignments`` on the same layout in the same run, each below the
+first row on both rails. Release 2.1's figures come from its release run, and
+releases 2.0, 1.2 and 1.1 gave the same drop as release 2.1 within 0.04 points
+at every offset (runs Release 2.0, Release 1.2 and Release 1.1). At the
+sign-off offsets the worst drop of both rails lies at ``u_cavity_var``, the
+north end of the east two-port column, in every release. At release 3.0's
+other offsets it lies at a store of the two columns or at the clock buffer of
+``u_cavity_mean`` (run *Shared slots*). The bump pads, the package and the
 SoC's grid are not part of these figures.
 
 5.3 Power
@@ -414,77 +413,14 @@ SoC's grid are not part of these figures.
 The whole block draws 122.5 mW on the sustained workload of the testbench at
 the typical corner over the whole run (run Release 2.0; 123.1 mW in releases
 1.1 and 1.2), 2.8 W/mm2 over the die. From release 3.0 the locked limits
-measure power over the workload's steady interval, from 3,045.9 to
-24,289.8 ns, in which release 2.1 draws 124.49 mW, of which standard cells
-51.46 mW. Sign-off takes
-each macro's power from its Liberty view and adds the power of the following
-table to it, so the macros draw 73 mW in these figures, against the 26 mW that
-the requirements assume. The drop figures therefore hold at a higher macro
-current than the requirement states.
-
-The following table gives release 3.0's power in func mode from sign-off's
-power check of the working build in the locked window (*Power recovery*,
-section 4), beside release 2.1's in the same window, and release 3.0's power
-in shift mode from the project's shift power analysis.
-
-==================================  ==========  ==========  ===============
-Figure                              Release     Release     Release 2.1
-                                    3.0, func   3.0, shift  func
-==================================  ==========  ==========  ===============
-Standard cells                      36.06 mW    10.92 mW    51.46 mW
-Registers                           12.86 mW    4.47 mW     25.39 mW
-Clock buffers                       7.47 mW     1.43 mW     10.81 mW
-Clock gates                         0.28 mW     0.24 mW     0.05 mW
-Combinational                       15.07 mW    4.46 mW     14.84 mW
-Leakage of the standard cells       0.38 mW     0.31 mW     0.36 mW
-Macros, Liberty alone               47.04 mW    5.60 mW     47.03 mW
-Macros, Liberty and the limits'     73.04 mW    31.60 mW    73.03 mW
-figures
-Whole block                         109.09 mW   42.52 mW    124.49 mW
-==================================  ==========  ==========  ===============
-
-The shift column comes from ``make shift-power`` on the final database of the
-release run of commit a8d989e (``CHECK_RESULTS`` set to its results folder and
-``SHIFT_POWER_SPEF`` to the typical SPEF of its sign-off run). The final
-netlist shifts a pseudo-random pattern through the nine chains at 100 MHz on
-both clocks, with ``scan_en`` at 1 and both resets released, and the 400
-cycles after every chain is full (24.01 to 28.01 us) are dumped and analysed at
-the typical corner. The analysis reads the TT Liberty of the LVT, SLVT and
-RVT cells and the macros' Liberty. Every pin takes its activity from the dump
-and every loaded net has parasitics, and the analysis fails when more than 1%
-of the pins or any loaded net lack them. The standard cells draw 30% of their
-func power, since each flop changes its value on about half of the shift cycles
-but at 100 MHz in place of 1.06 GHz, and every clock gate is open.
-
-The same analysis was run on the func workload as a calibration (``make
-workload-power`` on the same database), over the first ten subcarrier
-intervals of the locked window (3,045.9 to 5,460.0 ns, 2,560 of its 22,528
-cycles). It gives 35.82 mW of standard cells and 46.96 mW of macros from
-Liberty, 108.78 mW in all with the limits' figures. That is 0.31 mW (0.3%)
-below sign-off's 109.09 mW over the whole window, and 0.24 mW (0.7%) below its
-36.06 mW of standard cells. Registers, clock buffers and combinational logic
-each lie within 0.12 mW below sign-off's figures, and part of the difference
-can come from the shorter window.
-
-The shift figures leave out the following:
-
-- the capture cycles and the patterns of a real test, whose toggle rate can
-  differ from that of the pseudo-random pattern,
-- the macros' real draw. In the window the enables of the single-port macros
-  follow the chain contents and change in about half of the cycles (192 of
-  400 at ``u_gram_bank0``), so the memories are read and written at random
-  addresses during shift. Their Liberty charges the same energy on every
-  clock edge whatever ``ce_in``, so a memory whose enable is low draws less
-  than its figure, and the limits' 26 mW is the func-mode assumption, added
-  here only to match the func column,
-- the static drop in shift mode, which was not analysed, since shift draws
-  less than the func workload.
-
-The block holds 316 clock gates, all LVT: 310 fine gates over 10,697 flops
-and 6 unit gates over 6,413 flops. A fine gate opens only in the cycles in
-which its group is written, 2.2% of the workload's cycles on average,
-weighted by flops, and the unit gates 78.9%. In shift mode ``scan_en`` opens
-every gate.
+measure power over the steady interval of the workload run, which the
+testbench reports. In release 3.0's workload run it lies from 4,004.0 to
+25,044.2 ns. Release 2.1 draws 124.49 mW in the interval of its own workload
+run, from 3,045.9 to 24,289.8 ns, of which standard cells 51.46 mW (run Power
+baseline). Sign-off takes each macro's power from its Liberty view and adds
+the power of the following table to it, so the macros draw 73 mW in these
+figures, against the 26 mW that the requirements assume. The drop figures
+therefore hold at a higher macro current than the requirement states.
 
 ==========================  =====  ==========  =====
 Macro                       Count  Power each  Total
@@ -495,6 +431,37 @@ fakeregfile_128x64          2      3 mW        6 mW
 fakeregfile_64x64           4      2 mW        8 mW
 Total                       10                 26 mW
 ==========================  =====  ==========  =====
+
+The following table gives release 3.0's power in func mode from the instance
+table of sign-off's power check (run *Shared slots*), summed by class as
+``make power-table`` sums it, beside release 2.1's in its own window.
+
+==================================  ===============  ===============
+Figure                              Release 3.0      Release 2.1
+==================================  ===============  ===============
+Standard cells                      35.66 mW         51.46 mW
+Registers                           12.87 mW         25.39 mW
+Clock buffers                       7.04 mW          10.81 mW
+Clock gates                         0.31 mW          0.05 mW
+Combinational                       15.06 mW         14.84 mW
+Leakage of the standard cells       0.39 mW          0.36 mW
+Macros, Liberty alone               47.03 mW         47.03 mW
+Macros, Liberty and the limits'     73.03 mW         73.03 mW
+figures
+Whole block                         108.68 mW        124.49 mW
+==================================  ===============  ===============
+
+``make shift-power`` shifts a pseudo-random pattern through the nine chains of
+the final netlist at 100 MHz with ``scan_en`` at 1 and analyses 400 cycles at
+the typical corner. It has not been run on release 3.0's layout, and neither
+has its calibration on the func workload (``make workload-power``), so the
+power in shift mode is not known.
+
+The block holds 306 clock gates, all LVT: 300 fine gates over 10,480 flops
+and 6 unit gates over 6,410 flops (final netlist, run *Shared slots*). A
+fine gate opens only in the cycles in which its group is written. The enable
+duty of release 3.0's gates on the workload has not been measured. In shift
+mode ``scan_en`` opens every gate.
 
 6 Scan
 ======
@@ -520,7 +487,7 @@ release 2.1 the marker register and the skid and output registers of
 data the metal-only fix connected, so scan test does not reach them (*LLR
 clip marker ECO*). ``make scan-sim`` shifts a pattern through all nine
 chains of the placed and the final netlist, hold buffers included, with
-timing off, and passed on release 3.0's netlists (run *Power recovery*).
+timing off, and passed on release 3.0's netlists (run *Shared slots*).
 
 7 Restricted cell list
 ======================
@@ -528,7 +495,7 @@ timing off, and passed on release 3.0's netlists (run *Power recovery*).
 The block uses only the restricted cell list of the yield council, which the
 restricted library is derived from by script at build time. The following
 table gives its rules and the cells of the kit's LVT and SLVT libraries that
-each rule removes, from the restricted library of run Release 3.0.
+each rule removes, from the restricted library of run *Shared slots*.
 
 ==========================================================  =============
 Rule                                                        Cells removed
@@ -540,25 +507,25 @@ SLVT at most 25% of instances                               share checked
 ==========================================================  =============
 
 The compliance report of release 3.0 holds no banned instance in any netlist
-from synthesis to the final database, spare cells included (run *Power
-recovery*). The final database holds 113,692 standard cells of the function
-and 2,886 spare cells without fill, tap and decap cells. The SLVT share is
-20.12% of all of them and 19.93% of the function's cells, against 23.92% in
-the synthesized netlist, and the 316 clock gates are LVT. The SLVT cells stay
-while about 14,000 hold multiplexers leave the netlist, so the share rose
-from release 2.1's 18.28% (run Release 2.1). The figures of every stage are
-given in *Benxi-EPD cell compliance*.
+from synthesis to the final database, spare cells included (run *Shared
+slots*). The final database holds 114,638 standard cells of the function and
+2,990 spare cells without fill, tap and decap cells. The SLVT share is 20.96%
+of all of them and 20.77% of the function's cells, against 23.85% in the
+synthesized netlist, and the 306 clock gates are LVT. The SLVT cells stay
+while the hold multiplexers of the gated groups leave the netlist, so the
+share rose from release 2.1's 18.28% (run Release 2.1). The figures of every
+stage are given in *Benxi-EPD cell compliance*.
 
 8 Spare cells
 =============
 
-Release 3.0 holds 111 spare modules for metal-only fixes, each of 26 cells.
+Release 3.0 holds 115 spare modules for metal-only fixes, each of 26 cells.
 Their inputs are tied off, their outputs drive nothing, and the spare flops
 have their clock tied low and are on no chain and no clock tree. Every
 instance name begins with ``spare_``, and the hand-off netlist opens with the
 list of modules. The spares serve a fix of about 40 gates and 4 flops in one
 unit on a path with slack. Every logic cell has every spare type within
-40 um, at most 30.8 um away (floorplan check, run *Power recovery*), and
+40 um, at most 30.8 um away (floorplan check, run *Shared slots*), and
 *Benxi-EPD floorplan and clocking*, section 7, gives the rules. The following
 tables give the modules by pool and the cells of one module, and then every
 module with its place, from the final DEF.
@@ -569,16 +536,16 @@ module with its place, from the final DEF.
 
 No spare of release 3.0 is in use. Most leaf nets of release 3.0 are a fine
 gate's output, which pulses only when its group is written. A fix that uses a
-spare flop therefore clocks it from an ungated leaf net of clk or from a
-clock tap's output, or from a gated net whose enable covers every cycle in
-which the flop must capture, and checks the hold of that flop. Six clock
-taps, BUFx2 on the nearest ungated leaf net with their outputs open, stand
-beside the modules 088, 089, 102, 105, 106 and 107. Every module has an
-ungated leaf net or a tap within 29.4 um (floorplan check, run *Power
-recovery*). No spare is gated and no fine gate is a spare (*Benxi-EPD
+spare flop therefore clocks it from an ungated leaf net of clk or from a clock
+tap's output, or from a gated net whose enable covers every cycle in which the
+flop must capture, and checks the hold of that flop. One clock tap, a BUFx2 on
+the ungated leaf net ``clknet_leaf_143_clk`` with its output open, serves
+module 008 and lies 18.6 um from the module's first spare flop. Every module
+has an ungated leaf net or the tap within 30.3 um (floorplan check, run
+*Shared slots*). No spare is gated and no fine gate is a spare (*Benxi-EPD
 floorplan and clocking*, section 7.5). The spare flops are timed only once a
 fix connects them, and until then the hand-off constraints leave them
-unclocked, 222 flops in release 3.0 (hand-off read-back, run Release 3.0).
+unclocked, 230 flops in release 3.0 (hand-off read-back of the working build).
 
 Release 2.1's clip marker uses 14 spare cells of three modules of release
 2.0's layout, which held 117 modules, and the other 3,028 spares stay tied
@@ -595,10 +562,12 @@ was not checked in release 3.0, with what it means for integration.
 =============================  ================================================================
 Item                           Deviation or gap
 =============================  ================================================================
-Sign-off                       Release 3.0 is not signed off. Its release run ended SIGNOFF
-                               FAIL on the mutant check alone, which caught 24 of the 30
-                               mutants against 26, and 29 checks passed (run Release 3.0).
-                               Release 2.1 stays the signed-off release.
+Sign-off                       Release 3.0 is not signed off. The recorded sign-off run of
+                               its layout ended SIGNOFF OPEN with 28 checks passed and the
+                               mutant check open on its pending row. That check caught 25 of
+                               the 30 mutants over all modules against 26, and 17 of 20 in
+                               control logic against 14 (run *Shared slots*). Release 2.1
+                               stays the signed-off release.
 Macro timing views             The macros have a typical Liberty view only, which is used at
                                SS and FF with a 10% derate on their own arcs. Every figure that
                                rests on it is an estimate: setup and hold of the paths into and
@@ -626,20 +595,16 @@ Scan shift                     Simulated with timing off, so it checks the chain
                                scan connections but not hold on the shift paths.
 Spare cells                    No metal-only fix has been made with release 3.0's spares.
                                The spare flops are unclocked.
-Global route                   Release 3.0's global route ends with 8 overflowing edges around
-                               the south-west corner of ``u_gram_bank0`` on M2, M4 and M6, all
-                               with free tracks, against a target of none (*Power recovery*,
-                               section 6). Release 2.1's, that of release 2.0's layout, ended
-                               with 12 overflowing M6 edges over the west store column.
-                               Detailed routing of both is clean.
-Power in shift mode            Measured on release 3.0 at the typical corner with a
-                               pseudo-random pattern (section 5.3), without capture cycles
-                               and with the macros' Liberty, which ignores ``ce_in``.
+Global route                   Met in release 3.0, whose global route ends with no
+                               overflowing edge (run *Shared slots*). Release 2.1's, that of
+                               release 2.0's layout, ended with 12 overflowing M6 edges over
+                               the west store column. Detailed routing of both is clean.
+Power in shift mode            Not measured on release 3.0's layout (section 5.3).
 Hand-off views                 The block's LEF abstract has one obstruction over the whole die
                                on M1 to M9, so the SoC routes around the block, not over it.
                                The timing models leave out the exceptions given with
                                ``-through`` or ``-to`` (the crossings between clk and
                                ring_clk), and their arcs include the 5% OCV derate. The kit
                                has one set of RC rules, so the SS and FF SPEF files are the
-                               same (run Release 3.0).
+                               same (hand-off views of the working build).
 =============================  ================================================================
