@@ -400,10 +400,10 @@ shift-power: tools-sim $(SHIFT_POWER_OUT)/asap7_cells.v
 	    --limits signoff/$(DESIGN).limits.toml --run "$(SHIFT_POWER_RUN)"
 
 # Calibration of the same analysis on the func workload: the top-level bench
-# runs unchanged on the final netlist, and ten subcarrier intervals (2,560
-# cycles) from the start of the locked window are dumped.
-WORKLOAD_POWER_FROM ?= 3045.9
-WORKLOAD_POWER_TO   ?= 5459.98
+# runs unchanged on the final netlist, and ten of the workload's subcarrier
+# intervals (2,535.5 cycles) from the start of the locked window are dumped.
+WORKLOAD_POWER_FROM ?= 4004.0
+WORKLOAD_POWER_TO   ?= 6394.98
 WORKLOAD_BENCH      := rtl/epd_pkg.sv tb/epd_tb_ring_check.sv tb/epd_tb_stream_check.sv tb/benxi_epd_tb.sv
 .PHONY: workload-power
 workload-power: tools-sim $(SHIFT_POWER_OUT)/asap7_cells.v

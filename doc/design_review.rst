@@ -635,7 +635,7 @@ review.
        gaps (``+test=bursts``): 16 of 16 runs pass on the gated RTL. The
        register table of section 3.11 lists the skid and port registers on
        the ungated clock, and the project's clock check holds the 359 port
-       registers within 19.1 ps of the mean (run *Power recovery*).
+       registers within 24.6 ps of the mean (run *Shared slots*).
    * - P2
      - A lane's unit gate drives about 1,330 flops through several buffer
        levels, so its clock pin arrives the gate delay and the subtree ahead
@@ -648,8 +648,9 @@ review.
        5.1) and reports the gates' pin arrivals apart, as the capture points
        of the enable paths.
      - The project's clock check on the final database of the working build
-       (18,965 sinks, 17,110 behind a gate; 331.2 ps insertion, 73.2 ps skew
-       at SS; 316 gate pins apart, worst lead 140.8 ps), and its bad case
+       (18,716 sinks, 16,890 behind a gate; 332.5 ps insertion, 66.7 ps skew
+       at SS; 306 gate pins apart, worst lead 127.2 ps, run *Shared slots*),
+       and its bad case
        ``tests/cases/clock_sinks_gate_sink.txt``, which counts a gate pin as
        a sink and fails.
    * - P3

@@ -468,22 +468,23 @@ The following rules hold for every gate:
 
 The following table counts the gates and the flops behind them by unit. The
 flops are RTL bits. Synthesis of this RTL by ``make synth`` removes a few
-unused and constant bits and keeps 10,697 flops behind fine gates, 6,413
-behind unit gates, 1,839 on the ungated clk and 94 on ring_clk.
+unused and constant bits and keeps 10,480 flops behind fine gates, 6,410
+behind unit gates, 1,810 on the ungated clk and 94 on ring_clk (final
+netlist of run *Shared slots*).
 
 ======================  ==========  ============  ==========  ============  =======
 Unit                    Fine gates  Flops behind  Unit gates  Flops behind  Section
                                     fine gates                unit gates
 ======================  ==========  ============  ==========  ============  =======
-Lane, each of three     76          2,451         1           1,126         3.5
-Ingress                 10          1,204         0           0             3.6
-Scheduler               18          816           0           0             3.7
+Lane, each of three     76          2,451         1           1,125         3.5
+Ingress                 10          1,227         0           0             3.6
+Scheduler               8           576           0           0             3.7
 LLR unit                48          897           0           0             3.8
 Inversion array         6           470           0           0             3.9
 Cavity                  0           0             1           1,167         3.4
 Moment                  0           0             1           1,257         3.4
 Damping                 0           0             1           626           3.4
-Total                   310         10,740        6           6,428
+Total                   300         10,523        6           6,425
 ======================  ==========  ============  ==========  ============  =======
 
 In the register tables of sections 3.5 to 3.9, Flops gives the flops behind
@@ -503,7 +504,7 @@ a reset, so each enable holds ``reset``. The following table lists them.
 ========  ============  =========  ==============================================  =====
 Unit      Gate          Flops      Enable                                          Reset
 ========  ============  =========  ==============================================  =====
-Lane      u_clock_gate  1,126 x 3  reset | has_run_job | has_load_job | job_valid  yes
+Lane      u_clock_gate  1,125 x 3  reset | has_run_job | has_load_job | job_valid  yes
 Cavity    u_clock_gate  1,167      reset | active                                  yes
 Moment    u_clock_gate  1,257      reset | active                                  yes
 Damping   u_clock_gate  626        reset | active                                  yes
