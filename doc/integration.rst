@@ -25,8 +25,10 @@ the signed-off release until release 3.0 signs off (*Benxi-EPD*, section 2).
 
 Release 3.0's figures come from the working build of commit 826f958 and its
 recorded sign-off run (run *Shared slots*), unless another run is named. The
-hand-off views were written from the same build. No release run on a clean
-clone of this layout has been recorded yet. A figure of an earlier release
+hand-off views were written from the same build. The release run on a clean
+clone of commit 2bc1c8a (run Release 3.0 slots) built the same final
+DEF byte for byte, ended SIGNOFF FAIL on the mutant check alone and wrote
+the hand-off views again. A figure of an earlier release
 is given only beside release 3.0's, with its release and run. The tables of
 pins, port budgets, clock arrivals, supply pins, scan chains and spare
 modules are included from ``doc/tables/``. ``make tables`` writes them from

@@ -67,4 +67,5 @@ Bench sign-off 2   sign-off       +40.2  0        +8.3   8         0    18,298  
 Shared slots A     sign-off       +23.1  0        +11.9  13        0    18,039  115,756  1140a72
 Shared slots B     clock check    +24.7  0        +11.8  15        0                      bba6b15
 Shared slots       sign-off       +31.8  0        +11.8  0         0    18,171  117,628  826f958
+Release 3.0 slots  sign-off       +31.8  0        +11.8  0         0    18,171  117,628  2bc1c8a
 =================  =============  =====  =======  =====  ========  ===  ======  =======  ===========

@@ -156,7 +156,31 @@ Mutants, all and control            25 of 30, 17 of 20  25 of 30, 17 of 20
 
 .. image:: ../doc/images/layout.png
 
-5 Not checked
+5 Release run
+=============
+
+Commit 2bc1c8a, which holds the recorded figures, was cloned under the
+project's folder, so that the lock check applies, and ``make signoff
+THREADS=8 SIGNOFF_FLAGS=--release`` ran there on 10 pinned cores beside CI
+(63 min), then ``make handoff THREADS=8`` (5 min). The final DEF is the
+working build's byte for byte (MD5 078d1cb7315c82144c001e414b94c077), every
+own check and the four other drop alignments passed, and the run ended on
+the mutant check alone::
+
+    FAIL  mutants      1 of 2 items passed, 3006 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  faults       5 of 5 items passed, 299 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF FAIL benxi_epd (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels
+
+Every hand-off view was read back, and the netlist, LEF and Liberty equal
+those of the working build. ``.ci/run`` passed on clean clones of commits
+2bc1c8a (15 min 31 s) and 904c5c5 (15 min 0 s), each on 5 pinned cores
+beside the release run. Release 3.0 is therefore not signed off, and release
+2.1 stays the signed-off release.
+
+6 Not checked
 =============
 
 - The port registers come within 0.4 ps of their 25 ps limit.
